@@ -1,0 +1,109 @@
+Cell resequencer specification
+==============================
+
+The resequencer sits between the four fabric planes of a router fabric interface chip and its four egress port groups.
+Each source chip sprays its cells over the healthy planes, so the cells of one flow arrive out of order.
+We queue them by egress port group at the top, switch them through a 4x4 crossbar to four identical resequencing slices, and each slice releases every source's cells in sequence, one per cycle, onto its egress port.
+The block is built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers is specified in the interface note (Interface of the cell resequencer), and the cycle-level design in the pipeline note (Pipeline of the resequencer).
+This document gives the structure, the sizes and margins, the floorplan, the clocks, power and test.
+
+Levels and units
+----------------
+
+``rseq_top`` is the hardened top.
+It holds four copies of the hardened partition ``rseq_slice``, placed as ``u_slice_0`` (north-west), ``u_slice_1`` (north-east), ``u_slice_2`` (south-west) and ``u_slice_3`` (south-east).
+
+Top units:
+
+==========================  ==================================================================================
+Unit                        Job
+==========================  ==================================================================================
+``rseq_ingress`` (4)        plane link input register, header decode, VOQ write, owed credits and their return
+``rseq_voq`` (4)            four VOQs of one plane in four two-port 64x64 macros, head and tail pointers
+``rseq_alloc``              4x4 separable round-robin allocator with the iSLIP pointer update, slice credits
+``rseq_xbar``               four 256-bit 4:1 multiplexers and their output registers toward the slices
+``rseq_plane_monitor``      link state, hold-off, activity watchdog, forced mask, spray mask
+``rseq_egress`` (4)         seven-entry egress FIFO, valid/ready port, credit back to the slice
+``rseq_reg_port``           register port front end in ``reg_clk``, handshake into ``clk``
+``rseq_reg_file``           registers and counters in ``clk``
+==========================  ==================================================================================
+
+Slice units:
+
+==========================  ==================================================================================
+Unit                        Job
+==========================  ==================================================================================
+``rseq_slice_in``           input register, slot allocation, payload write, header queue, input credits
+``rseq_park``               parking store of 8 beyond-window headers
+``rseq_free_slots``         free bitmap of 256 slots per bank with a prefetched free slot per bank
+``rseq_payload_buffer``     two banks of two single-port 256x128 macros, 256 bits by 256 cells per bank
+``rseq_window_index``       two two-port 128x64 macros, a row per source, 8 entries of {tag 7, slot 9}
+``rseq_state_array``        per source ``expected``, synchronized, wait tick and 8 presence bits, in flip-flops
+``rseq_check``              offset, class, presence set, parking, drops
+``rseq_release``            round-robin pick, index read, update register, slot stage, buffer read
+``rseq_timeout``            tick counter and the scan of sources for expired gaps
+``rseq_slice_out``          output register, egress credits
+``rseq_slice_stats``        event pulses toward the top's counters
+==========================  ==================================================================================
+
+Wrappers keep every library cell and macro out of the units: ``rseq_reset_sync``, ``rseq_sync``, ``rseq_clock_gate`` and one wrapper per memory.
+
+Sizes and margins
+-----------------
+
+* The buffer holds 512 cells, 8 for each of 64 sources, so a source's window is 8 cells. At 96 sources the window stays 8 and the buffer is shared, which a source cannot exceed.
+* The index has 128 rows, which covers ``NUM_SOURCES`` up to 96. An entry is 16 bits, so a row of 8 entries takes both 64-bit macros side by side.
+* Sequence numbers are 12 bits. A cell is late when ``d >= 2048``, so a source may have at most 2047 cells in flight toward one port group before its offsets become ambiguous. The window and the parking store hold 16, far below that.
+* The input side holds at most 16 headers and credits, which covers the slice's credit loop (credit register, top's credit counter, grant, VOQ read, crossbar register, slice input register, header queue: 7 cycles) with 9 to spare for check stalls.
+* The egress FIFO has 7 entries, exactly the egress credit loop (pipeline note, Top).
+* The timeout is at most 63 ticks and the tick is at least ``2^ceil(log2(NUM_SOURCES))`` cycles, so the scan sees every source at least once a tick and a 7-bit age never wraps unseen.
+* Latency for an in-order cell with empty queues is 12 cycles, one under the limit of 13.
+* Sustained throughput is at most one cell per cycle per slice, four in all. Under uniform traffic the one-iteration iSLIP allocator with credit flow runs the crossbar close to full, and the requirement is 3.8 cells per cycle.
+
+Floorplan
+---------
+
+Slice.
+The area at 52% utilization is the macros (four 16.72 x 84.0 um and two 8.36 x 33.6 um, 6,180 um2) plus the placed cells, over 0.52.
+The slice is a rectangle of about 2:1 with every pin on its south edge, clustered toward its inner end, so that the mirrored copies bring all four pin clusters to the die centre.
+The payload macros stand upright in two pairs with their pin edges facing a central datapath column, and the index macros sit beside the release logic.
+One third of the M6 tracks, in evenly spaced horizontal bands, carry no slice wire or strap, and the slice's abstract shows the bands open.
+Signals route on M1 to M6 and the supply straps end on M6.
+
+Top.
+Two slices stand above and two below a horizontal spine, in the orientations R0 (north-west), MY (north-east), MX (south-west) and R180 (south-east), with a channel of at most 12 um between the left and right slices.
+A column about 10 um wide along the west and east edges holds the port registers and buffers, so no port net runs over a slice.
+From west to east the spine holds the ingress registers, the 16 VOQ macros in two rows with their pins facing the crossbar, the allocator and the crossbar at the centre beside the slice pin clusters, and the egress FIFOs at the east end.
+Plane link pins are spread over the west edge, egress pins over the east edge, and the register port, clocks and resets are on the south edge.
+Signals route on M1 to M7.
+An unbuffered M6 wire across a whole slice would reach about 120 ps of slew, which passes 140 ps but not the B0 limit of 100 ps, so no top net crosses a slice's full width.
+
+Clocks
+------
+
+``clk`` enters at the south centre, runs up the channel between the lower slices to a root at the die centre, and feeds the four slice clock pins through a balanced trunk.
+The top's own registers hang on a tree whose insertion delay matches the slices' own, so that top-to-slice paths see little skew.
+Macro clock pins are taken off the tree builder's macro tree and joined to the register tree after clock tree synthesis.
+Every clock net is built to about 90 ps of transition at SS, so that clock pins meet 60 ps at the typical corner (about 0.64 of the SS figure).
+``reg_clk`` has its own small tree in the south.
+Every path between the slices and the top is registered at both ends, and each side gets half of the period.
+
+Power
+-----
+
+The drop limit of 3% per rail is shared out as 0.5% inside the slice and 2.5% at the top, because the two drops add.
+The macros draw 6 mW per 256x128, 3 mW per 128x64 and 2 mW per 64x64, 152 mW in all.
+The slice grid is M1 and M2 rails with M5 and M6 straps outside the reserved bands, with its supply pins on M6.
+The top adds M7 to M9, fed at a bump array of at most 50 um pitch for each rail, modelled as source points on the straps under each pad.
+
+Test
+----
+
+The design has full scan with clock gating.
+An OpenDB script swaps the flip-flops for SDFH scan flops after the floorplan and stitches the chains by placement after global placement.
+SDFH has only an inverted output and no reset, so the RTL uses synchronous resets behind ``rseq_reset_sync`` and the chains invert.
+Each slice has eight chains, passed straight to top ports, and the top has fifteen ``clk`` chains and one ``reg_clk`` chain, 48 in all.
+No chain is over 1,000 flops, and none ends on a synchronizer's first stage.
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` enables every clock gate.

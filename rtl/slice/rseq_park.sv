@@ -1,0 +1,127 @@
+// Parking store for headers beyond their source's window, flagged for a recheck when the source advances.
+module rseq_park
+  import rseq_slice_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // CHECK STAGE
+  input  logic                         write,
+  input  header_t                      write_header,
+  input  logic                         keep,
+  input  logic                         release_entry,
+  input  logic [PARK_INDEX_BITS-1:0]   index,
+  input  logic                         take,
+
+  // UPDATE REGISTER
+  input  logic                         update_valid,
+  input  logic [SOURCE_BITS-1:0]       update_source,
+  input  logic [SEQ_BITS-1:0]          update_expected,
+
+  // STATUS
+  output logic                         full,
+  output logic                         candidate_valid,
+  output logic [PARK_INDEX_BITS-1:0]   candidate_index,
+  output header_t                      candidate,
+  output logic [PARK_ENTRIES-1:0]      entry_valid,
+  output logic [SOURCE_BITS-1:0]       entry_source [PARK_ENTRIES],
+  output logic [SEQ_BITS-1:0]          entry_seq [PARK_ENTRIES]
+);
+
+  logic [PARK_ENTRIES-1:0] busy;
+  logic [PARK_ENTRIES-1:0] flag;
+  header_t                 entry [PARK_ENTRIES];
+
+  // FREE ENTRY AND CANDIDATE
+  logic [PARK_INDEX_BITS-1:0] free_index;
+  logic [PARK_ENTRIES-1:0]    checkable;
+
+  always_comb begin
+    full = entry_valid == '1;
+    free_index = '0;
+    for (int i = PARK_ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        free_index = PARK_INDEX_BITS'(i);
+      end
+    end
+    checkable = entry_valid & flag & ~busy;
+    candidate_valid = checkable != '0;
+    candidate_index = '0;
+    for (int i = PARK_ENTRIES - 1; i >= 0; i--) begin
+      if (checkable[i]) begin
+        candidate_index = PARK_INDEX_BITS'(i);
+      end
+    end
+    candidate = entry[candidate_index];
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < PARK_ENTRIES; i++) begin : g_entry
+    logic                write_here;
+    logic                entry_clk;
+    header_t             stored;
+    logic [SEQ_BITS-1:0] offset;
+    logic                reached;
+
+    always_comb begin
+      write_here = write && (free_index == PARK_INDEX_BITS'(i));
+      offset = entry[i].seq - update_expected;
+      reached = update_valid && entry_valid[i] && (entry[i].source == update_source)
+                && ((offset[SEQ_BITS-1:POSITION_BITS] == '0) || offset[SEQ_BITS-1]);
+    end
+
+    rseq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_header;
+    end
+
+    assign entry[i] = stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[i] <= 1'b0;
+        busy[i] <= 1'b0;
+        flag[i] <= 1'b0;
+      end else if (write_here) begin
+        entry_valid[i] <= 1'b1;
+        busy[i] <= 1'b0;
+        flag[i] <= 1'b0;
+      end else if (release_entry && (index == PARK_INDEX_BITS'(i))) begin
+        entry_valid[i] <= 1'b0;
+        busy[i] <= 1'b0;
+        flag[i] <= 1'b0;
+      end else if (take && (candidate_index == PARK_INDEX_BITS'(i))) begin
+        busy[i] <= 1'b1;
+        flag[i] <= 1'b0;
+      end else begin
+        if (keep && (index == PARK_INDEX_BITS'(i))) begin
+          busy[i] <= 1'b0;
+        end
+        if (reached) begin
+          flag[i] <= 1'b1;
+        end
+      end
+    end
+
+    assign entry_source[i] = entry[i].source;
+    assign entry_seq[i] = entry[i].seq;
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write && full))
+        else $error("write into a full parking store");
+      assert (!((keep || release_entry) && !busy[index]))
+        else $error("recheck result for an entry not under check");
+    end
+  end
+
+endmodule

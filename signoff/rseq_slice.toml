@@ -1,0 +1,37 @@
+include = "signoff/rseq_slice.limits.toml"
+name = "rseq_slice-$variant"
+design = "designs/rseq_slice.json"
+
+[vars]
+variant = "a0"
+
+[files]
+synth = "build/rseq_slice/synth.v"
+odb = "build/rseq_slice/final.odb"
+gds = "build/rseq_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rseq_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rseq_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[power]
+macro_mw = { fakeram_256x128 = 6.0, fakeregfile_128x64 = 3.0 }
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after the floorplan and global placement"
