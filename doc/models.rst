@@ -97,7 +97,7 @@ The models found no fault in the specification as written, but its rules had to 
 
 * a source whose ``expected`` cell is parked is not blocked, because the protocol model skipped such a source a second time with a length of 0 (18 rules),
 * the skip target is the nearest cell that the slice holds for the source, stored or parked, and a late parked copy is never a target,
-* the slice's input credit is available while the top holds an unused credit or the slice could return one,
+* the slice's input credit is available while the top holds an unused credit or the slice could return one, where the design takes the credit as returned one cycle later (interface note, Timeout and skip), a difference that the untimed age flag of the models cannot see,
 * a skip is abandoned when U holds the source in any of the three scan cycles, or a store or park of the source is registered at any of the three edges after the read,
 * a source's cells in the block and its next cell must lie within 2047 of ``expected``, because a longer run of lost cells with nothing stored turns the next 2048 cells into late drops.
 
@@ -107,6 +107,7 @@ Left out
 * the activity watchdog and PLANE_FORCE, because a removed plane still accepts cells and the sources already choose planes freely,
 * the register port and ``reg_rst_n``,
 * the top's allocator and crossbar timing, replaced by a free choice of plane,
+* a cell transferred in the cycle before a link drop, which the design keeps and the protocol model loses with the input register,
 * ticks as numbers: the age is a flag that may be set in any cycle in which the tick counter runs, so the 7-bit wrap and TIMEOUT.TICKS are not modelled,
 * in the pipeline model, more than one source, copies of a cell and the core reset, all of which the protocol model has,
 * range drops, which touch no state.

@@ -11,27 +11,62 @@ Top
 Edge   Unit                        Action
 =====  ==========================  ==============================================================================
 E1     ``rseq_ingress``            input register (west edge column), header decode
-E2     ``rseq_voq``                VOQ macro write at the tail of the cell's VOQ; the allocator sees the request
-                                   from the input register and registers its grant
+E2     ``rseq_voq``                VOQ macro write at the tail of the cell's VOQ, while the allocator sees the
+                                   request from the input register and registers its grant
 E3     ``rseq_voq``                VOQ macro read at the head of the granted VOQ
 E4     ``rseq_xbar``               crossbar output register toward the slice
 E5     ``rseq_slice_in``           slice input register
 ...    slice                       see below
 E11    ``rseq_slice_out``          slice output register
-E12    ``rseq_egress``             egress FIFO register (east edge column), drives ``egress<e>_valid``
+E12    ``rseq_egress``             egress output register (east edge column), drives ``egress<e>_valid``
 =====  ==========================  ==============================================================================
 
-The receiver takes the cell at E13, so the latency is 12 cycles against the limit of 13.
+The receiver takes the cell at E13.
+
+The input register's clock gate is enabled by ``plane<p>_valid`` and the ready register, one gate from the port.
+``plane<p>_link_up`` is captured in a port register beside the cell, and a cell whose captured ``link_up`` is low is not written at E2.
 
 The allocator is a 4x4 separable round-robin allocator with one iteration and the iSLIP pointer update.
 A plane requests slice ``e`` while its VOQ ``e`` holds a cell (counting the one in the input register) and the top holds a credit of slice ``e``.
+The credit test is a registered flag, with both outcomes of the counter update computed ahead.
 Each plane reads one VOQ a cycle and each slice takes one cell a cycle.
-A VOQ entry read at E3 returns its plane credit, which leaves on ``plane<p>_credit_valid`` through a counter of owed credits per VOQ, one a cycle, round-robin over the four VOQs.
+A VOQ entry read at E3 adds to a counter of owed credits for its VOQ, and the ingress returns one owed credit a cycle on ``plane<p>_credit_valid``.
+While the link is in reset, each owed count follows its VOQ's free entries.
 
-Each egress FIFO has 7 entries.
-The credit loop from a pick in the slice (E8) through the FIFO (E12), its output (E13), the credit register (E13) and the slice's credit input register (E14) lets the pick at E15 use it, 7 cycles after E8.
+Egress FIFO
+~~~~~~~~~~~
+
+The egress FIFO has seven entries: six storage registers and the output register that drives the port.
+A cell goes straight into the output register when the FIFO is empty, so it still leaves at E12.
+The credit pulse toward the slice is registered in the cycle in which a cell leaves (E13).
+``egress<e>_ready`` is used without a register in front of it, because a transfer completes in the cycle in which ready is high.
+It drives the output register's clock-gate enable and the FIFO's pop, bypass, store write and credit logic, while the data multiplexer in front of the output register depends on registered state only.
+
+The credit loop runs from a pick in the slice (E8) through the FIFO (E12), its output (E13), the credit register (E13) and the slice's credit input register (E14), so the pick at E15 can use it, 7 cycles after E8.
 Seven credits keep one cell a cycle flowing.
-The slice uses a credit that arrives in the same cycle as it picks, since its counter test is ``count != 0 or credit_in``.
+The slice's credit test is ``count != 0 or credit_in``, so a credit that reaches the credit input register pays for the pick of the same cycle.
+
+Register file
+~~~~~~~~~~~~~
+
+The ``reg_clk`` side captures address, write and data when it starts a transfer, and raises a request level, which is synchronized into ``clk``.
+The core captures the held fields on the synchronized request, decodes the address in the next cycle, reads or writes in the cycle after that, adds a counter's owed carry to the read data in the next one, and raises its acknowledge level.
+The ``reg_clk`` side synchronizes the acknowledge, drops its request level at once, and raises ``reg_ack`` with the held read data.
+The core's read-data register has no reset.
+
+Each 32-bit counter is kept as two 16-bit halves.
+The upper half takes the lower half's carry one cycle later, so no add is longer than 16 bits, and a read adds the carry still owed.
+The address decode of a counter write is registered one cycle ahead.
+TIMEOUT reaches each slice through one register copy per slice.
+
+Resets
+~~~~~~
+
+``rst_n`` passes through ``rseq_reset_sync``, then a spine register, then one register copy for each region and each slice.
+The regions are west (ingress, VOQs, plane monitor), centre (allocator, crossbar), east (egress) and south (register file).
+Every top register leaves reset on the same edge.
+Each slice registers its ``rst_n`` once more, so it leaves reset one cycle after the top.
+``reg_rst_n`` passes through its own ``rseq_reset_sync`` in ``reg_clk`` and is used directly there.
 
 Slice
 -----
@@ -39,37 +74,60 @@ Slice
 =====  ==========================  =============================================================================================
 Edge   Unit                        Action
 =====  ==========================  =============================================================================================
-E5     ``rseq_slice_in``           input register; the slot is taken from the prefetched free slot of the bank that the release
-                                   does not read at E6
-E6     ``rseq_payload_buffer``     payload written; header {source, seq, slot} enters the check stage (through the header queue
-                                   when the check stage is busy)
-E7     ``rseq_check``              check registered: state read, offset, class, presence set, park; the source is ready
-E8     ``rseq_release``            pick registered; index row read from the pick's source; update register U (expected + 1,
-                                   presence clear) registered; the index write of the cell checked at E7 also takes place at E8
+E5     ``rseq_slice_in``           input register, with the slot taken from the prefetched free slot of the bank that the
+                                   release does not read at E6
+E6     ``rseq_payload_buffer``     payload written, header {source, seq, slot} registered into the check stage
+E7     ``rseq_check``              check registered (state read, offset, class, presence set, park), and the source is ready
+E8     ``rseq_release``            pick registered, index row read from the pick's source, update register U (expected + 1,
+                                   presence clear) registered, and the index write of the cell checked at E7
 E9     ``rseq_release``            slot stage: entry ``seq mod 8`` of the row, or the slot forwarded from the index write of E8
 E10    ``rseq_payload_buffer``     buffer read of the slot
 E11    ``rseq_slice_out``          output register
 =====  ==========================  =============================================================================================
+
+Header flow
+~~~~~~~~~~~
+
+Every arriving header is written into the 16-entry header queue.
+When the queue is empty and the check stage takes a new header, it takes the header from the input register at once and the read pointer passes it, so an in-order cell still enters the check stage at E6.
+The check stage takes, in this order, a checkable parked header, the held header, and the head of the queue.
+
+A new header whose class is park stalls the check while the parking store is full.
+When a parked header becomes checkable, the stalled header moves to a one-entry holding register so that the parked header can go first.
+The check takes no new header while one is held, so one holding register is enough.
+
+Slots and banks
+~~~~~~~~~~~~~~~
+
+The free bitmap keeps one prefetched free slot for each bank.
+When both banks have a free slot and no read competes, the write bank alternates from one cell to the next.
+When a read competes, the write takes the other bank.
+The buffer read waits one cycle when its bank is the only bank with a free slot and a cell waits in the input register, so that a waiting write always gets a bank.
+
+A slot freed by a drop is free two cycles after the check of the dropped cell, and a slot freed by a release one cycle after its buffer read.
+The bitmap and the slice's credit count take it on the same edge.
 
 State array
 ~~~~~~~~~~~
 
 ``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, the wait tick (7 bits) and 8 presence bits, in flip-flops.
 It has a read port for the check stage, a read port for the timeout scan and the presence bits of all sources for the pick.
-It is written from three places in one cycle, to different fields or with a fixed priority:
+It is written from two places in one cycle, to different fields or with a fixed priority:
 
-* U, the update register, written at the pick edge (release) or by the timeout (skip), applies at the next edge: ``expected`` takes U's value, U's positions are cleared, the wait tick is restarted.
-* The check stage applies its presence set and, for a first cell, ``expected`` and ``synchronized``, at the edge that registers the check (E7), so the next check of the same source needs no bypass.
-* A presence set and a clear of the same bit in one edge leave it set. This happens when a cell of the next window round is accepted at the position that a release frees.
+* U, written at the pick edge (release) or by the timeout (skip), applies at the next edge. ``expected`` takes U's value, U's position is cleared and the wait tick is restarted.
+* The check stage applies its presence set, and for a first cell ``expected`` and ``synchronized``, at the edge that registers the check (E7), so the next check of the same source needs no bypass. It also restarts the wait tick for the first waiting cell of a source.
+
+A presence set and a clear of the same bit in one edge leave it set.
+This happens when a cell of the next window round is accepted at the position that a release frees.
 
 Bypasses
 ~~~~~~~~
 
 These are all the bypasses, and they all come from registers:
 
-* U to the check: the check of U's source uses U's ``expected`` and U's presence clear.
-* U to the pick: for U's source the pick uses the presence bit at U's ``expected``, so a source is never picked twice for one cell.
-* Check register to index read: the index write of E8 and the pick's index read of E8 meet on one edge, where the macro returns old data; the slot stage forwards the written slot when the source and the full sequence number match.
+* U to the check. The check of U's source uses U's ``expected`` and U's presence clear.
+* U to the pick. For U's source the pick uses the presence bit at U's ``expected``, so a source is never picked twice for one cell. The state array keeps a ready bit for ``expected`` and one for ``expected + 1`` of each source, and the pick uses the second for U's source.
+* Check register to index read. The index write of E8 and the pick's index read of E8 meet on one edge, where the macro returns old data, and the slot stage forwards the written slot when the source and the full sequence number match.
 
 Ordering of index accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,25 +135,37 @@ Ordering of index accesses
 A release reads its index row at the pick edge P.
 A cell of the next window round can be accepted at the freed position at the earliest in the cycle after P (by U's bypass), is registered at P+1, and its index write takes place at P+2.
 An entry is therefore never written before the index read of its previous occupant, and release stalls cannot change this, since they act after the index read.
+A tag that differs from bits 9 to 3 of the released sequence number is an internal fault, which a simulation assertion reports, and the slot is released as read.
 
 Stalls
 ~~~~~~
 
-* The check stage does not take a new header while its class is "park" and the parking store is full. Parked entries that have become checkable are taken first.
+* The check stage stalls as described under Header flow.
 * The pick waits for an egress credit.
-* The slot stage has two entries. The buffer read waits one cycle when the bank that it would read is the only bank with a free slot and a cell waits in the input register, so that a waiting write always gets a bank. The pick waits while the slot stage is full.
+* The slot stage has two entries, and the pick waits while it is full.
+* The buffer read waits as described under Slots and banks.
+* The pick is held off for one cycle when a skip that waited takes U (see Timeout scan).
 
 Parking store
 ~~~~~~~~~~~~~
 
 Each of the 8 entries holds {source, seq, slot} and a flag "checkable".
+The check stage writes a new entry on the edge that registers the check, so an update of that source in the next cycle already sees the entry.
 When U advances a source, every entry of that source whose offset from U's ``expected`` is below 8 or at least 2048 is flagged.
-The check stage takes a flagged entry ahead of the header queue and handles it like an arrival: stored, dropped as duplicate or late, or parked again.
+The check stage handles a flagged entry like an arrival, and the entry stays in place while it is under check.
+If it is parked again it keeps the same entry, so a recheck never stalls.
+Otherwise the entry is freed on the edge that registers the outcome.
 
 Timeout scan
 ~~~~~~~~~~~~
 
-A scan pointer visits one source each cycle.
-The scan reads the source's state and the parking entries in one cycle, computes in the next the skip target (the first present position after ``expected``, else the parked cell with the smallest offset) and its length, and offers the skip to U in the third.
+A visit pointer steps to the next source every cycle and never stops.
+The scan has three stages:
+
+#. Read the source's state and the parking entries.
+#. Compute whether the source is blocked and expired, the skip target and its length. Parked entries already back inside the window are left to their recheck, and no skip of length 0 is offered.
+#. Offer the skip to U from a one-entry offer stage. A candidate that finds the offer stage occupied is dropped and comes back at its next visit.
+
 U takes a release ahead of a skip.
-A skip is abandoned if, since the read, U has updated the same source or the check stage has stored or parked a cell of it.
+A skip refused once for a release takes U in the next cycle, and the pick is held off for that cycle, which bounds the delay of a skip under a continuous release stream.
+A skip is abandoned when, between the read and the edge on which it would enter U, U holds an update of the same source, or the check stage stores or parks a cell of it.

@@ -6,7 +6,7 @@ Each source chip sprays its cells over the healthy planes, so the cells of one f
 We queue them by egress port group at the top, switch them through a 4x4 crossbar to four identical resequencing slices, and each slice releases every source's cells in sequence, one per cycle, onto its egress port.
 The block is built in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C).
 
-What is seen at the ports and registers is specified in the interface note (Interface of the cell resequencer), and the cycle-level design in the pipeline note (Pipeline of the resequencer).
+What is seen at the ports and registers is specified in the interface note (Interface of the cell resequencer), the cycle-level design in the pipeline note (Pipeline of the resequencer), and what the block needs from the chip around it in the integration notes (Integration of the cell resequencer).
 This document gives the structure, the sizes and margins, the floorplan, the clocks, power and test.
 
 Levels and units
@@ -25,9 +25,10 @@ Unit                        Job
 ``rseq_alloc``              4x4 separable round-robin allocator with the iSLIP pointer update, slice credits
 ``rseq_xbar``               four 256-bit 4:1 multiplexers and their output registers toward the slices
 ``rseq_plane_monitor``      link state, hold-off, activity watchdog, forced mask, spray mask
-``rseq_egress`` (4)         seven-entry egress FIFO, valid/ready port, credit back to the slice
+``rseq_egress`` (4)         egress FIFO with its output register, valid/ready port, credit to the slice
 ``rseq_reg_port``           register port front end in ``reg_clk``, handshake into ``clk``
 ``rseq_reg_file``           registers and counters in ``clk``
+``rseq_event_counter``      32-bit event counter kept as two 16-bit halves, 40 in all
 ==========================  ==================================================================================
 
 Slice units:
@@ -55,11 +56,11 @@ Sizes and margins
 
 * The buffer holds 512 cells, 8 for each of 64 sources, so a source's window is 8 cells. At 96 sources the window stays 8 and the buffer is shared, which a source cannot exceed.
 * The index has 128 rows, which covers ``NUM_SOURCES`` up to 96. An entry is 16 bits, so a row of 8 entries takes both 64-bit macros side by side.
-* Sequence numbers are 12 bits. A cell is late when ``d >= 2048``, so a source may have at most 2047 cells in flight toward one port group before its offsets become ambiguous. The window and the parking store hold 16, far below that.
+* Sequence numbers are 12 bits and a cell is late when ``d >= 2048``, which sets the span limit of the interface note. The window and the parking store hold 16 cells, far below it.
 * The input side holds at most 16 headers and credits, which covers the slice's credit loop (credit register, top's credit counter, grant, VOQ read, crossbar register, slice input register, header queue: 7 cycles) with 9 to spare for check stalls.
-* The egress FIFO has 7 entries, exactly the egress credit loop (pipeline note, Top).
+* The egress FIFO has 7 entries, counting its output register, which is exactly the egress credit loop (pipeline note, Egress FIFO).
 * The timeout is at most 63 ticks and the tick is at least ``2^ceil(log2(NUM_SOURCES))`` cycles, so the scan sees every source at least once a tick and a 7-bit age never wraps unseen.
-* Latency for an in-order cell with empty queues is 12 cycles, one under the limit of 13.
+* Latency for an in-order cell with empty queues is 12 cycles (E1 to E13 in the pipeline note), one under the limit of 13.
 * Sustained throughput is at most one cell per cycle per slice, four in all. Under uniform traffic the one-iteration iSLIP allocator with credit flow runs the crossbar close to full, and the requirement is 3.8 cells per cycle.
 
 Floorplan
