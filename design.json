@@ -67,7 +67,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=plane_fail",
+      "+test=timeout",
+      "+test=skew",
+      "+test=egress_pause",
+      "+test=drops",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,7 +56,16 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=plane_fail",
+      "+test=timeout",
+      "+test=skew",
+      "+test=egress_pause",
+      "+test=drops",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/specification.rst",

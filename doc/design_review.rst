@@ -41,22 +41,22 @@ First review
      - After an egress pause one bank is full and the release reads the other in most cycles, so a cell delivered on a credit has no bank to be written to.
      - major
      - A waiting write always gets a bank; the buffer read waits a cycle when it would take the only bank with a free slot.
-     - ``test=pause`` (long egress pause with a full buffer, no loss)
+     - ``test=egress_pause`` (long egress pause with a full buffer, no loss)
    * - R6
      - A long egress pause fills the slice and the VOQs. A cell held upstream by back-pressure ages out and its successors are skipped, with no plane failed. Ages past 128 ticks wrapped.
      - major
      - The tick counter stands still while releasable cells wait for egress credit alone. The timeout is at most 63 ticks and the scan visits every source within a tick.
-     - ``test=pause`` (no skip, no drop)
+     - ``test=egress_pause`` (no skip, no drop)
    * - R7
      - A link drops with 40 cells queued; their credits are sent over the dead link and lost, and after a few drops the plane carries nothing.
      - major
      - A dropped link resets the link's credit state, ``ready`` stays low through the hold-off, and on ``ready`` rising the top returns one credit per free VOQ entry.
-     - ``test=planes`` (failure and recovery in traffic, credits counted over several drops); protocol model
+     - ``test=plane_fail`` (failure and recovery in traffic, credits counted over several drops); protocol model
    * - R8
      - After ``rst_n`` alone ``expected`` is 0 while the sources continue from their counters, so cells are parked forever or dropped as late.
      - major
      - Every source is unsynchronized after reset and its first cell loads ``expected``. A source at or above ``NUM_SOURCES`` is dropped and counted.
-     - ``test=resets`` (core reset alone in traffic); ``test=drops`` (out-of-range source)
+     - ``test=reset_core`` (core reset alone in traffic); ``test=drops`` (out-of-range source)
    * - R9
      - About 770 egress outputs had pins beside the slices and 97 um of M7 to drive, which passes 140 ps and fails 100 ps; about 500 hold-repaired macro paths end within the 5 ps that B0 adds. About 1,270 changes against a cap of about 600.
      - major
@@ -119,4 +119,4 @@ Second review
      - With traffic idle longer than the watchdog period, an arrival watchdog removes all four healthy planes, and with an empty mask no cell can restore one.
      - major
      - A plane counts as silent only while other planes deliver cells; a removed plane rejoins on trial after the hold-off; the last plane of the mask is never removed.
-     - ``test=planes`` (idle period, silent plane under traffic, last plane kept)
+     - ``test=plane_fail`` (idle period, silent plane under traffic, last plane kept)

@@ -1,0 +1,188 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD_DIR    := build
+KIT_DIR      := $(BUILD_DIR)/kit
+SCRIPTS      := flow/scripts
+STAMP        := $(SCRIPTS)/stamp.sh
+
+# One OpenROAD job of eight threads at a time, so stages of one level never run side by side.
+# THREADS=4 serves a second job beside another level's.
+THREADS       := 8
+OPENROAD      := THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PY   := openroad -python -exit
+export TMPDIR := /tmp
+
+.NOTPARALLEL:
+.PHONY: FORCE
+
+# KIT COPIES
+# Yosys and ABC read no compressed Liberty, so the flow keeps plain copies outside the repository.
+KIT_LIB_NAMES := $(notdir $(basename $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib.gz))) \
+                 $(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SFT][SFT]_nldm_2*.lib)) \
+                 fakeram_256x128.lib fakeregfile_128x64.lib fakeregfile_64x64.lib
+KIT_LIBS      := $(addprefix $(KIT_DIR)/,$(KIT_LIB_NAMES))
+
+$(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+kit: $(KIT_LIBS)
+
+# DESIGN
+RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
+RTL_SLICE  := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+
+rseq_slice_RTL         := $(RTL_COMMON) $(RTL_SLICE)
+rseq_slice_MACROS      := fakeram_256x128 fakeregfile_128x64
+rseq_slice_HARD_BLOCKS :=
+rseq_slice_SDC         := flow/sdc/rseq_slice_func.sdc
+rseq_slice_SDC_SHIFT   := flow/sdc/rseq_slice_shift.sdc
+rseq_slice_VIEWS       :=
+
+rseq_top_RTL           := $(RTL_COMMON) $(RTL_SLICE) $(RTL_TOP)
+rseq_top_MACROS        := fakeregfile_64x64
+rseq_top_HARD_BLOCKS   := rseq_slice
+rseq_top_SDC           := flow/sdc/rseq_top_func.sdc
+rseq_top_SDC_SHIFT     := flow/sdc/rseq_top_shift.sdc
+rseq_top_VIEWS         := $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.lib \
+                          $(BUILD_DIR)/rseq_slice/rseq_slice_fast.lib
+
+# SYNTHESIS
+SYNTH_VT        := LVT RVT SLVT
+SYNTH_PERIOD_PS := 888
+
+# FLOORPLAN
+rseq_slice_UTILIZATION := 0.52
+rseq_slice_ASPECT      := 2.0
+rseq_slice_TOP_LAYER   := M6
+rseq_top_SPINE         := 64
+rseq_top_CHANNEL       := 12
+rseq_top_EDGE_COLUMN   := 10
+rseq_top_TOP_LAYER     := M7
+
+# M6 bands kept free over the slice for the top's crossing routes: a third of every period
+M6_BAND_PERIOD := 10.8
+M6_BAND_HEIGHT := 3.6
+
+# SCAN
+rseq_slice_SCAN_CHAINS := clk:8
+rseq_top_SCAN_CHAINS   := clk:15 reg_clk:1
+SCAN_MAX_LENGTH        := 1000
+
+# PLACEMENT
+PLACE_DENSITY := 0.62
+
+LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+  RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
+  SDC_FILE=$($(1)_SDC) SDC_SHIFT_FILE=$($(1)_SDC_SHIFT) \
+  SYNTH_VT="$(SYNTH_VT)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+  UTILIZATION=$($(1)_UTILIZATION) ASPECT=$($(1)_ASPECT) TOP_LAYER=$($(1)_TOP_LAYER) \
+  TOP_SPINE=$($(1)_SPINE) TOP_CHANNEL=$($(1)_CHANNEL) TOP_EDGE_COLUMN=$($(1)_EDGE_COLUMN) \
+  M6_BAND_PERIOD=$(M6_BAND_PERIOD) M6_BAND_HEIGHT=$(M6_BAND_HEIGHT) \
+  SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) PLACE_DENSITY=$(PLACE_DENSITY)
+
+# STAGES
+# Each stage restarts from the previous stage's database. A stamp holds the hash of the stage's
+# inputs and settings, and make redoes the stage only when that hash changes.
+define level_rules
+L_$(1) := $(BUILD_DIR)/$(1)
+
+$$(L_$(1))/synth.stamp: FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$($(1)_RTL) $(SCRIPTS)/synth.tcl
+
+$$(L_$(1))/synth.v: $$(L_$(1))/synth.stamp | $(KIT_LIBS)
+	@mkdir -p $$(@D)
+	$$(call LEVEL_ENV,$(1)) yosys -q -l $$(L_$(1))/synth.log -c $(SCRIPTS)/synth.tcl
+
+$$(L_$(1))/floorplan.stamp: $$(L_$(1))/synth.v $$($(1)_VIEWS) FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/synth.v $$($(1)_VIEWS) $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/floorplan.py $(SCRIPTS)/scan.py
+
+$$(L_$(1))/floorplan.odb: $$(L_$(1))/floorplan.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/floorplan_init.log $(SCRIPTS)/floorplan.tcl
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/floorplan.py $$(L_$(1))/floorplan_init.odb $$(L_$(1))/floorplan_macros.odb \
+	  > $$(L_$(1))/floorplan_macros.log 2>&1
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/scan.py swap $$(L_$(1))/floorplan_macros.odb $$@ \
+	  > $$(L_$(1))/scan_swap.log 2>&1
+
+$$(L_$(1))/pdn.stamp: $$(L_$(1))/floorplan.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/floorplan.odb $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/pdn.tcl
+
+$$(L_$(1))/pdn.odb: $$(L_$(1))/pdn.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/pdn.log $(SCRIPTS)/pdn.tcl
+
+$$(L_$(1))/placed.stamp: $$(L_$(1))/pdn.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/pdn.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.py
+
+$$(L_$(1))/placed.odb: $$(L_$(1))/placed.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place_global.log $(SCRIPTS)/place_global.tcl
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/scan.py stitch $$(L_$(1))/place_global.odb $$(L_$(1))/place_stitched.odb \
+	  > $$(L_$(1))/scan_stitch.log 2>&1
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place.log $(SCRIPTS)/place.tcl
+
+$$(L_$(1))/cts.stamp: $$(L_$(1))/placed.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/cts.tcl
+
+$$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/cts.log $(SCRIPTS)/cts.tcl
+
+$$(L_$(1))/routed.stamp: $$(L_$(1))/cts.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/route.tcl
+
+$$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/route.log $(SCRIPTS)/route.tcl
+
+$$(L_$(1))/final.stamp: $$(L_$(1))/routed.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/finish.tcl
+
+$$(L_$(1))/final.odb: $$(L_$(1))/final.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/finish.log $(SCRIPTS)/finish.tcl
+
+$(1)-synth: $$(L_$(1))/synth.v
+$(1)-floorplan: $$(L_$(1))/floorplan.odb
+$(1)-pdn: $$(L_$(1))/pdn.odb
+$(1)-place: $$(L_$(1))/placed.odb
+$(1)-cts: $$(L_$(1))/cts.odb
+$(1)-route: $$(L_$(1))/routed.odb
+$(1)-final: $$(L_$(1))/final.odb
+
+$(1)-check-floorplan: $$(L_$(1))/placed.odb
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $$(L_$(1))/placed.odb
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check-floorplan
+endef
+
+$(eval $(call level_rules,rseq_slice))
+$(eval $(call level_rules,rseq_top))
+
+# SLICE VIEWS FOR THE TOP
+# Until the routed slice exists, the top is floorplanned on an abstract of the placed slice.
+SLICE_VIEW_SOURCE ?= $(BUILD_DIR)/rseq_slice/placed.odb
+
+$(BUILD_DIR)/rseq_slice/views.stamp: $(SLICE_VIEW_SOURCE) FORCE
+	@STAMP_VARS='$(SLICE_VIEW_SOURCE)' $(STAMP) $@ $(SLICE_VIEW_SOURCE) $(SCRIPTS)/views.tcl $(SCRIPTS)/rc.tcl $(rseq_slice_SDC)
+
+$(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.lib $(BUILD_DIR)/rseq_slice/rseq_slice_fast.lib &: \
+  $(BUILD_DIR)/rseq_slice/views.stamp
+	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=slow \
+	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_slow.log $(SCRIPTS)/views.tcl
+	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=fast \
+	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_fast.log $(SCRIPTS)/views.tcl
+
+rseq_slice-views: $(BUILD_DIR)/rseq_slice/rseq_slice.lef
+
+# FLOORPLAN CHECK
+# The bad case must fail the check, so the target succeeds only when the check rejects it.
+check-floorplan-bad:
+	@if $(call LEVEL_ENV,rseq_slice) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py tests/cases/floorplan_bad/rseq_slice.def; then \
+	  echo "check_floorplan.py accepted the bad case"; exit 1; \
+	else \
+	  echo "check_floorplan.py rejected the bad case, as it must"; \
+	fi
+
+.PHONY: kit rseq_slice-views check-floorplan-bad

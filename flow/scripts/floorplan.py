@@ -1,0 +1,241 @@
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.readDb(sys.argv[1])
+block = design.getBlock()
+db_tech = block.getTech()
+dbu = block.getDbUnitsPerMicron()
+level = os.environ["LEVEL"]
+
+
+def to_dbu(microns):
+    return int(round(microns * dbu))
+
+
+def to_um(value):
+    return value / dbu
+
+
+def snap(value, grid):
+    return int(value // grid) * grid
+
+
+core = block.getCoreArea()
+die = block.getDieArea()
+row_height = to_dbu(0.270)
+site_width = to_dbu(0.054)
+
+
+def instances_of(master_name):
+    found = [inst for inst in block.getInsts() if inst.getMaster().getName() == master_name]
+    return sorted(found, key=lambda inst: inst.getName())
+
+
+def place(inst, x, y, orient):
+    # The location is the lower left corner of the placed outline, whatever the orientation
+    inst.setOrient(orient)
+    inst.setLocation(0, 0)
+    box = inst.getBBox()
+    inst.setLocation(x - box.xMin(), y - box.yMin())
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    print(f"macro {inst.getName()} {orient} at {to_um(box.xMin()):.3f} {to_um(box.yMin()):.3f}"
+          f" to {to_um(box.xMax()):.3f} {to_um(box.yMax()):.3f}")
+
+
+def bus_key(term):
+    name = term.getName()
+    if "[" in name:
+        base, index = name[:-1].split("[")
+        return (base, int(index))
+    return (name, -1)
+
+
+def on_track(layer, value):
+    # Round a pin centre onto the layer's track grid across the edge
+    grid = block.findTrackGrid(layer)
+    if layer.getDirection() == "VERTICAL":
+        origin, count, step = grid.getGridPatternX(0)
+    else:
+        origin, count, step = grid.getGridPatternY(0)
+    return origin + round((value - origin) / step) * step
+
+
+def place_pins(terms, layer_names, edge, start, pitch):
+    # Pins go in order along one edge, alternating over the given layers, each on a track
+    depth = to_dbu(0.3)
+    for count, term in enumerate(terms):
+        layer = db_tech.findLayer(layer_names[count % len(layer_names)])
+        half = layer.getWidth() // 2
+        centre = on_track(layer, start + count * pitch)
+        for old in term.getBPins():
+            odb.dbBPin.destroy(old)
+        pin = odb.dbBPin.create(term)
+        if edge in ("south", "north"):
+            y = die.yMin() if edge == "south" else die.yMax() - depth
+            odb.dbBox.create(pin, layer, centre - half, y, centre + half, y + depth)
+        else:
+            x = die.xMin() if edge == "west" else die.xMax() - depth
+            odb.dbBox.create(pin, layer, x, centre - half, x + depth, centre + half)
+        pin.setPlacementStatus("FIRM")
+    return start + len(terms) * pitch
+
+
+def ports(prefixes):
+    chosen = []
+    for term in block.getBTerms():
+        if term.getSigType() in ("POWER", "GROUND"):
+            continue
+        if any(term.getName().startswith(prefix) for prefix in prefixes):
+            chosen.append(term)
+    return sorted(chosen, key=bus_key)
+
+
+# SLICE
+def floorplan_slice():
+    payload = instances_of("fakeram_256x128")
+    index = instances_of("fakeregfile_128x64")
+    assert len(payload) == 4 and len(index) == 2, "slice expects four payload and two index macros"
+
+    # The two halves of one bank share the address, so the bank is found by its address net
+    banks = {}
+    for inst in payload:
+        net = inst.findITerm("addr_in[0]").getNet()
+        banks.setdefault(net.getName() if net else inst.getName(), []).append(inst)
+    groups = sorted(banks.values(), key=lambda group: group[0].getName())
+    if len(groups) != 2:
+        groups = [payload[:2], payload[2:]]
+    west_bank, east_bank = groups
+
+    # Payload macros stand upright along the north edge. The two halves of a bank face each other
+    # across the bank's datapath column, where its address, write data and read data meet, and the
+    # two banks stand back to back.
+    macro_height = payload[0].getMaster().getHeight()
+    macro_width = payload[0].getMaster().getWidth()
+    column = to_dbu(16.0)
+    top = core.yMax()
+    y = core.yMin() + snap(top - core.yMin() - macro_height, row_height)
+    x = core.xMin()
+    columns = []
+    for bank in (west_bank, east_bank):
+        place(bank[0], x, y, "MY")
+        columns.append((x + macro_width, x + macro_width + column))
+        place(bank[1], x + macro_width + column, y, "R0")
+        x += 2 * macro_width + column
+
+    # Index macros stand beside the release logic, east of the payload, with pins facing east.
+    # The gap behind them is no wider than the tap halo, so no row is left without a tap.
+    index_height = index[0].getMaster().getHeight()
+    x += to_dbu(4.0)
+    y_index = y + macro_height - index_height
+    for inst in index:
+        place(inst, x, y_index, "MY")
+        y_index -= index_height + to_dbu(4.0)
+    print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
+
+    # Pins: the south edge, packed toward the east end so that mirrored copies meet at the
+    # die centre. Cell buses sit nearest the column and controls at the outer end.
+    groups = [ports(["egress_"]), ports(["xbar_"]), ports(["clk", "rst_n"]),
+              ports(["cfg_", "stat_", "scan_", "test_mode"])]
+    terms = [term for group in groups for term in group]
+    named = {term.getName() for term in terms}
+    rest = [term for term in block.getBTerms()
+            if term.getName() not in named and term.getSigType() not in ("POWER", "GROUND")]
+    terms += sorted(rest, key=bus_key)
+    pitch = to_dbu(0.144)
+    start = die.xMax() - to_dbu(2.0) - pitch * len(terms)
+    place_pins(terms, ["M5"], "south", start, pitch)
+    print(f"pins: {len(terms)} on M5 from x {to_um(start):.2f} to {to_um(start + pitch * len(terms)):.2f}")
+
+    # M6 bands for the top's routes: a third of the height, in evenly spaced bands
+    period = to_dbu(float(os.environ["M6_BAND_PERIOD"]))
+    height = to_dbu(float(os.environ["M6_BAND_HEIGHT"]))
+    m6 = db_tech.findLayer("M6")
+    y = core.yMin()
+    bands = 0
+    while y + height <= die.yMax():
+        odb.dbObstruction_create(block, m6, die.xMin(), y, die.xMax(), y + height)
+        y += period
+        bands += 1
+    print(f"M6 bands: {bands} of {to_um(height):.2f} um every {to_um(period):.2f} um")
+
+
+# TOP
+def floorplan_top():
+    slices = sorted([inst for inst in block.getInsts() if inst.getMaster().getName() == "rseq_slice"],
+                    key=lambda inst: inst.getName())
+    assert len(slices) == 4, "top expects four slices"
+    slice_width = slices[0].getMaster().getWidth()
+    slice_height = slices[0].getMaster().getHeight()
+    edge_column = to_dbu(float(os.environ["TOP_EDGE_COLUMN"]))
+    channel = to_dbu(float(os.environ["TOP_CHANNEL"]))
+    west_x = core.xMin() + edge_column
+    east_x = west_x + slice_width + channel
+    north_y = core.yMax() - slice_height
+    south_y = core.yMin()
+    corners = {
+        0: (west_x, north_y, "R0"),
+        1: (east_x, north_y, "MY"),
+        2: (west_x, south_y, "MX"),
+        3: (east_x, south_y, "R180"),
+    }
+    for number, inst in enumerate(slices):
+        x, y, orient = corners[number]
+        place(inst, snap(x, site_width), y, orient)
+    spine_bottom = south_y + slice_height
+    spine_top = north_y
+    print(f"spine: {to_um(spine_bottom):.2f} to {to_um(spine_top):.2f} um")
+
+    # VOQ macros: two rows in the spine, west of the crossbar, each macro mirrored so that its
+    # pins face east toward the crossbar at the spine centre
+    queues = instances_of("fakeregfile_64x64")
+    queue_width = queues[0].getMaster().getWidth()
+    queue_height = queues[0].getMaster().getHeight()
+    gap = to_dbu(10.0)
+    per_row = (len(queues) + 1) // 2
+    row_width = per_row * queue_width + (per_row - 1) * gap
+    centre = (die.xMin() + die.xMax()) // 2
+    x_start = snap(centre - to_dbu(14.0) - row_width, site_width)
+    rows = [spine_top - to_dbu(2.0) - queue_height, spine_bottom + to_dbu(2.0)]
+    rows = [snap(y - core.yMin(), row_height) + core.yMin() for y in rows]
+    for count, inst in enumerate(queues):
+        row = count // per_row
+        column = count % per_row
+        place(inst, x_start + column * (queue_width + gap), rows[row], "MY")
+
+    # Ports: plane links west, egress east, both on M4 and M6 within the spine's height and
+    # beside the edge columns; register port and clocks south in the channel, scan north.
+    plane = ports(["plane"])
+    egress = ports(["egress"])
+    span_bottom = die.yMin() + to_dbu(4.0)
+    span_top = die.yMax() - to_dbu(4.0)
+    for terms, edge in ((plane, "west"), (egress, "east")):
+        pitch = max(to_dbu(0.128), (span_top - span_bottom) // max(len(terms), 1))
+        place_pins(terms, ["M4", "M6"], edge, span_bottom, pitch)
+        print(f"pins: {len(terms)} {edge} on M4/M6 every {to_um(pitch):.3f} um")
+    channel_left = west_x + slice_width
+    south = ports(["clk", "rst_n", "reg_"])
+    north = ports(["scan_", "test_mode"])
+    for terms, edge in ((south, "south"), (north, "north")):
+        pitch = to_dbu(0.096)
+        width = pitch * len(terms)
+        start = centre - width // 2
+        place_pins(terms, ["M5", "M7"], edge, start, pitch)
+        print(f"pins: {len(terms)} {edge} on M5/M7 from {to_um(start):.2f}")
+    named = {term.getName() for group in (plane, egress, south, north) for term in group}
+    missing = [term.getName() for term in block.getBTerms()
+               if term.getName() not in named and term.getSigType() not in ("POWER", "GROUND")]
+    assert not missing, f"ports without a side: {missing}"
+
+
+if level == "rseq_slice":
+    floorplan_slice()
+else:
+    floorplan_top()
+
+design.writeDb(sys.argv[2])

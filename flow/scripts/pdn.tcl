@@ -1,0 +1,69 @@
+set_thread_count $::env(THREADS)
+set level $::env(LEVEL)
+set level_dir $::env(LEVEL_DIR)
+read_db $level_dir/floorplan.odb
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2 \
+  -halo_width_y 2
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+if {$level eq "rseq_slice"} {
+  # Straps top out on M6, where they are the slice's supply pins. The M6 pairs sit between the
+  # bands that the top keeps for its own routes, two pairs in every band period.
+  set period $::env(M6_BAND_PERIOD)
+  set band $::env(M6_BAND_HEIGHT)
+  set free [expr {$period - $band}]
+  define_pdn_grid -name core -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.312 -pitch $period \
+    -offset [expr {$band + 0.25 * $free - 0.944}]
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.312 -pitch $period \
+    -offset [expr {$band + 0.75 * $free - 0.944}]
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+} else {
+  # The top adds M7 to M9 over everything. M8 and M9 carry the bump feed and M7 reaches the
+  # slices' M6 supply pins.
+  define_pdn_grid -name core -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 2.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # The deck wants 45 nm between V6 cuts and pdngen's default array gives 34
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name slices -macro -cells rseq_slice -halo {0 0 0 0}
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+
+# MACRO GRID
+define_pdn_grid -name memories -macro -cells $::env(MACROS) \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $level_dir/pdn.odb

@@ -1,0 +1,43 @@
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set kit $::env(KIT_DIR)
+set level_dir $::env(LEVEL_DIR)
+set corner $::env(VIEW_CORNER)
+read_db $::env(VIEW_SOURCE)
+
+# LIBERTY
+# One corner a session, because with several loaded every view gets the slow clock-to-output
+set tag [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach file [lsort [glob $kit/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib]] {
+    if {[string match *_250407.lib $file]} {
+      continue
+    }
+    read_liberty $file
+  }
+}
+foreach macro $::env(MACROS) {
+  read_liberty $kit/$macro.lib
+}
+source flow/scripts/rc.tcl
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# TIMING MODEL
+# The model would count the clock port's driving cell into every arc, and the top drives the
+# pin from its own tree, so the clock is ideal here
+set_input_transition 0 [get_ports clk]
+write_timing_model -library_name rseq_slice_$corner $level_dir/rseq_slice_$corner.lib
+
+# ABSTRACT
+# The M6 bands are kept open in the abstract, so the top may route through them. Only the
+# band blockages are dropped, and only in this session.
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $level_dir/rseq_slice.lef
+}

@@ -1,0 +1,2180 @@
+`timescale 1ns/1ps
+
+module rseq_tb;
+
+  // SIZES AND LIMITS
+  localparam int NUM_SOURCES = 64;
+  localparam int SOURCES = 128;
+  localparam int VOQ_DEPTH = 16;
+  localparam int LATENCY_PLANNED = 12;
+  localparam int LATENCY_LIMIT = 13;
+  localparam int THROUGHPUT_TARGET = 3800;
+  localparam int LINK_LAG = 2;           // edges from link_up low to ready low
+  localparam int RESET_LAG = 3;          // edges from rst_n low to ready and egress valid low
+  localparam int RESET_RELEASE = 4;      // edges from the first edge with rst_n high to the top leaving reset
+  localparam real RESET_MIN_NS = 40.0;
+
+  // REGISTER MAP
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_PARAMS = 10'h001;
+  localparam logic [9:0] ADDR_TIMEOUT = 10'h002;
+  localparam logic [9:0] ADDR_FORCE = 10'h003;
+  localparam logic [9:0] ADDR_WATCHDOG = 10'h004;
+  localparam logic [9:0] ADDR_HOLDOFF = 10'h005;
+  localparam logic [9:0] ADDR_STATUS = 10'h006;
+  localparam logic [31:0] ID_VALUE = 32'h5253_0001;
+  localparam logic [31:0] PARAMS_VALUE = 32'h0000_4440;
+  localparam logic [31:0] TIMEOUT_RESET = 32'h0000_2008;
+  localparam logic [31:0] WATCHDOG_RESET = 32'd256;
+  localparam logic [31:0] HOLDOFF_RESET = 32'd64;
+
+  localparam int K_RELEASE = 0;
+  localparam int K_DUPLICATE = 1;
+  localparam int K_LATE = 2;
+  localparam int K_RANGE = 3;
+  localparam int K_SKIP = 4;
+  localparam int K_SKIPPED = 5;
+  localparam int K_PARK_FULL = 6;
+  localparam int K_ACCEPTED = 0;
+  localparam int K_LINK_DROP = 1;
+  localparam int K_WATCHDOG = 2;
+
+  localparam longint UNBOUNDED = 64'h0000_7fff_ffff_ffff;
+
+  function automatic logic [9:0] slice_counter(int slice, int k);
+    return 10'(10'h040 + 8 * slice + k);
+  endfunction
+
+  function automatic logic [9:0] plane_counter(int plane, int k);
+    return 10'(10'h080 + 4 * plane + k);
+  endfunction
+
+  // CLOCKS
+  real period_ns;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.888;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The odd phase keeps register clock edges off core clock edges at 0.888 ns.
+  initial begin
+    #1.701;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // DESIGN
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic [3:0] plane_valid = '0;
+  logic [3:0][255:0] plane_cell = '0;
+  logic [3:0] plane_link_up = 4'hf;
+  wire [3:0] plane_ready;
+  wire [3:0] plane_credit_valid;
+  wire [3:0][1:0] plane_credit_voq;
+  wire [3:0] plane_spray_mask;
+  wire [3:0] egress_valid;
+  wire [3:0][255:0] egress_cell;
+  logic [3:0] egress_ready_drive = '0;
+  wire [3:0] egress_ready = egress_ready_drive & {4{rst_n}};
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [9:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire [47:0] scan_out;
+
+  rseq_top dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .reg_clk             (reg_clk),
+    .reg_rst_n           (reg_rst_n),
+    .plane0_valid        (plane_valid[0]),
+    .plane0_cell         (plane_cell[0]),
+    .plane0_link_up      (plane_link_up[0]),
+    .plane0_ready        (plane_ready[0]),
+    .plane0_credit_valid (plane_credit_valid[0]),
+    .plane0_credit_voq   (plane_credit_voq[0]),
+    .plane1_valid        (plane_valid[1]),
+    .plane1_cell         (plane_cell[1]),
+    .plane1_link_up      (plane_link_up[1]),
+    .plane1_ready        (plane_ready[1]),
+    .plane1_credit_valid (plane_credit_valid[1]),
+    .plane1_credit_voq   (plane_credit_voq[1]),
+    .plane2_valid        (plane_valid[2]),
+    .plane2_cell         (plane_cell[2]),
+    .plane2_link_up      (plane_link_up[2]),
+    .plane2_ready        (plane_ready[2]),
+    .plane2_credit_valid (plane_credit_valid[2]),
+    .plane2_credit_voq   (plane_credit_voq[2]),
+    .plane3_valid        (plane_valid[3]),
+    .plane3_cell         (plane_cell[3]),
+    .plane3_link_up      (plane_link_up[3]),
+    .plane3_ready        (plane_ready[3]),
+    .plane3_credit_valid (plane_credit_valid[3]),
+    .plane3_credit_voq   (plane_credit_voq[3]),
+    .plane_spray_mask    (plane_spray_mask),
+    .egress0_valid       (egress_valid[0]),
+    .egress0_cell        (egress_cell[0]),
+    .egress0_ready       (egress_ready[0]),
+    .egress1_valid       (egress_valid[1]),
+    .egress1_cell        (egress_cell[1]),
+    .egress1_ready       (egress_ready[1]),
+    .egress2_valid       (egress_valid[2]),
+    .egress2_cell        (egress_cell[2]),
+    .egress2_ready       (egress_ready[2]),
+    .egress3_valid       (egress_valid[3]),
+    .egress3_cell        (egress_cell[3]),
+    .egress3_ready       (egress_ready[3]),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ack             (reg_ack),
+    .reg_rdata           (reg_rdata),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (48'd0),
+    .scan_out            (scan_out)
+  );
+
+  // RUN STATE
+  string test_name = "workload";
+  string phase = "start-up";
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  int errors = 0;
+  bit armed = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s (%s) cycle %0d: %s", test_name, phase, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // CELLS
+  typedef enum int {MUST, MAYBE, NEVER} outcome_t;
+
+  typedef struct {
+    logic [255:0] data;
+    outcome_t outcome;
+    int counter;                         // slice counter bumped on acceptance, -1 for none
+    bit generated;
+    bit one_shot;                        // dropped rather than retried when not taken
+  } offer_t;
+
+  typedef struct {
+    logic [255:0] data;
+    outcome_t outcome;
+    bit generated;
+    bit delivered;
+    longint accepted_at;
+    int plane;
+  } record_t;
+
+  typedef struct {
+    longint at;
+    int plane;
+    offer_t offer;
+  } timed_t;
+
+  function automatic int cell_source(logic [255:0] data);
+    return int'(data[255:249]);
+  endfunction
+
+  function automatic logic [11:0] cell_seq(logic [255:0] data);
+    return data[248:237];
+  endfunction
+
+  function automatic int cell_group(logic [255:0] data);
+    return int'(data[236:235]);
+  endfunction
+
+  function automatic int seq_distance(logic [11:0] later, logic [11:0] earlier);
+    logic [11:0] difference;
+    difference = later - earlier;
+    return int'(difference);
+  endfunction
+
+  function automatic logic [255:0] random_bits();
+    logic [255:0] bits;
+    for (int i = 0; i < 8; i++) bits[32*i +: 32] = $urandom;
+    return bits;
+  endfunction
+
+  function automatic logic [255:0] make_cell(int source, int group, logic [11:0] seq);
+    logic [255:0] data;
+    data = random_bits();
+    data[255:249] = 7'(source);
+    data[248:237] = seq;
+    data[236:235] = 2'(group);
+    return data;
+  endfunction
+
+  function automatic int log_key(int group, int source, logic [11:0] seq);
+    return (group * SOURCES + source) * 4096 + int'(seq);
+  endfunction
+
+  // SCOREBOARD
+  record_t sent [4][SOURCES][$];
+  logic [11:0] last_seq [4][SOURCES];
+  bit has_last [4][SOURCES];
+  bit synced [4][SOURCES];
+  logic [11:0] next_seq [4][SOURCES];
+  int outstanding [4][SOURCES];
+  int pending_must = 0;
+  int pending_directed = 0;
+  longint accepted_total [4];
+  longint discarded_total [4];
+  longint delivered_total [4];
+  longint accept_log [int];
+  longint deliver_log [int];
+  int last_latency = 0;
+  int latency_seen_max = 0;
+
+  // counter expectations, inclusive bounds
+  longint slice_low [4][7];
+  longint slice_high [4][7];
+  longint plane_low [4][3];
+  longint plane_high [4][3];
+
+  function automatic void bump_slice(int slice, int k, longint amount = 1);
+    slice_low[slice][k] += amount;
+    slice_high[slice][k] += amount;
+  endfunction
+
+  function automatic void bump_plane(int plane, int k, longint amount = 1);
+    plane_low[plane][k] += amount;
+    plane_high[plane][k] += amount;
+  endfunction
+
+  // Near a release a second copy counts as a duplicate or as late, so only the sum is exact.
+  function automatic void expect_either(int slice);
+    slice_high[slice][K_DUPLICATE]++;
+    slice_high[slice][K_LATE]++;
+    either_drop[slice]++;
+  endfunction
+
+  function automatic void clear_expectations();
+    for (int i = 0; i < 4; i++) begin
+      either_drop[i] = 0;
+      for (int k = 0; k < 7; k++) begin
+        slice_low[i][k] = 0;
+        slice_high[i][k] = 0;
+      end
+      for (int k = 0; k < 3; k++) begin
+        plane_low[i][k] = 0;
+        plane_high[i][k] = 0;
+      end
+    end
+  endfunction
+
+  // A cell transferred while link_up is low is discarded, so it is neither queued nor counted.
+  function automatic void discard(int plane, offer_t offer);
+    record_t record;
+    record.data = offer.data;
+    record.outcome = NEVER;
+    record.generated = offer.generated;
+    record.delivered = 1'b0;
+    record.accepted_at = cycle;
+    record.plane = plane;
+    sent[cell_group(offer.data)][cell_source(offer.data)].push_back(record);
+    discarded_total[plane]++;
+  endfunction
+
+  function automatic void accept(int plane, offer_t offer);
+    record_t record;
+    int group;
+    int source;
+    group = cell_group(offer.data);
+    source = cell_source(offer.data);
+    record.data = offer.data;
+    record.outcome = offer.outcome;
+    record.generated = offer.generated;
+    record.delivered = 1'b0;
+    record.accepted_at = cycle;
+    record.plane = plane;
+    if (source >= NUM_SOURCES) begin
+      record.outcome = NEVER;
+      bump_slice(group, K_RANGE);
+    end
+    if (offer.counter >= 0) bump_slice(group, offer.counter);
+    if (record.outcome == MUST) pending_must++;
+    if (record.outcome == MUST && !offer.generated) pending_directed++;
+    sent[group][source].push_back(record);
+    if (!offer.generated) accept_log[log_key(group, source, cell_seq(offer.data))] = cycle;
+    accepted_total[plane]++;
+    bump_plane(plane, K_ACCEPTED);
+  endfunction
+
+  function automatic void deliver(int port, logic [255:0] data);
+    int source;
+    logic [11:0] seq;
+    int found;
+    int distance;
+    bit seen_seq;
+    bit seen_delivered;
+    source = cell_source(data);
+    seq = cell_seq(data);
+    found = -1;
+    seen_seq = 1'b0;
+    seen_delivered = 1'b0;
+    delivered_total[port]++;
+    bump_slice(port, K_RELEASE);
+    if (cell_group(data) != port) begin
+      fail($sformatf("egress%0d carried a cell for group %0d (source %0d seq %0d)", port, cell_group(data), source, seq));
+      return;
+    end
+
+    for (int i = 0; i < sent[port][source].size(); i++) begin
+      if (!sent[port][source][i].delivered && sent[port][source][i].data == data) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      for (int i = 0; i < sent[port][source].size(); i++) begin
+        if (cell_seq(sent[port][source][i].data) == seq) begin
+          seen_seq = 1'b1;
+          if (sent[port][source][i].delivered) seen_delivered = 1'b1;
+        end
+      end
+      if (seen_delivered) fail($sformatf("egress%0d repeated source %0d seq %0d", port, source, seq));
+      else if (seen_seq) fail($sformatf("egress%0d source %0d seq %0d payload differs from the cell sent", port, source, seq));
+      else fail($sformatf("egress%0d delivered a cell never sent: source %0d seq %0d", port, source, seq));
+      return;
+    end
+
+    if (sent[port][source][found].outcome == NEVER)
+      fail($sformatf("egress%0d delivered source %0d seq %0d, which must be dropped", port, source, seq));
+    if (has_last[port][source]) begin
+      distance = seq_distance(seq, last_seq[port][source] + 12'd1);
+      if (distance >= 2048)
+        fail($sformatf("egress%0d source %0d seq %0d after seq %0d", port, source, seq, last_seq[port][source]));
+    end
+
+    // a lower sequence number still owed can never come now
+    for (int i = 0; i < sent[port][source].size(); i++) begin
+      if (i != found && !sent[port][source][i].delivered && sent[port][source][i].outcome == MUST) begin
+        distance = seq_distance(seq, cell_seq(sent[port][source][i].data));
+        if (distance >= 1 && distance < 2048) begin
+          fail($sformatf("egress%0d source %0d seq %0d passed over seq %0d, which was sent and must arrive",
+                         port, source, seq, cell_seq(sent[port][source][i].data)));
+          sent[port][source][i].outcome = NEVER;
+          pending_must--;
+          if (!sent[port][source][i].generated) pending_directed--;
+        end
+      end
+    end
+
+    sent[port][source][found].delivered = 1'b1;
+    if (sent[port][source][found].outcome == MUST) pending_must--;
+    if (sent[port][source][found].outcome == MUST && !sent[port][source][found].generated) pending_directed--;
+    if (sent[port][source][found].generated) outstanding[port][source]--;
+    else deliver_log[log_key(port, source, seq)] = cycle;
+    last_latency = int'(cycle - sent[port][source][found].accepted_at);
+    if (last_latency > latency_seen_max) latency_seen_max = last_latency;
+    synced[port][source] = 1'b1;
+    has_last[port][source] = 1'b1;
+    last_seq[port][source] = seq;
+    while (sent[port][source].size() > 0 && sent[port][source][0].delivered) void'(sent[port][source].pop_front());
+  endfunction
+
+  function automatic bit was_delivered(int group, int source, logic [11:0] seq);
+    return deliver_log.exists(log_key(group, source, seq));
+  endfunction
+
+  function automatic longint delivered_at(int group, int source, logic [11:0] seq);
+    if (!deliver_log.exists(log_key(group, source, seq))) return -1;
+    return deliver_log[log_key(group, source, seq)];
+  endfunction
+
+  function automatic longint accepted_at(int group, int source, logic [11:0] seq);
+    if (!accept_log.exists(log_key(group, source, seq))) return -1;
+    return accept_log[log_key(group, source, seq)];
+  endfunction
+
+  function automatic void report_missing();
+    int shown;
+    shown = 0;
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < SOURCES; s++)
+        for (int i = 0; i < sent[g][s].size(); i++)
+          if (!sent[g][s][i].delivered && sent[g][s][i].outcome == MUST && shown < 8) begin
+            $display("  missing: group %0d source %0d seq %0d accepted at cycle %0d on plane %0d", g, s,
+                     cell_seq(sent[g][s][i].data), sent[g][s][i].accepted_at, sent[g][s][i].plane);
+            shown++;
+          end
+  endfunction
+
+  // SENDER AND RECEIVER STATE
+  int credits [4][4];
+  offer_t offer [4];
+  bit offer_live [4];
+  bit offer_junk [4];
+  offer_t directed [4][$];
+  offer_t retry [$];
+  timed_t timed [$];
+  bit [3:0] plane_hold = '0;
+  int either_drop [4];                   // copies that may count as duplicate or late
+  int last_voq [4];
+  bit [3:0] credit_rotation = '0;
+  bit junk_on = 1'b1;
+  int since_ok [4];
+  int down_edges [4];
+  longint down_start [4];
+  int holdoff_start [4];
+  bit rise_pending [4];
+  longint last_credit_at [4][4];
+  bit down_by_reset [4];
+  bit ready_prev [4];
+  int rise_offset [2] = '{-1, -1};
+  int fall_lag [2] = '{-1, -1};
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+
+  bit gen_on = 1'b0;
+  int gen_load [4] = '{1000, 1000, 1000, 1000};
+  int gen_src_low = 0;
+  int gen_src_high = 47;
+  bit [3:0] gen_groups = 4'hf;
+  bit gen_pinned = 1'b0;
+
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_t;
+  ready_mode_t ready_mode [4] = '{READY_ALWAYS, READY_ALWAYS, READY_ALWAYS, READY_ALWAYS};
+  int ready_permille [4] = '{1000, 1000, 1000, 1000};
+  bit valid_prev [4];
+  bit taken_prev [4];
+  logic [255:0] cell_prev [4];
+
+  // register models
+  logic [3:0] force_model = '0;
+  int holdoff_model = 64;
+  bit force_settling = 1'b0;
+  bit mask_strict = 1'b1;
+  longint mask_fell_at [4];
+  longint mask_rose_at [4];
+  logic [3:0] mask_prev = '0;
+
+  function automatic void reset_models();
+    force_model = '0;
+    holdoff_model = int'(HOLDOFF_RESET);
+  endfunction
+
+  function automatic void clear_traffic_state();
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < SOURCES; s++) begin
+        sent[g][s].delete();
+        has_last[g][s] = 1'b0;
+        synced[g][s] = 1'b0;
+        outstanding[g][s] = 0;
+      end
+    for (int p = 0; p < 4; p++) directed[p].delete();
+    retry.delete();
+    timed.delete();
+    pending_must = 0;
+    pending_directed = 0;
+  endfunction
+
+  // GENERATOR
+  function automatic bit generate_cell(int plane, output offer_t generated);
+    int start;
+    int group;
+    int source;
+    start = $urandom_range(0, 3);
+    generated.outcome = MUST;
+    generated.counter = -1;
+    generated.generated = 1'b1;
+    generated.one_shot = 1'b0;
+    generated.data = '0;
+    for (int i = 0; i < 4; i++) begin
+      group = (start + i) % 4;
+      if (!gen_groups[group] || credits[plane][group] == 0) continue;
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        source = $urandom_range(gen_src_low, gen_src_high);
+        if (gen_pinned) begin
+          source = source - source % 4 + plane;
+          if (source > gen_src_high) continue;
+        end else if (outstanding[group][source] >= 8 || (!synced[group][source] && outstanding[group][source] != 0)) begin
+          continue;
+        end
+        generated.data = make_cell(source, group, next_seq[group][source]);
+        next_seq[group][source]++;
+        outstanding[group][source]++;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // PLANE LINKS
+  task automatic plane_step(int p);
+    bit link_ok;
+    bit ready;
+    bit live;
+    bit junk;
+    int group;
+    int kind;
+    int rise_at;
+    offer_t next_offer;
+    link_ok = rst_n && plane_link_up[p];
+    ready = plane_ready[p];
+    live = 1'b0;
+    junk = 1'b0;
+    next_offer.data = random_bits();
+    next_offer.outcome = MUST;
+    next_offer.counter = -1;
+    next_offer.generated = 1'b0;
+    next_offer.one_shot = 1'b0;
+
+    // transfer at this edge
+    if (armed && plane_valid[p] && ready) begin
+      if (offer_junk[p]) fail($sformatf("plane%0d took a cell while its link was in reset or hold-off", p));
+      else if (offer_live[p] && rst_n && !plane_link_up[p]) discard(p, offer[p]);
+      else if (offer_live[p] && rst_n) accept(p, offer[p]);
+    end else if (offer_live[p] && rst_n && !offer[p].one_shot) begin
+      if (offer[p].generated) retry.push_back(offer[p]);
+      else directed[p].push_front(offer[p]);
+    end
+
+    // link health
+    if (!link_ok) begin
+      if (since_ok[p] >= 0) begin
+        since_ok[p] = -1;
+        down_edges[p] = 0;
+        down_start[p] = cycle;
+        down_by_reset[p] = !rst_n;
+      end else begin
+        down_edges[p]++;
+      end
+      if (!rst_n) down_by_reset[p] = 1'b1;
+      rise_pending[p] = 1'b1;
+    end else begin
+      since_ok[p]++;
+      if (since_ok[p] == 0) holdoff_start[p] = holdoff_model;
+    end
+    kind = down_by_reset[p] ? 1 : 0;
+
+    // ready falls within LINK_LAG or RESET_LAG edges, even of a shorter drop, and rises exactly at the hold-off's end
+    rise_at = kind ? holdoff_start[p] + RESET_RELEASE : (holdoff_start[p] < 2 ? 2 : holdoff_start[p]);
+    if (armed) begin
+      if (!link_ok && cycle - down_start[p] >= (kind ? RESET_LAG : LINK_LAG) && ready)
+        fail($sformatf("plane%0d_ready high %0d cycles into a %s", p, cycle - down_start[p], kind ? "core reset" : "link drop"));
+      if (link_ok && rise_pending[p] && cycle - down_start[p] >= (kind ? RESET_LAG : LINK_LAG) && since_ok[p] < rise_at && ready)
+        fail($sformatf("plane%0d_ready high %0d cycles after the %s ended, expected low until %0d", p, since_ok[p],
+                       kind ? "core reset" : "link drop", rise_at));
+      if (link_ok && rise_pending[p] && ready && !ready_prev[p]) begin
+        rise_offset[kind] = since_ok[p] - holdoff_start[p];
+        if (since_ok[p] != rise_at)
+          fail($sformatf("plane%0d_ready rose %0d cycles after the %s ended, expected %0d", p, since_ok[p],
+                         kind ? "core reset" : "link drop", rise_at));
+        if (!plane_credit_valid[p]) fail($sformatf("plane%0d returned no credit in the cycle its ready rose", p));
+        rise_pending[p] = 1'b0;
+        credit_rotation[p] = kind;
+        last_voq[p] = -1;
+      end
+      if (link_ok && rise_pending[p] && !ready && since_ok[p] > rise_at)
+        fail($sformatf("plane%0d_ready still low %0d cycles after the %s ended, expected to rise at %0d", p, since_ok[p],
+                       kind ? "core reset" : "link drop", rise_at));
+      if (!ready && ready_prev[p] && kind == 0 && rise_pending[p]) fall_lag[0] = int'(cycle - down_start[p]);
+      if (plane_credit_valid[p] && !ready) fail($sformatf("plane%0d returned a credit while ready was low", p));
+    end
+    ready_prev[p] = ready;
+
+    // credits
+    if (!link_ok || !ready) begin
+      for (int v = 0; v < 4; v++) credits[p][v] = 0;
+    end else if (plane_credit_valid[p]) begin
+      if (credit_rotation[p] && last_voq[p] >= 0 && credits[p][0] < VOQ_DEPTH && credits[p][1] < VOQ_DEPTH &&
+          credits[p][2] < VOQ_DEPTH && credits[p][3] < VOQ_DEPTH && plane_credit_voq[p] != 2'(last_voq[p] + 1))
+        fail($sformatf("plane%0d returned a credit for VOQ %0d after VOQ %0d with all four owed", p, plane_credit_voq[p], last_voq[p]));
+      last_voq[p] = int'(plane_credit_voq[p]);
+      last_credit_at[p][plane_credit_voq[p]] = cycle;
+      credits[p][plane_credit_voq[p]]++;
+      if (credits[p][plane_credit_voq[p]] > VOQ_DEPTH)
+        fail($sformatf("plane%0d returned a credit beyond %0d for VOQ %0d", p, VOQ_DEPTH, plane_credit_voq[p]));
+    end
+
+    // next offer
+    if (link_ok && ready && !plane_hold[p]) begin
+      if (directed[p].size() != 0) begin
+        group = cell_group(directed[p][0].data);
+        if (credits[p][group] > 0) begin
+          next_offer = directed[p].pop_front();
+          live = 1'b1;
+        end
+      end else begin
+        for (int i = 0; i < retry.size(); i++) begin
+          if (credits[p][cell_group(retry[i].data)] > 0) begin
+            next_offer = retry[i];
+            retry.delete(i);
+            live = 1'b1;
+            break;
+          end
+        end
+        if (!live && gen_on && plane_spray_mask[p] && $urandom_range(0, 999) < gen_load[p])
+          live = generate_cell(p, next_offer);
+      end
+      if (live) begin
+        credits[p][cell_group(next_offer.data)]--;
+        credit_rotation[p] = 1'b0;
+      end
+    end else if (armed && junk_on && !ready && (!link_ok || since_ok[p] + 3 < holdoff_start[p])) begin
+      junk = 1'b1;
+    end
+    offer[p] = next_offer;
+    offer_live[p] = live;
+    offer_junk[p] = junk;
+    plane_valid[p] <= live || junk;
+    plane_cell[p] <= next_offer.data;
+  endtask
+
+  // EGRESS PORTS
+  task automatic egress_step(int e);
+    bit ready_next;
+    if (armed && rst_n && rst_high_edges > 2 && valid_prev[e] && !taken_prev[e]) begin
+      if (!egress_valid[e]) fail($sformatf("egress%0d_valid fell before the cell was taken", e));
+      else if (egress_cell[e] != cell_prev[e]) fail($sformatf("egress%0d_cell changed while waiting for ready", e));
+    end
+    if (armed && !rst_n && rst_low_edges > RESET_LAG && egress_valid[e])
+      fail($sformatf("egress%0d_valid high during core reset", e));
+    if (armed && egress_valid[e] && egress_ready[e] && rst_n) deliver(e, egress_cell[e]);
+    valid_prev[e] = egress_valid[e];
+    taken_prev[e] = egress_ready[e];
+    cell_prev[e] = egress_cell[e];
+    case (ready_mode[e])
+      READY_ALWAYS: ready_next = 1'b1;
+      READY_NEVER: ready_next = 1'b0;
+      default: ready_next = $urandom_range(0, 999) < ready_permille[e];
+    endcase
+    egress_ready_drive[e] <= ready_next;
+  endtask
+
+  // SPRAY MASK
+  task automatic mask_step();
+    bit expected;
+    for (int p = 0; p < 4; p++) begin
+      if (armed && plane_spray_mask[p] && !plane_ready[p]) fail($sformatf("plane_spray_mask[%0d] high while plane%0d_ready is low", p, p));
+      if (armed && !force_settling) begin
+        expected = plane_ready[p] && !force_model[p];
+        if (mask_strict && plane_spray_mask[p] != expected)
+          fail($sformatf("plane_spray_mask[%0d] is %0b, expected %0b (ready %0b, PLANE_FORCE %04b)", p,
+                         plane_spray_mask[p], expected, plane_ready[p], force_model));
+        if (plane_spray_mask[p] && force_model[p]) fail($sformatf("plane_spray_mask[%0d] high while forced out", p));
+      end
+      if (mask_prev[p] && !plane_spray_mask[p]) mask_fell_at[p] = cycle;
+      if (!mask_prev[p] && plane_spray_mask[p]) mask_rose_at[p] = cycle;
+    end
+    mask_prev = plane_spray_mask;
+  endtask
+
+  // CORE CLOCK
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (rst_n) begin
+      rst_high_edges++;
+      rst_low_edges = 0;
+    end else begin
+      rst_low_edges++;
+      rst_high_edges = 0;
+    end
+    for (int i = 0; i < timed.size(); i++) begin
+      if (timed[i].at <= cycle) begin
+        directed[timed[i].plane].push_back(timed[i].offer);
+        timed.delete(i);
+        i--;
+      end
+    end
+    for (int p = 0; p < 4; p++) plane_step(p);
+    for (int e = 0; e < 4; e++) egress_step(e);
+    mask_step();
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run not finished after %0d cycles", cycle_limit));
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  bit ack_prev = 1'b0;
+  bit req_prev = 1'b0;
+  logic [31:0] rdata_at_ack = '0;
+  bit reg_reset_seen = 1'b0;
+  bit reg_armed = 1'b0;
+  realtime rst_fell_at = 0.0;
+  int reg_reset_edges = 0;
+
+  always @(negedge reg_rst_n) reg_reset_seen = 1'b1;
+  always @(negedge rst_n) rst_fell_at = $realtime;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) reg_reset_edges++;
+    else reg_reset_edges = 0;
+    if (reg_armed) begin
+      if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high during reg_rst_n");
+      if (reg_ack && !ack_prev && reg_rst_n && !reg_reset_seen) begin
+        if (!req_prev) fail("reg_ack rose without reg_req");
+        if (!rst_n && $realtime - rst_fell_at > 30.0) fail("reg_ack rose while the core was in reset");
+        if (reg_write && reg_rdata != '0) fail($sformatf("reg_rdata %08h on a write", reg_rdata));
+        rdata_at_ack = reg_rdata;
+      end
+      if (reg_ack && ack_prev && reg_rdata != rdata_at_ack) fail("reg_rdata changed while reg_ack was high");
+      if (!reg_ack && reg_rdata != '0) fail($sformatf("reg_rdata %08h while reg_ack was low", reg_rdata));
+      if (!reg_ack && ack_prev && req_prev && !reg_reset_seen) fail("reg_ack fell while reg_req was high");
+    end
+    ack_prev = reg_ack;
+    req_prev = reg_req;
+    reg_reset_seen = !reg_rst_n;
+  end
+
+  // REGISTER HOST
+  event request_raised;
+  longint request_cycle = 0;
+  longint ack_cycle = 0;
+  realtime ack_time = 0.0;
+
+  // The host drives on the falling edge of reg_clk. It drops the request when reg_rst_n is seen, as a host
+  // in the same reset domain would. An immediate access raises the request at once, for the first cycle
+  // after a reset ends.
+  task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit completed, input bit immediate = 1'b0);
+    int waited;
+    completed = 1'b0;
+    rdata = '0;
+    if (immediate) begin
+      reg_addr = address;
+      reg_write = write;
+      reg_wdata = data;
+      reg_req = 1'b1;
+    end else begin
+      @(negedge reg_clk);
+      waited = 0;
+      while (!reg_rst_n || reg_ack) begin
+        @(negedge reg_clk);
+        if (++waited > 4000) begin
+          fail("register port not idle");
+          return;
+        end
+      end
+      reg_addr = address;
+      reg_write = write;
+      reg_wdata = data;
+      reg_req = 1'b1;
+    end
+    request_cycle = cycle;
+    -> request_raised;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack) break;
+      if (++waited > 4000) begin
+        fail($sformatf("no reg_ack for address %03h", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    ack_cycle = cycle;
+    ack_time = $realtime;
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) return;
+      if (!reg_ack) break;
+      if (++waited > 4000) begin
+        fail("reg_ack stuck high");
+        return;
+      end
+    end
+    completed = 1'b1;
+  endtask
+
+  function automatic void note_write(logic [9:0] address, logic [31:0] data);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 7; k++)
+        if (address == slice_counter(s, k)) begin
+          slice_low[s][k] = longint'(data);
+          slice_high[s][k] = longint'(data);
+        end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++)
+        if (address == plane_counter(p, k)) begin
+          plane_low[p][k] = longint'(data);
+          plane_high[p][k] = longint'(data);
+        end
+    if (address == ADDR_HOLDOFF) holdoff_model = int'(data[15:0]);
+  endfunction
+
+  task automatic reg_wr(logic [9:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit completed;
+    if (address == ADDR_FORCE) force_settling = 1'b1;
+    reg_access(1'b1, address, data, rdata, completed);
+    if (!completed) fail($sformatf("write of %03h not completed", address));
+    note_write(address, data);
+    if (address == ADDR_FORCE) begin
+      force_model = data[3:0];
+      force_settling = 1'b0;
+    end
+  endtask
+
+  task automatic reg_rd(logic [9:0] address, output logic [31:0] data);
+    bit completed;
+    reg_access(1'b0, address, '0, data, completed);
+    if (!completed) fail($sformatf("read of %03h not completed", address));
+  endtask
+
+  task automatic reg_expect(logic [9:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_rd(address, data);
+    if (data !== expected) fail($sformatf("%s (%03h) read %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  function automatic bit counter_matches(logic [31:0] value, longint low, longint high);
+    longint above;
+    if (high - low >= 64'h8000_0000) return longint'(value) >= low;
+    above = (longint'(value) - low) & 64'hffff_ffff;
+    return above <= high - low;
+  endfunction
+
+  task automatic check_counters(string tag);
+    logic [31:0] value;
+    logic [31:0] copies;
+    string names [7] = '{"released", "duplicate", "late", "range", "skip", "skipped", "park-full"};
+    string plane_names [3] = '{"accepted", "link-drop", "watchdog"};
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 7; k++) begin
+        reg_rd(slice_counter(s, k), value);
+        if (!counter_matches(value, slice_low[s][k], slice_high[s][k]))
+          fail($sformatf("%s: slice %0d %s counter %0d, expected %0d..%0d", tag, s, names[k], value,
+                         slice_low[s][k], slice_high[s][k]));
+        if (k == K_DUPLICATE) copies = value;
+        if (k == K_LATE && 32'(copies + value) != 32'(slice_low[s][K_DUPLICATE] + slice_low[s][K_LATE] + either_drop[s]))
+          fail($sformatf("%s: slice %0d duplicate and late counters add to %0d, expected %0d", tag, s, copies + value,
+                         slice_low[s][K_DUPLICATE] + slice_low[s][K_LATE] + either_drop[s]));
+      end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 3; k++) begin
+        reg_rd(plane_counter(p, k), value);
+        if (!counter_matches(value, plane_low[p][k], plane_high[p][k]))
+          fail($sformatf("%s: plane %0d %s counter %0d, expected %0d..%0d", tag, p, plane_names[k], value,
+                         plane_low[p][k], plane_high[p][k]));
+      end
+  endtask
+
+  // SEQUENCE HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic [11:0] take_seq(int group, int source);
+    logic [11:0] seq;
+    seq = next_seq[group][source];
+    next_seq[group][source]++;
+    return seq;
+  endfunction
+
+  function automatic offer_t directed_offer(logic [255:0] data, outcome_t outcome, int counter, bit one_shot);
+    offer_t result;
+    result.data = data;
+    result.outcome = outcome;
+    result.counter = counter;
+    result.generated = 1'b0;
+    result.one_shot = one_shot;
+    return result;
+  endfunction
+
+  task automatic send(int plane, logic [255:0] data, outcome_t outcome = MUST, int counter = -1, bit one_shot = 1'b0);
+    directed[plane].push_back(directed_offer(data, outcome, counter, one_shot));
+  endtask
+
+  task automatic send_seq(int plane, int group, int source, logic [11:0] seq, outcome_t outcome = MUST, int counter = -1);
+    send(plane, make_cell(source, group, seq), outcome, counter);
+  endtask
+
+  task automatic send_at(longint at, int plane, logic [255:0] data, outcome_t outcome = MUST, int counter = -1);
+    timed_t item;
+    item.at = at;
+    item.plane = plane;
+    item.offer = directed_offer(data, outcome, counter, 1'b0);
+    timed.push_back(item);
+  endtask
+
+  function automatic bit sender_idle();
+    if (timed.size() != 0 || retry.size() != 0) return 1'b0;
+    for (int p = 0; p < 4; p++) if (directed[p].size() != 0 || offer_live[p]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit directed_idle();
+    if (timed.size() != 0 || pending_directed != 0) return 1'b0;
+    for (int p = 0; p < 4; p++) if (directed[p].size() != 0 || (offer_live[p] && !offer[p].generated)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // While background traffic runs, only the directed cells are waited for.
+  task automatic wait_quiet(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (gen_on ? !directed_idle() : (pending_must != 0 || !sender_idle())) begin
+      cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("%0d cells not delivered within %0d cycles", gen_on ? pending_directed : pending_must, limit));
+        report_missing();
+        break;
+      end
+    end
+    cycles(30);
+  endtask
+
+  task automatic wait_voq_full(int group, string what);
+    int waited;
+    bit full;
+    waited = 0;
+    do begin
+      cycles(1);
+      full = 1'b1;
+      for (int p = 0; p < 4; p++) if (credits[p][group] != 0 || cycle - last_credit_at[p][group] < 60) full = 1'b0;
+      if (++waited > 6000) begin
+        fail({"set-up: ", what});
+        full = 1'b1;
+      end
+    end while (!full);
+  endtask
+
+  task automatic wait_sent(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!sender_idle()) begin
+      cycles(1);
+      if (++waited > limit) begin
+        fail("directed cells not accepted");
+        break;
+      end
+    end
+  endtask
+
+  task automatic sync_source(int plane, int group, int source);
+    send_seq(plane, group, source, take_seq(group, source));
+    wait_quiet();
+  endtask
+
+  task automatic traffic(int low, int high, int load, bit [3:0] groups, bit pinned = 1'b0);
+    gen_src_low = low;
+    gen_src_high = high;
+    for (int p = 0; p < 4; p++) gen_load[p] = load;
+    gen_groups = groups;
+    gen_pinned = pinned;
+    gen_on = 1'b1;
+  endtask
+
+  task automatic set_ready(int port, ready_mode_t mode, int permille = 1000);
+    ready_mode[port] = mode;
+    ready_permille[port] = permille;
+  endtask
+
+  task automatic wait_links_ready(int limit = 600);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      cycles(1);
+      done = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (plane_link_up[p] && rst_n) begin
+          if (!plane_ready[p]) done = 1'b0;
+          for (int v = 0; v < 4; v++) if (credits[p][v] != VOQ_DEPTH && !offer_live[p]) done = 1'b0;
+        end
+      if (++waited > limit) begin
+        fail("planes not ready with all credits after reset");
+        done = 1'b1;
+      end
+    end while (!done);
+  endtask
+
+  task automatic check_credits_full(string tag);
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < 4; v++)
+        if (plane_link_up[p] && credits[p][v] != VOQ_DEPTH)
+          fail($sformatf("%s: plane %0d holds %0d credits for VOQ %0d at rest, expected %0d", tag, p, credits[p][v], v, VOQ_DEPTH));
+  endtask
+
+  function automatic longint total_delivered();
+    return delivered_total[0] + delivered_total[1] + delivered_total[2] + delivered_total[3];
+  endfunction
+
+  // RESETS
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    clear_traffic_state();
+    clear_expectations();
+    reset_models();
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    assert_core_reset();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(real length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_up();
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < SOURCES; s++) next_seq[g][s] = 12'($urandom);
+    for (int p = 0; p < 4; p++) begin
+      since_ok[p] = -1;
+      down_edges[p] = 0;
+      down_start[p] = 0;
+      holdoff_start[p] = int'(HOLDOFF_RESET);
+      rise_pending[p] = 1'b1;
+      down_by_reset[p] = 1'b1;
+    end
+    assert_core_reset();
+    reg_rst_n = 1'b0;
+    cycles(RESET_LAG + 2);
+    armed = 1'b1;
+    #(50.0);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    reg_armed = 1'b1;
+    wait_links_ready();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint first;
+    longint cells;
+    longint figure;
+    int window;
+    window = 4000;
+    traffic(0, NUM_SOURCES - 1, 1000, 4'hf);
+    cycles(1500);
+    first = total_delivered();
+    cycles(window);
+    cells = total_delivered() - first;
+    figure = cells * 1000 / window;
+    $display("FIGURE cells_per_kcycle %0d", figure);
+    if (figure < THROUGHPUT_TARGET) fail($sformatf("%0d cells per 1000 cycles, target %0d", figure, THROUGHPUT_TARGET));
+    gen_on = 1'b0;
+    wait_quiet();
+    check_credits_full("workload");
+    check_counters("workload");
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int first;
+    int source;
+    longint previous;
+    logic [11:0] seq [8];
+    reg_wr(ADDR_WATCHDOG, 0);
+    cycles(20);
+
+    // one cell with empty queues
+    phase = "one cell with empty queues";
+    send_seq(0, 0, 5, take_seq(0, 5));
+    wait_quiet();
+    first = last_latency;
+    $display("FIGURE latency_cycles %0d", first);
+    if (first > LATENCY_LIMIT) fail($sformatf("latency %0d cycles, limit %0d", first, LATENCY_LIMIT));
+    if (first != LATENCY_PLANNED) fail($sformatf("latency %0d cycles, planned %0d", first, LATENCY_PLANNED));
+
+    // every plane to every port
+    phase = "every plane to every port";
+    for (int e = 0; e < 4; e++) sync_source(e, e, 9);
+    for (int p = 0; p < 4; p++)
+      for (int e = 0; e < 4; e++) begin
+        send_seq(p, e, 9, take_seq(e, 9));
+        wait_quiet();
+        if (last_latency != first) fail($sformatf("plane%0d to egress%0d took %0d cycles, first cell %0d", p, e, last_latency, first));
+      end
+
+    // one source advancing every cycle
+    phase = "one source advancing every cycle";
+    for (int i = 0; i < 8; i++) begin
+      seq[i] = take_seq(2, 9);
+      send_seq(1, 2, 9, seq[i]);
+    end
+    wait_quiet();
+    for (int i = 0; i < 8; i++) begin
+      if (delivered_at(2, 9, seq[i]) - accepted_at(2, 9, seq[i]) != first)
+        fail($sformatf("back-to-back cell %0d took %0d cycles", i, delivered_at(2, 9, seq[i]) - accepted_at(2, 9, seq[i])));
+      if (i > 0 && delivered_at(2, 9, seq[i]) != delivered_at(2, 9, seq[i - 1]) + 1)
+        fail($sformatf("back-to-back cell %0d left %0d cycles after the one before", i,
+                       delivered_at(2, 9, seq[i]) - delivered_at(2, 9, seq[i - 1])));
+    end
+
+    // four planes to four ports in one cycle
+    phase = "four planes to four ports in one cycle";
+    for (int p = 0; p < 4; p++) send_seq(p, 3 - p, 9, take_seq(3 - p, 9));
+    wait_quiet();
+    for (int p = 0; p < 4; p++) begin
+      source = 9;
+      if (delivered_at(3 - p, source, next_seq[3 - p][source] - 1) - accepted_at(3 - p, source, next_seq[3 - p][source] - 1) != first)
+        fail($sformatf("plane%0d with three other planes busy took %0d cycles", p,
+                       delivered_at(3 - p, source, next_seq[3 - p][source] - 1) - accepted_at(3 - p, source, next_seq[3 - p][source] - 1)));
+    end
+
+    // a source's cells on four planes to one port
+    phase = "a source's cells on four planes to one port";
+    for (int r = 0; r < 6; r++) begin
+      for (int p = 0; p < 4; p++) begin
+        seq[p] = take_seq(1, 9);
+        send_seq((p + r) % 4, 1, 9, seq[p]);
+      end
+      wait_quiet();
+      previous = delivered_at(1, 9, seq[0]);
+      for (int p = 1; p < 4; p++) begin
+        if (delivered_at(1, 9, seq[p]) != previous + 1) fail("a source's cells from four planes did not leave on successive cycles");
+        previous = delivered_at(1, 9, seq[p]);
+      end
+    end
+
+    // a held cell waits on a stopped port
+    phase = "a held cell waits on a stopped port";
+    set_ready(2, READY_NEVER);
+    send_seq(3, 2, 9, take_seq(2, 9));
+    cycles(40);
+    set_ready(2, READY_RANDOM, 300);
+    for (int i = 0; i < 20; i++) send_seq(i % 4, 2, 9, take_seq(2, 9));
+    wait_quiet();
+    set_ready(2, READY_ALWAYS);
+    check_credits_full("latency");
+    check_counters("latency");
+  endtask
+
+  // PLANE FAILURE AND RECOVERY
+  task automatic link_drop(int p, int down_cycles);
+    plane_hold[p] = 1'b1;
+    cycles(3);
+    plane_link_up[p] = 1'b0;
+    if (rst_n) bump_plane(p, K_LINK_DROP);
+    cycles(down_cycles);
+    plane_link_up[p] = 1'b1;
+    plane_hold[p] = 1'b0;
+  endtask
+
+  task automatic wait_plane_ready(int p);
+    int waited;
+    waited = 0;
+    while (!plane_ready[p]) begin
+      cycles(1);
+      if (++waited > holdoff_model + 200) begin
+        fail($sformatf("plane%0d_ready did not return", p));
+        break;
+      end
+    end
+  endtask
+
+  // A cell transferred in the last cycle with link_up high is kept and counted. One transferred in the
+  // first cycle with link_up low, while ready has not fallen yet, is discarded.
+  task automatic link_drop_with_cells(int p);
+    int group;
+    longint accepted;
+    plane_hold[p] = 1'b1;
+    cycles(3);
+    group = 0;
+    for (int v = 3; v >= 0; v--) if (credits[p][v] > 1) group = v;
+    send(p, make_cell(63, group, take_seq(group, 63)), MUST, -1, 1'b1);
+    accepted = accepted_total[p];
+    plane_hold[p] = 1'b0;
+    cycles(1);
+    send(p, make_cell(62, group, take_seq(group, 62)), NEVER, -1, 1'b1);
+    cycles(1);
+    plane_hold[p] = 1'b1;
+    plane_link_up[p] = 1'b0;
+    bump_plane(p, K_LINK_DROP);
+    if (accepted_total[p] != accepted + 1) fail("set-up: the cell before the link drop was not taken");
+    cycles(1);
+    if (discarded_total[p] != 1) fail("set-up: no cell was transferred in the first cycle of the link drop");
+    cycles(12);
+    plane_link_up[p] = 1'b1;
+    plane_hold[p] = 1'b0;
+  endtask
+
+  task automatic send_plane_cells(int p, int count, int source);
+    for (int i = 0; i < count; i++) send_seq(p, i % 4, source, take_seq(i % 4, source));
+    wait_quiet();
+  endtask
+
+  task automatic wait_mask(logic [3:0] expected, int limit, string what);
+    int waited;
+    waited = 0;
+    while (plane_spray_mask != expected) begin
+      cycles(1);
+      if (++waited > limit) begin
+        fail($sformatf("%s: plane_spray_mask %04b, expected %04b", what, plane_spray_mask, expected));
+        break;
+      end
+    end
+    cycles(1);
+  endtask
+
+  // Planes 1 to 3 start the round with counts of start_count, so each must leave the mask on exactly
+  // the cell from plane 0 that takes its count past WATCHDOG (20).
+  task automatic watchdog_round(int holdoff, int start_count [4], ref int rejoin_offset);
+    logic [3:0] expected;
+    int offset;
+    reg_wr(ADDR_HOLDOFF, holdoff);
+    mask_strict = 1'b0;
+    for (int k = 1; k <= 21; k++) begin
+      send_plane_cells(0, 1, 50);
+      expected = 4'b0001;
+      for (int p = 1; p < 4; p++) if (start_count[p] + k <= 20) expected[p] = 1'b1;
+      if (plane_spray_mask != expected)
+        fail($sformatf("plane_spray_mask %04b after %0d cells from plane 0 alone, expected %04b", plane_spray_mask, k, expected));
+    end
+    for (int p = 1; p < 4; p++) bump_plane(p, K_WATCHDOG);
+    if (plane_ready != 4'hf) fail("a plane removed by the watchdog dropped its ready");
+    reg_expect(ADDR_STATUS, 32'h0000_e1ff, "PLANE_STATUS with planes 1 to 3 removed");
+
+    // a removed plane still takes cells
+    phase = "a removed plane still takes cells";
+    send_plane_cells(2, 1, 51);
+    wait_mask(4'b1111, holdoff + 40, "planes not readmitted after the hold-off");
+    for (int p = 1; p < 4; p++) begin
+      offset = int'(mask_rose_at[p] - mask_fell_at[p]) - holdoff + 1;
+      if (offset != 0)
+        fail($sformatf("plane %0d rejoined %0d cycles after its removal, HOLDOFF %0d", p, mask_rose_at[p] - mask_fell_at[p], holdoff));
+      rejoin_offset = offset;
+    end
+    mask_strict = 1'b1;
+    reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS after rejoining");
+  endtask
+
+  task automatic test_plane_fail();
+    int rejoin_offset;
+    int drop_plane [5] = '{1, 3, 1, 0, 2};
+    int drop_length [5] = '{20, 5, 100, 1, 50};
+    int drop_holdoff [5] = '{40, 40, 40, 17, 90};
+    rejoin_offset = -1;
+    reg_wr(ADDR_WATCHDOG, 0);
+
+    // drops under traffic
+    phase = "drops under traffic";
+    traffic(0, 47, 900, 4'hf);
+    cycles(200);
+    for (int i = 0; i < 5; i++) begin
+      if (drop_holdoff[i] != holdoff_model) reg_wr(ADDR_HOLDOFF, drop_holdoff[i]);
+      link_drop(drop_plane[i], drop_length[i]);
+      wait_plane_ready(drop_plane[i]);
+      cycles(150);
+    end
+    phase = "cells in the cycles around a link drop";
+    link_drop_with_cells(3);
+    wait_plane_ready(3);
+    cycles(150);
+    gen_on = 1'b0;
+    wait_quiet();
+    check_credits_full("after link drops");
+
+    // a drop with a full VOQ returns credits for free entries only
+    phase = "a drop with a full VOQ returns credits for free entries only";
+    set_ready(0, READY_NEVER);
+    traffic(0, 47, 1000, 4'b0001, 1'b1);
+    slice_low[0][K_PARK_FULL] += 1;
+    slice_high[0][K_PARK_FULL] = UNBOUNDED;
+    wait_voq_full(0, "VOQ 0 did not fill with egress0 stopped");
+    gen_on = 1'b0;
+    cycles(20);
+    link_drop(1, 10);
+    wait_plane_ready(1);
+    cycles(100);
+    if (credits[1][0] != 0 || credits[1][1] != VOQ_DEPTH || credits[1][2] != VOQ_DEPTH || credits[1][3] != VOQ_DEPTH)
+      fail($sformatf("plane 1 got credits %0d %0d %0d %0d after a drop with VOQ 0 full, expected 0 16 16 16",
+                     credits[1][0], credits[1][1], credits[1][2], credits[1][3]));
+    set_ready(0, READY_ALWAYS);
+    gen_pinned = 1'b0;
+    wait_quiet();
+    check_credits_full("after the drop with a full VOQ");
+
+    // forced planes
+    phase = "forced planes";
+    traffic(0, 47, 800, 4'hf);
+    cycles(100);
+    reg_wr(ADDR_FORCE, 4'b0100);
+    cycles(100);
+    send_plane_cells(2, 2, 52);
+    reg_expect(ADDR_STATUS, 32'h0000_0bff, "PLANE_STATUS with plane 2 forced out");
+    reg_wr(ADDR_FORCE, 4'b1111);
+    cycles(50);
+    reg_expect(ADDR_STATUS, 32'h0000_00ff, "PLANE_STATUS with every plane forced out");
+    reg_wr(ADDR_FORCE, 4'b0000);
+    cycles(100);
+    gen_on = 1'b0;
+    wait_quiet();
+
+    // an idle fabric keeps its planes
+    phase = "an idle fabric keeps its planes";
+    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, 54);
+    reg_wr(ADDR_WATCHDOG, 4);
+    cycles(2000);
+    for (int i = 0; i < 40; i++) begin
+      send_seq(i % 4, (i / 4) % 4, 53, take_seq((i / 4) % 4, 53));
+      cycles(10);
+    end
+    wait_quiet();
+
+    // a silent plane is removed only while others deliver, and rejoins on trial
+    phase = "a silent plane is removed only while others deliver, and rejoins on trial";
+    reg_wr(ADDR_WATCHDOG, 20);
+    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, 54);
+    watchdog_round(300, '{0, 2, 1, 0}, rejoin_offset);
+    phase = "a readmitted plane starts from zero";
+    watchdog_round(120, '{0, 0, 0, 0}, rejoin_offset);
+
+    // the last plane of the mask stays
+    phase = "the last plane of the mask stays";
+    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, 54);
+    reg_wr(ADDR_HOLDOFF, 100);
+    reg_wr(ADDR_FORCE, 4'b1110);
+    send_plane_cells(1, 40, 55);
+    cycles(100);
+    mask_strict = 1'b0;
+    reg_wr(ADDR_FORCE, 4'b1100);
+    wait_mask(4'b0010, 10, "a kept plane not removed when another plane rejoined");
+    bump_plane(0, K_WATCHDOG);
+    wait_mask(4'b0011, 110, "plane 0 not readmitted");
+    if (mask_rose_at[0] - mask_fell_at[0] != 99) fail($sformatf("plane 0 rejoined %0d cycles after its removal, HOLDOFF 100", mask_rose_at[0] - mask_fell_at[0]));
+    mask_strict = 1'b1;
+    send_plane_cells(0, 1, 55);
+    reg_wr(ADDR_FORCE, 4'b0000);
+    cycles(100);
+
+    // WATCHDOG 0 turns the watchdog off
+    phase = "WATCHDOG 0 turns the watchdog off";
+    reg_wr(ADDR_WATCHDOG, 0);
+    send_plane_cells(0, 30, 56);
+    cycles(50);
+
+    check_credits_full("plane failure");
+    check_counters("plane failure");
+    $display("watchdog rejoin at HOLDOFF+%0d", rejoin_offset);
+  endtask
+
+  // LOST CELLS, TIMEOUT AND SKIP
+  localparam int TICK = 64;
+  localparam int TICKS = 3;
+
+  task automatic check_skip_time(string what, longint waited, int ticks);
+    if (waited <= longint'(ticks * TICK) || waited > longint'((ticks + 3) * TICK + 200))
+      fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, TICK));
+  endtask
+
+  task automatic test_timeout();
+    logic [11:0] base;
+    logic [11:0] late_seq [24];
+    logic [11:0] stored_seq [24];
+    longint sent_offset [24];
+    longint skip_wait [24];
+    longint start;
+    longint second_start;
+    int arrived;
+    int dropped;
+    reg_wr(ADDR_WATCHDOG, 0);
+    reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);     // TICK_SHIFT below log2(NUM_SOURCES) gives 64 cycles a tick
+    traffic(0, 39, 300, 4'b1110);
+
+    // a lost cell with its successors out of order, then a second gap
+    phase = "a lost cell with its successors out of order, then a second gap";
+    sync_source(0, 0, 40);
+    base = take_seq(0, 40);
+    void'(take_seq(0, 40));
+    void'(take_seq(0, 40));
+    send_seq(1, 0, 40, base + 2);
+    cycles(4);
+    send_seq(2, 0, 40, base + 1);
+    bump_slice(0, K_SKIP);
+    bump_slice(0, K_SKIPPED);
+    wait_quiet(2000);
+    check_skip_time("first gap", delivered_at(0, 40, base + 1) - accepted_at(0, 40, base + 2), TICKS);
+    if (delivered_at(0, 40, base + 2) != delivered_at(0, 40, base + 1) + 1) fail("cells after a skip not released in turn");
+
+    base = take_seq(0, 40);
+    for (int i = 1; i < 4; i++) void'(take_seq(0, 40));
+    send_seq(1, 0, 40, base + 3);
+    send_seq(2, 0, 40, base + 1);
+    bump_slice(0, K_SKIP, 2);
+    bump_slice(0, K_SKIPPED, 2);
+    wait_quiet(3000);
+    second_start = delivered_at(0, 40, base + 1);
+    if (delivered_at(0, 40, base + 3) - second_start < longint'(TICKS * TICK))
+      fail($sformatf("second gap skipped %0d cycles after the first, timeout %0d cycles", delivered_at(0, 40, base + 3) - second_start, TICKS * TICK));
+
+    // arrival in the skip cycle: measure each source's skip, then repeat with the lost cell near it
+    phase = "arrival in the skip cycle: measure each source's skip, then repeat with the lost cell near it";
+    for (int i = 0; i < 24; i++) sync_source(i % 4, 0, 40 + i);
+    wait (cycle % TICK == 0);
+    cycles(1);
+    start = cycle;
+    for (int i = 0; i < 24; i++) begin
+      void'(take_seq(0, 40 + i));
+      stored_seq[i] = take_seq(0, 40 + i);
+      send_at(start + i / 4, i % 4, make_cell(40 + i, 0, stored_seq[i]));
+    end
+    bump_slice(0, K_SKIP, 24);
+    bump_slice(0, K_SKIPPED, 24);
+    wait_quiet(3000);
+    for (int i = 0; i < 24; i++) begin
+      sent_offset[i] = accepted_at(0, 40 + i, stored_seq[i]) - start;
+      skip_wait[i] = delivered_at(0, 40 + i, stored_seq[i]) - accepted_at(0, 40 + i, stored_seq[i]);
+      check_skip_time($sformatf("source %0d", 40 + i), skip_wait[i], TICKS);
+    end
+    while (cycle < start + 1) cycles(1);
+    start = start + longint'(TICK) * ((cycle - start) / TICK + 2);
+    while (cycle < start - 1) cycles(1);
+    for (int i = 0; i < 24; i++) begin
+      late_seq[i] = take_seq(0, 40 + i);
+      stored_seq[i] = take_seq(0, 40 + i);
+      send_at(start + i / 4, i % 4, make_cell(40 + i, 0, stored_seq[i]));
+      send_at(start + sent_offset[i] - 1 + skip_wait[i] - 12 + (i - 12), (i + 1) % 4,
+              make_cell(40 + i, 0, late_seq[i]), MAYBE);
+    end
+    wait_quiet(3000);
+    cycles(100);
+    arrived = 0;
+    dropped = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (was_delivered(0, 40 + i, late_seq[i])) arrived++;
+      else dropped++;
+    end
+    bump_slice(0, K_SKIP, dropped);
+    bump_slice(0, K_SKIPPED, dropped);
+    bump_slice(0, K_LATE, dropped);
+    $display("arrival against skip: %0d lost cells kept, %0d dropped as late", arrived, dropped);
+
+    // a full parking store waits for a lost cell
+    phase = "a full parking store waits for a lost cell";
+    gen_on = 1'b0;
+    wait_quiet();
+
+    // Sources sprayed over the planes could time out behind the stalled check, so these stay on one plane each.
+    traffic(0, 39, 500, 4'hf, 1'b1);
+    sync_source(0, 1, 45);
+    base = take_seq(1, 45);
+    start = cycle;
+    for (int i = 1; i < 20; i++) send_seq(0, 1, 45, take_seq(1, 45));
+    bump_slice(1, K_SKIP);
+    bump_slice(1, K_SKIPPED);
+    slice_low[1][K_PARK_FULL] += 1;
+    slice_high[1][K_PARK_FULL] = UNBOUNDED;
+    wait_quiet(4000);
+    check_skip_time("full parking store", delivered_at(1, 45, base + 1) - accepted_at(1, 45, base + 1), TICKS);
+
+    // a gap of eight with only parked cells behind it
+    phase = "a gap of eight with only parked cells behind it";
+    sync_source(0, 2, 46);
+    base = take_seq(2, 46);
+    for (int i = 1; i < 8; i++) void'(take_seq(2, 46));
+    for (int i = 0; i < 10; i++) send_seq(2, 2, 46, take_seq(2, 46));
+    bump_slice(2, K_SKIP);
+    bump_slice(2, K_SKIPPED, 8);
+    slice_low[2][K_PARK_FULL] += 1;
+    slice_high[2][K_PARK_FULL] = UNBOUNDED;
+    wait_quiet(4000);
+    check_skip_time("gap of eight", delivered_at(2, 46, base + 8) - accepted_at(2, 46, base + 8), TICKS);
+    gen_on = 1'b0;
+    wait_quiet();
+
+    // reuse of a window position as the window slides
+    phase = "reuse of a window position as the window slides";
+    traffic(0, 39, 300, 4'b0111);
+    sync_source(0, 3, 47);
+    for (int gap = -3; gap <= 10; gap++) begin
+      if (gap % 2 != 0) set_ready(3, READY_RANDOM, 500);
+      else set_ready(3, READY_ALWAYS);
+      base = take_seq(3, 47);
+      for (int i = 1; i < 8; i++) send_seq(0, 3, 47, take_seq(3, 47));
+      cycles(20);
+      start = cycle + 2;
+      send_at(start, 1, make_cell(47, 3, base));
+      for (int i = 0; i < 8; i++) send_at(start + gap + i, gap >= 1 ? 1 : 2, make_cell(47, 3, take_seq(3, 47)));
+      wait_quiet();
+    end
+    set_ready(3, READY_ALWAYS);
+
+    // a single source released one cell at a time
+    phase = "a single source released one cell at a time";
+    sync_source(0, 3, 48);
+    for (int i = 0; i < 40; i++) begin
+      send_seq(i % 4, 3, 48, take_seq(3, 48));
+      if (i % 5 != 4) cycles($urandom_range(1, 7));
+    end
+    wait_quiet();
+    gen_on = 1'b0;
+    wait_quiet();
+    check_counters("timeout");
+  endtask
+
+  // PLANE SKEW
+  task automatic skewed_burst(int group, int source, int successors, int delay);
+    logic [11:0] first;
+    first = take_seq(group, source);
+    for (int i = 0; i < successors; i++) send_seq((i % 3 == 0) ? 0 : (i % 3 == 1) ? 2 : 3, group, source, take_seq(group, source));
+    send_at(cycle + delay, 1, make_cell(source, group, first));
+  endtask
+
+  task automatic test_skew();
+    longint waiting_before;
+    longint background_before;
+    reg_wr(ADDR_WATCHDOG, 0);
+    traffic(0, 31, 500, 4'hf);
+    cycles(200);
+
+    // fifteen successors ahead of a slow plane, others keep flowing
+    phase = "fifteen successors ahead of a slow plane, others keep flowing";
+    sync_source(0, 0, 40);
+    skewed_burst(0, 40, 15, 300);
+    cycles(100);
+    background_before = delivered_total[0];
+    cycles(150);
+    if (delivered_total[0] - background_before < 40)
+      fail($sformatf("egress0 delivered %0d cells while a source waited behind a slow plane", delivered_total[0] - background_before));
+    wait_quiet();
+
+    // a full parking store and a second source with seven successors
+    phase = "a full parking store and a second source with seven successors";
+    sync_source(0, 2, 41);
+    sync_source(0, 2, 42);
+    skewed_burst(2, 41, 15, 200);
+    cycles(30);
+    skewed_burst(2, 42, 7, 60);
+    wait_quiet();
+
+    // random skew on every slice
+    phase = "random skew on every slice";
+    for (int round = 0; round < 12; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (round == 0) sync_source(g, g, 43 + g);
+        skewed_burst(g, 43 + g, $urandom_range(1, 15), $urandom_range(0, 150));
+      end
+      wait_quiet();
+    end
+    gen_on = 1'b0;
+    wait_quiet();
+    check_credits_full("skew");
+    check_counters("skew");
+  endtask
+
+  // EGRESS PAUSE
+  task automatic test_egress_pause();
+    longint first;
+    longint cells;
+    logic [11:0] base;
+    logic [31:0] value;
+    reg_wr(ADDR_WATCHDOG, 0);
+
+    // egress credit loop at one cell a cycle
+    phase = "egress credit loop at one cell a cycle";
+    for (int e = 0; e < 4; e++) begin
+      traffic(0, NUM_SOURCES - 1, 1000, 4'(1 << e));
+      cycles(300);
+      first = delivered_total[e];
+      cycles(400);
+      cells = delivered_total[e] - first;
+      $display("egress%0d alone: %0d cells in 400 cycles", e, cells);
+      if (cells * 1000 / 400 < 990) fail($sformatf("egress%0d carried %0d cells in 400 cycles with every input busy", e, cells));
+      gen_on = 1'b0;
+      wait_quiet();
+    end
+
+    // a long pause with a full buffer does not age a cell held upstream
+    phase = "a long pause with a full buffer does not age a cell held upstream";
+    reg_wr(ADDR_TIMEOUT, (20 << 8) | 6);
+    sync_source(0, 0, 60);
+    set_ready(0, READY_NEVER);
+    base = take_seq(0, 60);
+    for (int i = 1; i < 8; i++) send_seq(0, 0, 60, take_seq(0, 60));
+    cycles(20);
+    traffic(0, 59, 1000, 4'b0001, 1'b1);
+    slice_low[0][K_PARK_FULL] += 1;
+    slice_high[0][K_PARK_FULL] = UNBOUNDED;
+    wait_voq_full(0, "buffer and VOQs did not fill with egress0 stopped");
+    send_seq(1, 0, 60, base);
+    cycles(2500);
+    reg_rd(slice_counter(0, K_SKIP), value);
+    if (value != 0) fail($sformatf("slice 0 skipped %0d times during an egress pause", value));
+    cycles(2500);
+    set_ready(0, READY_ALWAYS);
+    cycles(500);
+    gen_on = 1'b0;
+    wait_quiet(3000);
+    gen_pinned = 1'b0;
+
+    // random back-pressure on every port
+    phase = "random back-pressure on every port";
+    reg_wr(ADDR_TIMEOUT, TIMEOUT_RESET);
+    for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 300 + 150 * e);
+    traffic(0, NUM_SOURCES - 1, 1000, 4'hf);
+    cycles(2000);
+    gen_on = 1'b0;
+    for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+    wait_quiet();
+    check_credits_full("egress pause");
+    check_counters("egress pause");
+  endtask
+
+  // DUPLICATES, LATE CELLS AND OUT-OF-RANGE SOURCES
+  task automatic test_drops();
+    logic [11:0] base;
+    logic [255:0] first_copy;
+    logic [255:0] second_copy;
+    logic [31:0] value;
+    reg_wr(ADDR_WATCHDOG, 0);
+    reg_wr(ADDR_TIMEOUT, (2 << 8) | 6);
+    traffic(0, 31, 200, 4'hf);
+    for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 700);
+
+    // sources beyond NUM_SOURCES
+    phase = "sources beyond NUM_SOURCES";
+    send_seq(0, 0, 64, 12'd0);
+    send_seq(1, 1, 65, 12'd7);
+    send_seq(2, 2, 100, 12'd100);
+    send_seq(3, 3, 127, 12'd4095);
+    send_seq(3, 0, 127, 12'd1);
+    send_seq(0, 2, 96, 12'd2);
+    wait_quiet();
+
+    // a duplicate of a stored cell
+    phase = "a duplicate of a stored cell";
+    sync_source(0, 0, 40);
+    base = take_seq(0, 40);
+    void'(take_seq(0, 40));
+    first_copy = make_cell(40, 0, base + 1);
+    second_copy = make_cell(40, 0, base + 1);
+    send(0, first_copy);
+    send(0, second_copy, NEVER, K_DUPLICATE);
+    cycles(30);
+    send_seq(1, 0, 40, base);
+    wait_quiet();
+
+    // late cells
+    phase = "late cells";
+    send(2, make_cell(40, 0, base + 1), NEVER, K_LATE);
+    send_seq(2, 0, 40, base, NEVER, K_LATE);
+    send_seq(2, 0, 40, base - 100, NEVER, K_LATE);
+    send_seq(2, 0, 40, base + 2 + 2048, NEVER, K_LATE);
+    send_seq(2, 0, 40, base + 1, NEVER, K_LATE);
+    wait_quiet();
+    send_seq(3, 0, 40, take_seq(0, 40));
+    wait_quiet();
+
+    // two parked copies, the second dropped on recheck
+    phase = "two parked copies, the second dropped on recheck";
+    sync_source(1, 1, 41);
+    base = take_seq(1, 41);
+    for (int i = 1; i < 12; i++) void'(take_seq(1, 41));
+    send(1, make_cell(41, 1, base + 11));
+    send(1, make_cell(41, 1, base + 11), NEVER);
+    expect_either(1);
+    cycles(30);
+    for (int i = 0; i < 11; i++) send_seq(i % 4, 1, 41, base + 12'(i));
+    wait_quiet();
+
+    // offset 2047 is parked and reached by a skip, 2048 is late
+    phase = "offset 2047 is parked and reached by a skip, 2048 is late";
+    sync_source(2, 2, 42);
+    base = take_seq(2, 42);
+    next_seq[2][42] = base + 2047;
+    send_seq(2, 2, 42, take_seq(2, 42));
+    bump_slice(2, K_SKIP);
+    bump_slice(2, K_SKIPPED, 2047);
+    wait_quiet(2000);
+    send_seq(0, 2, 42, take_seq(2, 42));
+    sync_source(3, 2, 43);
+    base = take_seq(2, 43);
+    send_seq(3, 2, 43, base + 2048, NEVER, K_LATE);
+    send_seq(3, 2, 43, base);
+    wait_quiet();
+
+    // offset 7 is stored and offset 8 parked
+    phase = "offset 7 is stored and offset 8 parked";
+    sync_source(3, 3, 44);
+    base = take_seq(3, 44);
+    for (int i = 1; i < 9; i++) void'(take_seq(3, 44));
+    send_seq(3, 3, 44, base + 7);
+    send_seq(3, 3, 44, base + 8);
+    cycles(30);
+    for (int i = 0; i < 7; i++) send_seq(i % 4, 3, 44, base + 12'(i));
+    wait_quiet();
+
+    // two copies in successive cycles
+    phase = "two copies in successive cycles";
+    sync_source(0, 3, 45);
+    base = take_seq(3, 45);
+    send(0, make_cell(45, 3, base));
+    send(0, make_cell(45, 3, base), NEVER);
+    expect_either(3);
+    wait_quiet();
+
+    // the first cell synchronizes, lower ones are late
+    phase = "the first cell synchronizes, lower ones are late";
+    base = take_seq(0, 46);
+    for (int i = 1; i < 7; i++) void'(take_seq(0, 46));
+    send_seq(1, 0, 46, base + 5);
+    cycles(30);
+    send_seq(1, 0, 46, base + 3, NEVER, K_LATE);
+    send_seq(1, 0, 46, base + 4, NEVER, K_LATE);
+    send_seq(1, 0, 46, base + 6);
+    wait_quiet();
+
+    // counters wrap and take written values
+    phase = "counters wrap and take written values";
+    gen_on = 1'b0;
+    wait_quiet();
+    reg_wr(plane_counter(2, K_ACCEPTED), 32'hffff_fffe);
+    reg_wr(slice_counter(1, K_RELEASE), 32'hffff_ffff);
+    reg_wr(slice_counter(0, K_LATE), 32'd1000);
+    send_plane_cells(2, 3, 47);
+    for (int i = 0; i < 2; i++) send_seq(3, 1, 47, take_seq(1, 47));
+    send_seq(3, 0, 47, next_seq[0][47] - 3, NEVER, K_LATE);
+    wait_quiet();
+    reg_rd(plane_counter(2, K_ACCEPTED), value);
+    if (value != 32'd1) fail($sformatf("plane 2 accepted counter %0d after wrapping, expected 1", value));
+    reg_rd(slice_counter(1, K_RELEASE), value);
+    if (value != 32'd2) fail($sformatf("slice 1 released counter %0d after wrapping, expected 2", value));
+    reg_rd(slice_counter(0, K_LATE), value);
+    if (value != 32'd1001) fail($sformatf("slice 0 late counter %0d after a write of 1000 and one late cell", value));
+    for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+    check_credits_full("drops");
+    check_counters("drops");
+  endtask
+
+  // REGISTER PORT
+  function automatic logic [31:0] pattern(logic [9:0] address, bit invert);
+    logic [31:0] value;
+    value = {address, 6'h2a, ~address, 6'h15} ^ 32'h9e37_79b9;
+    return invert ? ~value : value;
+  endfunction
+
+  function automatic logic [31:0] field_mask(logic [9:0] address);
+    case (address)
+      ADDR_TIMEOUT: return 32'h0000_3f0f;
+      ADDR_FORCE: return 32'h0000_000f;
+      ADDR_WATCHDOG, ADDR_HOLDOFF: return 32'h0000_ffff;
+      default: return 32'hffff_ffff;
+    endcase
+  endfunction
+
+  task automatic counter_race(logic [9:0] address, int plane);
+    logic [31:0] value;
+    longint at_request;
+    longint at_ack;
+    longint at_end;
+    logic [31:0] written;
+    logic [31:0] rdata;
+    bit completed;
+    written = 32'h1000_0000 + $urandom_range(0, 1000);
+    for (int p = 0; p < 4; p++) gen_load[p] = (p == plane) ? 1000 : 0;
+    gen_src_low = 0;
+    gen_src_high = 47;
+    gen_groups = 4'hf;
+    gen_pinned = 1'b0;
+    gen_on = 1'b1;
+    cycles(60 + $urandom_range(0, 20));
+    fork
+      begin
+        @(request_raised);
+        at_request = accepted_total[plane];
+      end
+      reg_access(1'b1, address, written, rdata, completed);
+    join
+    at_ack = accepted_total[plane];
+    cycles(30);
+    gen_on = 1'b0;
+    wait_quiet();
+    at_end = accepted_total[plane];
+    note_write(address, 32'(longint'(written) + at_end - at_ack));
+    plane_high[plane][K_ACCEPTED] = longint'(written) + at_end - at_request + 4;
+    reg_rd(address, value);
+    if (longint'(value) < longint'(written) + at_end - at_ack || longint'(value) > longint'(written) + at_end - at_request + 4)
+      fail($sformatf("counter %03h read %0d after a write of %0d racing %0d to %0d later cells", address, value, written,
+                     at_end - at_ack, at_end - at_request));
+    note_write(address, value);
+  endtask
+
+  task automatic test_registers();
+    logic [9:0] rw [$];
+    logic [9:0] unlisted [$];
+    logic [31:0] value;
+
+    // reset values
+    phase = "reset values";
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_PARAMS, PARAMS_VALUE, "PARAMS");
+    reg_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "TIMEOUT");
+    reg_expect(ADDR_FORCE, 32'd0, "PLANE_FORCE");
+    reg_expect(ADDR_WATCHDOG, WATCHDOG_RESET, "WATCHDOG");
+    reg_expect(ADDR_HOLDOFF, HOLDOFF_RESET, "HOLDOFF");
+    reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS");
+    reg_expect(slice_counter(3, K_PARK_FULL), 32'd0, "slice 3 park-full counter");
+    reg_expect(plane_counter(3, K_WATCHDOG), 32'd0, "plane 3 watchdog counter");
+
+    rw = '{ADDR_TIMEOUT, ADDR_FORCE, ADDR_WATCHDOG, ADDR_HOLDOFF};
+    for (int s = 0; s < 4; s++) for (int k = 0; k < 7; k++) rw.push_back(slice_counter(s, k));
+    for (int p = 0; p < 4; p++) for (int k = 0; k < 3; k++) rw.push_back(plane_counter(p, k));
+    unlisted = '{10'h007, 10'h03f, 10'h047, 10'h05f, 10'h060, 10'h083, 10'h08f, 10'h090, 10'h240, 10'h282};
+
+    // read-only registers ignore writes
+    phase = "read-only registers ignore writes";
+    reg_wr(ADDR_ID, 32'hffff_ffff);
+    reg_wr(ADDR_PARAMS, 32'h0000_0000);
+    reg_wr(ADDR_STATUS, 32'h0000_0000);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_PARAMS, PARAMS_VALUE, "PARAMS after a write");
+    reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS after a write");
+
+    // distinct values everywhere, then their complements
+    phase = "distinct values everywhere, then their complements";
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (rw[i]) reg_wr(rw[i], pattern(rw[i], pass));
+      if (pass == 0) foreach (unlisted[i]) reg_wr(unlisted[i], pattern(unlisted[i], pass));
+      foreach (rw[i]) reg_expect(rw[i], pattern(rw[i], pass) & field_mask(rw[i]), "read back");
+      if (pass == 0) foreach (unlisted[i]) reg_expect(unlisted[i], 32'd0, "unlisted address");
+      reg_expect(ADDR_STATUS, {20'd0, ~force_model, 8'hff}, "PLANE_STATUS with PLANE_FORCE set");
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID after writes elsewhere");
+    reg_wr(ADDR_FORCE, 0);
+    reg_wr(ADDR_TIMEOUT, TIMEOUT_RESET);
+    reg_wr(ADDR_HOLDOFF, 30);
+    reg_wr(ADDR_WATCHDOG, 0);
+
+    // PLANE_STATUS follows a link
+    phase = "PLANE_STATUS follows a link";
+    plane_link_up[2] = 1'b0;
+    bump_plane(2, K_LINK_DROP);
+    cycles(10);
+    reg_expect(ADDR_STATUS, 32'h0000_0bbb, "PLANE_STATUS with link 2 down");
+    plane_link_up[2] = 1'b1;
+    wait_links_ready();
+    reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS with link 2 back");
+
+    // counter writes racing events
+    phase = "counter writes racing events";
+    for (int i = 0; i < 4; i++) counter_race(plane_counter(i, K_ACCEPTED), i);
+    check_credits_full("registers");
+    check_counters("registers");
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [11:0] base;
+    bit completed;
+    realtime released;
+    reg_wr(ADDR_HOLDOFF, 100);
+    reg_wr(ADDR_WATCHDOG, 341);
+    reg_wr(ADDR_TIMEOUT, 32'h0000_0a07);
+    sync_source(0, 0, 60);
+    traffic(0, 47, 800, 4'hf);
+    for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 800);
+    cycles(600 + $urandom_range(0, 50));
+
+    // rst_n alone in mid-traffic, with a read waiting on it
+    phase = "rst_n alone in mid-traffic, with a read waiting on it";
+    #(0.313);
+    fork
+      core_reset_pulse(RESET_MIN_NS);
+      begin
+        #(10.0);
+        reg_rd(ADDR_ID, value);
+        if (value != ID_VALUE) fail($sformatf("ID read across a core reset returned %08h", value));
+      end
+    join
+    released = $realtime;
+    wait_links_ready();
+    cycles(100);
+    reg_expect(ADDR_HOLDOFF, HOLDOFF_RESET, "HOLDOFF after rst_n");
+    reg_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "TIMEOUT after rst_n");
+    reg_expect(ADDR_WATCHDOG, WATCHDOG_RESET, "WATCHDOG after rst_n");
+    reg_expect(ADDR_FORCE, 0, "PLANE_FORCE after rst_n");
+
+    // a source far from its state before the reset resynchronizes
+    phase = "a source far from its state before the reset resynchronizes";
+    base = take_seq(0, 60) + 3000;
+    next_seq[0][60] = base + 2;
+    send_seq(2, 0, 60, base + 1);
+    cycles(30);
+    send_seq(2, 0, 60, base, NEVER, K_LATE);
+    send_seq(3, 0, 60, base + 2);
+    cycles(400);
+    gen_on = 1'b0;
+    for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+    wait_quiet();
+    check_counters("after rst_n in mid-traffic");
+
+    // a register request in the first register cycle after rst_n ends
+    phase = "a register request in the first register cycle after rst_n ends";
+    reg_wr(ADDR_TIMEOUT, 32'h0000_0107);
+    @(negedge clk);
+    #(0.2);
+    core_reset_pulse(RESET_MIN_NS);
+    reg_access(1'b0, ADDR_TIMEOUT, 0, value, completed, 1'b1);
+    if (!completed || value != TIMEOUT_RESET) fail($sformatf("first read after rst_n returned %08h", value));
+    wait_links_ready();
+
+    // rst_n in each cycle of a register transfer
+    phase = "rst_n in each cycle of a register transfer";
+    for (int i = 0; i < 16; i++) begin
+      real offset;
+      logic [31:0] written;
+      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
+      written = 32'h1000 + i;
+      reg_wr(ADDR_HOLDOFF, 32'h77);
+      if (i % 2 == 0) begin
+        fork
+          reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
+          begin
+            @(request_raised);
+            #(offset);
+            core_reset_pulse(RESET_MIN_NS);
+          end
+        join
+        if (!completed || (value != 32'h77 && value != HOLDOFF_RESET))
+          fail($sformatf("HOLDOFF read with rst_n %0.1f ns into the transfer returned %08h", offset, value));
+      end else begin
+        fork
+          reg_access(1'b1, ADDR_WATCHDOG, written, value, completed);
+          begin
+            @(request_raised);
+            #(offset);
+            core_reset_pulse(RESET_MIN_NS);
+          end
+        join
+        if (!completed) fail("write across rst_n not completed");
+        reg_rd(ADDR_WATCHDOG, value);
+        if (value != written && value != WATCHDOG_RESET)
+          fail($sformatf("WATCHDOG %08h after a write with rst_n %0.1f ns into the transfer", value, offset));
+      end
+      wait_links_ready();
+    end
+
+    // a long reset with a request waiting
+    phase = "a long reset with a request waiting";
+    fork
+      core_reset_pulse(1000.0);
+      begin
+        #(100.0);
+        reg_expect(ADDR_ID, ID_VALUE, "ID read waiting on a long core reset");
+        if (ack_time < released) fail("ack before the long reset ended");
+      end
+    join
+    wait_links_ready();
+
+    // traffic after the resets
+    phase = "traffic after the resets";
+    traffic(0, 47, 800, 4'hf);
+    cycles(800);
+    gen_on = 1'b0;
+    wait_quiet();
+    check_credits_full("core reset");
+    check_counters("core reset");
+  endtask
+
+  // REGISTER PORT RESET
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    logic [31:0] earlier;
+    bit completed;
+    reg_wr(ADDR_HOLDOFF, 33);
+    reg_wr(ADDR_WATCHDOG, 0);
+    traffic(0, 47, 600, 4'hf);
+    for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 800);
+    cycles(200);
+    earlier = 0;
+
+    // reg_rst_n in each cycle of a transfer, then a request in the first cycle after it
+    phase = "reg_rst_n in each cycle of a transfer, then a request in the first cycle after it";
+    for (int i = 0; i < 16; i++) begin
+      real offset;
+      logic [31:0] written;
+      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
+      written = 32'h2000 + i;
+      fork
+        if (i % 2 == 1) reg_access(1'b1, ADDR_WATCHDOG, written, value, completed);
+        else reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
+        begin
+          @(request_raised);
+          #(offset);
+          reg_reset_pulse(RESET_MIN_NS);
+        end
+      join
+      if (i % 2 == 0 && completed && value != 33) fail($sformatf("HOLDOFF read %08h before a register reset", value));
+      reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
+      if (!completed) fail("first request after reg_rst_n not completed");
+      if (i % 2 == 1) begin
+        if (value != written && value != earlier)
+          fail($sformatf("WATCHDOG %08h after a write cut %0.1f ns in, expected %08h or %08h", value, offset, written, earlier));
+        earlier = value;
+      end else if (value != earlier) begin
+        fail($sformatf("WATCHDOG %08h after a register reset, expected %08h", value, earlier));
+      end
+      cycles($urandom_range(5, 40));
+    end
+
+    // register reset while idle keeps the core's registers
+    phase = "register reset while idle keeps the core's registers";
+    reg_reset_pulse(RESET_MIN_NS);
+    reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed, 1'b1);
+    if (!completed || value != 33) fail($sformatf("HOLDOFF %08h after reg_rst_n, expected 33", value));
+    reg_wr(ADDR_WATCHDOG, 0);
+    reg_reset_pulse(500.0);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a long register reset");
+
+    gen_on = 1'b0;
+    for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+    wait_quiet();
+    check_credits_full("register reset");
+    check_counters("register reset");
+  endtask
+
+  // BOTH RESETS
+  task automatic both_resets(real length_ns);
+    fork
+      core_reset_pulse(length_ns);
+      reg_reset_pulse(length_ns);
+    join
+  endtask
+
+  task automatic check_reset_state(string tag);
+    reg_expect(ADDR_TIMEOUT, TIMEOUT_RESET, {tag, ": TIMEOUT"});
+    reg_expect(ADDR_FORCE, 0, {tag, ": PLANE_FORCE"});
+    reg_expect(ADDR_WATCHDOG, WATCHDOG_RESET, {tag, ": WATCHDOG"});
+    reg_expect(ADDR_HOLDOFF, HOLDOFF_RESET, {tag, ": HOLDOFF"});
+    reg_expect(ADDR_STATUS, 32'h0000_0fff, {tag, ": PLANE_STATUS"});
+    check_counters(tag);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] value;
+    bit completed;
+
+    // random state, then both resets at their minimum length
+    phase = "random state, then both resets at their minimum length";
+    for (int round = 0; round < 3; round++) begin
+      mask_strict = 1'b0;
+      reg_wr(ADDR_TIMEOUT, {$urandom} & 32'h3f0f);
+      reg_wr(ADDR_HOLDOFF, $urandom_range(20, 100));
+      reg_wr(ADDR_WATCHDOG, $urandom_range(0, 300));
+      reg_wr(ADDR_FORCE, $urandom_range(0, 14));
+      traffic(0, 47, $urandom_range(300, 1000), 4'hf);
+      for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, $urandom_range(200, 1000));
+      for (int i = 0; i < 3; i++) begin
+        cycles($urandom_range(50, 200));
+        link_drop($urandom_range(0, 3), $urandom_range(1, 30));
+      end
+      cycles($urandom_range(10, 300));
+      #($urandom_range(0, 9999) / 1000.0);
+      gen_on = 1'b0;
+      if (round == 1) begin
+        fork
+          core_reset_pulse(RESET_MIN_NS);
+          begin
+            #(20.0);
+            reg_reset_pulse(RESET_MIN_NS);
+          end
+        join
+      end else if (round == 2) begin
+        fork
+          reg_reset_pulse(RESET_MIN_NS);
+          begin
+            #(20.0);
+            core_reset_pulse(RESET_MIN_NS);
+          end
+        join
+      end else begin
+        both_resets(RESET_MIN_NS);
+      end
+      mask_strict = 1'b1;
+      reg_access(1'b0, ADDR_ID, 0, value, completed, 1'b1);
+      if (!completed || value != ID_VALUE) fail($sformatf("first read after both resets returned %08h", value));
+      wait_links_ready();
+      check_reset_state($sformatf("reset round %0d", round));
+      traffic(0, 47, 800, 4'hf);
+      cycles(400);
+      gen_on = 1'b0;
+      for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+      wait_quiet();
+      check_credits_full("after both resets");
+    end
+
+    // both resets in each cycle of a register transfer
+    phase = "both resets in each cycle of a register transfer";
+    for (int i = 0; i < 16; i++) begin
+      real offset;
+      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
+      fork
+        reg_access(1'b1, ADDR_WATCHDOG, 32'h3000 + i, value, completed);
+        begin
+          @(request_raised);
+          #(offset);
+          both_resets(RESET_MIN_NS);
+        end
+      join
+      reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
+      if (!completed || value != WATCHDOG_RESET)
+        fail($sformatf("WATCHDOG %08h after both resets %0.1f ns into a write", value, offset));
+      wait_links_ready();
+    end
+    traffic(0, 47, 800, 4'hf);
+    cycles(400);
+    gen_on = 1'b0;
+    wait_quiet();
+    check_credits_full("both resets");
+    check_counters("both resets");
+  endtask
+
+  // RUN
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    clear_expectations();
+    for (int p = 0; p < 4; p++) begin
+      accepted_total[p] = 0;
+      delivered_total[p] = 0;
+      ready_prev[p] = 1'b0;
+    end
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "plane_fail": test_plane_fail();
+      "timeout": test_timeout();
+      "skew": test_skew();
+      "egress_pause": test_egress_pause();
+      "drops": test_drops();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
+             test_name, cycle, accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3],
+             total_delivered(), latency_seen_max);
+    if (rise_offset[1] >= 0) $display("plane ready rises at HOLDOFF+%0d after rst_n", rise_offset[1]);
+    if (rise_offset[0] >= 0) $display("plane ready falls %0d cycles after link_up and rises at HOLDOFF+%0d after it", fall_lag[0], rise_offset[0]);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
