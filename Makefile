@@ -19,6 +19,19 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
+# The test command: function at both levels, mutants, the slice through global placement,
+# early constraint checks at both levels and the floorplan checks with their bad cases.
+SIGNOFF_CI := build/signoff/ci
+
+test:
+	signoff run signoff/rseq_slice.toml -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_CI)/slice_bench
+	signoff run signoff/rseq_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top_bench
+	$(MAKE) ci-flow
+	signoff run signoff/rseq_slice.toml -j $(JOBS) --early build/rseq_slice/place_global.odb --out $(SIGNOFF_CI)/slice_early
+	$(MAKE) rseq_top-synth
+	signoff run signoff/rseq_top.toml -j $(JOBS) --early build/rseq_top/synth.v --out $(SIGNOFF_CI)/top_early
+	$(MAKE) ci-floorplan-checks
+
 ci:
 	.ci/run
 
@@ -27,4 +40,4 @@ signoff:
 	signoff run signoff/rseq_slice.toml -j $(JOBS)
 	signoff run signoff/rseq_top.toml -j $(JOBS)
 
-.PHONY: bench bench-slice mutants model ci signoff
+.PHONY: bench bench-slice mutants model test ci signoff

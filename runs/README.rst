@@ -1,0 +1,31 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording.
+Timing is at SS with the flow's estimates (placement parasitics before routing), unless the row says sign-off.
+Hold is the worst hold slack at FF.
+A record of each run that decided something is in this folder, named by its date and subject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - slice first placement, run 4
+     - ``rseq_slice``
+     - RTL 9cb3235, flow 8d5bbbe
+     - detailed placement
+     - -326.4
+     - -398.9
+     - -6.8
+     - not routed
+     - not routed
+     - 10,599 (56%)
