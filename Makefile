@@ -28,8 +28,10 @@ test:
 	signoff run signoff/rseq_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top_bench
 	$(MAKE) ci-flow
 	signoff run signoff/rseq_slice.toml -j $(JOBS) --early build/rseq_slice/place_global.odb --out $(SIGNOFF_CI)/slice_early
+	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=build/rseq_slice/place_global.odb
 	$(MAKE) rseq_top-synth
 	signoff run signoff/rseq_top.toml -j $(JOBS) --early build/rseq_top/synth.v --out $(SIGNOFF_CI)/top_early
+	$(call LEVEL_ENV,rseq_slice) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py build/rseq_slice/place_global.odb
 	$(MAKE) ci-floorplan-checks
 
 ci:

@@ -99,7 +99,7 @@ Second review
      - A gap of eight or more: all successors are parked and no presence bit is set, so a skip to the first present position goes nowhere and the parked cells block the slice.
      - critical
      - With no stored cell, the skip moves ``expected`` to the parked cell with the smallest offset, and that source's parked cells are checked again.
-     - ``test=timeout`` (link drop losing eight cells on the only healthy plane); both models
+     - ``test=timeout`` (eight successive cells of one source never sent); both models
    * - S3
      - Cell 8 is accepted at position 0 in the cycle in which cell 0's release frees it; a forward by row and position alone hands cell 8's slot to cell 0's release.
      - critical
@@ -109,12 +109,12 @@ Second review
      - The pick registered at E8 and the state updated at E9: the pick in between sees the old presence bit and picks the same cell again.
      - critical
      - For the source in U, the pick uses the presence bit at U's ``expected``.
-     - ``test=latency`` (single active source, back-to-back releases); pipeline model
+     - ``test=latency`` (single active source, back-to-back releases); ``test=timeout``; pipeline model
    * - S5
      - Six egress credits cover six of the seven cycles from pick to credit use, so each port carries 6/7 cell a cycle, 3.43 in all.
      - major
      - Seven FIFO entries and credits a port, with the returned credit usable in its arrival cycle.
-     - ``test=workload`` (``cells_per_kcycle``)
+     - ``test=workload`` (``cells_per_kcycle``); ``test=egress_pause`` (credit loop after the pause)
    * - S6
      - With traffic idle longer than the watchdog period, an arrival watchdog removes all four healthy planes, and with an empty mask no cell can restore one.
      - major

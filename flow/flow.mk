@@ -9,6 +9,8 @@ STAMP        := $(SCRIPTS)/stamp.sh
 THREADS       := 8
 OPENROAD      := THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PY   := openroad -python -exit
+# Python with the klayout module, for the layout pictures
+PYTHON_EXE    ?= python3
 export TMPDIR := /tmp
 
 .NOTPARALLEL:
@@ -32,9 +34,11 @@ $(KIT_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 kit: $(KIT_LIBS)
 
 # DESIGN
-RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
-RTL_SLICE  := $(sort $(wildcard rtl/slice/*.sv))
-RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+# RTL_DIR can point at an export of a commit, so that a run never reads RTL that is being edited
+RTL_DIR    ?= rtl
+RTL_COMMON := $(sort $(wildcard $(RTL_DIR)/common/*.sv))
+RTL_SLICE  := $(sort $(wildcard $(RTL_DIR)/slice/*.sv))
+RTL_TOP    := $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
 rseq_slice_RTL         := $(RTL_COMMON) $(RTL_SLICE)
 rseq_slice_MACROS      := fakeram_256x128 fakeregfile_128x64
@@ -115,14 +119,20 @@ $$(L_$(1))/pdn.stamp: $$(L_$(1))/floorplan.odb FORCE
 $$(L_$(1))/pdn.odb: $$(L_$(1))/pdn.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/pdn.log $(SCRIPTS)/pdn.tcl
 
-$$(L_$(1))/placed.stamp: $$(L_$(1))/pdn.odb FORCE
+$$(L_$(1))/place_global.stamp: $$(L_$(1))/pdn.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/pdn.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/scan.py
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/scan.py
+
+$$(L_$(1))/place_global.odb: $$(L_$(1))/place_global.stamp
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place_global.log $(SCRIPTS)/place_global.tcl
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/scan.py stitch $$(L_$(1))/place_initial.odb $$@ \
+	  > $$(L_$(1))/scan_stitch.log 2>&1
+
+$$(L_$(1))/placed.stamp: $$(L_$(1))/place_global.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/place_global.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place.tcl
 
 $$(L_$(1))/placed.odb: $$(L_$(1))/placed.stamp
-	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place_global.log $(SCRIPTS)/place_global.tcl
-	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/scan.py stitch $$(L_$(1))/place_global.odb $$(L_$(1))/place_stitched.odb \
-	  > $$(L_$(1))/scan_stitch.log 2>&1
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place.log $(SCRIPTS)/place.tcl
 
 $$(L_$(1))/cts.stamp: $$(L_$(1))/placed.odb FORCE
@@ -146,15 +156,19 @@ $$(L_$(1))/final.odb: $$(L_$(1))/final.stamp
 $(1)-synth: $$(L_$(1))/synth.v
 $(1)-floorplan: $$(L_$(1))/floorplan.odb
 $(1)-pdn: $$(L_$(1))/pdn.odb
+$(1)-place-global: $$(L_$(1))/place_global.odb
 $(1)-place: $$(L_$(1))/placed.odb
 $(1)-cts: $$(L_$(1))/cts.odb
 $(1)-route: $$(L_$(1))/routed.odb
 $(1)-final: $$(L_$(1))/final.odb
 
+$(1)-picture: $$(L_$(1))/placed.odb
+	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/picture.py $$(L_$(1))/placed.def runs/$(1)_placed.png 800
+
 $(1)-check-floorplan: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $$(L_$(1))/placed.odb
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-picture $(1)-check-floorplan
 endef
 
 $(eval $(call level_rules,rseq_slice))
@@ -167,10 +181,12 @@ SLICE_VIEW_SOURCE ?= $(BUILD_DIR)/rseq_slice/placed.odb
 $(BUILD_DIR)/rseq_slice/views.stamp: $(SLICE_VIEW_SOURCE) FORCE
 	@STAMP_VARS='$(SLICE_VIEW_SOURCE)' $(STAMP) $@ $(SLICE_VIEW_SOURCE) $(SCRIPTS)/views.tcl $(SCRIPTS)/rc.tcl $(rseq_slice_SDC)
 
-$(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.lib $(BUILD_DIR)/rseq_slice/rseq_slice_fast.lib &: \
-  $(BUILD_DIR)/rseq_slice/views.stamp
+$(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.lib $(BUILD_DIR)/rseq_slice/rseq_slice_typical.lib \
+  $(BUILD_DIR)/rseq_slice/rseq_slice_fast.lib &: $(BUILD_DIR)/rseq_slice/views.stamp
 	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=slow \
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_slow.log $(SCRIPTS)/views.tcl
+	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=typical \
+	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_typical.log $(SCRIPTS)/views.tcl
 	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=fast \
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_fast.log $(SCRIPTS)/views.tcl
 
@@ -185,4 +201,40 @@ check-floorplan-bad:
 	  echo "check_floorplan.py rejected the bad case, as it must"; \
 	fi
 
-.PHONY: kit rseq_slice-views check-floorplan-bad
+# CONTINUOUS INTEGRATION
+# The slice through global placement, with its chains stitched, checked in both modes for
+# unconstrained endpoints, names that match nothing, illegal macros and unconnected supplies.
+# With scan enable held at 1, OpenSTA passes no clock edge through the clock gates and leaves
+# their registers unclocked, so shift mode is held only to names that match.
+CI_DB := $(BUILD_DIR)/rseq_slice/place_global.odb
+
+ci-flow: $(CI_DB)
+	$(call LEVEL_ENV,rseq_slice) CHECK_DB=$(CI_DB) \
+	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/ci_checks_func.log $(SCRIPTS)/ci_checks.tcl
+	$(call LEVEL_ENV,rseq_slice) CHECK_DB=$(CI_DB) SDC_FILE=$(rseq_slice_SDC_SHIFT) CHECK_ENDPOINTS=0 \
+	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/ci_checks_shift.log $(SCRIPTS)/ci_checks.tcl
+
+# Each bad case must fail its own check, so its target succeeds only when that check rejects it
+CI_BAD_CASES := unconstrained unmatched macro supply
+
+ci-flow-bad-unconstrained: CASE_ENV = SDC_FILE=tests/cases/ci_unconstrained/rseq_slice_func.sdc
+ci-flow-bad-unmatched: CASE_ENV = SDC_FILE=tests/cases/ci_unmatched/rseq_slice_func.sdc
+ci-flow-bad-macro: CASE_ENV = CHECK_PATCH=tests/cases/ci_macro/overlap.tcl
+ci-flow-bad-supply: CASE_ENV = CHECK_PATCH=tests/cases/ci_supply/disconnect.tcl
+
+$(addprefix ci-flow-bad-,$(CI_BAD_CASES)): ci-flow-bad-%: $(CI_DB)
+	@log=$(BUILD_DIR)/rseq_slice/ci_bad_$*.log; \
+	if $(call LEVEL_ENV,rseq_slice) CHECK_DB=$(CI_DB) $(CASE_ENV) \
+	  $(OPENROAD) -log $$log $(SCRIPTS)/ci_checks.tcl > /dev/null; then \
+	  echo "ci_checks.tcl accepted the $* case"; exit 1; \
+	fi; \
+	if ! grep "^FAIL $*:" $$log; then \
+	  echo "ci_checks.tcl rejected the $* case for another reason"; exit 1; \
+	fi; \
+	echo "ci_checks.tcl rejected the $* case, as it must"
+
+ci-flow-bad: $(addprefix ci-flow-bad-,$(CI_BAD_CASES))
+
+ci-floorplan-checks: check-floorplan-bad ci-flow-bad
+
+.PHONY: kit rseq_slice-views check-floorplan-bad ci-flow ci-flow-bad ci-floorplan-checks $(addprefix ci-flow-bad-,$(CI_BAD_CASES))

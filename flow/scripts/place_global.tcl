@@ -8,4 +8,4 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 # A first placement without timing only serves to order the scan chains by position
 global_placement -density $::env(PLACE_DENSITY)
 
-write_db $level_dir/place_global.odb
+write_db $level_dir/place_initial.odb

@@ -7,7 +7,7 @@ read_db $::env(VIEW_SOURCE)
 
 # LIBERTY
 # One corner a session, because with several loaded every view gets the slow clock-to-output
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach file [lsort [glob $kit/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib]] {
     if {[string match *_250407.lib $file]} {

@@ -5,14 +5,31 @@ Sources spray their 256-bit cells over the planes, so each flow arrives out of o
 The top level (`rseq_top`) queues the cells by egress port group in 16 two-port SRAMs, switches them through a 4x4 crossbar, and hands them to four resequencing slices (`rseq_slice`, one hardened partition placed four times), which release every source's cells in sequence on a valid/ready egress port.
 The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40 SRAM macros.
 
-LAYOUT_PICTURE
+![rseq_slice after placement: payload macros west, index macros beside the logic, pins on the south edge](runs/rseq_slice_placed.png)
+
+`rseq_slice` after detailed placement (run 5 in `runs/`). Neither level is routed yet.
 
 ## Targets and results
 
-TARGETS_TABLE
+| Target | Specification | Measured | Run and commit |
+|---|---|---|---|
+| `clk` period at SS | 0.888 ns, WNS >= 0 | slice WNS -326.4 ps, TNS -398.9 ns after placement; top not placed | slice run 5 (`runs/2026-12-23-slice-first-placement.rst`), RTL 9cb3235 |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,998 (`FIGURE cells_per_kcycle`) | `+test=workload` of the testbench, run under Verilator at 8d5bbbe |
+| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | `+test=latency`, same commit |
+| Slice size at `NUM_SOURCES` = 64 | about 21,000 cells | 22,591 after synthesis, 30,354 placed | slice run 5 |
+| Top's own size | about 14,000 cells (plan 18,000) | 36,255 after synthesis | `make rseq_top-synth`, 8d5bbbe |
+| Slice shape | about 2:1 at 52% | 194.8 x 98.0 um (1.99:1), 57% after placement | slice run 5 |
+| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5) | floorplan check, slice run 5 |
+| M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check, slice run 5 |
+| Top channels | at most 12 um | 11.99 um (floorplan only) | `make rseq_top-pdn`, 8d5bbbe |
+| Data transition | <= 140 ps | no violator after placement (slice) | slice run 5 |
+| SLVT share | <= 25% | 0% (96.6% LVT) | slice run 5 |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, longest 566; top 15 of about 758 and 1 of 79 in a trial placement | slice run 5 |
+| Hold buffers, IR drop, clock slew, B0 | see the requirements | not measured: no clock tree or routing yet | |
+
 
 The design is not signed off.
-Every open item stands in `signoff/pending` or `tb/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
@@ -44,3 +61,11 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 
 `build/` holds every generated file and is not committed.
+
+## State of the work
+
+RTL freeze is not declared.
+The slice places on its floorplan at 0.888 ns but misses setup by 326 ps, in the one-cycle `expected` update and the pick, and the top is floorplanned but not placed.
+The placed picture shows the slice's logic packed beside the pin cluster, far from the western payload bank, so the next step is the slice floorplan, then the RTL of the pick and update paths (`runs/`).
+Clock trees, routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
+The test command runs in about half an hour on 15 cores, over the 20 minutes aimed at, mostly in the mutant check.
