@@ -37,6 +37,7 @@
   "bench": {
     "top": "rseq_tb",
     "files": [
+      "rtl/macros/fakeregfile_64x64.v",
       "rtl/top/rseq_top_pkg.sv",
       "rtl/top/rseq_alloc.sv",
       "rtl/top/rseq_egress.sv",

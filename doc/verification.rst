@@ -34,7 +34,7 @@ For each delivered cell it checks the following:
 At the end of each phase every cell that must arrive has arrived.
 Each plane then holds exactly 16 credits for each VOQ, and every counter read over the register port matches the bench's own count.
 Counter checks are exact, except for two cases.
-The park-full count is known only to be non-zero, and a copy of a cell checked near its release may count as a duplicate or as late, so only their sum is exact.
+The park-full count is known only to be non-zero, except in the timeout run, where it is bounded by the length of the stall, and a copy of a cell checked near its release may count as a duplicate or as late, so only their sum is exact.
 
 These port rules are checked in every cycle of every run:
 
@@ -73,16 +73,16 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off.
      - R7, case 6
    * - ``timeout``
-     - TIMEOUT of 3 ticks of 64 cycles. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
+     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
      - R2, R3, cases 1, 2, 3, 4
    * - ``skew``
-     - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. No loss, no skip, no park-full cycle.
+     - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
      - R1
    * - ``egress_pause``
      - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Finally random back-pressure on every port.
      - R5, R6, case 5
    * - ``drops``
-     - Out-of-range sources (64 to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Counters wrap and take written values plus later events, and every counter is exact.
+     - Out-of-range sources (64 to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Every counter starts the run one below a carry into its upper half. Counters wrap and take written values plus later events, and every counter is exact.
      - R8
    * - ``registers``
      - Reset value of every register, read-only registers ignoring writes, distinct values and their complements in every read-write register and counter, field widths, unlisted addresses and spare counter slots reading 0, PLANE_STATUS with a link down. A counter written while cells are counted must hold the written value plus the cells counted after the write, within the transfer's window.

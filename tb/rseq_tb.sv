@@ -1372,6 +1372,7 @@ module rseq_tb;
   // LOST CELLS, TIMEOUT AND SKIP
   localparam int TICK = 64;
   localparam int TICKS = 3;
+  localparam int PARK_SOURCE = 22;
 
   task automatic check_skip_time(string what, longint waited, int ticks);
     if (waited <= longint'(ticks * TICK) || waited > longint'((ticks + 3) * TICK + 200))
@@ -1388,8 +1389,63 @@ module rseq_tb;
     longint second_start;
     int arrived;
     int dropped;
+    int lost_source [4] = '{4, 13, 30, 63};
+    logic [11:0] lost_seq [4][4];
+    logic [11:0] park_seq [4];
+    logic [31:0] value;
+    longint waited;
+    longint low;
+    longint high;
     reg_wr(ADDR_WATCHDOG, 0);
     reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);     // TICK_SHIFT below log2(NUM_SOURCES) gives 64 cycles a tick
+
+    // lost cells on every port, from reset
+    phase = "lost cells on every port and several sources, from reset";
+    for (int g = 0; g < 4; g++) begin
+      for (int i = 0; i < 4; i++) send_seq(i, g, lost_source[i], take_seq(g, lost_source[i]));
+      send_seq(g, g, PARK_SOURCE, take_seq(g, PARK_SOURCE));
+    end
+    wait_quiet();
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 4; i++) begin
+        lost_seq[g][i] = take_seq(g, lost_source[i]);
+        void'(take_seq(g, lost_source[i]));
+        void'(take_seq(g, lost_source[i]));
+        send_seq((g + i) % 4, g, lost_source[i], lost_seq[g][i] + 2);
+        send_seq((g + i) % 4, g, lost_source[i], lost_seq[g][i] + 1);
+        bump_slice(g, K_SKIP);
+        bump_slice(g, K_SKIPPED);
+      end
+    wait_quiet(2000);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 4; i++) begin
+        waited = delivered_at(g, lost_source[i], lost_seq[g][i] + 1) - accepted_at(g, lost_source[i], lost_seq[g][i] + 2);
+        if (waited <= longint'(TICKS * TICK) || waited > longint'((TICKS + 2) * TICK + 40))
+          fail($sformatf("egress%0d source %0d: skip %0d cycles after the first successor, timeout %0d ticks of %0d cycles",
+                         g, lost_source[i], waited, TICKS, TICK));
+      end
+
+    // a full parking store on every slice, counted across the carry into the upper half
+    phase = "a full parking store on every slice, counted across the carry into the upper half";
+    for (int g = 0; g < 4; g++) reg_wr(slice_counter(g, K_PARK_FULL), 32'h0000_fff0 + g);
+    for (int g = 0; g < 4; g++) begin
+      park_seq[g] = take_seq(g, PARK_SOURCE);
+      for (int i = 1; i < 18; i++) send_seq(g, g, PARK_SOURCE, take_seq(g, PARK_SOURCE));
+      bump_slice(g, K_SKIP);
+      bump_slice(g, K_SKIPPED);
+    end
+    wait_quiet(4000);
+    for (int g = 0; g < 4; g++) begin
+      reg_rd(slice_counter(g, K_PARK_FULL), value);
+      low = slice_low[g][K_PARK_FULL] + TICKS * TICK - 16
+            - (accepted_at(g, PARK_SOURCE, park_seq[g] + 16) - accepted_at(g, PARK_SOURCE, park_seq[g] + 1));
+      high = slice_low[g][K_PARK_FULL]
+             + delivered_at(g, PARK_SOURCE, park_seq[g] + 8) - accepted_at(g, PARK_SOURCE, park_seq[g] + 1);
+      if (longint'(value) < low || longint'(value) > high)
+        fail($sformatf("slice %0d park-full counter %08h after a stall behind a lost cell, expected %08h to %08h",
+                       g, value, low, high));
+      note_write(slice_counter(g, K_PARK_FULL), value);
+    end
     traffic(0, 39, 300, 4'b1110);
 
     // a lost cell with its successors out of order, then a second gap
@@ -1531,6 +1587,17 @@ module rseq_tb;
     send_at(cycle + delay, 1, make_cell(source, group, first));
   endtask
 
+  // Position 7 is stored first, then positions 5 and 6, then the expected position 4.
+  task automatic upper_half_burst(int plane, int group, int source, bit descending);
+    logic [11:0] base;
+    base = take_seq(group, source);
+    for (int i = 1; i < 4; i++) void'(take_seq(group, source));
+    send_seq(plane, group, source, base + 3);
+    send_seq(plane, group, source, descending ? base + 2 : base + 1);
+    send_seq(plane, group, source, descending ? base + 1 : base + 2);
+    send_seq(plane, group, source, base);
+  endtask
+
   task automatic test_skew();
     longint waiting_before;
     longint background_before;
@@ -1565,6 +1632,20 @@ module rseq_tb;
         if (round == 0) sync_source(g, g, 43 + g);
         skewed_burst(g, 43 + g, $urandom_range(1, 15), $urandom_range(0, 150));
       end
+      wait_quiet();
+    end
+
+    // out-of-order stores in the upper half of the window
+    phase = "out-of-order stores in the upper half of the window";
+    for (int round = 0; round < 3; round++) begin
+      for (int g = 0; g < 4; g++)
+        for (int s = 48; s < 52; s++) begin
+          if (round == 0) send_seq(g, g, s + 4 * g, take_seq(g, s + 4 * g));
+          while (next_seq[g][s + 4 * g][2:0] != 3'd4) send_seq(g, g, s + 4 * g, take_seq(g, s + 4 * g));
+        end
+      wait_quiet();
+      for (int g = 0; g < 4; g++)
+        for (int s = 48; s < 52; s++) upper_half_burst((g + s + round) % 4, g, s + 4 * g, (s + round) % 2);
       wait_quiet();
     end
     gen_on = 1'b0;
@@ -1639,6 +1720,10 @@ module rseq_tb;
     logic [31:0] value;
     reg_wr(ADDR_WATCHDOG, 0);
     reg_wr(ADDR_TIMEOUT, (2 << 8) | 6);
+
+    // every counter one below a carry into its upper half
+    for (int s = 0; s < 4; s++) for (int k = 0; k < 7; k++) reg_wr(slice_counter(s, k), {16'(8 * s + k + 1), 16'hffff});
+    for (int p = 0; p < 4; p++) for (int k = 0; k < 3; k++) reg_wr(plane_counter(p, k), {16'(4 * p + k + 64), 16'hffff});
     traffic(0, 31, 200, 4'hf);
     for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 700);
 
