@@ -52,3 +52,15 @@ The worst endpoints are ``u_release.update_base`` and ``u_check.update_clear_pos
 This is the one-cycle ``expected`` update with its bypass, the plan's known risk, and no timing repair will recover 300 ps of it, so the fix is in the RTL.
 19 output ports (``egress_cell``, ``scan_out[7]``) exceed 140 ps of slew, because no buffer is yet forced at each port.
 Not run: timing repair, clock tree, routing.
+
+Placed picture
+--------------
+
+.. image:: rseq_slice_placed.png
+
+A fifth run, with a buffer at every port, gave the same WNS (-326.4 ps) with no slew violator left.
+Its picture (``flow/scripts/picture.py`` on ``placed.def``) shows where the time goes.
+The standard cells are packed into the eastern 40% of the slice, beside the index macros and the pin cluster, and in the south band.
+The two datapath columns between the payload macros are nearly empty.
+So the 256-bit write and read buses of the western bank run 100 to 170 um from the pin cluster, and the state array and the pick are packed densely with their long selects.
+The next floorplan should bring the payload pins and the datapath logic together, for example with the pin cluster moved toward the middle of the south edge or the banks turned so that their pin edges face the logic, before more RTL restructuring is judged.

@@ -29,3 +29,13 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 10,599 (56%)
+   * - slice placement, run 5 (port buffers)
+     - ``rseq_slice``
+     - RTL 9cb3235, flow working copy after 47b0d88
+     - detailed placement
+     - -326.4
+     - -398.9
+     - -6.6
+     - not routed
+     - not routed
+     - 10,658 (57%)
