@@ -131,11 +131,15 @@ def floorplan_slice():
     # Index macros stand beside the release logic, east of the payload, with pins facing east.
     # The gap behind them is no wider than the tap halo, so no row is left without a tap.
     index_height = index[0].getMaster().getHeight()
+    gap_start = x
     x += to_dbu(4.0)
     y_index = y + macro_height - index_height
     for inst in index:
         place(inst, x, y_index, "MY")
         y_index -= index_height + to_dbu(4.0)
+
+    # Global placement ignores the tap halo, so the gap gets a hard blockage of its own
+    odb.dbBlockage_create(block, gap_start, y_index + index_height + to_dbu(4.0), x, y + macro_height)
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
     # Pins: the south edge, packed toward the east end so that mirrored copies meet at the
