@@ -91,6 +91,31 @@ Every clock net is built to about 90 ps of transition at SS, so that clock pins 
 ``reg_clk`` has its own small tree in the south.
 Every path between the slices and the top is registered at both ends, and each side gets half of the period.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The constraints hold four kinds of exception, and no other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Exception
+     - Where
+     - Why it is safe
+   * - ``set_max_delay 888 -ignore_clock_latency`` and no hold check between ``clk`` and ``reg_clk``
+     - top, both modes
+     - The clocks are asynchronous. Every crossing goes through the register port's request and acknowledge levels and their two-stage ``rseq_sync`` synchronizers, and the held fields are stable for at least two cycles of the receiving clock before they are captured. The bound of one core period keeps the data ahead of the synchronized level.
+   * - ``set_max_delay 888`` and no hold check from ``rst_n`` and ``reg_rst_n``
+     - top, both modes
+     - Each reset port drives only the first stage of its ``rseq_reset_sync``, which samples an input that is asynchronous to its clock. A hold miss there costs one cycle of reset, not a wrong state.
+   * - ``set_multicycle_path -setup 10 -hold 9`` from ``scan_en``
+     - flow only, both levels
+     - ``scan_en`` is tied to 0 in functional use and changes only between shift and capture, at the 10 ns shift period. The exception only keeps the flow from buffering a static net for the core period. Sign-off never sees it: the ``func`` mode holds ``scan_en`` at 0 by case analysis and the ``shift`` mode times it at 10 ns.
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - sign-off modes
+     - These pins are constant in each mode (see Test).
+
 Power
 -----
 
