@@ -3,8 +3,9 @@
 module rseq_tb;
 
   // SIZES AND LIMITS
-  localparam int NUM_SOURCES = 64;
   localparam int SOURCES = 128;
+  localparam int NUM_SOURCES_MIN = 48;
+  localparam int NUM_SOURCES_MAX = 96;
   localparam int VOQ_DEPTH = 16;
   localparam int LATENCY_PLANNED = 12;
   localparam int LATENCY_LIMIT = 13;
@@ -23,7 +24,7 @@ module rseq_tb;
   localparam logic [9:0] ADDR_HOLDOFF = 10'h005;
   localparam logic [9:0] ADDR_STATUS = 10'h006;
   localparam logic [31:0] ID_VALUE = 32'h5253_0001;
-  localparam logic [31:0] PARAMS_VALUE = 32'h0000_4440;
+  localparam logic [31:0] PARAMS_FIXED = 32'h0000_4400;  // four planes, four slices
   localparam logic [31:0] TIMEOUT_RESET = 32'h0000_2008;
   localparam logic [31:0] WATCHDOG_RESET = 32'd256;
   localparam logic [31:0] HOLDOFF_RESET = 32'd64;
@@ -140,6 +141,14 @@ module rseq_tb;
     .scan_in             (48'd0),
     .scan_out            (scan_out)
   );
+
+  // SIZES FROM PARAMS
+  // Directed cells use the top 24 sources, so background traffic stays below them.
+  int num_sources = 64;
+  int directed_base = 40;                // first of the top 24 sources
+  int background_high = 47;              // background below the top 16 sources
+  int light_background_high = 31;        // smaller background set
+  int tick_cycles = 64;                  // a tick with TICK_SHIFT below log2(num_sources)
 
   // RUN STATE
   string test_name = "workload";
@@ -300,7 +309,7 @@ module rseq_tb;
     record.delivered = 1'b0;
     record.accepted_at = cycle;
     record.plane = plane;
-    if (source >= NUM_SOURCES) begin
+    if (source >= num_sources) begin
       record.outcome = NEVER;
       bump_slice(group, K_RANGE);
     end
@@ -1034,6 +1043,27 @@ module rseq_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  function automatic logic [31:0] params_value();
+    return PARAMS_FIXED | 32'(num_sources);
+  endfunction
+
+  bit params_read = 1'b0;
+
+  task automatic read_params();
+    logic [31:0] value;
+    reg_rd(ADDR_PARAMS, value);
+    if ((value & ~32'h0000_00ff) != PARAMS_FIXED || value[7:0] < NUM_SOURCES_MIN || value[7:0] > NUM_SOURCES_MAX) begin
+      fail($sformatf("PARAMS read %08h, expected %08h with NUM_SOURCES from %0d to %0d", value, PARAMS_FIXED,
+                     NUM_SOURCES_MIN, NUM_SOURCES_MAX));
+      return;
+    end
+    num_sources = int'(value[7:0]);
+    directed_base = num_sources - 24;
+    background_high = num_sources - 17;
+    light_background_high = directed_base - 1 < 31 ? directed_base - 1 : 31;
+    tick_cycles = 1 << $clog2(num_sources);
+  endtask
+
   task automatic start_up();
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < SOURCES; s++) next_seq[g][s] = 12'($urandom);
@@ -1055,7 +1085,15 @@ module rseq_tb;
     reg_rst_n = 1'b1;
     reg_armed = 1'b1;
     wait_links_ready();
+    wait (params_read);
   endtask
+
+  // PARAMS is read while the links finish their hold-off.
+  initial begin
+    wait (reg_armed);
+    read_params();
+    params_read = 1'b1;
+  end
 
   // WORKLOAD
   task automatic test_workload();
@@ -1064,7 +1102,7 @@ module rseq_tb;
     longint figure;
     int window;
     window = 4000;
-    traffic(0, NUM_SOURCES - 1, 1000, 4'hf);
+    traffic(0, num_sources - 1, 1000, 4'hf);
     cycles(1500);
     first = total_delivered();
     cycles(window);
@@ -1192,11 +1230,11 @@ module rseq_tb;
     cycles(3);
     group = 0;
     for (int v = 3; v >= 0; v--) if (credits[p][v] > 1) group = v;
-    send(p, make_cell(63, group, take_seq(group, 63)), MUST, -1, 1'b1);
+    send(p, make_cell(num_sources - 1, group, take_seq(group, num_sources - 1)), MUST, -1, 1'b1);
     accepted = accepted_total[p];
     plane_hold[p] = 1'b0;
     cycles(1);
-    send(p, make_cell(62, group, take_seq(group, 62)), NEVER, -1, 1'b1);
+    send(p, make_cell(num_sources - 2, group, take_seq(group, num_sources - 2)), NEVER, -1, 1'b1);
     cycles(1);
     plane_hold[p] = 1'b1;
     plane_link_up[p] = 1'b0;
@@ -1235,7 +1273,7 @@ module rseq_tb;
     reg_wr(ADDR_HOLDOFF, holdoff);
     mask_strict = 1'b0;
     for (int k = 1; k <= 21; k++) begin
-      send_plane_cells(0, 1, 50);
+      send_plane_cells(0, 1, num_sources - 14);
       expected = 4'b0001;
       for (int p = 1; p < 4; p++) if (start_count[p] + k <= 20) expected[p] = 1'b1;
       if (plane_spray_mask != expected)
@@ -1247,7 +1285,7 @@ module rseq_tb;
 
     // a removed plane still takes cells
     phase = "a removed plane still takes cells";
-    send_plane_cells(2, 1, 51);
+    send_plane_cells(2, 1, num_sources - 13);
     wait_mask(4'b1111, holdoff + 40, "planes not readmitted after the hold-off");
     for (int p = 1; p < 4; p++) begin
       offset = int'(mask_rose_at[p] - mask_fell_at[p]) - holdoff + 1;
@@ -1269,7 +1307,7 @@ module rseq_tb;
 
     // drops under traffic
     phase = "drops under traffic";
-    traffic(0, 47, 900, 4'hf);
+    traffic(0, background_high, 900, 4'hf);
     cycles(200);
     for (int i = 0; i < 5; i++) begin
       if (drop_holdoff[i] != holdoff_model) reg_wr(ADDR_HOLDOFF, drop_holdoff[i]);
@@ -1288,7 +1326,7 @@ module rseq_tb;
     // a drop with a full VOQ returns credits for free entries only
     phase = "a drop with a full VOQ returns credits for free entries only";
     set_ready(0, READY_NEVER);
-    traffic(0, 47, 1000, 4'b0001, 1'b1);
+    traffic(0, background_high, 1000, 4'b0001, 1'b1);
     slice_low[0][K_PARK_FULL] += 1;
     slice_high[0][K_PARK_FULL] = UNBOUNDED;
     wait_voq_full(0, "VOQ 0 did not fill with egress0 stopped");
@@ -1307,11 +1345,11 @@ module rseq_tb;
 
     // forced planes
     phase = "forced planes";
-    traffic(0, 47, 800, 4'hf);
+    traffic(0, background_high, 800, 4'hf);
     cycles(100);
     reg_wr(ADDR_FORCE, 4'b0100);
     cycles(100);
-    send_plane_cells(2, 2, 52);
+    send_plane_cells(2, 2, num_sources - 12);
     reg_expect(ADDR_STATUS, 32'h0000_0bff, "PLANE_STATUS with plane 2 forced out");
     reg_wr(ADDR_FORCE, 4'b1111);
     cycles(50);
@@ -1323,11 +1361,11 @@ module rseq_tb;
 
     // an idle fabric keeps its planes
     phase = "an idle fabric keeps its planes";
-    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, 54);
+    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, num_sources - 10);
     reg_wr(ADDR_WATCHDOG, 4);
     cycles(2000);
     for (int i = 0; i < 40; i++) begin
-      send_seq(i % 4, (i / 4) % 4, 53, take_seq((i / 4) % 4, 53));
+      send_seq(i % 4, (i / 4) % 4, num_sources - 11, take_seq((i / 4) % 4, num_sources - 11));
       cycles(10);
     end
     wait_quiet();
@@ -1335,17 +1373,17 @@ module rseq_tb;
     // a silent plane is removed only while others deliver, and rejoins on trial
     phase = "a silent plane is removed only while others deliver, and rejoins on trial";
     reg_wr(ADDR_WATCHDOG, 20);
-    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, 54);
+    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, num_sources - 10);
     watchdog_round(300, '{0, 2, 1, 0}, rejoin_offset);
     phase = "a readmitted plane starts from zero";
     watchdog_round(120, '{0, 0, 0, 0}, rejoin_offset);
 
     // the last plane of the mask stays
     phase = "the last plane of the mask stays";
-    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, 54);
+    for (int p = 0; p < 4; p++) send_plane_cells(p, 1, num_sources - 10);
     reg_wr(ADDR_HOLDOFF, 100);
     reg_wr(ADDR_FORCE, 4'b1110);
-    send_plane_cells(1, 40, 55);
+    send_plane_cells(1, 40, num_sources - 9);
     cycles(100);
     mask_strict = 1'b0;
     reg_wr(ADDR_FORCE, 4'b1100);
@@ -1354,14 +1392,14 @@ module rseq_tb;
     wait_mask(4'b0011, 110, "plane 0 not readmitted");
     if (mask_rose_at[0] - mask_fell_at[0] != 99) fail($sformatf("plane 0 rejoined %0d cycles after its removal, HOLDOFF 100", mask_rose_at[0] - mask_fell_at[0]));
     mask_strict = 1'b1;
-    send_plane_cells(0, 1, 55);
+    send_plane_cells(0, 1, num_sources - 9);
     reg_wr(ADDR_FORCE, 4'b0000);
     cycles(100);
 
     // WATCHDOG 0 turns the watchdog off
     phase = "WATCHDOG 0 turns the watchdog off";
     reg_wr(ADDR_WATCHDOG, 0);
-    send_plane_cells(0, 30, 56);
+    send_plane_cells(0, 30, num_sources - 8);
     cycles(50);
 
     check_credits_full("plane failure");
@@ -1370,13 +1408,12 @@ module rseq_tb;
   endtask
 
   // LOST CELLS, TIMEOUT AND SKIP
-  localparam int TICK = 64;
   localparam int TICKS = 3;
   localparam int PARK_SOURCE = 22;
 
   task automatic check_skip_time(string what, longint waited, int ticks);
-    if (waited <= longint'(ticks * TICK) || waited > longint'((ticks + 3) * TICK + 200))
-      fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, TICK));
+    if (waited <= longint'(ticks * tick_cycles) || waited > longint'((ticks + 3) * tick_cycles + 200))
+      fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, tick_cycles));
   endtask
 
   task automatic test_timeout();
@@ -1389,15 +1426,16 @@ module rseq_tb;
     longint second_start;
     int arrived;
     int dropped;
-    int lost_source [4] = '{4, 13, 30, 63};
+    int lost_source [4];
     logic [11:0] lost_seq [4][4];
     logic [11:0] park_seq [4];
     logic [31:0] value;
     longint waited;
     longint low;
     longint high;
+    lost_source = '{4, 13, 30, num_sources - 1};
     reg_wr(ADDR_WATCHDOG, 0);
-    reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);     // TICK_SHIFT below log2(NUM_SOURCES) gives 64 cycles a tick
+    reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);
 
     // lost cells on every port, from reset
     phase = "lost cells on every port and several sources, from reset";
@@ -1420,9 +1458,9 @@ module rseq_tb;
     for (int g = 0; g < 4; g++)
       for (int i = 0; i < 4; i++) begin
         waited = delivered_at(g, lost_source[i], lost_seq[g][i] + 1) - accepted_at(g, lost_source[i], lost_seq[g][i] + 2);
-        if (waited <= longint'(TICKS * TICK) || waited > longint'((TICKS + 2) * TICK + 40))
+        if (waited <= longint'(TICKS * tick_cycles) || waited > longint'((TICKS + 2) * tick_cycles + 40))
           fail($sformatf("egress%0d source %0d: skip %0d cycles after the first successor, timeout %0d ticks of %0d cycles",
-                         g, lost_source[i], waited, TICKS, TICK));
+                         g, lost_source[i], waited, TICKS, tick_cycles));
       end
 
     // a full parking store on every slice, counted across the carry into the upper half
@@ -1437,7 +1475,7 @@ module rseq_tb;
     wait_quiet(4000);
     for (int g = 0; g < 4; g++) begin
       reg_rd(slice_counter(g, K_PARK_FULL), value);
-      low = slice_low[g][K_PARK_FULL] + TICKS * TICK - 16
+      low = slice_low[g][K_PARK_FULL] + TICKS * tick_cycles - 16
             - (accepted_at(g, PARK_SOURCE, park_seq[g] + 16) - accepted_at(g, PARK_SOURCE, park_seq[g] + 1));
       high = slice_low[g][K_PARK_FULL]
              + delivered_at(g, PARK_SOURCE, park_seq[g] + 8) - accepted_at(g, PARK_SOURCE, park_seq[g] + 1);
@@ -1446,69 +1484,69 @@ module rseq_tb;
                        g, value, low, high));
       note_write(slice_counter(g, K_PARK_FULL), value);
     end
-    traffic(0, 39, 300, 4'b1110);
+    traffic(0, directed_base - 1, 300, 4'b1110);
 
     // a lost cell with its successors out of order, then a second gap
     phase = "a lost cell with its successors out of order, then a second gap";
-    sync_source(0, 0, 40);
-    base = take_seq(0, 40);
-    void'(take_seq(0, 40));
-    void'(take_seq(0, 40));
-    send_seq(1, 0, 40, base + 2);
+    sync_source(0, 0, directed_base);
+    base = take_seq(0, directed_base);
+    void'(take_seq(0, directed_base));
+    void'(take_seq(0, directed_base));
+    send_seq(1, 0, directed_base, base + 2);
     cycles(4);
-    send_seq(2, 0, 40, base + 1);
+    send_seq(2, 0, directed_base, base + 1);
     bump_slice(0, K_SKIP);
     bump_slice(0, K_SKIPPED);
     wait_quiet(2000);
-    check_skip_time("first gap", delivered_at(0, 40, base + 1) - accepted_at(0, 40, base + 2), TICKS);
-    if (delivered_at(0, 40, base + 2) != delivered_at(0, 40, base + 1) + 1) fail("cells after a skip not released in turn");
+    check_skip_time("first gap", delivered_at(0, directed_base, base + 1) - accepted_at(0, directed_base, base + 2), TICKS);
+    if (delivered_at(0, directed_base, base + 2) != delivered_at(0, directed_base, base + 1) + 1) fail("cells after a skip not released in turn");
 
-    base = take_seq(0, 40);
-    for (int i = 1; i < 4; i++) void'(take_seq(0, 40));
-    send_seq(1, 0, 40, base + 3);
-    send_seq(2, 0, 40, base + 1);
+    base = take_seq(0, directed_base);
+    for (int i = 1; i < 4; i++) void'(take_seq(0, directed_base));
+    send_seq(1, 0, directed_base, base + 3);
+    send_seq(2, 0, directed_base, base + 1);
     bump_slice(0, K_SKIP, 2);
     bump_slice(0, K_SKIPPED, 2);
     wait_quiet(3000);
-    second_start = delivered_at(0, 40, base + 1);
-    if (delivered_at(0, 40, base + 3) - second_start < longint'(TICKS * TICK))
-      fail($sformatf("second gap skipped %0d cycles after the first, timeout %0d cycles", delivered_at(0, 40, base + 3) - second_start, TICKS * TICK));
+    second_start = delivered_at(0, directed_base, base + 1);
+    if (delivered_at(0, directed_base, base + 3) - second_start < longint'(TICKS * tick_cycles))
+      fail($sformatf("second gap skipped %0d cycles after the first, timeout %0d cycles", delivered_at(0, directed_base, base + 3) - second_start, TICKS * tick_cycles));
 
     // arrival in the skip cycle: measure each source's skip, then repeat with the lost cell near it
     phase = "arrival in the skip cycle: measure each source's skip, then repeat with the lost cell near it";
-    for (int i = 0; i < 24; i++) sync_source(i % 4, 0, 40 + i);
-    wait (cycle % TICK == 0);
+    for (int i = 0; i < 24; i++) sync_source(i % 4, 0, directed_base + i);
+    wait (cycle % tick_cycles == 0);
     cycles(1);
     start = cycle;
     for (int i = 0; i < 24; i++) begin
-      void'(take_seq(0, 40 + i));
-      stored_seq[i] = take_seq(0, 40 + i);
-      send_at(start + i / 4, i % 4, make_cell(40 + i, 0, stored_seq[i]));
+      void'(take_seq(0, directed_base + i));
+      stored_seq[i] = take_seq(0, directed_base + i);
+      send_at(start + i / 4, i % 4, make_cell(directed_base + i, 0, stored_seq[i]));
     end
     bump_slice(0, K_SKIP, 24);
     bump_slice(0, K_SKIPPED, 24);
     wait_quiet(3000);
     for (int i = 0; i < 24; i++) begin
-      sent_offset[i] = accepted_at(0, 40 + i, stored_seq[i]) - start;
-      skip_wait[i] = delivered_at(0, 40 + i, stored_seq[i]) - accepted_at(0, 40 + i, stored_seq[i]);
-      check_skip_time($sformatf("source %0d", 40 + i), skip_wait[i], TICKS);
+      sent_offset[i] = accepted_at(0, directed_base + i, stored_seq[i]) - start;
+      skip_wait[i] = delivered_at(0, directed_base + i, stored_seq[i]) - accepted_at(0, directed_base + i, stored_seq[i]);
+      check_skip_time($sformatf("source %0d", directed_base + i), skip_wait[i], TICKS);
     end
     while (cycle < start + 1) cycles(1);
-    start = start + longint'(TICK) * ((cycle - start) / TICK + 2);
+    start = start + longint'(tick_cycles) * ((cycle - start) / tick_cycles + 2);
     while (cycle < start - 1) cycles(1);
     for (int i = 0; i < 24; i++) begin
-      late_seq[i] = take_seq(0, 40 + i);
-      stored_seq[i] = take_seq(0, 40 + i);
-      send_at(start + i / 4, i % 4, make_cell(40 + i, 0, stored_seq[i]));
+      late_seq[i] = take_seq(0, directed_base + i);
+      stored_seq[i] = take_seq(0, directed_base + i);
+      send_at(start + i / 4, i % 4, make_cell(directed_base + i, 0, stored_seq[i]));
       send_at(start + sent_offset[i] - 1 + skip_wait[i] - 12 + (i - 12), (i + 1) % 4,
-              make_cell(40 + i, 0, late_seq[i]), MAYBE);
+              make_cell(directed_base + i, 0, late_seq[i]), MAYBE);
     end
     wait_quiet(3000);
     cycles(100);
     arrived = 0;
     dropped = 0;
     for (int i = 0; i < 24; i++) begin
-      if (was_delivered(0, 40 + i, late_seq[i])) arrived++;
+      if (was_delivered(0, directed_base + i, late_seq[i])) arrived++;
       else dropped++;
     end
     bump_slice(0, K_SKIP, dropped);
@@ -1522,55 +1560,55 @@ module rseq_tb;
     wait_quiet();
 
     // Sources sprayed over the planes could time out behind the stalled check, so these stay on one plane each.
-    traffic(0, 39, 500, 4'hf, 1'b1);
-    sync_source(0, 1, 45);
-    base = take_seq(1, 45);
+    traffic(0, directed_base - 1, 500, 4'hf, 1'b1);
+    sync_source(0, 1, directed_base + 5);
+    base = take_seq(1, directed_base + 5);
     start = cycle;
-    for (int i = 1; i < 20; i++) send_seq(0, 1, 45, take_seq(1, 45));
+    for (int i = 1; i < 20; i++) send_seq(0, 1, directed_base + 5, take_seq(1, directed_base + 5));
     bump_slice(1, K_SKIP);
     bump_slice(1, K_SKIPPED);
     slice_low[1][K_PARK_FULL] += 1;
     slice_high[1][K_PARK_FULL] = UNBOUNDED;
     wait_quiet(4000);
-    check_skip_time("full parking store", delivered_at(1, 45, base + 1) - accepted_at(1, 45, base + 1), TICKS);
+    check_skip_time("full parking store", delivered_at(1, directed_base + 5, base + 1) - accepted_at(1, directed_base + 5, base + 1), TICKS);
 
     // a gap of eight with only parked cells behind it
     phase = "a gap of eight with only parked cells behind it";
-    sync_source(0, 2, 46);
-    base = take_seq(2, 46);
-    for (int i = 1; i < 8; i++) void'(take_seq(2, 46));
-    for (int i = 0; i < 10; i++) send_seq(2, 2, 46, take_seq(2, 46));
+    sync_source(0, 2, directed_base + 6);
+    base = take_seq(2, directed_base + 6);
+    for (int i = 1; i < 8; i++) void'(take_seq(2, directed_base + 6));
+    for (int i = 0; i < 10; i++) send_seq(2, 2, directed_base + 6, take_seq(2, directed_base + 6));
     bump_slice(2, K_SKIP);
     bump_slice(2, K_SKIPPED, 8);
     slice_low[2][K_PARK_FULL] += 1;
     slice_high[2][K_PARK_FULL] = UNBOUNDED;
     wait_quiet(4000);
-    check_skip_time("gap of eight", delivered_at(2, 46, base + 8) - accepted_at(2, 46, base + 8), TICKS);
+    check_skip_time("gap of eight", delivered_at(2, directed_base + 6, base + 8) - accepted_at(2, directed_base + 6, base + 8), TICKS);
     gen_on = 1'b0;
     wait_quiet();
 
     // reuse of a window position as the window slides
     phase = "reuse of a window position as the window slides";
-    traffic(0, 39, 300, 4'b0111);
-    sync_source(0, 3, 47);
+    traffic(0, directed_base - 1, 300, 4'b0111);
+    sync_source(0, 3, directed_base + 7);
     for (int gap = -3; gap <= 10; gap++) begin
       if (gap % 2 != 0) set_ready(3, READY_RANDOM, 500);
       else set_ready(3, READY_ALWAYS);
-      base = take_seq(3, 47);
-      for (int i = 1; i < 8; i++) send_seq(0, 3, 47, take_seq(3, 47));
+      base = take_seq(3, directed_base + 7);
+      for (int i = 1; i < 8; i++) send_seq(0, 3, directed_base + 7, take_seq(3, directed_base + 7));
       cycles(20);
       start = cycle + 2;
-      send_at(start, 1, make_cell(47, 3, base));
-      for (int i = 0; i < 8; i++) send_at(start + gap + i, gap >= 1 ? 1 : 2, make_cell(47, 3, take_seq(3, 47)));
+      send_at(start, 1, make_cell(directed_base + 7, 3, base));
+      for (int i = 0; i < 8; i++) send_at(start + gap + i, gap >= 1 ? 1 : 2, make_cell(directed_base + 7, 3, take_seq(3, directed_base + 7)));
       wait_quiet();
     end
     set_ready(3, READY_ALWAYS);
 
     // a single source released one cell at a time
     phase = "a single source released one cell at a time";
-    sync_source(0, 3, 48);
+    sync_source(0, 3, directed_base + 8);
     for (int i = 0; i < 40; i++) begin
-      send_seq(i % 4, 3, 48, take_seq(3, 48));
+      send_seq(i % 4, 3, directed_base + 8, take_seq(3, directed_base + 8));
       if (i % 5 != 4) cycles($urandom_range(1, 7));
     end
     wait_quiet();
@@ -1602,13 +1640,13 @@ module rseq_tb;
     longint waiting_before;
     longint background_before;
     reg_wr(ADDR_WATCHDOG, 0);
-    traffic(0, 31, 500, 4'hf);
+    traffic(0, light_background_high, 500, 4'hf);
     cycles(200);
 
     // fifteen successors ahead of a slow plane, others keep flowing
     phase = "fifteen successors ahead of a slow plane, others keep flowing";
-    sync_source(0, 0, 40);
-    skewed_burst(0, 40, 15, 300);
+    sync_source(0, 0, directed_base);
+    skewed_burst(0, directed_base, 15, 300);
     cycles(100);
     background_before = delivered_total[0];
     cycles(150);
@@ -1618,19 +1656,19 @@ module rseq_tb;
 
     // a full parking store and a second source with seven successors
     phase = "a full parking store and a second source with seven successors";
-    sync_source(0, 2, 41);
-    sync_source(0, 2, 42);
-    skewed_burst(2, 41, 15, 200);
+    sync_source(0, 2, directed_base + 1);
+    sync_source(0, 2, directed_base + 2);
+    skewed_burst(2, directed_base + 1, 15, 200);
     cycles(30);
-    skewed_burst(2, 42, 7, 60);
+    skewed_burst(2, directed_base + 2, 7, 60);
     wait_quiet();
 
     // random skew on every slice
     phase = "random skew on every slice";
     for (int round = 0; round < 12; round++) begin
       for (int g = 0; g < 4; g++) begin
-        if (round == 0) sync_source(g, g, 43 + g);
-        skewed_burst(g, 43 + g, $urandom_range(1, 15), $urandom_range(0, 150));
+        if (round == 0) sync_source(g, g, directed_base + 3 + g);
+        skewed_burst(g, directed_base + 3 + g, $urandom_range(1, 15), $urandom_range(0, 150));
       end
       wait_quiet();
     end
@@ -1639,13 +1677,13 @@ module rseq_tb;
     phase = "out-of-order stores in the upper half of the window";
     for (int round = 0; round < 3; round++) begin
       for (int g = 0; g < 4; g++)
-        for (int s = 48; s < 52; s++) begin
+        for (int s = directed_base + 8; s < directed_base + 12; s++) begin
           if (round == 0) send_seq(g, g, s + 4 * g, take_seq(g, s + 4 * g));
           while (next_seq[g][s + 4 * g][2:0] != 3'd4) send_seq(g, g, s + 4 * g, take_seq(g, s + 4 * g));
         end
       wait_quiet();
       for (int g = 0; g < 4; g++)
-        for (int s = 48; s < 52; s++) upper_half_burst((g + s + round) % 4, g, s + 4 * g, (s + round) % 2);
+        for (int s = directed_base + 8; s < directed_base + 12; s++) upper_half_burst((g + s + round) % 4, g, s + 4 * g, (s + round) % 2);
       wait_quiet();
     end
     gen_on = 1'b0;
@@ -1665,7 +1703,7 @@ module rseq_tb;
     // egress credit loop at one cell a cycle
     phase = "egress credit loop at one cell a cycle";
     for (int e = 0; e < 4; e++) begin
-      traffic(0, NUM_SOURCES - 1, 1000, 4'(1 << e));
+      traffic(0, num_sources - 1, 1000, 4'(1 << e));
       cycles(300);
       first = delivered_total[e];
       cycles(400);
@@ -1679,16 +1717,16 @@ module rseq_tb;
     // a long pause with a full buffer does not age a cell held upstream
     phase = "a long pause with a full buffer does not age a cell held upstream";
     reg_wr(ADDR_TIMEOUT, (20 << 8) | 6);
-    sync_source(0, 0, 60);
+    sync_source(0, 0, num_sources - 4);
     set_ready(0, READY_NEVER);
-    base = take_seq(0, 60);
-    for (int i = 1; i < 8; i++) send_seq(0, 0, 60, take_seq(0, 60));
+    base = take_seq(0, num_sources - 4);
+    for (int i = 1; i < 8; i++) send_seq(0, 0, num_sources - 4, take_seq(0, num_sources - 4));
     cycles(20);
-    traffic(0, 59, 1000, 4'b0001, 1'b1);
+    traffic(0, num_sources - 5, 1000, 4'b0001, 1'b1);
     slice_low[0][K_PARK_FULL] += 1;
     slice_high[0][K_PARK_FULL] = UNBOUNDED;
     wait_voq_full(0, "buffer and VOQs did not fill with egress0 stopped");
-    send_seq(1, 0, 60, base);
+    send_seq(1, 0, num_sources - 4, base);
     cycles(2500);
     reg_rd(slice_counter(0, K_SKIP), value);
     if (value != 0) fail($sformatf("slice 0 skipped %0d times during an egress pause", value));
@@ -1703,7 +1741,7 @@ module rseq_tb;
     phase = "random back-pressure on every port";
     reg_wr(ADDR_TIMEOUT, TIMEOUT_RESET);
     for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 300 + 150 * e);
-    traffic(0, NUM_SOURCES - 1, 1000, 4'hf);
+    traffic(0, num_sources - 1, 1000, 4'hf);
     cycles(2000);
     gen_on = 1'b0;
     for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
@@ -1724,100 +1762,100 @@ module rseq_tb;
     // every counter one below a carry into its upper half
     for (int s = 0; s < 4; s++) for (int k = 0; k < 7; k++) reg_wr(slice_counter(s, k), {16'(8 * s + k + 1), 16'hffff});
     for (int p = 0; p < 4; p++) for (int k = 0; k < 3; k++) reg_wr(plane_counter(p, k), {16'(4 * p + k + 64), 16'hffff});
-    traffic(0, 31, 200, 4'hf);
+    traffic(0, light_background_high, 200, 4'hf);
     for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 700);
 
     // sources beyond NUM_SOURCES
     phase = "sources beyond NUM_SOURCES";
-    send_seq(0, 0, 64, 12'd0);
-    send_seq(1, 1, 65, 12'd7);
-    send_seq(2, 2, 100, 12'd100);
-    send_seq(3, 3, 127, 12'd4095);
-    send_seq(3, 0, 127, 12'd1);
-    send_seq(0, 2, 96, 12'd2);
+    send_seq(0, 0, num_sources, 12'd0);
+    send_seq(1, 1, num_sources + 1, 12'd7);
+    send_seq(2, 2, num_sources + (SOURCES - 1 - num_sources) * 36 / 63, 12'd100);
+    send_seq(3, 3, SOURCES - 1, 12'd4095);
+    send_seq(3, 0, SOURCES - 1, 12'd1);
+    send_seq(0, 2, num_sources + (SOURCES - 1 - num_sources) * 32 / 63, 12'd2);
     wait_quiet();
 
     // a duplicate of a stored cell
     phase = "a duplicate of a stored cell";
-    sync_source(0, 0, 40);
-    base = take_seq(0, 40);
-    void'(take_seq(0, 40));
-    first_copy = make_cell(40, 0, base + 1);
-    second_copy = make_cell(40, 0, base + 1);
+    sync_source(0, 0, directed_base);
+    base = take_seq(0, directed_base);
+    void'(take_seq(0, directed_base));
+    first_copy = make_cell(directed_base, 0, base + 1);
+    second_copy = make_cell(directed_base, 0, base + 1);
     send(0, first_copy);
     send(0, second_copy, NEVER, K_DUPLICATE);
     cycles(30);
-    send_seq(1, 0, 40, base);
+    send_seq(1, 0, directed_base, base);
     wait_quiet();
 
     // late cells
     phase = "late cells";
-    send(2, make_cell(40, 0, base + 1), NEVER, K_LATE);
-    send_seq(2, 0, 40, base, NEVER, K_LATE);
-    send_seq(2, 0, 40, base - 100, NEVER, K_LATE);
-    send_seq(2, 0, 40, base + 2 + 2048, NEVER, K_LATE);
-    send_seq(2, 0, 40, base + 1, NEVER, K_LATE);
+    send(2, make_cell(directed_base, 0, base + 1), NEVER, K_LATE);
+    send_seq(2, 0, directed_base, base, NEVER, K_LATE);
+    send_seq(2, 0, directed_base, base - 100, NEVER, K_LATE);
+    send_seq(2, 0, directed_base, base + 2 + 2048, NEVER, K_LATE);
+    send_seq(2, 0, directed_base, base + 1, NEVER, K_LATE);
     wait_quiet();
-    send_seq(3, 0, 40, take_seq(0, 40));
+    send_seq(3, 0, directed_base, take_seq(0, directed_base));
     wait_quiet();
 
     // two parked copies, the second dropped on recheck
     phase = "two parked copies, the second dropped on recheck";
-    sync_source(1, 1, 41);
-    base = take_seq(1, 41);
-    for (int i = 1; i < 12; i++) void'(take_seq(1, 41));
-    send(1, make_cell(41, 1, base + 11));
-    send(1, make_cell(41, 1, base + 11), NEVER);
+    sync_source(1, 1, directed_base + 1);
+    base = take_seq(1, directed_base + 1);
+    for (int i = 1; i < 12; i++) void'(take_seq(1, directed_base + 1));
+    send(1, make_cell(directed_base + 1, 1, base + 11));
+    send(1, make_cell(directed_base + 1, 1, base + 11), NEVER);
     expect_either(1);
     cycles(30);
-    for (int i = 0; i < 11; i++) send_seq(i % 4, 1, 41, base + 12'(i));
+    for (int i = 0; i < 11; i++) send_seq(i % 4, 1, directed_base + 1, base + 12'(i));
     wait_quiet();
 
     // offset 2047 is parked and reached by a skip, 2048 is late
     phase = "offset 2047 is parked and reached by a skip, 2048 is late";
-    sync_source(2, 2, 42);
-    base = take_seq(2, 42);
-    next_seq[2][42] = base + 2047;
-    send_seq(2, 2, 42, take_seq(2, 42));
+    sync_source(2, 2, directed_base + 2);
+    base = take_seq(2, directed_base + 2);
+    next_seq[2][directed_base + 2] = base + 2047;
+    send_seq(2, 2, directed_base + 2, take_seq(2, directed_base + 2));
     bump_slice(2, K_SKIP);
     bump_slice(2, K_SKIPPED, 2047);
     wait_quiet(2000);
-    send_seq(0, 2, 42, take_seq(2, 42));
-    sync_source(3, 2, 43);
-    base = take_seq(2, 43);
-    send_seq(3, 2, 43, base + 2048, NEVER, K_LATE);
-    send_seq(3, 2, 43, base);
+    send_seq(0, 2, directed_base + 2, take_seq(2, directed_base + 2));
+    sync_source(3, 2, directed_base + 3);
+    base = take_seq(2, directed_base + 3);
+    send_seq(3, 2, directed_base + 3, base + 2048, NEVER, K_LATE);
+    send_seq(3, 2, directed_base + 3, base);
     wait_quiet();
 
     // offset 7 is stored and offset 8 parked
     phase = "offset 7 is stored and offset 8 parked";
-    sync_source(3, 3, 44);
-    base = take_seq(3, 44);
-    for (int i = 1; i < 9; i++) void'(take_seq(3, 44));
-    send_seq(3, 3, 44, base + 7);
-    send_seq(3, 3, 44, base + 8);
+    sync_source(3, 3, directed_base + 4);
+    base = take_seq(3, directed_base + 4);
+    for (int i = 1; i < 9; i++) void'(take_seq(3, directed_base + 4));
+    send_seq(3, 3, directed_base + 4, base + 7);
+    send_seq(3, 3, directed_base + 4, base + 8);
     cycles(30);
-    for (int i = 0; i < 7; i++) send_seq(i % 4, 3, 44, base + 12'(i));
+    for (int i = 0; i < 7; i++) send_seq(i % 4, 3, directed_base + 4, base + 12'(i));
     wait_quiet();
 
     // two copies in successive cycles
     phase = "two copies in successive cycles";
-    sync_source(0, 3, 45);
-    base = take_seq(3, 45);
-    send(0, make_cell(45, 3, base));
-    send(0, make_cell(45, 3, base), NEVER);
+    sync_source(0, 3, directed_base + 5);
+    base = take_seq(3, directed_base + 5);
+    send(0, make_cell(directed_base + 5, 3, base));
+    send(0, make_cell(directed_base + 5, 3, base), NEVER);
     expect_either(3);
     wait_quiet();
 
     // the first cell synchronizes, lower ones are late
     phase = "the first cell synchronizes, lower ones are late";
-    base = take_seq(0, 46);
-    for (int i = 1; i < 7; i++) void'(take_seq(0, 46));
-    send_seq(1, 0, 46, base + 5);
+    base = take_seq(0, directed_base + 6);
+    for (int i = 1; i < 7; i++) void'(take_seq(0, directed_base + 6));
+    send_seq(1, 0, directed_base + 6, base + 5);
     cycles(30);
-    send_seq(1, 0, 46, base + 3, NEVER, K_LATE);
-    send_seq(1, 0, 46, base + 4, NEVER, K_LATE);
-    send_seq(1, 0, 46, base + 6);
+    send_seq(1, 0, directed_base + 6, base + 3, NEVER, K_LATE);
+    send_seq(1, 0, directed_base + 6, base + 4, NEVER, K_LATE);
+    send_seq(1, 0, directed_base + 6, base + 6);
     wait_quiet();
 
     // counters wrap and take written values
@@ -1827,9 +1865,9 @@ module rseq_tb;
     reg_wr(plane_counter(2, K_ACCEPTED), 32'hffff_fffe);
     reg_wr(slice_counter(1, K_RELEASE), 32'hffff_ffff);
     reg_wr(slice_counter(0, K_LATE), 32'd1000);
-    send_plane_cells(2, 3, 47);
-    for (int i = 0; i < 2; i++) send_seq(3, 1, 47, take_seq(1, 47));
-    send_seq(3, 0, 47, next_seq[0][47] - 3, NEVER, K_LATE);
+    send_plane_cells(2, 3, directed_base + 7);
+    for (int i = 0; i < 2; i++) send_seq(3, 1, directed_base + 7, take_seq(1, directed_base + 7));
+    send_seq(3, 0, directed_base + 7, next_seq[0][directed_base + 7] - 3, NEVER, K_LATE);
     wait_quiet();
     reg_rd(plane_counter(2, K_ACCEPTED), value);
     if (value != 32'd1) fail($sformatf("plane 2 accepted counter %0d after wrapping, expected 1", value));
@@ -1869,7 +1907,7 @@ module rseq_tb;
     written = 32'h1000_0000 + $urandom_range(0, 1000);
     for (int p = 0; p < 4; p++) gen_load[p] = (p == plane) ? 1000 : 0;
     gen_src_low = 0;
-    gen_src_high = 47;
+    gen_src_high = background_high;
     gen_groups = 4'hf;
     gen_pinned = 1'b0;
     gen_on = 1'b1;
@@ -1903,7 +1941,7 @@ module rseq_tb;
     // reset values
     phase = "reset values";
     reg_expect(ADDR_ID, ID_VALUE, "ID");
-    reg_expect(ADDR_PARAMS, PARAMS_VALUE, "PARAMS");
+    reg_expect(ADDR_PARAMS, params_value(), "PARAMS");
     reg_expect(ADDR_TIMEOUT, TIMEOUT_RESET, "TIMEOUT");
     reg_expect(ADDR_FORCE, 32'd0, "PLANE_FORCE");
     reg_expect(ADDR_WATCHDOG, WATCHDOG_RESET, "WATCHDOG");
@@ -1923,7 +1961,7 @@ module rseq_tb;
     reg_wr(ADDR_PARAMS, 32'h0000_0000);
     reg_wr(ADDR_STATUS, 32'h0000_0000);
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
-    reg_expect(ADDR_PARAMS, PARAMS_VALUE, "PARAMS after a write");
+    reg_expect(ADDR_PARAMS, params_value(), "PARAMS after a write");
     reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS after a write");
 
     // distinct values everywhere, then their complements
@@ -1967,8 +2005,8 @@ module rseq_tb;
     reg_wr(ADDR_HOLDOFF, 100);
     reg_wr(ADDR_WATCHDOG, 341);
     reg_wr(ADDR_TIMEOUT, 32'h0000_0a07);
-    sync_source(0, 0, 60);
-    traffic(0, 47, 800, 4'hf);
+    sync_source(0, 0, num_sources - 4);
+    traffic(0, background_high, 800, 4'hf);
     for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 800);
     cycles(600 + $urandom_range(0, 50));
 
@@ -1993,12 +2031,12 @@ module rseq_tb;
 
     // a source far from its state before the reset resynchronizes
     phase = "a source far from its state before the reset resynchronizes";
-    base = take_seq(0, 60) + 3000;
-    next_seq[0][60] = base + 2;
-    send_seq(2, 0, 60, base + 1);
+    base = take_seq(0, num_sources - 4) + 3000;
+    next_seq[0][num_sources - 4] = base + 2;
+    send_seq(2, 0, num_sources - 4, base + 1);
     cycles(30);
-    send_seq(2, 0, 60, base, NEVER, K_LATE);
-    send_seq(3, 0, 60, base + 2);
+    send_seq(2, 0, num_sources - 4, base, NEVER, K_LATE);
+    send_seq(3, 0, num_sources - 4, base + 2);
     cycles(400);
     gen_on = 1'b0;
     for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
@@ -2065,7 +2103,7 @@ module rseq_tb;
 
     // traffic after the resets
     phase = "traffic after the resets";
-    traffic(0, 47, 800, 4'hf);
+    traffic(0, background_high, 800, 4'hf);
     cycles(800);
     gen_on = 1'b0;
     wait_quiet();
@@ -2080,7 +2118,7 @@ module rseq_tb;
     bit completed;
     reg_wr(ADDR_HOLDOFF, 33);
     reg_wr(ADDR_WATCHDOG, 0);
-    traffic(0, 47, 600, 4'hf);
+    traffic(0, background_high, 600, 4'hf);
     for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, 800);
     cycles(200);
     earlier = 0;
@@ -2159,7 +2197,7 @@ module rseq_tb;
       reg_wr(ADDR_HOLDOFF, $urandom_range(20, 100));
       reg_wr(ADDR_WATCHDOG, $urandom_range(0, 300));
       reg_wr(ADDR_FORCE, $urandom_range(0, 14));
-      traffic(0, 47, $urandom_range(300, 1000), 4'hf);
+      traffic(0, background_high, $urandom_range(300, 1000), 4'hf);
       for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, $urandom_range(200, 1000));
       for (int i = 0; i < 3; i++) begin
         cycles($urandom_range(50, 200));
@@ -2192,7 +2230,7 @@ module rseq_tb;
       if (!completed || value != ID_VALUE) fail($sformatf("first read after both resets returned %08h", value));
       wait_links_ready();
       check_reset_state($sformatf("reset round %0d", round));
-      traffic(0, 47, 800, 4'hf);
+      traffic(0, background_high, 800, 4'hf);
       cycles(400);
       gen_on = 1'b0;
       for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
@@ -2218,7 +2256,7 @@ module rseq_tb;
         fail($sformatf("WATCHDOG %08h after both resets %0.1f ns into a write", value, offset));
       wait_links_ready();
     end
-    traffic(0, 47, 800, 4'hf);
+    traffic(0, background_high, 800, 4'hf);
     cycles(400);
     gen_on = 1'b0;
     wait_quiet();
