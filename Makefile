@@ -18,6 +18,28 @@ mutants:
 model:
 	$(MAKE) -C model
 
+# The bench on scratch copies of the RTL with other NUM_SOURCES defaults
+BENCH_SIZES := 48 56 96
+
+bench-sizes:
+	for sources in $(BENCH_SIZES); do python3 tb/bench_at_size.py --sources $$sources --jobs $(JOBS) || exit 1; done
+
+# SCAN SHIFT
+# Every chain of a level placed to global placement, then each bad case, which must fail
+SCAN_LEVEL     ?= rseq_slice
+SCAN_BAD_CASES := scan_link_cut scan_link_skipped
+
+scan-shift: $(BUILD_DIR)/$(SCAN_LEVEL)/place_global.odb kit
+	python3 tb/scan_shift.py --level $(SCAN_LEVEL)
+	@for case in $(SCAN_BAD_CASES); do \
+	  mkdir -p $(BUILD_DIR)/scan_shift/$$case; \
+	  if python3 tb/scan_shift.py --level $(SCAN_LEVEL) --case tests/cases/$$case > $(BUILD_DIR)/scan_shift/$$case/run.log 2>&1; then \
+	    echo "scan_shift.py accepted the $$case case"; exit 1; \
+	  fi; \
+	  grep -m1 "SCAN SHIFT FAIL" $(BUILD_DIR)/scan_shift/$$case/run.log; \
+	  echo "scan_shift.py rejected the $$case case, as it must"; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The test command: function at both levels, mutants, the slice through global placement,
 # early constraint checks at both levels and the floorplan checks with their bad cases.
@@ -42,4 +64,4 @@ signoff:
 	signoff run signoff/rseq_slice.toml -j $(JOBS)
 	signoff run signoff/rseq_top.toml -j $(JOBS)
 
-.PHONY: bench bench-slice mutants model test ci signoff
+.PHONY: bench bench-slice mutants model bench-sizes scan-shift test ci signoff

@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PORTS = {"rseq_slice": 8, "rseq_top": 48}
+MACRO_MODELS = ["rtl/macros/fakeram_256x128.v", "rtl/macros/fakeregfile_128x64.v", "rtl/macros/fakeregfile_64x64.v"]
+SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s")
+
+parser = argparse.ArgumentParser(description="Shift random data through every scan chain of a placed level.")
+parser.add_argument("--level", choices=sorted(PORTS), default="rseq_slice")
+parser.add_argument("--database", help="default: build/LEVEL/place_global.odb")
+parser.add_argument("--case", help="a folder of tests/cases whose edit.tcl changes the database first")
+parser.add_argument("--out", help="default: build/scan_shift/LEVEL, or build/scan_shift/CASE for a case")
+parser.add_argument("--seed", type=int, default=1)
+arguments = parser.parse_args()
+
+level = arguments.level
+database = Path(arguments.database or ROOT / f"build/{level}/place_global.odb")
+listing = database.parent / "scan_chains.txt"
+case = Path(arguments.case).resolve() if arguments.case else None
+out = Path(arguments.out or ROOT / "build/scan_shift" / (case.name if case else level)).resolve()
+out.mkdir(parents=True, exist_ok=True)
+
+
+def run(command, log, **options):
+    started = time.time()
+    result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, **options)
+    (out / log).write_text(result.stdout)
+    if result.returncode != 0:
+        print(result.stdout[-2000:])
+        sys.exit(f"SCAN SHIFT FAIL: {command[0]} stopped, see {out / log}")
+    return result.stdout, time.time() - started
+
+
+for needed in (database, listing):
+    if not needed.exists():
+        sys.exit(f"SCAN SHIFT FAIL: no {needed}; build the level to global placement first")
+
+# NETLIST
+# Physical-only cells have no Liberty function, so they are left out of the netlist.
+script = out / "write_netlist.tcl"
+lines = [f"read_db {database}"]
+if case:
+    lines.append(f"source {case / 'edit.tcl'}")
+lines.append(f"write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {out / 'netlist.v'}")
+script.write_text("\n".join(lines) + "\n")
+run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)], "write_netlist.log")
+
+# CELL MODELS
+# Yosys builds each cell from its Liberty function. It leaves out the clock gate, whose model is tb/icg_model.v.
+libraries = sorted(glob.glob(str(ROOT / "build/kit/asap7sc7p5t_*_TT_*.lib")))
+if not libraries:
+    sys.exit("SCAN SHIFT FAIL: no typical Liberty in build/kit; run make kit")
+run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(libraries)}; write_verilog -noattr {out / 'cells.v'}"],
+    "cells.log")
+
+# CHAINS
+# Every chain flop is an SDFH, whose only output is QN, so a chain of odd length inverts.
+flops = {}
+for line in (out / "netlist.v").read_text().splitlines():
+    found = SCAN_FLOP.match(line)
+    if found:
+        flops[found.group(1)] = flops.get(found.group(1), 0) + 1
+rows = [line.split() for line in listing.read_text().splitlines()[1:] if line.strip()]
+entries = []
+for scan_in, scan_out, clock, length, *ends in rows:
+    bit = int(scan_in.split("[")[1].rstrip("]"))
+    if scan_out != f"scan_out[{bit}]":
+        sys.exit(f"SCAN SHIFT FAIL: chain {scan_in} ends on {scan_out}")
+    entries.append((bit, int(length), int(length) % 2, clock))
+chain_flops = sum(entry[1] for entry in entries)
+if chain_flops != sum(flops.values()):
+    print(f"note: the chains hold {chain_flops} flops and the netlist {sum(flops.values())} scan flops")
+(out / "chains.txt").write_text("".join(f"{bit} {length} {inverting}\n" for bit, length, inverting, clock in entries))
+
+# SIMULATION
+sources = [str(ROOT / "tb/scan_shift_tb.sv"), str(out / "netlist.v"), str(out / "cells.v"), str(ROOT / "tb/icg_model.v")]
+sources += [str(ROOT / name) for name in MACRO_MODELS]
+defines = [f"-DSCAN_PORTS={PORTS[level]}"] + (["-DSCAN_LEVEL_TOP"] if level == "rseq_top" else [])
+run(["iverilog", "-g2012", "-s", "scan_shift_tb", *defines, "-o", str(out / "scan_shift.vvp"), *sources], "compile.log")
+output, seconds = run(["vvp", "-n", str(out / "scan_shift.vvp"), f"+chains={out / 'chains.txt'}", f"+seed={arguments.seed}"],
+                      "simulation.log", timeout=1800)
+print(output.strip())
+print(f"{level}: {len(entries)} chains, {chain_flops} flops, simulated in {seconds:.0f} s")
+lines = [line for line in output.strip().splitlines() if "$finish" not in line]
+sys.exit(0 if lines and lines[-1] == "SCAN SHIFT PASS" else 1)
