@@ -24,6 +24,22 @@ BENCH_SIZES := 48 56 96
 bench-sizes:
 	for sources in $(BENCH_SIZES); do python3 tb/bench_at_size.py --sources $$sources --jobs $(JOBS) || exit 1; done
 
+# FOUR-STATE CHECK
+# rseq_top from reset under Icarus, then each bad case, which must fail
+XCHECK_BAD_CASES := xcheck_no_reset
+
+xcheck:
+	python3 tb/xcheck.py
+	@for case in $(XCHECK_BAD_CASES); do \
+	  mkdir -p $(BUILD_DIR)/xcheck; \
+	  python3 tb/xcheck.py --case tests/cases/$$case > $(BUILD_DIR)/xcheck/$$case.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "xcheck.py gave status $$status on the $$case case, where it must find an unknown output"; exit 1; \
+	  fi; \
+	  grep -m1 "XCHECK FAIL" $(BUILD_DIR)/xcheck/$$case.log; \
+	  echo "xcheck.py rejected the $$case case, as it must"; \
+	done
+
 # SCAN SHIFT
 # Every chain of a level placed to global placement, then each bad case, which must fail
 SCAN_LEVEL     ?= rseq_slice
@@ -64,4 +80,4 @@ signoff:
 	signoff run signoff/rseq_slice.toml -j $(JOBS)
 	signoff run signoff/rseq_top.toml -j $(JOBS)
 
-.PHONY: bench bench-slice mutants model bench-sizes scan-shift test ci signoff
+.PHONY: bench bench-slice mutants model bench-sizes xcheck scan-shift test ci signoff
