@@ -17,6 +17,8 @@ parser.add_argument("--sources", type=int, required=True)
 parser.add_argument("--jobs", type=int, default=3)
 parser.add_argument("--out", default=None)
 parser.add_argument("--test", action="append", help="run only these tests")
+parser.add_argument("--no-assert", action="store_true", help="leave out the RTL's assertions, as a mutant run does")
+parser.add_argument("--patch", action="append", default=[], help="a patch for the scratch RTL, applied with -p1")
 arguments = parser.parse_args()
 
 if not 48 <= arguments.sources <= 96:
@@ -39,6 +41,12 @@ text, count = DEFAULT_LINE.subn(rf"\g<1>{arguments.sources};", package.read_text
 if count != 1:
     sys.exit(f"no TRACKED_SOURCES default in {PACKAGE}")
 package.write_text(text)
+for patch in arguments.patch:
+    applied = subprocess.run(["patch", "-p1", "--forward", "-i", str(Path(patch).resolve())], cwd=out,
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if applied.returncode != 0:
+        print(applied.stdout)
+        sys.exit(f"{patch} does not apply")
 
 # MACRO AND CELL MODELS
 models = [ROOT / "tb/icg_model.v"]
@@ -54,6 +62,7 @@ command = ["verilator", "--cc", "--main", "--exe", "--timing", "--timescale", "1
            "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "--output-groups", str(arguments.jobs),
            "--output-split-cfuncs", "1000", "--Mdir", str(out / "obj"), "--top-module", design["bench"]["top"],
            "--prefix", "Vbench", "-o", "bench"]
+command += ["--no-assert"] if arguments.no_assert else []
 command += [str(path) for path in models + files + bench]
 started = time.time()
 build = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)

@@ -14,6 +14,7 @@ module rseq_tb;
   localparam int RESET_LAG = 3;          // edges from rst_n low to ready and egress valid low
   localparam int RESET_RELEASE = 4;      // edges from the first edge with rst_n high to the top leaving reset
   localparam real RESET_MIN_NS = 40.0;
+  localparam int REG_WAIT_LIMIT = 400;   // reg_clk cycles, four times the longest core reset of a run
 
   // REGISTER MAP
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -766,7 +767,7 @@ module rseq_tb;
       waited = 0;
       while (!reg_rst_n || reg_ack) begin
         @(negedge reg_clk);
-        if (++waited > 4000) begin
+        if (++waited > REG_WAIT_LIMIT) begin
           fail("register port not idle");
           return;
         end
@@ -786,7 +787,7 @@ module rseq_tb;
         return;
       end
       if (reg_ack) break;
-      if (++waited > 4000) begin
+      if (++waited > REG_WAIT_LIMIT) begin
         fail($sformatf("no reg_ack for address %03h", address));
         reg_req = 1'b0;
         return;
@@ -801,7 +802,7 @@ module rseq_tb;
       @(negedge reg_clk);
       if (!reg_rst_n) return;
       if (!reg_ack) break;
-      if (++waited > 4000) begin
+      if (++waited > REG_WAIT_LIMIT) begin
         fail("reg_ack stuck high");
         return;
       end
@@ -1429,6 +1430,7 @@ module rseq_tb;
     int lost_source [4];
     logic [11:0] lost_seq [4][4];
     logic [11:0] park_seq [4];
+    logic [11:0] successor_seq [4][SOURCES];
     logic [31:0] value;
     longint waited;
     longint low;
@@ -1462,6 +1464,25 @@ module rseq_tb;
           fail($sformatf("egress%0d source %0d: skip %0d cycles after the first successor, timeout %0d ticks of %0d cycles",
                          g, lost_source[i], waited, TICKS, tick_cycles));
       end
+
+    // every source of every slice waits out its own timeout
+    phase = "every source of every slice waits out its own timeout";
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) send_seq(s % 4, g, s, take_seq(g, s));
+    wait_quiet(2000);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        void'(take_seq(g, s));
+        successor_seq[g][s] = take_seq(g, s);
+        send_seq((s + g) % 4, g, s, successor_seq[g][s]);
+        bump_slice(g, K_SKIP);
+        bump_slice(g, K_SKIPPED);
+      end
+    wait_quiet(4000);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++)
+        check_skip_time($sformatf("egress%0d source %0d", g, s),
+                        delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
 
     // a full parking store on every slice, counted across the carry into the upper half
     phase = "a full parking store on every slice, counted across the carry into the upper half";
