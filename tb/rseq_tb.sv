@@ -1200,6 +1200,7 @@ module rseq_tb;
   endtask
 
   // PLANE FAILURE AND RECOVERY
+  localparam int SILENT_CELLS = 140000;  // past the wrap of a 17-bit silent count
   task automatic link_drop(int p, int down_cycles);
     plane_hold[p] = 1'b1;
     cycles(3);
@@ -1300,6 +1301,8 @@ module rseq_tb;
 
   task automatic test_plane_fail();
     int rejoin_offset;
+    longint others_start;
+    int waited;
     int drop_plane [5] = '{1, 3, 1, 0, 2};
     int drop_length [5] = '{20, 5, 100, 1, 50};
     int drop_holdoff [5] = '{40, 40, 40, 17, 90};
@@ -1402,6 +1405,32 @@ module rseq_tb;
     reg_wr(ADDR_WATCHDOG, 0);
     send_plane_cells(0, 30, num_sources - 8);
     cycles(50);
+
+    // The silent count stops at 65,536. Past 131,072 cells a wrapping count would read small again, so
+    // WATCHDOG 65535 must still remove the plane.
+    phase = "the silent count stops at 65,536";
+    send_plane_cells(3, 1, num_sources - 8);
+    others_start = accepted_total[0] + accepted_total[1] + accepted_total[2];
+    traffic(0, background_high, 1000, 4'hf);
+    gen_load[3] = 0;
+    waited = 0;
+    while (accepted_total[0] + accepted_total[1] + accepted_total[2] - others_start < SILENT_CELLS && waited < 60000) begin
+      cycles(1);
+      waited++;
+    end
+    gen_on = 1'b0;
+    wait_quiet();
+    if (plane_spray_mask != 4'b1111) fail($sformatf("plane_spray_mask %04b with the watchdog off", plane_spray_mask));
+    mask_strict = 1'b0;
+    reg_wr(ADDR_WATCHDOG, 32'h0000_ffff);
+    cycles(1);
+    if (plane_spray_mask != 4'b0111)
+      fail($sformatf("plane_spray_mask %04b after WATCHDOG 65535 with plane 3 silent for %0d cells of the others",
+                     plane_spray_mask, accepted_total[0] + accepted_total[1] + accepted_total[2] - others_start));
+    bump_plane(3, K_WATCHDOG);
+    reg_wr(ADDR_WATCHDOG, 0);
+    wait_mask(4'b1111, holdoff_model + 20, "plane 3 not readmitted after its removal at WATCHDOG 65535");
+    mask_strict = 1'b1;
 
     check_credits_full("plane failure");
     check_counters("plane failure");
