@@ -16,6 +16,7 @@ SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s")
 parser = argparse.ArgumentParser(description="Shift random data through every scan chain of a placed level.")
 parser.add_argument("--level", choices=sorted(PORTS), default="rseq_slice")
 parser.add_argument("--database", help="default: build/LEVEL/place_global.odb")
+parser.add_argument("--slice-database", help="for rseq_top, the slice placed inside it; default: build/rseq_slice/place_global.odb")
 parser.add_argument("--case", help="a folder of tests/cases whose edit.tcl changes the database first")
 parser.add_argument("--out", help="default: build/scan_shift/LEVEL, or build/scan_shift/CASE for a case")
 parser.add_argument("--seed", type=int, default=1)
@@ -45,13 +46,30 @@ for needed in (database, listing):
 
 # NETLIST
 # Physical-only cells have no Liberty function, so they are left out of the netlist.
-script = out / "write_netlist.tcl"
-lines = [f"read_db {database}"]
-if case:
-    lines.append(f"source {case / 'edit.tcl'}")
-lines.append(f"write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {out / 'netlist.v'}")
-script.write_text("\n".join(lines) + "\n")
-run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)], "write_netlist.log")
+def write_netlist(source, target, edit=None):
+    script = out / f"{target.stem}.tcl"
+    lines = [f"read_db {source}"]
+    if edit:
+        lines.append(f"source {edit}")
+    lines.append(f"write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {target}")
+    script.write_text("\n".join(lines) + "\n")
+    run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)], f"{target.stem}.log")
+
+
+write_netlist(database, out / "netlist.v", case / "edit.tcl" if case else None)
+netlists = [out / "netlist.v"]
+
+# The top's own chains end at its ports, and each slice's chains pass through ports 8s to 8s + 7.
+slice_rows = []
+if level == "rseq_top":
+    slice_database = Path(arguments.slice_database or ROOT / "build/rseq_slice/place_global.odb")
+    slice_listing = slice_database.parent / "scan_chains.txt"
+    if slice_database.exists() and slice_listing.exists():
+        write_netlist(slice_database, out / "slice_netlist.v")
+        netlists.append(out / "slice_netlist.v")
+        slice_rows = [line.split() for line in slice_listing.read_text().splitlines()[1:] if line.strip()]
+    else:
+        print(f"note: no placed slice at {slice_database}, so only the top's own chains are shifted")
 
 # CELL MODELS
 # Yosys builds each cell from its Liberty function. It leaves out the clock gate, whose model is tb/icg_model.v.
@@ -70,18 +88,23 @@ for line in (out / "netlist.v").read_text().splitlines():
         flops[found.group(1)] = flops.get(found.group(1), 0) + 1
 rows = [line.split() for line in listing.read_text().splitlines()[1:] if line.strip()]
 entries = []
+for slice_number in range(4 if slice_rows else 0):
+    for scan_in, scan_out, clock, length, *ends in slice_rows:
+        bit = 8 * slice_number + int(scan_in.split("[")[1].rstrip("]"))
+        entries.append((bit, int(length), int(length) % 2, f"u_slice_{slice_number}/{clock}"))
 for scan_in, scan_out, clock, length, *ends in rows:
     bit = int(scan_in.split("[")[1].rstrip("]"))
     if scan_out != f"scan_out[{bit}]":
         sys.exit(f"SCAN SHIFT FAIL: chain {scan_in} ends on {scan_out}")
     entries.append((bit, int(length), int(length) % 2, clock))
 chain_flops = sum(entry[1] for entry in entries)
-if chain_flops != sum(flops.values()):
-    print(f"note: the chains hold {chain_flops} flops and the netlist {sum(flops.values())} scan flops")
+own_flops = sum(int(row[3]) for row in rows)
+if own_flops != sum(flops.values()):
+    print(f"note: the level's own chains hold {own_flops} flops and its netlist {sum(flops.values())} scan flops")
 (out / "chains.txt").write_text("".join(f"{bit} {length} {inverting}\n" for bit, length, inverting, clock in entries))
 
 # SIMULATION
-sources = [str(ROOT / "tb/scan_shift_tb.sv"), str(out / "netlist.v"), str(out / "cells.v"), str(ROOT / "tb/icg_model.v")]
+sources = [str(ROOT / "tb/scan_shift_tb.sv"), *map(str, netlists), str(out / "cells.v"), str(ROOT / "tb/icg_model.v")]
 sources += [str(ROOT / name) for name in MACRO_MODELS]
 defines = [f"-DSCAN_PORTS={PORTS[level]}"] + (["-DSCAN_LEVEL_TOP"] if level == "rseq_top" else [])
 run(["iverilog", "-g2012", "-s", "scan_shift_tb", *defines, "-o", str(out / "scan_shift.vvp"), *sources], "compile.log")

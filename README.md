@@ -56,6 +56,9 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 |---|---|
 | `make test` | the test command: bench, mutants, early constraint checks, the slice through global placement and the floorplan check (what CI runs) |
 | `make model` | both Murphi models and the reference model's self-test (outside CI) |
+| `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
+| `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
+| `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56 and 96 sources |
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-cts`, `-route`, `-final` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
