@@ -1,7 +1,8 @@
 Verification
 ============
 
-The top-level testbench (module ``rseq_tb`` in ``tb/rseq_tb.sv``) drives ``rseq_top``, instance ``dut``, at the default ``NUM_SOURCES`` of 64.
+The top-level testbench (module ``rseq_tb`` in ``tb/rseq_tb.sv``) drives ``rseq_top``, instance ``dut``.
+It reads ``NUM_SOURCES`` from PARAMS at the start of every run and sizes the run from it, so the same runs serve every ``NUM_SOURCES`` from 48 to 96.
 It was written from the specification alone and knows nothing of the RTL's internals.
 It runs under Verilator with ``--binary --timing``, one run per ``+test=NAME``, with ``clk`` at the period given by ``+period_ns`` (0.888 ns) and ``reg_clk`` at 10 ns.
 A run ends with ``BENCH PASS`` only if no check failed.
@@ -21,6 +22,12 @@ The bench models the far ends of every port.
   Directed cells go on a chosen plane in a chosen cycle.
   While a link is in reset or in hold-off, the senders offer junk cells, which must be ignored.
 * Egress receivers are always ready, never ready, or ready at random, per port.
+* Directed cells use the top 24 sources (``NUM_SOURCES - 24`` and up), and background traffic stays below them.
+  Out-of-range cells use ``NUM_SOURCES``, ``NUM_SOURCES + 1``, two sources between and 127.
+  The timeout run's tick is ``2^ceil(log2(NUM_SOURCES))`` cycles.
+* PARAMS is read while the links finish their hold-off.
+  Bits 15:8 must read 0x44 and ``NUM_SOURCES`` must lie from 48 to 96, or the run fails.
+  The value is then held to the design by the runs themselves, since source ``NUM_SOURCES`` must be counted as a range drop and source ``NUM_SOURCES - 1`` must arrive.
 * The register host performs four-phase transfers on the falling edge of ``reg_clk``.
   It drops its request when ``reg_rst_n`` is asserted, as a host in the same reset domain would.
 
@@ -64,16 +71,16 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - What it covers
      - Review items
    * - ``workload``
-     - 64 sources sprayed over four planes, each plane offering a cell in every cycle that it holds a credit, egress always ready. After 1,500 cycles of warm-up the cells delivered in 4,000 cycles give ``FIGURE cells_per_kcycle``, which must be at least 3,800. Every cell arrives and every counter is exact. This run gives the activity for power.
+     - Every source sprayed over four planes, each plane offering a cell in every cycle that it holds a credit, egress always ready. After 1,500 cycles of warm-up the cells delivered in 4,000 cycles give ``FIGURE cells_per_kcycle``, which must be at least 3,800. Every cell arrives and every counter is exact. This run gives the activity for power.
      - R4, case 5
    * - ``latency``
      - One in-order cell with empty queues gives ``FIGURE latency_cycles``: the clock edges from the edge that samples ``plane<p>_valid`` to the edge at which the receiver takes ``egress<e>_valid``. It must be 12 (the limit is 13). We then check every plane to every port, eight cells of one source released on successive cycles, four planes to four ports in one cycle, one source's cells from four planes leaving on successive cycles, and a cell held on a stopped port.
      - R4, case 4
    * - ``plane_fail``
-     - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off.
+     - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off. The silent count stops at 65,536: with the watchdog off, plane 3 stays silent while the others carry 140,000 cells (past the wrap of a 17-bit count), and WATCHDOG 65535 must then remove it at once.
      - R7, case 6
    * - ``timeout``
-     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
+     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
      - R2, R3, cases 1, 2, 3, 4
    * - ``skew``
      - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
@@ -82,7 +89,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Finally random back-pressure on every port.
      - R5, R6, case 5
    * - ``drops``
-     - Out-of-range sources (64 to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Every counter starts the run one below a carry into its upper half. Counters wrap and take written values plus later events, and every counter is exact.
+     - Out-of-range sources (``NUM_SOURCES`` to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Every counter starts the run one below a carry into its upper half. Counters wrap and take written values plus later events, and every counter is exact.
      - R8
    * - ``registers``
      - Reset value of every register, read-only registers ignoring writes, distinct values and their complements in every read-write register and counter, field widths, unlisted addresses and spare counter slots reading 0, PLANE_STATUS with a link down. A counter written while cells are counted must hold the written value plus the cells counted after the write, within the transfer's window.
@@ -96,3 +103,178 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
    * - ``reset_both``
      - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write (16 phases), and the write never survives.
      - resets
+
+Other source counts
+-------------------
+
+``tb/bench_at_size.py --sources N`` copies the RTL into ``build/``, sets the default of ``TRACKED_SOURCES`` in the slice package to ``N`` and runs every run of ``design.json`` on that copy.
+The copy is never committed.
+``make bench-sizes`` runs it at 48, 56 and 96.
+The script compiles at ``-O0``, because the bench's own code lands in one 16 MB function that takes nine minutes to compile at ``-O1``, so its runs are about five times slower than under ``signoff``.
+It can also apply RTL patches and leave out the assertions, which is how the mutants below were reproduced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_SOURCES``
+     - Runs passed
+     - Command
+     - Commit
+   * - 64
+     - 11 of 11
+     - ``signoff run signoff/rseq_top.toml --only lock,design,bench``
+     - eeb5cb3
+   * - 48
+     - 11 of 11
+     - ``tb/bench_at_size.py --sources 48``
+     - 98c23b6
+   * - 56
+     - 11 of 11
+     - ``tb/bench_at_size.py --sources 56``
+     - 98c23b6
+   * - 96
+     - 11 of 11
+     - ``tb/bench_at_size.py --sources 96``
+     - 98c23b6
+
+At 64 sources the eleven runs take 8.6 s together under ``signoff`` (``plane_fail`` 2.9 s, ``registers`` 1.1 s, the rest under 1 s each), against the 40 s allowed.
+
+Mutants
+-------
+
+``signoff run signoff/rseq_top.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic.
+The draw depends only on the RTL's text, so every bench change below was judged on the same 50 mutants.
+Two survived the bench as it stood, #21 and #105 (first row of the table below).
+
+* #105 sets the wait tick of source 60 in slice 3 to zero in every cycle out of reset, since the condition of its reset branch is inverted.
+  That source's age then counts from tick zero, so a blocked source 60 skips too early or too late.
+  The timeout run used source 60 only on egress 0, where the mutant does not sit.
+  The timeout run now loses one cell of every source on every port and checks each skip time.
+  The same change, applied by patch to every slice of a scratch copy, fails that phase on all four ports (``bench_at_size.py --patch``, skips after 66 to 114 cycles where more than 192 are required).
+* #21 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
+  Bit 58 is bit 10 of window position 7's entry, which is bit 1 of its tag (``seq[4]``).
+  Every write to positions 4 to 6 of a source's row then also overwrites that tag bit with the new entry's own.
+  The tag is read by nothing but the assertion in ``rseq_release`` that compares it with the released sequence number, and a mutant run leaves out assertions.
+  The slot, which addresses the payload, sits in bits 48 to 56 and is untouched.
+  The mutant therefore changes no output in any cycle under any inputs, and no test at the ports can catch it.
+  We confirmed this on a scratch copy with the same mask bit held in every slice: all eleven runs pass without assertions, and with assertions the ``skew`` run stops on ``window index tag differs from the released sequence number``.
+  The proof step of ``signoff`` cannot show this, since it cuts the macro out, and the set-aside rule does not apply because the mask changes during writes.
+  Note that ``signoff`` names the mutant ``write_mask[48]``, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All modules
+     - Control logic
+     - Survivors
+     - Time at ``-j 3``
+     - Output folder
+   * - 334b030 (``NUM_SOURCES`` from PARAMS)
+     - 29 of 30
+     - 19 of 20
+     - #21, #105
+     - 706 s
+     - ``build/signoff/mutants_params``
+   * - eeb5cb3 (every source times out, silent count)
+     - 29 of 30
+     - 20 of 20
+     - #21
+     - 636 s
+     - ``build/signoff/mutants_final``
+
+#21 stays as the one survivor, within the bars of 26 of 30 and 14 of 20, so the check passes and no open item is needed for it.
+
+The check's time is set by the survivors and the proofs, not by the runs.
+In the first run above, reading and mutating the RTL took 30 s, building the bench and running it twice without a mutant 90 s, and the 50 mutants' runs 4.6 minutes beside the proofs.
+The undecided proofs and the set-aside analysis of the two survivors then took the last five minutes.
+The same check took 722 s at ``-j 15`` in CI, so more cores hardly shorten it.
+Every killed mutant stops at its first failing run.
+In the final run the kills came from the quicker runs, ``latency`` (21), ``reset_reg`` (12), ``timeout`` (6), ``skew`` (6) and ``egress_pause`` (4), and only the survivor ran all eleven runs (8.6 s).
+Shorter runs would therefore save little, and they would lose kills: 20 of the 49 came after the middle of their run, and five after 90% of it (for example #0 at cycle 9,270 of ``reset_reg``, #19 at 5,217 of 5,328 in ``latency``, #96 at 8,193 of ``skew``).
+One change was made: the host now gives up on a register transfer after 400 ``reg_clk`` cycles instead of 4,000, so each of the four mutants that hang the register port costs about 4,500 cycles instead of 45,000.
+The longest wait that a correct design needs is the 1 us core reset of ``reset_core``, 100 ``reg_clk`` cycles.
+
+Coverage
+--------
+
+``signoff run signoff/rseq_top.toml --only coverage`` measures line and branch coverage of the RTL over all eleven runs, and ``signoff/rseq_slice.toml`` does the same for the slice's files.
+No exclusion is configured, and the check passes at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Commit
+     - Output folder
+   * - ``rseq_top``
+     - 99.8% (846 of 848)
+     - 99.2% (260 of 262)
+     - 98c23b6
+     - ``build/signoff/cov_top_final``
+   * - ``rseq_slice``
+     - 99.6% (527 of 529)
+     - 98.7% (154 of 156)
+     - 98c23b6
+     - ``build/signoff/cov_slice_final``
+
+Before the silent-count phase of ``plane_fail`` the top's branches stood at 98.9%, with the hold branch of the plane monitor's silent count unreached.
+Two places are still not reached:
+
+* ``rseq_park.sv`` lines 104 and 105, where a rechecked entry is parked again.
+  An entry is flagged for a recheck only when an update brings it into the window or past it, and ``expected`` moves on by less than 2048 before the recheck, so the recheck stores or drops it.
+  We found no input sequence within the span limit that reaches these lines.
+* The ``test_mode`` arm of ``rseq_reset_sync``.
+  Every run holds ``test_mode`` at 0, as functional use requires.
+  The bypass acts only in scan, and the scan shift simulation of the top will drive it once the top is placed.
+
+Note that ``designs/rseq_slice.json`` lists the common files that only the top uses, so the slice's figures count the top's reset synchronizer too.
+
+Four-state check
+----------------
+
+``make xcheck`` runs ``tb/xcheck.py``, a short simulation of ``rseq_top`` under Icarus Verilog from an unknown start.
+Icarus does not read enough of the RTL's SystemVerilog (indexed arrays of packed vectors in ``always_comb``), so Yosys elaborates the RTL with ``read_slang`` and ``proc``, removes the assertions and writes plain Verilog with no cell mapping.
+The macros and the clock gate keep their behavioural models (``rtl/macros``, ``tb/icg_model.v``), so memories start unknown.
+The bench (``tb/xcheck_tb.sv``) holds both resets for 40 ns, idles 200 cycles, reads ID and sends one cell from plane 0 to egress 0.
+From the fourth ``clk`` edge of the reset on, every ``plane<p>_ready``, ``plane<p>_credit_valid``, ``plane<p>_credit_voq``, ``plane_spray_mask``, ``egress<e>_valid`` and ``scan_out`` must be known at every falling ``clk`` edge, and ``egress<e>_cell`` while its valid is high.
+From the second ``reg_clk`` edge of the reset on, ``reg_ack`` and ``reg_rdata`` must be known at every falling ``reg_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - RTL as committed (76be606)
+     - passes, ID reads 0x52530001, the cell leaves after 11 cycles
+   * - ``tests/cases/xcheck_no_reset`` (reset of ``plane_credit_valid`` removed)
+     - fails from the first checked cycle (``plane0_credit_valid is X`` at 3.552 ns)
+
+The target takes 3.6 minutes, most of it Icarus compiling the flattened netlist.
+Icarus 13 reads ``$isunknown`` of a variable index into a packed array as unknown even for known bits, so the bench copies each value before testing it.
+
+Scan shift
+----------
+
+``make scan-shift`` runs ``tb/scan_shift.py`` on the slice placed to global placement, where the flow stitches its chains.
+The script writes the netlist from ``build/rseq_slice/place_global.odb`` (physical-only cells left out), has Yosys build every cell's model from the typical Liberty, adds ``tb/icg_model.v`` for the clock gate, which Yosys leaves out, and simulates under Icarus with ``scan_en`` and ``test_mode`` at 1 and the shift clock at 100 MHz.
+Each chain gets its own random stream for twice the longest chain plus 16 edges.
+After edge ``k`` its ``scan_out`` must equal the bit applied before edge ``k - L + 1``, where ``L`` is the chain's length in ``scan_chains.txt``, inverted when ``L`` is odd, because every chain flop is an SDFH whose only output is ``QN``.
+With ``SCAN_LEVEL=rseq_top`` the script shifts the top's sixteen chains and, with the slice's placed netlist inside the top, the slices' chains through ports 8s to 8s+7.
+The top is not placed in this tree yet, so that path has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - Slice at 98c23b6, eight chains (566 flops each, 562 in the last)
+     - passes, 583 to 587 bits checked on each chain, 45 s of simulation
+   * - ``tests/cases/scan_link_cut`` (scan input of the 200th flop of the chain from ``scan_in[3]`` left open)
+     - fails, ``scan_out[3]`` unknown from the 566th edge
+   * - ``tests/cases/scan_link_skipped`` (the 200th flop of that chain bypassed)
+     - fails with 272 mismatches, the chain being one flop short
+
+``make scan-shift`` runs all three in 2.6 minutes.
