@@ -49,8 +49,9 @@ scan-shift: $(BUILD_DIR)/$(SCAN_LEVEL)/place_global.odb kit
 	python3 tb/scan_shift.py --level $(SCAN_LEVEL)
 	@for case in $(SCAN_BAD_CASES); do \
 	  mkdir -p $(BUILD_DIR)/scan_shift/$$case; \
-	  if python3 tb/scan_shift.py --level $(SCAN_LEVEL) --case tests/cases/$$case > $(BUILD_DIR)/scan_shift/$$case/run.log 2>&1; then \
-	    echo "scan_shift.py accepted the $$case case"; exit 1; \
+	  python3 tb/scan_shift.py --level $(SCAN_LEVEL) --case tests/cases/$$case > $(BUILD_DIR)/scan_shift/$$case/run.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "scan_shift.py gave status $$status on the $$case case, where it must find a broken chain"; exit 1; \
 	  fi; \
 	  grep -m1 "SCAN SHIFT FAIL" $(BUILD_DIR)/scan_shift/$$case/run.log; \
 	  echo "scan_shift.py rejected the $$case case, as it must"; \

@@ -12,6 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 PORTS = {"rseq_slice": 8, "rseq_top": 48}
 MACRO_MODELS = ["rtl/macros/fakeram_256x128.v", "rtl/macros/fakeregfile_128x64.v", "rtl/macros/fakeregfile_64x64.v"]
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s")
+CANNOT_RUN = 2
 
 parser = argparse.ArgumentParser(description="Shift random data through every scan chain of a placed level.")
 parser.add_argument("--level", choices=sorted(PORTS), default="rseq_slice")
@@ -36,13 +37,15 @@ def run(command, log, **options):
     (out / log).write_text(result.stdout)
     if result.returncode != 0:
         print(result.stdout[-2000:])
-        sys.exit(f"SCAN SHIFT FAIL: {command[0]} stopped, see {out / log}")
+        print(f"SCAN SHIFT FAIL: {command[0]} stopped, see {out / log}")
+        sys.exit(CANNOT_RUN)
     return result.stdout, time.time() - started
 
 
 for needed in (database, listing):
     if not needed.exists():
-        sys.exit(f"SCAN SHIFT FAIL: no {needed}; build the level to global placement first")
+        print(f"SCAN SHIFT FAIL: no {needed}; build the level to global placement first")
+        sys.exit(CANNOT_RUN)
 
 # NETLIST
 # Physical-only cells have no Liberty function, so they are left out of the netlist.
@@ -53,7 +56,11 @@ def write_netlist(source, target, edit=None):
         lines.append(f"source {edit}")
     lines.append(f"write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {target}")
     script.write_text("\n".join(lines) + "\n")
+    target.unlink(missing_ok=True)
     run(["openroad", "-no_init", "-exit", "-threads", "1", str(script)], f"{target.stem}.log")
+    if not target.exists():
+        print(f"SCAN SHIFT FAIL: OpenROAD wrote no {target}, see {out / (target.stem + '.log')}")
+        sys.exit(CANNOT_RUN)
 
 
 write_netlist(database, out / "netlist.v", case / "edit.tcl" if case else None)
@@ -75,7 +82,8 @@ if level == "rseq_top":
 # Yosys builds each cell from its Liberty function. It leaves out the clock gate, whose model is tb/icg_model.v.
 libraries = sorted(glob.glob(str(ROOT / "build/kit/asap7sc7p5t_*_TT_*.lib")))
 if not libraries:
-    sys.exit("SCAN SHIFT FAIL: no typical Liberty in build/kit; run make kit")
+    print("SCAN SHIFT FAIL: no typical Liberty in build/kit; run make kit")
+    sys.exit(CANNOT_RUN)
 run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {' '.join(libraries)}; write_verilog -noattr {out / 'cells.v'}"],
     "cells.log")
 
@@ -95,7 +103,8 @@ for slice_number in range(4 if slice_rows else 0):
 for scan_in, scan_out, clock, length, *ends in rows:
     bit = int(scan_in.split("[")[1].rstrip("]"))
     if scan_out != f"scan_out[{bit}]":
-        sys.exit(f"SCAN SHIFT FAIL: chain {scan_in} ends on {scan_out}")
+        print(f"SCAN SHIFT FAIL: chain {scan_in} ends on {scan_out}")
+        sys.exit(1)
     entries.append((bit, int(length), int(length) % 2, clock))
 chain_flops = sum(entry[1] for entry in entries)
 own_flops = sum(int(row[3]) for row in rows)
