@@ -241,6 +241,7 @@ module rseq_tb;
   int pending_must = 0;
   int pending_directed = 0;
   longint accepted_total [4];
+  longint accepted_group [4];
   longint discarded_total [4];
   longint delivered_total [4];
   longint accept_log [int];
@@ -320,6 +321,7 @@ module rseq_tb;
     sent[group][source].push_back(record);
     if (!offer.generated) accept_log[log_key(group, source, cell_seq(offer.data))] = cycle;
     accepted_total[plane]++;
+    accepted_group[group]++;
     bump_plane(plane, K_ACCEPTED);
   endfunction
 
@@ -1439,6 +1441,7 @@ module rseq_tb;
 
   // LOST CELLS, TIMEOUT AND SKIP
   localparam int TICKS = 3;
+  localparam int LONG_TICKS = 6;
   localparam int PARK_SOURCE = 22;
 
   task automatic check_skip_time(string what, longint waited, int ticks);
@@ -1460,6 +1463,9 @@ module rseq_tb;
     logic [11:0] lost_seq [4][4];
     logic [11:0] park_seq [4];
     logic [11:0] successor_seq [4][SOURCES];
+    logic [11:0] parked_base [4][7];
+    int lost_low;
+    int lost_high;
     logic [31:0] value;
     longint waited;
     longint low;
@@ -1494,24 +1500,63 @@ module rseq_tb;
                          g, lost_source[i], waited, TICKS, tick_cycles));
       end
 
-    // every source of every slice waits out its own timeout
+    // Every source of every slice waits out its own timeout. Traffic on the other half of the sources keeps
+    // restarting their waits, which must not touch the waiting half.
     phase = "every source of every slice waits out its own timeout";
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < num_sources; s++) send_seq(s % 4, g, s, take_seq(g, s));
     wait_quiet(2000);
+    for (int half = 0; half < 2; half++) begin
+      lost_low = half == 0 ? num_sources / 2 : 0;
+      lost_high = half == 0 ? num_sources - 1 : num_sources / 2 - 1;
+      if (half == 0) traffic(0, num_sources / 2 - 1, 300, 4'hf);
+      else traffic(num_sources / 2, num_sources - 1, 300, 4'hf);
+      cycles(50);
+      for (int g = 0; g < 4; g++)
+        for (int s = lost_low; s <= lost_high; s++) begin
+          void'(take_seq(g, s));
+          successor_seq[g][s] = take_seq(g, s);
+          send_seq((s + g) % 4, g, s, successor_seq[g][s]);
+          bump_slice(g, K_SKIP);
+          bump_slice(g, K_SKIPPED);
+        end
+      wait_quiet(4000);
+      gen_on = 1'b0;
+      wait_quiet();
+      for (int g = 0; g < 4; g++)
+        for (int s = lost_low; s <= lost_high; s++)
+          check_skip_time($sformatf("egress%0d source %0d", g, s),
+                          delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
+    end
+
+    // A parked cell starts its source's wait, and a cell stored behind it later must not restart it.
+    // The longer timeout leaves room to tell a restarted wait from the true one.
+    phase = "a parked cell starts the wait, and a later stored cell does not restart it";
+    reg_wr(ADDR_TIMEOUT, (LONG_TICKS << 8) | 2);
     for (int g = 0; g < 4; g++)
-      for (int s = 0; s < num_sources; s++) begin
-        void'(take_seq(g, s));
-        successor_seq[g][s] = take_seq(g, s);
-        send_seq((s + g) % 4, g, s, successor_seq[g][s]);
-        bump_slice(g, K_SKIP);
-        bump_slice(g, K_SKIPPED);
+      for (int i = 0; (1 << i) < num_sources; i++) begin
+        parked_base[g][i] = take_seq(g, 1 << i);
+        for (int k = 1; k <= 8; k++) void'(take_seq(g, 1 << i));
+        send_seq((i + g) % 4, g, 1 << i, parked_base[g][i] + 8);
+        bump_slice(g, K_SKIP, 2);
+        bump_slice(g, K_SKIPPED, 7);
       end
+    wait_sent();
+    cycles((LONG_TICKS - 1) * tick_cycles);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; (1 << i) < num_sources; i++) send_seq((i + g + 1) % 4, g, 1 << i, parked_base[g][i] + 5);
     wait_quiet(4000);
     for (int g = 0; g < 4; g++)
-      for (int s = 0; s < num_sources; s++)
-        check_skip_time($sformatf("egress%0d source %0d", g, s),
-                        delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
+      for (int i = 0; (1 << i) < num_sources; i++) begin
+        waited = delivered_at(g, 1 << i, parked_base[g][i] + 5) - accepted_at(g, 1 << i, parked_base[g][i] + 8);
+        if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
+          fail($sformatf("egress%0d source %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
+                         g, 1 << i, waited, LONG_TICKS, tick_cycles));
+        check_skip_time($sformatf("egress%0d source %0d after the first skip", g, 1 << i),
+                        delivered_at(g, 1 << i, parked_base[g][i] + 8) - delivered_at(g, 1 << i, parked_base[g][i] + 5),
+                        LONG_TICKS);
+      end
+    reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);
 
     // a full parking store on every slice, counted across the carry into the upper half
     phase = "a full parking store on every slice, counted across the carry into the upper half";
@@ -1743,9 +1788,11 @@ module rseq_tb;
   endtask
 
   // EGRESS PAUSE
+  localparam int BLOCK_CELLS = 512 + 7 + 4 * VOQ_DEPTH;  // slots, egress FIFO, one VOQ on every plane
   task automatic test_egress_pause();
     longint first;
     longint cells;
+    longint held;
     logic [11:0] base;
     logic [31:0] value;
     reg_wr(ADDR_WATCHDOG, 0);
@@ -1762,6 +1809,23 @@ module rseq_tb;
       if (cells * 1000 / 400 < 990) fail($sformatf("egress%0d carried %0d cells in 400 cycles with every input busy", e, cells));
       gen_on = 1'b0;
       wait_quiet();
+    end
+
+    // Each slice fills all 512 buffer slots behind a stopped port, which takes eight cells of 64 sources or more.
+    // The block then holds the slots, the egress FIFO and the port's four VOQs.
+    phase = "every slice fills its 512 buffer slots";
+    if (num_sources >= 64) begin
+      for (int e = 0; e < 4; e++) begin
+        set_ready(e, READY_NEVER);
+        for (int round = 0; round < 10; round++)
+          for (int s = 0; s < num_sources; s++) send_seq(s % 4, e, s, take_seq(e, s));
+        wait_voq_full(e, $sformatf("VOQs of egress%0d did not fill with egress%0d stopped", e, e));
+        held = accepted_group[e] - delivered_total[e];
+        if (held != BLOCK_CELLS) fail($sformatf("%0d cells held behind egress%0d, expected %0d", held, e, BLOCK_CELLS));
+        set_ready(e, READY_ALWAYS);
+        slice_high[e][K_PARK_FULL] = UNBOUNDED;
+        wait_quiet();
+      end
     end
 
     // a long pause with a full buffer does not age a cell held upstream
@@ -2322,6 +2386,7 @@ module rseq_tb;
     clear_expectations();
     for (int p = 0; p < 4; p++) begin
       accepted_total[p] = 0;
+      accepted_group[p] = 0;
       delivered_total[p] = 0;
       ready_prev[p] = 1'b0;
     end
