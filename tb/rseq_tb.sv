@@ -1449,6 +1449,15 @@ module rseq_tb;
       fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, tick_cycles));
   endtask
 
+  // A source equal to a test source, or one bit below it, would hide a wrong compare of that bit.
+  function automatic bit near_test_source(int candidate, int test_source [2]);
+    foreach (test_source[i]) begin
+      if (candidate == test_source[i]) return 1'b1;
+      if ((candidate & ~test_source[i]) == 0 && $countones(candidate ^ test_source[i]) == 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_timeout();
     logic [11:0] base;
     logic [11:0] late_seq [24];
@@ -1463,7 +1472,12 @@ module rseq_tb;
     logic [11:0] lost_seq [4][4];
     logic [11:0] park_seq [4];
     logic [11:0] successor_seq [4][SOURCES];
-    logic [11:0] parked_base [4][7];
+    logic [11:0] parked_base [4][8];
+    int parked_source [4][8];
+    int test_source [2];
+    int filler;
+    int source;
+    bit tested;
     int lost_low;
     int lost_high;
     logic [31:0] value;
@@ -1530,32 +1544,56 @@ module rseq_tb;
     end
 
     // A parked cell starts its source's wait, and a cell stored behind it later must not restart it.
-    // The longer timeout leaves room to tell a restarted wait from the true one.
+    // Over eight rounds the two test sources take every parking entry, so every entry's source compare is
+    // used with every source bit set. The fillers differ from both in more than one bit.
     phase = "a parked cell starts the wait, and a later stored cell does not restart it";
+    test_source[0] = num_sources - 1;
+    test_source[1] = ~(num_sources - 1) & (num_sources < 64 ? 31 : 63);
     reg_wr(ADDR_TIMEOUT, (LONG_TICKS << 8) | 2);
-    for (int g = 0; g < 4; g++)
-      for (int i = 0; (1 << i) < num_sources; i++) begin
-        parked_base[g][i] = take_seq(g, 1 << i);
-        for (int k = 1; k <= 8; k++) void'(take_seq(g, 1 << i));
-        send_seq((i + g) % 4, g, 1 << i, parked_base[g][i] + 8);
-        bump_slice(g, K_SKIP, 2);
-        bump_slice(g, K_SKIPPED, 7);
+    for (int round = 0; round < 8; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        filler = 0;
+        for (int entry = 0; entry < 8; entry++) begin
+          tested = entry == round || entry == (round + 1) % 8;
+          if (entry == round) source = test_source[0];
+          else if (entry == (round + 1) % 8) source = test_source[1];
+          else begin
+            do filler++; while (near_test_source(filler, test_source));
+            source = filler;
+          end
+          parked_base[g][entry] = take_seq(g, source);
+          parked_source[g][entry] = source;
+          for (int k = 1; k <= 8; k++) void'(take_seq(g, source));
+          send_seq(g, g, source, parked_base[g][entry] + 8);
+          bump_slice(g, K_SKIP, tested ? 2 : 1);
+          bump_slice(g, K_SKIPPED, tested ? 7 : 8);
+        end
       end
-    wait_sent();
-    cycles((LONG_TICKS - 1) * tick_cycles);
-    for (int g = 0; g < 4; g++)
-      for (int i = 0; (1 << i) < num_sources; i++) send_seq((i + g + 1) % 4, g, 1 << i, parked_base[g][i] + 5);
-    wait_quiet(4000);
-    for (int g = 0; g < 4; g++)
-      for (int i = 0; (1 << i) < num_sources; i++) begin
-        waited = delivered_at(g, 1 << i, parked_base[g][i] + 5) - accepted_at(g, 1 << i, parked_base[g][i] + 8);
-        if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
-          fail($sformatf("egress%0d source %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
-                         g, 1 << i, waited, LONG_TICKS, tick_cycles));
-        check_skip_time($sformatf("egress%0d source %0d after the first skip", g, 1 << i),
-                        delivered_at(g, 1 << i, parked_base[g][i] + 8) - delivered_at(g, 1 << i, parked_base[g][i] + 5),
-                        LONG_TICKS);
-      end
+      wait_sent();
+      cycles((LONG_TICKS - 1) * tick_cycles);
+      for (int g = 0; g < 4; g++)
+        for (int entry = 0; entry < 8; entry++)
+          if (entry == round || entry == (round + 1) % 8)
+            send_seq((g + 1) % 4, g, parked_source[g][entry], parked_base[g][entry] + 5);
+      wait_quiet(4000);
+      for (int g = 0; g < 4; g++)
+        for (int entry = 0; entry < 8; entry++) begin
+          source = parked_source[g][entry];
+          if (entry == round || entry == (round + 1) % 8) begin
+            waited = delivered_at(g, source, parked_base[g][entry] + 5) - accepted_at(g, source, parked_base[g][entry] + 8);
+            if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
+              fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
+                             g, source, entry, waited, LONG_TICKS, tick_cycles));
+            check_skip_time($sformatf("egress%0d source %0d after the first skip", g, source),
+                            delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5),
+                            LONG_TICKS);
+          end else begin
+            check_skip_time($sformatf("egress%0d filler source %0d", g, source),
+                            delivered_at(g, source, parked_base[g][entry] + 8) - accepted_at(g, source, parked_base[g][entry] + 8),
+                            LONG_TICKS);
+          end
+        end
+    end
     reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);
 
     // a full parking store on every slice, counted across the carry into the upper half
