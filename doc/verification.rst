@@ -80,13 +80,13 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off. The silent count stops at 65,536: with the watchdog off, plane 3 stays silent while the others carry 140,000 cells (past the wrap of a 17-bit count), and WATCHDOG 65535 must then remove it at once.
      - R7, case 6
    * - ``timeout``
-     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
+     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
      - R2, R3, cases 1, 2, 3, 4
    * - ``skew``
      - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
      - R1
    * - ``egress_pause``
-     - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Finally random back-pressure on every port.
+     - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. With 64 sources or more, each port in turn is stopped while every source sends ten cells in order to it, and exactly 583 cells must then be held: the slice's 512 slots, the 7 entries of the egress FIFO and the port's VOQ on each plane (64). Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Finally random back-pressure on every port.
      - R5, R6, case 5
    * - ``drops``
      - Out-of-range sources (``NUM_SOURCES`` to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Every counter starts the run one below a carry into its upper half. Counters wrap and take written values plus later events, and every counter is exact.
@@ -123,74 +123,110 @@ It can also apply RTL patches and leave out the assertions, which is how the mut
    * - 64
      - 11 of 11
      - ``signoff run signoff/rseq_top.toml --only lock,design,bench``
-     - eeb5cb3
+     - a456547
    * - 48
      - 11 of 11
      - ``tb/bench_at_size.py --sources 48``
-     - 98c23b6
+     - a456547
    * - 56
      - 11 of 11
      - ``tb/bench_at_size.py --sources 56``
-     - 98c23b6
+     - a456547
    * - 96
      - 11 of 11
      - ``tb/bench_at_size.py --sources 96``
-     - 98c23b6
+     - a456547
 
-At 64 sources the eleven runs take 8.6 s together under ``signoff`` (``plane_fail`` 2.9 s, ``registers`` 1.1 s, the rest under 1 s each), against the 40 s allowed.
+At 64 sources the eleven runs take 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
 
 Mutants
 -------
 
-``signoff run signoff/rseq_top.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic.
-The draw depends only on the RTL's text, so every bench change below was judged on the same 50 mutants.
-Two survived the bench as it stood, #21 and #105 (first row of the table below).
-
-* #105 sets the wait tick of source 60 in slice 3 to zero in every cycle out of reset, since the condition of its reset branch is inverted.
-  That source's age then counts from tick zero, so a blocked source 60 skips too early or too late.
-  The timeout run used source 60 only on egress 0, where the mutant does not sit.
-  The timeout run now loses one cell of every source on every port and checks each skip time.
-  The same change, applied by patch to every slice of a scratch copy, fails that phase on all four ports (``bench_at_size.py --patch``, skips after 66 to 114 cycles where more than 192 are required).
-* #21 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
-  Bit 58 is bit 10 of window position 7's entry, which is bit 1 of its tag (``seq[4]``).
-  Every write to positions 4 to 6 of a source's row then also overwrites that tag bit with the new entry's own.
-  The tag is read by nothing but the assertion in ``rseq_release`` that compares it with the released sequence number, and a mutant run leaves out assertions.
-  The slot, which addresses the payload, sits in bits 48 to 56 and is untouched.
-  The mutant therefore changes no output in any cycle under any inputs, and no test at the ports can catch it.
-  We confirmed this on a scratch copy with the same mask bit held in every slice: all eleven runs pass without assertions, and with assertions the ``skew`` run stops on ``window index tag differs from the released sequence number``.
-  The proof step of ``signoff`` cannot show this, since it cuts the macro out, and the set-aside rule does not apply because the mask changes during writes.
-  Note that ``signoff`` names the mutant ``write_mask[48]``, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
+``signoff run signoff/LEVEL.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic, at each level through the top-level bench.
+The draw depends only on the RTL's text, so every bench change below was judged on the same mutants.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bench
+   * - Level
+     - Commit
      - All modules
      - Control logic
      - Survivors
      - Time at ``-j 3``
      - Output folder
-   * - 334b030 (``NUM_SOURCES`` from PARAMS)
+   * - ``rseq_top``
+     - 334b030
      - 29 of 30
      - 19 of 20
      - #21, #105
      - 706 s
      - ``build/signoff/mutants_params``
-   * - eeb5cb3 (every source times out, silent count)
+   * - ``rseq_top``
+     - a456547
      - 29 of 30
      - 20 of 20
      - #21
-     - 636 s
-     - ``build/signoff/mutants_final``
+     - 618 s
+     - ``build/signoff/mutants_top_final``
+   * - ``rseq_slice``
+     - eeb5cb3
+     - 26 of 30
+     - 18 of 20
+     - #0, #7, #24, #27, #100, #102
+     - 291 s
+     - ``build/signoff/mutants_slice``
+   * - ``rseq_slice``
+     - a456547
+     - 28 of 30
+     - 20 of 20
+     - #0, #7
+     - 233 s
+     - ``build/signoff/mutants_slice_final``
 
-#21 stays as the one survivor, within the bars of 26 of 30 and 14 of 20, so the check passes and no open item is needed for it.
+The bars are 26 of 30 and 14 of 20, so both levels pass, and no open item is needed for the three mutants that remain.
+Each survivor was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert`` before and after the bench changed.
+
+These survivors got better tests:
+
+* Top #105 sets the wait tick of source 60 in slice 3 to zero in every cycle out of reset, since the condition of its reset branch is inverted.
+  That source's age then counts from tick zero, so a blocked source 60 skips too early or too late.
+  The timeout run used source 60 only on egress 0.
+  It now loses one cell of every source on every port, and the patched copy fails there with skips after 66 to 114 cycles, where more than 192 are required.
+* Slice #100 restarts the wait of source 10 whenever another source's wait restarts, and never for its own cells.
+  While every source waited at once, the others' restarts came at about the right time.
+  Half the sources now wait while the other half carries traffic, and the patched copy then skips source 10 only once that traffic stops, 4,297 cycles after its successor.
+* Slice #102 ignores parked cells when it decides whether a stored cell starts a source's wait, and #27 does the same for a source with bit 4 set whose parked cell sits in parking entry 3.
+  No run stored a cell behind a parked cell of a waiting source.
+  The parked-wait phase of the timeout run does, and its two test sources take every parking entry in turn.
+  The patched copies fail with the first skip 776 to 797 cycles after the parked cell, where at most 552 are allowed.
+* Slice #24 takes slot 152 of bank 1 out of the free map whenever member 8 is the lowest free member of the first group with a free slot, whether or not a slot is allocated.
+  The slice then holds one slot less than its credits allow, and only a full buffer shows it.
+  The egress pause run now fills all 512 slots of every slice, and the patched copy overwrites stored cells there (``passed over`` from cycle 4,086).
+
+These survivors change nothing at the top's ports:
+
+* Top #21 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
+  Bit 58 is bit 10 of window position 7's entry, which is bit 1 of its tag (``seq[4]``).
+  Every write to positions 4 to 6 of a source's row then also overwrites that tag bit with the new entry's own.
+  The tag is read by nothing but the assertion in ``rseq_release`` that compares it with the released sequence number, and a mutant run leaves out assertions.
+  The slot, which addresses the payload, sits in bits 48 to 56 and is untouched.
+  On a scratch copy with the same mask bit held in every slice, all eleven runs pass without assertions, and with assertions the ``skew`` run stops on ``window index tag differs from the released sequence number``.
+  The proof step of ``signoff`` cannot show this, since it cuts the macro out, and the set-aside rule does not apply because the mask changes during writes.
+  Note that ``signoff`` names the mutant ``write_mask[48]``, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
+* Slice #0 never frees a parking entry that a recheck parks again.
+  No run reaches that path, and we know of no input that does (see Coverage), so the mutant changes nothing that can be seen.
+* Slice #7 removes the reset of the slice's ``stat_drop_late`` register.
+  In the first cycle of a reset it can then still carry a late drop that the check classified just before.
+  The slices and the top's counters enter reset on the same edge, from the same stage of the reset tree, so the counter is cleared while that pulse arrives, and from the second cycle on the register holds 0 as usual.
+  The pulse is visible only on the slice's own ``stat_drop_late`` port.
 
 The check's time is set by the survivors and the proofs, not by the runs.
-In the first run above, reading and mutating the RTL took 30 s, building the bench and running it twice without a mutant 90 s, and the 50 mutants' runs 4.6 minutes beside the proofs.
+In the first top-level run, reading and mutating the RTL took 30 s, building the bench and running it twice without a mutant 90 s, and the 50 mutants' runs 4.6 minutes beside the proofs.
 The undecided proofs and the set-aside analysis of the two survivors then took the last five minutes.
 The same check took 722 s at ``-j 15`` in CI, so more cores hardly shorten it.
 Every killed mutant stops at its first failing run.
-In the final run the kills came from the quicker runs, ``latency`` (21), ``reset_reg`` (12), ``timeout`` (6), ``skew`` (6) and ``egress_pause`` (4), and only the survivor ran all eleven runs (8.6 s).
+In the top-level run at eeb5cb3 the kills came from ``latency`` (21), ``reset_reg`` (12), ``timeout`` (6), ``skew`` (6) and ``egress_pause`` (4), and only the survivor ran all eleven runs.
 Shorter runs would therefore save little, and they would lose kills: 20 of the 49 came after the middle of their run, and five after 90% of it (for example #0 at cycle 9,270 of ``reset_reg``, #19 at 5,217 of 5,328 in ``latency``, #96 at 8,193 of ``skew``).
 One change was made: the host now gives up on a register transfer after 400 ``reg_clk`` cycles instead of 4,000, so each of the four mutants that hang the register port costs about 4,500 cycles instead of 45,000.
 The longest wait that a correct design needs is the 1 us core reset of ``reset_core``, 100 ``reg_clk`` cycles.
@@ -212,12 +248,12 @@ No exclusion is configured, and the check passes at both levels.
    * - ``rseq_top``
      - 99.8% (846 of 848)
      - 99.2% (260 of 262)
-     - 98c23b6
+     - a456547
      - ``build/signoff/cov_top_final``
    * - ``rseq_slice``
      - 99.6% (527 of 529)
      - 98.7% (154 of 156)
-     - 98c23b6
+     - a456547
      - ``build/signoff/cov_slice_final``
 
 Before the silent-count phase of ``plane_fail`` the top's branches stood at 98.9%, with the hold branch of the plane monitor's silent count unreached.
@@ -270,7 +306,7 @@ The top is not placed in this tree yet, so that path has not been run.
 
    * - Case
      - Result
-   * - Slice at 98c23b6, eight chains (566 flops each, 562 in the last)
+   * - Slice at 7b8a57f, eight chains (566 flops each, 562 in the last)
      - passes, 583 to 587 bits checked on each chain, 45 s of simulation
    * - ``tests/cases/scan_link_cut`` (scan input of the 200th flop of the chain from ``scan_in[3]`` left open)
      - fails, ``scan_out[3]`` unknown from the 566th edge
