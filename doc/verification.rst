@@ -22,7 +22,7 @@ The bench models the far ends of every port.
   Directed cells go on a chosen plane in a chosen cycle.
   While a link is in reset or in hold-off, the senders offer junk cells, which must be ignored.
 * Egress receivers are always ready, never ready, or ready at random, per port.
-* Directed cells use the top 24 sources (``NUM_SOURCES - 24`` and up), and background traffic stays below them.
+* Most directed cells use the top 24 sources (``NUM_SOURCES - 24`` and up), and background traffic then stays below them.
   Out-of-range cells use ``NUM_SOURCES``, ``NUM_SOURCES + 1``, two sources between and 127.
   The timeout run's tick is ``2^ceil(log2(NUM_SOURCES))`` cycles.
 * PARAMS is read while the links finish their hold-off.
@@ -283,7 +283,7 @@ From the second ``reg_clk`` edge of the reset on, ``reg_ack`` and ``reg_rdata`` 
 
    * - Case
      - Result
-   * - RTL as committed (76be606)
+   * - RTL as committed (b75cbab)
      - passes, ID reads 0x52530001, the cell leaves after 11 cycles
    * - ``tests/cases/xcheck_no_reset`` (reset of ``plane_credit_valid`` removed)
      - fails from the first checked cycle (``plane0_credit_valid is X`` at 3.552 ns)
