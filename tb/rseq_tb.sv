@@ -241,6 +241,7 @@ module rseq_tb;
   int pending_must = 0;
   int pending_directed = 0;
   longint accepted_total [4];
+  longint accepted_group [4];
   longint discarded_total [4];
   longint delivered_total [4];
   longint accept_log [int];
@@ -320,6 +321,7 @@ module rseq_tb;
     sent[group][source].push_back(record);
     if (!offer.generated) accept_log[log_key(group, source, cell_seq(offer.data))] = cycle;
     accepted_total[plane]++;
+    accepted_group[group]++;
     bump_plane(plane, K_ACCEPTED);
   endfunction
 
@@ -1439,12 +1441,22 @@ module rseq_tb;
 
   // LOST CELLS, TIMEOUT AND SKIP
   localparam int TICKS = 3;
+  localparam int LONG_TICKS = 6;
   localparam int PARK_SOURCE = 22;
 
   task automatic check_skip_time(string what, longint waited, int ticks);
     if (waited <= longint'(ticks * tick_cycles) || waited > longint'((ticks + 3) * tick_cycles + 200))
       fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, tick_cycles));
   endtask
+
+  // A source equal to a test source, or one bit below it, would hide a wrong compare of that bit.
+  function automatic bit near_test_source(int candidate, int test_source [2]);
+    foreach (test_source[i]) begin
+      if (candidate == test_source[i]) return 1'b1;
+      if ((candidate & ~test_source[i]) == 0 && $countones(candidate ^ test_source[i]) == 1) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic test_timeout();
     logic [11:0] base;
@@ -1460,6 +1472,14 @@ module rseq_tb;
     logic [11:0] lost_seq [4][4];
     logic [11:0] park_seq [4];
     logic [11:0] successor_seq [4][SOURCES];
+    logic [11:0] parked_base [4][8];
+    int parked_source [4][8];
+    int test_source [2];
+    int filler;
+    int source;
+    bit tested;
+    int lost_low;
+    int lost_high;
     logic [31:0] value;
     longint waited;
     longint low;
@@ -1494,24 +1514,87 @@ module rseq_tb;
                          g, lost_source[i], waited, TICKS, tick_cycles));
       end
 
-    // every source of every slice waits out its own timeout
+    // Every source of every slice waits out its own timeout. Traffic on the other half of the sources keeps
+    // restarting their waits, which must not touch the waiting half.
     phase = "every source of every slice waits out its own timeout";
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < num_sources; s++) send_seq(s % 4, g, s, take_seq(g, s));
     wait_quiet(2000);
-    for (int g = 0; g < 4; g++)
-      for (int s = 0; s < num_sources; s++) begin
-        void'(take_seq(g, s));
-        successor_seq[g][s] = take_seq(g, s);
-        send_seq((s + g) % 4, g, s, successor_seq[g][s]);
-        bump_slice(g, K_SKIP);
-        bump_slice(g, K_SKIPPED);
+    for (int half = 0; half < 2; half++) begin
+      lost_low = half == 0 ? num_sources / 2 : 0;
+      lost_high = half == 0 ? num_sources - 1 : num_sources / 2 - 1;
+      if (half == 0) traffic(0, num_sources / 2 - 1, 300, 4'hf);
+      else traffic(num_sources / 2, num_sources - 1, 300, 4'hf);
+      cycles(50);
+      for (int g = 0; g < 4; g++)
+        for (int s = lost_low; s <= lost_high; s++) begin
+          void'(take_seq(g, s));
+          successor_seq[g][s] = take_seq(g, s);
+          send_seq((s + g) % 4, g, s, successor_seq[g][s]);
+          bump_slice(g, K_SKIP);
+          bump_slice(g, K_SKIPPED);
+        end
+      wait_quiet(4000);
+      gen_on = 1'b0;
+      wait_quiet();
+      for (int g = 0; g < 4; g++)
+        for (int s = lost_low; s <= lost_high; s++)
+          check_skip_time($sformatf("egress%0d source %0d", g, s),
+                          delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
+    end
+
+    // A parked cell starts its source's wait, and a cell stored behind it later must not restart it.
+    // Over eight rounds the two test sources take every parking entry, so every entry's source compare is
+    // used with every source bit set. The fillers differ from both in more than one bit.
+    phase = "a parked cell starts the wait, and a later stored cell does not restart it";
+    test_source[0] = num_sources - 1;
+    test_source[1] = ~(num_sources - 1) & (num_sources < 64 ? 31 : 63);
+    reg_wr(ADDR_TIMEOUT, (LONG_TICKS << 8) | 2);
+    for (int round = 0; round < 8; round++) begin
+      for (int g = 0; g < 4; g++) begin
+        filler = 0;
+        for (int entry = 0; entry < 8; entry++) begin
+          tested = entry == round || entry == (round + 1) % 8;
+          if (entry == round) source = test_source[0];
+          else if (entry == (round + 1) % 8) source = test_source[1];
+          else begin
+            do filler++; while (near_test_source(filler, test_source));
+            source = filler;
+          end
+          parked_base[g][entry] = take_seq(g, source);
+          parked_source[g][entry] = source;
+          for (int k = 1; k <= 8; k++) void'(take_seq(g, source));
+          send_seq(g, g, source, parked_base[g][entry] + 8);
+          bump_slice(g, K_SKIP, tested ? 2 : 1);
+          bump_slice(g, K_SKIPPED, tested ? 7 : 8);
+        end
       end
-    wait_quiet(4000);
-    for (int g = 0; g < 4; g++)
-      for (int s = 0; s < num_sources; s++)
-        check_skip_time($sformatf("egress%0d source %0d", g, s),
-                        delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
+      wait_sent();
+      cycles((LONG_TICKS - 1) * tick_cycles);
+      for (int g = 0; g < 4; g++)
+        for (int entry = 0; entry < 8; entry++)
+          if (entry == round || entry == (round + 1) % 8)
+            send_seq((g + 1) % 4, g, parked_source[g][entry], parked_base[g][entry] + 5);
+      wait_quiet(4000);
+      for (int g = 0; g < 4; g++)
+        for (int entry = 0; entry < 8; entry++) begin
+          source = parked_source[g][entry];
+          if (entry == round || entry == (round + 1) % 8) begin
+            waited = delivered_at(g, source, parked_base[g][entry] + 5) - accepted_at(g, source, parked_base[g][entry] + 8);
+            if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
+              fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
+                             g, source, entry, waited, LONG_TICKS, tick_cycles));
+            check_skip_time($sformatf("egress%0d source %0d after the first skip", g, source),
+                            delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5),
+                            LONG_TICKS);
+          end else begin
+            check_skip_time($sformatf("egress%0d filler source %0d", g, source),
+                            delivered_at(g, source, parked_base[g][entry] + 8) - accepted_at(g, source, parked_base[g][entry] + 8),
+                            LONG_TICKS);
+          end
+        end
+    end
+    reg_wr(ADDR_TIMEOUT, (TICKS << 8) | 2);
 
     // a full parking store on every slice, counted across the carry into the upper half
     phase = "a full parking store on every slice, counted across the carry into the upper half";
@@ -1743,9 +1826,11 @@ module rseq_tb;
   endtask
 
   // EGRESS PAUSE
+  localparam int BLOCK_CELLS = 512 + 7 + 4 * VOQ_DEPTH;  // slots, egress FIFO, one VOQ on every plane
   task automatic test_egress_pause();
     longint first;
     longint cells;
+    longint held;
     logic [11:0] base;
     logic [31:0] value;
     reg_wr(ADDR_WATCHDOG, 0);
@@ -1762,6 +1847,23 @@ module rseq_tb;
       if (cells * 1000 / 400 < 990) fail($sformatf("egress%0d carried %0d cells in 400 cycles with every input busy", e, cells));
       gen_on = 1'b0;
       wait_quiet();
+    end
+
+    // Each slice fills all 512 buffer slots behind a stopped port, which takes eight cells of 64 sources or more.
+    // The block then holds the slots, the egress FIFO and the port's four VOQs.
+    phase = "every slice fills its 512 buffer slots";
+    if (num_sources >= 64) begin
+      for (int e = 0; e < 4; e++) begin
+        set_ready(e, READY_NEVER);
+        for (int round = 0; round < 10; round++)
+          for (int s = 0; s < num_sources; s++) send_seq(s % 4, e, s, take_seq(e, s));
+        wait_voq_full(e, $sformatf("VOQs of egress%0d did not fill with egress%0d stopped", e, e));
+        held = accepted_group[e] - delivered_total[e];
+        if (held != BLOCK_CELLS) fail($sformatf("%0d cells held behind egress%0d, expected %0d", held, e, BLOCK_CELLS));
+        set_ready(e, READY_ALWAYS);
+        slice_high[e][K_PARK_FULL] = UNBOUNDED;
+        wait_quiet();
+      end
     end
 
     // a long pause with a full buffer does not age a cell held upstream
@@ -2322,6 +2424,7 @@ module rseq_tb;
     clear_expectations();
     for (int p = 0; p < 4; p++) begin
       accepted_total[p] = 0;
+      accepted_group[p] = 0;
       delivered_total[p] = 0;
       ready_prev[p] = 1'b0;
     end
