@@ -76,10 +76,11 @@ Edge   Unit                        Action
 =====  ==========================  =============================================================================================
 E5     ``rseq_slice_in``           input register, with the slot taken from the prefetched free slot of the bank that the
                                    release does not read at E6
-E6     ``rseq_payload_buffer``     payload written, header {source, seq, slot} registered into the check stage
-E7     ``rseq_check``              check registered (state read, offset, class, presence set, park), and the source is ready
-E8     ``rseq_release``            pick registered, index row read from the pick's source, update register U (expected + 1,
-                                   presence clear) registered, and the index write of the cell checked at E7
+E6     ``rseq_payload_buffer``     payload written, header {source, seq, slot} registered into the check stage with a
+                                   snapshot of its source's state
+E7     ``rseq_check``              check registered into the result register (offset, class, park), and the source is ready
+E8     ``rseq_release``            pick registered into the update register U, index row read from the pick's source, the
+                                   state array takes the check's writes, and the index write of the cell checked at E7
 E9     ``rseq_release``            slot stage: entry ``seq mod 8`` of the row, or the slot forwarded from the index write of E8
 E10    ``rseq_payload_buffer``     buffer read of the slot
 E11    ``rseq_slice_out``          output register
@@ -100,6 +101,7 @@ Slots and banks
 ~~~~~~~~~~~~~~~
 
 The free bitmap keeps one prefetched free slot for each bank.
+The search for the lowest free slot starts from a registered flag for each group of 16 slots, while every group finds its own lowest free slot in parallel.
 When both banks have a free slot and no read competes, the write bank alternates from one cell to the next.
 When a read competes, the write takes the other bank.
 The buffer read waits one cycle when its bank is the only bank with a free slot and a cell waits in the input register, so that a waiting write always gets a bank.
@@ -110,23 +112,42 @@ The bitmap and the slice's credit count take it on the same edge.
 State array
 ~~~~~~~~~~~
 
-``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, the wait tick (7 bits) and 8 presence bits, in flip-flops.
-It has a read port for the check stage, a read port for the timeout scan and the presence bits of all sources for the pick.
-It is written from two places in one cycle, to different fields or with a fixed priority:
+``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, the wait tick (7 bits), 8 presence bits and two ready bits, in flip-flops.
+It has a read port for the check stage, a read port for the timeout scan, a read port for the update register and the ready bits of all sources for the pick.
+It is written only from two registers, on the same edge:
 
-* U, written at the pick edge (release) or by the timeout (skip), applies at the next edge. ``expected`` takes U's value, U's position is cleared and the wait tick is restarted.
-* The check stage applies its presence set, and for a first cell ``expected`` and ``synchronized``, at the edge that registers the check (E7), so the next check of the same source needs no bypass. It also restarts the wait tick for the first waiting cell of a source.
+* The update register U, loaded at the pick edge (release) or by the timeout (skip), applies at the next edge. A release moves ``expected`` one past the released cell and clears that cell's position, and a skip moves it to the skip target. Either restarts the wait tick.
+* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit, loads ``expected`` and ``synchronized`` for a first cell, and restarts the wait tick for the first waiting cell of a source.
+
+U holds the one-hot select of its source rather than a sequence number.
+A pending release always holds its source's current ``expected``, so the released sequence number is read back from the array through U's select, for the slot stage and for the new ``expected``.
+The ready bits of each source are the presence bits at its new ``expected`` position and at the position after it, computed from the source's own next state.
 
 A presence set and a clear of the same bit in one edge leave it set.
-This happens when a cell of the next window round is accepted at the position that a release frees.
+With both writes taken from registers this no longer happens in operation, because a cell is checked against the ``expected`` that already includes the pending release.
+
+Check stage
+~~~~~~~~~~~
+
+The state of the next header's source is read in the cycle before its check, with the writes of U and the result register that land on the same edge applied, and it is registered beside the header.
+A stalled header keeps its snapshot, brought forward by the writes of each stall cycle.
+In the check cycle, the stage applies the U and result register writes that land on the next edge, and classifies from the result.
+Its outcome goes to the result register, the parking store (written on the edge that registers the check) and the timeout.
+
+Pick
+~~~~
+
+The pick is a two-level round robin: groups of eight sources take turns, and each group keeps its own turn among its members.
+Every source with a ready cell is served within 64 picks.
 
 Bypasses
 ~~~~~~~~
 
 These are all the bypasses, and they all come from registers:
 
-* U to the check. The check of U's source uses U's ``expected`` and U's presence clear.
-* U to the pick. For U's source the pick uses the presence bit at U's ``expected``, so a source is never picked twice for one cell. The state array keeps a ready bit for ``expected`` and one for ``expected + 1`` of each source, and the pick uses the second for U's source.
+* U and the result register to the check. The check of the same source uses U's new ``expected`` (a pending release through the subtractor's carry), U's presence clear, and the result register's presence set or first cell.
+* U to the pick. For U's source the pick uses the ready bit at U's ``expected``, so a source is never picked twice for one cell.
+* Result register to the pick. A cell that the check stored at ``expected``, or at the position after it for U's source, is ready from the result register, so an in-order cell is still picked at E8.
 * Check register to index read. The index write of E8 and the pick's index read of E8 meet on one edge, where the macro returns old data, and the slot stage forwards the written slot when the source and the full sequence number match.
 
 Ordering of index accesses
@@ -144,14 +165,14 @@ Stalls
 * The pick waits for an egress credit.
 * The slot stage has two entries, and the pick waits while it is full.
 * The buffer read waits as described under Slots and banks.
-* The pick is held off for one cycle when a skip that waited takes U (see Timeout scan).
+* The pick is held off for the cycle in which a skip takes U (see Timeout scan).
 
 Parking store
 ~~~~~~~~~~~~~
 
 Each of the 8 entries holds {source, seq, slot} and a flag "checkable".
 The check stage writes a new entry on the edge that registers the check, so an update of that source in the next cycle already sees the entry.
-When U advances a source, every entry of that source whose offset from U's ``expected`` is below 8 or at least 2048 is flagged.
+Every update that applies is registered once more with its new ``expected``, and one edge after it applies, every entry of its source whose offset from that ``expected`` is below 8 or at least 2048 is flagged.
 The check stage handles a flagged entry like an arrival, and the entry stays in place while it is under check.
 If it is parked again it keeps the same entry, so a recheck never stalls.
 Otherwise the entry is freed on the edge that registers the outcome.
@@ -163,9 +184,9 @@ A visit pointer steps to the next source every cycle and never stops.
 The scan has three stages:
 
 #. Read the source's state and the parking entries.
-#. Compute whether the source is blocked and expired, the skip target and its length. Parked entries already back inside the window are left to their recheck, and no skip of length 0 is offered.
+#. Compute whether the source is blocked and expired, the skip target and its length. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
 #. Offer the skip to U from a one-entry offer stage. A candidate that finds the offer stage occupied is dropped and comes back at its next visit.
 
-U takes a release ahead of a skip.
-A skip refused once for a release takes U in the next cycle, and the pick is held off for that cycle, which bounds the delay of a skip under a continuous release stream.
-A skip is abandoned when, between the read and the edge on which it would enter U, U holds an update of the same source, or the check stage stores or parks a cell of it.
+An offer waits one cycle, and in the next it takes U while the pick is held off, so a skip never competes with a release.
+A skip is abandoned when, between the read and the edge on which it enters U, U or the result register holds an update or a stored or parked cell of its source.
+A cell of the source stored or parked by the check on the edge on which the skip enters U is seen in the result register in the next cycle, and U then cancels the skip, which writes nothing and is not counted.

@@ -31,19 +31,14 @@ module rseq_check
   input  logic [SEQ_BITS-1:0]          state_expected,
   input  logic                         state_synchronized,
   input  logic [WINDOW-1:0]            state_presence,
-  output logic                         state_store,
-  output logic                         state_first,
-  output logic [SEQ_BITS-1:0]          state_seq,
-  output logic                         state_restart,
-  output logic                         state_ready_first,
-  output logic                         state_ready_second,
 
   // UPDATE REGISTER
   input  logic                         update_valid,
   input  logic [SOURCE_BITS-1:0]       update_source,
+  input  logic                         update_skip,
+  input  logic                         update_cancel,
+  input  logic [SEQ_BITS-1:0]          update_target,
   input  logic [SEQ_BITS-1:0]          update_expected,
-  input  logic                         update_clear,
-  input  logic [POSITION_BITS-1:0]     update_clear_position,
 
   // RESULT REGISTER
   output logic                         result_valid,
@@ -54,10 +49,12 @@ module rseq_check
   output logic                         result_park,
   output logic                         result_from_park,
   output header_t                      result_header,
+  output logic [NUM_SOURCES-1:0]       result_select,
+  output logic                         result_first,
+  output logic                         result_restart,
+  output logic                         result_ready_first,
+  output logic                         result_ready_second,
 
-  // EVENTS
-  output logic                         event_valid,
-  output logic [SOURCE_BITS-1:0]       event_source,
   output logic                         stall
 );
 
@@ -66,8 +63,8 @@ module rseq_check
   header_t                      check_header;
   logic                         check_from_park;
   logic [PARK_INDEX_BITS-1:0]   check_park_index;
-  logic [NUM_SOURCES-1:0]       check_select;
   logic                         check_in_range;
+  logic                         result_match;  // result register holds the check register's source
 
   // Displaced header, kept while parked headers that became checkable go first
   logic                         held_valid;
@@ -96,28 +93,147 @@ module rseq_check
     end
   end
 
-  // STATE WITH THE UPDATE BYPASS
-  logic                    update_match;
-  logic [SEQ_BITS-1:0]     expected;
-  logic [WINDOW-1:0]       presence;
-  logic [SEQ_BITS-1:0]     offset;
-  logic [POSITION_BITS-1:0] position;
+  // PENDING WRITES
+  // The update register and the previous check's result both land on the coming edge
+  typedef struct packed {
+    logic [SEQ_BITS-1:0] expected;
+    logic                synchronized;
+    logic [WINDOW-1:0]   presence;
+  } state_t;
+
+  function automatic state_t after_edge(input logic update_match, input logic result_match,
+                                        input state_t read);
+    state_t written;
+    written = read;
+    if (update_match && !update_skip) begin
+      written.expected = update_expected;
+      written.presence[read.expected[POSITION_BITS-1:0]] = 1'b0;
+    end else if (update_match && !update_cancel) begin
+      written.expected = update_target;
+    end else if (result_match && result_store && result_first) begin
+      written.expected = result_header.seq;
+    end
+    if (result_match && result_store) begin
+      written.synchronized = 1'b1;
+      written.presence[result_header.seq[POSITION_BITS-1:0]] = 1'b1;
+    end
+    return written;
+  endfunction
+
+  // STATE SNAPSHOT
+  // The state of the next header's source is read a cycle ahead, with the writes of that cycle
+  // applied, so the check itself starts from registers. A stalled header keeps its own snapshot
+  // brought forward by the same writes.
+  logic   update_match;
+  state_t state_read;
+  state_t snapshot;
+  state_t snapshot_next;
+  state_t snapshot_held;
 
   always_comb begin
     update_match = update_valid && (update_source == check_header.source);
-    expected = update_match ? update_expected : state_expected;
-    presence = state_presence;
-    if (update_match && update_clear) begin
-      presence[update_clear_position] = 1'b0;
+    state_read.expected = state_expected;
+    state_read.synchronized = state_synchronized;
+    state_read.presence = state_presence;
+    snapshot_next = after_edge(update_valid && (update_source == next_header.source),
+                               result_header.source == next_header.source, state_read);
+    snapshot_held = after_edge(update_match, result_match, snapshot);
+  end
+
+  // STATE WITH THE BYPASSES
+  // The pending writes are applied as in after_edge, but the window flags are formed in parallel
+  // for each possible expected (as read, one past it for a release, the skip target), so the
+  // source compare with the update register selects them at the end
+  logic                     release_match;
+  logic                     skip_match;
+  logic                     stored_match;
+  logic                     synchronizing_match;
+  logic [SEQ_BITS-1:0]      base;
+  logic                     synchronized;
+  logic [WINDOW-1:0]        presence;
+  logic [POSITION_BITS-1:0] position;
+
+  always_comb begin
+    release_match = update_match && !update_skip;
+    skip_match = update_match && update_skip && !update_cancel;
+    stored_match = result_match && result_store;
+    synchronizing_match = stored_match && result_first;
+    base = synchronizing_match ? result_header.seq : snapshot.expected;
+    synchronized = snapshot.synchronized || synchronizing_match;
+
+    presence = snapshot.presence;
+    if (release_match) begin
+      presence[snapshot.expected[POSITION_BITS-1:0]] = 1'b0;
     end
-    offset = check_header.seq - expected;
+    if (stored_match) begin
+      presence[result_header.seq[POSITION_BITS-1:0]] = 1'b1;
+    end
     position = check_header.seq[POSITION_BITS-1:0];
+  end
+
+  // WINDOW FLAGS
+  // For d = seq - expected - m, the borrow of the low three bits decides whether the upper nine
+  // bits of seq or of seq - 8 must equal those of expected. The sign of d comes from an 8-bit
+  // compare built from two kept nibble compares, so that no carry chain is mapped.
+  localparam int VARIANTS = 3;
+  localparam int HIGH_BITS = SEQ_BITS - POSITION_BITS;
+
+  logic [SEQ_BITS-1:0]           variant_base [VARIANTS];
+  logic                          variant_minus [VARIANTS];
+  logic [SEQ_BITS-1:0]           seq_minus_one;
+  logic [SEQ_BITS-1:0]           seq_minus_two;
+  logic [HIGH_BITS-1:0]          high_minus_one;
+  (* keep *) logic [1:0]         nibble_below [VARIANTS];
+  (* keep *) logic [1:0]         nibble_equal [VARIANTS];
+  logic [VARIANTS-1:0]           low_borrow;
+  logic [VARIANTS-1:0]           variant_window;
+  logic [VARIANTS-1:0]           variant_late;
+  logic [VARIANTS-1:0]           variant_zero;
+  logic [VARIANTS-1:0]           variant_one;
+
+  always_comb begin
+    variant_base[0] = base;
+    variant_minus[0] = 1'b0;
+    variant_base[1] = base;
+    variant_minus[1] = 1'b1;
+    variant_base[2] = update_target;
+    variant_minus[2] = 1'b0;
+
+    seq_minus_one = check_header.seq - 1'b1;
+    seq_minus_two = check_header.seq - 2'd2;
+    high_minus_one = check_header.seq[SEQ_BITS-1:POSITION_BITS] - 1'b1;
+
+    for (int v = 0; v < VARIANTS; v++) begin
+      for (int n = 0; n < 2; n++) begin
+        nibble_below[v][n] = check_header.seq[POSITION_BITS + 4*n +: 4] < variant_base[v][POSITION_BITS + 4*n +: 4];
+        nibble_equal[v][n] = check_header.seq[POSITION_BITS + 4*n +: 4] == variant_base[v][POSITION_BITS + 4*n +: 4];
+      end
+      low_borrow[v] = {1'b0, check_header.seq[POSITION_BITS-1:0]}
+                      < ({1'b0, variant_base[v][POSITION_BITS-1:0]} + (POSITION_BITS+1)'(variant_minus[v]));
+      if (low_borrow[v]) begin
+        variant_window[v] = high_minus_one == variant_base[v][SEQ_BITS-1:POSITION_BITS];
+      end else begin
+        variant_window[v] = check_header.seq[SEQ_BITS-1:POSITION_BITS] == variant_base[v][SEQ_BITS-1:POSITION_BITS];
+      end
+      variant_late[v] = check_header.seq[SEQ_BITS-1] ^ variant_base[v][SEQ_BITS-1]
+                        ^ (nibble_below[v][1] || (nibble_equal[v][1] && nibble_below[v][0])
+                           || (nibble_equal[v][1] && nibble_equal[v][0] && low_borrow[v]));
+      if (variant_minus[v]) begin
+        variant_zero[v] = seq_minus_one == variant_base[v];
+        variant_one[v] = seq_minus_two == variant_base[v];
+      end else begin
+        variant_zero[v] = check_header.seq == variant_base[v];
+        variant_one[v] = seq_minus_one == variant_base[v];
+      end
+    end
   end
 
   // CLASSIFICATION
   logic first;
   logic in_window;
   logic late;
+  logic zero;
+  logic one;
   logic duplicate;
   logic store;
   logic drop_duplicate;
@@ -128,33 +244,54 @@ module rseq_check
   logic idle;
 
   always_comb begin
+    if (skip_match) begin
+      {in_window, late, zero, one} = {variant_window[2], variant_late[2], variant_zero[2], variant_one[2]};
+    end else if (release_match) begin
+      {in_window, late, zero, one} = {variant_window[1], variant_late[1], variant_zero[1], variant_one[1]};
+    end else begin
+      {in_window, late, zero, one} = {variant_window[0], variant_late[0], variant_zero[0], variant_one[0]};
+    end
+
     has_parked = 1'b0;
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       has_parked = has_parked || (park_valid[i] && (park_source[i] == check_header.source));
     end
     idle = (presence == '0) && !has_parked;
 
-    first = check_in_range && !state_synchronized;
-    in_window = offset[SEQ_BITS-1:POSITION_BITS] == '0;
-    late = offset[SEQ_BITS-1];
+    first = check_in_range && !synchronized;
     duplicate = presence[position];
 
-    store = check_valid && (first || (check_in_range && state_synchronized && in_window && !duplicate));
-    drop_duplicate = check_valid && check_in_range && state_synchronized && in_window && duplicate;
-    drop_late = check_valid && check_in_range && state_synchronized && late;
+    store = check_valid && (first || (check_in_range && synchronized && in_window && !duplicate));
+    drop_duplicate = check_valid && check_in_range && synchronized && in_window && duplicate;
+    drop_late = check_valid && check_in_range && synchronized && late;
     drop_range = check_valid && !check_in_range;
-    park = check_valid && check_in_range && state_synchronized && !in_window && !late;
+    park = check_valid && check_in_range && synchronized && !in_window && !late;
     stall = park && !check_from_park && park_full;
   end
 
-  // STATE WRITE
-  assign state_select = check_select;
-  assign state_store = store;
-  assign state_first = first;
-  assign state_seq = check_header.seq;
-  assign state_restart = (store || (park && !stall)) && idle;
-  assign state_ready_first = first || (offset == '0);
-  assign state_ready_second = !first && (offset == SEQ_BITS'(1));
+  // INVARIANTS OF THE FLAGS
+  // Simulation only: the flags equal those of a plain subtraction
+  logic [SEQ_BITS-1:0] offset;
+
+  always_comb begin
+    if (skip_match) begin
+      offset = check_header.seq - update_target;
+    end else if (release_match) begin
+      offset = check_header.seq - base - 1'b1;
+    end else begin
+      offset = check_header.seq - base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && check_valid) begin
+      assert (in_window == (offset[SEQ_BITS-1:POSITION_BITS] == '0) && late == offset[SEQ_BITS-1]
+              && zero == (offset == '0) && one == (offset == SEQ_BITS'(1)))
+        else $error("window flags differ from the offset %0d", offset);
+    end
+  end
+
+  assign state_select = next_select;
 
   // PARKING WRITE
   assign park_write = park && !check_from_park && !park_full;
@@ -162,10 +299,6 @@ module rseq_check
   assign park_keep = park && check_from_park;
   assign park_release = check_valid && check_from_park && !park;
   assign park_index = check_park_index;
-
-  // EVENTS FOR THE TIMEOUT
-  assign event_valid = store || (park && !stall);
-  assign event_source = check_header.source;
 
   // HEADER FLOW
   logic advance;
@@ -195,10 +328,11 @@ module rseq_check
   end
 
   always_ff @(posedge clk) begin
+    snapshot <= advance ? snapshot_next : snapshot_held;
+    result_match <= !advance || (next_header.source == check_header.source);
     if (advance) begin
       check_header <= next_header;
       check_park_index <= park_candidate_index;
-      check_select <= next_select;
       check_in_range <= next_in_range;
     end
     if (stall && park_candidate_valid) begin
@@ -207,6 +341,7 @@ module rseq_check
   end
 
   // RESULT
+  // The state array takes the check's writes from these registers one edge later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
@@ -216,6 +351,7 @@ module rseq_check
       result_range <= 1'b0;
       result_park <= 1'b0;
       result_from_park <= 1'b0;
+      result_restart <= 1'b0;
     end else begin
       result_valid <= check_valid && !stall;
       result_store <= store;
@@ -224,11 +360,18 @@ module rseq_check
       result_range <= drop_range;
       result_park <= park && !stall;
       result_from_park <= check_valid && check_from_park;
+      result_restart <= (store || (park && !stall)) && idle;
     end
   end
 
   always_ff @(posedge clk) begin
     result_header <= check_header;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      result_select[s] <= check_header.source == SOURCE_BITS'(s);
+    end
+    result_first <= first;
+    result_ready_first <= store && (first || zero);
+    result_ready_second <= store && !first && one;
   end
 
   // INVARIANTS

@@ -70,9 +70,11 @@ module rseq_free_slots
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [GROUP-1:0]        group_any;
+    logic [BANK_SLOTS-1:0]   next_bitmap;
     logic [GROUP-1:0]        group_first;
-    logic [GROUP-1:0]        group_bits;
-    logic [GROUP-1:0]        member_first;
+    logic [GROUP-1:0]        member_first [GROUP];
+    logic [GROUP_BITS-1:0]   member_index [GROUP];
+    logic [GROUP_BITS-1:0]   first_member;
     logic                    found;
     logic [ADDRESS_BITS-1:0] first_address;
     logic                    refill;
@@ -82,18 +84,20 @@ module rseq_free_slots
     logic [BANK_SLOTS-1:0]   returned;
 
     // LOWEST FREE SLOT
+    // Every group finds its own lowest free member while the lowest group with a free slot is
+    // found from registered group flags, so the two searches run side by side
     always_comb begin
       for (int g = 0; g < GROUP; g++) begin
-        group_any[g] = bitmap[b][g*GROUP +: GROUP] != '0;
+        member_first[g] = lowest(bitmap[b][g*GROUP +: GROUP]);
+        member_index[g] = encode(member_first[g]);
       end
       group_first = lowest(group_any);
-      group_bits = '0;
+      first_member = '0;
       for (int g = 0; g < GROUP; g++) begin
-        group_bits = group_bits | (bitmap[b][g*GROUP +: GROUP] & {GROUP{group_first[g]}});
+        first_member = first_member | (member_index[g] & {GROUP_BITS{group_first[g]}});
       end
-      member_first = lowest(group_bits);
       found = group_any != '0;
-      first_address = {encode(group_first), encode(member_first)};
+      first_address = {encode(group_first), first_member};
     end
 
     // BITMAP UPDATE
@@ -103,20 +107,28 @@ module rseq_free_slots
       drop_here = drop_free && (drop_slot[SLOT_BITS-1] == 1'(b));
       for (int g = 0; g < GROUP; g++) begin
         for (int k = 0; k < GROUP; k++) begin
-          taken[g*GROUP + k] = refill && group_first[g] && member_first[k];
+          taken[g*GROUP + k] = refill && group_first[g] && member_first[g][k];
           returned[g*GROUP + k] = (release_here && release_group[g] && release_member[k])
                                   || (drop_here && drop_group[g] && drop_member[k]);
         end
       end
     end
 
+    always_comb begin
+      next_bitmap = (bitmap[b] & ~taken) | returned;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bitmap[b] <= '1;
+        group_any <= '1;
         prefetch_valid[b] <= 1'b0;
         prefetch_address[b] <= '0;
       end else begin
-        bitmap[b] <= (bitmap[b] & ~taken) | returned;
+        bitmap[b] <= next_bitmap;
+        for (int g = 0; g < GROUP; g++) begin
+          group_any[g] <= next_bitmap[g*GROUP +: GROUP] != '0;
+        end
         if (refill) begin
           prefetch_valid[b] <= found;
           prefetch_address[b] <= first_address;
@@ -131,6 +143,10 @@ module rseq_free_slots
           else $error("slot freed twice in bank %0d", b);
         assert (!(prefetch_valid[b] && returned[prefetch_address[b]]))
           else $error("prefetched slot freed in bank %0d", b);
+        for (int g = 0; g < GROUP; g++) begin
+          assert (group_any[g] == (bitmap[b][g*GROUP +: GROUP] != '0))
+            else $error("group flag %0d of bank %0d differs from the bitmap", g, b);
+        end
       end
     end
   end

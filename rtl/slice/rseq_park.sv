@@ -14,10 +14,10 @@ module rseq_park
   input  logic [PARK_INDEX_BITS-1:0]   index,
   input  logic                         take,
 
-  // UPDATE REGISTER
-  input  logic                         update_valid,
-  input  logic [SOURCE_BITS-1:0]       update_source,
-  input  logic [SEQ_BITS-1:0]          update_expected,
+  // ADVANCE OF A SOURCE, ONE EDGE AFTER ITS UPDATE
+  input  logic                         advance_valid,
+  input  logic [SOURCE_BITS-1:0]       advance_source,
+  input  logic [SEQ_BITS-1:0]          advance_expected,
 
   // STATUS
   output logic                         full,
@@ -66,8 +66,8 @@ module rseq_park
 
     always_comb begin
       write_here = write && (free_index == PARK_INDEX_BITS'(i));
-      offset = entry[i].seq - update_expected;
-      reached = update_valid && entry_valid[i] && (entry[i].source == update_source)
+      offset = entry[i].seq - advance_expected;
+      reached = advance_valid && entry_valid[i] && (entry[i].source == advance_source)
                 && ((offset[SEQ_BITS-1:POSITION_BITS] == '0) || offset[SEQ_BITS-1]);
     end
 

@@ -10,16 +10,30 @@ module rseq_release
   // STATE ARRAY
   input  logic [NUM_SOURCES-1:0]       ready_first,
   input  logic [NUM_SOURCES-1:0]       ready_second,
-  output logic [NUM_SOURCES-1:0]       pick_select,
-  input  logic [SEQ_BITS-1:0]          pick_expected,
+  input  logic [SEQ_BITS-1:0]          update_seq,
+  input  logic [SEQ_BITS-1:0]          update_expected,
+
+  // CHECK RESULT
+  input  logic                         result_event,
+  input  logic [SOURCE_BITS-1:0]       result_source,
+  input  logic [NUM_SOURCES-1:0]       result_select,
+  input  logic                         result_ready_first,
+  input  logic                         result_ready_second,
 
   // UPDATE REGISTER
   output logic                         update_valid,
   output logic [NUM_SOURCES-1:0]       update_select,
   output logic [SOURCE_BITS-1:0]       update_source,
-  output logic [SEQ_BITS-1:0]          update_expected,
-  output logic                         update_clear,
-  output logic [POSITION_BITS-1:0]     update_clear_position,
+  output logic                         update_skip,
+  output logic                         update_cancel,
+  output logic [SEQ_BITS-1:0]          update_target,
+  output logic                         skip_applied,
+  output logic [SEQ_BITS-1:0]          skip_applied_count,
+
+  // ADVANCE FOR THE PARKING STORE
+  output logic                         advance_valid,
+  output logic [SOURCE_BITS-1:0]       advance_source,
+  output logic [SEQ_BITS-1:0]          advance_expected,
 
   // SKIP OFFER
   input  logic                         skip_valid,
@@ -28,6 +42,7 @@ module rseq_release
   input  logic [SOURCE_BITS-1:0]       skip_source,
   input  logic [NUM_SOURCES-1:0]       skip_select,
   input  logic [SEQ_BITS-1:0]          skip_target,
+  input  logic [SEQ_BITS-1:0]          skip_count,
   output logic                         skip_taken,
 
   // PICK
@@ -52,113 +67,173 @@ module rseq_release
   output logic [SLOT_BITS-1:0]         read_done_slot
 );
 
-  logic update_skip;
-
   // REQUESTS
-  // The source of a pending update is judged at its new expected position, so it is never picked twice for one cell
+  // A source in the pending update is judged at its next position, and a source whose cell the
+  // last check stored is ready from the result register before the array takes the write.
   logic [NUM_SOURCES-1:0] request;
+
+  logic [NUM_SOURCES-1:0] update_release;  // update_select of a pending release, kept per source
 
   always_comb begin
     for (int s = 0; s < NUM_SOURCES; s++) begin
-      if (update_valid && update_select[s]) begin
-        request[s] = !update_skip && ready_second[s];
+      if (update_release[s]) begin
+        request[s] = ready_second[s] || (result_select[s] && result_ready_second);
       end else begin
-        request[s] = ready_first[s];
+        request[s] = !update_select[s] && (ready_first[s] || (result_select[s] && result_ready_first));
       end
     end
   end
 
-  assign any_ready = request != '0;
+  // TWO-LEVEL ROUND-ROBIN ARBITER
+  // Groups of eight sources take turns, and each group keeps its own turn among its members
+  localparam int GROUP = 8;
+  localparam int GROUPS = (NUM_SOURCES + GROUP - 1) / GROUP;
+  localparam int WIDTH = 16;  // widest arbiter, for up to 128 sources
 
-  // ROUND-ROBIN ARBITER
-  logic [NUM_SOURCES-1:0] round_mask;
-  logic [NUM_SOURCES-1:0] masked;
-  logic [NUM_SOURCES-1:0] below_masked;
-  logic [NUM_SOURCES-1:0] below_all;
-  logic                   any_masked;
-  logic [NUM_SOURCES-1:0] grant;
-
-  always_comb begin
-    masked = request & round_mask;
+  function automatic logic [WIDTH-1:0] round_robin(input logic [WIDTH-1:0] requests,
+                                                   input logic [WIDTH-1:0] mask);
+    logic [WIDTH-1:0] masked;
+    logic [WIDTH-1:0] below_masked;
+    logic [WIDTH-1:0] below_all;
+    masked = requests & mask;
     below_masked = masked;
-    below_all = request;
-    for (int shift = 1; shift < NUM_SOURCES; shift = shift * 2) begin
+    below_all = requests;
+    for (int shift = 1; shift < WIDTH; shift = shift * 2) begin
       below_masked = below_masked | (below_masked << shift);
       below_all = below_all | (below_all << shift);
     end
     below_masked = below_masked << 1;
     below_all = below_all << 1;
-    any_masked = masked != '0;
-    grant = any_masked ? (masked & ~below_masked) : (request & ~below_all);
-  end
-
-  // PICK
-  function automatic logic [NUM_SOURCES-1:0] source_bit_mask(input int bit_index);
-    for (int s = 0; s < NUM_SOURCES; s++) begin
-      source_bit_mask[s] = ((s >> bit_index) & 1) == 1;
-    end
+    return (masked != '0) ? (masked & ~below_masked) : (requests & ~below_all);
   endfunction
 
-  logic                   slot_room;
-  logic [SOURCE_BITS-1:0] grant_source;
-  logic                   grant_updated;
-  logic [SEQ_BITS-1:0]    grant_expected;
+  function automatic logic [WIDTH-1:0] mask_after(input logic [WIDTH-1:0] one_hot);
+    logic [WIDTH-1:0] above;
+    above = '0;
+    for (int i = 1; i < WIDTH; i++) begin
+      above[i] = above[i-1] | one_hot[i-1];
+    end
+    return above;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [WIDTH-1:0] one_hot);
+    logic [3:0] index;
+    for (int k = 0; k < 4; k++) begin
+      index[k] = 1'b0;
+      for (int i = 0; i < WIDTH; i++) begin
+        if (((i >> k) & 1) == 1) begin
+          index[k] = index[k] | one_hot[i];
+        end
+      end
+    end
+    return index;
+  endfunction
+
+  logic [GROUP*GROUPS-1:0] request_padded;
+  (* keep *) logic [GROUPS-1:0] group_request;  // mapped as eight separate ORs ahead of the arbiter
+  logic [GROUPS-1:0]       group_mask;
+  logic [GROUPS-1:0]       group_grant;
+  logic [GROUP-1:0]        member_mask [GROUPS];
+  logic [GROUP-1:0]        member_grant [GROUPS];
+  logic [2:0]              member_index [GROUPS];
+  logic [NUM_SOURCES-1:0]  grant;
+  logic [3:0]              group_index;
+  logic [SOURCE_BITS-1:0]  grant_source;
 
   always_comb begin
-    pick_fire = egress_allow && slot_room && !skip_priority && any_ready;
-    for (int b = 0; b < SOURCE_BITS; b++) begin
-      grant_source[b] = (grant & source_bit_mask(b)) != '0;
+    request_padded = (GROUP*GROUPS)'(request);
+    for (int g = 0; g < GROUPS; g++) begin
+      group_request[g] = request_padded[g*GROUP +: GROUP] != '0;
+      member_grant[g] = GROUP'(round_robin(WIDTH'(request_padded[g*GROUP +: GROUP]), WIDTH'(member_mask[g])));
+      member_index[g] = 3'(encode(WIDTH'(member_grant[g])));
     end
-    grant_updated = update_valid && ((grant & update_select) != '0);
-    grant_expected = grant_updated ? update_expected : pick_expected;
+    group_grant = GROUPS'(round_robin(WIDTH'(group_request), WIDTH'(group_mask)));
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      grant[s] = group_grant[s / GROUP] && member_grant[s / GROUP][s % GROUP];
+    end
+    group_index = encode(WIDTH'(group_grant));
+    grant_source = SOURCE_BITS'({group_index, member_index[group_index]});
   end
 
-  assign pick_select = grant;
+  assign any_ready = group_request != '0;
+
+  // PICK
+  // A skip that has waited its cycle in the offer stage holds the pick off
+  logic pick_enable;
+  logic slot_room;
+
+  assign pick_enable = egress_allow && slot_room && !skip_priority;
+  assign pick_fire = pick_enable && any_ready;
   assign index_read_valid = pick_fire;
   assign index_read_source = grant_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      round_mask <= '0;
+      group_mask <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        member_mask[g] <= '0;
+      end
     end else if (pick_fire) begin
-      round_mask <= any_masked ? below_masked : below_all;
+      group_mask <= GROUPS'(mask_after(WIDTH'(group_grant)));
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_grant[g]) begin
+          member_mask[g] <= GROUP'(mask_after(WIDTH'(member_grant[g])));
+        end
+      end
     end
   end
 
   // UPDATE REGISTER
-  logic [SEQ_BITS-1:0] update_base;
+  // A skip takes the update only in a cycle in which the pick is held off, so the two never meet
+  logic [SEQ_BITS-1:0] update_count;
 
-  assign skip_taken = skip_valid && !skip_abandon && !pick_fire;
+  assign skip_taken = skip_priority && !skip_abandon;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_skip <= 1'b0;
       update_select <= '0;
-      update_source <= '0;
-      update_base <= '0;
+      update_release <= '0;
     end else begin
       update_valid <= pick_fire || skip_taken;
-      if (pick_fire) begin
-        update_skip <= 1'b0;
-        update_select <= grant;
-        update_source <= grant_source;
-        update_base <= grant_expected;
-      end else if (skip_taken) begin
-        update_skip <= 1'b1;
-        update_select <= skip_select;
-        update_source <= skip_source;
-        update_base <= skip_target;
+      update_skip <= skip_taken;
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        update_select[s] <= (pick_enable && grant[s]) || (skip_taken && skip_select[s]);
+        update_release[s] <= pick_enable && grant[s];
       end
     end
   end
 
-  // A release moves expected one past the released cell and clears that cell's position
-  assign update_expected = update_skip ? update_base : update_base + 1'b1;
-  assign update_clear = !update_skip;
-  assign update_clear_position = update_base[POSITION_BITS-1:0];
+  always_ff @(posedge clk) begin
+    update_source <= skip_taken ? skip_source : grant_source;
+    update_target <= skip_target;
+    update_count <= skip_count;
+  end
+
+  // A skip whose source the check stored or parked a cell of on the edge that took the skip is
+  // dropped here, because its target was found without that cell
+  assign update_cancel = update_skip && result_event && (result_source == update_source);
+
+  // Skips that took effect, and the advance that the parking store compares against one edge later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_applied <= 1'b0;
+      advance_valid <= 1'b0;
+    end else begin
+      skip_applied <= update_valid && update_skip && !update_cancel;
+      advance_valid <= update_valid && !update_cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skip_applied_count <= update_count;
+    advance_source <= update_source;
+    advance_expected <= update_expected;
+  end
 
   // PICK REGISTER AND LAST INDEX WRITE
+  // The picked cell is the pending release, whose sequence number the array reads back
   logic                   pick_valid;
   logic [SOURCE_BITS-1:0] pick_source;
   logic [SEQ_BITS-1:0]    pick_seq;
@@ -176,12 +251,11 @@ module rseq_release
   end
 
   always_ff @(posedge clk) begin
-    if (pick_fire) begin
-      pick_source <= grant_source;
-      pick_seq <= grant_expected;
-    end
     written_header <= index_write_header;
   end
+
+  assign pick_source = update_source;
+  assign pick_seq = update_seq;
 
   // SLOT STAGE
   // The index returns the row as it was before a write on the same edge, so that write is forwarded

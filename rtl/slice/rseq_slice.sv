@@ -82,8 +82,11 @@ module rseq_slice
   logic                         result_park;
   logic                         result_from_park;
   header_t                      result_header;
-  logic                         check_event;
-  logic [SOURCE_BITS-1:0]       check_source;
+  logic [NUM_SOURCES-1:0]       result_select;
+  logic                         result_first;
+  logic                         result_restart;
+  logic                         result_ready_first;
+  logic                         result_ready_second;
   logic                         stall;
 
   // STATE ARRAY
@@ -92,14 +95,6 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          state_expected;
   logic                         state_synchronized;
   logic [WINDOW-1:0]            state_presence;
-  logic                         state_store;
-  logic                         state_first;
-  logic [SEQ_BITS-1:0]          state_seq;
-  logic                         state_restart;
-  logic                         state_ready_first;
-  logic                         state_ready_second;
-  logic [NUM_SOURCES-1:0]       pick_select;
-  logic [SEQ_BITS-1:0]          pick_expected;
   logic [NUM_SOURCES-1:0]       ready_first;
   logic [NUM_SOURCES-1:0]       ready_second;
   logic [NUM_SOURCES-1:0]       visit_select;
@@ -112,9 +107,16 @@ module rseq_slice
   logic                         update_valid;
   logic [NUM_SOURCES-1:0]       update_select;
   logic [SOURCE_BITS-1:0]       update_source;
+  logic                         update_skip;
+  logic                         update_cancel;
+  logic [SEQ_BITS-1:0]          update_target;
+  logic [SEQ_BITS-1:0]          update_seq;
   logic [SEQ_BITS-1:0]          update_expected;
-  logic                         update_clear;
-  logic [POSITION_BITS-1:0]     update_clear_position;
+  logic                         skip_applied;
+  logic [SEQ_BITS-1:0]          skip_applied_count;
+  logic                         advance_valid;
+  logic [SOURCE_BITS-1:0]       advance_source;
+  logic [SEQ_BITS-1:0]          advance_expected;
   logic                         skip_valid;
   logic                         skip_priority;
   logic                         skip_abandon;
@@ -218,17 +220,12 @@ module rseq_slice
     .state_expected        (state_expected),
     .state_synchronized    (state_synchronized),
     .state_presence        (state_presence),
-    .state_store           (state_store),
-    .state_first           (state_first),
-    .state_seq             (state_seq),
-    .state_restart         (state_restart),
-    .state_ready_first     (state_ready_first),
-    .state_ready_second    (state_ready_second),
     .update_valid          (update_valid),
     .update_source         (update_source),
+    .update_skip           (update_skip),
+    .update_cancel         (update_cancel),
+    .update_target         (update_target),
     .update_expected       (update_expected),
-    .update_clear          (update_clear),
-    .update_clear_position (update_clear_position),
     .result_valid          (result_valid),
     .result_store          (result_store),
     .result_duplicate      (result_duplicate),
@@ -237,8 +234,11 @@ module rseq_slice
     .result_park           (result_park),
     .result_from_park      (result_from_park),
     .result_header         (result_header),
-    .event_valid           (check_event),
-    .event_source          (check_source),
+    .result_select         (result_select),
+    .result_first          (result_first),
+    .result_restart        (result_restart),
+    .result_ready_first    (result_ready_first),
+    .result_ready_second   (result_ready_second),
     .stall                 (stall)
   );
 
@@ -252,9 +252,9 @@ module rseq_slice
     .release_entry   (park_release),
     .index           (park_index),
     .take            (park_take),
-    .update_valid    (update_valid),
-    .update_source   (update_source),
-    .update_expected (update_expected),
+    .advance_valid    (advance_valid),
+    .advance_source   (advance_source),
+    .advance_expected (advance_expected),
     .full            (park_full),
     .candidate_valid (park_candidate_valid),
     .candidate_index (park_candidate_index),
@@ -267,33 +267,31 @@ module rseq_slice
   rseq_state_array #(
     .NUM_SOURCES (NUM_SOURCES)
   ) u_state (
-    .clk                   (clk),
-    .rst_n                 (rst_n_q),
-    .tick                  (tick),
-    .check_select          (state_select),
-    .check_expected        (state_expected),
-    .check_synchronized    (state_synchronized),
-    .check_presence        (state_presence),
-    .check_store           (state_store),
-    .check_first           (state_first),
-    .check_seq             (state_seq),
-    .check_restart         (state_restart),
-    .check_ready_first     (state_ready_first),
-    .check_ready_second    (state_ready_second),
-    .update_valid          (update_valid),
-    .update_select         (update_select),
-    .update_expected       (update_expected),
-    .update_clear          (update_clear),
-    .update_clear_position (update_clear_position),
-    .pick_select           (pick_select),
-    .pick_expected         (pick_expected),
-    .ready_first           (ready_first),
-    .ready_second          (ready_second),
-    .visit_select          (visit_select),
-    .visit_expected        (visit_expected),
-    .visit_synchronized    (visit_synchronized),
-    .visit_presence        (visit_presence),
-    .visit_wait_tick       (visit_wait_tick)
+    .clk                (clk),
+    .rst_n              (rst_n_q),
+    .tick               (tick),
+    .check_select       (state_select),
+    .check_expected     (state_expected),
+    .check_synchronized (state_synchronized),
+    .check_presence     (state_presence),
+    .result_select      (result_select),
+    .result_store       (result_store),
+    .result_first       (result_first),
+    .result_seq         (result_header.seq),
+    .result_restart     (result_restart),
+    .result_event       (result_event),
+    .update_select      (update_select),
+    .update_skip        (update_skip),
+    .update_target      (update_target),
+    .update_seq         (update_seq),
+    .update_expected    (update_expected),
+    .ready_first        (ready_first),
+    .ready_second       (ready_second),
+    .visit_select       (visit_select),
+    .visit_expected     (visit_expected),
+    .visit_synchronized (visit_synchronized),
+    .visit_presence     (visit_presence),
+    .visit_wait_tick    (visit_wait_tick)
   );
 
   rseq_window_index u_index (
@@ -308,40 +306,51 @@ module rseq_slice
   rseq_release #(
     .NUM_SOURCES (NUM_SOURCES)
   ) u_release (
-    .clk                   (clk),
-    .rst_n                 (rst_n_q),
-    .ready_first           (ready_first),
-    .ready_second          (ready_second),
-    .pick_select           (pick_select),
-    .pick_expected         (pick_expected),
-    .update_valid          (update_valid),
-    .update_select         (update_select),
-    .update_source         (update_source),
-    .update_expected       (update_expected),
-    .update_clear          (update_clear),
-    .update_clear_position (update_clear_position),
-    .skip_valid            (skip_valid),
-    .skip_priority         (skip_priority),
-    .skip_abandon          (skip_abandon),
-    .skip_source           (skip_source),
-    .skip_select           (skip_select),
-    .skip_target           (skip_target),
-    .skip_taken            (skip_taken),
-    .egress_allow          (egress_allow),
-    .pick_fire             (pick_fire),
-    .any_ready             (any_ready),
-    .index_read_valid      (index_read_valid),
-    .index_read_source     (index_read_source),
-    .index_read_data       (index_read_data),
-    .index_write_valid     (result_store),
-    .index_write_header    (result_header),
-    .read_request          (read_request),
-    .read_bank             (read_bank),
-    .read_stall            (read_stall),
-    .buffer_read_valid     (buffer_read_valid),
-    .buffer_read_slot      (buffer_read_slot),
-    .read_done             (read_done),
-    .read_done_slot        (read_done_slot)
+    .clk                 (clk),
+    .rst_n               (rst_n_q),
+    .ready_first         (ready_first),
+    .ready_second        (ready_second),
+    .update_seq          (update_seq),
+    .update_expected     (update_expected),
+    .result_event        (result_event),
+    .result_source       (result_header.source),
+    .result_select       (result_select),
+    .result_ready_first  (result_ready_first),
+    .result_ready_second (result_ready_second),
+    .update_valid        (update_valid),
+    .update_select       (update_select),
+    .update_source       (update_source),
+    .update_skip         (update_skip),
+    .update_cancel       (update_cancel),
+    .update_target       (update_target),
+    .skip_applied        (skip_applied),
+    .skip_applied_count  (skip_applied_count),
+    .advance_valid       (advance_valid),
+    .advance_source      (advance_source),
+    .advance_expected    (advance_expected),
+    .skip_valid          (skip_valid),
+    .skip_priority       (skip_priority),
+    .skip_abandon        (skip_abandon),
+    .skip_source         (skip_source),
+    .skip_select         (skip_select),
+    .skip_target         (skip_target),
+    .skip_count          (skip_count),
+    .skip_taken          (skip_taken),
+    .egress_allow        (egress_allow),
+    .pick_fire           (pick_fire),
+    .any_ready           (any_ready),
+    .index_read_valid    (index_read_valid),
+    .index_read_source   (index_read_source),
+    .index_read_data     (index_read_data),
+    .index_write_valid   (result_store),
+    .index_write_header  (result_header),
+    .read_request        (read_request),
+    .read_bank           (read_bank),
+    .read_stall          (read_stall),
+    .buffer_read_valid   (buffer_read_valid),
+    .buffer_read_slot    (buffer_read_slot),
+    .read_done           (read_done),
+    .read_done_slot      (read_done_slot)
   );
 
   rseq_timeout #(
@@ -366,8 +375,6 @@ module rseq_slice
     .update_source      (update_source),
     .result_event       (result_event),
     .result_source      (result_header.source),
-    .check_event        (check_event),
-    .check_source       (check_source),
     .skip_valid         (skip_valid),
     .skip_priority      (skip_priority),
     .skip_abandon       (skip_abandon),
@@ -398,8 +405,8 @@ module rseq_slice
     .result_duplicate    (result_duplicate),
     .result_late         (result_late),
     .result_range        (result_range),
-    .skip_taken          (skip_taken),
-    .skip_count          (skip_count),
+    .skip_taken          (skip_applied),
+    .skip_count          (skip_applied_count),
     .stall               (stall),
     .stat_release        (stat_release),
     .stat_drop_duplicate (stat_drop_duplicate),

@@ -97,9 +97,10 @@ module rseq_slice_in
   // Every header is written, and one that the check takes at once is passed by the read pointer
   header_t                    input_header;
   header_t                    queue [QUEUE_ENTRIES];
-  logic [QUEUE_INDEX_BITS-1:0] write_pointer;
-  logic [QUEUE_INDEX_BITS-1:0] read_pointer;
+  logic [QUEUE_ENTRIES-1:0]    write_select;  // one-hot write pointer
+  logic [QUEUE_ENTRIES-1:0]    read_select;   // one-hot read pointer
   logic [QUEUE_INDEX_BITS:0]   queue_count;
+  header_t                     head;          // copy of the entry at the read pointer
 
   always_comb begin
     input_header.source = input_cell[SOURCE_TOP -: SOURCE_BITS];
@@ -113,7 +114,7 @@ module rseq_slice_in
 
     rseq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (input_valid && (write_pointer == QUEUE_INDEX_BITS'(i))),
+      .enable      (input_valid && write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -125,20 +126,45 @@ module rseq_slice_in
     assign queue[i] = entry;
   end
 
+  // HEAD REGISTER
+  // The entry after the read pointer is selected a cycle ahead, so a pop only chooses between it
+  // and the current head
+  logic [QUEUE_ENTRIES-1:0] next_read_select;
+  header_t                  following;
+
+  always_comb begin
+    next_read_select = {read_select[QUEUE_ENTRIES-2:0], read_select[QUEUE_ENTRIES-1]};
+    following = '0;
+    for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+      following = following | (queue[i] & {$bits(header_t){next_read_select[i]}});
+    end
+    if (input_valid && ((write_select & next_read_select) != '0)) begin
+      following = input_header;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      head <= following;
+    end else if ((queue_count == '0) && input_valid) begin
+      head <= input_header;
+    end
+  end
+
   assign queue_valid = (queue_count != '0) || input_valid;
-  assign queue_head = (queue_count != '0) ? queue[read_pointer] : input_header;
+  assign queue_head = (queue_count != '0) ? head : input_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_select <= QUEUE_ENTRIES'(1);
+      read_select <= QUEUE_ENTRIES'(1);
       queue_count <= '0;
     end else begin
       if (input_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_select <= {write_select[QUEUE_ENTRIES-2:0], write_select[QUEUE_ENTRIES-1]};
       end
       if (queue_pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= next_read_select;
       end
       queue_count <= queue_count + (QUEUE_INDEX_BITS+1)'(input_valid) - (QUEUE_INDEX_BITS+1)'(queue_pop);
     end
@@ -180,6 +206,12 @@ module rseq_slice_in
         else $error("header queue overflow");
       assert (!(queue_pop && !queue_valid))
         else $error("pop of an empty header queue");
+      assert ((read_select != '0) && ((read_select & (read_select - 1'b1)) == '0))
+        else $error("header queue read pointer not one-hot");
+      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+        assert (!((queue_count != '0) && read_select[i] && (head != queue[i])))
+          else $error("header queue head register differs from its entry");
+      end
     end
   end
 

@@ -13,23 +13,23 @@ module rseq_state_array
   output logic [SEQ_BITS-1:0]          check_expected,
   output logic                         check_synchronized,
   output logic [WINDOW-1:0]            check_presence,
-  input  logic                         check_store,
-  input  logic                         check_first,
-  input  logic [SEQ_BITS-1:0]          check_seq,
-  input  logic                         check_restart,
-  input  logic                         check_ready_first,
-  input  logic                         check_ready_second,
+
+  // RESULT REGISTER
+  input  logic [NUM_SOURCES-1:0]       result_select,
+  input  logic                         result_store,
+  input  logic                         result_first,
+  input  logic [SEQ_BITS-1:0]          result_seq,
+  input  logic                         result_restart,
+  input  logic                         result_event,
 
   // UPDATE REGISTER
-  input  logic                         update_valid,
-  input  logic [NUM_SOURCES-1:0]       update_select,
-  input  logic [SEQ_BITS-1:0]          update_expected,
-  input  logic                         update_clear,
-  input  logic [POSITION_BITS-1:0]     update_clear_position,
+  input  logic [NUM_SOURCES-1:0]       update_select,  // zero when no update is pending
+  input  logic                         update_skip,
+  input  logic [SEQ_BITS-1:0]          update_target,
+  output logic [SEQ_BITS-1:0]          update_seq,
+  output logic [SEQ_BITS-1:0]          update_expected,
 
   // PICK PORT
-  input  logic [NUM_SOURCES-1:0]       pick_select,
-  output logic [SEQ_BITS-1:0]          pick_expected,
   output logic [NUM_SOURCES-1:0]       ready_first,
   output logic [NUM_SOURCES-1:0]       ready_second,
 
@@ -70,56 +70,98 @@ module rseq_state_array
   end
 
   // READ PORTS
-  logic [WINDOW-1:0] update_row;
+  // Each one-hot read is an OR of eight group ORs. The group terms are kept apart in synthesis so
+  // that the wide ORs are mapped as shallow trees and not as chains.
+  localparam int GROUP = 8;
+  localparam int GROUPS = (NUM_SOURCES + GROUP - 1) / GROUP;
+  localparam int READ_BITS = SEQ_BITS + WINDOW + 1;
+
+  function automatic logic [READ_BITS-1:0] read_group(input logic [NUM_SOURCES-1:0] select, input int group);
+    logic [READ_BITS-1:0] value;
+    value = '0;
+    for (int s = group * GROUP; s < (group + 1) * GROUP && s < NUM_SOURCES; s++) begin
+      value = value | ({expected[s], presence[s], synchronized[s]} & {READ_BITS{select[s]}});
+    end
+    return value;
+  endfunction
+
+  (* keep *) logic [READ_BITS-1:0] check_group [GROUPS];
+  (* keep *) logic [READ_BITS-1:0] update_group [GROUPS];
+  logic [READ_BITS-1:0]            check_read;
+  logic [READ_BITS-1:0]            update_read;
 
   always_comb begin
+    check_read = '0;
+    update_read = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      check_group[g] = read_group(check_select, g);
+      update_group[g] = read_group(update_select, g);
+      check_read = check_read | check_group[g];
+      update_read = update_read | update_group[g];
+    end
+    {check_expected, check_presence, check_synchronized} = check_read;
+    update_seq = update_read[READ_BITS-1 -: SEQ_BITS];
+
     for (int b = 0; b < SEQ_BITS; b++) begin
-      check_expected[b] = |(expected_column[b] & check_select);
-      pick_expected[b] = |(expected_column[b] & pick_select);
       visit_expected[b] = |(expected_column[b] & visit_select);
     end
     for (int b = 0; b < WINDOW; b++) begin
-      check_presence[b] = |(presence_column[b] & check_select);
       visit_presence[b] = |(presence_column[b] & visit_select);
-      update_row[b] = |(presence_column[b] & update_select);
     end
     for (int b = 0; b < TICK_BITS; b++) begin
       visit_wait_tick[b] = |(wait_column[b] & visit_select);
     end
-    check_synchronized = |(synchronized & check_select);
     visit_synchronized = |(synchronized & visit_select);
   end
 
-  // Ready bits of the update's source at its new expected and the position after it
-  logic [POSITION_BITS-1:0] update_position;
-  logic                     update_present_first;
-  logic                     update_present_second;
-
-  always_comb begin
-    update_position = update_expected[POSITION_BITS-1:0];
-    update_present_first = update_row[update_position];
-    update_present_second = update_row[update_position + 1'b1];
-  end
+  // UPDATE VALUE
+  // A pending release always holds its source's current expected, so the release value is read back
+  // from the array through the update's own select rather than carried from the pick.
+  assign update_expected = update_skip ? update_target : update_seq + 1'b1;
 
   // PER-SOURCE UPDATE
-  logic [POSITION_BITS-1:0] check_position;
+  logic [POSITION_BITS-1:0] result_position;
+  logic [POSITION_BITS-1:0] target_position;
 
-  assign check_position = check_seq[POSITION_BITS-1:0];
+  assign result_position = result_seq[POSITION_BITS-1:0];
+  assign target_position = update_target[POSITION_BITS-1:0];
 
   for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_source
-    logic check_hit;
-    logic update_hit;
-    logic restart_hit;
-    logic [WINDOW-1:0] set_mask;
-    logic [WINDOW-1:0] clear_mask;
+    logic                     store_hit;
+    logic                     first_hit;
+    logic                     release_hit;
+    logic                     skip_hit;
+    logic                     restart_hit;
+    logic [POSITION_BITS-1:0] position;
+    logic [POSITION_BITS-1:0] next_position;
+    logic [WINDOW-1:0]        set_mask;
+    logic [WINDOW-1:0]        clear_mask;
+    logic [WINDOW-1:0]        next_presence;
 
     always_comb begin
-      check_hit = check_store && check_select[s];
-      update_hit = update_valid && update_select[s];
-      restart_hit = check_restart && check_select[s];
+      store_hit = result_store && result_select[s];
+      first_hit = store_hit && result_first;
+      release_hit = update_select[s] && !update_skip;
+      // A skip is cancelled by a stored or parked cell of its source in the result register
+      skip_hit = update_select[s] && update_skip && !(result_event && result_select[s]);
+      restart_hit = result_restart && result_select[s];
+      position = expected[s][POSITION_BITS-1:0];
       for (int p = 0; p < WINDOW; p++) begin
-        set_mask[p] = check_hit && (check_position == POSITION_BITS'(p));
-        clear_mask[p] = update_hit && update_clear && (update_clear_position == POSITION_BITS'(p));
+        set_mask[p] = store_hit && (result_position == POSITION_BITS'(p));
+        clear_mask[p] = release_hit && (position == POSITION_BITS'(p));
+      end
+
+      // A set and a clear of one position on one edge leave it set
+      next_presence = set_mask | (presence[s] & ~clear_mask);
+
+      if (first_hit) begin
+        next_position = result_position;
+      end else if (release_hit) begin
+        next_position = position + 1'b1;
+      end else if (skip_hit) begin
+        next_position = target_position;
+      end else begin
+        next_position = position;
       end
     end
 
@@ -132,23 +174,20 @@ module rseq_state_array
         ready_first[s] <= 1'b0;
         ready_second[s] <= 1'b0;
       end else begin
-        if (check_hit && check_first) begin
-          expected[s] <= check_seq;
-        end else if (update_hit) begin
+        if (first_hit) begin
+          expected[s] <= result_seq;
+          synchronized[s] <= 1'b1;
+        end else if (release_hit || skip_hit) begin
           expected[s] <= update_expected;
         end
-        if (check_hit && check_first) begin
-          synchronized[s] <= 1'b1;
-        end
-
-        // A set and a clear of one position on one edge leave it set
-        presence[s] <= set_mask | (presence[s] & ~clear_mask);
-
-        if (update_hit || restart_hit) begin
+        presence[s] <= next_presence;
+        if (release_hit || skip_hit || restart_hit) begin
           wait_tick[s] <= tick;
         end
-        ready_first[s] <= (check_hit && check_ready_first) || (update_hit ? update_present_first : ready_first[s]);
-        ready_second[s] <= (check_hit && check_ready_second) || (update_hit ? update_present_second : ready_second[s]);
+
+        // Ready bits follow the presence at the new expected position and the one after it
+        ready_first[s] <= next_presence[next_position];
+        ready_second[s] <= next_presence[next_position + 1'b1];
       end
     end
 
@@ -157,10 +196,12 @@ module rseq_state_array
       if (rst_n) begin
         assert (!((set_mask & presence[s] & ~clear_mask) != '0))
           else $error("presence set on an occupied position of source %0d", s);
-        assert (!(check_hit && check_first && update_hit))
+        assert (!(first_hit && update_select[s]))
           else $error("update of unsynchronized source %0d", s);
-        assert (!(update_hit && !synchronized[s]))
+        assert (!(update_select[s] && !synchronized[s]))
           else $error("update of unsynchronized source %0d", s);
+        assert (ready_first[s] == presence[s][position])
+          else $error("ready bit of source %0d differs from its presence", s);
       end
     end
   end

@@ -29,8 +29,6 @@ module rseq_timeout
   input  logic [SOURCE_BITS-1:0]       update_source,
   input  logic                         result_event,
   input  logic [SOURCE_BITS-1:0]       result_source,
-  input  logic                         check_event,
-  input  logic [SOURCE_BITS-1:0]       check_source,
 
   // SKIP OFFER
   output logic                         skip_valid,
@@ -138,8 +136,8 @@ module rseq_timeout
     read_synchronized <= visit_synchronized;
     read_presence <= visit_presence;
     read_expired <= age > {1'b0, timeout};
-    // An update pending in the read cycle lands after the read
-    read_abandon <= update_valid && (update_source == visit_source);
+    // An update or a check result pending in the read cycle lands after the read
+    read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source);
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       read_match[i] <= park_valid[i] && (park_source[i] == visit_source);
       read_offset[i] <= park_seq[i] - visit_expected;
@@ -148,6 +146,7 @@ module rseq_timeout
 
   // TARGET STAGE
   logic                   blocked;
+  logic [PARK_ENTRIES-1:0] rechecked;
   logic [WINDOW-1:0]      rotated;
   logic [SEQ_BITS-1:0]    present_count;
   logic [PARK_ENTRIES-1:0] beyond;
@@ -159,7 +158,12 @@ module rseq_timeout
   logic                   target_abandon;
 
   always_comb begin
-    blocked = read_synchronized && !read_presence[read_expected[POSITION_BITS-1:0]]
+    // A parked cell back inside the window waits for its recheck, and the source is not blocked
+    // until then, so that no skip passes it
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      rechecked[i] = read_match[i] && (read_offset[i][SEQ_BITS-1:POSITION_BITS] == '0);
+    end
+    blocked = read_synchronized && !read_presence[read_expected[POSITION_BITS-1:0]] && (rechecked == '0)
               && ((read_presence != '0) || (read_match != '0));
 
     // First stored position after expected
@@ -205,13 +209,14 @@ module rseq_timeout
   end
 
   // OFFER STAGE
-  logic                   skip_waited;
-  logic [SEQ_BITS-1:0]    skip_expected;
-  logic                   skip_leaves;
+  // An offer waits one cycle and then takes the update while the pick is held off. Events of its
+  // source in the take cycle itself are settled by the update register, which cancels the skip.
+  logic                skip_waited;
+  logic                skip_leaves;
+  logic [SEQ_BITS-1:0] skip_expected;
 
   always_comb begin
-    skip_abandon = touched(skip_source, update_valid, update_source, result_event, result_source)
-                   || (check_event && (check_source == skip_source));
+    skip_abandon = touched(skip_source, update_valid, update_source, result_event, result_source);
     skip_priority = skip_valid && skip_waited;
     skip_target = skip_expected + skip_count;
   end
@@ -226,7 +231,6 @@ module rseq_timeout
       skip_valid <= offer;
       skip_waited <= 1'b0;
     end else begin
-      // Refused once for a release, the skip takes the next cycle ahead of the pick
       skip_waited <= 1'b1;
     end
   end

@@ -423,6 +423,30 @@ module rseq_slice_unit_tb;
     end
   endtask
 
+  // With a timeout of 0 ticks, a skip to the nearest parked cell flags the cells behind it, which
+  // are parked in reverse order so that the new expected cell is rechecked last. No skip may pass it.
+  task automatic test_parked_expected();
+    int lost;
+    lost = 0;
+    for (int k = 0; k < 64; k++) begin
+      reset_slice(0, 0);
+      send(3, 4095);
+      for (int q = 14; q >= 8; q--) begin
+        send(3, q, (q == 14) ? 10 + k : 0);
+      end
+      wait_idle(800);
+      if (releases != 8 || skips != 1 || skipped != 8 || lates != 0) begin
+        $display("ERROR parked_expected k=%0d: released %0d late %0d skips %0d skipped %0d", k, releases, lates, skips, skipped);
+        lost++;
+      end
+    end
+    if (lost != 0) begin
+      errors++;
+    end else begin
+      $display("PASS parked_expected: 64 starting phases, each with one skip of 8 and no late drop");
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -470,6 +494,9 @@ module rseq_slice_unit_tb;
     end
     if (test_name == "all" || test_name == "skip_race") begin
       test_skip_race();
+    end
+    if (test_name == "all" || test_name == "parked_expected") begin
+      test_parked_expected();
     end
     if (errors == 0) begin
       $display("UNIT PASS");
