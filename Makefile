@@ -38,8 +38,38 @@ ci:
 	.ci/run
 
 # SIGN-OFF
-signoff:
-	signoff run signoff/rseq_slice.toml -j $(JOBS)
-	signoff run signoff/rseq_top.toml -j $(JOBS)
+# Every level is built to GDS in order, the slice's routed views before the top, and then judged.
+# Each check runs even when one before it fails, and the target fails if any did.
+SIGNOFF_OUT        := $(BUILD_DIR)/signoff
+SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad
 
-.PHONY: bench bench-slice mutants model test ci signoff
+signoff:
+	$(MAKE) rseq_slice-gds
+	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=$(SLICE_FINAL)
+	$(MAKE) rseq_top-gds SLICE_VIEW_SOURCE=$(SLICE_FINAL)
+	status=0; \
+	signoff run signoff/rseq_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/slice || status=1; \
+	signoff run signoff/rseq_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/top || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# HAND-OFF
+# GDS, abstract, Liberty, netlists, SPEF and SDC of each level, named by the level
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+handoff:
+	$(MAKE) rseq_slice-gds
+	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=$(SLICE_FINAL)
+	$(MAKE) rseq_top-gds SLICE_VIEW_SOURCE=$(SLICE_FINAL)
+	rm -rf $(HANDOFF_DIR)
+	for level in rseq_slice rseq_top; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp $(BUILD_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp $(BUILD_DIR)/$$level/final_pg.v $(HANDOFF_DIR)/$$level/$${level}_pg.v; \
+	  cp $(BUILD_DIR)/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp flow/sdc/$${level}_func.sdc flow/sdc/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	cp $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_*.lib $(HANDOFF_DIR)/rseq_slice/
+
+.PHONY: bench bench-slice mutants model test ci signoff handoff

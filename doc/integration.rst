@@ -82,24 +82,25 @@ The constraints cover shift only, and no at-speed capture mode is constrained.
 Hand-off views
 --------------
 
-The flow writes every view under ``build/``, outside the repository, and none is committed.
-The table gives the paths for the top.
-The slice has the same set under ``build/rseq_slice/``, and its LEF and Liberty are what the top is built against.
+``make handoff`` builds both levels to GDS and collects their views under ``build/handoff/``, one folder a level, each file named by its level.
+Nothing in it is committed.
 
-=========  ===============================================================  ======================================
-View       Path                                                             Written by
-=========  ===============================================================  ======================================
-GDS        ``build/rseq_top/final.gds``                                     finish stage
-LEF        ``build/rseq_top/rseq_top.lef``                                  views stage
-Liberty    ``build/rseq_top/rseq_top_slow.lib``, ``rseq_top_fast.lib``      views stage
-netlist    ``build/rseq_top/final.v``                                       finish stage
-SPEF       ``build/rseq_top/final.spef``                                    finish stage
-SDC        ``build/rseq_top/rseq_top_func.sdc``, ``rseq_top_shift.sdc``     copied from ``flow/sdc/``
-=========  ===============================================================  ======================================
+=========  ==========================================================  ======================================
+View       File in ``build/handoff/rseq_slice/``                       Written by
+=========  ==========================================================  ======================================
+GDS        ``rseq_slice.gds``                                          ``flow/scripts/gds.py``
+LEF        ``rseq_slice.lef``                                          views stage, slow corner session
+Liberty    ``rseq_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``    views stage, one session a corner
+netlist    ``rseq_slice.v``, and ``rseq_slice_pg.v`` with supplies     finish stage
+SPEF       ``rseq_slice.spef``                                         finish stage
+SDC        ``rseq_slice_func.sdc``, ``rseq_slice_shift.sdc``           copied from ``flow/sdc/``
+=========  ==========================================================  ======================================
 
-Today the finish stage writes the netlist, SPEF and DEF, and the views stage writes the slice's abstract and timing models.
-The GDS stream-out, the top's LEF and Liberty, and the SDC copies are still to be added to the flow.
-No view has been produced yet, since the flow has not yet completed placement at either level.
+The top's folder holds the same GDS, netlists, SPEF and SDC under its own name.
+Its LEF and Liberty are not written yet.
+The slice's views come from its final database and are timed on the extracted SPEF.
+The SDC that they are timed with is the functional one without ``set_driving_cell``, because the timing model would otherwise count the driving cell into every arc.
+The platform has one set of extraction rules, so one SPEF serves every corner.
 
 Modes and corners
 ~~~~~~~~~~~~~~~~~

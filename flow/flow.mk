@@ -80,6 +80,18 @@ SCAN_MAX_LENGTH        := 1000
 # PLACEMENT
 PLACE_DENSITY := 0.62
 
+# TIMING REPAIR
+# Setup repair after the tree and at global route. It can be turned off (0) for an RTL that misses
+# by far more than repair can recover, where it runs for hours and gains nothing.
+REPAIR_SETUP := 1
+
+# ROUTING
+# A floorplan whose channels overflow can still be taken to a routed database, to see the other
+# misses, with congestion allowed (1) and fewer detailed-route passes. Congestion allowed also
+# leaves out the repair at global route. Every such run is recorded with its overflow.
+ROUTE_ALLOW_CONGESTION := 0
+ROUTE_END_ITER         := 64
+
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
   SDC_FILE=$($(1)_SDC) SDC_SHIFT_FILE=$($(1)_SDC_SHIFT) \
@@ -94,6 +106,7 @@ LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_D
 # inputs and settings, and make redoes the stage only when that hash changes.
 define level_rules
 L_$(1) := $(BUILD_DIR)/$(1)
+$(1)_CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
 
 $$(L_$(1))/synth.stamp: FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$($(1)_RTL) $(SCRIPTS)/synth.tcl
@@ -136,22 +149,38 @@ $$(L_$(1))/placed.odb: $$(L_$(1))/placed.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place.log $(SCRIPTS)/place.tcl
 
 $$(L_$(1))/cts.stamp: $$(L_$(1))/placed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/cts.tcl
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP)' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $$($(1)_CTS_SCRIPT)
 
 $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
-	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/cts.log $(SCRIPTS)/cts.tcl
+	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) -log $$(L_$(1))/cts.log $$($(1)_CTS_SCRIPT)
 
-$$(L_$(1))/routed.stamp: $$(L_$(1))/cts.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/route.tcl
+$$(L_$(1))/grt.stamp: $$(L_$(1))/cts.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/global_route.tcl
+
+$$(L_$(1))/grt.odb: $$(L_$(1))/grt.stamp
+	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) \
+	  $(OPENROAD) -log $$(L_$(1))/global_route.log $(SCRIPTS)/global_route.tcl
+
+$$(L_$(1))/routed.stamp: $$(L_$(1))/grt.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/grt.odb $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/route.tcl
 
 $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
-	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/route.log $(SCRIPTS)/route.tcl
+	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/route.log $(SCRIPTS)/route.tcl
 
 $$(L_$(1))/final.stamp: $$(L_$(1))/routed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/finish.tcl
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/finish.tcl
 
 $$(L_$(1))/final.odb: $$(L_$(1))/final.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/finish.log $(SCRIPTS)/finish.tcl
+
+# The GDS of a level holds its cells', and its hardened blocks' own GDS as instances
+$$(L_$(1))/final.gds: $$(L_$(1))/final.odb $(SCRIPTS)/gds.py $$(foreach block,$$($(1)_HARD_BLOCKS),$(BUILD_DIR)/$$(block)/final.gds)
+	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/gds.py $$(L_$(1))/final.def $$@ \
+	  $$(foreach block,$$($(1)_HARD_BLOCKS),$(BUILD_DIR)/$$(block)/final.gds) > $$(L_$(1))/gds.log 2>&1 \
+	  || { tail -20 $$(L_$(1))/gds.log; rm -f $$@; exit 1; }
 
 $(1)-synth: $$(L_$(1))/synth.v
 $(1)-floorplan: $$(L_$(1))/floorplan.odb
@@ -159,35 +188,44 @@ $(1)-pdn: $$(L_$(1))/pdn.odb
 $(1)-place-global: $$(L_$(1))/place_global.odb
 $(1)-place: $$(L_$(1))/placed.odb
 $(1)-cts: $$(L_$(1))/cts.odb
+$(1)-grt: $$(L_$(1))/grt.odb
 $(1)-route: $$(L_$(1))/routed.odb
 $(1)-final: $$(L_$(1))/final.odb
+$(1)-gds: $$(L_$(1))/final.gds
 
 $(1)-picture: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/picture.py $$(L_$(1))/placed.def runs/$(1)_placed.png 800
 
+$(1)-picture-routed: $$(L_$(1))/final.odb
+	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/picture.py $$(L_$(1))/final.def runs/$(1)_routed.png 800
+
 $(1)-check-floorplan: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $$(L_$(1))/placed.odb
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-picture $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-picture $(1)-picture-routed $(1)-check-floorplan
 endef
 
 $(eval $(call level_rules,rseq_slice))
 $(eval $(call level_rules,rseq_top))
 
 # SLICE VIEWS FOR THE TOP
-# Until the routed slice exists, the top is floorplanned on an abstract of the placed slice.
-SLICE_VIEW_SOURCE ?= $(BUILD_DIR)/rseq_slice/placed.odb
+# The views come from the final database once it exists, timed on its extracted parasitics.
+# Until then the top is floorplanned on an abstract of the placed slice.
+SLICE_FINAL       := $(BUILD_DIR)/rseq_slice/final.odb
+SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_FINAL)),$(SLICE_FINAL),$(BUILD_DIR)/rseq_slice/placed.odb)
+SLICE_VIEW_SPEF   := $(if $(filter $(SLICE_FINAL),$(SLICE_VIEW_SOURCE)),$(BUILD_DIR)/rseq_slice/final.spef)
 
 $(BUILD_DIR)/rseq_slice/views.stamp: $(SLICE_VIEW_SOURCE) FORCE
-	@STAMP_VARS='$(SLICE_VIEW_SOURCE)' $(STAMP) $@ $(SLICE_VIEW_SOURCE) $(SCRIPTS)/views.tcl $(SCRIPTS)/rc.tcl $(rseq_slice_SDC)
+	@STAMP_VARS='$(SLICE_VIEW_SOURCE)' $(STAMP) $@ $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) $(SCRIPTS)/views.tcl \
+	  $(SCRIPTS)/rc.tcl $(rseq_slice_SDC)
 
 $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.lib $(BUILD_DIR)/rseq_slice/rseq_slice_typical.lib \
   $(BUILD_DIR)/rseq_slice/rseq_slice_fast.lib &: $(BUILD_DIR)/rseq_slice/views.stamp
-	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=slow \
+	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_CORNER=slow \
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_slow.log $(SCRIPTS)/views.tcl
-	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=typical \
+	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_CORNER=typical \
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_typical.log $(SCRIPTS)/views.tcl
-	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=fast \
+	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_CORNER=fast \
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_fast.log $(SCRIPTS)/views.tcl
 
 rseq_slice-views: $(BUILD_DIR)/rseq_slice/rseq_slice.lef

@@ -8,67 +8,156 @@ set block [ord::get_db_block]
 
 # MACRO CLOCK PINS
 # The tree builder would put the memories on a tree of their own, clocked well before the flops.
-# Their clock pins leave the tree and join a register leaf beside them once it is built.
+# Their clock pins leave the tree here and join the register tree of the same clock once it is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "rseq_slice"} {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "rseq_slice"} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] in {clk wclk rclk}} {
-      lappend macro_clocks $iterm
+      lappend macro_clocks [list $iterm [$net getName]]
       $iterm disconnect
     }
   }
 }
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
 # CLOCK TREE
+# With the Liberty read for two corners the builder finds no master for its dummy loads and stops
+# (CTS-0118), so the tree is balanced without them. The root nets get no double-spacing rule,
+# because the global router drops such rules one round at a time under congestion (GRT-0273).
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels
+  -balance_levels \
+  -dont_use_dummy_load \
+  -apply_ndr none
 repair_clock_nets
 
-proc nearest_leaf {iterm} {
-  set block [ord::get_db_block]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+# Nets of one root's tree: every net reached from it through buffers alone, with its height above
+# the register leaves (-1 where no register hangs below). A net behind a clock gate is never a
+# candidate, since a macro hung there would stop with the gate.
+proc tree_heights {net found} {
+  set height -1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set location [$inst getLocation]
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [[$inst findITerm CLK] getNet]
+    if {[string match SDFH* $master]} {
+      set height [expr {max($height, 0)}]
+      continue
+    }
+    if {![string match BUF* $master]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      set next [$output getNet]
+      if {[$output isOutputSignal] && $next ne "NULL"} {
+        set found [tree_heights $next $found]
+        set below [lindex [dict get $found [$next getName]] 1]
+        if {$below >= 0} {
+          set height [expr {max($height, $below + 1)}]
+        }
+      }
     }
   }
-  return $best
+  dict set found [$net getName] [list $net $height]
+  return $found
 }
-foreach iterm $macro_clocks {
-  $iterm connect [nearest_leaf $iterm]
+
+# Each macro gets a clock buffer of its own beside its pins, fed from the nearest net two levels
+# above the leaves, so that the long wire and the buffer take the place of the last two levels.
+# The payload macros stand far from every register, and hung straight on a leaf they loaded it
+# with 100 um of wire and 670 ps of slew.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set pins_by_macro [dict create]
+foreach entry $macro_clocks {
+  lassign $entry iterm root_name
+  dict lappend pins_by_macro [[$iterm getInst] getName] $entry
 }
+set tree_nets [dict create]
+foreach entry $macro_clocks {
+  set root_name [lindex $entry 1]
+  if {![dict exists $tree_nets $root_name]} {
+    dict set tree_nets $root_name [tree_heights [$block findNet $root_name] [dict create]]
+  }
+}
+set count 0
+dict for {macro entries} $pins_by_macro {
+  lassign [lindex $entries 0] iterm root_name
+  lassign [$iterm getAvgXY] valid pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  dict for {name entry} [dict get $tree_nets $root_name] {
+    lassign $entry net height
+    if {$height != 2 || $name eq $root_name} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net of $root_name for $macro"
+  }
+
+  # The buffer stands just outside the macro's halo, on the side of its pins
+  set box [[$iterm getInst] getBBox]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$box xMax] + 2 * $dbu}]
+  }
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - $dbu)}]
+  set buffer [odb::dbInst_create $block $clock_buffer macro_clkbuf_$count]
+  set net [odb::dbNet_create $block macro_clknet_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  puts [format "macro clock of %s on %s through %s, %.1f um from its driver" \
+    $macro [$best getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
+  incr count
+}
+detailed_placement
+write_db $level_dir/cts_tree.odb
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the SDC is read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+if {$::env(REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin 10
+}
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-report_clock_skew
+report_clock_skew -digits 1
+report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
 
 write_db $level_dir/cts.odb

@@ -1,34 +1,24 @@
-read_db $::env(LEVEL_DIR)/cts.odb
+read_db $::env(LEVEL_DIR)/grt.odb
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
-source flow/scripts/dont_use.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
-# GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-M3 0.45
-set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.25
-global_route -congestion_iterations 100 -congestion_report_file $level_dir/congestion.rpt
-estimate_parasitics -global_routing
-
-# Repair on global-route parasitics, and reroute only the nets that repair touched
-global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -end_incremental
+# FILL
+# Fill and decap go in ahead of the router, so it sees their M1 shapes. Each threshold voltage
+# needs its own fillers, because a gap takes the implant of the cells beside it.
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
 
 # DETAILED ROUTE
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $::env(TOP_LAYER) \
   -output_drc $level_dir/route_drc.rpt \
-  -droute_end_iter 64
-
-# FILL
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
-global_connect
-check_placement
+  -droute_end_iter $::env(ROUTE_END_ITER)
 
 write_db $level_dir/routed.odb

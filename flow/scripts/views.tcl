@@ -20,13 +20,32 @@ foreach macro $::env(MACROS) {
   read_liberty $kit/$macro.lib
 }
 source flow/scripts/rc.tcl
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+
+# CONSTRAINTS
+# The model would count each port's driving cell into every arc, and the top drives the pins from
+# its own cells, so the views are timed from a copy of the SDC without set_driving_cell
+set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+set ::clock_tree_built $routed
+set source [open $::env(SDC_FILE)]
+set view_sdc $level_dir/views_$corner.sdc
+set copy [open $view_sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+read_sdc $view_sdc
+
+# PARASITICS
+if {$routed} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING MODEL
-# The model would count the clock port's driving cell into every arc, and the top drives the
-# pin from its own tree, so the clock is ideal here
-set_input_transition 0 [get_ports clk]
 write_timing_model -library_name rseq_slice_$corner $level_dir/rseq_slice_$corner.lib
 
 # ABSTRACT

@@ -1,0 +1,46 @@
+read_db $::env(LEVEL_DIR)/cts.odb
+source flow/scripts/kit.tcl
+source flow/scripts/rc.tcl
+source flow/scripts/dont_use.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+if {$::env(ROUTE_ALLOW_CONGESTION)} {
+  global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $level_dir/congestion.rpt
+} else {
+  global_route -congestion_iterations 100 -congestion_report_file $level_dir/congestion.rpt
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# REPAIR
+# Repair reads global-route parasitics, and only the nets that it touched are routed again. With
+# congestion allowed it is left out, because every move then reroutes its nets through the full
+# channels, and one repair_design ran for over 20 minutes without a report line.
+if {!$::env(ROUTE_ALLOW_CONGESTION)} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  if {$::env(REPAIR_SETUP)} {
+    repair_timing -setup -setup_margin 5
+  }
+  repair_timing -hold -hold_margin 8
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
+  check_placement -verbose
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $level_dir/grt.odb
