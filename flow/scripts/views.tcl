@@ -20,12 +20,16 @@ foreach macro $::env(MACROS) {
   read_liberty $kit/$macro.lib
 }
 source flow/scripts/rc.tcl
+# The clock is propagated, so that the model's arcs count through the slice's own tree. The top
+# takes the tree's delay out of every arc again while its clock is ideal, and with an ideal clock
+# here each slice input was required, and each output arrived, that much too early at the top.
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # TIMING MODEL
 # The model would count the clock port's driving cell into every arc, and the top drives the
-# pin from its own tree, so the clock is ideal here
+# pin from its own tree, so the clock port gets no transition of its own
 set_input_transition 0 [get_ports clk]
 write_timing_model -library_name rseq_slice_$corner $level_dir/rseq_slice_$corner.lib
 
