@@ -15,7 +15,7 @@ module rseq_ingress
 
   // LINK STATE
   output logic                        link_up,     // port register
-  input  logic                        ready,       // drives plane_ready
+  input  logic                        ready,
   input  logic                        ready_next,
 
   // VOQ WRITE

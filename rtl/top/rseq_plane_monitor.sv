@@ -15,7 +15,8 @@ module rseq_plane_monitor
   input  logic [HOLDOFF_WIDTH-1:0]   holdoff,
 
   // STATE
-  output logic [PLANES-1:0]          ready,        // drives plane_ready
+  output logic [PLANES-1:0]          ready,
+  output logic [PLANES-1:0]          ready_port,   // drives plane_ready
   output logic [PLANES-1:0]          ready_next,
   output logic [PLANES-1:0]          spray_mask,   // drives plane_spray_mask
   output logic [PLANES-1:0]          removed,
@@ -68,16 +69,20 @@ module rseq_plane_monitor
   end
 
   // READY, REMOVAL AND HOLD-OFF
+  // ready_port is a copy of ready that drives only the port, so that it can stand beside its pin
+  // in the west edge column. It feeds back on itself, so synthesis does not merge the two.
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
     logic [1:0] others;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready[plane] <= 1'b0;
+        ready_port[plane] <= 1'b0;
         removed[plane] <= 1'b0;
         holdoff_count[plane] <= HOLDOFF_RESET;
       end else begin
         ready[plane] <= ready_next[plane];
+        ready_port[plane] <= link_up[plane] && (ready_port[plane] || holdoff_done[plane]);
         removed[plane] <= removed_next[plane] && ready_next[plane];
         if (!link_up[plane] || remove[plane]) begin
           holdoff_count[plane] <= holdoff;
@@ -108,6 +113,8 @@ module rseq_plane_monitor
       end
     end
   end
+
+  same_ready : assert property (@(posedge clk) disable iff (!rst_n) ready_port == ready);
 
   // MASK AND EVENTS
   always_ff @(posedge clk) begin

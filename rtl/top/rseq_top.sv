@@ -139,6 +139,7 @@ module rseq_top
 
   // PLANE INGRESS AND QUEUES
   logic [PLANES-1:0]                  link_up;
+  logic [PLANES-1:0]                  ready;
   logic [PLANES-1:0]                  ready_next;
   logic [PLANES-1:0]                  write_enable;
   logic [PLANES-1:0][1:0]             write_voq;
@@ -161,7 +162,7 @@ module rseq_top
       .plane_credit_valid (plane_credit_valid[plane]),
       .plane_credit_voq   (plane_credit_voq[plane]),
       .link_up            (link_up[plane]),
-      .ready              (plane_ready[plane]),
+      .ready              (ready[plane]),
       .ready_next         (ready_next[plane]),
       .write_enable       (write_enable[plane]),
       .write_voq          (write_voq[plane]),
@@ -201,7 +202,8 @@ module rseq_top
     .force_out        (plane_force),
     .watchdog_limit   (watchdog_limit),
     .holdoff          (holdoff),
-    .ready            (plane_ready),
+    .ready            (ready),
+    .ready_port       (plane_ready),
     .ready_next       (ready_next),
     .spray_mask       (plane_spray_mask),
     .removed          (removed),
@@ -416,7 +418,7 @@ module rseq_top
     .watchdog_limit      (watchdog_limit),
     .holdoff             (holdoff),
     .link_up             (link_up),
-    .plane_ready         (plane_ready),
+    .plane_ready         (ready),
     .spray_mask          (plane_spray_mask),
     .removed             (removed),
     .cell_accepted       (write_enable),
