@@ -39,3 +39,23 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 10,658 (57%)
+   * - top placement, run 2 (fanout trees; slice views without a clock tree)
+     - ``rseq_top``
+     - RTL 1ce4bd9, flow working copy after 1ce4bd9
+     - detailed placement
+     - -2047.8 (false, slice views)
+     - -1734.0
+     - -2185.8 (ideal clocks)
+     - not routed
+     - not routed
+     - 88,389 with slices (81%)
+   * - top placement, run 5 (views with the slice's tree, port registers in the edge columns)
+     - ``rseq_top``
+     - RTL d9f261f, flow of the commit that adds this row
+     - detailed placement
+     - +2.2
+     - 0.0
+     - -41.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 88,434 with slices (81%); own cells 8,028 (34% of the free area)

@@ -210,7 +210,11 @@ def floorplan_top():
 
     # Ports: plane links west, egress east, both on M4 and M6 within the spine's height and
     # beside the edge columns; register port and clocks south in the channel, scan north.
-    plane = ports(["plane"])
+    # The west edge runs from planes 0 and 1 in the north, beside their row of VOQ macros, to
+    # planes 2 and 3 in the south. The spray mask register also feeds the monitor's own logic,
+    # so its pins sit at the spine's height between the two pairs.
+    plane = (ports(["plane3_"]) + ports(["plane2_"]) + ports(["plane_spray_mask"])
+             + ports(["plane1_"]) + ports(["plane0_"]))
     egress = ports(["egress"])
     span_bottom = die.yMin() + to_dbu(4.0)
     span_top = die.yMax() - to_dbu(4.0)

@@ -5,8 +5,151 @@ source flow/scripts/dont_use.tcl
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+# HIGH-FANOUT NETS
+# At the top, scan enable reaches 11,500 pins and the west reset over 1,300. The placer's timing
+# mode buffers every net again at each of its timing passes, and on nets of that size the Steiner
+# trees took over ten minutes a pass. Such nets get a fixed tree by location first, and the tie
+# cells are split before placement for the same reason.
+proc split_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_loads [lrange $sorted $half end] $size]]
+}
+
+proc buffer_tree {net master size} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set level 0
+  while {[llength $loads] > $size} {
+    set next {}
+    foreach group [split_loads $loads $size] {
+      set name "[$net getName]_tree${level}_[llength $next]"
+      set branch [odb::dbNet_create $block $name]
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load iterm load_x load_y
+        $iterm disconnect
+        $iterm connect $branch
+        incr x $load_x
+        incr y $load_y
+      }
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+    }
+    puts "fanout tree [$net getName]: level $level, [llength $next] buffers"
+    set loads $next
+    incr level
+  }
+}
+
+# PORT REGISTERS
+# A plane link or egress port register stands in the edge column beside its own pin, so that no
+# port net crosses a slice. The placer keeps them fixed, and they are freed for legalization after.
+proc port_register {term} {
+  set net [$term getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 2} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && ($pin eq "D" || $pin eq "QN")} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)x} $master]} {
+        set other [expr {[$term getIoType] eq "INPUT" ? "Y" : "A"}]
+        if {$pin ne $other} {
+          set next [[$inst findITerm $other] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return "NULL"
+}
+
+proc anchor_port_registers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set row_height 270
+  set pitch 1728
+  set anchored {}
+  foreach term [$block getBTerms] {
+    if {![regexp {^(plane|egress)} [$term getName]]} {
+      continue
+    }
+    set register [port_register $term]
+    if {$register eq "NULL" || $register in $anchored} {
+      continue
+    }
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    set column [expr {[llength $anchored] % 4}]
+    if {[$box xMin] <= [$die xMin]} {
+      set x [expr {[$core xMin] + 216 + $column * $pitch}]
+    } else {
+      set x [expr {[$core xMax] - 216 - 1350 - $column * $pitch}]
+    }
+    $register setLocation $x $y
+    $register setPlacementStatus FIRM
+    lappend anchored $register
+  }
+  puts "port registers anchored in the edge columns: [llength $anchored]"
+  return $anchored
+}
+
+if {$::env(LEVEL) eq "rseq_top"} {
+  set port_registers [anchor_port_registers]
+  repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+  repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+  set block [ord::get_db_block]
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    lappend clock_sources {*}[get_full_name [get_property $clock sources]]
+  }
+  set tree_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach net [$block getNets] {
+    set terms [lmap term [$net getBTerms] {$term getName}]
+    if {[$net getSigType] ne "SIGNAL" || [llength $terms] && [lindex $terms 0] in $clock_sources} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 1000} {
+      buffer_tree $net $tree_buffer 24
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+if {$::env(LEVEL) eq "rseq_top"} {
+  foreach register $port_registers {
+    $register setPlacementStatus PLACED
+  }
+}
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own beside its pin, so the port slew no longer
@@ -19,12 +162,28 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+# TIMING REPAIR
+# The top is repaired here on placement parasitics with ideal clocks
+if {$::env(LEVEL) eq "rseq_top"} {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  repair_timing -setup -setup_margin 0
+}
+
 # DETAILED PLACEMENT
 if {[catch {detailed_placement} message]} {
   write_db $level_dir/place_failed.odb
   error $message
 }
 optimize_mirroring
+
+# Legalization moves the repaired cells again, and at the top a port path across the spine then
+# misses by a few tens of picoseconds, so the top is repaired once more on the legal placement
+if {$::env(LEVEL) eq "rseq_top"} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 5
+  detailed_placement
+}
 check_placement -verbose
 
 # REPORTS
