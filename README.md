@@ -13,17 +13,17 @@ The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS | 0.888 ns, WNS >= 0 | slice WNS -326.4 ps, TNS -398.9 ns after placement; top not placed | slice run 5 (`runs/2026-12-23-slice-first-placement.rst`), RTL 9cb3235 |
+| `clk` period at SS | 0.888 ns, WNS >= 0 | slice WNS -326.4 ps, TNS -398.9 ns after placement; top WNS +2.2 ps, TNS 0 after placement (ideal clocks) | slice run 5 (`runs/2026-12-23-slice-first-placement.rst`), RTL 9cb3235; top run 5 (`runs/2026-12-24-top-placement.rst`), RTL d9f261f |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,998 (`FIGURE cells_per_kcycle`) | `+test=workload` of the testbench, run under Verilator at 8d5bbbe |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | `+test=latency`, same commit |
 | Slice size at `NUM_SOURCES` = 64 | about 21,000 cells | 22,591 after synthesis, 30,354 placed | slice run 5 |
-| Top's own size | about 14,000 cells (plan 18,000) | 36,255 after synthesis | `make rseq_top-synth`, 8d5bbbe |
+| Top's own size | about 14,000 cells (plan 18,000) | 32,884 after synthesis (11,538 flops, 7,260 in the egress FIFOs), 49,586 placed | `make rseq_top-synth`, d9f261f; top run 5 |
 | Slice shape | about 2:1 at 52% | 194.8 x 98.0 um (1.99:1), 57% after placement | slice run 5 |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5) | floorplan check, slice run 5 |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check, slice run 5 |
 | Top channels | at most 12 um | 11.99 um (floorplan only) | `make rseq_top-pdn`, 8d5bbbe |
-| Data transition | <= 140 ps | no violator after placement (slice) | slice run 5 |
-| SLVT share | <= 25% | 0% (96.6% LVT) | slice run 5 |
+| Data transition | <= 140 ps | no violator after placement (slice); 374 pins up to 377 ps at the top | slice run 5; top run 5 |
+| SLVT share | <= 25% | 0% (96.6% LVT) in the slice, 28 cells at the top | slice run 5; top run 5 |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, longest 566; top 15 of about 758 and 1 of 79 in a trial placement | slice run 5 |
 | Hold buffers, IR drop, clock slew, B0 | see the requirements | not measured: no clock tree or routing yet | |
 
@@ -65,7 +65,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 ## State of the work
 
 RTL freeze is not declared.
-The slice places on its floorplan at 0.888 ns but misses setup by 326 ps, in the one-cycle `expected` update and the pick, and the top is floorplanned but not placed.
+The slice places on its floorplan at 0.888 ns but misses setup by 326 ps, in the one-cycle `expected` update and the pick, and the top places at 0.888 ns with ideal clocks on views of a slice with a clock tree, but with 374 transition violators on nets that cross the slices from the edge columns.
 The placed picture shows the slice's logic packed beside the pin cluster, far from the western payload bank, so the next step is the slice floorplan, then the RTL of the pick and update paths (`runs/`).
 Clock trees, routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
 The test command runs in about half an hour on 15 cores, over the 20 minutes aimed at, mostly in the mutant check.
