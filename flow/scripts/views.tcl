@@ -25,7 +25,10 @@ source flow/scripts/rc.tcl
 # The model would count each port's driving cell into every arc, and the top drives the pins from
 # its own cells, so the views are timed from a copy of the SDC without set_driving_cell
 set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
-set ::clock_tree_built $routed
+# The clock is propagated, so that the model's arcs count through the slice's own tree. The top
+# takes the tree's delay out of every arc again while its clock is ideal, and with an ideal clock
+# here each slice input was required, and each output arrived, that much too early at the top.
+set ::clock_tree_built 1
 set source [open $::env(SDC_FILE)]
 set view_sdc $level_dir/views_$corner.sdc
 set copy [open $view_sdc w]
@@ -46,6 +49,8 @@ if {$routed} {
 }
 
 # TIMING MODEL
+# The clock port gets no transition of its own, since the top drives it from its own tree
+set_input_transition 0 [get_ports clk]
 write_timing_model -library_name rseq_slice_$corner $level_dir/rseq_slice_$corner.lib
 
 # ABSTRACT
