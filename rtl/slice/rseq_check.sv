@@ -74,6 +74,9 @@ module rseq_check
   logic                         next_valid;
   header_t                      next_header;
   logic [NUM_SOURCES-1:0]       next_select;
+  (* keep *) logic [NUM_SOURCES-1:0] candidate_select;
+  (* keep *) logic [NUM_SOURCES-1:0] held_select;
+  (* keep *) logic [NUM_SOURCES-1:0] queue_select;
   logic                         next_in_range;
 
   always_comb begin
@@ -88,8 +91,19 @@ module rseq_check
       next_header = queue_head;
     end
     next_in_range = next_header.source < SOURCE_BITS'(NUM_SOURCES);
+
+    // Each header is decoded on its own, and the one-hot selects are chosen after
     for (int s = 0; s < NUM_SOURCES; s++) begin
-      next_select[s] = next_header.source == SOURCE_BITS'(s);
+      candidate_select[s] = park_candidate.source == SOURCE_BITS'(s);
+      held_select[s] = held_header.source == SOURCE_BITS'(s);
+      queue_select[s] = queue_head.source == SOURCE_BITS'(s);
+    end
+    if (park_candidate_valid) begin
+      next_select = candidate_select;
+    end else if (held_valid) begin
+      next_select = held_select;
+    end else begin
+      next_select = queue_select;
     end
   end
 

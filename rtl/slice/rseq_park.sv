@@ -34,8 +34,14 @@ module rseq_park
   header_t                 entry [PARK_ENTRIES];
 
   // FREE ENTRY AND CANDIDATE
+  // The candidate is registered, so the check selects its header and state read from registers.
+  // A checkable entry stays checkable until it is taken, and the cycle after a take has no
+  // candidate, so the register never offers an entry twice.
   logic [PARK_INDEX_BITS-1:0] free_index;
   logic [PARK_ENTRIES-1:0]    checkable;
+  logic [PARK_ENTRIES-1:0]    lowest_select;
+  logic [PARK_INDEX_BITS-1:0] lowest_index;
+  header_t                    lowest_header;
 
   always_comb begin
     full = entry_valid == '1;
@@ -46,14 +52,30 @@ module rseq_park
       end
     end
     checkable = entry_valid & flag & ~busy;
-    candidate_valid = checkable != '0;
-    candidate_index = '0;
-    for (int i = PARK_ENTRIES - 1; i >= 0; i--) begin
-      if (checkable[i]) begin
-        candidate_index = PARK_INDEX_BITS'(i);
-      end
+
+    lowest_select[0] = checkable[0];
+    for (int i = 1; i < PARK_ENTRIES; i++) begin
+      lowest_select[i] = checkable[i] && ((checkable & ((PARK_ENTRIES'(1) << i) - 1'b1)) == '0);
     end
-    candidate = entry[candidate_index];
+    lowest_index = '0;
+    lowest_header = '0;
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      lowest_index = lowest_index | (PARK_INDEX_BITS'(i) & {PARK_INDEX_BITS{lowest_select[i]}});
+      lowest_header = lowest_header | (entry[i] & {$bits(header_t){lowest_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= (checkable != '0) && !take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_index <= lowest_index;
+    candidate <= lowest_header;
   end
 
   // ENTRIES
@@ -121,6 +143,8 @@ module rseq_park
         else $error("write into a full parking store");
       assert (!((keep || release_entry) && !busy[index]))
         else $error("recheck result for an entry not under check");
+      assert (!(candidate_valid && (!checkable[candidate_index] || (candidate != entry[candidate_index]))))
+        else $error("registered parking candidate no longer checkable");
     end
   end
 

@@ -70,7 +70,7 @@ module rseq_release
   // REQUESTS
   // A source in the pending update is judged at its next position, and a source whose cell the
   // last check stored is ready from the result register before the array takes the write.
-  logic [NUM_SOURCES-1:0] request;
+  (* keep *) logic [NUM_SOURCES-1:0] request;  // kept so that the group ORs map as trees
 
   logic [NUM_SOURCES-1:0] update_release;  // update_select of a pending release, kept per source
 
@@ -138,6 +138,7 @@ module rseq_release
   logic [2:0]              member_index [GROUPS];
   logic [NUM_SOURCES-1:0]  grant;
   logic [3:0]              group_index;
+  logic [2:0]              member_source;
   logic [SOURCE_BITS-1:0]  grant_source;
 
   always_comb begin
@@ -152,7 +153,11 @@ module rseq_release
       grant[s] = group_grant[s / GROUP] && member_grant[s / GROUP][s % GROUP];
     end
     group_index = encode(WIDTH'(group_grant));
-    grant_source = SOURCE_BITS'({group_index, member_index[group_index]});
+    member_source = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      member_source = member_source | (member_index[g] & {3{group_grant[g]}});
+    end
+    grant_source = SOURCE_BITS'({group_index, member_source});
   end
 
   assign any_ready = group_request != '0;

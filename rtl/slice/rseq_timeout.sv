@@ -66,20 +66,26 @@ module rseq_timeout
 
   // TICK COUNTER
   // Ticks stop while releasable cells wait only for egress credit, so cells held upstream do not age
-  logic [PRESCALE_BITS-1:0] prescale;
-  logic                     tick_enable;
+  // The increments are kept apart from the late enable, so that the enable is not mapped into
+  // their carry chains
+  logic [PRESCALE_BITS-1:0]            prescale;
+  (* keep *) logic [PRESCALE_BITS-1:0] prescale_next;
+  (* keep *) logic [TICK_BITS-1:0]     tick_next;
+  logic                                tick_enable;
 
-  assign tick_enable = credit_available || !any_ready;
+  always_comb begin
+    tick_enable = credit_available || !any_ready;
+    prescale_next = prescale + 1'b1;
+    tick_next = ((prescale & tick_mask) == tick_mask) ? tick + 1'b1 : tick;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prescale <= '0;
       tick <= '0;
     end else if (tick_enable) begin
-      prescale <= prescale + 1'b1;
-      if ((prescale & tick_mask) == tick_mask) begin
-        tick <= tick + 1'b1;
-      end
+      prescale <= prescale_next;
+      tick <= tick_next;
     end
   end
 
