@@ -97,6 +97,9 @@ A new header whose class is park stalls the check while the parking store is ful
 When a parked header becomes checkable, the stalled header moves to a one-entry holding register so that the parked header can go first.
 The check takes no new header while one is held, so one holding register is enough.
 
+The queue keeps a copy of its head entry in a register, and the parking store offers its lowest checkable entry from a register.
+A parked entry is therefore offered one cycle after it becomes checkable, and no entry is offered in the cycle after a take, so an offered entry is always still checkable.
+
 Slots and banks
 ~~~~~~~~~~~~~~~
 

@@ -39,3 +39,23 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 10,658 (57%)
+   * - slice restructured RTL, v4
+     - ``rseq_slice``
+     - 037287b
+     - detailed placement
+     - -88.7
+     - -2.5
+     - 3.3
+     - not routed
+     - not routed
+     - 10,908 (56%)
+   * - slice restructured RTL, v6
+     - ``rseq_slice``
+     - a4b21a1
+     - detailed placement
+     - -2.5
+     - -0.006
+     - 3.6
+     - not routed
+     - not routed
+     - 10,896 (56%)
