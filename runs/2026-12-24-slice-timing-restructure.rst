@@ -58,6 +58,8 @@ The four endpoints left in v6 are bits of the queue head register, reached from 
 
 Cells are after synthesis at 64 sources. The slice grew by 17% over the baseline, mostly for the ready-bit logic of every source, the snapshot read port and the parallel flags.
 
+The RTL of v6 synthesized with ``TRACKED_SOURCES`` set to 56 in a private export (``build/ns56``) gives 24,633 cells, against 26,540 at 64 sources.
+
 Floorplan
 ---------
 
