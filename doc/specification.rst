@@ -55,6 +55,7 @@ Sizes and margins
 -----------------
 
 * The buffer holds 512 cells, 8 for each of 64 sources, so a source's window is 8 cells. At 96 sources the window stays 8 and the buffer is shared, which a source cannot exceed.
+* ``NUM_SOURCES`` is 48, the value from 48 to 96 whose slice comes nearest the estimate of 21,000 cells. At the first synthesis of the restructured slice (commit 8661fc6) it gave 22,803 cells at 48, 24,633 at 56 and 26,540 at 64. At 48 sources the window leaves 128 slots free, so the buffer is never full.
 * The index has 128 rows, which covers ``NUM_SOURCES`` up to 96. An entry is 16 bits, so a row of 8 entries takes both 64-bit macros side by side.
 * Sequence numbers are 12 bits and a cell is late when ``d >= 2048``, which sets the span limit of the interface note. The window and the parking store hold 16 cells, far below it.
 * The input side holds at most 16 headers and credits, which covers the slice's credit loop (credit register, top's credit counter, grant, VOQ read, crossbar register, slice input register, header queue: 7 cycles) with 9 to spare for check stalls.

@@ -9,7 +9,7 @@ package rseq_slice_pkg;
   localparam int SEQ_TOP = 248;
 
   // SIZES
-  localparam int TRACKED_SOURCES = 64;  // NUM_SOURCES of every slice; 48 to 96 accepted
+  localparam int TRACKED_SOURCES = 48;  // NUM_SOURCES of every slice; 48 to 96 accepted
   localparam int WINDOW = 8;
   localparam int POSITION_BITS = 3;
   localparam int SLOT_BITS = 9;
