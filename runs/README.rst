@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that reached a stage worth recording.
-Timing is at SS with the flow's estimates (placement parasitics before routing), unless the row says sign-off.
+Timing is at SS with the flow's estimates (placement parasitics before routing, global-route parasitics after it), unless the row says sign-off.
 Hold is the worst hold slack at FF.
 A record of each run that decided something is in this folder, named by its date and subject.
 
@@ -39,3 +39,23 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 10,658 (57%)
+   * - slice clock tree, run 6 (own macro clock buffers, hold repair, no setup repair)
+     - ``rseq_slice``
+     - RTL 9cb3235, flow a39bdc0
+     - clock tree
+     - -358.2
+     - -442.6
+     - 9.5
+     - not routed
+     - not routed
+     - 10,889 (58%)
+   * - slice global route, run 7 (congestion allowed, 10 iterations)
+     - ``rseq_slice``
+     - RTL 9cb3235, flow a39bdc0
+     - global route; detailed route stops (DRT-0255)
+     - -752.8
+     - -1,120.0
+     - -97.1
+     - 1,355
+     - not detail-routed
+     - 10,889 (58%)

@@ -25,7 +25,9 @@ The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40
 | Data transition | <= 140 ps | no violator after placement (slice) | slice run 5 |
 | SLVT share | <= 25% | 0% (96.6% LVT) | slice run 5 |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, longest 566; top 15 of about 758 and 1 of 79 in a trial placement | slice run 5 |
-| Hold buffers, IR drop, clock slew, B0 | see the requirements | not measured: no clock tree or routing yet | |
+| Hold buffers | under 10% of cell area | 1,608 buffers, 118 um2 (2.5%), on estimates | slice run 6 (`runs/2026-12-24-slice-clock-tree.rst`), flow a39bdc0 |
+| Slice routing | no overflow, routed clean | 1,355 overflow after global route, detailed route stops (DRT-0255) | slice run 7 (`runs/2026-12-24-slice-first-route.rst`), flow a39bdc0 |
+| IR drop, clock slew, B0 | see the requirements | not measured: the slice has no routed database | |
 
 
 The design is not signed off.
@@ -67,5 +69,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 RTL freeze is not declared.
 The slice places on its floorplan at 0.888 ns but misses setup by 326 ps, in the one-cycle `expected` update and the pick, and the top is floorplanned but not placed.
 The placed picture shows the slice's logic packed beside the pin cluster, far from the western payload bank, so the next step is the slice floorplan, then the RTL of the pick and update paths (`runs/`).
-Clock trees, routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
+The slice's clock tree is built and its hold repaired, but it does not route on this floorplan: global route overflows in the band under the payload macros, and detailed route stops on the macro pins.
+The first whole `signoff run` of the slice was made on its database after global route and fill, with no signal wire, so every timing, power and drop check stops at extraction (`runs/2026-12-24-slice-first-route.rst`).
+The top's later stages and the B0 ECO are not built yet.
 The test command runs in about half an hour on 15 cores, over the 20 minutes aimed at, mostly in the mutant check.
