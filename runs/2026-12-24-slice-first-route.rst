@@ -88,5 +88,31 @@ Every timing check stops at extraction, so no sign-off timing figure exists for 
    OPEN  slack        0 of 1 items passed, 4 s
            error run: extraction found no routed net; see .../slice_full/parasitics/SS.log
 
+The run took 30 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rseq_slice-a0 (not signed off): 4 passed; failed: coverage, size, equiv, rtl, crossings,
+   placement, macros, grid, antenna, drc, electrical, sdc, constrained, exceptions; open: gatesim, structure,
+   routing, power, ir, lvs, corners, parasitics, slack, clocks, record
+
+Nine of the failures are pending rows under which nothing failed any more (placement, macros, grid, antenna, drc, equiv, rtl, crossings, coverage, size), and those rows are removed.
+The four timing checks without a row (electrical, sdc, constrained, exceptions) stopped at extraction and now have rows.
+What the run did measure:
+
+====================  ==========================================================================
+Check                 Result
+====================  ==========================================================================
+bench, mutants        pass (3,995 cells per 1,000 cycles, latency 12 cycles)
+equiv, rtl            pass, with ``scan_en`` and ``test_mode`` at 0
+placement, grid       pass (core 18,780 um2, cell area 4,633 um2)
+drc                   pass on 40 of 200 windows (8,419 markers in rules that stock blocks break)
+lvs                   34,003 of 34,062 nets open, since the GDS has no signal wire
+structure             ``test_mode`` is an unread input
+gatesim               every test fails from a random start and from all ones, on the assertion
+                      ``one_plane`` in ``rseq_xbar.sv`` line 71, on both netlists
+====================  ==========================================================================
+
 The misses of the run stand in ``signoff/pending``, each with its figure.
+The run was not recorded in ``runs/signoff.csv``, since its figures rest on an unrouted database.
 Not run: detailed routing, extraction, sign-off timing, the routed picture.
