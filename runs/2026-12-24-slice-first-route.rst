@@ -96,7 +96,7 @@ The run took 30 minutes and ended:
    placement, macros, grid, antenna, drc, electrical, sdc, constrained, exceptions; open: gatesim, structure,
    routing, power, ir, lvs, corners, parasitics, slack, clocks, record
 
-Nine of the failures are pending rows under which nothing failed any more (placement, macros, grid, antenna, drc, equiv, rtl, crossings, coverage, size), and those rows are removed.
+Ten of the failures are pending rows under which nothing failed any more (placement, macros, grid, antenna, drc, equiv, rtl, crossings, coverage, size), and those rows are removed.
 The four timing checks without a row (electrical, sdc, constrained, exceptions) stopped at extraction and now have rows.
 What the run did measure:
 
