@@ -121,7 +121,7 @@ $$(L_$(1))/pdn.odb: $$(L_$(1))/pdn.stamp
 
 $$(L_$(1))/place_global.stamp: $$(L_$(1))/pdn.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/pdn.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/scan.py
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan.py
 
 $$(L_$(1))/place_global.odb: $$(L_$(1))/place_global.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place_global.log $(SCRIPTS)/place_global.tcl
@@ -130,16 +130,18 @@ $$(L_$(1))/place_global.odb: $$(L_$(1))/place_global.stamp
 
 $$(L_$(1))/placed.stamp: $$(L_$(1))/place_global.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/place_global.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place.tcl
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_registers.tcl
 
 $$(L_$(1))/placed.odb: $$(L_$(1))/placed.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place.log $(SCRIPTS)/place.tcl
 
+$(1)_CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
+
 $$(L_$(1))/cts.stamp: $$(L_$(1))/placed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/cts.tcl
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $$($(1)_CTS_SCRIPT)
 
 $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
-	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/cts.log $(SCRIPTS)/cts.tcl
+	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/cts.log $$($(1)_CTS_SCRIPT)
 
 $$(L_$(1))/routed.stamp: $$(L_$(1))/cts.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/route.tcl

@@ -1,9 +1,9 @@
 Top: first placements at 0.888 ns
 =================================
 
-Five placements of ``rseq_top`` on the four slice views, with 4 threads.
+Six placements of ``rseq_top`` on the four slice views, with 4 threads.
 Timing is at SS with ideal clocks and placement parasitics, with scan flops, clock gates, 5% derates and 27 ps of setup uncertainty in, in the flow's mode (scan enable free, its paths given ten periods).
-Runs 1 to 3 read the RTL of commit 1ce4bd9, runs 4 and 5 that of d9f261f.
+Runs 1 to 3 read the RTL of commit 1ce4bd9, runs 4 to 6 that of d9f261f.
 Each run was ``make rseq_top-place THREADS=4``, from run 3 on with ``SLICE_VIEW_SOURCE=build/rseq_slice/slice_tree.odb``, and its log is ``build/rseq_top/place.log``.
 
 Why placement was slow
@@ -110,13 +110,34 @@ Run 5 still has 374 pins over the 140 ps transition limit, up to 377 ps.
 Each is on a two-pin net that runs straight across a slice from an edge column, where no repeater can stand:
 126 are scan links from the anchored port registers, stitched before the registers were moved, about 120 are the VOQ write data from the west column, and the rest register inputs (mostly the egress output registers of ports 0 and 3).
 
+Run 6 places the port registers before the first placement as well (``place_global.tcl``, with the procedures now in ``port_registers.tcl``), so the chains are stitched with the registers in their columns.
+Setup is unchanged in kind and the transition violators fell from 374 to 88, the worst at 327 ps:
+
+.. code-block:: text
+
+   Design area 88350 um^2 80% utilization.
+   worst slack max 3.4
+   worst slack min -41.8
+   tns max 0.0
+
+=================================  ============  ============
+Figure                             Run 5         Run 6
+=================================  ============  ============
+setup WNS / TNS                    +2.2 / 0      +3.4 / 0
+pins over 140 ps                   374           88
+scan links among them              126           16
+placed cells of the top's own      49,586        47,983
+SLVT cells                         28            77
+``place.tcl`` time                 431 s         431 s
+=================================  ============  ============
+
 Not checked
 -----------
 
 * Hold: the clocks are ideal, so the hold figure means nothing before the tree.
-* Transition: the 374 slew violators above are open. Stitching the chains after the port registers are placed, and repeaters along the edge columns, are the next fixes.
+* Transition: the 88 violators of run 6 are open. They are register inputs and VOQ write data whose nets run straight across a slice from an edge column; repeaters placed along the columns are the next fix.
 * Routing: the placer's own congestion estimate stayed at 1.13 to 1.15 (weighted), with 3.3% of its tiles over capacity, and routing has not been run.
-* The slice views of runs 3 and 4 come from a slice whose tree was built by the repository's ``cts.tcl`` with ``-dont_use_dummy_load`` added and its timing repair left out, run by hand on the slice's placed database.
+* The slice views of runs 3 to 6 come from a slice whose tree was built by the repository's ``cts.tcl`` with ``-dont_use_dummy_load`` added and its timing repair left out, run by hand on the slice's placed database.
   The repository's ``cts.tcl`` stops at the slice with CTS-0118, as the platform's dummy load cell has no physical view.
   The top's figures at the slice boundary therefore rest on a slice that misses its own timing.
 * The SRAM models are typical-only views derated by 10%, so every figure here is an estimate.

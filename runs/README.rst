@@ -59,3 +59,13 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 88,434 with slices (81%); own cells 8,028 (34% of the free area)
+   * - top placement, run 6 (chains stitched with the port registers in place)
+     - ``rseq_top``
+     - RTL d9f261f, flow of the commit that adds this row
+     - detailed placement
+     - +3.4
+     - 0.0
+     - -41.8 (ideal clocks)
+     - not routed
+     - not routed
+     - 88,350 with slices (80%); own cells 7,943 (33% of the free area)
