@@ -69,3 +69,13 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 88,350 with slices (80%); own cells 7,943 (33% of the free area)
+   * - top clock tree, run 4 (own trunk, balanced to the slices' view)
+     - ``rseq_top``
+     - RTL d9f261f, flow of the commit that adds this row
+     - clock tree and repair
+     - -314.0 (sign-off's functional mode)
+     - -11.4
+     - -107.6
+     - not routed
+     - not routed
+     - 89,892 with slices (82%)
