@@ -72,11 +72,12 @@ The clock gate itself is clocked from the ungated tree at 298 ps, about 240 ps e
 ``egress<e>_ready`` reaches the gate's enable without a register, so that difference comes off the 533 ps that the integration notes leave inside the block, and the path needs about 410 ps of logic and wire from the south-east and north-east corners to the FIFO control at the spine.
 The same skew between gated and ungated registers, and between gates, gave 7,188 hold violators, which took 10,964 hold buffers (the flow's repair) and still left -107.6 ps on scan inputs of the egress output registers.
 
+Balancing the gated against the ungated registers does not remove this, since every gated register comes after its own gate by the gate and the tree below it.
 The next steps are, in order:
 
-* clock the gated branches earlier than the ungated ones by the depth below each gate, for example by feeding the gates from a branch of their own above the register leaves and balancing the two branches before the slices,
-* shallower trees below the gates (larger sink clusters), since each gate drives 256 flops,
-* a review of the unregistered ``egress<e>_ready`` against the clock gates' insertion delay.
+* make the store entries' clock-gate enables independent of ``egress<e>_ready``: on a bypass the store is empty, so the cell can be written into the tail entry anyway without moving the tail, and the enable becomes ``slice_valid`` and the tail select (an RTL change in ``rseq_egress``, to be checked by ``make bench`` and the egress unit bench),
+* clock the FIFO's ungated control registers that take ``egress<e>_ready`` late enough to match the gated registers (a delay on their leaves), or register ``egress<e>_ready`` after a review of the interface,
+* shallower trees below the gates (larger sink clusters), since each gate drives 256 flops, which also shortens the gap.
 
 Not checked
 -----------

@@ -131,6 +131,8 @@ SLVT cells                         28            77
 ``place.tcl`` time                 431 s         431 s
 =================================  ============  ============
 
+``signoff run signoff/rseq_top.toml --early build/rseq_top/placed.odb`` on run 6 gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and sdc passed (53,186 timed endpoints, 488 under the 16 exceptions).
+
 Not checked
 -----------
 
