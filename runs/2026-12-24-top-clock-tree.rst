@@ -75,7 +75,7 @@ The same skew between gated and ungated registers, and between gates, gave 7,188
 Balancing the gated against the ungated registers does not remove this, since every gated register comes after its own gate by the gate and the tree below it.
 The next steps are, in order:
 
-* make the store entries' clock-gate enables independent of ``egress<e>_ready``: on a bypass the store is empty, so the cell can be written into the tail entry anyway without moving the tail, and the enable becomes ``slice_valid`` and the tail select (an RTL change in ``rseq_egress``, to be checked by ``make bench`` and the egress unit bench),
+* make the store entries' clock-gate enables independent of ``egress<e>_ready``: on a bypass the store is empty, so the cell can be written into the tail entry anyway without moving the tail, and the enable becomes ``slice_valid`` and the tail select (an RTL change in ``rseq_egress``, to be checked by ``make bench`` and the egress unit bench). The output register's gate still needs ``egress<e>_ready``, since it loads only when the port takes the cell, so this alone leaves the four output gates at the same miss,
 * clock the FIFO's ungated control registers that take ``egress<e>_ready`` late enough to match the gated registers (a delay on their leaves), or register ``egress<e>_ready`` after a review of the interface,
 * shallower trees below the gates (larger sink clusters), since each gate drives 256 flops, which also shortens the gap.
 

@@ -67,5 +67,5 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 RTL freeze is not declared.
 The slice places on its floorplan at 0.888 ns but misses setup by 326 ps, in the one-cycle `expected` update and the pick, and the top places at 0.888 ns with ideal clocks on views of a slice with a clock tree, but with 374 transition violators on nets that cross the slices from the edge columns.
 The placed picture shows the slice's logic packed beside the pin cluster, far from the western payload bank, so the next step is the slice floorplan, then the RTL of the pick and update paths (`runs/`).
-Clock trees, routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
+The top has a first clock tree (`runs/2026-12-24-top-clock-tree.rst`), which misses setup by 314 ps at the egress clock gates. Routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
 The test command runs in about half an hour on 15 cores, over the 20 minutes aimed at, mostly in the mutant check.
