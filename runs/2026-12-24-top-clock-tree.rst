@@ -84,4 +84,4 @@ Not checked
 
 * The slice views rest on a slice whose own tree was built by hand without its timing repair (see the placement record), and its clock pin's view is not that of a routed slice.
 * Clock slew at the typical corner, and sign-off's port skew and latency checks: no ``signoff run`` was made on this database.
-* Routing: not run.
+* Routing: ``make rseq_top-route`` was started on the database of run 4 and stopped after 23 minutes, still in the global router's maze routing (``grt::FastRouteCore::mazeRouteMSMD`` in a stack of the process), with no overflow figure written yet. The placer had estimated 3.3% of its tiles over capacity, so the top's congestion, not only its clock, stands between this database and a routed one.
