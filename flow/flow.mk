@@ -92,6 +92,9 @@ REPAIR_SETUP := 1
 ROUTE_ALLOW_CONGESTION := 0
 ROUTE_END_ITER         := 64
 
+# CLOCK TREE
+rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
+
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
   SDC_FILE=$($(1)_SDC) SDC_SHIFT_FILE=$($(1)_SDC_SHIFT) \
@@ -134,7 +137,7 @@ $$(L_$(1))/pdn.odb: $$(L_$(1))/pdn.stamp
 
 $$(L_$(1))/place_global.stamp: $$(L_$(1))/pdn.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/pdn.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/scan.py
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place_global.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/scan.py
 
 $$(L_$(1))/place_global.odb: $$(L_$(1))/place_global.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place_global.log $(SCRIPTS)/place_global.tcl
@@ -143,10 +146,11 @@ $$(L_$(1))/place_global.odb: $$(L_$(1))/place_global.stamp
 
 $$(L_$(1))/placed.stamp: $$(L_$(1))/place_global.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/place_global.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place.tcl
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/place.tcl $(SCRIPTS)/port_registers.tcl
 
 $$(L_$(1))/placed.odb: $$(L_$(1))/placed.stamp
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD) -log $$(L_$(1))/place.log $(SCRIPTS)/place.tcl
+
 
 $$(L_$(1))/cts.stamp: $$(L_$(1))/placed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP)' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) \

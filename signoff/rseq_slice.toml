@@ -52,3 +52,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# the slice takes its reset already synchronized and registered from the top, so it has no
+# synchronizer for test_mode to bypass; the port keeps one test interface for every level
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchronizer inside the slice for test_mode to bypass"

@@ -1078,11 +1078,14 @@ module rseq_tb;
       rise_pending[p] = 1'b1;
       down_by_reset[p] = 1'b1;
     end
+    // The design may start from any state, and its assertions hold only once its resets have acted
+    $assertoff;
     assert_core_reset();
     reg_rst_n = 1'b0;
     cycles(RESET_LAG + 2);
     armed = 1'b1;
     #(50.0);
+    $asserton;
     rst_n = 1'b1;
     @(negedge reg_clk);
     reg_rst_n = 1'b1;

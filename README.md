@@ -75,4 +75,5 @@ The placed picture shows the slice's logic packed beside the pin cluster, far fr
 The slice's clock tree is built and its hold repaired, but it does not route on this floorplan: global route overflows in the band under the payload macros, and detailed route stops on the macro pins.
 The first whole `signoff run` of the slice was made on its database after global route and fill, with no signal wire, so every timing, power and drop check stops at extraction (`runs/2026-12-24-slice-first-route.rst`).
 The top's later stages and the B0 ECO are not built yet.
+The top has a first clock tree (`runs/2026-12-24-top-clock-tree.rst`), which misses setup by 314 ps at the egress clock gates. Routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
 The test command runs in about half an hour on 15 cores, over the 20 minutes aimed at, mostly in the mutant check.
