@@ -38,6 +38,21 @@ clock_tree_synthesis \
   -apply_ndr none
 repair_clock_nets
 
+# CLOCK GATES
+# The tree builder takes each clock gate as the root of its branch and never sizes it, so a gate
+# of the wide registers drove its leaf buffers at 375 ps of slew. Gates with more than three
+# loads get the four-times cell.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$loads > 4} {
+    $inst swapMaster $strong_gate
+  }
+}
+
 # Nets of one root's tree: every net reached from it through buffers alone, with its height above
 # the register leaves (-1 where no register hangs below). A net behind a clock gate is never a
 # candidate, since a macro hung there would stop with the gate.

@@ -112,15 +112,15 @@ def floorplan_slice():
         groups = [payload[:2], payload[2:]]
     west_bank, east_bank = groups
 
-    # Payload macros stand upright along the north edge. The two halves of a bank face each other
-    # across the bank's datapath column, where its address, write data and read data meet, and the
-    # two banks stand back to back.
+    # The payload banks stand upright in the eastern half, above the pin cluster, so that the cell
+    # buses run from the pins straight up the datapath columns. The two halves of a bank face each
+    # other across the bank's column, and the two banks stand back to back at the east edge.
     macro_height = payload[0].getMaster().getHeight()
     macro_width = payload[0].getMaster().getWidth()
     column = to_dbu(16.0)
     top = core.yMax()
     y = core.yMin() + snap(top - core.yMin() - macro_height, row_height)
-    x = core.xMin()
+    x = core.xMin() + snap(core.dx() - 4 * macro_width - 2 * column, site_width)
     columns = []
     for bank in (west_bank, east_bank):
         place(bank[0], x, y, "MY")
@@ -128,24 +128,20 @@ def floorplan_slice():
         place(bank[1], x + macro_width + column, y, "R0")
         x += 2 * macro_width + column
 
-    # Index macros stand beside the release logic, east of the payload, with pins facing east.
-    # The gap behind them is no wider than the tap halo, so no row is left without a tap.
+    # The index macros stand at the west edge with their pins facing east, toward the sequencing
+    # logic that fills the western half between them and the payload banks
     index_height = index[0].getMaster().getHeight()
-    gap_start = x
-    x += to_dbu(4.0)
-    y_index = y + macro_height - index_height
+    gap = to_dbu(4.0)
+    y_index = core.yMin() + snap((core.dy() - 2 * index_height - gap) // 2, row_height)
     for inst in index:
-        place(inst, x, y_index, "MY")
-        y_index -= index_height + to_dbu(4.0)
-
-    # Global placement ignores the tap halo, so the gap gets a hard blockage of its own
-    odb.dbBlockage_create(block, gap_start, y_index + index_height + to_dbu(4.0), x, y + macro_height)
+        place(inst, core.xMin(), y_index, "MY")
+        y_index += index_height + gap
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
-    # Pins: the south edge, packed toward the east end so that mirrored copies meet at the
-    # die centre. Cell buses sit nearest the column and controls at the outer end.
-    groups = [ports(["egress_"]), ports(["xbar_"]), ports(["clk", "rst_n"]),
-              ports(["cfg_", "stat_", "scan_", "test_mode"])]
+    # Pins: the south edge, packed toward the east end under the payload banks, so that mirrored
+    # copies meet at the die centre. Cell buses sit at the east end and controls nearest the logic.
+    groups = [ports(["cfg_", "stat_", "scan_", "test_mode"]), ports(["clk", "rst_n"]),
+              ports(["xbar_"]), ports(["egress_"])]
     terms = [term for group in groups for term in group]
     named = {term.getName() for term in terms}
     rest = [term for term in block.getBTerms()

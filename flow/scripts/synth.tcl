@@ -70,9 +70,11 @@ foreach block $::env(HARD_BLOCKS) {
   setparam -unset NUM_SOURCES t:$block
 }
 set tie_vt [regsub {VT$} [lindex $::env(SYNTH_VT) 0] {}]
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie_vt H -locell TIELOx1_ASAP7_75t_$tie_vt L
+# Tie cells come last, because insbuf drives kept wires that hold a constant from the constant
+# itself, which OpenROAD reads as a ground net that the router refuses
 setundef -zero
 insbuf -buf BUFx2_ASAP7_75t_$tie_vt A Y
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tie_vt H -locell TIELOx1_ASAP7_75t_$tie_vt L
 opt_clean -purge
 check -assert
 
