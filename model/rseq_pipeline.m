@@ -6,7 +6,7 @@ const
   LATE_FROM: 8;              -- d >= LATE_FROM is late, scaled from 2048 of 4096
   WINDOW: 2;
   PARK_SIZE: 1;
-  HEADER_QUEUE: 2;           -- headers and credits between input and check
+  HEADER_ROOM: 3;            -- input credits, which also bound the header queue
   BANKS: 2;
   BANK_SLOTS: 2;
   SLOTS: 4;                  -- BANKS * BANK_SLOTS
@@ -22,7 +22,7 @@ type
   SlotId: 0..SLOTS-1;
   BankId: 0..BANKS-1;
   ParkIndex: 0..PARK_SIZE-1;
-  HeaderIndex: 0..HEADER_QUEUE-1;
+  HeaderIndex: 0..HEADER_ROOM-1;
   StageIndex: 0..SLOT_STAGE-1;
   FlightIndex: 0..IN_FLIGHT-1;
   CheckClass: enum { CLASS_NONE, CLASS_FIRST, CLASS_STORE, CLASS_DUPLICATE, CLASS_LATE, CLASS_PARK };
@@ -43,37 +43,85 @@ type
     header: Header;
   end;
 
+  Input: record
+    valid: boolean;
+    cell: Cell;
+  end;
+
+  Snapshot: record
+    synchronized: boolean;
+    expected: Seq;
+    presence: array [Position] of boolean;
+  end;
+
+  CheckRegister: record
+    valid: boolean;
+    from_park: boolean;
+    park_index: ParkIndex;
+    header: Header;
+    snapshot: Snapshot;
+  end;
+
+  Result: record
+    valid: boolean;
+    class: CheckClass;
+    from_park: boolean;
+    restart: boolean;
+    ready_first: boolean;
+    ready_second: boolean;
+    header: Header;
+  end;
+
   ParkEntry: record
     valid: boolean;
-    checkable: boolean;
+    busy: boolean;
+    flag: boolean;
     header: Header;
+  end;
+
+  Candidate: record
+    valid: boolean;
+    index: ParkIndex;
   end;
 
   SourceState: record
     synchronized: boolean;
     expected: Seq;
-    present: array [Position] of boolean;
+    presence: array [Position] of boolean;
     expired: boolean;        -- age has passed the timeout
   end;
 
   Update: record
     valid: boolean;
-    release: boolean;
+    skip: boolean;
     source: SourceId;
-    expected: Seq;           -- new value
-    clear_position: Position;       -- release only
+    target: Seq;             -- skip only
   end;
 
-  Pick: record
-    valid: boolean;
-    cell: Cell;
-  end;
-
-  ScanStage: record
+  Advance: record
     valid: boolean;
     source: SourceId;
-    target: Seq;
-    abandoned: boolean;
+    expected: Seq;
+  end;
+
+  ScanRead: record
+    valid: boolean;
+    source: SourceId;
+    expected: Seq;
+    count: Seq;
+  end;
+
+  ScanOffer: record
+    valid: boolean;
+    waited: boolean;
+    source: SourceId;
+    expected: Seq;
+    count: Seq;
+  end;
+
+  SlotEntry: record
+    valid: boolean;
+    slot: SlotId;
   end;
 
   Sender: record
@@ -87,34 +135,40 @@ type
 var
   senders: array [SourceId] of Sender;
   copies_left: 0..DUPLICATES;
-  top_credits: 0..HEADER_QUEUE;
+  top_credits: 0..HEADER_ROOM;
 
-  input: Entry;                                  -- E5
+  input: Input;                                  -- E5
+  prefer_bank: BankId;
   free: array [SlotId] of boolean;
-  prefetch: array [BankId] of Entry;             -- header.slot only
+  prefetch: array [BankId] of SlotEntry;
   payload: array [SlotId] of Cell;               -- undefined while free
-  header_count: 0..HEADER_QUEUE;
-  headers: array [HeaderIndex] of Header;
+  header_count: 0..HEADER_ROOM;
+  headers: array [HeaderIndex] of Header;        -- head register is headers[0]
+  held: Entry;
   park: array [ParkIndex] of ParkEntry;
+  candidate: Candidate;
 
   state: array [SourceId] of SourceState;
   index: array [SourceId] of array [Position] of SlotId;
-  check: Entry;                                  -- E7, index write at the next edge
-  update: Update;                                -- U
+  check: CheckRegister;                          -- E6
+  result: Result;                                -- E7
+  update: Update;                                -- U, E8
+  advance: Advance;
 
-  pick: Pick;                                    -- E8
+  pick_valid: boolean;
   row: array [Position] of SlotId;               -- index macro output
-  forward: Entry;                                -- index write of the pick edge
+  written: Entry;                                -- index write of the pick edge
   stage_count: 0..SLOT_STAGE;
   stage: array [StageIndex] of Header;           -- E9
+  read_done: SlotEntry;
   egress_credits: 0..EGRESS_CREDITS;
   output: boolean;                               -- E11
   last_valid: array [SourceId] of boolean;
   last_seq: array [SourceId] of Seq;
 
   scan_pointer: SourceId;
-  scan_read: ScanStage;
-  scan_offer: ScanStage;
+  scan_read: ScanRead;
+  scan_offer: ScanOffer;
 
 -- HELPERS
 
@@ -145,119 +199,146 @@ begin
   return count;
 end;
 
-function park_count(): 0..PARK_SIZE;
-var count: 0..PARK_SIZE;
+function park_full(): boolean;
 begin
-  count := 0;
-  for i: ParkIndex do
-    if park[i].valid then
-      count := count + 1;
-    end;
-  end;
-  return count;
+  return forall i: ParkIndex do park[i].valid end;
+end;
+
+-- Credits issued and not yet accepted by a check result
+function headers_out(): 0..HEADER_ROOM + 5;
+begin
+  return top_credits + (input.valid ? 1 : 0) + header_count + (held.valid ? 1 : 0)
+         + ((check.valid & !check.from_park) ? 1 : 0)
+         + ((result.valid & !result.from_park) ? 1 : 0);
 end;
 
 function slice_can_credit(): boolean;
 begin
-  return top_credits + (input.valid ? 1 : 0) + header_count < HEADER_QUEUE & top_credits < free_count();
+  return headers_out() < HEADER_ROOM & top_credits + (input.valid ? 1 : 0) < free_count();
 end;
 
-function releasable(s: SourceId): boolean;
+function result_stored(s: SourceId): boolean;
 begin
-  return state[s].synchronized & state[s].present[state[s].expected % WINDOW];
+  return result.valid & (result.class = CLASS_FIRST | result.class = CLASS_STORE) & result.header.source = s;
+end;
+
+function result_event(s: SourceId): boolean;
+begin
+  return result.valid & (result.class = CLASS_FIRST | result.class = CLASS_STORE | result.class = CLASS_PARK)
+         & result.header.source = s;
+end;
+
+function update_cancel(): boolean;
+begin
+  return update.valid & update.skip & result_event(update.source);
+end;
+
+function touched(s: SourceId): boolean;
+begin
+  return (update.valid & update.source = s) | result_event(s);
+end;
+
+function ready_first(s: SourceId): boolean;
+begin
+  return state[s].synchronized & state[s].presence[state[s].expected % WINDOW];
+end;
+
+function ready_second(s: SourceId): boolean;
+begin
+  return state[s].synchronized & state[s].presence[(state[s].expected + 1) % WINDOW];
+end;
+
+-- Pick request, judged at the next position for a pending release
+function request(s: SourceId): boolean;
+begin
+  if update.valid & !update.skip & update.source = s then
+    return ready_second(s) | (result_stored(s) & result.ready_second);
+  end;
+  return !(update.valid & update.source = s) & (ready_first(s) | (result_stored(s) & result.ready_first));
+end;
+
+function any_request(): boolean;
+begin
+  return exists s: SourceId do request(s) end;
 end;
 
 function ticks_run(): boolean;
 begin
-  if top_credits > 0 | slice_can_credit() then
-    return true;
-  end;
-  for s: SourceId do
-    if releasable(s) then
-      return false;
-    end;
-  end;
-  return true;
+  return top_credits > 0 | slice_can_credit() | !any_request();
 end;
 
 function holds_cell(s: SourceId): boolean;
 begin
-  for q: Position do
-    if state[s].present[q] then
-      return true;
-    end;
-  end;
-  for i: ParkIndex do
-    if park[i].valid & park[i].header.source = s then
-      return true;
-    end;
-  end;
-  return false;
+  return (exists q: Position do state[s].presence[q] end)
+         | (exists i: ParkIndex do park[i].valid & park[i].header.source = s end);
 end;
 
-function parked(s: SourceId; seq: Seq): boolean;
+function parked_in_window(s: SourceId): boolean;
 begin
-  for i: ParkIndex do
-    if park[i].valid & park[i].header.source = s & park[i].header.seq = seq then
-      return true;
-    end;
+  return exists i: ParkIndex do
+    park[i].valid & park[i].header.source = s & offset(park[i].header.seq, state[s].expected) < WINDOW
   end;
-  return false;
 end;
 
 function blocked(s: SourceId): boolean;
 begin
-  return state[s].synchronized & !releasable(s) & !parked(s, state[s].expected) & holds_cell(s);
+  return state[s].synchronized & !state[s].presence[state[s].expected % WINDOW]
+         & !parked_in_window(s) & holds_cell(s);
 end;
 
--- U bypass to the check
-function check_expected(s: SourceId): Seq;
-begin
-  if update.valid & update.source = s then
-    return update.expected;
-  end;
-  return state[s].expected;
-end;
-
-function check_present(s: SourceId; q: Position): boolean;
-begin
-  if update.valid & update.source = s & update.release & update.clear_position = q then
-    return false;
-  end;
-  return state[s].present[q];
-end;
-
-function classify(h: Header): CheckClass;
+-- Skip length: the next stored position, else the nearest parked cell that is not late
+function skip_count(s: SourceId): Seq;
+var best: Seq;
 var d: Seq;
 begin
-  if !state[h.source].synchronized then
-    return CLASS_FIRST;
+  if !state[s].synchronized then
+    return 0;
   end;
-  d := offset(h.seq, check_expected(h.source));
-  if d < WINDOW then
-    if check_present(h.source, h.seq % WINDOW) then
-      return CLASS_DUPLICATE;
+  for k := 1 to WINDOW - 1 do
+    if state[s].presence[(state[s].expected + k) % WINDOW] then
+      return k;
     end;
-    return CLASS_STORE;
   end;
-  if d >= LATE_FROM then
-    return CLASS_LATE;
+  best := 0;
+  for i: ParkIndex do
+    if park[i].valid & park[i].header.source = s then
+      d := offset(park[i].header.seq, state[s].expected);
+      if d >= WINDOW & d < LATE_FROM & (best = 0 | d < best) then
+        best := d;
+      end;
+    end;
   end;
-  return CLASS_PARK;
+  return best;
 end;
 
--- U bypass to the pick
-function pick_expected(s: SourceId): Seq;
+-- Writes of U and the result register that land on the coming edge
+procedure after_edge(s: SourceId; var snap: Snapshot);
 begin
-  if update.valid & update.source = s then
-    return update.expected;
+  if update.valid & update.source = s & !update.skip then
+    snap.presence[snap.expected % WINDOW] := false;
+    snap.expected := (snap.expected + 1) % SEQ_SPACE;
+  elsif update.valid & update.source = s & !update_cancel() then
+    snap.expected := update.target;
+  elsif result_stored(s) & result.class = CLASS_FIRST then
+    snap.expected := result.header.seq;
   end;
-  return state[s].expected;
+  if result_stored(s) then
+    snap.synchronized := true;
+    snap.presence[result.header.seq % WINDOW] := true;
+  end;
 end;
 
-function pick_ready(s: SourceId): boolean;
+procedure read_state(s: SourceId; var snap: Snapshot);
 begin
-  return state[s].synchronized & state[s].present[pick_expected(s) % WINDOW];
+  snap.synchronized := state[s].synchronized;
+  if state[s].synchronized then
+    snap.expected := state[s].expected;
+  else
+    undefine snap.expected;
+  end;
+  for q: Position do
+    snap.presence[q] := state[s].presence[q];
+  end;
 end;
 
 -- The spray order and the planes' skew, bounded so that every cell of a
@@ -267,7 +348,7 @@ begin
   if state[s].synchronized & offset(seq, state[s].expected) >= LATE_FROM - 1 then
     return false;
   end;
-  if update.valid & update.source = s & offset(seq, update.expected) >= LATE_FROM - 1 then
+  if update.valid & update.skip & update.source = s & offset(seq, update.target) >= LATE_FROM - 1 then
     return false;
   end;
   if last_valid[s] & offset(seq, last_seq[s]) >= LATE_FROM - 1 then
@@ -278,7 +359,7 @@ begin
       return false;
     end;
   end;
-  if input.valid & input.header.source = s & offset(seq, input.header.seq) >= LATE_FROM - 1 then
+  if input.valid & input.cell.source = s & offset(seq, input.cell.seq) >= LATE_FROM - 1 then
     return false;
   end;
   return true;
@@ -304,11 +385,14 @@ begin
       if last_valid[s] then
         rotate_seq(last_seq[s], amount);
       end;
-      if update.valid & update.source = s then
-        rotate_seq(update.expected, amount);
+      if update.valid & update.skip & update.source = s then
+        rotate_seq(update.target, amount);
       end;
-      if input.valid & input.header.source = s then
-        rotate_seq(input.header.seq, amount);
+      if advance.valid & advance.source = s then
+        rotate_seq(advance.expected, amount);
+      end;
+      if input.valid & input.cell.source = s then
+        rotate_seq(input.cell.seq, amount);
       end;
       for i: SlotId do
         if !isundefined(payload[i].source) & payload[i].source = s then
@@ -320,6 +404,9 @@ begin
           rotate_seq(headers[k].seq, amount);
         end;
       end;
+      if held.valid & held.header.source = s then
+        rotate_seq(held.header.seq, amount);
+      end;
       for j: ParkIndex do
         if park[j].valid & park[j].header.source = s then
           rotate_seq(park[j].header.seq, amount);
@@ -327,12 +414,15 @@ begin
       end;
       if check.valid & check.header.source = s then
         rotate_seq(check.header.seq, amount);
+        if check.snapshot.synchronized then
+          rotate_seq(check.snapshot.expected, amount);
+        end;
       end;
-      if pick.valid & pick.cell.source = s then
-        rotate_seq(pick.cell.seq, amount);
+      if result.valid & result.header.source = s then
+        rotate_seq(result.header.seq, amount);
       end;
-      if forward.valid & forward.header.source = s then
-        rotate_seq(forward.header.seq, amount);
+      if written.valid & written.header.source = s then
+        rotate_seq(written.header.seq, amount);
       end;
       for k: StageIndex do
         if k < stage_count & stage[k].source = s then
@@ -340,10 +430,10 @@ begin
         end;
       end;
       if scan_read.valid & scan_read.source = s then
-        rotate_seq(scan_read.target, amount);
+        rotate_seq(scan_read.expected, amount);
       end;
       if scan_offer.valid & scan_offer.source = s then
-        rotate_seq(scan_offer.target, amount);
+        rotate_seq(scan_offer.expected, amount);
       end;
     end;
   end;
@@ -367,7 +457,7 @@ begin
     state[s].synchronized := false;
     undefine state[s].expected;
     for q: Position do
-      state[s].present[q] := false;
+      state[s].presence[q] := false;
     end;
     state[s].expired := false;
     last_valid[s] := false;
@@ -377,56 +467,76 @@ begin
   copies_left := DUPLICATES;
   top_credits := 0;
   input.valid := false;
-  undefine input.header;
+  undefine input.cell;
+  prefer_bank := 0;
   for i: SlotId do
     free[i] := true;
   end;
   for b: BankId do
     prefetch[b].valid := false;
-    undefine prefetch[b].header;
+    undefine prefetch[b].slot;
   end;
   undefine payload;
   header_count := 0;
   undefine headers;
+  held.valid := false;
+  undefine held.header;
   for j: ParkIndex do
     park[j].valid := false;
-    park[j].checkable := false;
+    park[j].busy := false;
+    park[j].flag := false;
     undefine park[j].header;
   end;
+  candidate.valid := false;
+  undefine candidate.index;
   check.valid := false;
+  check.from_park := false;
+  undefine check.park_index;
   undefine check.header;
+  undefine check.snapshot;
+  result.valid := false;
+  result.class := CLASS_NONE;
+  result.from_park := false;
+  result.restart := false;
+  result.ready_first := false;
+  result.ready_second := false;
+  undefine result.header;
   update.valid := false;
-  update.release := false;
+  update.skip := false;
   undefine update.source;
-  undefine update.expected;
-  undefine update.clear_position;
-  pick.valid := false;
-  undefine pick.cell;
+  undefine update.target;
+  advance.valid := false;
+  undefine advance.source;
+  undefine advance.expected;
+  pick_valid := false;
   undefine row;
-  forward.valid := false;
-  undefine forward.header;
+  written.valid := false;
+  undefine written.header;
   stage_count := 0;
   undefine stage;
+  read_done.valid := false;
+  undefine read_done.slot;
   egress_credits := EGRESS_CREDITS;
   output := false;
   scan_pointer := 0;
   scan_read.valid := false;
-  scan_read.abandoned := false;
   undefine scan_read.source;
-  undefine scan_read.target;
+  undefine scan_read.expected;
+  undefine scan_read.count;
   scan_offer.valid := false;
-  scan_offer.abandoned := false;
+  scan_offer.waited := false;
   undefine scan_offer.source;
-  undefine scan_offer.target;
+  undefine scan_offer.expected;
+  undefine scan_offer.count;
 end;
 
 -- CLOCK EDGE
 --
 -- One rule is one clock cycle.  The parameters are the inputs of the cycle:
--- what the planes deliver (arrive), whether the source sprays a new cell
--- (send), whether an egress credit returns (credit_in), whether a blocked
--- source's age passes the timeout in this cycle (expire) and which ready
--- source the round-robin pick selects (choice).
+-- what the planes deliver (act), whether the source sprays a new cell (send),
+-- whether an egress credit returns (credit_in), whether a blocked source's
+-- age passes the timeout in this cycle (expire) and which requesting source
+-- the round-robin pick selects (choice).
 
 ruleset src: SourceId; act: 0..3*IN_FLIGHT; send: boolean; credit_in: boolean; expire: boolean; choice: SourceId do
 rule "clock edge"
@@ -438,33 +548,54 @@ var arrive_seq: Seq;
 var lose: boolean;
 var copy: boolean;
 var j: FlightIndex;
-var check_valid: boolean;
-var check_from_park: boolean;
-var check_park_index: ParkIndex;
-var check_header: Header;
+var cancel: boolean;
+var effective: Snapshot;
+var base: Seq;
+var d: Seq;
 var class: CheckClass;
+var stall: boolean;
+var idle: boolean;
+var zero: boolean;
+var one: boolean;
+var advance_check: boolean;
+var take: boolean;
+var take_index: ParkIndex;
+var held_snapshot: Snapshot;
+var pop: boolean;
+var next_valid: boolean;
+var next_header: Header;
+var next_snapshot: Snapshot;
+var issue: boolean;
+var read_request: boolean;
+var read_bank: BankId;
+var write_bank: BankId;
+var read_stall: boolean;
+var consume: boolean;
+var kept: 0..SLOT_STAGE;
+var slot_room: boolean;
+var priority: boolean;
 var picked: boolean;
 var pick_source: SourceId;
 var pick_seq: Seq;
-var read: boolean;
-var read_header: Header;
+var pick_slot: SlotId;
+var offer_abandon: boolean;
+var offer_taken: boolean;
+var offer_leaves: boolean;
+var new_offer: boolean;
+var new_read: boolean;
+var new_count: Seq;
+var read_expected: Seq;
+var restart: boolean;
+var lands: boolean;
+var new_expected: Seq;
+var found: boolean;
+var free_index: ParkIndex;
+var next_candidate: boolean;
+var candidate_index: ParkIndex;
 var next_stage_count: 0..SLOT_STAGE + 1;
 var next_stage: array [0..SLOT_STAGE] of Header;
-var read_bank_next: BankId;
-var read_bank_known: boolean;
-var write_bank: BankId;
-var skip: boolean;
-var store_source_valid: boolean;
-var store_source: SourceId;
-var had_cells: boolean;
-var target: Seq;
-var best: Seq;
-var found: boolean;
-var d: Seq;
-var scan_blocked: boolean;
-var new_read: ScanStage;
-var read_dirty: boolean;
-var ticks: boolean;
+var dropped: boolean;
+var drop_slot: SlotId;
 begin
   s := src;
 
@@ -500,139 +631,156 @@ begin
   if send & !span_ok(s, senders[s].next_seq) then
     return;
   end;
-  if credit_in & egress_credits + (pick.valid ? 1 : 0) + stage_count + (output ? 1 : 0) >= EGRESS_CREDITS then
+  if credit_in & egress_credits + (pick_valid ? 1 : 0) + stage_count + (output ? 1 : 0) >= EGRESS_CREDITS then
     return;
   end;
-  ticks := ticks_run();
-  if expire & !(ticks & blocked(s) & !state[s].expired & !(update.valid & update.source = s)) then
+  cancel := update_cancel();
+  restart := (update.valid & update.source = s & !(update.skip & cancel)) | (result.valid & result.restart & result.header.source = s);
+  if expire & !(ticks_run() & blocked(s) & !state[s].expired & !restart) then
     return;
   end;
 
-  -- CHECK STAGE
-  check_valid := false;
-  check_from_park := false;
-  for i: ParkIndex do
-    if !check_valid & park[i].valid & park[i].checkable then
-      check_valid := true;
-      check_from_park := true;
-      check_park_index := i;
-      check_header := park[i].header;
-    end;
-  end;
-  if !check_valid & header_count > 0 then
-    check_header := headers[0];
-    check_valid := true;
-  end;
+  -- CHECK
   class := CLASS_NONE;
-  if check_valid then
-    class := classify(check_header);
-    if class = CLASS_PARK & check_from_park then
-      error "checkable parked cell parked again";
-    end;
-    if class = CLASS_PARK & park_count() = PARK_SIZE then
-      class := CLASS_NONE;
-      check_valid := false;
-    end;
-  end;
-  store_source_valid := check_valid & (class = CLASS_FIRST | class = CLASS_STORE | class = CLASS_PARK);
-  if store_source_valid then
-    store_source := check_header.source;
-    had_cells := holds_cell(store_source);
-  end;
-
-  -- PICK
-  picked := false;
-  if (egress_credits > 0 | credit_in) & stage_count < SLOT_STAGE then
-    if pick_ready(choice) then
-      picked := true;
-      pick_source := choice;
+  stall := false;
+  idle := false;
+  zero := false;
+  one := false;
+  if check.valid then
+    effective := check.snapshot;
+    after_edge(check.header.source, effective);
+    if !effective.synchronized then
+      class := CLASS_FIRST;
     else
-      for t: SourceId do
-        if pick_ready(t) then
-          return;
+      d := offset(check.header.seq, effective.expected);
+      zero := d = 0;
+      one := d = 1;
+      if d < WINDOW then
+        if effective.presence[check.header.seq % WINDOW] then
+          class := CLASS_DUPLICATE;
+        else
+          class := CLASS_STORE;
         end;
+      elsif d >= LATE_FROM then
+        class := CLASS_LATE;
+      else
+        class := CLASS_PARK;
       end;
     end;
-  end;
-  if picked then
-    pick_seq := pick_expected(pick_source);
-  end;
-
-  -- TIMEOUT DIRTY
-  read_dirty := scan_read.valid
-                & ((update.valid & update.source = scan_read.source)
-                   | (store_source_valid & store_source = scan_read.source));
-
-  -- TIMEOUT OFFER
-  skip := false;
-  if scan_offer.valid then
-    skip := !scan_offer.abandoned & !picked
-            & !(update.valid & update.source = scan_offer.source)
-            & !(store_source_valid & store_source = scan_offer.source);
+    stall := class = CLASS_PARK & !check.from_park & park_full();
+    held_snapshot := check.snapshot;
+    after_edge(check.header.source, held_snapshot);
+    idle := (forall q: Position do !effective.presence[q] end)
+            & !(exists i: ParkIndex do park[i].valid & park[i].header.source = check.header.source end);
   end;
 
-  -- TIMEOUT READ
-  new_read.valid := false;
-  new_read.abandoned := false;
-  undefine new_read.source;
-  undefine new_read.target;
-  if state[scan_pointer].expired & blocked(scan_pointer) then
-    found := false;
-    best := 0;
-    for k := 1 to WINDOW - 1 do
-      if !found & state[scan_pointer].present[(state[scan_pointer].expected + k) % WINDOW] then
-        found := true;
-        best := k;
-      end;
+  -- HEADER FLOW
+  advance_check := !stall | candidate.valid;
+  take := candidate.valid;
+  if take then
+    take_index := candidate.index;
+  end;
+  pop := advance_check & !candidate.valid & !held.valid & (header_count > 0 | input.valid);
+  next_valid := true;
+  if candidate.valid then
+    next_header := park[candidate.index].header;
+  elsif held.valid then
+    next_header := held.header;
+  elsif header_count > 0 then
+    next_header := headers[0];
+  elsif input.valid then
+    next_header.source := input.cell.source;
+    next_header.seq := input.cell.seq;
+  else
+    next_valid := false;
+  end;
+
+  -- SLOT ALLOCATION
+  -- The read waits when its bank is the only one with a free slot.
+  read_request := stage_count > 0;
+  read_stall := false;
+  write_bank := prefer_bank;
+  if read_request then
+    read_bank := bank_of(stage[0].slot);
+    if prefetch[1 - read_bank].valid then
+      write_bank := 1 - read_bank;
+    else
+      write_bank := read_bank;
+      read_stall := input.valid;
     end;
-    if !found then
-      best := LATE_FROM - 1;
-      for i: ParkIndex do
-        if park[i].valid & park[i].header.source = scan_pointer then
-          d := offset(park[i].header.seq, state[scan_pointer].expected);
-          if d < best then
-            best := d;
-            found := true;
-          end;
-        end;
-      end;
+  elsif !prefetch[prefer_bank].valid then
+    write_bank := 1 - prefer_bank;
+  end;
+  if input.valid then
+    if !prefetch[write_bank].valid then
+      error "cell granted with no free slot";
     end;
-    if found then
-      new_read.valid := true;
-      new_read.source := scan_pointer;
-      new_read.target := (state[scan_pointer].expected + best) % SEQ_SPACE;
-      new_read.abandoned := (update.valid & update.source = scan_pointer)
-                            | (store_source_valid & store_source = scan_pointer);
+    if header_count = 0 & !candidate.valid & !held.valid then
+      next_header.slot := prefetch[write_bank].slot;
+    end;
+  end;
+  if next_valid then
+    read_state(next_header.source, next_snapshot);
+    after_edge(next_header.source, next_snapshot);
+  end;
+
+  -- SLOT STAGE AND PICK
+  consume := stage_count > 0 & !read_stall;
+  kept := stage_count - (consume ? 1 : 0);
+  slot_room := kept + (pick_valid ? 1 : 0) <= 1;
+  priority := scan_offer.valid & scan_offer.waited;
+  picked := false;
+  if egress_credits > 0 & slot_room & !priority & any_request() then
+    if !request(choice) then
+      return;
+    end;
+    picked := true;
+    pick_source := choice;
+  elsif choice != 0 then
+    return;
+  end;
+  if pick_valid then
+    if !update.valid | update.skip then
+      error "pick register without a release in U";
+    end;
+    pick_seq := state[update.source].expected;
+    if written.valid & written.header.source = update.source & written.header.seq = pick_seq then
+      pick_slot := written.header.slot;
+    else
+      pick_slot := row[pick_seq % WINDOW];
     end;
   end;
 
-  -- BUFFER READ
-  -- The read waits when the cell in the input register writes the same bank.
-  read := false;
-  if stage_count > 0 then
-    read_header := stage[0];
-    read := !(input.valid & bank_of(input.header.slot) = bank_of(read_header.slot));
+  -- TIMEOUT OFFER AND READ
+  offer_abandon := scan_offer.valid & touched(scan_offer.source);
+  offer_taken := priority & !offer_abandon;
+  offer_leaves := offer_taken | offer_abandon;
+  new_offer := scan_read.valid & !touched(scan_read.source);
+  new_count := skip_count(scan_pointer);
+  new_read := state[scan_pointer].expired & blocked(scan_pointer) & new_count != 0
+              & !touched(scan_pointer);
+  if new_read then
+    read_expected := state[scan_pointer].expected;
   end;
 
-  -- EDGE: OUTPUT REGISTER AND EGRESS CREDITS
+  -- EDGE: BUFFER READ AND OUTPUT REGISTER
   output := false;
-  if read then
-    if isundefined(payload[read_header.slot].source) then
+  if consume then
+    if isundefined(payload[stage[0].slot].source) then
       error "buffer read of a slot that holds no cell";
     end;
-    if payload[read_header.slot].source != read_header.source | payload[read_header.slot].seq != read_header.seq then
+    if payload[stage[0].slot].source != stage[0].source | payload[stage[0].slot].seq != stage[0].seq then
       error "released payload is not the cell sent with that seq";
     end;
-    if last_valid[read_header.source] then
-      d := offset(read_header.seq, last_seq[read_header.source]);
+    if last_valid[stage[0].source] then
+      d := offset(stage[0].seq, last_seq[stage[0].source]);
       if d = 0 | d >= LATE_FROM then
         error "release out of sequence";
       end;
     end;
-    last_valid[read_header.source] := true;
-    last_seq[read_header.source] := read_header.seq;
+    last_valid[stage[0].source] := true;
+    last_seq[stage[0].source] := stage[0].seq;
     output := true;
-    free_slot(read_header.slot);
   end;
   if credit_in then
     egress_credits := egress_credits + 1;
@@ -641,22 +789,67 @@ begin
     egress_credits := egress_credits - 1;
   end;
 
+  -- EDGE: FREE SLOTS
+  -- Refills search the bitmap as it was before this edge's frees.
+  issue := slice_can_credit();
+  dropped := result.valid & (result.class = CLASS_DUPLICATE | result.class = CLASS_LATE);
+  if dropped then
+    drop_slot := result.header.slot;
+  end;
+  if input.valid then
+    if !isundefined(payload[prefetch[write_bank].slot].source) then
+      error "payload written into a slot that holds a cell";
+    end;
+    payload[prefetch[write_bank].slot].source := input.cell.source;
+    payload[prefetch[write_bank].slot].seq := input.cell.seq;
+    if header_count = HEADER_ROOM then
+      error "header queue overrun";
+    end;
+    headers[header_count].source := input.cell.source;
+    headers[header_count].seq := input.cell.seq;
+    headers[header_count].slot := prefetch[write_bank].slot;
+    header_count := header_count + 1;
+    prefetch[write_bank].valid := false;
+    undefine prefetch[write_bank].slot;
+    prefer_bank := 1 - write_bank;
+  end;
+  for b: BankId do
+    if !prefetch[b].valid then
+      found := false;
+      for i: SlotId do
+        if !found & bank_of(i) = b & free[i] then
+          found := true;
+          free[i] := false;
+          prefetch[b].valid := true;
+          prefetch[b].slot := i;
+        end;
+      end;
+    end;
+  end;
+  if read_done.valid then
+    free_slot(read_done.slot);
+  end;
+  if dropped then
+    free_slot(drop_slot);
+  end;
+  read_done.valid := consume;
+  undefine read_done.slot;
+  if consume then
+    read_done.slot := stage[0].slot;
+  end;
+
   -- EDGE: SLOT STAGE
   next_stage_count := 0;
   for k: StageIndex do
-    if k < stage_count & !(read & k = 0) then
+    if k < stage_count & !(consume & k = 0) then
       next_stage[next_stage_count] := stage[k];
       next_stage_count := next_stage_count + 1;
     end;
   end;
-  if pick.valid then
-    next_stage[next_stage_count].source := pick.cell.source;
-    next_stage[next_stage_count].seq := pick.cell.seq;
-    if forward.valid & forward.header.source = pick.cell.source & forward.header.seq = pick.cell.seq then
-      next_stage[next_stage_count].slot := forward.header.slot;
-    else
-      next_stage[next_stage_count].slot := row[pick.cell.seq % WINDOW];
-    end;
+  if pick_valid then
+    next_stage[next_stage_count].source := update.source;
+    next_stage[next_stage_count].seq := pick_seq;
+    next_stage[next_stage_count].slot := pick_slot;
     next_stage_count := next_stage_count + 1;
   end;
   if next_stage_count > SLOT_STAGE then
@@ -669,202 +862,224 @@ begin
     end;
   end;
   stage_count := next_stage_count;
-  read_bank_known := stage_count > 0;
-  if read_bank_known then
-    read_bank_next := bank_of(stage[0].slot);
-  end;
 
-  -- EDGE: PICK REGISTER, INDEX READ AND INDEX WRITE
+  -- EDGE: INDEX READ AND WRITE
+  -- The macro returns the row as it was before a write on the same edge.
   undefine row;
-  forward.valid := false;
-  undefine forward.header;
   if picked then
     for q: Position do
       if !isundefined(index[pick_source][q]) then
         row[q] := index[pick_source][q];
       end;
     end;
-    if check.valid then
-      forward := check;
-    end;
   end;
-  if check.valid then
-    index[check.header.source][check.header.seq % WINDOW] := check.header.slot;
-  end;
-  pick.valid := picked;
-  undefine pick.cell;
-  if picked then
-    pick.cell.source := pick_source;
-    pick.cell.seq := pick_seq;
+  written.valid := false;
+  undefine written.header;
+  if result_stored(result.header.source) then
+    index[result.header.source][result.header.seq % WINDOW] := result.header.slot;
+    written.valid := true;
+    written.header := result.header;
   end;
 
-  -- EDGE: STATE ARRAY FROM U
-  if update.valid then
-    if !(offset(update.expected, state[update.source].expected) >= 1
-         & offset(update.expected, state[update.source].expected) < LATE_FROM) then
-      error "expected moves backward";
+  -- EDGE: PARKING STORE
+  -- The flags come from the advance register, one edge after the update applied.
+  next_candidate := false;
+  for i: ParkIndex do
+    if !next_candidate & park[i].valid & park[i].flag & !park[i].busy then
+      next_candidate := true;
+      candidate_index := i;
     end;
-    if !update.release then
+  end;
+  found := false;
+  for i: ParkIndex do
+    if !found & !park[i].valid then
+      found := true;
+      free_index := i;
+    end;
+  end;
+  for i: ParkIndex do
+    if class = CLASS_PARK & !check.from_park & !stall & free_index = i then
+      park[i].valid := true;
+      park[i].busy := false;
+      park[i].flag := false;
+      park[i].header := check.header;
+    elsif check.valid & check.from_park & class != CLASS_PARK & check.park_index = i then
+      park[i].valid := false;
+      park[i].busy := false;
+      park[i].flag := false;
+      undefine park[i].header;
+    elsif take & take_index = i then
+      park[i].busy := true;
+      park[i].flag := false;
+    elsif park[i].valid then
+      if check.valid & check.from_park & class = CLASS_PARK & check.park_index = i then
+        park[i].busy := false;
+      end;
+      if advance.valid & park[i].header.source = advance.source then
+        d := offset(park[i].header.seq, advance.expected);
+        if d < WINDOW | d >= LATE_FROM then
+          park[i].flag := true;
+        end;
+      end;
+    end;
+  end;
+  undefine candidate.index;
+  candidate.valid := next_candidate & !take;
+  if candidate.valid then
+    candidate.index := candidate_index;
+  end;
+
+  -- EDGE: STATE ARRAY FROM U AND THE RESULT REGISTER
+  advance.valid := false;
+  undefine advance.source;
+  undefine advance.expected;
+  if update.valid & !(update.skip & cancel) then
+    if !state[update.source].synchronized then
+      error "update of an unsynchronized source";
+    end;
+    if update.skip then
+      new_expected := update.target;
+      d := offset(new_expected, state[update.source].expected);
+      if d = 0 | d >= LATE_FROM then
+        error "expected moves backward";
+      end;
       for i: ParkIndex do
-        if park[i].valid & park[i].header.source = update.source then
-          if offset(park[i].header.seq, state[update.source].expected) < offset(update.expected, state[update.source].expected) then
-            error "skip passes a parked cell";
-          end;
+        if park[i].valid & park[i].header.source = update.source
+           & offset(park[i].header.seq, state[update.source].expected) < d then
+          error "skip passes a parked cell";
         end;
       end;
       for k := 0 to WINDOW - 1 do
-        if k < offset(update.expected, state[update.source].expected)
-           & state[update.source].present[(state[update.source].expected + k) % WINDOW] then
+        if k < d & state[update.source].presence[(state[update.source].expected + k) % WINDOW] then
           error "skip passes a stored cell";
         end;
       end;
-    end;
-    state[update.source].expected := update.expected;
-    if update.release then
-      state[update.source].present[update.clear_position] := false;
-    end;
-    state[update.source].expired := false;
-    for i: ParkIndex do
-      if park[i].valid & park[i].header.source = update.source then
-        d := offset(park[i].header.seq, update.expected);
-        if d < WINDOW | d >= LATE_FROM then
-          park[i].checkable := true;
-        end;
-      end;
-    end;
-  end;
-
-  -- EDGE: CHECK REGISTER
-  -- Set after U's clear, so a set and a clear of one bit leave it set.
-  check.valid := false;
-  undefine check.header;
-  if check_valid then
-    if check_from_park then
-      park[check_park_index].valid := false;
-      park[check_park_index].checkable := false;
-      undefine park[check_park_index].header;
     else
-      for k: HeaderIndex do
-        if k + 1 < header_count then
-          headers[k] := headers[k + 1];
-        end;
-      end;
-      header_count := header_count - 1;
-      undefine headers[header_count];
+      new_expected := (state[update.source].expected + 1) % SEQ_SPACE;
+      state[update.source].presence[state[update.source].expected % WINDOW] := false;
+      undefine index[update.source][state[update.source].expected % WINDOW];
     end;
-    switch class
-    case CLASS_FIRST:
-      state[check_header.source].synchronized := true;
-      state[check_header.source].expected := check_header.seq;
-      state[check_header.source].present[check_header.seq % WINDOW] := true;
-      check.valid := true;
-      check.header := check_header;
-    case CLASS_STORE:
-      state[check_header.source].present[check_header.seq % WINDOW] := true;
-      check.valid := true;
-      check.header := check_header;
-    case CLASS_DUPLICATE, CLASS_LATE:
-      free_slot(check_header.slot);
-    case CLASS_PARK:
-      found := false;
-      for i: ParkIndex do
-        if !found & !park[i].valid then
-          park[i].valid := true;
-          park[i].checkable := false;
-          park[i].header := check_header;
-          found := true;
-        end;
-      end;
+    state[update.source].expected := new_expected;
+    state[update.source].expired := false;
+    advance.valid := true;
+    advance.source := update.source;
+    advance.expected := new_expected;
+  end;
+  if result_stored(result.header.source) then
+    if state[result.header.source].presence[result.header.seq % WINDOW] then
+      error "presence set on an occupied position";
     end;
-    if store_source_valid & !had_cells then
-      state[store_source].expired := false;
+    state[result.header.source].presence[result.header.seq % WINDOW] := true;
+    if result.class = CLASS_FIRST then
+      state[result.header.source].synchronized := true;
+      state[result.header.source].expected := result.header.seq;
     end;
+  end;
+  if result.valid & result.restart then
+    state[result.header.source].expired := false;
   end;
 
-  -- EDGE: U
-  update.valid := false;
-  update.release := false;
-  undefine update.source;
-  undefine update.expected;
-  undefine update.clear_position;
-  if picked then
-    update.valid := true;
-    update.release := true;
-    update.source := pick_source;
-    update.expected := (pick_seq + 1) % SEQ_SPACE;
-    update.clear_position := pick_seq % WINDOW;
-  elsif skip then
-    update.valid := true;
-    update.source := scan_offer.source;
-    update.expected := scan_offer.target;
+  -- EDGE: RESULT REGISTER
+  undefine result.header;
+  result.valid := check.valid & !stall;
+  result.class := result.valid ? class : CLASS_NONE;
+  result.from_park := result.valid & check.from_park;
+  result.restart := (class = CLASS_FIRST | class = CLASS_STORE | (class = CLASS_PARK & !stall)) & idle;
+  result.ready_first := class = CLASS_FIRST | (class = CLASS_STORE & zero);
+  result.ready_second := class = CLASS_STORE & one;
+  if result.valid then
+    result.header := check.header;
   end;
+
+  -- EDGE: CHECK REGISTER, HELD HEADER AND HEADER QUEUE
+  if stall & take then
+    held.valid := true;
+    held.header := check.header;
+  elsif advance_check & !take & held.valid then
+    held.valid := false;
+    undefine held.header;
+  end;
+  if pop then
+    for k: HeaderIndex do
+      if k + 1 < header_count then
+        headers[k] := headers[k + 1];
+      end;
+    end;
+    header_count := header_count - 1;
+    undefine headers[header_count];
+  end;
+  if advance_check then
+    check.valid := next_valid;
+    check.from_park := take;
+    undefine check.park_index;
+    undefine check.header;
+    undefine check.snapshot;
+    if next_valid then
+      if take then
+        check.park_index := take_index;
+      end;
+      check.header := next_header;
+      check.snapshot := next_snapshot;
+    end;
+  else
+    check.snapshot := held_snapshot;
+  end;
+
+  -- EDGE: U AND THE PICK REGISTER
+  update.valid := picked | offer_taken;
+  update.skip := offer_taken;
+  undefine update.source;
+  undefine update.target;
+  if picked then
+    update.source := pick_source;
+  elsif offer_taken then
+    update.source := scan_offer.source;
+    update.target := (scan_offer.expected + scan_offer.count) % SEQ_SPACE;
+  end;
+  pick_valid := picked;
 
   -- EDGE: TIMEOUT SCAN
+  -- An offer waits one cycle, then takes U while the pick is held off.
   if expire then
     state[s].expired := true;
   end;
-  scan_offer := scan_read;
-  if read_dirty then
-    scan_offer.abandoned := true;
+  if !scan_offer.valid | offer_leaves then
+    scan_offer.valid := new_offer;
+    scan_offer.waited := false;
+    undefine scan_offer.source;
+    undefine scan_offer.expected;
+    undefine scan_offer.count;
+    if new_offer then
+      scan_offer.source := scan_read.source;
+      scan_offer.expected := scan_read.expected;
+      scan_offer.count := scan_read.count;
+    end;
+  else
+    scan_offer.waited := true;
   end;
-  scan_read := new_read;
+  scan_read.valid := new_read;
+  undefine scan_read.source;
+  undefine scan_read.expected;
+  undefine scan_read.count;
+  if new_read then
+    scan_read.source := scan_pointer;
+    scan_read.expected := read_expected;
+    scan_read.count := new_count;
+  end;
   scan_pointer := (scan_pointer + 1) % SOURCES;
 
-  -- EDGE: INPUT REGISTER, PAYLOAD WRITE AND HEADER QUEUE
-  if input.valid then
-    if !isundefined(payload[input.header.slot].source) then
-      error "payload written into a slot that holds a cell";
-    end;
-    payload[input.header.slot].source := input.header.source;
-    payload[input.header.slot].seq := input.header.seq;
-    if header_count = HEADER_QUEUE then
-      error "header queue overrun";
-    end;
-    headers[header_count] := input.header;
-    header_count := header_count + 1;
-    input.valid := false;
-    undefine input.header;
-  end;
+  -- EDGE: INPUT REGISTER AND CREDITS TO THE TOP
+  input.valid := arrive | copy;
+  undefine input.cell;
   if arrive | copy then
-    -- slot from the bank that the next buffer read does not use
-    if read_bank_known & prefetch[1 - read_bank_next].valid then
-      write_bank := 1 - read_bank_next;
-    elsif prefetch[0].valid then
-      write_bank := 0;
-    elsif prefetch[1].valid then
-      write_bank := 1;
-    else
-      error "cell granted with no free slot";
-    end;
-    input.valid := true;
-    input.header.source := s;
-    input.header.seq := arrive_seq;
-    input.header.slot := prefetch[write_bank].header.slot;
-    prefetch[write_bank].valid := false;
-    undefine prefetch[write_bank].header;
+    input.cell.source := s;
+    input.cell.seq := arrive_seq;
     top_credits := top_credits - 1;
     if copy then
       copies_left := copies_left - 1;
     end;
   end;
-
-  -- EDGE: FREE SLOT PREFETCH
-  for b: BankId do
-    if !prefetch[b].valid then
-      found := false;
-      for i: SlotId do
-        if !found & bank_of(i) = b & free[i] then
-          found := true;
-          free[i] := false;
-          prefetch[b].valid := true;
-          prefetch[b].header.slot := i;
-        end;
-      end;
-    end;
-  end;
-
-  -- EDGE: CREDITS TO THE TOP
-  if slice_can_credit() then
+  if issue then
     top_credits := top_credits + 1;
   end;
 
@@ -888,53 +1103,61 @@ end;
 
 -- PROPERTIES
 
-function stored_slot(i: SlotId): boolean;
-begin
-  return exists s: SourceId do exists q: Position do
-    state[s].present[q] & index[s][q] = i
-  end end;
-end;
-
--- Every slot that holds a cell has an owner: the input register, a queued or
--- parked header, a present window position, or a release in flight.
+-- Every slot that holds a cell has an owner.
 invariant "slot ownership"
   forall i: SlotId do
     !isundefined(payload[i].source) ->
-      (input.valid & input.header.slot = i)
-      | (exists k: HeaderIndex do k < header_count & headers[k].slot = i end)
-      | (exists j: ParkIndex do park[j].valid & park[j].header.slot = i end)
+      (exists k: HeaderIndex do k < header_count & headers[k].slot = i end)
+      | (held.valid & held.header.slot = i)
       | (check.valid & check.header.slot = i)
-      | (state[payload[i].source].present[payload[i].seq % WINDOW]
+      | (result.valid & result.header.slot = i)
+      | (exists j: ParkIndex do park[j].valid & park[j].header.slot = i end)
+      | (state[payload[i].source].presence[payload[i].seq % WINDOW]
          & !isundefined(index[payload[i].source][payload[i].seq % WINDOW])
          & index[payload[i].source][payload[i].seq % WINDOW] = i)
-      | (pick.valid & pick.cell.source = payload[i].source & pick.cell.seq = payload[i].seq)
       | (exists k: StageIndex do k < stage_count & stage[k].slot = i end)
+      | (read_done.valid & read_done.slot = i)
   end;
 
 invariant "a free slot holds no cell"
   forall i: SlotId do free[i] -> isundefined(payload[i].source) end;
 
 invariant "a prefetched slot holds no cell"
-  forall b: BankId do prefetch[b].valid -> isundefined(payload[prefetch[b].header.slot].source) end;
+  forall b: BankId do prefetch[b].valid -> !free[prefetch[b].slot] & isundefined(payload[prefetch[b].slot].source) end;
 
 invariant "window holds the cell of its position"
   forall s: SourceId do forall q: Position do
-    (state[s].present[q] & !(check.valid & check.header.source = s & check.header.seq % WINDOW = q))
-      -> !isundefined(payload[index[s][q]].source)
+    state[s].presence[q]
+      -> !isundefined(index[s][q])
+         & !isundefined(payload[index[s][q]].source)
          & payload[index[s][q]].source = s
          & payload[index[s][q]].seq % WINDOW = q
   end end;
 
+-- The check starts from the state that the array holds in its cycle.
+invariant "check snapshot equals the state array"
+  check.valid ->
+    (check.snapshot.synchronized = state[check.header.source].synchronized
+     & (check.snapshot.synchronized -> check.snapshot.expected = state[check.header.source].expected)
+     & forall q: Position do check.snapshot.presence[q] = state[check.header.source].presence[q] end);
+
+invariant "parking candidate is checkable"
+  candidate.valid -> park[candidate.index].valid & park[candidate.index].flag & !park[candidate.index].busy;
+
 -- The block holds a cell only while some part of it can still move.
 invariant "no deadlock"
-  (header_count = 0 & park_count() = 0 & !input.valid
-   & forall s: SourceId do forall q: Position do !state[s].present[q] end end)
-  | input.valid | check.valid | update.valid | pick.valid | stage_count > 0 | output
-  | scan_read.valid | scan_offer.valid
-  | exists i: ParkIndex do park[i].valid & park[i].checkable end
-  | (header_count > 0 & !(classify(headers[0]) = CLASS_PARK & park_count() = PARK_SIZE))
+  (header_count = 0 & !held.valid & !check.valid & !input.valid
+   & (forall i: ParkIndex do !park[i].valid end)
+   & forall s: SourceId do forall q: Position do !state[s].presence[q] end end)
+  | input.valid | result.valid | update.valid | pick_valid | stage_count > 0 | read_done.valid | output
+  | advance.valid | candidate.valid | scan_read.valid | scan_offer.valid
+  | (exists i: ParkIndex do park[i].valid & park[i].flag & !park[i].busy end)
+  | (!check.valid & (held.valid | header_count > 0))
+  | (check.valid & !(!check.from_park & park_full() & state[check.header.source].synchronized
+                     & offset(check.header.seq, state[check.header.source].expected) >= WINDOW
+                     & offset(check.header.seq, state[check.header.source].expected) < LATE_FROM))
   | exists s: SourceId do
-      releasable(s)
-      | blocked(s) & (state[s].expired | ticks_run())
+      request(s)
+      | blocked(s) & skip_count(s) != 0 & (state[s].expired | ticks_run())
       | top_credits > 0 & exists k: FlightIndex do senders[s].in_flight[k] end
     end;
