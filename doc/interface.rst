@@ -171,10 +171,19 @@ A second copy of a cell that is checked in the pick cycle or earlier is a duplic
 The copy is dropped either way, so near a release a checker at the top ports must accept either counter.
 Two parked copies of one sequence number are both kept until they are checked again, and the second is then dropped.
 
-Release is in order and one cell per cycle for the whole slice, round-robin over the sources whose ``expected`` cell is stored, and only while the slice holds an egress credit.
+Release is in order and one cell per cycle for the whole slice, and only while the slice holds an egress credit.
+The pick is a two-level round robin over the sources whose ``expected`` cell is stored.
+The sources form eight groups of eight (0 to 7, 8 to 15, and so on), the groups with a ready source take turns, and each group keeps its own turn among its members.
+A source that stays ready is therefore picked within 64 picks, but the shares are equal between groups, not between sources.
+For example, with source 0 alone in its group and sources 8 to 15 all ready, source 0 gets every second pick and each of the others one in sixteen.
+A source with a pending release can be picked again in the next cycle for its next cell.
 
 The parking store holds 8 headers for the whole slice.
 When a cell would be parked and the store is full, the slice stops checking new arrivals until an entry frees, and parked cells whose source has advanced are checked first.
+
+A parked cell is flagged for its recheck one edge after the update of its source applies, when its new ``d`` is below 8 or at least 2048.
+It enters the check two edges after the flag, so its outcome is registered four edges after the update, unless other flagged cells go first.
+The store offers one flagged cell every second cycle, and a new arrival can be checked in the cycle between two rechecks.
 Arrivals are never lost because of this, since the slice's input credits count the waiting headers.
 
 Plane skew is absorbed without loss when a cell arrives after at most 7 of its source's successors, or after at most 15 when the parking store is otherwise empty (7 in the window and 8 parked).
@@ -203,11 +212,13 @@ A late parked copy is never a target, and a skip of length 0 never happens.
 The number of skipped sequence numbers is added to the slice's skipped counter and the skip to its skip counter.
 The age restarts at the skip, so a second gap is waited for in full.
 
-A skip is decided on the source's state as read at its visit, and takes effect up to four cycles later.
-It is abandoned if, between the read and the edge on which it takes effect, the source is released or skipped, or a cell of it is stored or parked (a cell parked again included).
+A skip is decided on the source's state as read in its visit cycle, and it is written at the end of the fourth cycle after the visit, which is the latest point that a bound of four cycles allows.
+An arrival of the source checked in that fourth cycle is already checked against the skip's new ``expected``.
+The skip is abandoned if the source is released or skipped after the read and before that edge, or if a cell of the source is stored or parked after the read, up to and including that edge (a cell parked again included).
 A dropped cell and a stalled check do not abandon a skip.
-An abandoned skip is reconsidered on the source's next visit, so a skip never jumps over a cell that arrived meanwhile.
-A skip delays the slice's releases by at most one cycle.
+A skip that finds the previous one still waiting is dropped.
+An abandoned or dropped skip is reconsidered on the source's next visit, so a skip never jumps over a cell that arrived meanwhile.
+The slice picks no cell in the third cycle after the visit of a skip that is still waiting then, whether the skip takes effect or is abandoned, so a skip delays the slice's releases by at most one cycle.
 
 Order where events meet
 ~~~~~~~~~~~~~~~~~~~~~~~

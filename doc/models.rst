@@ -53,52 +53,95 @@ At this size the liveness proof ran for more than five minutes without finishing
 Pipeline model
 --------------
 
-``model/rseq_pipeline.m`` is the slice, one rule firing per clock cycle, with the registers and tables of the pipeline specification: the input register with its slot from the prefetched free slot of each bank, the free bitmap, the payload buffer in two banks, the header queue, the parking store with its checkable flags, the state array (``expected``, synchronized, presence bits, an expired flag in place of the wait tick), the check register and its index write one edge later, the update register U, the pick register with the index row read on the pick edge, the forwarding register, the two-entry slot stage, egress credits, the output register and the three-stage timeout scan with its abandon rules.
-It has exactly the stalls and bypasses that the pipeline specification lists and no others.
-The inputs of each cycle are chosen freely: which in-flight cell the planes deliver or lose, whether the source sends a new cell, whether an egress credit returns, and whether a blocked source's age passes the timeout in a cycle in which the tick counter runs.
+``model/rseq_pipeline.m`` is the slice as restructured for timing, one rule firing per clock cycle, with the registers and tables of the slice pipeline note:
+
+* the input register, whose slot comes from the prefetched slot of the bank that the buffer read does not use, the preferred bank that alternates between cells, the free bitmap (refills search it as it stood before the edge's frees) and the payload buffer in two banks,
+* the header queue with its head register, which takes a header straight from the input register when the queue is empty, and the holding register of a header displaced by a parked one,
+* the check register with the snapshot of its source's state read a cycle ahead, brought forward by the writes of every stall cycle,
+* the result register, which writes the presence set, the first-cell load and the wait restart into the state array one edge after the check, and the window index on the same edge,
+* the state array (``expected``, synchronized, presence bits, an expired flag in place of the wait tick),
+* U, holding only its source for a release, with the released sequence number read back from the array,
+* the advance register, which flags parked entries one edge after their source's update applies, and the parking store with its busy and checkable flags and its registered candidate,
+* the pick with the bypasses of U and the result register, the index row read on the pick edge, the forward of the index write of that edge, the two-entry slot stage, the read-done register that frees the slot, egress credits and the output register,
+* the timeout scan with its read, target and offer stages, the skip's wait cycle, its hold-off of the pick and its cancel by the result register.
+
+It has the stalls and bypasses of the pipeline note and no others.
+The inputs of each cycle are chosen freely: which in-flight cell the planes deliver or lose, whether the source sends a new cell, whether an egress credit returns, whether a blocked source's age passes the timeout in a cycle in which the tick counter runs, and which requesting source the pick takes.
 The planes can reorder a source's cells by up to two positions.
 
-The model has one source, a sequence space of 16, a window of 2, one parking entry, a header queue of 2, two banks of two slots, two egress credits and no copies.
-It checks the same classes of property as the protocol model: every slot that holds a cell has an owner, free and prefetched slots hold none, and a read slot holds the cell picked (ownership and data), releases strictly in sequence with ``expected`` moving forward only and no skip past a stored or parked cell (order), no overrun of the header queue or slot stage and no grant without a slot, and no state in which the slice holds a cell while nothing in it can move (deadlock).
+=====================  =====  ======
+Size                   Model  Design
+=====================  =====  ======
+sources                1      64
+sequence space         16     4096
+window                 2      8
+parking store          1      8
+input credits          3      16
+buffer slots           4      512
+egress credits         2      7
+copies of a cell       0      any
+=====================  =====  ======
 
-To show that the model catches the second-review cases, we removed the corresponding rule from a copy of the model once for each and ran it.
+Three input credits are the fewest with which a header is in the input register, another in the check register and a third in the result register, so that the check meets both of its pending writes.
+With four slots, a release and a store of the next window round of one position can meet.
+
+The model differs from the RTL in three places, none of which changes an order of events:
+
+* The ready bits are computed from the state array instead of being registered from its next state. The RTL asserts that they are equal.
+* Credits to the top reach the top on the edge that issues them, one cycle before the design's ``xbar_credit`` register lets them, and an egress credit is usable from the cycle after it is returned.
+* A window index entry is undefined once its cell is released, to avoid counting stale entries as states. The row of a release is read on the pick edge, one edge earlier.
+
+It checks:
+
+* ownership: every slot that holds a cell has an owner (a queued, held, checked or parked header, the result register, a present window position with its index entry, the slot stage or the read-done register), free and prefetched slots hold none, and no presence bit is set twice,
+* data: the buffer read returns the cell sent with the released source and sequence number, and every present window position holds the cell of its offset,
+* order: releases strictly in sequence, ``expected`` moving forward only, no skip past a stored or parked cell, and no update of an unsynchronized source,
+* the restructuring: the check's snapshot equals the state array in the check cycle, the registered parking candidate is still checkable, and the pick register always has a release in U,
+* no overrun of the header queue or slot stage and no cell granted without a slot,
+* deadlock: the slice never holds a cell while nothing in it can move.
+
+To show that the model catches the review cases and the hazards of the restructuring, we took one rule out of a copy of the model at a time and ran it.
 Rumur runs four threads, so a trace is short but not always the shortest.
 
-================================  ==============================================================  ==============================================
-Case                              Rule removed                                                    Result
-================================  ==============================================================  ==============================================
-1, full parking store             ticks also run when no source is releasable                     ``no deadlock`` fails, 10 cycles
-3, reuse of a window position     index read on the pick edge and write one edge after the check  wrong payload released, 9 cycles
-3, reuse of a window position     presence set wins over U's clear                                ``slot ownership`` fails, 9 cycles
-4, pick twice                     U bypass to the pick                                            ``expected moves backward``, 7 cycles
-R3, update late to the check      U bypass to the check                                           index entry read before written, 15 cycles
-================================  ==============================================================  ==============================================
+================================  ==================================================  =================================================  ======
+Case                              Rule removed                                        Result                                             Cycles
+================================  ==================================================  =================================================  ======
+S1, full parking store            ticks also run when no source requests              ``no deadlock`` fails                              11
+S3, reuse of a window position    forward of the index write of the pick edge         read of an undefined index row entry               9
+S4, pick twice                    U bypass to the pick                                read of an undefined index row entry               9
+R3, update late to the check      U bypass to the check (result bypass kept)          wrong payload released                             20
+skip meets a store                cancel of a skip by the result register             wrong payload released                             17
+snapshot                          writes of the read cycle applied to the snapshot    ``check snapshot equals the state array`` fails    6
+parking candidate                 idle cycle after a take                             ``parking candidate is checkable`` fails           11
+================================  ==================================================  =================================================  ======
 
-Case 2 is shown by the protocol model only.
-In the pipeline model the deadlock invariant counts an expired blocked source as able to move, so removing the skip to a parked cell there leaves the invariant true, and we stopped that run.
-The protocol model finds case 1 in 24 rules, case 2 in 19 rules and the lost plane credits of R7 (credits owed for entries that drain while the link is down) in 10 rules.
-
-Removing only the full-sequence compare of the index forwarding found nothing (2,241,168 states), because the index write of a new-round cell comes two edges after the read of the cell it replaces.
-The compare is kept as a second guard.
+S2 is shown by the protocol model only.
+We did not repeat the removal of the skip to a parked cell in this version of the pipeline model, because its deadlock invariant counts an expired blocked source as able to move and the earlier version passed that copy.
 
 Results
 -------
 
+Both models were run with ``make model`` at commit 4d791d6, with the protocol model unchanged.
+
 =====================  ==========  ============  ====================  =========
 Model                  States      Rules fired   Time (4 threads)      Result
 =====================  ==========  ============  ====================  =========
-``rseq_protocol``      5,523,716   39,607,856    107 s                 no error
-``rseq_pipeline``      2,241,168   125,505,408   178 s                 no error
+``rseq_protocol``      5,523,716   39,607,856    74 s                  no error
+``rseq_pipeline``      1,583,077   88,652,312    113 s                 no error
 =====================  ==========  ============  ====================  =========
 
-The figures are from one ``make model`` run, which took 5 min 10 s in all with both compilations.
+The logs are ``build/model/rseq_protocol.log`` and ``build/model/rseq_pipeline.log``.
+The times leave out the compilation.
+The same pipeline model with two input credits gave 1,550,114 states in 98 s, so the third credit adds few states.
 
-The models found no fault in the specification as written, but its rules had to be made exact in five places, which are now settled as follows:
+The restructured pipeline showed no counterexample, so it gave no new directed case for the slice unit bench.
+The models found no fault in the specification as written, but its rules had to be made exact in six places, which are now settled as follows:
 
 * a source whose ``expected`` cell is parked is not blocked, because the protocol model skipped such a source a second time with a length of 0 (18 rules),
 * the skip target is the nearest cell that the slice holds for the source, stored or parked, and a late parked copy is never a target,
 * the slice's input credit is available while the top holds an unused credit or the slice could return one, where the design takes the credit as returned one cycle later (interface note, Timeout and skip), a difference that the untimed age flag of the models cannot see,
-* a skip is abandoned when U holds the source in any of the three scan cycles, or a store or park of the source is registered at any of the three edges after the read,
+* a skip is abandoned when U holds the source in the read, target, wait or last offer cycle, or a store or park of the source is registered at any edge from the read up to the one that takes the skip into U, and it is cancelled when the result register holds a store or park of its source in the cycle in which U holds it,
+* the pick is held off in the last offer cycle even when the skip is abandoned there, which the interface note now states as the one cycle that a skip can cost,
 * a source's cells in the block and its next cell must lie within 2047 of ``expected``, because a longer run of lost cells with nothing stored turns the next 2048 cells into late drops.
 
 Left out
@@ -109,7 +152,7 @@ Left out
 * the top's allocator and crossbar timing, replaced by a free choice of plane,
 * a cell transferred in the cycle before a link drop, which the design keeps and the protocol model loses with the input register,
 * ticks as numbers: the age is a flag that may be set in any cycle in which the tick counter runs, so the 7-bit wrap and TIMEOUT.TICKS are not modelled,
-* in the pipeline model, more than one source, copies of a cell and the core reset, all of which the protocol model has,
+* in the pipeline model, more than one source, copies of a cell and the core reset, all of which the protocol model has, so the two-level pick, the source compares of the bypasses and the round-robin fairness are not checked by a model,
 * range drops, which touch no state.
 
 Reference model
