@@ -120,3 +120,37 @@ Second review
      - major
      - A plane counts as silent only while other planes deliver cells; a removed plane rejoins on trial after the hold-off; the last plane of the mask is never removed.
      - ``test=plane_fail`` (idle period, silent plane under traffic, last plane kept)
+
+Slice restructuring for timing
+------------------------------
+
+The timing restructuring of the slice (run record "Slice: RTL restructuring of the check, update and pick to placement at 0.888 ns") changed the pipeline that the reviews worked through.
+The state array is now written only from U and the check's result register, one edge after the check, the check starts from a snapshot read a cycle ahead, and a skip takes U in a cycle in which the pick is held off.
+No new failing case was found, but three items rest on bypasses and access orders that moved, so we covered them again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Item
+     - What changed
+     - Why the fix still holds
+     - Covered by
+   * - R3
+     - The update reaches the check through the snapshot, which applies the writes of the read cycle, and through the bypass of U and the result register in the check cycle. A skip can meet a store of its source at the edge on which it enters U.
+     - The check applies both pending writes, and U drops a skip whose source the result register stored or parked on that edge.
+     - pipeline model at 4d791d6 (taking out the U bypass to the check, the snapshot's writes or the cancel each fails); unit bench ``skip_race``, ``parked_expected`` and ``skip_cancel``; ``test=timeout``
+   * - S3
+     - The index write of a checked cell now comes from the result register at E8, the same edge as the index read of a pick at E8.
+     - A new-round cell is registered at the earliest one edge after the pick and written one edge later, so the read comes first. The slot stage forwards the write of the pick edge on a full sequence compare.
+     - pipeline model at 4d791d6 (taking out the forward fails); unit bench ``position_reuse``; ``test=timeout``
+   * - S4
+     - U holds a one-hot select, and the released sequence number is read back from the array. The pick also takes ready cells from the result register.
+     - For U's source the pick uses the ready bit of the next position, with the result register's store at that position.
+     - pipeline model at 4d791d6 (taking out the U bypass to the pick fails); unit bench ``single_pick``; ``test=latency``, ``test=timeout``
+
+The pipeline model is the ``make model`` run at 4d791d6 given in the models note.
+The slice unit bench ran under Verilator 5.046 on the RTL of 8661fc6, and all 13 tests passed, including ``skip_cancel``, which sweeps the missing cell over 200 arrival cycles so that one of them lands its store on the edge that takes the skip.
+With the state array's cancel taken out of a scratch copy of the RTL, that test stops on the slice's own assertion that the index tag differs from the released sequence number.
+The top bench passed all its tests through ``make bench-slice`` on the same RTL (3,995 cells per 1,000 cycles, latency 12 cycles).
+Mutants and coverage were not run again on the restructured RTL.

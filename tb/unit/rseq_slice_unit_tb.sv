@@ -69,6 +69,7 @@ module rseq_slice_unit_tb;
   int          skips;
   int          skipped;
   int          park_full_cycles;
+  int          cancels;            // skips dropped by U for a store or park of their source
   int unsigned last_activity;
 
   // SEND QUEUE
@@ -181,6 +182,7 @@ module rseq_slice_unit_tb;
       skips += int'(stat_skip);
       skipped += stat_skip ? int'(stat_skip_count) : 0;
       park_full_cycles += int'(stat_park_full);
+      cancels += int'(dut.u_release.update_cancel);
     end
   end
 
@@ -203,6 +205,7 @@ module rseq_slice_unit_tb;
     skips = 0;
     skipped = 0;
     park_full_cycles = 0;
+    cancels = 0;
     egress_hold = 1'b0;
     credit_delay = 1;
     repeat (5) @(negedge clk);
@@ -447,6 +450,37 @@ module rseq_slice_unit_tb;
     end
   endtask
 
+  // The missing cell arrives one cycle later in each phase, so that in one phase its store lands
+  // on the edge that takes the skip into U. U must then drop the skip and release the cell.
+  task automatic test_skip_cancel();
+    int bad;
+    int cancel_phases;
+    int skip_phases;
+    bad = 0;
+    cancel_phases = 0;
+    skip_phases = 0;
+    for (int k = 0; k < 200; k++) begin
+      reset_slice(0, 1);
+      send(6, 0);
+      send(6, 2);
+      send(6, 1, 100 + k);
+      wait_idle(300);
+      if (releases + lates != 3 || skips != lates || skipped != skips || duplicates != 0
+          || (cancels != 0 && (releases != 3 || skips != 0))) begin
+        $display("ERROR skip_cancel k=%0d: released %0d late %0d skips %0d cancels %0d", k, releases, lates, skips, cancels);
+        bad++;
+      end
+      cancel_phases += (cancels != 0) ? 1 : 0;
+      skip_phases += (skips != 0) ? 1 : 0;
+    end
+    if (bad != 0 || cancel_phases == 0 || skip_phases == 0 || skip_phases == 200) begin
+      $display("ERROR skip_cancel: %0d failing phases, %0d with a cancel, %0d with a skip", bad, cancel_phases, skip_phases);
+      errors++;
+    end else begin
+      $display("PASS skip_cancel: 200 phases, %0d with a cancel, %0d with a skip", cancel_phases, skip_phases);
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -497,6 +531,9 @@ module rseq_slice_unit_tb;
     end
     if (test_name == "all" || test_name == "parked_expected") begin
       test_parked_expected();
+    end
+    if (test_name == "all" || test_name == "skip_cancel") begin
+      test_skip_cancel();
     end
     if (errors == 0) begin
       $display("UNIT PASS");
