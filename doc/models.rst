@@ -85,11 +85,11 @@ copies of a cell       0      any
 Three input credits are the fewest with which a header is in the input register, another in the check register and a third in the result register, so that the check meets both of its pending writes.
 With four slots, a release and a store of the next window round of one position can meet.
 
-The model differs from the RTL in three places, none of which changes an order of events:
+The model differs from the RTL in three places, none of which hides a behaviour of the RTL:
 
 * The ready bits are computed from the state array instead of being registered from its next state. The RTL asserts that they are equal.
-* Credits to the top reach the top on the edge that issues them, one cycle before the design's ``xbar_credit`` register lets them, and an egress credit is usable from the cycle after it is returned.
-* A window index entry is undefined once its cell is released, to avoid counting stale entries as states. The row of a release is read on the pick edge, one edge earlier.
+* Credits to the top reach the top on the edge that issues them, one cycle before the design's ``xbar_credit`` register lets them. Arrivals are a free choice, so this only adds arrival times.
+* A window index entry is undefined once its cell is released, to avoid counting stale entries as states. The row of a release is read on the pick edge, one edge earlier, and a read of an undefined entry is an error, which is stricter than the RTL's tag check.
 
 It checks:
 
@@ -116,7 +116,7 @@ parking candidate                 idle cycle after a take                       
 ================================  ==================================================  =================================================  ======
 
 S2 is shown by the protocol model only.
-We did not repeat the removal of the skip to a parked cell in this version of the pipeline model, because its deadlock invariant counts an expired blocked source as able to move and the earlier version passed that copy.
+We did not repeat the removal of the skip to a parked cell in this version of the pipeline model, because its deadlock invariant counts an expired blocked source as able to move, and the earlier version found nothing in that copy before we stopped it.
 
 Results
 -------
