@@ -537,6 +537,10 @@ end;
 -- whether an egress credit returns (credit_in), whether a blocked source's
 -- age passes the timeout in this cycle (expire) and which requesting source
 -- the round-robin pick selects (choice).
+--
+-- The sections before the first EDGE compute the cycle from the registers.
+-- The EDGE sections are ordered so that each reads only registers that no
+-- earlier one has written, because Murphi assigns at once.
 
 ruleset src: SourceId; act: 0..3*IN_FLIGHT; send: boolean; credit_in: boolean; expire: boolean; choice: SourceId do
 rule "clock edge"
