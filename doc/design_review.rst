@@ -149,7 +149,7 @@ No new failing case was found, but three items rest on bypasses and access order
      - For U's source the pick uses the ready bit of the next position, with the result register's store at that position.
      - pipeline model at 4d791d6 (taking out the U bypass to the pick fails); unit bench ``single_pick``; ``test=latency``, ``test=timeout``
 
-The pipeline model is the ``make model`` run at 4d791d6 given in the models note.
+The pipeline model is the ``make model`` run given in the models note, whose removed-rule copies were taken from 4d791d6.
 The slice unit bench ran under Verilator 5.046 on the RTL of 8661fc6, and all 13 tests passed, including ``skip_cancel``, which sweeps the missing cell over 200 arrival cycles so that one of them lands its store on the edge that takes the skip.
 With the state array's cancel taken out of a scratch copy of the RTL, that test stops on the slice's own assertion that the index tag differs from the released sequence number.
 The top bench passed all its tests through ``make bench-slice`` on the same RTL (3,995 cells per 1,000 cycles, latency 12 cycles).

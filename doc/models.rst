@@ -100,7 +100,7 @@ It checks:
 * no overrun of the header queue or slot stage and no cell granted without a slot,
 * deadlock: the slice never holds a cell while nothing in it can move.
 
-To show that the model catches the review cases and the hazards of the restructuring, we took one rule out of a copy of the model at a time and ran it.
+To show that the model catches the review cases and the hazards of the restructuring, we took one rule at a time out of a copy of the model at 4d791d6 and ran it.
 Rumur runs four threads, so a trace is short but not always the shortest.
 
 ================================  ==================================================  =================================================  ======
@@ -121,17 +121,18 @@ We did not repeat the removal of the skip to a parked cell in this version of th
 Results
 -------
 
-Both models were run with ``make model`` at commit 4d791d6, with the protocol model unchanged.
+Both models were run with ``make model`` at commit fbc0c39, with the protocol model unchanged.
 
 =====================  ==========  ============  ====================  =========
 Model                  States      Rules fired   Time (4 threads)      Result
 =====================  ==========  ============  ====================  =========
-``rseq_protocol``      5,523,716   39,607,856    74 s                  no error
-``rseq_pipeline``      1,583,077   88,652,312    113 s                 no error
+``rseq_protocol``      5,523,716   39,607,856    66 s                  no error
+``rseq_pipeline``      1,583,077   88,652,312    109 s                 no error
 =====================  ==========  ============  ====================  =========
 
 The logs are ``build/model/rseq_protocol.log`` and ``build/model/rseq_pipeline.log``.
-The times leave out the compilation.
+The run took 3 min 0 s in all with both compilations.
+The first run of this model, at 4d791d6, gave the same counts in 74 s and 113 s.
 The same pipeline model with two input credits gave 1,550,114 states in 98 s, so the third credit adds few states.
 
 The restructured pipeline showed no counterexample, so it gave no new directed case for the slice unit bench.
