@@ -180,11 +180,11 @@ A source with a pending release can be picked again in the next cycle for its ne
 
 The parking store holds 8 headers for the whole slice.
 When a cell would be parked and the store is full, the slice stops checking new arrivals until an entry frees, and parked cells whose source has advanced are checked first.
+Arrivals are never lost because of this, since the slice's input credits count the waiting headers.
 
 A parked cell is flagged for its recheck one edge after the update of its source applies, when its new ``d`` is below 8 or at least 2048.
 It enters the check two edges after the flag, so its outcome is registered four edges after the update, unless other flagged cells go first.
 The store offers one flagged cell every second cycle, and a new arrival can be checked in the cycle between two rechecks.
-Arrivals are never lost because of this, since the slice's input credits count the waiting headers.
 
 Plane skew is absorbed without loss when a cell arrives after at most 7 of its source's successors, or after at most 15 when the parking store is otherwise empty (7 in the window and 8 parked).
 A larger skew stalls the check, and the delayed cell is then lost to the timeout.
@@ -214,7 +214,7 @@ The age restarts at the skip, so a second gap is waited for in full.
 
 A skip is decided on the source's state as read in its visit cycle, and it is written at the end of the fourth cycle after the visit, which is the latest point that a bound of four cycles allows.
 An arrival of the source checked in that fourth cycle is already checked against the skip's new ``expected``.
-The skip is abandoned if the source is released or skipped after the read and before that edge, or if a cell of the source is stored or parked after the read, up to and including that edge (a cell parked again included).
+The skip is abandoned if an update of the source (a release or a skip) is written after the read and before the skip, or if the check stores or parks a cell of the source in any cycle from the one before the visit to the one before the skip is written (a cell parked again included).
 A dropped cell and a stalled check do not abandon a skip.
 A skip that finds the previous one still waiting is dropped.
 An abandoned or dropped skip is reconsidered on the source's next visit, so a skip never jumps over a cell that arrived meanwhile.

@@ -141,7 +141,7 @@ The models found no fault in the specification as written, but its rules had to 
 * a source whose ``expected`` cell is parked is not blocked, because the protocol model skipped such a source a second time with a length of 0 (18 rules),
 * the skip target is the nearest cell that the slice holds for the source, stored or parked, and a late parked copy is never a target,
 * the slice's input credit is available while the top holds an unused credit or the slice could return one, where the design takes the credit as returned one cycle later (interface note, Timeout and skip), a difference that the untimed age flag of the models cannot see,
-* a skip is abandoned when U holds the source in the read, target, wait or last offer cycle, or a store or park of the source is registered at any edge from the read up to the one that takes the skip into U, and it is cancelled when the result register holds a store or park of its source in the cycle in which U holds it,
+* a skip is abandoned when U, or the result register with a store or park, holds the source in the read, target, wait or last offer cycle, and it is cancelled when the result register holds a store or park of its source in the cycle in which U holds the skip,
 * the pick is held off in the last offer cycle even when the skip is abandoned there, which the interface note now states as the one cycle that a skip can cost,
 * a source's cells in the block and its next cell must lie within 2047 of ``expected``, because a longer run of lost cells with nothing stored turns the next 2048 cells into late drops.
 
