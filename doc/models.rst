@@ -145,7 +145,7 @@ The models found no fault in the specification as written, but its rules had to 
 * the pick is held off in the last offer cycle even when the skip is abandoned there, which the interface note now states as the one cycle that a skip can cost,
 * a source's cells in the block and its next cell must lie within 2047 of ``expected``, because a longer run of lost cells with nothing stored turns the next 2048 cells into late drops.
 
-With two sources and otherwise the sizes above, a copy of the model at ce2a27f explored 4.8 million states breadth first in 290 s with no error and about 830,000 states still queued, so it did not finish.
+With two sources and otherwise the sizes above, a copy of the model at fbc0c39 explored 4.8 million states breadth first in 290 s with no error and about 830,000 states still queued, so it did not finish.
 With two input credits and one egress credit as well, it reached 3.6 million states in the same time, again with no error and without finishing.
 We therefore keep one source in ``make model``, and the interactions between sources stay with the unit bench and the top bench.
 
