@@ -135,7 +135,8 @@ The run took 3 min 0 s in all with both compilations.
 The first run of this model, at 4d791d6, gave the same counts in 74 s and 113 s.
 The same pipeline model with two input credits gave 1,550,114 states in 98 s, so the third credit adds few states.
 
-The restructured pipeline showed no counterexample, so it gave no new directed case for the slice unit bench.
+The restructured pipeline showed no counterexample.
+The slice unit bench still gained ``skip_cancel``, because the model needs the cancel of a skip that meets a store on its take edge, and no earlier test was known to reach that edge.
 The models found no fault in the specification as written, but its rules had to be made exact in six places, which are now settled as follows:
 
 * a source whose ``expected`` cell is parked is not blocked, because the protocol model skipped such a source a second time with a length of 0 (18 rules),
