@@ -79,5 +79,5 @@ Not checked
 -----------
 
 * No ``repair_timing``, clock tree or routing was run, so the figures carry no clock skew and no routed parasitics.
-* The pipeline model (``model/``) still describes the previous cycle design: the check's writes at the check edge, the skip competing with the pick, and the flags set on the update edge. It must be brought to the new design and run again.
+* The pipeline model (``model/``) described the previous cycle design when these runs were made. It was brought to the new design afterwards and passes at one source (see Models of the resequencer, Pipeline model); two sources did not finish within five minutes, so the two-level pick and its fairness rest on the benches alone.
 * Mutants, coverage and the scan shift simulation were not run on the new RTL.

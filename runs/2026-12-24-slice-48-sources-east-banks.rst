@@ -1,0 +1,65 @@
+Slice at 48 sources, and the payload banks moved east
+=====================================================
+
+We set ``NUM_SOURCES`` to 48 after the timing restructuring, because the slice came out at 22,803 cells at 48 sources, 24,633 at 56 and 26,540 at 64, against the estimate of 21,000.
+We then took the slice to global route on two floorplans.
+Every run below is on the RTL of commit 8661fc6 with ``TRACKED_SOURCES`` at 48, and the figures are the flow's own (SS setup, FF hold, placement or global-route parasitics).
+
+Floorplans
+----------
+
+* West banks (the committed floorplan until now): the payload banks along the north edge from the west end, the index macros beside them, the pins clustered in the eastern third of the south edge. The western bank's cell buses reach the pins only through the 13 um band under the macros.
+* East banks: the payload banks in the eastern half above the pin cluster, so the cell buses run from the pins straight up the datapath columns, and the index macros at the west edge facing the sequencing logic, which has the whole western half. Both pass the project's floorplan check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+     - Global route
+     - After repair at global route
+   * - West banks, 8 threads (``make rseq_slice-grt``, commit 8cbfc68)
+     - -17.4
+     - -58.5
+     - no overflow, WNS -72.3 ps before repair
+     - ``repair_timing`` ended in a segmentation fault
+   * - East banks, 4 threads (commit 8cbfc68 with the floorplan of 483dd83)
+     - -35.6
+     - -250.1
+     - no overflow, WNS -92.7 ps before repair
+     - setup +5.7 ps after ``repair_timing``, then WNS -91.0 ps and hold -90.3 ps after hold repair and incremental routing
+
+Both floorplans meet the placement target of -44 ps.
+The earlier slice at 64 sources overflowed by 1,355 under the western payload bank and stopped in detailed route at the index macros' pins (see the record of the first route).
+At 48 sources the west-bank floorplan routes globally too, but its repair crashed, and its index macro pins still face the 4 um gap where the router found no access before.
+We keep the east banks, whose cell buses are short and whose index pins face open space.
+
+What the east-bank run showed
+-----------------------------
+
+The setup miss after global route is a clock miss, not a logic path:
+
+::
+
+   Clock clk
+     542.4 source latency u_buffer.g_bank[0].u_high.write_data[117]$_DFF_P_/CLK ^
+    -295.5 target latency park_write_header[17]$_DFFE_PP_/CLK ^
+   --------------
+     273.9 setup skew
+
+   clkbuf_leaf_7_u_in.input_clk/A        140.00  375.02 -235.02 (VIOLATED)
+
+The input register's clock gate (``ICGx1``) drives eleven leaf buffers of its branch directly, at 375 ps of slew, and the tree builder never sizes a gate.
+Gates with four or more loads now get ``ICGx4`` after the tree is built.
+
+Detailed route stopped at once:
+
+::
+
+   [ERROR DRT-0305] Net zero_ of signal type GROUND is not routable by TritonRoute. Move to special nets.
+
+The restructured RTL keeps some wires whole for synthesis, and a few of them are constant at 48 sources.
+``insbuf`` ran after ``hilomap`` and drove those wires from a bare constant, which OpenROAD reads as a ground net.
+The tie cells are now mapped after ``insbuf``.
+Both fixes are in commit 483dd83, and the slice is being built again from synthesis with them.
