@@ -136,6 +136,12 @@ def floorplan_slice():
     for inst in index:
         place(inst, core.xMin(), y_index, "MY")
         y_index += index_height + gap
+
+    # The router found no access to the index macros' pins with cells packed against them
+    # (DRT-0255), so a strip in front of each pin edge is kept free of cells
+    for inst in index:
+        box = inst.getBBox()
+        odb.dbBlockage_create(block, box.xMax(), box.yMin(), box.xMax() + to_dbu(4.0), box.yMax())
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
     # Pins: the south edge, packed toward the east end under the payload banks, so that mirrored
