@@ -76,6 +76,33 @@ test:
 ci:
 	.ci/run
 
+# OWN CHECKS ON ROUTED LEVELS
+# B0 violations (10 ps hold uncertainty, 100 ps data transition) against 3% of a level's instances,
+# and the bad case, in which 200 ps of hold uncertainty must exceed the bar
+B0_LEVEL ?= rseq_slice
+B0_ENV = $(call LEVEL_ENV,$(B0_LEVEL)) SIGNOFF_MODE=func B0_DB=$(BUILD_DIR)/$(B0_LEVEL)/final.odb \
+  B0_SPEF_SLOW=$(BUILD_DIR)/$(B0_LEVEL)/final.spef B0_SPEF_FAST=$(BUILD_DIR)/$(B0_LEVEL)/final.spef
+
+b0-count: $(BUILD_DIR)/$(B0_LEVEL)/final.odb
+	$(B0_ENV) $(OPENROAD) -log $(BUILD_DIR)/$(B0_LEVEL)/b0_count.log $(SCRIPTS)/b0_count.tcl
+	@if $(B0_ENV) B0_HOLD_UNCERTAINTY=200 $(OPENROAD) -log $(BUILD_DIR)/$(B0_LEVEL)/b0_count_bad.log \
+	  $(SCRIPTS)/b0_count.tcl > /dev/null; then \
+	  echo "b0_count.tcl accepted 200 ps of hold uncertainty"; exit 1; \
+	fi; \
+	grep -q "^FAIL b0:" $(BUILD_DIR)/$(B0_LEVEL)/b0_count_bad.log || { echo "b0_count.tcl failed the bad case for another reason"; exit 1; }
+
+# Flat timing across the hierarchy: the top's and the slice's final netlists with each slice's SPEF
+flat-sta: $(BUILD_DIR)/rseq_top/final.odb $(BUILD_DIR)/rseq_slice/final.odb
+	for mode in func shift; do \
+	  KIT_DIR=$(KIT_DIR) FLAT_MODE=$$mode FLAT_SDC=flow/sdc/rseq_top_$$mode.sdc \
+	    FLAT_TOP_V=$(BUILD_DIR)/rseq_top/final.v FLAT_SLICE_V=$(BUILD_DIR)/rseq_slice/final.v \
+	    FLAT_TOP_SPEF_SLOW=$(BUILD_DIR)/rseq_top/final.spef FLAT_TOP_SPEF_FAST=$(BUILD_DIR)/rseq_top/final.spef \
+	    FLAT_SLICE_SPEF_SLOW=$(BUILD_DIR)/rseq_slice/final.spef FLAT_SLICE_SPEF_FAST=$(BUILD_DIR)/rseq_slice/final.spef \
+	    sta -no_init -exit $(SCRIPTS)/flat_sta.tcl > $(BUILD_DIR)/flat_sta_$$mode.log 2>&1 || exit 1; \
+	done
+
+.PHONY: b0-count flat-sta
+
 # SIGN-OFF
 # Every level is built to GDS in order, the slice's routed views before the top, and then judged.
 # Each check runs even when one before it fails, and the target fails if any did.

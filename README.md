@@ -5,30 +5,31 @@ Sources spray their 256-bit cells over the planes, so each flow arrives out of o
 The top level (`rseq_top`) queues the cells by egress port group in 16 two-port SRAMs, switches them through a 4x4 crossbar, and hands them to four resequencing slices (`rseq_slice`, one hardened partition placed four times), which release every source's cells in sequence on a valid/ready egress port.
 The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40 SRAM macros.
 
-![rseq_slice after placement: payload macros west, index macros beside the logic, pins on the south edge](runs/rseq_slice_placed.png)
+![rseq_slice after placement: index macros at the west edge, sequencing logic in the western half, payload banks in the eastern half above the pins on the south edge](runs/rseq_slice_placed.png)
 
-`rseq_slice` after detailed placement (run 5 in `runs/`). Neither level is routed yet.
+`rseq_slice` after detailed placement at 48 sources, on the east-bank floorplan (`runs/2026-12-24-slice-48-sources-east-banks.rst`). Neither level is routed yet.
 
 ## Targets and results
 
+Figures before routing are the flow's own (placement or global-route parasitics). None of them is a sign-off figure.
+
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS | 0.888 ns, WNS >= 0 | slice WNS -326.4 ps, TNS -398.9 ns after placement; top WNS +2.2 ps, TNS 0 after placement (ideal clocks) | slice run 5 (`runs/2026-12-23-slice-first-placement.rst`), RTL 9cb3235; top run 5 (`runs/2026-12-24-top-placement.rst`), RTL d9f261f |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,998 (`FIGURE cells_per_kcycle`) | `+test=workload` of the testbench, run under Verilator at 8d5bbbe |
-| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | `+test=latency`, same commit |
-| Slice size at `NUM_SOURCES` = 64 | about 21,000 cells | 22,591 after synthesis, 30,354 placed | slice run 5 |
-| Top's own size | about 14,000 cells (plan 18,000) | 32,884 after synthesis (11,538 flops, 7,260 in the egress FIFOs), 49,586 placed | `make rseq_top-synth`, d9f261f; top run 5 |
-| Slice shape | about 2:1 at 52% | 194.8 x 98.0 um (1.99:1), 57% after placement | slice run 5 |
-| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5) | floorplan check, slice run 5 |
-| M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check, slice run 5 |
-| Top channels | at most 12 um | 11.99 um (floorplan only) | `make rseq_top-pdn`, 8d5bbbe |
-| Data transition | <= 140 ps | no violator after placement (slice); 374 pins up to 377 ps at the top | slice run 5; top run 5 |
-| SLVT share | <= 25% | 0% (96.6% LVT) in the slice, 28 cells at the top | slice run 5; top run 5 |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, longest 566; top 15 of about 758 and 1 of 79 in a trial placement | slice run 5 |
-| Hold buffers | under 10% of cell area | 1,608 buffers, 118 um2 (2.5%), on estimates | slice run 6 (`runs/2026-12-24-slice-clock-tree.rst`), flow a39bdc0 |
-| Slice routing | no overflow, routed clean | 1,355 overflow after global route, detailed route stops (DRT-0255) | slice run 7 (`runs/2026-12-24-slice-first-route.rst`), flow a39bdc0 |
-| IR drop, clock slew, B0 | see the requirements | not measured: the slice has no routed database | |
-
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS -23.8 ps, TNS -121.0 ps; after the tree +11.1 ps; after global route and repair +5.3 ps, TNS 0 | east-bank run at 483dd83 (`runs/2026-12-24-slice-48-sources-east-banks.rst`) |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS +3.4 ps, TNS 0 with ideal clocks; -314.0 ps after its first clock tree | top runs 6 and 4 of the tree (`runs/2026-12-24-top-placement.rst`, `runs/2026-12-24-top-clock-tree.rst`), flow 98ee401 and 62ac739 |
+| Hold at FF, slice | >= 0 | +1.8 ps after global route and repair | east-bank run at 483dd83 |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `signoff run --only bench`, 43ac0e5 |
+| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
+| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,803 after synthesis at 48 sources (24,633 at 56, 26,540 at 64), so `NUM_SOURCES` is 48 | `make rseq_slice-synth`, 8661fc6 and 43ac0e5 |
+| Top's own size | about 14,000 cells (plan 18,000) | 32,884 after synthesis (11,538 flops, 7,260 in the egress FIFOs) | `make rseq_top-synth`, d9f261f |
+| Slice shape | about 2:1 at 52% | 194.8 x 98.0 um (1.99:1), 52.3% at the floorplan, 55% placed | floorplan check, east-bank run |
+| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check, east-bank run |
+| M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check, east-bank run |
+| Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn`, 8d5bbbe |
+| Data transition | <= 140 ps | slice: 14 pins over, up to 208 ps, 5 of them clock buffer inputs behind the input register's gate at up to 152 ps, after global route; top: 88 pins after placement | east-bank run; top run 6 |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of about 758 and 1 of 79 | east-bank run; top run 6 |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.2% of branches, slice 99.6% and 98.7%, before the slice's timing restructuring | `signoff run --only coverage`, a456547 |
+| Routing, GDS, IR drop, clock slew, B0 | see the requirements | not measured: no level has a routed database | |
 
 The design is not signed off.
 Every open item stands in `signoff/pending` with its figure.
@@ -61,7 +62,8 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
 | `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56 and 96 sources |
-| `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-cts`, `-route`, `-final` |
+| `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-final`, `-gds` |
+| `make b0-count`, `make flat-sta` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 
@@ -70,10 +72,15 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 ## State of the work
 
 RTL freeze is not declared.
-The slice places on its floorplan at 0.888 ns but misses setup by 326 ps, in the one-cycle `expected` update and the pick, and the top places at 0.888 ns with ideal clocks on views of a slice with a clock tree, but with 374 transition violators on nets that cross the slices from the edge columns.
-The placed picture shows the slice's logic packed beside the pin cluster, far from the western payload bank, so the next step is the slice floorplan, then the RTL of the pick and update paths (`runs/`).
-The slice's clock tree is built and its hold repaired, but it does not route on this floorplan: global route overflows in the band under the payload macros, and detailed route stops on the macro pins.
-The first whole `signoff run` of the slice was made on its database after global route and fill, with no signal wire, so every timing, power and drop check stops at extraction (`runs/2026-12-24-slice-first-route.rst`).
-The top's later stages and the B0 ECO are not built yet.
-The top has a first clock tree (`runs/2026-12-24-top-clock-tree.rst`), which misses setup by 314 ps at the egress clock gates. Routing, GDS and the B0 ECO are not built yet, so no `signoff run` of a whole level has been made.
-The test command runs in about half an hour on 15 cores, over the 20 minutes aimed at, mostly in the mutant check.
+
+Both levels place on their floorplans at 0.888 ns within the placement target.
+The slice's pick, update and check paths were restructured (`runs/2026-12-24-slice-timing-restructure.rst`), `NUM_SOURCES` was set to 48, and the payload banks moved to the eastern half above the pins, where the slice routes globally with no overflow.
+The top places with WNS +3.4 ps on views of a slice with a clock tree, but its first clock tree misses setup by 314 ps at the egress clock gates, whose enables come from `egress<e>_ready` with no register.
+
+The slice's clock tree and global route are built, and its detailed route is the open step: it stopped on the index macros' pins on both floorplans, and the east-bank floorplan now keeps a strip in front of them free of cells.
+The first whole `signoff run` of the slice was made on an earlier, unrouted database, so every timing, power and drop check stopped at extraction (`runs/2026-12-24-slice-first-route.rst`).
+The top's routing, the GDS of either level, flat timing, the B0 count and the hand-off views are not built yet.
+
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through the slice's eight chains (`make scan-shift`), and the floorplan check in CI.
+Flat timing (`make flat-sta`) and the B0 count (`make b0-count`) need routed databases and have not run on one.
+The test command runs in about 14 minutes on 15 cores.
