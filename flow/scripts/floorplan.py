@@ -141,7 +141,8 @@ def floorplan_slice():
     # (DRT-0255), so a strip in front of each pin edge is kept free of cells
     for inst in index:
         box = inst.getBBox()
-        odb.dbBlockage_create(block, box.xMax(), box.yMin(), box.xMax() + to_dbu(4.0), box.yMax())
+        strip_end = core.xMin() + -(-(box.xMax() + to_dbu(4.0) - core.xMin()) // site_width) * site_width
+        odb.dbBlockage_create(block, box.xMax(), box.yMin(), strip_end, box.yMax())
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
     # Pins: the south edge, packed toward the east end under the payload banks, so that mirrored
