@@ -138,11 +138,13 @@ def floorplan_slice():
         y_index += index_height + gap
 
     # The router found no access to the index macros' pins with cells packed against them
-    # (DRT-0255), so a strip in front of each pin edge is kept free of cells
+    # (DRT-0255), so a strip in front of each pin edge is kept free of cells. It starts behind
+    # the row's end cell, which stands 2 um (the tap halo) from the macro.
     for inst in index:
         box = inst.getBBox()
-        strip_end = core.xMin() + -(-(box.xMax() + to_dbu(4.0) - core.xMin()) // site_width) * site_width
-        odb.dbBlockage_create(block, box.xMax(), box.yMin(), strip_end, box.yMax())
+        row_start = core.xMin() + -(-(box.xMax() + to_dbu(2.0) - core.xMin()) // site_width) * site_width
+        strip_start = row_start + 2 * site_width
+        odb.dbBlockage_create(block, strip_start, box.yMin(), strip_start + snap(to_dbu(4.0), site_width), box.yMax())
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
     # Pins: the south edge, packed toward the east end under the payload banks, so that mirrored
