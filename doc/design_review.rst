@@ -70,8 +70,8 @@ First review
    * - R11
      - The egress FIFOs alone need over 6,000 flip-flops, so the top's estimate of 14,000 cells and seven scan chains cannot hold.
      - major
-     - The top is planned at about 18,000 cells (restated at synthesis) with fifteen ``clk`` chains and one ``reg_clk`` chain.
-     - first synthesis count in ``runs/``; scan shift simulation
+     - The top is planned at about 18,000 cells (restated at synthesis) with fifteen ``clk`` chains and one ``reg_clk`` chain. The first synthesis restated it at 32,884 cells of the top's own (11,538 flops, 7,260 of them in the seven-entry egress FIFOs, which with their read multiplexers are the largest part), 1.8 times the plan and over the locked planned size of 28,000, which stands open in the sign-off list.
+     - first synthesis count (``make rseq_top-synth`` at d9f261f, record of the top's placement); scan shift simulation of the slice
    * - R12
      - Sign-off holds clock pins to 60 ps at the typical corner, about 0.64 of the slow-corner slew, so a tree built to 100 ps at SS fails.
      - minor

@@ -62,4 +62,42 @@ Detailed route stopped at once:
 The restructured RTL keeps some wires whole for synthesis, and a few of them are constant at 48 sources.
 ``insbuf`` ran after ``hilomap`` and drove those wires from a bare constant, which OpenROAD reads as a ground net.
 The tie cells are now mapped after ``insbuf``.
-Both fixes are in commit 483dd83, and the slice is being built again from synthesis with them.
+Both fixes are in commit 483dd83.
+
+Second east-bank run
+--------------------
+
+The slice was built again from synthesis at 483dd83 (8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - detailed placement
+     - -23.8
+     - -121.0
+     - -11.5 (ideal clock)
+   * - clock tree, after repair
+     - +11.1
+     - 0
+     - +6.1
+   * - global route, after repair
+     - +5.3
+     - 0
+     - +1.8
+
+Global route again had no overflow, and the clock gate fix took the worst leaf-buffer input of the input register's branch from 375 ps to 152 ps, still 12 ps over the limit.
+14 pins stay over 140 ps after global route (up to 208 ps on repeater inputs).
+Detailed route then stopped with DRT-0255 on ten pins of the lower index macro (write data, read data and ``rclk``), where the cells stand packed against the pin edge:
+
+::
+
+   Failed to find a path between pin u_index.g_half\[1\].u_memory.u_macro/wdata_in[32] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net result_header\[0\] in worker of routeBox ( 7980 63840 ) ( 11970 67830 ).
+
+A 4 um strip in front of each index macro's pin edge is now kept free of cells by a hard blockage.
+Our first strip started at the macro edge, covered the row end cells that the tap step places 2 um from the macro, and failed the row check (``DPL-0033``, 250 cells) at the end of placement.
+The strip now starts behind the end cells (commit 4b53a22), and the check passes on the first placement.

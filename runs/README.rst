@@ -119,3 +119,33 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - not routed
      - 89,892 with slices (82%)
+   * - slice, 48 sources, west banks
+     - ``rseq_slice``
+     - 8cbfc68
+     - global route (no overflow); repair crashed
+     - -72.3
+     - -0.63
+     - -70.0
+     - 0
+     - not routed
+     - 10,242 (55%)
+   * - slice, 48 sources, east banks, first run
+     - ``rseq_slice``
+     - 8cbfc68 with the floorplan of 483dd83
+     - global route; detailed route stopped (DRT-0305)
+     - -91.0
+     - -1.69
+     - -90.3
+     - 0
+     - not routed
+     - 10,198 (55%)
+   * - slice, 48 sources, east banks, second run
+     - ``rseq_slice``
+     - 483dd83
+     - global route; detailed route stopped (DRT-0255)
+     - +5.3
+     - 0
+     - +1.8
+     - 0
+     - not routed
+     - 10,206 (55%) placed
