@@ -7,7 +7,7 @@ The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40
 
 ![rseq_slice after placement: index macros at the west edge, sequencing logic in the western half, payload banks in the eastern half above the pins on the south edge](runs/rseq_slice_placed.png)
 
-`rseq_slice` after detailed placement at 48 sources, on the east-bank floorplan (`runs/2026-12-24-slice-48-sources-east-banks.rst`). Neither level is routed yet.
+`rseq_slice` after detailed placement at 48 sources on the east-bank floorplan, at 4b53a22 (`runs/2026-12-24-slice-48-sources-east-banks.rst`). The strip in front of the index macros is kept free of cells for pin access. Neither level is routed yet.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Figures before routing are the flow's own (placement or global-route parasitics)
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS -23.8 ps, TNS -121.0 ps; after the tree +11.1 ps; after global route and repair +5.3 ps, TNS 0 | east-bank run at 483dd83 (`runs/2026-12-24-slice-48-sources-east-banks.rst`) |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS -15.3 ps, TNS -17.1 ps, +10.3 ps after the tree (4b53a22); the 483dd83 run read +5.3 ps, TNS 0 after global route and repair | east-bank runs at 4b53a22 and 483dd83 (`runs/2026-12-24-slice-48-sources-east-banks.rst`) |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS +3.4 ps, TNS 0 with ideal clocks; -314.0 ps after its first clock tree | top runs 6 and 4 of the tree (`runs/2026-12-24-top-placement.rst`, `runs/2026-12-24-top-clock-tree.rst`), flow 98ee401 and 62ac739 |
 | Hold at FF, slice | >= 0 | +1.8 ps after global route and repair | east-bank run at 483dd83 |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `signoff run --only bench`, 43ac0e5 |
@@ -77,7 +77,7 @@ Both levels place on their floorplans at 0.888 ns within the placement target.
 The slice's pick, update and check paths were restructured (`runs/2026-12-24-slice-timing-restructure.rst`), `NUM_SOURCES` was set to 48, and the payload banks moved to the eastern half above the pins, where the slice routes globally with no overflow.
 The top places with WNS +3.4 ps on views of a slice with a clock tree, but its first clock tree misses setup by 314 ps at the egress clock gates, whose enables come from `egress<e>_ready` with no register.
 
-The slice's clock tree and global route are built, and its detailed route is the open step: it stopped on the index macros' pins on both floorplans, and the east-bank floorplan now keeps a strip in front of them free of cells.
+The slice's clock tree and global route are built, and its detailed route is the open step: it stopped on the index macros' pins on both floorplans, and the east-bank floorplan now keeps a strip in front of them free of cells. A run with the strip (4b53a22) was in global-route repair when this state was written.
 The first whole `signoff run` of the slice was made on an earlier, unrouted database, so every timing, power and drop check stopped at extraction (`runs/2026-12-24-slice-first-route.rst`).
 The top's routing, the GDS of either level, flat timing, the B0 count and the hand-off views are not built yet.
 
