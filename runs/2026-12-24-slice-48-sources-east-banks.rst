@@ -101,3 +101,13 @@ Detailed route then stopped with DRT-0255 on ten pins of the lower index macro (
 A 4 um strip in front of each index macro's pin edge is now kept free of cells by a hard blockage.
 Our first strip started at the macro edge, covered the row end cells that the tap step places 2 um from the macro, and failed the row check (``DPL-0033``, 250 cells) at the end of placement.
 The strip now starts behind the end cells (commit 4b53a22), and the check passes on the first placement.
+
+Third east-bank run, with the strip
+-----------------------------------
+
+At 4b53a22 (12 threads) the slice placed at WNS -15.3 ps, TNS -17.1 ps (hold -14.4 ps with an ideal clock), and read +10.3 ps, hold +5.1 ps after the tree.
+Global route again had no overflow, but read WNS -121.2 ps, TNS -2.03 ns and hold -140.7 ps before repair, against -92.7 ps in the first east-bank run.
+``repair_design`` took 102 slew violators, then ``repair_timing`` on 78 setup endpoints printed no progress line for 16 minutes, and we stopped the run.
+Not run: detailed route, fill, extraction, GDS and sign-off on this database.
+The next step is to read the paths of this global route (the move from +10.3 ps to -121.2 ps between the tree and global route points at wires over the strip or at the clock branches, not at logic depth) before starting repair again.
+

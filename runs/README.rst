@@ -149,3 +149,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - 10,206 (55%) placed
+   * - slice, 48 sources, east banks, third run (index pin strip)
+     - ``rseq_slice``
+     - 4b53a22
+     - global route (no overflow); stopped in setup repair
+     - -121.2 (before repair)
+     - -2.03
+     - -140.7
+     - 0
+     - not routed
+     - placed at 55%

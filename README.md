@@ -77,7 +77,7 @@ Both levels place on their floorplans at 0.888 ns within the placement target.
 The slice's pick, update and check paths were restructured (`runs/2026-12-24-slice-timing-restructure.rst`), `NUM_SOURCES` was set to 48, and the payload banks moved to the eastern half above the pins, where the slice routes globally with no overflow.
 The top places with WNS +3.4 ps on views of a slice with a clock tree, but its first clock tree misses setup by 314 ps at the egress clock gates, whose enables come from `egress<e>_ready` with no register.
 
-The slice's clock tree and global route are built, and its detailed route is the open step: it stopped on the index macros' pins on both floorplans, and the east-bank floorplan now keeps a strip in front of them free of cells. A run with the strip (4b53a22) was in global-route repair when this state was written.
+The slice's clock tree and global route are built, and its detailed route is the open step: it stopped on the index macros' pins on both floorplans, and the east-bank floorplan now keeps a strip in front of them free of cells. A run with the strip (4b53a22) placed at -15.3 ps and read +10.3 ps after the tree, but read -121.2 ps before repair at global route, and we stopped it after 16 minutes of setup repair with no progress line, so no level has a routed database yet.
 The first whole `signoff run` of the slice was made on an earlier, unrouted database, so every timing, power and drop check stopped at extraction (`runs/2026-12-24-slice-first-route.rst`).
 The top's routing, the GDS of either level, flat timing, the B0 count and the hand-off views are not built yet.
 
