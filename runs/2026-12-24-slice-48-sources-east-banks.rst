@@ -109,5 +109,5 @@ At 4b53a22 (12 threads) the slice placed at WNS -15.3 ps, TNS -17.1 ps (hold -14
 Global route again had no overflow, but read WNS -121.2 ps, TNS -2.03 ns and hold -140.7 ps before repair, against -92.7 ps in the first east-bank run.
 ``repair_design`` took 102 slew violators, then ``repair_timing`` on 78 setup endpoints printed no progress line for 16 minutes, and we stopped the run.
 Not run: detailed route, fill, extraction, GDS and sign-off on this database.
-The next step is to read the paths of this global route (the move from +10.3 ps to -121.2 ps between the tree and global route points at wires over the strip or at the clock branches, not at logic depth) before starting repair again.
+The drop from +10.3 ps after the tree to -121.2 ps at global route is not explained yet. The next step is to read the paths of this global route before repair is started again.
 
