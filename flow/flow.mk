@@ -154,7 +154,7 @@ $$(L_$(1))/placed.odb: $$(L_$(1))/placed.stamp
 
 $$(L_$(1))/cts.stamp: $$(L_$(1))/placed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP)' $(STAMP) $$@ $$(L_$(1))/placed.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $$($(1)_CTS_SCRIPT)
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $$($(1)_CTS_SCRIPT)
 
 $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
 	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) -log $$(L_$(1))/cts.log $$($(1)_CTS_SCRIPT)

@@ -25,6 +25,13 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 
+# CLOCK GATE COPIES
+source flow/scripts/clock_gates.tcl
+clone_clock_gates 24
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # CLOCK TREE
 # With the Liberty read for two corners the builder finds no master for its dummy loads and stops
 # (CTS-0118), so the tree is balanced without them. The root nets get no double-spacing rule,

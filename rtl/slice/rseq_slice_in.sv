@@ -63,6 +63,26 @@ module rseq_slice_in
     input_cell <= xbar_cell;
   end
 
+  // HEADER REGISTER
+  // The header fields are registered a second time behind a gate of their own, so that synthesis
+  // keeps the copy apart. The cell register is placed by the payload banks' write pins, and the
+  // check, which reads the header in the same cycle, sits far from them.
+  logic                   header_clk;
+  logic [SOURCE_BITS-1:0] header_source;
+  logic [SEQ_BITS-1:0]    header_seq;
+
+  rseq_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (xbar_valid),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_source <= xbar_cell[SOURCE_TOP -: SOURCE_BITS];
+    header_seq <= xbar_cell[SEQ_TOP -: SEQ_BITS];
+  end
+
   // SLOT ALLOCATION
   // The read waits when its bank is the only one with a free slot, so a waiting write always gets a bank
   logic prefer_bank;
@@ -103,8 +123,8 @@ module rseq_slice_in
   header_t                     head;          // copy of the entry at the read pointer
 
   always_comb begin
-    input_header.source = input_cell[SOURCE_TOP -: SOURCE_BITS];
-    input_header.seq = input_cell[SEQ_TOP -: SEQ_BITS];
+    input_header.source = header_source;
+    input_header.seq = header_seq;
     input_header.slot = write_slot;
   end
 
