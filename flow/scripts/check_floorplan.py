@@ -131,7 +131,7 @@ def check_slice():
     index = [inst for inst in macros if inst.getMaster().getName() == "fakeregfile_128x64"]
     orients = [inst.getOrient() for inst in payload]
     check(orients == ["MY", "R0", "MY", "R0"],
-          f"payload macros upright, each bank's pin edges facing its datapath column ({orients})")
+          f"payload macros upright, each pair's pin edges facing its datapath column ({orients})")
     check(len(index) == 2 and all(inst.getOrient() == "MY" for inst in index),
           f"index macros facing the release logic ({[inst.getOrient() for inst in index]})")
 

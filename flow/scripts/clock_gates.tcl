@@ -78,3 +78,79 @@ proc clone_clock_gates {max_sinks} {
   }
   puts "clock gates: [llength $gates], copies added: $clones, at most $max_sinks registers each"
 }
+
+proc clock_arrival {iterm} {
+  set inst [$iterm getInst]
+  return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc balance_clock_gates {buffer_master rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set chained 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+
+    # Target: the median arrival at registers clocked straight from the tree
+    set gates {}
+    set ungated {}
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name]} {
+        lappend gates $inst
+      } elseif {[string match SDFH* $name]} {
+        set clock [$inst findITerm CLK]
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          lappend ungated [clock_arrival $clock]
+        }
+      }
+    }
+    set target [median $ungated]
+
+    # A stage takes 25 to 30 ps at SS, so a round falls short rather than overshoots
+    set added 0
+    set gaps {}
+    foreach gate $gates {
+      set arrivals {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend arrivals [clock_arrival $iterm]
+        }
+      }
+      set gap [expr {$target - [median $arrivals]}]
+      lappend gaps $gap
+      set stages [expr {int(floor($gap / 30.0))}]
+      if {$stages < 1} {
+        continue
+      }
+      set clock [$gate findITerm CLK]
+      lassign [$gate getLocation] x y
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [$clock getNet]
+        set name "[$gate getName]_delay${round}_$stage"
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block $name]
+        $output setSigType CLOCK
+        $clock disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $clock connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr added
+      }
+    }
+    detailed_placement
+    puts [format "gated branches, round %d: target %.1f ps, gaps %.1f to %.1f ps, %d buffers added" \
+      $round $target [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $added]
+    incr chained $added
+  }
+  estimate_parasitics -placement
+  return $chained
+}

@@ -45,10 +45,9 @@ clock_tree_synthesis \
   -apply_ndr none
 repair_clock_nets
 
-# CLOCK GATES
-# The tree builder takes each clock gate as the root of its branch and never sizes it, so a gate
-# of the wide registers drove its leaf buffers at 375 ps of slew. Gates with more than three
-# loads get the four-times cell.
+# GATE SIZES
+# The tree builder never sizes a clock gate, and a copy drives up to 24 registers, so gates with
+# more than four loads get the four-times cell.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
@@ -93,8 +92,10 @@ proc tree_heights {net found} {
   return $found
 }
 
-# Each macro gets a clock buffer of its own beside its pins, fed from the nearest net two levels
-# above the leaves, so that the long wire and the buffer take the place of the last two levels.
+# Each macro gets a clock buffer of its own beside its pins, fed from the nearest net three levels
+# above the leaves. The long wire and the buffer take the place of the last two levels and leave
+# the macro about 40 ps ahead of the registers, which covers the macros' own hold time on their
+# inputs, so that those need no hold buffers.
 # The payload macros stand far from every register, and hung straight on a leaf they loaded it
 # with 100 um of wire and 670 ps of slew.
 set dbu [$block getDbUnitsPerMicron]
@@ -119,7 +120,7 @@ dict for {macro entries} $pins_by_macro {
   set best_distance 1e12
   dict for {name entry} [dict get $tree_nets $root_name] {
     lassign $entry net height
-    if {$height != 2 || $name eq $root_name} {
+    if {$height != 3 || $name eq $root_name} {
       continue
     }
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -156,6 +157,14 @@ dict for {macro entries} $pins_by_macro {
   incr count
 }
 detailed_placement
+
+# GATED BRANCHES
+# The builder clocks the gates with the memories on a shallow tree of their own, and its own
+# balancing left the gated registers up to 200 ps before the ungated ones. Each gate gets a chain
+# of buffers ahead of its clock pin, as long as the gap measured at SS, in two rounds.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+balance_clock_gates BUFx2_ASAP7_75t_L 2
 write_db $level_dir/cts_tree.odb
 
 # TIMING REPAIR

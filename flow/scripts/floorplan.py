@@ -102,19 +102,17 @@ def floorplan_slice():
     index = instances_of("fakeregfile_128x64")
     assert len(payload) == 4 and len(index) == 2, "slice expects four payload and two index macros"
 
-    # The two halves of one bank share the address, so the bank is found by its address net
-    banks = {}
-    for inst in payload:
-        net = inst.findITerm("addr_in[0]").getNet()
-        banks.setdefault(net.getName() if net else inst.getName(), []).append(inst)
-    groups = sorted(banks.values(), key=lambda group: group[0].getName())
-    if len(groups) != 2:
-        groups = [payload[:2], payload[2:]]
-    west_bank, east_bank = groups
+    # Each data half of the cell goes to the same half of both banks, so a datapath column holds one
+    # half: the low halves of both banks face each other across the western column, and the high
+    # halves across the eastern one. Only the addresses and controls then cross between columns,
+    # where a column for each bank had every data bit cross, and overflowed at the column mouths.
+    halves = {"u_low": [], "u_high": []}
+    for inst in sorted(payload, key=lambda inst: inst.getName()):
+        halves["u_low" if ".u_low." in inst.getName() else "u_high"].append(inst)
+    assert all(len(group) == 2 for group in halves.values()), "each half expects one macro in each bank"
 
     # The payload banks stand upright in the eastern half, above the pin cluster, so that the cell
-    # buses run from the pins straight up the datapath columns. The two halves of a bank face each
-    # other across the bank's column, and the two banks stand back to back at the east edge.
+    # buses run from the pins straight up the datapath columns
     macro_height = payload[0].getMaster().getHeight()
     macro_width = payload[0].getMaster().getWidth()
     column = to_dbu(16.0)
@@ -122,10 +120,10 @@ def floorplan_slice():
     y = core.yMin() + snap(top - core.yMin() - macro_height, row_height)
     x = core.xMin() + snap(core.dx() - 4 * macro_width - 2 * column, site_width)
     columns = []
-    for bank in (west_bank, east_bank):
-        place(bank[0], x, y, "MY")
+    for half in (halves["u_low"], halves["u_high"]):
+        place(half[0], x, y, "MY")
         columns.append((x + macro_width, x + macro_width + column))
-        place(bank[1], x + macro_width + column, y, "R0")
+        place(half[1], x + macro_width + column, y, "R0")
         x += 2 * macro_width + column
 
     # The index macros stand at the west edge with their pins facing east, toward the sequencing
@@ -147,11 +145,19 @@ def floorplan_slice():
         odb.dbBlockage_create(block, strip_start, box.yMin(), strip_start + snap(to_dbu(4.0), site_width), box.yMax())
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
-    # Pins: the south edge, packed toward the east end under the payload banks, so that mirrored
-    # copies meet at the die centre. Cell buses sit at the east end and controls nearest the logic.
-    groups = [ports(["cfg_", "stat_", "scan_", "test_mode"]), ports(["clk", "rst_n"]),
-              ports(["xbar_"]), ports(["egress_"])]
-    terms = [term for group in groups for term in group]
+    # Pins: the south edge, packed toward the east end, so that mirrored copies meet at the die
+    # centre. Controls come first, then each cell bit's input and output pins side by side, the low
+    # half below the western column and the high half below the eastern one.
+    terms = ports(["cfg_", "stat_", "scan_", "test_mode"]) + ports(["clk", "rst_n"])
+    inputs = ports(["xbar_cell"])
+    outputs = ports(["egress_cell"])
+    assert len(inputs) == len(outputs), "cell buses of equal width expected"
+    half = len(inputs) // 2
+    buses = {term.getName() for term in inputs + outputs}
+    handshakes = [term for term in ports(["xbar_", "egress_"]) if term.getName() not in buses]
+    terms += [term for bit in range(half) for term in (inputs[bit], outputs[bit])]
+    terms += handshakes
+    terms += [term for bit in range(half, len(inputs)) for term in (inputs[bit], outputs[bit])]
     named = {term.getName() for term in terms}
     rest = [term for term in block.getBTerms()
             if term.getName() not in named and term.getSigType() not in ("POWER", "GROUND")]
