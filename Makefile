@@ -101,13 +101,55 @@ flat-sta: $(BUILD_DIR)/rseq_top/final.odb $(BUILD_DIR)/rseq_slice/final.odb
 	    sta -no_init -exit $(SCRIPTS)/flat_sta.tcl > $(BUILD_DIR)/flat_sta_$$mode.log 2>&1 || exit 1; \
 	done
 
-.PHONY: b0-count flat-sta
+# Targets that the sign-off command does not measure, on a level's final database: SLVT share,
+# hold-buffer share, clock transition at SS, insertion at the port registers, and the drop of each
+# rail summed over both levels' whole sign-off runs. In the bad case every cell is swapped to SLVT.
+LEVEL_CHECK  ?= rseq_slice
+TARGETS_DB   ?= $(BUILD_DIR)/$(LEVEL_CHECK)/final.odb
+TARGETS_SPEF ?= $(BUILD_DIR)/$(LEVEL_CHECK)/final.spef
+TARGETS_SLICE_REPORT ?= $(SIGNOFF_OUT)/slice/report.json
+TARGETS_TOP_REPORT   ?= $(SIGNOFF_OUT)/top/report.json
+TARGETS_ENV = $(call LEVEL_ENV,$(LEVEL_CHECK)) SIGNOFF_MODE=func TARGETS_DB=$(TARGETS_DB) TARGETS_SPEF=$(TARGETS_SPEF) \
+  TARGETS_SLICE_REPORT=$(TARGETS_SLICE_REPORT) TARGETS_TOP_REPORT=$(TARGETS_TOP_REPORT)
+
+targets: $(TARGETS_DB)
+	$(TARGETS_ENV) $(OPENROAD) -log $(BUILD_DIR)/$(LEVEL_CHECK)/targets.log $(SCRIPTS)/targets.tcl
+
+rseq_slice-targets rseq_top-targets: %-targets:
+	$(MAKE) targets LEVEL_CHECK=$*
+
+# Each bad case must fail its own item: every cell swapped to SLVT, and drops of 0.5% at the slice
+# and 2.6% at the top in reports that name the final databases now built
+TARGETS_BAD_CASES := slvt_swap ir_over
+TARGETS_IR_OVER   := $(BUILD_DIR)/targets_ir_over
+
+targets-bad-slvt_swap: CASE_ENV = TARGETS_PATCH=tests/cases/targets_slvt_swap/swap.tcl
+targets-bad-slvt_swap: CASE_FAIL = slvt_share: 100.0%
+targets-bad-ir_over: CASE_ENV = TARGETS_SLICE_REPORT=$(TARGETS_IR_OVER)/rseq_slice.json TARGETS_TOP_REPORT=$(TARGETS_IR_OVER)/rseq_top.json
+targets-bad-ir_over: CASE_FAIL = ir_summed: VDD drops
+targets-bad-ir_over: $(TARGETS_IR_OVER)/rseq_slice.json $(TARGETS_IR_OVER)/rseq_top.json
+
+$(TARGETS_IR_OVER)/%.json: tests/cases/targets_ir_over/%.json FORCE
+	@mkdir -p $(@D)
+	sed "s/@FINAL_SHA256@/$$(sha256sum $(BUILD_DIR)/$*/final.odb | cut -d' ' -f1)/" $< > $@
+
+$(addprefix targets-bad-,$(TARGETS_BAD_CASES)): targets-bad-%: $(TARGETS_DB)
+	@log=$(BUILD_DIR)/$(LEVEL_CHECK)/targets_bad_$*.log; \
+	if $(TARGETS_ENV) $(CASE_ENV) $(OPENROAD) -log $$log $(SCRIPTS)/targets.tcl > /dev/null; then \
+	  echo "targets.tcl accepted the $* case"; exit 1; \
+	fi; \
+	grep "^FAIL  $(CASE_FAIL)" $$log || { echo "targets.tcl failed the $* case for another reason"; exit 1; }; \
+	echo "targets.tcl rejected the $* case, as it must"
+
+targets-bad: $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
+
+.PHONY: b0-count flat-sta targets rseq_slice-targets rseq_top-targets targets-bad $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 
 # SIGN-OFF
 # Every level is built to GDS in order, the slice's routed views before the top, and then judged.
 # Each check runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT        := $(BUILD_DIR)/signoff
-SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad
+SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_slice-targets rseq_top-targets targets-bad
 
 signoff:
 	$(MAKE) rseq_slice-gds
