@@ -3,6 +3,7 @@ package require json
 read_db $::env(TARGETS_DB)
 source flow/scripts/kit.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
 proc check {ok message} {
@@ -47,6 +48,12 @@ set cells 0
 set cell_area 0.0
 set vt_cells [dict create LVT 0 RVT 0 SLVT 0]
 set vt_area [dict create LVT 0.0 RVT 0.0 SLVT 0.0]
+# repair_timing -hold names each buffer that it inserts hold<N>. An ECO that names its own hold
+# cells otherwise passes their pattern in TARGETS_HOLD_NAMES.
+set hold_names {^hold[0-9]+$}
+if {[info exists ::env(TARGETS_HOLD_NAMES)] && $::env(TARGETS_HOLD_NAMES) ne ""} {
+  set hold_names $::env(TARGETS_HOLD_NAMES)
+}
 set hold_cells 0
 set hold_area 0.0
 set hold_masters [dict create]
@@ -58,17 +65,17 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavor]} {
-    error "targets: $name is no standard cell of the kit"
+    puts "FAIL  cells: [$inst getName] is a $name, no standard cell of the kit"
+    exit 1
   }
   set vt [dict get {R RVT L LVT SL SLVT} $flavor]
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   incr cells
   set cell_area [expr {$cell_area + $area}]
   dict incr vt_cells $vt
   dict set vt_area $vt [expr {[dict get $vt_area $vt] + $area}]
 
-  # repair_timing -hold names each buffer that it inserts hold<N>
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp $hold_names [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $name
@@ -88,7 +95,7 @@ set slvt_share [expr {100.0 * [dict get $vt_cells SLVT] / $cells}]
 check [expr {$slvt_share <= 25.0}] [format "slvt_share: %.1f%% of %d cells are SLVT, at most 25%%" $slvt_share $cells]
 
 # HOLD BUFFERS
-info_line "hold buffers found by the instance name hold<N> that repair_timing -hold gives them: $hold_masters"
+info_line "hold buffers found by instance name ($hold_names, as repair_timing -hold names them): $hold_masters"
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 check [expr {$hold_share < 10.0}] [format "hold_buffer_share: %d hold buffers, %.1f um2, %.1f%% of %.1f um2 of cell area, under 10%%" \
   $hold_cells $hold_area $hold_share $cell_area]
@@ -235,7 +242,7 @@ proc port_registers {term} {
 
 set groups [dict get {
   rseq_slice {crossbar {xbar_*} egress {egress_*} "config and status" {cfg_* stat_*}}
-  rseq_top {plane {plane*} egress {egress*} "register port" {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}}
+  rseq_top {plane {plane*} egress {egress*} register {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}}
 } $::env(LEVEL)]
 dict for {group patterns} $groups {
   set registers {}
