@@ -246,10 +246,15 @@ set groups [dict get {
 } $::env(LEVEL)]
 dict for {group patterns} $groups {
   set registers {}
+  set ports 0
+  set registered 0
   foreach term [$block getBTerms] {
     foreach pattern $patterns {
       if {[string match $pattern [$term getName]]} {
-        lappend registers {*}[port_registers $term]
+        set found [port_registers $term]
+        lappend registers {*}$found
+        incr ports
+        incr registered [expr {[llength $found] > 0}]
         break
       }
     }
@@ -261,6 +266,7 @@ dict for {group patterns} $groups {
   }
   set insertions {}
   set unclocked {}
+  # The latest rising-edge arrival over both corners is the SS one, since both read the same wires
   foreach inst $registers {
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival < -1e6 || $arrival > 1e6} {
@@ -276,8 +282,8 @@ dict for {group patterns} $groups {
   set insertions [lsort -real -index 0 $insertions]
   lassign [lindex $insertions 0] early early_name
   lassign [lindex $insertions end] late late_name
-  info_line [format "insertion at SS, %s port registers (%d): max %.1f ps (%s), min %.1f ps (%s), spread %.1f ps" \
-    $group [llength $insertions] $late $late_name $early $early_name [expr {$late - $early}]]
+  info_line [format "insertion at SS, %s port registers (%d, at %d of %d ports): max %.1f ps (%s), min %.1f ps (%s), spread %.1f ps" \
+    $group [llength $insertions] $registered $ports $late $late_name $early $early_name [expr {$late - $early}]]
 }
 
 # IR DROP
