@@ -127,7 +127,12 @@ foreach db_net $clock_nets {
         continue
       }
       foreach edge {rise fall} {
-        set slew [expr {max($slew, [$vertex slew_scenes_string $edge $slow max 0 4])}]
+        set value [$vertex slew_scenes_string $edge $slow max 0 4]
+        if {![string is double -strict $value]} {
+          puts "FAIL  clock_targets: no slew at SS on [get_full_name $pin] ($value)"
+          exit 1
+        }
+        set slew [expr {max($slew, $value)}]
       }
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
