@@ -118,13 +118,18 @@ targets: $(TARGETS_DB)
 rseq_slice-targets rseq_top-targets: %-targets:
 	$(MAKE) targets LEVEL_CHECK=$*
 
-# Each bad case must fail its own item: every cell swapped to SLVT, and drops of 0.5% at the slice
-# and 2.6% at the top in reports that name the final databases now built
-TARGETS_BAD_CASES := slvt_swap ir_over
+# Each bad case must fail its own item: every cell swapped to SLVT, every cell taken for a hold
+# buffer, the clock tree on the weakest buffer, and drops of 0.5% at the slice and 2.6% at the top
+# in reports that name the final databases now built
+TARGETS_BAD_CASES := slvt_swap hold_all clock_weak ir_over
 TARGETS_IR_OVER   := $(BUILD_DIR)/targets_ir_over
 
 targets-bad-slvt_swap: CASE_ENV = TARGETS_PATCH=tests/cases/targets_slvt_swap/swap.tcl
 targets-bad-slvt_swap: CASE_FAIL = slvt_share: 100.0%
+targets-bad-hold_all: CASE_ENV = TARGETS_HOLD_NAMES=.
+targets-bad-hold_all: CASE_FAIL = hold_buffer_share:
+targets-bad-clock_weak: CASE_ENV = TARGETS_PATCH=tests/cases/targets_clock_weak/swap.tcl
+targets-bad-clock_weak: CASE_FAIL = clock_targets: [1-9][0-9]* of
 targets-bad-ir_over: CASE_ENV = TARGETS_SLICE_REPORT=$(TARGETS_IR_OVER)/rseq_slice.json TARGETS_TOP_REPORT=$(TARGETS_IR_OVER)/rseq_top.json
 targets-bad-ir_over: CASE_FAIL = ir_summed: VDD drops
 targets-bad-ir_over: $(TARGETS_IR_OVER)/rseq_slice.json $(TARGETS_IR_OVER)/rseq_top.json
