@@ -156,6 +156,8 @@ dict for {macro entries} $pins_by_macro {
     $macro [$best getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
   incr count
 }
+# The macros' long clock wires get repeaters, as they reached 163 ps of slew at the buffers
+repair_clock_nets
 detailed_placement
 
 # GATED BRANCHES
