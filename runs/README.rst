@@ -159,3 +159,33 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - placed at 55%
+   * - slice, gate copies and header register
+     - ``rseq_slice``
+     - 31f65af
+     - global route stopped on congestion (GRT-0116)
+     - +14.5 (after the tree)
+     - 0
+     - +3.6 (after the tree)
+     - 79 gcells
+     - not routed
+     - placed at 55%
+   * - slice, half columns and paired pins
+     - ``rseq_slice``
+     - 3ece768
+     - global route and repair
+     - +5.2
+     - 0
+     - +8.0
+     - 0
+     - not routed
+     - 10,547 (57%)
+   * - slice, repeaters on macro clock wires
+     - ``rseq_slice``
+     - c4504a0
+     - global route and repair
+     - +5.2
+     - 0
+     - +8.0
+     - 0
+     - not routed yet
+     - 10,530 (57%)
