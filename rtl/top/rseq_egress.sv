@@ -31,7 +31,6 @@ module rseq_egress
   logic                                   store_write;
   logic                                   store_read;
   logic                                   output_load;
-  logic                                   output_clock;
 
   // CONTROL
   assign store_empty = store_count == '0;
@@ -64,13 +63,16 @@ module rseq_egress
   end
 
   // STORE ENTRIES
+  // Every cell from the slice is written into the tail entry, and the tail moves only on a store
+  // write. On a bypass the store is empty, so the extra write is harmless, and the gate enables
+  // stay clear of egress_ready, which arrives late in the cycle from the port.
   for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
     logic                  entry_clock;
     logic [CELL_WIDTH-1:0] entry_cell;
 
     rseq_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (store_write && write_select[entry]),
+      .enable      (slice_valid && write_select[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -90,15 +92,12 @@ module rseq_egress
   end
 
   // OUTPUT REGISTER
-  rseq_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_load),
-    .test_enable (scan_en),
-    .gated_clk   (output_clock)
-  );
-
-  always_ff @(posedge output_clock) begin
-    egress_cell <= store_empty ? slice_cell : store_head;
+  // A plain flop enable rather than a clock gate, because the load depends on egress_ready in the
+  // same cycle and a gate is clocked well ahead of the registers that set the port budget
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      egress_cell <= store_empty ? slice_cell : store_head;
+    end
   end
 
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(store_write && store_count == 3'(STORE_DEPTH)));

@@ -34,11 +34,14 @@ module rseq_ingress
   logic [CELL_WIDTH-1:0] input_cell;
 
   // INPUT REGISTER
+  // The register takes the link in every ready cycle, with or without a cell, and cell_valid says
+  // which. Its gate is then enabled by the ready register alone, since plane_valid arrives late
+  // in the cycle and a gate is clocked well ahead of the registers that set the port budget.
   assign capture = plane_valid && ready;
 
   rseq_clock_gate u_cell_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (ready),
     .test_enable (scan_en),
     .gated_clk   (cell_clock)
   );
