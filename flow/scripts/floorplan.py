@@ -36,12 +36,32 @@ def instances_of(master_name):
     return sorted(found, key=lambda inst: inst.getName())
 
 
+def pin_track_offset(inst):
+    # The memories' pins are 24 nm squares on M4 at the pin edge. The router reached every pin of
+    # an index macro whose pins sat on the M4 tracks and stopped on the other one (DRT-0255), whose
+    # pins sat 16 nm off them, so each macro is moved down onto the tracks.
+    layer = db_tech.findLayer("M4")
+    origin, count, step = block.findTrackGrid(layer).getGridPatternY(0)
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == "M4":
+                    centre = (iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2
+                    return (centre - origin) % step
+    return 0
+
+
 def place(inst, x, y, orient):
     # The location is the lower left corner of the placed outline, whatever the orientation
     inst.setOrient(orient)
     inst.setLocation(0, 0)
     box = inst.getBBox()
     inst.setLocation(x - box.xMin(), y - box.yMin())
+    offset = pin_track_offset(inst)
+    location = inst.getLocation()
+    inst.setLocation(location[0], location[1] - offset)
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
     print(f"macro {inst.getName()} {orient} at {to_um(box.xMin()):.3f} {to_um(box.yMin()):.3f}"
