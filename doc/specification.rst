@@ -70,7 +70,10 @@ Floorplan
 Slice.
 The area at 52% utilization is the macros (four 16.72 x 84.0 um and two 8.36 x 33.6 um, 6,180 um2) plus the placed cells, over 0.52.
 The slice is a rectangle of about 2:1 with every pin on its south edge, clustered toward its inner end, so that the mirrored copies bring all four pin clusters to the die centre.
-The payload macros stand upright in two pairs with their pin edges facing a central datapath column, and the index macros sit beside the release logic.
+The payload macros stand upright in two pairs, each pair with its pin edges facing a datapath column between them, and the index macros sit beside the release logic.
+Each column holds one data half of both banks (the low halves in the western column, the high halves in the eastern one), because every cell bit is written to, and read from, the same half of both banks.
+Each cell bit's input and output pins sit side by side under the column of its half, so only addresses and controls cross between the columns.
+The memories' pins are 24 nm squares on M4, and each macro is placed so that its pins lie on the M4 tracks.
 One third of the M6 tracks, in evenly spaced horizontal bands, carry no slice wire or strap, and the slice's abstract shows the bands open.
 Signals route on M1 to M6 and the supply straps end on M6.
 
@@ -88,6 +91,9 @@ Clocks
 ``clk`` enters at the south centre, runs up the channel between the lower slices to a root at the die centre, and feeds the four slice clock pins through a balanced trunk.
 The top's own registers hang on a tree whose insertion delay matches the slices' own, so that top-to-slice paths see little skew.
 Macro clock pins are taken off the tree builder's macro tree and joined to the register tree after clock tree synthesis.
+In the slice they hang three levels above the leaves, through a buffer of their own, so that the memories are clocked about 40 ps ahead of the registers and their own input hold time needs no hold buffers.
+Clock gates are split into copies that each drive at most 24 registers from beside them.
+The tree builder takes the copies with the memories on a shallow tree of its own, so each copy gets a chain of buffers ahead of its clock pin that brings its registers to the median insertion of the ungated registers.
 Every clock net is built to about 90 ps of transition at SS, so that clock pins meet 60 ps at the typical corner (about 0.64 of the SS figure).
 ``reg_clk`` has its own small tree in the south.
 Every path between the slices and the top is registered at both ends, and each side gets half of the period.
