@@ -91,7 +91,7 @@ Clocks
 ``clk`` enters at the south centre, runs up the channel between the lower slices to a root at the die centre, and feeds the four slice clock pins through a balanced trunk.
 The top's own registers hang on a tree whose insertion delay matches the slices' own, so that top-to-slice paths see little skew.
 Macro clock pins are taken off the tree builder's macro tree and joined to the register tree after clock tree synthesis.
-In the slice they hang three levels above the leaves, through a buffer of their own, so that the memories are clocked about 40 ps ahead of the registers and their own input hold time needs no hold buffers.
+In the slice they hang three levels above the leaves, through a buffer of their own with repeaters on its long wire, which clocks the payload macros at 301 to 311 ps at SS against 280 to 380 ps for the registers.
 Clock gates are split into copies that each drive at most 24 registers from beside them.
 The tree builder takes the copies with the memories on a shallow tree of its own, so each copy gets a chain of buffers ahead of its clock pin that brings its registers to the median insertion of the ungated registers.
 Every clock net is built to about 90 ps of transition at SS, so that clock pins meet 60 ps at the typical corner (about 0.64 of the SS figure).
