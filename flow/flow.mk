@@ -173,8 +173,16 @@ $$(L_$(1))/routed.stamp: $$(L_$(1))/grt.odb FORCE
 $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/route.log $(SCRIPTS)/route.tcl
 
-$$(L_$(1))/final.stamp: $$(L_$(1))/routed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
+# The last misses after routing are mended by an ECO on the routed database
+$$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/eco.tcl
+
+$$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
+	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
+
+$$(L_$(1))/final.stamp: $$(L_$(1))/eco.odb FORCE
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/eco.odb $$($(1)_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/finish.tcl
 
 $$(L_$(1))/final.odb: $$(L_$(1))/final.stamp
@@ -194,6 +202,7 @@ $(1)-place: $$(L_$(1))/placed.odb
 $(1)-cts: $$(L_$(1))/cts.odb
 $(1)-grt: $$(L_$(1))/grt.odb
 $(1)-route: $$(L_$(1))/routed.odb
+$(1)-eco: $$(L_$(1))/eco.odb
 $(1)-final: $$(L_$(1))/final.odb
 $(1)-gds: $$(L_$(1))/final.gds
 
@@ -206,7 +215,7 @@ $(1)-picture-routed: $$(L_$(1))/final.odb
 $(1)-check-floorplan: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $$(L_$(1))/placed.odb
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-picture $(1)-picture-routed $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place-global $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-picture $(1)-picture-routed $(1)-check-floorplan
 endef
 
 $(eval $(call level_rules,rseq_slice))

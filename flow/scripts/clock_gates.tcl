@@ -59,7 +59,7 @@ proc clone_clock_gates {max_sinks} {
       } else {
         set name "[$gate getName]_copy$copy"
         set inst [odb::dbInst_create $block [$gate getMaster] $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_clock]
         $net setSigType CLOCK
         foreach pin {CLK ENA SE} {
           [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -135,7 +135,7 @@ proc balance_clock_gates {buffer_master rounds} {
         set net [$clock getNet]
         set name "[$gate getName]_delay${round}_$stage"
         set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_clock]
         $output setSigType CLOCK
         $clock disconnect
         [$buffer findITerm A] connect $net

@@ -93,9 +93,9 @@ proc tree_heights {net found} {
 }
 
 # Each macro gets a clock buffer of its own beside its pins, fed from the nearest net three levels
-# above the leaves. The long wire and the buffer take the place of the last two levels and leave
-# the macro about 40 ps ahead of the registers, which covers the macros' own hold time on their
-# inputs, so that those need no hold buffers.
+# above the leaves. The long wire and the buffer take the place of the last two levels. Hung two
+# levels up, the macros came 30 to 40 ps after the registers' median, which added to the hold
+# time of their own inputs.
 # The payload macros stand far from every register, and hung straight on a leaf they loaded it
 # with 100 um of wire and 670 ps of slew.
 set dbu [$block getDbUnitsPerMicron]

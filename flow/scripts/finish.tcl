@@ -1,4 +1,4 @@
-read_db $::env(LEVEL_DIR)/routed.odb
+read_db $::env(LEVEL_DIR)/eco.odb
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1

@@ -54,7 +54,7 @@ proc buffer_tree {net master size} {
         incr x $load_x
         incr y $load_y
       }
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
       set x [expr {$x / [llength $group]}]

@@ -1,0 +1,70 @@
+read_db $::env(LEVEL_DIR)/routed.odb
+source flow/scripts/kit.tcl
+source flow/scripts/rc.tcl
+source flow/scripts/dont_use.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Cells as they stand before the repair, to find the nets that it touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# REPAIR
+# The last misses after detailed routing are mended on the routed database: slew first, then
+# setup and hold with the extracted wires, and only the nets whose pins changed are routed again.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# FILL AND DETAILED ROUTE
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+detailed_route \
+  -output_drc $level_dir/eco_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITER)
+
+write_db $level_dir/eco.odb
