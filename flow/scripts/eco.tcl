@@ -8,8 +8,12 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
+# One set of extraction rules serves both corners, as in the final stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/eco_routed.spef
+read_spef -corner slow $level_dir/eco_routed.spef
+read_spef -corner fast $level_dir/eco_routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -22,7 +26,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # The last misses after detailed routing are mended on the routed database: slew first, then
-# setup and hold with the extracted wires, and only the nets whose pins changed are routed again.
+# setup and hold with the extracted wires.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
@@ -30,28 +34,30 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
 
-set touched [dict create]
+# Detailed routing only the touched nets crashed in its first pass (after checkConnectivity
+# break on a scan input), so every signal wire is taken off and the whole block is routed again
+# along the global routes.
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr touched
   }
 }
-dict for {name net} $touched {
+set cleared 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {![$net isSpecial] && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+puts "ECO: $touched cells added, moved or resized, $cleared nets routed again"
+
+# The hold buffers stand beside the memories' pin edges, where the incremental global route ran
+# over capacity in a few tiles. The detailed router settles them.
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco.rpt
 
 # FILL AND DETAILED ROUTE
 set fillers {}
