@@ -209,8 +209,8 @@ $(1)-gds: $$(L_$(1))/final.gds
 $(1)-picture: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/picture.py $$(L_$(1))/placed.def runs/$(1)_placed.png 800
 
-$(1)-picture-routed: $$(L_$(1))/final.odb
-	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/picture.py $$(L_$(1))/final.def runs/$(1)_routed.png 800
+$(1)-picture-routed: $$(L_$(1))/final.gds
+	$(PYTHON_EXE) $(SCRIPTS)/picture_gds.py $$(L_$(1))/final.gds runs/$(1)_routed.png 1000 520
 
 $(1)-check-floorplan: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $$(L_$(1))/placed.odb
