@@ -154,3 +154,23 @@ The slice unit bench ran under Verilator 5.046 on the RTL of 8661fc6, and all 13
 With the state array's cancel taken out of a scratch copy of the RTL, that test stops on the slice's own assertion that the index tag differs from the released sequence number.
 The top bench passed all its tests through ``make bench-slice`` on the same RTL (3,995 cells per 1,000 cycles, latency 12 cycles).
 Mutants and coverage were not run again on the restructured RTL.
+
+Top clock gates
+---------------
+
+The first clock tree of the top (run record "Top: first clock tree") showed a fault that neither review had found, and we checked every clock gate of the top against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``egress<e>_ready`` arrives 355 ps into the cycle and enabled, through the FIFO's write and load terms, the clock gates of all six store entries and of the output register in the same cycle. A gate is clocked ahead of its registers by the gate and its branch, and the port budget counts from those registers, so the first tree missed setup by 314 ps at SS on this path. ``plane<p>_valid`` reached the ingress input register's gate in the same way.
+     - major
+     - Every cell from the slice is written into the tail entry, and the tail moves only on a store write, so the entry gates are enabled by ``slice_valid`` and the tail alone. The output register loads through a flop enable. The ingress input register's gate is enabled by the ready register, and the register takes the link in every ready cycle, with ``cell_valid`` marking a cell. The port behaviour is unchanged.
+     - ``make bench`` at 52e4153 (3,996 cells per 1,000 cycles, latency 12 cycles); egress unit bench under Verilator 5.046; a timing-path walk of the synthesized netlist from every input to every gate enable (32 pairs at d6217f0, none at 52e4153), run record "Top: clock gates fed from registers, own gated branches and a compact VOQ block"
