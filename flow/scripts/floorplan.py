@@ -201,7 +201,10 @@ def floorplan_top():
     print(f"spine: {to_um(spine_bottom):.2f} to {to_um(spine_top):.2f} um")
 
     # VOQ macros: two rows in the spine, west of the crossbar, each macro mirrored so that its
-    # pins face east toward the crossbar at the spine centre
+    # pins face east toward the crossbar at the spine centre. A macro blocks M1 to M4, so the
+    # spine's horizontal buses pass the rows only on M6 and in the strips beside the rows. The
+    # free height is split evenly into the strip along each slice edge, which carries the west
+    # slices' buses to their pins, and the strip between the rows.
     queues = instances_of("fakeregfile_64x64")
     queue_width = queues[0].getMaster().getWidth()
     queue_height = queues[0].getMaster().getHeight()
@@ -210,7 +213,8 @@ def floorplan_top():
     row_width = per_row * queue_width + (per_row - 1) * gap
     centre = (die.xMin() + die.xMax()) // 2
     x_start = snap(centre - to_dbu(14.0) - row_width, site_width)
-    rows = [spine_top - to_dbu(2.0) - queue_height, spine_bottom + to_dbu(2.0)]
+    strip = (spine_top - spine_bottom - 2 * queue_height) // 3
+    rows = [spine_top - strip - queue_height, spine_bottom + strip]
     rows = [snap(y - core.yMin(), row_height) + core.yMin() for y in rows]
     for count, inst in enumerate(queues):
         row = count // per_row

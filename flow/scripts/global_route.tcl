@@ -7,7 +7,16 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+if {$::env(LEVEL) eq "rseq_top"} {
+  # Over the slices the top has only M7 and the M6 bands, and the spine's horizontal buses run on
+  # M4 and M6 over the VOQ macros, so those layers keep nearly all their tracks. M2 is left to
+  # the cells' pins.
+  set_global_routing_layer_adjustment M2 0.4
+  set_global_routing_layer_adjustment M3 0.25
+  set_global_routing_layer_adjustment M4-$::env(TOP_LAYER) 0.05
+} else {
+  set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+}
 if {$::env(ROUTE_ALLOW_CONGESTION)} {
   global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $level_dir/congestion.rpt
 } else {
@@ -28,7 +37,15 @@ if {!$::env(ROUTE_ALLOW_CONGESTION)} {
   if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 5
   }
-  repair_timing -hold -hold_margin 8
+  if {$::env(LEVEL) eq "rseq_top"} {
+    # The top's hold repair can run out of buffers, and the database is still written so that
+    # the reports below show what was left
+    if {[catch {repair_timing -hold -hold_margin 8} message]} {
+      puts "global route: hold repair stopped: $message"
+    }
+  } else {
+    repair_timing -hold -hold_margin 8
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
   check_placement -verbose

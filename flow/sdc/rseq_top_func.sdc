@@ -104,4 +104,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # test_mode is held at 0 in the functional mode and at 1 in shift, so no setup path from it is
+  # ever timed at sign-off. Left in, its path into the register port took setup repair's effort.
+  set_false_path -setup -from [get_ports test_mode]
+  # The crossing bound from clk to reg_clk would otherwise take scan enable's paths into the
+  # register port's scan flops, which shift on reg_clk alone
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
