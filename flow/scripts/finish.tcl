@@ -4,6 +4,18 @@ source flow/scripts/rc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# NET NAMES
+# A netlist reader rejects a net named like an instance, which the top's own clock buffers are
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # DATABASE AND NETLISTS
 # Written ahead of extraction, which drops the router's patches
 write_db $level_dir/final.odb
