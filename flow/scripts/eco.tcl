@@ -27,11 +27,14 @@ foreach inst [$block getInsts] {
 # REPAIR
 # The last misses after detailed routing are mended on the routed database: slew first, then
 # setup and hold with the extracted wires.
+# The margins cover what the whole reroute and sign-off's own extraction moved in the first run:
+# setup came out 3 ps worse after routing, and sign-off read hold 11 ps worse at SS than this
+# stage's extraction.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 15
 detailed_placement
 
 # Detailed routing only the touched nets crashed in its first pass (after checkConnectivity
