@@ -189,3 +189,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed yet
      - 10,530 (57%)
+   * - slice, routed with ECO, whole sign-off run
+     - ``rseq_slice``
+     - 333518a
+     - GDS; sign-off (build/signoff/slice_full_2)
+     - -11.8 (sign-off, SS)
+     - -0.061 (sign-off)
+     - -8.4 (sign-off, SS)
+     - 0
+     - 0 (router); deck passes
+     - 4,276 cells, 56.7%
