@@ -13,6 +13,7 @@ module rseq_tb;
   localparam int LINK_LAG = 2;           // edges from link_up low to ready low
   localparam int RESET_LAG = 3;          // edges from rst_n low to ready and egress valid low
   localparam int RESET_RELEASE = 4;      // edges from the first edge with rst_n high to the top leaving reset
+  localparam int SYNC_STAGES = 2;        // stages of the reset synchronizer that test_mode bypasses
   localparam real RESET_MIN_NS = 40.0;
   localparam int REG_WAIT_LIMIT = 400;   // reg_clk cycles, four times the longest core reset of a run
 
@@ -70,6 +71,7 @@ module rseq_tb;
   // DESIGN
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic [3:0] plane_valid = '0;
   logic [3:0][255:0] plane_cell = '0;
   logic [3:0] plane_link_up = 4'hf;
@@ -138,7 +140,7 @@ module rseq_tb;
     .reg_ack             (reg_ack),
     .reg_rdata           (reg_rdata),
     .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (48'd0),
     .scan_out            (scan_out)
   );
@@ -449,6 +451,7 @@ module rseq_tb;
   int rise_offset [2] = '{-1, -1};
   int fall_lag [2] = '{-1, -1};
   int rst_low_edges = 0;
+  int reset_release = RESET_RELEASE;
   int rst_high_edges = 0;
 
   bit gen_on = 1'b0;
@@ -574,7 +577,7 @@ module rseq_tb;
     kind = down_by_reset[p] ? 1 : 0;
 
     // ready falls within LINK_LAG or RESET_LAG edges, even of a shorter drop, and rises exactly at the hold-off's end
-    rise_at = kind ? holdoff_start[p] + RESET_RELEASE : (holdoff_start[p] < 2 ? 2 : holdoff_start[p]);
+    rise_at = kind ? holdoff_start[p] + reset_release : (holdoff_start[p] < 2 ? 2 : holdoff_start[p]);
     if (armed) begin
       if (!link_ok && cycle - down_start[p] >= (kind ? RESET_LAG : LINK_LAG) && ready)
         fail($sformatf("plane%0d_ready high %0d cycles into a %s", p, cycle - down_start[p], kind ? "core reset" : "link drop"));
@@ -1830,6 +1833,7 @@ module rseq_tb;
 
   // EGRESS PAUSE
   localparam int BLOCK_CELLS = 512 + 7 + 4 * VOQ_DEPTH;  // slots, egress FIFO, one VOQ on every plane
+  localparam int HELD_SOURCES = 38;                       // seven held cells each, over the 256 slots of a bank
   task automatic test_egress_pause();
     longint first;
     longint cells;
@@ -1867,6 +1871,36 @@ module rseq_tb;
         slice_high[e][K_PARK_FULL] = UNBOUNDED;
         wait_quiet();
       end
+    end
+
+    // Writes alternate between the two payload banks while nothing is read. Cells held behind lost cells,
+    // each followed by a dropped cell, therefore fill one bank, and the in-order cell sent next must be
+    // written to the bank that its own release then reads.
+    phase = "one payload bank full of held cells while the other is read";
+    begin
+      logic [11:0] lost [HELD_SOURCES];
+      logic [11:0] probe;
+      int waited;
+      for (int s = 0; s < HELD_SOURCES; s++) lost[s] = take_seq(0, s);
+      for (int i = 1; i < 8; i++)
+        for (int s = 0; s < HELD_SOURCES; s++) begin
+          send_seq(0, 0, s, take_seq(0, s));
+          send_seq(0, 0, num_sources + s % (SOURCES - num_sources), 12'(8 * s + i), NEVER);
+        end
+      wait_sent();
+      cycles(100);
+      probe = take_seq(0, num_sources - 1);
+      send_seq(0, 0, num_sources - 1, probe);
+      for (int i = 0; i < 16; i++) send_seq(0, 0, SOURCES - 1, 12'(i), NEVER);
+      waited = 0;
+      while (!was_delivered(0, num_sources - 1, probe) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (!was_delivered(0, num_sources - 1, probe))
+        fail("an in-order cell was not released while one payload bank was full of held cells");
+      for (int s = 0; s < HELD_SOURCES; s++) send_seq(1, 0, s, lost[s]);
+      wait_quiet();
     end
 
     // a long pause with a full buffer does not age a cell held upstream
@@ -2255,6 +2289,16 @@ module rseq_tb;
       end
     join
     wait_links_ready();
+
+    // test_mode hands rst_n to the logic without the synchronizer, so the links come up two edges sooner
+    phase = "rst_n with test_mode high";
+    test_mode = 1'b1;
+    reset_release = RESET_RELEASE - SYNC_STAGES;
+    core_reset_pulse(RESET_MIN_NS);
+    wait_links_ready();
+    reg_expect(ADDR_HOLDOFF, HOLDOFF_RESET, "HOLDOFF after rst_n with test_mode high");
+    test_mode = 1'b0;
+    reset_release = RESET_RELEASE;
 
     // traffic after the resets
     phase = "traffic after the resets";
