@@ -42,14 +42,20 @@ xcheck:
 
 # SCAN SHIFT
 # Every chain of a level placed to global placement, then each bad case, which must fail
-SCAN_LEVEL     ?= rseq_slice
-SCAN_BAD_CASES := scan_link_cut scan_link_skipped
+SCAN_LEVEL               ?= rseq_slice
+SCAN_BAD_CASES_rseq_slice := scan_link_cut scan_link_skipped
+SCAN_BAD_CASES_rseq_top   := top_scan_link_cut top_scan_clock_mix top_slice_ports_crossed
+SCAN_ARGUMENTS            = --level $(SCAN_LEVEL) --plan "$($(SCAN_LEVEL)_SCAN_CHAINS)" --limit $(SCAN_MAX_LENGTH)
 
-scan-shift: $(BUILD_DIR)/$(SCAN_LEVEL)/place_global.odb kit
-	python3 tb/scan_shift.py --level $(SCAN_LEVEL)
-	@for case in $(SCAN_BAD_CASES); do \
+# The top is not rebuilt from here, since its slice views would then come from the slice's full
+# placement: build it first with the slice views from place_global.odb, as the test target does.
+SCAN_DATABASE := $(if $(filter rseq_top,$(SCAN_LEVEL)),,$(BUILD_DIR)/$(SCAN_LEVEL)/place_global.odb)
+
+scan-shift: $(SCAN_DATABASE) kit
+	python3 tb/scan_shift.py $(SCAN_ARGUMENTS)
+	@for case in $(SCAN_BAD_CASES_$(SCAN_LEVEL)); do \
 	  mkdir -p $(BUILD_DIR)/scan_shift/$$case; \
-	  python3 tb/scan_shift.py --level $(SCAN_LEVEL) --case tests/cases/$$case > $(BUILD_DIR)/scan_shift/$$case/run.log 2>&1; status=$$?; \
+	  python3 tb/scan_shift.py $(SCAN_ARGUMENTS) --case tests/cases/$$case > $(BUILD_DIR)/scan_shift/$$case/run.log 2>&1; status=$$?; \
 	  if [ $$status -ne 1 ]; then \
 	    echo "scan_shift.py gave status $$status on the $$case case, where it must find a broken chain"; exit 1; \
 	  fi; \
