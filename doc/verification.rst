@@ -86,7 +86,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
      - R1
    * - ``egress_pause``
-     - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. With 64 sources or more, each port in turn is stopped while every source sends ten cells in order to it, and exactly 583 cells must then be held: the slice's 512 slots, the 7 entries of the egress FIFO and the port's VOQ on each plane (64). Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Finally random back-pressure on every port.
+     - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. With 64 sources or more, each port in turn is stopped while every source sends ten cells in order to it, and exactly 583 cells must then be held: the slice's 512 slots, the 7 entries of the egress FIFO and the port's VOQ on each plane (64). Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Held cells of 38 sources, each followed by an out-of-range cell, then fill one payload bank, since writes alternate between the banks while nothing is read, and an in-order cell sent next must be released within 400 cycles. That cell is written to the bank that its own release reads. Finally random back-pressure on every port.
      - R5, R6, case 5
    * - ``drops``
      - Out-of-range sources (``NUM_SOURCES`` to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Every counter starts the run one below a carry into its upper half. Counters wrap and take written values plus later events, and every counter is exact.
@@ -95,7 +95,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Reset value of every register, read-only registers ignoring writes, distinct values and their complements in every read-write register and counter, field widths, unlisted addresses and spare counter slots reading 0, PLANE_STATUS with a link down. A counter written while cells are counted must hold the written value plus the cells counted after the write, within the transfer's window.
      - all registers
    * - ``reset_core``
-     - ``rst_n`` alone for 40 ns in traffic, with a read waiting on it. Registers and counters return to their reset values, and sources resynchronize at a sequence number far from their old state. A request is raised in the first cycle after ``rst_n``. ``rst_n`` of 40 ns is asserted in each cycle of a register transfer (16 phases, reads and writes), and a 1 us reset has a request waiting.
+     - ``rst_n`` alone for 40 ns in traffic, with a read waiting on it. Registers and counters return to their reset values, and sources resynchronize at a sequence number far from their old state. A request is raised in the first cycle after ``rst_n``. ``rst_n`` of 40 ns is asserted in each cycle of a register transfer (16 phases, reads and writes), and a 1 us reset has a request waiting. Last, a 40 ns ``rst_n`` with ``test_mode`` high, which bypasses the two synchronizer stages, so the links must come up at HOLDOFF + 2 cycles instead of HOLDOFF + 4.
      - R8, resets
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 40 ns in each cycle of a transfer (16 phases), with a request in the first cycle after it. A cut write is either performed or not, and core registers and core traffic are untouched. A 500 ns register reset.
@@ -234,8 +234,8 @@ The longest wait that a correct design needs is the 1 us core reset of ``reset_c
 Coverage
 --------
 
-``signoff run signoff/rseq_top.toml --only coverage`` measures line and branch coverage of the RTL over all eleven runs, and ``signoff/rseq_slice.toml`` does the same for the slice's files.
-No exclusion is configured, and the check passes at both levels.
+``signoff run signoff/rseq_top.toml --only lock,design,bench,coverage -j 3`` measures line and branch coverage of the RTL over all eleven runs, and ``signoff/rseq_slice.toml`` does the same for the slice's files through ``dut.u_slice_0``.
+No exclusion is configured, and the bar is 90% of lines and of branches at each level.
 
 .. list-table::
    :header-rows: 1
@@ -246,25 +246,38 @@ No exclusion is configured, and the check passes at both levels.
      - Commit
      - Output folder
    * - ``rseq_top``
-     - 99.8% (846 of 848)
-     - 99.2% (260 of 262)
-     - a456547
-     - ``build/signoff/cov_top_final``
+     - 99.8% (1,010 of 1,012)
+     - 99.0% (289 of 292)
+     - d6217f0
+     - ``build/signoff/cov_top``
+   * - ``rseq_top``
+     - 99.8% (1,010 of 1,012)
+     - 99.7% (291 of 292)
+     - 8a30656
+     - ``build/signoff/cov_top_8a30656``
    * - ``rseq_slice``
-     - 99.6% (527 of 529)
-     - 98.7% (154 of 156)
-     - a456547
-     - ``build/signoff/cov_slice_final``
+     - 99.7% (689 of 691)
+     - 99.5% (185 of 186)
+     - 8a30656
+     - ``build/signoff/cov_slice_8a30656``
 
-Before the silent-count phase of ``plane_fail`` the top's branches stood at 98.9%, with the hold branch of the plane monitor's silent count unreached.
-Two places are still not reached:
+The slice's restructuring at 48 sources left two branches unreached at d6217f0, and the bench gained a phase for each:
 
-* ``rseq_park.sv`` lines 104 and 105, where a rechecked entry is parked again.
-  An entry is flagged for a recheck only when an update brings it into the window or past it, and ``expected`` moves on by less than 2048 before the recheck, so the recheck stores or drops it.
-  We found no input sequence within the span limit that reaches these lines.
-* The ``test_mode`` arm of ``rseq_reset_sync``.
-  Every run holds ``test_mode`` at 0, as functional use requires.
-  The bypass acts only in scan, and the scan shift simulation of the top will drive it once the top is placed.
+* The write to the bank that the release reads, in ``rseq_slice_in``, needs the other bank full.
+  At 64 sources or more the egress pause run fills all 512 slots.
+  At 48 a slice holds at most eight window positions a source, its parking store and its header queue, so that phase is left out, and the run now fills one bank with held cells instead (see ``egress_pause`` above).
+* The ``test_mode`` arm of ``rseq_reset_sync`` is taken by the core reset with ``test_mode`` high at the end of ``reset_core``.
+
+Patched copies of the RTL fail the new phases under ``tb/bench_at_size.py --sources 48``.
+With the bypass removed, ``reset_core`` fails with ``plane0_ready rose 68 cycles after the core reset ended, expected 66``.
+With every write sent to the bank that is not read, ``egress_pause`` (run without assertions, as a mutant is) fails with repeated cells on egress 0.
+
+One place is still not reached:
+
+* ``rseq_park.sv`` lines 126 and 127, where a rechecked entry is parked again.
+  An entry is flagged for a recheck only when an update brings it into the window or past it.
+  ``expected`` only moves forward, a skip never goes past the nearest held cell, and the recheck follows within a few cycles, so ``expected`` moves on by far less than the 2048 that would carry the entry beyond the window again.
+  The recheck therefore stores or drops the entry, and we found no input sequence that reaches these lines.
 
 Note that ``designs/rseq_slice.json`` lists the common files that only the top uses, so the slice's figures count the top's reset synchronizer too.
 
@@ -294,23 +307,72 @@ Icarus 13 reads ``$isunknown`` of a variable index into a packed array as unknow
 Scan shift
 ----------
 
-``make scan-shift`` runs ``tb/scan_shift.py`` on the slice placed to global placement, where the flow stitches its chains.
-The script writes the netlist from ``build/rseq_slice/place_global.odb`` (physical-only cells left out), has Yosys build every cell's model from the typical Liberty, adds ``tb/icg_model.v`` for the clock gate, which Yosys leaves out, and simulates under Icarus with ``scan_en`` and ``test_mode`` at 1 and the shift clock at 100 MHz.
+``make scan-shift`` runs ``tb/scan_shift.py`` on the slice placed to global placement, where the flow stitches its chains, and ``make scan-shift SCAN_LEVEL=rseq_top`` does the same for the top.
+The target does not build the top, because the top's floorplan would then take the slice views from the slice's full placement.
+The top is built first, with the slice views taken from the slice's global placement as in the test target:
+
+.. code-block:: sh
+
+   make rseq_slice-place-global THREADS=3
+   make rseq_slice-views SLICE_VIEW_SOURCE=build/rseq_slice/place_global.odb
+   make rseq_top-place-global THREADS=3 SLICE_VIEW_SOURCE=build/rseq_slice/place_global.odb
+
+Without ``SLICE_VIEW_SOURCE`` on the last command, the views are rebuilt from ``placed.odb``, which starts the slice's full placement.
+
+Chain rules
+~~~~~~~~~~~
+
+The script reads the placed database in OpenROAD, applies a bad case's edit if one is given, and traces every chain from its ``scan_in`` port with ``tb/scan_trace.tcl``.
+The trace follows each link through the buffers and inverters that repair may add, and through a hard block from its ``scan_in`` pin to the ``scan_out`` pin of the same bit.
+Each flop's clock is traced back through buffers and clock gates to a port.
+The chains must then meet these rules, and a broken one is still simulated:
+
+* The chains by clock are those that the flow plans (``clk:8`` for the slice, ``clk:15 reg_clk:1`` for the top), and every ``scan_in`` port starts a chain (8 at the slice, 48 at the top).
+* Each chain ends on the ``scan_out`` of its own bit, with no open or forked link, and holds at most 1,000 flops.
+* No chain holds a synchronizer's first stage or ends on one.
+* Where a chain passes from one clock to another, a lockup latch stands between them.
+* A chain of the level has the length that ``scan_chains.txt`` lists, and each top port from 0 to 31 passes exactly one slice and no flop of the top.
+
+The simulation cannot replace the lockup rule, because both clocks shift on the same edge with no delay.
+
+Simulation
+~~~~~~~~~~
+
+The netlist is written without physical-only cells, Yosys builds every cell's model from the typical Liberty, and ``tb/icg_model.v`` adds the clock gate, which Yosys leaves out.
+Icarus shifts with ``scan_en`` and ``test_mode`` at 1 and the shift clock at 100 MHz, on ``clk`` and ``reg_clk`` alike.
 Each chain gets its own random stream for twice the longest chain plus 16 edges.
-After edge ``k`` its ``scan_out`` must equal the bit applied before edge ``k - L + 1``, where ``L`` is the chain's length in ``scan_chains.txt``, inverted when ``L`` is odd, because every chain flop is an SDFH whose only output is ``QN``.
-With ``SCAN_LEVEL=rseq_top`` the script shifts the top's sixteen chains and, with the slice's placed netlist inside the top, the slices' chains through ports 8s to 8s+7.
-The top is not placed in this tree yet, so that path has not been run.
+After edge ``k`` its ``scan_out`` must equal the bit applied before edge ``k - L + 1``, where ``L`` is the chain's length, inverted once for each flop and each inverter on the way, because every chain flop is an SDFH whose only output is ``QN``.
+
+At the top the four slices are hard blocks, and ``tb/rseq_slice_scan_stub.sv`` stands in for them.
+The stub has the slice's ports, drives its functional outputs at 0, and models each of its eight chains as a shift register with the length that the slice's ``scan_chains.txt`` lists, inverting where that length is odd as the real chain does.
+The top's run therefore checks that the top wires each slice's chains to its ports ``8s`` to ``8s+7`` and that its own sixteen chains are whole.
+It does not shift through the slices' flops, which the slice's own run covers on the database that the views come from.
+
+Results
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 40 60
 
    * - Case
      - Result
-   * - Slice at 7b8a57f, eight chains (566 flops each, 562 in the last)
-     - passes, 583 to 587 bits checked on each chain, 45 s of simulation
+   * - Slice at 8a30656, 8 ``clk`` chains of 520 flops
+     - passes, every rule met, 537 bits checked on each chain, 45 s of simulation
    * - ``tests/cases/scan_link_cut`` (scan input of the 200th flop of the chain from ``scan_in[3]`` left open)
-     - fails, ``scan_out[3]`` unknown from the 566th edge
+     - fails, ``scan_in[3] ends on open`` and 199 flops traced, then ``scan_out[3]`` unknown from edge 519 (537 mismatches)
    * - ``tests/cases/scan_link_skipped`` (the 200th flop of that chain bypassed)
-     - fails with 272 mismatches, the chain being one flop short
+     - fails, ``scan_in[3] ends on fork``, then 255 mismatches with the chain one flop short
+   * - Top at 8a30656, 15 ``clk`` chains (14 of 764 flops, one of 756) and one ``reg_clk`` chain of 79, with 32 slice chains of 520 through the stub
+     - passes, every rule met, 781 to 1,466 bits checked on each chain, 93 s of simulation. No chain changes clock, so no lockup latch is needed
+   * - ``tests/cases/top_scan_link_cut`` (scan input of the 300th flop of the chain from ``scan_in[40]`` left open)
+     - fails, ``scan_in[40] ends on open``, then 781 mismatches
+   * - ``tests/cases/top_scan_clock_mix`` (the 5th flops of the chains from ``scan_in[46]`` and ``scan_in[47]`` exchanged)
+     - fails on the rules alone, with four clock changes without a lockup latch, while the simulation passes
+   * - ``tests/cases/top_slice_ports_crossed`` (the top's nets to ``scan_in[2]`` and ``scan_in[3]`` of ``u_slice_1`` exchanged)
+     - fails, ``scan_in[10] ends on scan_out[11]`` and the reverse, then 1,038 mismatches on ``scan_out[10]`` and ``scan_out[11]``
 
-``make scan-shift`` runs all three in 2.6 minutes.
+``make scan-shift`` takes 2.5 minutes for the slice and its two cases, and ``make scan-shift SCAN_LEVEL=rseq_top`` 7.2 minutes for the top and its three cases, each run on one thread.
+
+The swap step keeps seven flops of the top out of scan: the first stages of its three data synchronizers (``u_reg_file.u_request_sync`` and the two bits of ``u_reg_port.u_core_sync``), and the two stages of each reset synchronizer, which have an asynchronous reset and so no scan twin.
+The slice has no such flop.
