@@ -1449,6 +1449,7 @@ module rseq_tb;
   localparam int TICKS = 3;
   localparam int LONG_TICKS = 6;
   localparam int PARK_SOURCE = 22;
+  localparam int LONGEST_TICK = 1 << 15;  // TICK_SHIFT of 15
 
   task automatic check_skip_time(string what, longint waited, int ticks);
     if (waited <= longint'(ticks * tick_cycles) || waited > longint'((ticks + 3) * tick_cycles + 200))
@@ -1479,6 +1480,7 @@ module rseq_tb;
     logic [11:0] park_seq [4];
     logic [11:0] successor_seq [4][SOURCES];
     logic [11:0] parked_base [4][8];
+    logic [11:0] long_seq [4];
     int parked_source [4][8];
     int test_source [2];
     int filler;
@@ -1753,6 +1755,27 @@ module rseq_tb;
     wait_quiet();
     gen_on = 1'b0;
     wait_quiet();
+
+    // The longest tick counts on every bit of the prescaler
+    phase = "a lost cell on every port with the longest tick";
+    reg_wr(ADDR_TIMEOUT, (1 << 8) | 15);
+    for (int g = 0; g < 4; g++) sync_source(g, g, directed_base + 9);
+    for (int g = 0; g < 4; g++) begin
+      void'(take_seq(g, directed_base + 9));
+      long_seq[g] = take_seq(g, directed_base + 9);
+      send_seq(g, g, directed_base + 9, long_seq[g]);
+      bump_slice(g, K_SKIP);
+      bump_slice(g, K_SKIPPED);
+    end
+    wait_quiet(3 * LONGEST_TICK + 400);
+    for (int g = 0; g < 4; g++) begin
+      waited = delivered_at(g, directed_base + 9, long_seq[g]) - accepted_at(g, directed_base + 9, long_seq[g]);
+      if (!was_delivered(g, directed_base + 9, long_seq[g]))
+        fail($sformatf("egress%0d: no skip with a timeout of 1 tick of %0d cycles", g, LONGEST_TICK));
+      else if (waited <= longint'(LONGEST_TICK) || waited > longint'(2 * LONGEST_TICK + 200))
+        fail($sformatf("egress%0d: skip %0d cycles after the first successor, timeout 1 tick of %0d cycles", g, waited,
+                       LONGEST_TICK));
+    end
     check_counters("timeout");
   endtask
 
@@ -1874,32 +1897,34 @@ module rseq_tb;
     end
 
     // Writes alternate between the two payload banks while nothing is read. Cells held behind lost cells,
-    // each followed by a dropped cell, therefore fill one bank, and the in-order cell sent next must be
-    // written to the bank that its own release then reads.
+    // each followed by a dropped cell, therefore fill one bank. The in-order cells sent next are written to
+    // the bank that their own releases read, so a read must wait while cells keep arriving.
     phase = "one payload bank full of held cells while the other is read";
-    begin
+    for (int g = 0; g < 4; g++) begin
       logic [11:0] lost [HELD_SOURCES];
       logic [11:0] probe;
       int waited;
-      for (int s = 0; s < HELD_SOURCES; s++) lost[s] = take_seq(0, s);
+      for (int s = 0; s < HELD_SOURCES; s++) if (!synced[g][s]) sync_source(0, g, s);
+      for (int s = num_sources - 2; s < num_sources; s++) if (!synced[g][s]) sync_source(0, g, s);
+      for (int s = 0; s < HELD_SOURCES; s++) lost[s] = take_seq(g, s);
       for (int i = 1; i < 8; i++)
         for (int s = 0; s < HELD_SOURCES; s++) begin
-          send_seq(0, 0, s, take_seq(0, s));
-          send_seq(0, 0, num_sources + s % (SOURCES - num_sources), 12'(8 * s + i), NEVER);
+          send_seq(0, g, s, take_seq(g, s));
+          send_seq(0, g, num_sources + s % (SOURCES - num_sources), 12'(8 * s + i), NEVER);
         end
       wait_sent();
       cycles(100);
-      probe = take_seq(0, num_sources - 1);
-      send_seq(0, 0, num_sources - 1, probe);
-      for (int i = 0; i < 16; i++) send_seq(0, 0, SOURCES - 1, 12'(i), NEVER);
+      probe = take_seq(g, num_sources - 1);
+      send_seq(0, g, num_sources - 1, probe);
+      for (int i = 0; i < 16; i++) send_seq(0, g, num_sources - 2, take_seq(g, num_sources - 2));
       waited = 0;
-      while (!was_delivered(0, num_sources - 1, probe) && waited < 400) begin
+      while (!was_delivered(g, num_sources - 1, probe) && waited < 400) begin
         cycles(1);
         waited++;
       end
-      if (!was_delivered(0, num_sources - 1, probe))
-        fail("an in-order cell was not released while one payload bank was full of held cells");
-      for (int s = 0; s < HELD_SOURCES; s++) send_seq(1, 0, s, lost[s]);
+      if (!was_delivered(g, num_sources - 1, probe))
+        fail($sformatf("egress%0d: an in-order cell was not released while one payload bank was full of held cells", g));
+      for (int s = 0; s < HELD_SOURCES; s++) send_seq(1, g, s, lost[s]);
       wait_quiet();
     end
 

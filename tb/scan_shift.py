@@ -133,6 +133,9 @@ for scan_in, chain in sorted(traced.items(), key=lambda item: int(item[0].split(
     elif chain["length"] or len(chain["blocks"]) != 1:
         misses.append(f"{scan_in} is no chain of the level and should pass one slice alone, "
                       f"but holds {chain['length']} flops and passes {chain['blocks'] or 'no slice'}")
+chained = sum(chain["length"] for scan_in, chain in traced.items() if scan_in in listed)
+if chained != sum(flops.values()):
+    misses.append(f"{sum(flops.values())} scan flops in the netlist, {chained} of them on the traced chains")
 for miss in misses:
     print(f"SCAN SHIFT FAIL: {miss}")
 
@@ -158,9 +161,6 @@ for scan_in, chain in traced.items():
     entries.append((bit, int(row[3]), (int(row[3]) + inversions) % 2, f"{slice_name}/{row[2]}"))
 entries.sort()
 chain_flops = sum(entry[1] for entry in entries)
-own_flops = sum(int(row[3]) for row in rows)
-if own_flops != sum(flops.values()):
-    print(f"note: the level's own chains hold {own_flops} flops and its netlist {sum(flops.values())} scan flops")
 (out / "chains.txt").write_text("".join(f"{bit} {length} {inverting}\n" for bit, length, inverting, clock in entries))
 
 # SIMULATION
