@@ -1451,6 +1451,16 @@ module rseq_tb;
   localparam int PARK_SOURCE = 22;
   localparam int LONGEST_TICK = 1 << 15;  // TICK_SHIFT of 15
 
+  function automatic int greatest_divisor(int a, int b);
+    int rest;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
   task automatic check_skip_time(string what, longint waited, int ticks);
     if (waited <= longint'(ticks * tick_cycles) || waited > longint'((ticks + 3) * tick_cycles + 200))
       fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, tick_cycles));
@@ -1467,12 +1477,11 @@ module rseq_tb;
 
   task automatic test_timeout();
     logic [11:0] base;
-    logic [11:0] late_seq [24];
-    logic [11:0] stored_seq [24];
-    longint sent_offset [24];
-    longint skip_wait [24];
     longint start;
     longint second_start;
+    longint repeat_period;
+    longint accept_latency;
+    longint skip_at;
     int arrived;
     int dropped;
     int lost_source [4];
@@ -1653,47 +1662,55 @@ module rseq_tb;
     if (delivered_at(0, directed_base, base + 3) - second_start < longint'(TICKS * tick_cycles))
       fail($sformatf("second gap skipped %0d cycles after the first, timeout %0d cycles", delivered_at(0, directed_base, base + 3) - second_start, TICKS * tick_cycles));
 
-    // arrival in the skip cycle: measure each source's skip, then repeat with the lost cell near it
-    phase = "arrival in the skip cycle: measure each source's skip, then repeat with the lost cell near it";
-    for (int i = 0; i < 24; i++) sync_source(i % 4, 0, directed_base + i);
+    // Arrival against skip: one source's skip is measured, then repeated in rounds that start in the same
+    // phase of the tick and of the slice's visit of its sources, which repeats every NUM_SOURCES cycles.
+    // The lost cell is sent one cycle later in each round, from 24 cycles before the successor left in the
+    // measured round to 7 after, so some round checks it in the cycles in which the skip is offered and taken.
+    phase = "arrival in the skip cycle: measure a skip, then repeat it with the lost cell near it";
+    source = directed_base;
+    sync_source(1, 0, source);
     wait (cycle % tick_cycles == 0);
     cycles(1);
     start = cycle;
-    for (int i = 0; i < 24; i++) begin
-      void'(take_seq(0, directed_base + i));
-      stored_seq[i] = take_seq(0, directed_base + i);
-      send_at(start + i / 4, i % 4, make_cell(directed_base + i, 0, stored_seq[i]));
-    end
-    bump_slice(0, K_SKIP, 24);
-    bump_slice(0, K_SKIPPED, 24);
+    void'(take_seq(0, source));
+    base = take_seq(0, source);
+    send_at(start, 1, make_cell(source, 0, base));
+    bump_slice(0, K_SKIP);
+    bump_slice(0, K_SKIPPED);
     wait_quiet(3000);
-    for (int i = 0; i < 24; i++) begin
-      sent_offset[i] = accepted_at(0, directed_base + i, stored_seq[i]) - start;
-      skip_wait[i] = delivered_at(0, directed_base + i, stored_seq[i]) - accepted_at(0, directed_base + i, stored_seq[i]);
-      check_skip_time($sformatf("source %0d", directed_base + i), skip_wait[i], TICKS);
-    end
-    while (cycle < start + 1) cycles(1);
-    start = start + longint'(tick_cycles) * ((cycle - start) / tick_cycles + 2);
-    while (cycle < start - 1) cycles(1);
-    for (int i = 0; i < 24; i++) begin
-      late_seq[i] = take_seq(0, directed_base + i);
-      stored_seq[i] = take_seq(0, directed_base + i);
-      send_at(start + i / 4, i % 4, make_cell(directed_base + i, 0, stored_seq[i]));
-      send_at(start + sent_offset[i] - 1 + skip_wait[i] - 12 + (i - 12), (i + 1) % 4,
-              make_cell(directed_base + i, 0, late_seq[i]), MAYBE);
-    end
-    wait_quiet(3000);
-    cycles(100);
+    accept_latency = accepted_at(0, source, base) - start;
+    skip_at = delivered_at(0, source, base) - start;
+    check_skip_time("arrival against skip", skip_at - accept_latency, TICKS);
+    repeat_period = longint'(tick_cycles) * num_sources / greatest_divisor(tick_cycles, num_sources);
     arrived = 0;
     dropped = 0;
-    for (int i = 0; i < 24; i++) begin
-      if (was_delivered(0, directed_base + i, late_seq[i])) arrived++;
-      else dropped++;
+    for (int offset = -24; offset < 8; offset++) begin
+      logic [11:0] lost;
+      while (cycle < start + 1) cycles(1);
+      start = start + repeat_period * ((cycle - start) / repeat_period + 2);
+      while (cycle < start - 1) cycles(1);
+      lost = take_seq(0, source);
+      base = take_seq(0, source);
+      send_at(start, 1, make_cell(source, 0, base));
+      send_at(start + skip_at + offset, 1, make_cell(source, 0, lost), MAYBE);
+      wait_quiet(3000);
+      cycles(100);
+      if (was_delivered(0, source, lost)) begin
+        arrived++;
+      end else begin
+        dropped++;
+        bump_slice(0, K_SKIP);
+        bump_slice(0, K_SKIPPED);
+        bump_slice(0, K_LATE);
+      end
     end
-    bump_slice(0, K_SKIP, dropped);
-    bump_slice(0, K_SKIPPED, dropped);
-    bump_slice(0, K_LATE, dropped);
     $display("arrival against skip: %0d lost cells kept, %0d dropped as late", arrived, dropped);
+    if (arrived == 0 || dropped == 0) fail("set-up: the lost cells did not straddle the skip");
+
+    // A lost cell that was neither released nor dropped would show when its window position comes round again
+    phase = "in-order cells after the arrival against skip";
+    for (int k = 0; k < 10; k++) send_seq(1, 0, source, take_seq(0, source));
+    wait_quiet();
 
     // a full parking store waits for a lost cell
     phase = "a full parking store waits for a lost cell";
@@ -1857,6 +1874,7 @@ module rseq_tb;
   // EGRESS PAUSE
   localparam int BLOCK_CELLS = 512 + 7 + 4 * VOQ_DEPTH;  // slots, egress FIFO, one VOQ on every plane
   localparam int HELD_SOURCES = 38;                       // seven held cells each, over the 256 slots of a bank
+  localparam int REFILL_SOURCES = 8;                      // below the two sources at the top of the range
   task automatic test_egress_pause();
     longint first;
     longint cells;
@@ -1902,9 +1920,10 @@ module rseq_tb;
     phase = "one payload bank full of held cells while the other is read";
     for (int g = 0; g < 4; g++) begin
       logic [11:0] lost [HELD_SOURCES];
+      logic [11:0] refill [REFILL_SOURCES];
       logic [11:0] probe;
       int waited;
-      for (int s = 0; s < HELD_SOURCES; s++) if (!synced[g][s]) sync_source(0, g, s);
+      for (int s = 0; s < HELD_SOURCES + REFILL_SOURCES; s++) if (!synced[g][s]) sync_source(0, g, s);
       for (int s = num_sources - 2; s < num_sources; s++) if (!synced[g][s]) sync_source(0, g, s);
       for (int s = 0; s < HELD_SOURCES; s++) lost[s] = take_seq(g, s);
       for (int i = 1; i < 8; i++)
@@ -1924,7 +1943,22 @@ module rseq_tb;
       end
       if (!was_delivered(g, num_sources - 1, probe))
         fail($sformatf("egress%0d: an in-order cell was not released while one payload bank was full of held cells", g));
-      for (int s = 0; s < HELD_SOURCES; s++) send_seq(1, g, s, lost[s]);
+
+      // The first source's release frees slots all over the full bank, and new held cells take them at once
+      send_seq(1, g, 0, lost[0]);
+      waited = 0;
+      while (!was_delivered(g, 0, lost[0] + 12'd7) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      for (int s = HELD_SOURCES; s < HELD_SOURCES + REFILL_SOURCES; s++) begin
+        refill[s - HELD_SOURCES] = take_seq(g, s);
+        for (int i = 1; i < 8; i++) send_seq(0, g, s, take_seq(g, s));
+      end
+      wait_sent();
+      cycles(100);
+      for (int s = 1; s < HELD_SOURCES; s++) send_seq(1, g, s, lost[s]);
+      for (int s = 0; s < REFILL_SOURCES; s++) send_seq(2, g, HELD_SOURCES + s, refill[s]);
       wait_quiet();
     end
 
