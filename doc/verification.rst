@@ -80,13 +80,13 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off. The silent count stops at 65,536: with the watchdog off, plane 3 stays silent while the others carry 140,000 cells (past the wrap of a 17-bit count), and WATCHDOG 65535 must then remove it at once.
      - R7, case 6
    * - ``timeout``
-     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: 24 sources, each with a lost cell sent at a different cycle around its measured skip. Each lost cell either arrives in order or is counted as late with a skip, never anything else. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Skip times are checked against the timeout.
+     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap waited for in full. Arrival against skip: one source's skip is measured and then repeated in 32 rounds that start in the same phase of the tick and of the slice's visit of its sources, with the lost cell sent one cycle later in each round, from 24 cycles before the measured release to 7 after. Each lost cell either arrives in order or is counted as late with a skip, never anything else, and ten in-order cells follow. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. Last, one lost cell on every port with TIMEOUT of 1 tick at TICK_SHIFT 15 (32,768 cycles), which must skip more than 1 and at most 2 ticks after its successor. Skip times are checked against the timeout.
      - R2, R3, cases 1, 2, 3, 4
    * - ``skew``
      - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
      - R1
    * - ``egress_pause``
-     - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. With 64 sources or more, each port in turn is stopped while every source sends ten cells in order to it, and exactly 583 cells must then be held: the slice's 512 slots, the 7 entries of the egress FIFO and the port's VOQ on each plane (64). Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Held cells of 38 sources, each followed by an out-of-range cell, then fill one payload bank, since writes alternate between the banks while nothing is read, and an in-order cell sent next must be released within 400 cycles. That cell is written to the bank that its own release reads. Finally random back-pressure on every port.
+     - Each port alone, with every plane sending to it, must carry at least 990 cells per 1,000 cycles over a 400-cycle window. With 64 sources or more, each port in turn is stopped while every source sends ten cells in order to it, and exactly 583 cells must then be held: the slice's 512 slots, the 7 entries of the egress FIFO and the port's VOQ on each plane (64). On every port in turn, held cells of 38 sources, each followed by an out-of-range cell, then fill one payload bank, since writes alternate between the banks while nothing is read. An in-order cell sent next must be released within 400 cycles while 16 more cells of another source arrive behind it, all written to the bank that their releases read. Then a 5,000-cycle pause of egress 0 with the slice full and the VOQs full, while one source's cell waits upstream behind seven stored successors. There is no skip during or after the pause and no loss, and the input runs at full rate into the full buffer after the pause. Finally random back-pressure on every port.
      - R5, R6, case 5
    * - ``drops``
      - Out-of-range sources (``NUM_SOURCES`` to 127), a duplicate of a stored cell, late cells (already released, 100 behind, offset 2048), two parked copies, offset 2047 parked and reached by a skip of 2047, offset 7 stored and offset 8 parked, two copies in successive cycles, the first cell of a source synchronizing with lower ones late. Every counter starts the run one below a carry into its upper half. Counters wrap and take written values plus later events, and every counter is exact.
@@ -120,24 +120,30 @@ It can also apply RTL patches and leave out the assertions, which is how the mut
      - Runs passed
      - Command
      - Commit
-   * - 64
-     - 11 of 11
-     - ``signoff run signoff/rseq_top.toml --only lock,design,bench``
-     - a456547
    * - 48
      - 11 of 11
-     - ``tb/bench_at_size.py --sources 48``
-     - a456547
+     - ``signoff run signoff/rseq_top.toml --only lock,design,bench,mutants,coverage``
+     - 7599f7b
    * - 56
      - 11 of 11
      - ``tb/bench_at_size.py --sources 56``
-     - a456547
+     - 7599f7b
+   * - 64
+     - 10 of 11, ``reset_core`` fails
+     - ``tb/bench_at_size.py --sources 64``
+     - 7599f7b
    * - 96
      - 11 of 11
      - ``tb/bench_at_size.py --sources 96``
-     - a456547
+     - 7599f7b
 
-At 64 sources the eleven runs take 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
+At 64 sources ``reset_core`` fails in its phase with ``rst_n`` in each cycle of a register transfer (``reg_ack rose while the core was in reset`` at cycle 6,843).
+The bench of d6217f0 fails the same way on the current RTL, so the bench changes above did not bring it, and it stays open.
+We have not found its cause.
+Note that the monitor samples ``reg_ack`` on the rising ``reg_clk`` edge, where it reads the value of the edge before, so its 30 ns bound may act on a rise up to one ``reg_clk`` period earlier.
+
+At 64 sources the eleven runs took 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
+At 48 sources they take 16.5 s at 7599f7b, measured beside the mutant and coverage checks at ``-j 3`` (``timeout`` 6.1 s with its long tick and 32 arrival rounds, ``plane_fail`` 3.4 s, ``egress_pause`` and ``registers`` 1.4 s each, the rest under 1.2 s).
 
 Mutants
 -------
@@ -183,11 +189,69 @@ The draw depends only on the RTL's text, so every bench change below was judged 
      - #0, #7
      - 233 s
      - ``build/signoff/mutants_slice_final``
+   * - ``rseq_top``
+     - 1dbeb74
+     - 29 of 30
+     - 17 of 20
+     - #22, #92, #94, #101
+     - 868 s
+     - ``build/signoff/ci_top_bench``
+   * - ``rseq_top``
+     - 7599f7b
+     - 29 of 30
+     - 19 of 20
+     - #22, #101
+     - 768 s
+     - ``build/signoff/ci_top_bench_cov3``
+   * - ``rseq_slice``
+     - 93f38fe
+     - 24 of 30
+     - 19 of 20
+     - #2, #7, #13, #16, #25, #32, #96
+     - 601 s
+     - ``build/signoff/ci_slice_bench_cov2``
+   * - ``rseq_slice``
+     - 7599f7b
+     - 26 of 30
+     - 19 of 20
+     - #2, #7, #16, #32, #96
+     - 504 s
+     - ``build/signoff/ci_slice_bench_cov3``
 
-The bars are 26 of 30 and 14 of 20, so both levels pass, and no open item is needed for the three mutants that remain.
+The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b.
+The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
 Each survivor was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert`` before and after the bench changed.
 
-These survivors got better tests:
+The restructured slice's RTL gives a new draw at both levels, which 1dbeb74 first met.
+These survivors of that draw got better tests:
+
+* Top #92 holds bit 13 of the increment in slice 0's tick prescaler at 0, so with TICK_SHIFT of 14 or more no tick ever ends.
+  No run set TICK_SHIFT above 8.
+  The timeout run now ends with a lost cell on every port at TICK_SHIFT 15, and the patched copy finds no skip within 98,704 cycles.
+* Top #94 never stalls a read of slice 2 when the write of that cycle must take the bank that it reads.
+  Only a full bank leads there (see Coverage), and the first full-bank phase filled the slice of egress 0 alone, with dropped cells behind the read.
+  The phase now runs on every port with in-order cells behind the read, and the patched copy delivers cells that were never sent.
+* Slice #25 takes a release of a slot in group 7 for one in group 15 as well, and a release in group 15 for none.
+  The first frees a slot that a held cell still uses, which shows only when a new cell is stored there before the held cell leaves.
+  The full-bank phase now releases one source first and then stores 56 new held cells, and the patched copy delivers a cell that was never sent.
+* Slice #13 lets a skip go ahead while a stored cell of its source is in the result register, so that cell stays behind the new ``expected``.
+  The arrival-against-skip phase of 24 sources sent its lost cells 13 to 50 cycles away from their skips at 48 sources, because the slice's visit of its sources no longer repeats with the tick, so no lost cell came in the cycles that matter.
+  The phase now repeats one source's skip in 32 rounds aligned to both, with the lost cell one cycle later in each round, and the patched copy releases seq 2495 after seq 2496.
+
+These survivors change nothing at the ports, or nothing that a slice of 48 sources can reach:
+
+* Top #22 is the former #21 below, the same bit of the same write mask under a new number.
+* Top #101 removes the reset of ``expected`` in slice 0's state array.
+  A source's ``expected`` is read only once the source is synchronized, and the cell that synchronizes it loads ``expected`` on that edge, while ``synchronized`` keeps its reset.
+* Slice #2 is the former #0 and slice #7 the former #7, both below.
+* Slice #16 and #32 take slots out of a bank's free map without allocating them: slot 114 of bank 0 after its first use, and the lowest free slot of one group of bank 1 in every cycle.
+  At 48 sources a slice holds at most eight window positions a source, its parking store and its header queue, about 400 cells, so the lost slots change no output.
+  At 64 sources the egress pause run fills all 512 slots, which is how the similar #24 below was caught.
+* Slice #96 makes a skip of source 19 count as a release in the state array as well.
+  The skip still moves ``expected`` to its target, and the release clears the presence bit of the missing cell, which is already clear, but the ready bits are formed for one cycle from the position after the old ``expected``.
+  We have not shown that this changes no output, and the control bar passes with it.
+
+The survivors of the earlier draws, with their tests:
 
 * Top #105 sets the wait tick of source 60 in slice 3 to zero in every cycle out of reset, since the condition of its reset branch is inverted.
   That source's age then counts from tick zero, so a blocked source 60 skips too early or too late.
@@ -204,7 +268,7 @@ These survivors got better tests:
   The slice then holds one slot less than its credits allow, and only a full buffer shows it.
   The egress pause run now fills all 512 slots of every slice, and the patched copy overwrites stored cells there (``passed over`` from cycle 4,086).
 
-These survivors change nothing at the top's ports:
+The earlier survivors that change nothing at the top's ports:
 
 * Top #21 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
   Bit 58 is bit 10 of window position 7's entry, which is bit 1 of its tag (``seq[4]``).
@@ -235,6 +299,7 @@ Coverage
 --------
 
 ``signoff run signoff/rseq_top.toml --only lock,design,bench,coverage -j 3`` measures line and branch coverage of the RTL over all eleven runs, and ``signoff/rseq_slice.toml`` does the same for the slice's files through ``dut.u_slice_0``.
+The figures at 7599f7b come from the same runs as that commit's mutants, made with ``--only lock,design,bench,mutants,coverage -j 3``.
 No exclusion is configured, and the bar is 90% of lines and of branches at each level.
 
 .. list-table::
@@ -253,13 +318,13 @@ No exclusion is configured, and the bar is 90% of lines and of branches at each 
    * - ``rseq_top``
      - 99.8% (1,010 of 1,012)
      - 99.7% (291 of 292)
-     - 8a30656
-     - ``build/signoff/cov_top_8a30656``
+     - 7599f7b
+     - ``build/signoff/ci_top_bench_cov3``
    * - ``rseq_slice``
      - 99.7% (689 of 691)
      - 99.5% (185 of 186)
-     - 8a30656
-     - ``build/signoff/cov_slice_8a30656``
+     - 7599f7b
+     - ``build/signoff/ci_slice_bench_cov3``
 
 The slice's restructuring at 48 sources left two branches unreached at d6217f0, and the bench gained a phase for each:
 
@@ -332,6 +397,7 @@ The chains must then meet these rules, and a broken one is still simulated:
 * No chain holds a synchronizer's first stage or ends on one.
 * Where a chain passes from one clock to another, a lockup latch stands between them.
 * A chain of the level has the length that ``scan_chains.txt`` lists, and each top port from 0 to 31 passes exactly one slice and no flop of the top.
+* Every scan flop of the netlist lies on a traced chain.
 
 The simulation cannot replace the lockup rule, because both clocks shift on the same edge with no delay.
 
@@ -357,22 +423,22 @@ Results
 
    * - Case
      - Result
-   * - Slice at 8a30656, 8 ``clk`` chains of 520 flops
+   * - Slice at 93f38fe, 8 ``clk`` chains of 520 flops
      - passes, every rule met, 537 bits checked on each chain, 45 s of simulation
    * - ``tests/cases/scan_link_cut`` (scan input of the 200th flop of the chain from ``scan_in[3]`` left open)
-     - fails, ``scan_in[3] ends on open`` and 199 flops traced, then ``scan_out[3]`` unknown from edge 519 (537 mismatches)
+     - fails, ``scan_in[3] ends on open`` with 199 flops traced and 321 scan flops off the chains, then ``scan_out[3]`` unknown from edge 519 (537 mismatches)
    * - ``tests/cases/scan_link_skipped`` (the 200th flop of that chain bypassed)
      - fails, ``scan_in[3] ends on fork``, then 255 mismatches with the chain one flop short
-   * - Top at 8a30656, 15 ``clk`` chains (14 of 764 flops, one of 756) and one ``reg_clk`` chain of 79, with 32 slice chains of 520 through the stub
+   * - Top at 93f38fe, 15 ``clk`` chains (14 of 764 flops, one of 756) and one ``reg_clk`` chain of 79, with 32 slice chains of 520 through the stub
      - passes, every rule met, 781 to 1,466 bits checked on each chain, 93 s of simulation. No chain changes clock, so no lockup latch is needed
    * - ``tests/cases/top_scan_link_cut`` (scan input of the 300th flop of the chain from ``scan_in[40]`` left open)
-     - fails, ``scan_in[40] ends on open``, then 781 mismatches
+     - fails, ``scan_in[40] ends on open`` with 465 scan flops off the chains, then 781 mismatches
    * - ``tests/cases/top_scan_clock_mix`` (the 5th flops of the chains from ``scan_in[46]`` and ``scan_in[47]`` exchanged)
      - fails on the rules alone, with four clock changes without a lockup latch, while the simulation passes
    * - ``tests/cases/top_slice_ports_crossed`` (the top's nets to ``scan_in[2]`` and ``scan_in[3]`` of ``u_slice_1`` exchanged)
      - fails, ``scan_in[10] ends on scan_out[11]`` and the reverse, then 1,038 mismatches on ``scan_out[10]`` and ``scan_out[11]``
 
-``make scan-shift`` takes 2.5 minutes for the slice and its two cases, and ``make scan-shift SCAN_LEVEL=rseq_top`` 7.2 minutes for the top and its three cases, each run on one thread.
+``make scan-shift`` takes 2.2 minutes for the slice and its two cases, and ``make scan-shift SCAN_LEVEL=rseq_top`` 6.8 minutes for the top and its three cases, each run on one thread.
 
 The swap step keeps seven flops of the top out of scan: the first stages of its three data synchronizers (``u_reg_file.u_request_sync`` and the two bits of ``u_reg_port.u_core_sync``), and the two stages of each reset synchronizer, which have an asynchronous reset and so no scan twin.
 The slice has no such flop.

@@ -27,8 +27,8 @@ Figures before routing are the flow's own (placement or global-route parasitics)
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check, east-bank run |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn`, 8d5bbbe |
 | Data transition | <= 140 ps | slice: 14 pins over, up to 208 ps, 5 of them clock buffer inputs behind the input register's gate at up to 152 ps, after global route; top: 88 pins after placement | east-bank run; top run 6 |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 8a30656 |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage`, 8a30656 |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage`, 7599f7b |
 | Routing, GDS, IR drop, clock slew, B0 | see the requirements | not measured: no level has a routed database | |
 
 The design is not signed off.
