@@ -89,6 +89,7 @@ REPAIR_SETUP := 1
 # A floorplan whose channels overflow can still be taken to a routed database, to see the other
 # misses, with congestion allowed (1) and fewer detailed-route passes. Congestion allowed also
 # leaves out the repair at global route. Every such run is recorded with its overflow.
+# Either setting can be given for one level alone (rseq_top_ROUTE_ALLOW_CONGESTION=1).
 ROUTE_ALLOW_CONGESTION := 0
 ROUTE_END_ITER         := 64
 
@@ -110,6 +111,8 @@ LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_D
 define level_rules
 L_$(1) := $(BUILD_DIR)/$(1)
 $(1)_CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
+$(1)_ROUTE_ALLOW_CONGESTION ?= $(ROUTE_ALLOW_CONGESTION)
+$(1)_ROUTE_END_ITER ?= $(ROUTE_END_ITER)
 
 $$(L_$(1))/synth.stamp: FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$($(1)_RTL) $(SCRIPTS)/synth.tcl
@@ -160,26 +163,26 @@ $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
 	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) $(OPENROAD) -log $$(L_$(1))/cts.log $$($(1)_CTS_SCRIPT)
 
 $$(L_$(1))/grt.stamp: $$(L_$(1))/cts.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) \
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION)' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/global_route.tcl
 
 $$(L_$(1))/grt.odb: $$(L_$(1))/grt.stamp
-	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) \
+	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION) \
 	  $(OPENROAD) -log $$(L_$(1))/global_route.log $(SCRIPTS)/global_route.tcl
 
 $$(L_$(1))/routed.stamp: $$(L_$(1))/grt.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/grt.odb $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/route.tcl
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/grt.odb $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/route.tcl
 
 $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
-	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/route.log $(SCRIPTS)/route.tcl
+	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/route.log $(SCRIPTS)/route.tcl
 
 # The last misses after routing are mended by an ECO on the routed database
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/eco.tcl
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
-	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
+	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
 
 $$(L_$(1))/final.stamp: $$(L_$(1))/eco.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/eco.odb $$($(1)_SDC) \
