@@ -18,6 +18,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# An ECO mends the last misses of a level that is nearly closed. A level that misses setup or hold
+# by more than 30 ps goes to the final stage as routed, since its misses need the floorplan, the
+# tree or the RTL, and a repair of that size moves too much for a reroute along the old routes.
+set worst_setup [sta::worst_slack_cmd max]
+set worst_hold [sta::worst_slack_cmd min]
+if {$worst_setup < -30e-12 || $worst_hold < -30e-12} {
+  puts [format "ECO: left out, worst setup %.1f ps and hold %.1f ps are beyond its reach" \
+    [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
+  write_db $level_dir/eco.odb
+  exit
+}
+
 # Cells as they stand before the repair, to find the nets that it touches
 set before [dict create]
 foreach inst [$block getInsts] {
