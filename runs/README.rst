@@ -159,3 +159,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - placed at 55%
+   * - top clock tree on the 48-source slice (own gated branches, balanced leaves, 84 um spine)
+     - ``rseq_top``
+     - 173bbc2
+     - clock tree and repair; global route without overflow, repair stopped (GRT-0229)
+     - -157.4 (sign-off's functional mode, after the tree)
+     - -3.87
+     - -6.6 (11,005 hold buffers)
+     - 0
+     - not routed
+     - 88,824 with slices (76%)

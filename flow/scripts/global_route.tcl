@@ -7,6 +7,16 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 # GLOBAL ROUTE
+# At the top, incremental routing during repair stopped with GRT-0229 (an edge usage of 65535,
+# an underflow) after a clean first route. The clock nets' non-default rules are taken off
+# first, which cured the same underflow on another design.
+if {$::env(LEVEL) eq "rseq_top"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule "NULL"
+    }
+  }
+}
 if {$::env(LEVEL) eq "rseq_top"} {
   # Over the slices the top has only M7 and the M6 bands, and the spine's horizontal buses run on
   # M4 and M6 over the VOQ macros, so those layers keep nearly all their tracks. M2 is left to
