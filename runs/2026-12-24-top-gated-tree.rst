@@ -135,6 +135,17 @@ What is open
 ------------
 
 * Hold: the tree is balanced at SS to within 524 to 587 ps, but 5,838 endpoints still needed 11,005 buffers, mostly scan links at FF and port inputs and VOQ macro inputs at SS. The clock insertion is over 500 ps at SS through about eleven levels, so the 5% derates on the unshared part of two branches come to about 40 ps, more than a direct scan link's delay. A shallower trunk, or scan chains ordered by clock branch, is the next step. The repair log gives them +0.9% of the design area, about 800 um2 or 8% of the top's own 9,600 um2, against the specification's 10%, and the share is not measured on a routed database.
-* The first global-route repair pass stopped in ``repair_timing`` with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (666, 253) usage=65535 limit=3400`` during incremental routing, after the clean first route. The stage now takes the tree's non-default rules off at the top before routing; the run that follows is recorded in the table of runs.
+* The first global-route repair pass stopped in ``repair_timing`` with ``[ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (666, 253) usage=65535 limit=3400`` during incremental routing, after the clean first route. The stage now takes the tree's non-default rules off at the top before routing.
+  Its next run (``make rseq_top-grt THREADS=4 REPAIR_SETUP=0 SLICE_VIEW_SOURCE=build/rseq_slice/cts.odb`` at 26e42ea, log ``build/logs/top_grt8.out``) rebuilt the slice's tree and the whole top first, because the slice's tree stamp holds ``REPAIR_SETUP``, and came to the same tree (524.0 to 586.6 ps).
+  Its first route again had no overflow, with WNS -90.5 ps and hold -17.5 ps in the flow's mode on global-route parasitics, and ``repair_design`` took 241 slew violators with 343 buffers.
+  Hold repair then took 1,551 endpoints (worst at a VOQ macro's ``wdata_in``) to +8.0 ps with 1,636 more buffers in about 15 minutes, and the legalization after it failed, so no ``grt.odb`` was written:
+
+  .. code-block:: text
+
+     [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+     [INFO DPL-0035]  wire53327
+     [ERROR DPL-0036] Detailed placement failed.
+
+  The four are long-wire buffers from ``repair_design``, which it placed where no legal site is near (not yet read). The stage's WNS and TNS after repair are therefore not known, and detailed route and GDS were not started.
 * The slice views come from the slice's tree without its timing repair, whose internal delay (227.5 to 330.3 ps) is not that of a routed slice.
 * The SRAM models are typical-only views derated by 10%, so every figure here is an estimate. No ``signoff run`` was made on these databases, and detailed route was not started.

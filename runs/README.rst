@@ -162,7 +162,7 @@ A record of each run that decided something is in this folder, named by its date
    * - top clock tree on the 48-source slice (own gated branches, balanced leaves, 84 um spine)
      - ``rseq_top``
      - 173bbc2
-     - clock tree and repair; global route without overflow, repair stopped (GRT-0229)
+     - clock tree and repair; global route without overflow twice, repair stopped (GRT-0229, then DPL-0036 after hold repair at 26e42ea)
      - -157.4 (sign-off's functional mode, after the tree)
      - -3.87
      - -6.6 (11,005 hold buffers)
