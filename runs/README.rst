@@ -159,6 +159,7 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - placed at 55%
+<<<<<<< HEAD
    * - slice, gate copies and header register
      - ``rseq_slice``
      - 31f65af
@@ -199,3 +200,15 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 (router); deck passes
      - 4,276 cells, 56.7%
+=======
+   * - top clock tree on the 48-source slice (own gated branches, balanced leaves, 84 um spine)
+     - ``rseq_top``
+     - 173bbc2
+     - clock tree and repair; global route without overflow twice, repair stopped (GRT-0229, then DPL-0036 after hold repair at 26e42ea)
+     - -157.4 (sign-off's functional mode, after the tree)
+     - -3.87
+     - -6.6 (11,005 hold buffers)
+     - 0
+     - not routed
+     - 88,824 with slices (76%)
+>>>>>>> h-top
