@@ -64,13 +64,13 @@ scan-shift: $(SCAN_DATABASE) kit
 	done
 
 # CONTINUOUS INTEGRATION
-# The test command: function at both levels, mutants, the slice through global placement,
+# The test command: function and coverage at both levels, mutants, the slice through global placement,
 # early constraint checks at both levels and the floorplan checks with their bad cases.
 SIGNOFF_CI := build/signoff/ci
 
 test:
-	signoff run signoff/rseq_slice.toml -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_CI)/slice_bench
-	signoff run signoff/rseq_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_CI)/top_bench
+	signoff run signoff/rseq_slice.toml -j $(JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_CI)/slice_bench
+	signoff run signoff/rseq_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/top_bench
 	$(MAKE) ci-flow
 	signoff run signoff/rseq_slice.toml -j $(JOBS) --early build/rseq_slice/place_global.odb --out $(SIGNOFF_CI)/slice_early
 	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=build/rseq_slice/place_global.odb
