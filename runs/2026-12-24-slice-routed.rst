@@ -67,3 +67,22 @@ Not checked
 
 * The drop is taken with the supply at the 18 M6 pin shapes as ideal sources. The slice's share of the drop is 0.5% and it misses by about 0.4 points, which needs a denser grid under the M6 pins and a new route. That was not tried in this run.
 * The DRC run covered 40 of the die's 200 windows, as the command draws them, and 16,589 markers in 14 rules that stock blocks also break were not judged.
+
+Second ECO
+----------
+
+With the margins widened, the ECO stage added 631 hold buffers and resized 56 cells, and routed the block again with no violation.
+The whole run on that database (``build/signoff/slice_full_4``, c79315a, with the bench phases of 7599f7b) gave SIGNOFF FAIL with only the mutants' pending row left to remove, and two open items:
+
+======================  =======================================  =======================================
+Figure                  First ECO (slice_full_2)                 Second ECO (slice_full_4)
+======================  =======================================  =======================================
+setup at SS             -11.8 ps, 12 endpoints                   -13.6 ps, 18 endpoints, TNS -106 ps
+hold                    -8.4 ps at SS, -4.5 ps at FF             met at every corner
+IR drop                 0.76% VDD, 0.87% VSS                     0.76% VDD, 0.87% VSS
+mutants                 24 of 30                                 passes (with the new bench phases)
+======================  =======================================  =======================================
+
+The widened setup margin did not hold through the second reroute: every worst path runs from ``u_release.update_select`` to ``u_state.expected``, where the update fans out over 48 sources' state, and a whole reroute moves those wires by more than 20 ps of margin covers.
+That path needs a change ahead of routing (placement of the state array next to the release, or a duplicated select register), not another ECO.
+The first whole run's database, GDS and views were kept under ``/var/cache/rseq-build/old/slice_eco1`` on the build machine only.

@@ -5,31 +5,36 @@ Sources spray their 256-bit cells over the planes, so each flow arrives out of o
 The top level (`rseq_top`) queues the cells by egress port group in 16 two-port SRAMs, switches them through a 4x4 crossbar, and hands them to four resequencing slices (`rseq_slice`, one hardened partition placed four times), which release every source's cells in sequence on a valid/ready egress port.
 The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40 SRAM macros.
 
-![rseq_slice after placement: index macros at the west edge, sequencing logic in the western half, payload banks in the eastern half above the pins on the south edge](runs/rseq_slice_placed.png)
+![rseq_slice routed: index macros at the west edge, sequencing logic in the western half, the payload banks in two datapath columns in the eastern half, pins on the south edge](runs/rseq_slice_routed.png)
 
-`rseq_slice` after detailed placement at 48 sources on the east-bank floorplan, at 4b53a22 (`runs/2026-12-24-slice-48-sources-east-banks.rst`). The strip in front of the index macros is kept free of cells for pin access. Neither level is routed yet.
+`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Run record `runs/2026-12-24-slice-routed.rst`.
 
 ## Targets and results
 
-Figures before routing are the flow's own (placement or global-route parasitics). None of them is a sign-off figure.
+Figures marked as the flow's own come from its placement or global-route parasitics. The others come from `signoff run` or from the project's own checks on the routed database.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS -15.3 ps, TNS -17.1 ps, +10.3 ps after the tree (4b53a22); the 483dd83 run read +5.3 ps, TNS 0 after global route and repair | east-bank runs at 4b53a22 and 483dd83 (`runs/2026-12-24-slice-48-sources-east-banks.rst`) |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 (placement target -44 ps) | placed WNS +3.4 ps, TNS 0 with ideal clocks; -314.0 ps after its first clock tree | top runs 6 and 4 of the tree (`runs/2026-12-24-top-placement.rst`, `runs/2026-12-24-top-clock-tree.rst`), flow 98ee401 and 62ac739 |
-| Hold at FF, slice | >= 0 | +1.8 ps after global route and repair | east-bank run at 483dd83 |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `signoff run --only bench`, 43ac0e5 |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup -13.6 ps (18 endpoints, TNS -106 ps) | whole `signoff run`, `build/signoff/slice_full_4`, c79315a |
+| Hold, slice | >= 0 at every corner | met at SS, TT and FF | same run |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figure at global route: -67.5 ps setup, -41.3 ps hold, before any repair; detailed route running | `make rseq_top-grt` with congestion allowed, e830e89 |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
-| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,803 after synthesis at 48 sources (24,633 at 56, 26,540 at 64), so `NUM_SOURCES` is 48 | `make rseq_slice-synth`, 8661fc6 and 43ac0e5 |
-| Top's own size | about 14,000 cells (plan 18,000) | 32,884 after synthesis (11,538 flops, 7,260 in the egress FIFOs) | `make rseq_top-synth`, d9f261f |
-| Slice shape | about 2:1 at 52% | 194.8 x 98.0 um (1.99:1), 52.3% at the floorplan, 55% placed | floorplan check, east-bank run |
-| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check, east-bank run |
-| M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check, east-bank run |
-| Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn`, 8d5bbbe |
-| Data transition | <= 140 ps | slice: 14 pins over, up to 208 ps, 5 of them clock buffer inputs behind the input register's gate at up to 152 ps, after global route; top: 88 pins after placement | east-bank run; top run 6 |
+| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
+| Top's own size | about 14,000 cells (plan 18,000) | 33,767 after synthesis with the VOQ macros and slices (11,538 flops, 7,260 in the egress FIFOs) | `make rseq_top-synth`, 52e4153 |
+| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), 56.7% of the core after routing | slice whole run above |
+| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
+| M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
+| Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
+| Data transition | <= 140 ps | slice: met (sign-off's electrical check passes); top: 156 pins over after the tree (the flow's own figure) | slice whole run; `runs/2026-12-24-top-gated-tree.rst` |
+| Clock transition | <= 100 ps | slice: 92.1 ps the worst at SS | `make targets`, 333518a |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.76% VDD, 0.87% VSS | slice whole run |
+| SLVT share | <= 25% of cells | slice 0.4% | `make targets`, 333518a |
+| Hold buffers | < 10% of cell area | slice 3.7% | `make targets`, 333518a |
+| B0 changes | <= 3% of a level's instances | slice about 173 against 927 | `make b0-count`, 333518a |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage`, 7599f7b |
-| Routing, GDS, IR drop, clock slew, B0 | see the requirements | not measured: no level has a routed database | |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
+| Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
 
 The design is not signed off.
 Every open item stands in `signoff/pending` with its figure.
