@@ -85,4 +85,3 @@ mutants                 24 of 30                                 passes (with th
 
 The widened setup margin did not hold through the second reroute: every worst path runs from ``u_release.update_select`` to ``u_state.expected``, where the update fans out over 48 sources' state, and a whole reroute moves those wires by more than 20 ps of margin covers.
 That path needs a change ahead of routing (placement of the state array next to the release, or a duplicated select register), not another ECO.
-The first whole run's database, GDS and views were kept under ``/var/cache/rseq-build/old/slice_eco1`` on the build machine only.
