@@ -27,11 +27,11 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
 | Data transition | <= 140 ps | slice: met (sign-off's electrical check passes); top: 156 pins over after the tree (the flow's own figure) | slice whole run; `runs/2026-12-24-top-gated-tree.rst` |
-| Clock transition | <= 100 ps | slice: 92.1 ps the worst at SS | `make targets`, 333518a |
+| Clock transition | <= 100 ps | slice: 92.1 ps the worst at SS | `make targets`, c79315a |
 | IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.76% VDD, 0.87% VSS | slice whole run |
-| SLVT share | <= 25% of cells | slice 0.4% | `make targets`, 333518a |
-| Hold buffers | < 10% of cell area | slice 3.7% | `make targets`, 333518a |
-| B0 changes | <= 3% of a level's instances | slice about 173 against 927 | `make b0-count`, 333518a |
+| SLVT share | <= 25% of cells | slice 0.4% | `make targets`, c79315a |
+| Hold buffers | < 10% of cell area | slice 4.6% (2,725 buffers) | `make targets`, c79315a |
+| B0 changes | <= 3% of a level's instances | slice about 160 against 943 (1 hold endpoint, 159 nets over 100 ps) | `make b0-count`, c79315a |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
