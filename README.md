@@ -67,8 +67,9 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
 | `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56 and 96 sources |
-| `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-final`, `-gds` |
+| `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
 | `make b0-count`, `make flat-sta` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes |
+| `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 
@@ -76,16 +77,19 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 
 ## State of the work
 
-RTL freeze is not declared.
+RTL freeze is declared at 86fba5a: the RTL files have not changed since, and later RTL changes need a reason from a report, a review or a failing test.
+The last changes before it were the slice's separate header register, which keeps the check's header inputs beside the check, and the top's egress and ingress clock gates, whose enables now come from registers only (design review row T1).
+From the freeze on, the test command also measures coverage at both levels.
 
-Both levels place on their floorplans at 0.888 ns within the placement target.
-The slice's pick, update and check paths were restructured (`runs/2026-12-24-slice-timing-restructure.rst`), `NUM_SOURCES` was set to 48, and the payload banks moved to the eastern half above the pins, where the slice routes globally with no overflow.
-The top places with WNS +3.4 ps on views of a slice with a clock tree, but its first clock tree misses setup by 314 ps at the egress clock gates, whose enables come from `egress<e>_ready` with no register.
+The slice is routed, has its GDS, and has had a whole `signoff run` in both modes (`runs/2026-12-24-slice-routed.rst`).
+Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid, which let detailed route converge.
+An ECO stage on the routed database repairs the last misses and routes the block again.
+The whole run leaves two items open: setup misses by 13.6 ps at SS on the path from the release's update select into the state array, and the static drop is 0.76% (VDD) and 0.87% (VSS) against the slice's 0.5%.
+Every other check of the run passes.
 
-The slice's clock tree and global route are built, and its detailed route is the open step: it stopped on the index macros' pins on both floorplans, and the east-bank floorplan now keeps a strip in front of them free of cells. A run with the strip (4b53a22) placed at -15.3 ps and read +10.3 ps after the tree, but read -121.2 ps before repair at global route, and we stopped it after 16 minutes of setup repair with no progress line, so no level has a routed database yet.
-The first whole `signoff run` of the slice was made on an earlier, unrouted database, so every timing, power and drop check stopped at extraction (`runs/2026-12-24-slice-first-route.rst`).
-The top's routing, the GDS of either level, flat timing, the B0 count and the hand-off views are not built yet.
+The top's clock tree now gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), and its spine grew from 64 to 84 um to relieve the west slices' M6 bands.
+It is placed and its tree built on views of the routed slice, and it reached global route with congestion allowed (148 gcells over capacity, mostly at the east end of the spine), where the flow reads -67.5 ps setup and -41.3 ps hold before any repair.
+Its detailed route is running, so the top has no routed database, GDS or whole sign-off run yet, and neither has flat timing.
 
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), and the floorplan check in CI.
-Flat timing (`make flat-sta`) and the B0 count (`make b0-count`) need routed databases and have not run on one.
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, and on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`).
 The test command runs in about 14 minutes on 15 cores.
