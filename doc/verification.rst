@@ -346,8 +346,8 @@ One place is still not reached:
 
 Note that ``designs/rseq_slice.json`` lists the common files that only the top uses, so the slice's figures count the top's reset synchronizer too.
 
-Coverage is not in the test command yet.
-Adding ``coverage`` to its two ``signoff run`` lines was timed at 7599f7b on ``-j 3``:
+Coverage joined the test command's two ``signoff run`` lines at RTL freeze (86fba5a).
+The addition was timed at 7599f7b on ``-j 3``:
 
 .. list-table::
    :header-rows: 1
