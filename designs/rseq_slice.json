@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=boundaries"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2522,6 +2522,207 @@ module rseq_tb;
     check_counters("both resets");
   endtask
 
+  // LAST FREE SLOTS AND SKIP BOUNDARIES
+  localparam int BANK_SIZE = 256;
+  localparam int LAST_SLOT_SOURCES = 37;  // seven held cells each and three for the last, one under a bank
+  localparam int BOUNDARY_TICKS = 1;
+  localparam int BOUNDARY_SETS = 4;       // sources of one set are visited four cycles apart
+  localparam int SET_TICKS = 4;           // from one set's successors to the next set's
+
+  function automatic int held_cells(int source, int position);
+    return (source < LAST_SLOT_SOURCES - 1 || position <= BANK_SIZE - 1 - 7 * (LAST_SLOT_SOURCES - 1)) ? 1 : 0;
+  endfunction
+
+  function automatic logic [255:0] range_cell(int group, int index);
+    return make_cell(num_sources + index % (SOURCES - num_sources), group, 12'(index));
+  endfunction
+
+  // Writes alternate between the banks while nothing is read, so held cells, each followed by a dropped
+  // cell, go to one bank. 255 of them leave one slot free there, and the in-order cell sent next takes it.
+  // Its read then has no write to wait for, since the dropped cells arriving behind it go to the other bank.
+  task automatic last_slot_round(bit dropped_first);
+    logic [11:0] lost [4][LAST_SLOT_SOURCES];
+    logic [11:0] probe;
+    longint at;
+    longint latency;
+    int probe_source;
+    int count;
+    int waited;
+    probe_source = num_sources - 1;
+
+    // The same synchronizing cells after each reset give each slice the same bank turn. They come
+    // eight cycles apart, so that no read meets a write.
+    at = cycle + 2;
+    for (int s = 0; s <= LAST_SLOT_SOURCES; s++)
+      for (int g = 0; g < 4; g++)
+        send_at(at + 8 * s, g, make_cell(s < LAST_SLOT_SOURCES ? s : probe_source, g,
+                                         take_seq(g, s < LAST_SLOT_SOURCES ? s : probe_source)));
+    wait_quiet();
+
+    for (int g = 0; g < 4; g++) begin
+      count = 0;
+      for (int s = 0; s < LAST_SLOT_SOURCES; s++) lost[g][s] = take_seq(g, s);
+      if (dropped_first) send(g, range_cell(g, count++), NEVER);
+      for (int position = 1; position < 8; position++)
+        for (int s = 0; s < LAST_SLOT_SOURCES; s++)
+          if (held_cells(s, position)) begin
+            send_seq(g, g, s, take_seq(g, s));
+            send(g, range_cell(g, count++), NEVER);
+          end
+    end
+    wait_sent();
+    cycles(100);
+
+    // The dropped cells of one probe leave the VOQs before the next, so that no plane is busy for another port
+    for (int g = 0; g < 4; g++) begin
+      if (g > 0) cycles(100);
+      at = cycle + 2;
+      probe = take_seq(g, probe_source);
+      send_at(at, (g + 1) % 4, make_cell(probe_source, g, probe));
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < 12; i++) send_at(at + 1, p, range_cell(g, 12 * p + i), NEVER);
+      waited = 0;
+      while (!was_delivered(g, probe_source, probe) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      latency = delivered_at(g, probe_source, probe) - accepted_at(g, probe_source, probe);
+      if (!was_delivered(g, probe_source, probe))
+        fail($sformatf("egress%0d: the cell in the last free slot of a bank was not released", g));
+      else if (latency != LATENCY_PLANNED)
+        fail($sformatf("egress%0d: the cell in the last free slot of a bank took %0d cycles with cells arriving behind it, planned %0d",
+                       g, latency, LATENCY_PLANNED));
+      wait_sent();
+    end
+
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < LAST_SLOT_SOURCES; s++) send_seq((g + 2) % 4, g, s, lost[g][s]);
+    wait_quiet();
+    check_credits_full("last free slot");
+    check_counters("last free slot");
+  endtask
+
+  // One round of lost cells on every source of every slice. Each set of sources gets its successors in
+  // its own ticks, and its members are visited four cycles apart, so no two skips meet. The lost cell
+  // comes at the given offset from the release that the measuring round saw.
+  task automatic boundary_round(longint start, int offset, bit measure, ref longint release_at [4][SOURCES],
+                                output bit kept [4][SOURCES]);
+    logic [11:0] lost [4][SOURCES];
+    logic [11:0] successor [4][SOURCES];
+    longint set_start;
+    longint waited;
+    for (int s = 0; s < num_sources; s++) begin
+      set_start = start + longint'((s % BOUNDARY_SETS) * SET_TICKS * tick_cycles);
+      for (int g = 0; g < 4; g++) begin
+        lost[g][s] = take_seq(g, s);
+        successor[g][s] = take_seq(g, s);
+        send_at(set_start, g, make_cell(s, g, successor[g][s]));
+        if (!measure) send_at(set_start + release_at[g][s] + offset, g, make_cell(s, g, lost[g][s]), MAYBE);
+      end
+    end
+    wait_quiet((BOUNDARY_SETS * SET_TICKS + BOUNDARY_TICKS + 4) * tick_cycles + 400);
+    cycles(100);
+    for (int s = 0; s < num_sources; s++) begin
+      set_start = start + longint'((s % BOUNDARY_SETS) * SET_TICKS * tick_cycles);
+      for (int g = 0; g < 4; g++) begin
+        kept[g][s] = was_delivered(g, s, lost[g][s]);
+        if (measure) begin
+          release_at[g][s] = delivered_at(g, s, successor[g][s]) - set_start;
+          waited = delivered_at(g, s, successor[g][s]) - accepted_at(g, s, successor[g][s]);
+          check_skip_time($sformatf("egress%0d source %0d", g, s), waited, BOUNDARY_TICKS);
+        end
+        if (!kept[g][s]) begin
+          bump_slice(g, K_SKIP);
+          bump_slice(g, K_SKIPPED);
+          if (!measure) bump_slice(g, K_LATE);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_boundaries();
+    longint release_at [4][SOURCES];
+    bit kept [4][SOURCES];
+    longint start;
+    longint repeat_period;
+    int low;
+    int high;
+    int offset;
+    int count_kept;
+    int total;
+    bit low_seen;
+    bit high_seen;
+    bit reference;
+
+    // the last free slot of each bank
+    phase = "the last free slot of one bank";
+    reg_wr(ADDR_WATCHDOG, 0);
+    last_slot_round(1'b0);
+    phase = "the last free slot of the other bank";
+    core_reset_pulse(RESET_MIN_NS);
+    wait_links_ready();
+    reg_wr(ADDR_WATCHDOG, 0);
+    last_slot_round(1'b1);
+
+    // Arrival against skip on every source. The rounds start in the same phase of the tick and of the
+    // visit, and a bisection finds the last offset from the measured release at which the lost cell is
+    // still kept. At every offset tried, every source of every slice must have the same outcome.
+    phase = "arrival against skip on every source";
+    reg_wr(ADDR_TIMEOUT, (BOUNDARY_TICKS << 8) | 2);
+    for (int s = 0; s < num_sources; s++)
+      for (int g = 0; g < 4; g++) if (!synced[g][s]) send_seq(g, g, s, take_seq(g, s));
+    wait_quiet();
+    repeat_period = longint'(tick_cycles) * num_sources / greatest_divisor(tick_cycles, num_sources);
+    wait (cycle % tick_cycles == 0);
+    cycles(1);
+    start = cycle;
+    boundary_round(start, 0, 1'b1, release_at, kept);
+    low = -24;
+    high = 8;
+    low_seen = 1'b0;
+    high_seen = 1'b0;
+    total = 4 * num_sources;
+    while (high - low > 1 || !low_seen || !high_seen) begin
+      if (high - low > 1) offset = low + (high - low) / 2;
+      else if (!low_seen) offset = low;
+      else offset = high;
+      start = start + repeat_period * ((cycle - start) / repeat_period + 2);
+      boundary_round(start, offset, 1'b0, release_at, kept);
+      count_kept = 0;
+      for (int g = 0; g < 4; g++)
+        for (int s = 0; s < num_sources; s++) count_kept += kept[g][s];
+      reference = count_kept * 2 > total;
+      for (int g = 0; g < 4; g++)
+        for (int s = 0; s < num_sources; s++)
+          if (kept[g][s] != reference)
+            fail($sformatf("egress%0d source %0d: lost cell %0d cycles from the measured release %s, where %0d of %0d sources %s it",
+                           g, s, offset, kept[g][s] ? "kept" : "dropped as late", reference ? count_kept : total - count_kept,
+                           total, reference ? "kept" : "dropped"));
+      if ((offset == low && !reference) || (offset == high && reference)) begin
+        fail($sformatf("set-up: lost cells %0d cycles from the measured release did not fall on the expected side of the skip", offset));
+        break;
+      end
+      if (reference) begin
+        low = offset;
+        low_seen = 1'b1;
+      end else begin
+        high = offset;
+        high_seen = 1'b1;
+      end
+    end
+    $display("arrival against skip on every source: lost cells kept up to %0d cycles from the measured release, late from %0d",
+             low, high);
+
+    // A lost cell that was neither released nor dropped would show when its window position comes round again
+    phase = "in-order cells after the skip rounds";
+    for (int k = 0; k < 9; k++)
+      for (int s = 0; s < num_sources; s++)
+        for (int g = 0; g < 4; g++) send_seq(g, g, s, take_seq(g, s));
+    wait_quiet(3000);
+    check_credits_full("skip boundaries");
+    check_counters("skip boundaries");
+  endtask
+
   // RUN
   initial begin
     int seed;
@@ -2547,6 +2748,7 @@ module rseq_tb;
       "reset_core": test_reset_core();
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
+      "boundaries": test_boundaries();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
