@@ -103,6 +103,9 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
    * - ``reset_both``
      - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write (16 phases), and the write never survives.
      - resets
+   * - ``boundaries``
+     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact.
+     - R3, R5
 
 Other source counts
 -------------------
@@ -217,8 +220,16 @@ The draw depends only on the RTL's text, so every bench change below was judged 
      - #2, #7, #16, #32, #96
      - 504 s
      - ``build/signoff/ci_slice_bench_cov3``
+   * - ``rseq_slice``
+     - 3f02d03
+     - 28 of 30
+     - 20 of 20
+     - #2, #7
+     - 573 s
+     - ``build/signoff/mut_slice``
 
-The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b.
+The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b and the slice passes at 3f02d03.
+The slice's run at 3f02d03 kept the draw of 7599f7b, and its twelve bench runs took 14.0 s together, of which ``boundaries`` took 1.0 s.
 The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
 Each survivor was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert`` before and after the bench changed.
 
@@ -238,18 +249,27 @@ These survivors of that draw got better tests:
   The arrival-against-skip phase of 24 sources sent its lost cells 13 to 50 cycles away from their skips at 48 sources, because the slice's visit of its sources no longer repeats with the tick, so no lost cell came in the cycles that matter.
   The phase now repeats one source's skip in 32 rounds aligned to both, with the lost cell one cycle later in each round, and the patched copy releases seq 2495 after seq 2496.
 
+Three later survivors of the slice's draw are answered by the ``boundaries`` run, added at 3f02d03:
+
+* Slice #16 inverts the allocation of slot 114 in bank 0, which takes the slot out of the free map from the first cycle out of reset, and #32 takes slot 152 of bank 1 out of the free map whenever member 8 is the lowest free member of group 9.
+  At 48 sources a slice holds at most eight window positions a source, its parking store and its header queue, about 400 cells, so the buffer is never full and no cell is lost.
+  A bank with one slot less is full one cell earlier, though, and the write then takes the other bank, so a read of that bank must wait while cells keep arriving.
+  The run leaves exactly one free slot in each bank in turn and sends an in-order cell into it with 48 dropped cells behind it.
+  The patched copies (``tests/cases/mutant_slot_114`` and ``tests/cases/mutant_slot_152``) release that cell after 57 cycles instead of 12, on every port, in the round of the bank that they change.
+* Slice #96 makes a skip of source 19 count as a release in the state array as well.
+  A skip that U cancels, because a stored cell of the source is in the result register, then still moves ``expected`` to its target, so the stored cell stays behind ``expected`` and leaves when its window position comes round again.
+  The timeout run meets that cycle only for its one test source.
+  The run now finds the cycle for one source and then checks it on every source of every slice, and the patched copy (``tests/cases/mutant_skip_release_19``) releases seq 1993 after seq 1994 on every port, and later cells of source 19 are lost behind it.
+
+Each patched copy was run with ``tb/bench_at_size.py --sources 48 --test boundaries --no-assert --patch`` and its patch file, and the same run passes on the unpatched copy.
+The ``signoff`` draw at 3f02d03 then caught all three in ``boundaries``.
+
 These survivors change nothing at the ports, or nothing that a slice of 48 sources can reach:
 
 * Top #22 is the former #21 below, the same bit of the same write mask under a new number.
 * Top #101 removes the reset of ``expected`` in slice 0's state array.
   A source's ``expected`` is read only once the source is synchronized, and the cell that synchronizes it loads ``expected`` on that edge, while ``synchronized`` keeps its reset.
 * Slice #2 is the former #0 and slice #7 the former #7, both below.
-* Slice #16 and #32 take slots out of a bank's free map without allocating them: slot 114 of bank 0 after its first use, and the lowest free slot of one group of bank 1 in every cycle.
-  At 48 sources a slice holds at most eight window positions a source, its parking store and its header queue, about 400 cells, so the lost slots change no output.
-  At 64 sources the egress pause run fills all 512 slots, which is how the similar #24 below was caught.
-* Slice #96 makes a skip of source 19 count as a release in the state array as well.
-  The skip still moves ``expected`` to its target, and the release clears the presence bit of the missing cell, which is already clear, but the ready bits are formed for one cycle from the position after the old ``expected``.
-  We have not shown that this changes no output, and the control bar passes with it.
 
 The survivors of the earlier draws, with their tests:
 
@@ -279,6 +299,9 @@ The earlier survivors that change nothing at the top's ports:
   The proof step of ``signoff`` cannot show this, since it cuts the macro out, and the set-aside rule does not apply because the mask changes during writes.
   Note that ``signoff`` names the mutant ``write_mask[48]``, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
 * Slice #0 never frees a parking entry that a recheck parks again.
+  A recheck parks the entry again only if its offset lies from 8 to 2047, and it was flagged with an offset below 8, since a skip never passes a parked cell and so cannot carry ``expected`` past it.
+  Until the recheck, ``expected`` moves on by one a release, and it moves no further by a skip, because a source with an entry back inside its window is not blocked.
+  With eight entries rechecked one every second cycle, that is about 20 sequence numbers, far from the 2,041 that would bring the offset back into 8 to 2047.
   No run reaches that path, and we know of no input that does (see Coverage), so the mutant changes nothing that can be seen.
 * Slice #7 removes the reset of the slice's ``stat_drop_late`` register.
   In the first cycle of a reset it can then still carry a late drop that the check classified just before.
