@@ -263,6 +263,7 @@ Three later survivors of the slice's draw are answered by the ``boundaries`` run
 
 Each patched copy was run with ``tb/bench_at_size.py --sources 48 --test boundaries --no-assert --patch`` and its patch file, and the same run passes on the unpatched copy.
 The ``signoff`` draw at 3f02d03 then caught all three in ``boundaries``.
+At 3f02d03 the unpatched ``boundaries`` run also passes under ``tb/bench_at_size.py`` at 64 sources (22,727 cycles, 10.5 s at ``-O0``) and at 96 (31,376 cycles, 23.5 s). The other runs were not repeated at those sizes.
 
 These survivors change nothing at the ports, or nothing that a slice of 48 sources can reach:
 
