@@ -231,7 +231,7 @@ The draw depends only on the RTL's text, so every bench change below was judged 
 The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b and the slice passes at 3f02d03.
 The slice's run at 3f02d03 kept the draw of 7599f7b, and its twelve bench runs took 14.0 s together, of which ``boundaries`` took 1.0 s.
 The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
-Each survivor was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert`` before and after the bench changed.
+Each survivor that got a better test was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert``, and the patched copy fails the new test.
 
 The restructured slice's RTL gives a new draw at both levels, which 1dbeb74 first met.
 These survivors of that draw got better tests:
@@ -246,7 +246,7 @@ These survivors of that draw got better tests:
   The first frees a slot that a held cell still uses, which shows only when a new cell is stored there before the held cell leaves.
   The full-bank phase now releases one source first and then stores 56 new held cells, and the patched copy delivers a cell that was never sent.
 * Slice #13 lets a skip go ahead while a stored cell of its source is in the result register, so that cell stays behind the new ``expected``.
-  The arrival-against-skip phase of 24 sources sent its lost cells 13 to 50 cycles away from their skips at 48 sources, because the slice's visit of its sources no longer repeats with the tick, so no lost cell came in the cycles that matter.
+  The arrival-against-skip phase of 24 sources accepted its lost cells 13 to 50 cycles away from their successors' release at 48 sources, because the slice's visit of its sources no longer repeats with the tick, so no lost cell came in the cycles that matter.
   The phase now repeats one source's skip in 32 rounds aligned to both, with the lost cell one cycle later in each round, and the patched copy releases seq 2495 after seq 2496.
 
 Three later survivors of the slice's draw are answered by the ``boundaries`` run, added at 3f02d03:
@@ -357,7 +357,7 @@ The slice's restructuring at 48 sources left two branches unreached at d6217f0, 
   At 48 a slice holds at most eight window positions a source, its parking store and its header queue, so that phase is left out, and the run now fills one bank with held cells instead (see ``egress_pause`` above).
 * The ``test_mode`` arm of ``rseq_reset_sync`` is taken by the core reset with ``test_mode`` high at the end of ``reset_core``.
 
-Patched copies of the RTL fail the new phases under ``tb/bench_at_size.py --sources 48``.
+Patched copies of the RTL fail the new phases of d573bfe under ``tb/bench_at_size.py --sources 48``.
 With the bypass removed, ``reset_core`` fails with ``plane0_ready rose 68 cycles after the core reset ended, expected 66``.
 With every write sent to the bank that is not read, ``egress_pause`` (run without assertions, as a mutant is) fails with repeated cells on egress 0.
 
@@ -369,6 +369,27 @@ One place is still not reached:
   The recheck therefore stores or drops the entry, and we found no input sequence that reaches these lines.
 
 Note that ``designs/rseq_slice.json`` lists the common files that only the top uses, so the slice's figures count the top's reset synchronizer too.
+
+Coverage joined the test command's two ``signoff run`` lines at RTL freeze (86fba5a).
+The addition was timed at 7599f7b on ``-j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Without coverage
+     - With coverage
+     - Output folders
+   * - ``rseq_slice`` (``lock,design,bench``)
+     - 79 s
+     - 156 s
+     - ``build/signoff/ci_slice_bench_final``, ``ci_slice_cov_final``
+   * - ``rseq_top`` (``lock,design,bench,mutants``)
+     - 644 s
+     - 770 s
+     - ``build/signoff/ci_top_bench_final``, ``ci_top_bench_cov3``
+
+At the top the coverage check runs beside the mutants, which set the time, and adds about two minutes.
 
 Four-state check
 ----------------
