@@ -212,3 +212,13 @@ A record of each run that decided something is in this folder, named by its date
      - not routed
      - 88,824 with slices (76%)
 >>>>>>> h-top
+   * - top on the routed slice's views, congestion allowed
+     - ``rseq_top``
+     - e830e89
+     - global route with overflow; detailed route stopped
+     - -67.5
+     - -8.53
+     - -41.3
+     - 148 gcells (271)
+     - 17,393 after the first pass
+     - 89,068 with the slices (76%)
