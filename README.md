@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup -13.6 ps (18 endpoints, TNS -106 ps) | whole `signoff run`, `build/signoff/slice_full_4`, c79315a |
 | Hold, slice | >= 0 at every corner | met at SS, TT and FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figure at global route: -67.5 ps setup, -41.3 ps hold, before any repair; detailed route running | `make rseq_top-grt` with congestion allowed, e830e89 |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figure at global route: -67.5 ps setup, -41.3 ps hold, before any repair; not routed | `make rseq_top-grt` with congestion allowed, e830e89 (`runs/2026-12-24-top-first-route.rst`) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -89,7 +89,7 @@ Every other check of the run passes.
 
 The top's clock tree now gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), and its spine grew from 64 to 84 um to relieve the west slices' M6 bands.
 It is placed and its tree built on views of the routed slice, and it reached global route with congestion allowed (148 gcells over capacity, mostly at the east end of the spine), where the flow reads -67.5 ps setup and -41.3 ps hold before any repair.
-Its detailed route is running, so the top has no routed database, GDS or whole sign-off run yet, and neither has flat timing.
+Its detailed route ended the first pass with 17,393 violations and was stopped (`runs/2026-12-24-top-first-route.rst`), so the top has no routed database, GDS or whole sign-off run yet, and flat timing has not run.
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, and on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`).
 The test command runs in about 14 minutes on 15 cores.
