@@ -79,7 +79,8 @@ Signals route on M1 to M6 and the supply straps end on M6.
 
 Top.
 Two slices stand above and two below a horizontal spine, in the orientations R0 (north-west), MY (north-east), MX (south-west) and R180 (south-east), with a channel of at most 12 um between the left and right slices.
-A column about 10 um wide along the west and east edges holds the port registers and buffers, so no port net runs over a slice.
+A column along the west (10 um) and east (20 um) edges holds the port registers and buffers, so no port net runs over a slice.
+The east column is the wider one because the egress FIFOs' outputs fan out from the spine's east end to port registers along the whole edge, and at 10 um that corner overflowed at global route.
 From west to east the spine holds the ingress registers, the 16 VOQ macros in two rows with their pins facing the crossbar, the allocator and the crossbar at the centre beside the slice pin clusters, and the egress FIFOs at the east end.
 Plane link pins are spread over the west edge, egress pins over the east edge, and the register port, clocks and resets are on the south edge.
 Signals route on M1 to M7.

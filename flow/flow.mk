@@ -65,7 +65,7 @@ rseq_slice_ASPECT      := 2.0
 rseq_slice_TOP_LAYER   := M6
 rseq_top_SPINE         := 84
 rseq_top_CHANNEL       := 12
-rseq_top_EDGE_COLUMN   := 10
+rseq_top_EDGE_COLUMN   := 10 20
 rseq_top_TOP_LAYER     := M7
 
 # M6 bands kept free over the slice for the top's crossing routes: a third of every period
@@ -101,7 +101,7 @@ LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_D
   SDC_FILE=$($(1)_SDC) SDC_SHIFT_FILE=$($(1)_SDC_SHIFT) \
   SYNTH_VT="$(SYNTH_VT)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
   UTILIZATION=$($(1)_UTILIZATION) ASPECT=$($(1)_ASPECT) TOP_LAYER=$($(1)_TOP_LAYER) \
-  TOP_SPINE=$($(1)_SPINE) TOP_CHANNEL=$($(1)_CHANNEL) TOP_EDGE_COLUMN=$($(1)_EDGE_COLUMN) \
+  TOP_SPINE=$($(1)_SPINE) TOP_CHANNEL=$($(1)_CHANNEL) TOP_EDGE_COLUMN="$($(1)_EDGE_COLUMN)" \
   M6_BAND_PERIOD=$(M6_BAND_PERIOD) M6_BAND_HEIGHT=$(M6_BAND_HEIGHT) \
   SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) PLACE_DENSITY=$(PLACE_DENSITY)
 

@@ -159,7 +159,6 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - placed at 55%
-<<<<<<< HEAD
    * - slice, gate copies and header register
      - ``rseq_slice``
      - 31f65af
@@ -199,8 +198,17 @@ A record of each run that decided something is in this folder, named by its date
      - -8.4 (sign-off, SS)
      - 0
      - 0 (router); deck passes
-     - 4,276 cells, 56.7%
-=======
+     - 4,276 um2 of cells, 56.7%
+   * - slice, clock-gate copies, data-half columns and ECO stage, whole sign-off run
+     - ``rseq_slice``
+     - c79315a
+     - GDS; sign-off (build/signoff/slice_full_4)
+     - -13.6 (sign-off, SS)
+     - -0.106 (sign-off)
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (router); deck passes
+     - 4,317 um2 of cells, 57.0%
    * - top clock tree on the 48-source slice (own gated branches, balanced leaves, 84 um spine)
      - ``rseq_top``
      - 173bbc2
@@ -211,7 +219,6 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - 88,824 with slices (76%)
->>>>>>> h-top
    * - top on the routed slice's views, congestion allowed
      - ``rseq_top``
      - e830e89

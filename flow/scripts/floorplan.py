@@ -207,7 +207,7 @@ def floorplan_top():
     assert len(slices) == 4, "top expects four slices"
     slice_width = slices[0].getMaster().getWidth()
     slice_height = slices[0].getMaster().getHeight()
-    edge_column = to_dbu(float(os.environ["TOP_EDGE_COLUMN"]))
+    edge_column = to_dbu(float(os.environ["TOP_EDGE_COLUMN"].split()[0]))
     channel = to_dbu(float(os.environ["TOP_CHANNEL"]))
     west_x = core.xMin() + edge_column
     east_x = west_x + slice_width + channel

@@ -55,7 +55,10 @@ if {$level eq "rseq_slice"} {
   set slice [[ord::get_db] findMaster rseq_slice]
   set slice_width [expr {[$slice getWidth] / 1000.0}]
   set slice_height [expr {[$slice getHeight] / 1000.0}]
-  set core_width [expr {2 * $slice_width + $::env(TOP_CHANNEL) + 2 * $::env(TOP_EDGE_COLUMN)}]
+  # The east column is the wider one, since the egress FIFOs' nets fan out from the spine's east
+  # end to port registers along the whole edge, and 10 um there overflowed at global route
+  lassign $::env(TOP_EDGE_COLUMN) west_column east_column
+  set core_width [expr {2 * $slice_width + $::env(TOP_CHANNEL) + $west_column + $east_column}]
   set core_height [expr {2 * $slice_height + $::env(TOP_SPINE)}]
   set core_width [expr {ceil($core_width / $site_width) * $site_width}]
   set core_height [expr {ceil($core_height / $row_height) * $row_height}]

@@ -56,7 +56,13 @@ if {!$::env(ROUTE_ALLOW_CONGESTION)} {
   } else {
     repair_timing -hold -hold_margin 8
   }
-  detailed_placement
+  if {$::env(LEVEL) eq "rseq_top"} {
+    # Repair puts repeaters on the top's long wires where those cross a slice, and the nearest
+    # free row can then lie beyond the legalizer's default reach (DPL-0036 on four of them)
+    detailed_placement -max_displacement {120 60}
+  } else {
+    detailed_placement
+  }
   global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
   check_placement -verbose
 }
