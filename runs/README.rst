@@ -229,3 +229,13 @@ A record of each run that decided something is in this folder, named by its date
      - 148 gcells (271)
      - 17,393 after the first pass
      - 89,068 with the slices (76%)
+   * - top with a 20 um east column, repair on the first route and a second full route
+     - ``rseq_top``
+     - 4352908 and the global-route change after it
+     - global route without overflow, repair; detailed route stopped in pin access (DRT-0073)
+     - -46.5 after repair (-84.8 on placement parasitics after the second route)
+     - -1.69 (placement parasitics)
+     - -6.6 (placement parasitics; 12,183 hold buffers)
+     - 0
+     - not routed
+     - 89,139 with the slices (74%)

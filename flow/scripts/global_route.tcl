@@ -41,8 +41,15 @@ report_tns -digits 1
 # Repair reads global-route parasitics, and only the nets that it touched are routed again. With
 # congestion allowed it is left out, because every move then reroutes its nets through the full
 # channels, and one repair_design ran for over 20 minutes without a report line.
+# The top's incremental route ends with an edge usage of 65535 (GRT-0228 and GRT-0229, an
+# underflow) even without the tree's non-default rules, so the top repairs on the first route's
+# parasitics and is routed again in full afterwards.
+set incremental [expr {$::env(LEVEL) ne "rseq_top"}]
 if {!$::env(ROUTE_ALLOW_CONGESTION)} {
-  global_route -start_incremental
+  write_db $level_dir/grt_unrepaired.odb
+  if {$incremental} {
+    global_route -start_incremental
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {$::env(REPAIR_SETUP)} {
     repair_timing -setup -setup_margin 5
@@ -63,7 +70,11 @@ if {!$::env(ROUTE_ALLOW_CONGESTION)} {
   } else {
     detailed_placement
   }
-  global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
+  } else {
+    global_route -congestion_iterations 100 -congestion_report_file $level_dir/congestion_repair.rpt
+  }
   check_placement -verbose
 }
 

@@ -88,8 +88,9 @@ The whole run leaves two items open: setup misses by 13.6 ps at SS on the path f
 Every other check of the run passes.
 
 The top's clock tree now gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), and its spine grew from 64 to 84 um to relieve the west slices' M6 bands.
-It is placed and its tree built on views of the routed slice, and it reached global route with congestion allowed (148 gcells over capacity, mostly at the east end of the spine), where the flow reads -67.5 ps setup and -41.3 ps hold before any repair.
-Its detailed route ended the first pass with 17,393 violations and was stopped (`runs/2026-12-24-top-first-route.rst`), so the top has no routed database, GDS or whole sign-off run yet, and flat timing has not run.
+It is placed and its tree built on views of the routed slice.
+With the east edge column widened to 20 um (die 430.4 x 280.3 um), its global route has no overflow, and after repair the flow reads -46.5 ps setup at SS (`runs/2026-12-24-top-east-column.rst`).
+Detailed route stops in pin access on one pin of every slice, whose abstract shows the slice's own wiring over the pin, so the top has no routed database, GDS or whole sign-off run yet, and flat timing has not run.
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, and on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`).
 The test command runs in about 14 minutes on 15 cores.
