@@ -7,6 +7,62 @@ read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
+# SLVT ON SETUP PATHS
+# Cells on paths under the margin get their SLVT twin, which has the same footprint and pins, so
+# the routing stands. A cell whose output has less hold slack than the guard keeps its flavour.
+# Returns the swaps as instance and master names.
+proc swap_vt_on_setup_paths {margin hold_guard} {
+  set db [ord::get_db]
+  set swaps {}
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set outputs [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+          dict set outputs [[sta::sta_to_db_pin $pin] getInst] $pin
+        }
+      }
+    }
+    set changed 0
+    dict for {inst pin} $outputs {
+      if {![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base] ||
+          [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+        continue
+      }
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL" || [get_property $pin slack_min] < $hold_guard} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swaps [list [$inst getName] [$twin getName]]
+      incr changed
+    }
+    puts [format "Vt swap round %d: %d endpoints under %.0f ps, %d cells to SLVT" \
+      $round [llength $paths] [expr {$margin * 1e12}] $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Extraction rewrites the wires and drops the router's patches, so the swaps go into a fresh copy
+# of the routed database rather than into the one in this session
+proc write_with_swaps {source target swaps} {
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $source
+  set block [[$copy getChip] getBlock]
+  foreach swap $swaps {
+    lassign $swap name master
+    [$block findInst $name] swapMaster [$copy findMaster $master]
+  }
+  odb::write_db $copy $target
+  puts "ECO: [llength $swaps] cells moved to SLVT in $target"
+}
+
 # EXTRACTED TIMING
 # One set of extraction rules serves both corners, as in the final stage
 define_process_corner -ext_model_index 0 X
@@ -26,7 +82,7 @@ set worst_hold [sta::worst_slack_cmd min]
 if {$worst_setup < -30e-12 || $worst_hold < -30e-12} {
   puts [format "ECO: left out, worst setup %.1f ps and hold %.1f ps are beyond its reach" \
     [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
-  write_db $level_dir/eco.odb
+  write_with_swaps $level_dir/routed.odb $level_dir/eco.odb [swap_vt_on_setup_paths 10e-12 20e-12]
   exit
 }
 
@@ -87,5 +143,23 @@ check_placement
 detailed_route \
   -output_drc $level_dir/eco_drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITER)
-
 write_db $level_dir/eco.odb
+
+# SLVT AFTER THE REROUTE
+# The whole reroute moved the update path from the release into the state array by more than the
+# repair's margin (+20 ps before it, -13.6 ps after it in the first run with this stage). The last
+# setup paths are mended here on the new wires, without another route.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/eco_final.spef
+read_spef -corner slow $level_dir/eco_final.spef
+read_spef -corner fast $level_dir/eco_final.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set swaps [swap_vt_on_setup_paths 10e-12 20e-12]
+
+# The timer's incremental worst slack went stale after swapMaster in one trial (-1,126 ps against
+# +12.1 ps in a fresh session), so the paths themselves are reported
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_with_swaps $level_dir/eco.odb $level_dir/eco.odb $swaps

@@ -18,19 +18,26 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 if {$level eq "rseq_slice"} {
-  # Straps top out on M6, where they are the slice's supply pins. The M6 pairs sit between the
-  # bands that the top keeps for its own routes, two pairs in every band period.
+  # Straps top out on M6, where they are the slice's supply pins. The M6 straps sit between the
+  # bands that the top keeps for its own routes, VDD and VSS alternating evenly, four of each in
+  # every band period.
+  # M5 runs at half the top's pitch. At 5.4 um the rows that end at a macro halo were fed from one
+  # side over up to 5 um of M1 and M2 rail, and an index macro's supply pins met a single M5 strap
+  # of each net.
   set period $::env(M6_BAND_PERIOD)
   set band $::env(M6_BAND_HEIGHT)
   set free [expr {$period - $band}]
+  set m6_count 4
+  set m6_step [expr {$free / $m6_count}]
+  set m6_spacing [expr {$m6_step / 2 - 0.288}]
   define_pdn_grid -name core -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.312 -pitch $period \
-    -offset [expr {$band + 0.25 * $free - 0.944}]
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.312 -pitch $period \
-    -offset [expr {$band + 0.75 * $free - 0.944}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+  for {set strap 0} {$strap < $m6_count} {incr strap} {
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing $m6_spacing -pitch $period \
+      -offset [expr {$band + ($strap + 0.5) * $m6_step - 0.288 - $m6_spacing / 2}]
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
