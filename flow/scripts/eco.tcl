@@ -100,6 +100,20 @@ foreach inst [$block getInsts] {
 # stage's extraction.
 remove_fillers
 global_route -start_incremental
+
+# A gate copy with up to four loads keeps ICGx1 from the tree stage, and one of them drove a long
+# wire at 151 ps of slew at global route, over the clock paths' 100 ps. Such gates get ICGx4.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  set output [get_pins -quiet "[$inst getName]/GCLK"]
+  if {[llength $output] && [get_property $output slew_max] > 80} {
+    puts [format "ECO: %s to ICGx4 at %.1f ps" [$inst getName] [get_property $output slew_max]]
+    $inst swapMaster $strong_gate
+  }
+}
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 15
