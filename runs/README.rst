@@ -222,3 +222,13 @@ A record of each run that decided something is in this folder, named by its date
      - 148 gcells (271)
      - 17,393 after the first pass
      - 89,068 with the slices (76%)
+   * - slice, grid at 2.7 um with four M6 straps a period, SLVT after the ECO's reroute, whole sign-off run
+     - ``rseq_slice``
+     - 9162a56
+     - GDS; sign-off (build/signoff/slice_full_5)
+     - +11.7 (sign-off, SS)
+     - 0 (sign-off)
+     - -16.4 (sign-off, SS), -11.4 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 57%
