@@ -109,7 +109,8 @@ Repair at global route still closed it, with 75 slew buffers, 95 resized cells a
 Sign-off
 --------
 
-``signoff run signoff/rseq_slice.toml -j 4 --record --out build/signoff/slice_full_5`` on the final database of 9162a56:
+``signoff run signoff/rseq_slice.toml -j 4 --record --out build/signoff/slice_full_5`` on the final database of 9162a56 took 38 minutes and gave SIGNOFF FAIL (failed: coverage, ir, clocks, electrical; open: slack).
+Placement, grid, routing, DRC (0 markers judged), LVS, equivalence, RTL, structure, crossings, macros, power, parasitics, corners, SDC, constraints, exceptions, gatesim, bench and mutants pass.
 
 ======================  =======================================  =======================================
 Figure                  Before (slice_full_4, c79315a)           After (slice_full_5, 9162a56)
@@ -119,11 +120,14 @@ hold                    +9.4 ps at SS, +2.4 ps at FF             -16.4 ps at SS,
                                                                  15 endpoints, all ``u_in.g_queue[7]``
 drop, VDD / VSS         0.76% / 0.87%                            0.37% / 0.39% (2.57 / 2.74 mV)
 slew (electrical)       passes                                   35 pins over 140 ps at SS, worst 322 ps
+port skew at SS         32.4 ps                                  57.8 ps against 44.4 ps, 16 of 578
+                                                                 port registers, worst
+                                                                 ``u_buffer.g_bank[0].u_low.write_data[30]``
 ======================  =======================================  =======================================
 
 Both items that this record set out to close now pass: setup at every corner and the drop on both rails.
 The ``ir`` check fails only on its pending row, which this commit removes.
-The run brought two new misses, both made by the ECO stage's whole reroute after its repair, and one check that could not run:
+The run brought three new misses, two of them shown below to come from the ECO stage's whole reroute after its repair, and one check that could not run:
 
 * Hold at the registers of ``u_in.g_queue[7]``.
   Their gate's balancing chain ends in a ``BUFx2`` that drives 11.5 fF to the gate at 78 ps of slew, so the registers are clocked at 439 ps at SS against about 277 ps for their launch registers.
@@ -131,6 +135,9 @@ The run brought two new misses, both made by the ECO stage's whole reroute after
   Moving that chain and its gate to SLVT in a scratch session (``/tmp``, not in the flow) took hold to -0.5 ps at FF (``u_in.g_queue[4].entry[0]``) with setup unchanged at +11.7 ps.
 * Slew on 35 pins, on long nets that the global-route repair left to ``BUFx2`` drivers (``place6217`` drives ``_22793_`` 54 um away, ``wire11422`` and ``wire11427`` reach 60 um).
   The routed database already had 20 such pins, the ECO buffered them on the old wires, and the reroute with the denser grid broke 35.
+* Port skew at SS: 16 of 578 port registers are clocked more than 44.4 ps (5% of the period) from the mean of 312.9 ps, the worst at 370.7 ps.
+  Their branches were not read in this run.
+* Wire grew from 251,380 to 264,868 um, and vias from 388,599 to 410,679, which fits the detours around the denser grid.
 * Coverage did not run: the compiler was killed while building the coverage model (``Killed signal terminated program cc1plus`` in ``coverage/line0/compile.log``), on a machine shared with other jobs. The cause was not looked into further.
 
 The reroute moves clock and long signal wires by more than the stage's margins, so the fix is to repair after it without another whole route: keep the wires of every net that the repair did not touch (clock nets included), route only the new and changed nets, and repeat the repair on that extraction.
@@ -141,5 +148,6 @@ Not checked
 
 * The drop estimate above is the flow's, with a uniform activity, and only ranks the two grids.
   The figure that counts is sign-off's, in the table above.
+* ``make targets`` and ``make b0-count`` were not run on the new database, so the pending rows of the project's own checks (SLVT share, hold buffers, clock targets, B0 count) still give the figures of c79315a.
 * A placement that keeps the update cone next to the state array, or a copy of the select register beside it, was not tried.
   The swap mends the paths after the last route, which is where the misses arose.

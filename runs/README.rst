@@ -230,5 +230,5 @@ A record of each run that decided something is in this folder, named by its date
      - 0 (sign-off)
      - -16.4 (sign-off, SS), -11.4 (sign-off, FF)
      - 0
-     - 0 (router)
-     - 57%
+     - 0 (router); deck passes
+     - 4,325 cells, 57.0%
