@@ -15,9 +15,9 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup -13.6 ps (18 endpoints, TNS -106 ps) | whole `signoff run`, `build/signoff/slice_full_4`, c79315a |
-| Hold, slice | >= 0 at every corner | met at SS, TT and FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figure at global route: -67.5 ps setup, -41.3 ps hold, before any repair; not routed | `make rseq_top-grt` with congestion allowed, e830e89 (`runs/2026-12-24-top-first-route.rst`) |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +11.7 ps | whole `signoff run`, `build/signoff/slice_full_5`, 9162a56 |
+| Hold, slice | >= 0 at every corner | sign-off: -16.4 ps at SS, -11.4 ps at FF (one gated input queue) | same run |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figure after repair at global route: -46.5 ps setup; not routed | `make rseq_top-grt`, 75c6b7f (`runs/2026-12-24-top-east-column.rst`) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -26,9 +26,9 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: met (sign-off's electrical check passes); top: 156 pins over after the tree (the flow's own figure) | slice whole run; `runs/2026-12-24-top-gated-tree.rst` |
+| Data transition | <= 140 ps | slice: 35 pins over (worst 322 ps) after the ECO's reroute; top: 156 pins over after the tree (the flow's own figure) | slice whole run; `runs/2026-12-24-top-gated-tree.rst` |
 | Clock transition | <= 100 ps | slice: 92.1 ps the worst at SS | `make targets`, c79315a |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.76% VDD, 0.87% VSS | slice whole run |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.39% VSS | slice whole run |
 | SLVT share | <= 25% of cells | slice 0.4% | `make targets`, c79315a |
 | Hold buffers | < 10% of cell area | slice 4.6% (2,725 buffers) | `make targets`, c79315a |
 | B0 changes | <= 3% of a level's instances | slice about 160 against 943 (1 hold endpoint, 159 nets over 100 ps) | `make b0-count`, c79315a |
@@ -83,8 +83,9 @@ From the freeze on, the test command also measures coverage at both levels.
 
 The slice is routed, has its GDS, and has had a whole `signoff run` in both modes (`runs/2026-12-24-slice-routed.rst`).
 Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid, which let detailed route converge.
-An ECO stage on the routed database repairs the last misses and routes the block again.
-The whole run leaves two items open: setup misses by 13.6 ps at SS on the path from the release's update select into the state array, and the static drop is 0.76% (VDD) and 0.87% (VSS) against the slice's 0.5%.
+An ECO stage on the routed database repairs the last misses and routes the block again, then moves the cells of the last setup paths to SLVT, which needs no new route.
+With the denser grid (M5 straps at 2.7 um, four M6 straps of each net in every band period) and that swap, the slice's latest whole run (`runs/2026-12-24-slice-grid-and-slvt.rst`, 9162a56) meets setup at SS (+11.7 ps) and the drop (0.37% VDD, 0.39% VSS against 0.5%).
+It leaves four items open: hold at one gated input queue (-16.4 ps at SS, -11.4 ps at FF), 35 pins over the slew limit, port skew at SS (57.8 ps against 44.4 ps), all after the ECO's whole reroute, and coverage, whose compile was killed for lack of memory in that run.
 Every other check of the run passes.
 
 The top's clock tree now gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), and its spine grew from 64 to 84 um to relieve the west slices' M6 bands.
