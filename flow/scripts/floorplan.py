@@ -68,6 +68,50 @@ def place(inst, x, y, orient):
           f" to {to_um(box.xMax()):.3f} {to_um(box.yMax()):.3f}")
 
 
+def shape_track_offset(inst, layer_name):
+    # How far the centre of the instance's first minimum-width signal pin shape on the layer lies
+    # past the layer's track grid, across the layer's direction, in the placed orientation
+    layer = db_tech.findLayer(layer_name)
+    grid = block.findTrackGrid(layer)
+    vertical = layer.getDirection() == "VERTICAL"
+    origin, count, step = grid.getGridPatternX(0) if vertical else grid.getGridPatternY(0)
+    transform = inst.getTransform()
+    for iterm in sorted(inst.getITerms(), key=lambda iterm: iterm.getMTerm().getName()):
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is None or box.getTechLayer().getName() != layer_name:
+                    continue
+                across = box.getDX() if vertical else box.getDY()
+                if across != layer.getWidth():
+                    continue
+                centre = odb.Point((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+                transform.apply(centre)
+                return ((centre.x() if vertical else centre.y()) - origin) % step, step
+    raise SystemExit(f"{inst.getName()}: no signal pin shape of minimum width on {layer_name}")
+
+
+def align_block_pins(inst, east, north):
+    # A hardened block's pins lie on its own M5 (vertical) and M4 (horizontal) tracks. Placed
+    # at any offset, or mirrored, they fall between the top's tracks, and the detailed router
+    # then failed to leave some of them in a dense pin row (DRT-0255). The block is moved by
+    # less than a track pitch in each axis, towards the die centre, until both sets of tracks
+    # coincide.
+    location = inst.getLocation()
+    x_offset, x_step = shape_track_offset(inst, "M5")
+    y_offset, y_step = shape_track_offset(inst, "M4")
+    dx = (x_step - x_offset) % x_step if east else -x_offset
+    dy = (y_step - y_offset) % y_step if north else -y_offset
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(location[0] + dx, location[1] + dy)
+    inst.setPlacementStatus("FIRM")
+    assert shape_track_offset(inst, "M5")[0] == 0 and shape_track_offset(inst, "M4")[0] == 0
+    box = inst.getBBox()
+    print(f"macro {inst.getName()} moved {dx} {dy} dbu onto the M5 and M4 tracks:"
+          f" {to_um(box.xMin()):.3f} {to_um(box.yMin()):.3f} to {to_um(box.xMax()):.3f} {to_um(box.yMax()):.3f}")
+
+
 def bus_key(term):
     name = term.getName()
     if "[" in name:
@@ -222,6 +266,7 @@ def floorplan_top():
     for number, inst in enumerate(slices):
         x, y, orient = corners[number]
         place(inst, snap(x, site_width), y, orient)
+        align_block_pins(inst, east=x == west_x, north=y == south_y)
     # Routing over the slices stays on the M6 bands and M7. The abstract shows the slice's own
     # wires with gaps between them on M2 to M5, and a top route in such a gap would short with a
     # slice that is routed again. Only a strip along the pin edge stays open for pin access.
