@@ -84,12 +84,15 @@ def clock_source(net, depth=0):
     return None
 
 
-def snake_order(flops, strip):
-    # Strips across the block, walked alternately east and west, keep each chain local
+def snake_order(flops, strip, upright):
+    # Strips across the block, walked alternately one way and back, keep each chain local.
+    # The top's strips run north and south: strips across it ran over the slices from the edge
+    # columns to the channel, 200 um hops with no row between for a repeater (500 ps of slew).
     def key(inst):
         x, y = inst.getLocation()
-        row = y // strip
-        return (row, x if row % 2 == 0 else -x)
+        across, along = (x, y) if upright else (y, x)
+        band = across // strip
+        return (band, along if band % 2 == 0 else -along)
     return sorted(flops, key=key)
 
 
@@ -166,7 +169,7 @@ def stitch():
     report = []
     chain_number = 0
     for clock, count in plan:
-        flops = snake_order(domains.get(clock, []), 10 * dbu)
+        flops = snake_order(domains.get(clock, []), 10 * dbu, os.environ["LEVEL"] == "rseq_top")
         count = int(count)
         size = -(-len(flops) // count)
         for part in range(count):
