@@ -118,7 +118,13 @@ if {$::env(LEVEL) eq "rseq_top"} {
 }
 
 # DETAILED PLACEMENT
-if {[catch {detailed_placement} message]} {
+# At the top, repair puts buffers on the straight line between pins, which may lie over a slice
+# beyond the legalizer's default reach (DPL-0036 on one buffer 52 um inside a slice)
+set displacement {}
+if {$::env(LEVEL) eq "rseq_top"} {
+  set displacement {-max_displacement {120 60}}
+}
+if {[catch {detailed_placement {*}$displacement} message]} {
   write_db $level_dir/place_failed.odb
   error $message
 }
@@ -129,7 +135,7 @@ optimize_mirroring
 if {$::env(LEVEL) eq "rseq_top"} {
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 5
-  detailed_placement
+  detailed_placement {*}$displacement
 }
 check_placement -verbose
 
