@@ -723,6 +723,7 @@ module rseq_tb;
   bit reg_reset_seen = 1'b0;
   bit reg_armed = 1'b0;
   realtime rst_fell_at = 0.0;
+  realtime core_reset_age = -1.0;       // at the previous reg_clk edge, -1 out of reset
   int reg_reset_edges = 0;
 
   always @(negedge reg_rst_n) reg_reset_seen = 1'b1;
@@ -735,7 +736,8 @@ module rseq_tb;
       if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high during reg_rst_n");
       if (reg_ack && !ack_prev && reg_rst_n && !reg_reset_seen) begin
         if (!req_prev) fail("reg_ack rose without reg_req");
-        if (!rst_n && $realtime - rst_fell_at > 30.0) fail("reg_ack rose while the core was in reset");
+        if (core_reset_age > 30.0)
+          fail($sformatf("reg_ack rose while the core had been in reset for %0.1f ns", core_reset_age));
         if (reg_write && reg_rdata != '0) fail($sformatf("reg_rdata %08h on a write", reg_rdata));
         rdata_at_ack = reg_rdata;
       end
@@ -746,6 +748,9 @@ module rseq_tb;
     ack_prev = reg_ack;
     req_prev = reg_req;
     reg_reset_seen = !reg_rst_n;
+
+    // reg_ack read at this edge was driven at the previous one, so the core reset is judged there as well
+    core_reset_age = rst_n ? -1.0 : $realtime - rst_fell_at;
   end
 
   // REGISTER HOST
@@ -2249,6 +2254,7 @@ module rseq_tb;
     logic [31:0] value;
     logic [11:0] base;
     bit completed;
+    int kept_before_reset;
     realtime released;
     reg_wr(ADDR_HOLDOFF, 100);
     reg_wr(ADDR_WATCHDOG, 341);
@@ -2336,6 +2342,29 @@ module rseq_tb;
       end
       wait_links_ready();
     end
+
+    // rst_n swept in 0.2 ns steps across the first reg_clk edge after the core access ends, so that in some
+    // step the core acknowledge is sampled just before the reset reaches it, whatever the phase of clk
+    phase = "rst_n swept across the return of the core acknowledge";
+    kept_before_reset = 0;
+    for (int i = 0; i < 16; i++) begin
+      real offset;
+      offset = 11.5 + 0.2 * i;
+      reg_wr(ADDR_HOLDOFF, 32'h77);
+      fork
+        reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
+        begin
+          @(request_raised);
+          #(offset);
+          core_reset_pulse(RESET_MIN_NS);
+        end
+      join
+      if (!completed || (value != 32'h77 && value != HOLDOFF_RESET))
+        fail($sformatf("HOLDOFF read with rst_n %0.1f ns into the transfer returned %08h", offset, value));
+      kept_before_reset += (value == 32'h77);
+      wait_links_ready();
+    end
+    $display("rst_n sweep: %0d of 16 reads returned the value before the reset", kept_before_reset);
 
     // a long reset with a request waiting
     phase = "a long reset with a request waiting";
