@@ -56,6 +56,7 @@ These port rules are checked in every cycle of every run:
 * ``reg_ack`` rises only on a request and falls only after it.
   ``reg_rdata`` is stable while ``reg_ack`` is high, 0 for a write and 0 while ``reg_ack`` is low.
   ``reg_ack`` is low from the second ``reg_clk`` edge of ``reg_rst_n``, and never rises while the core has been in reset for 30 ns or more.
+  The monitor reads ``reg_ack`` at each rising ``reg_clk`` edge as the edge before left it, so it takes the core reset's length at that earlier edge, where the design raised ``reg_ack``.
 
 Runs
 ----
@@ -95,7 +96,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Reset value of every register, read-only registers ignoring writes, distinct values and their complements in every read-write register and counter, field widths, unlisted addresses and spare counter slots reading 0, PLANE_STATUS with a link down. A counter written while cells are counted must hold the written value plus the cells counted after the write, within the transfer's window.
      - all registers
    * - ``reset_core``
-     - ``rst_n`` alone for 40 ns in traffic, with a read waiting on it. Registers and counters return to their reset values, and sources resynchronize at a sequence number far from their old state. A request is raised in the first cycle after ``rst_n``. ``rst_n`` of 40 ns is asserted in each cycle of a register transfer (16 phases, reads and writes), and a 1 us reset has a request waiting. Last, a 40 ns ``rst_n`` with ``test_mode`` high, which bypasses the two synchronizer stages, so the links must come up at HOLDOFF + 2 cycles instead of HOLDOFF + 4.
+     - ``rst_n`` alone for 40 ns in traffic, with a read waiting on it. Registers and counters return to their reset values, and sources resynchronize at a sequence number far from their old state. A request is raised in the first cycle after ``rst_n``. ``rst_n`` of 40 ns is asserted in each cycle of a register transfer (16 phases, reads and writes). Sixteen reads follow with ``rst_n`` from 11.5 to 14.5 ns after the request in 0.2 ns steps, which moves the reset across the first ``reg_clk`` edge after the core's access for any phase of ``clk``. Each read returns the value before the reset, if its acknowledge was already on its way, or the reset value. A 1 us reset then has a request waiting. Last, a 40 ns ``rst_n`` with ``test_mode`` high, which bypasses the two synchronizer stages, so the links must come up at HOLDOFF + 2 cycles instead of HOLDOFF + 4.
      - R8, resets
    * - ``reset_reg``
      - ``reg_rst_n`` alone for 40 ns in each cycle of a transfer (16 phases), with a request in the first cycle after it. A cut write is either performed or not, and core registers and core traffic are untouched. A 500 ns register reset.
@@ -124,29 +125,84 @@ It can also apply RTL patches and leave out the assertions, which is how the mut
      - Command
      - Commit
    * - 48
-     - 11 of 11
+     - 12 of 12
      - ``signoff run signoff/rseq_top.toml --only lock,design,bench,mutants,coverage``
-     - 7599f7b
+     - 3ae4f39
+   * - 48
+     - 12 of 12
+     - ``tb/bench_at_size.py --sources 48``
+     - 3ae4f39
    * - 56
-     - 11 of 11
+     - 12 of 12
      - ``tb/bench_at_size.py --sources 56``
-     - 7599f7b
+     - 3ae4f39
    * - 64
-     - 10 of 11, ``reset_core`` fails
+     - 12 of 12
      - ``tb/bench_at_size.py --sources 64``
-     - 7599f7b
+     - 3ae4f39
    * - 96
-     - 11 of 11
+     - 12 of 12
      - ``tb/bench_at_size.py --sources 96``
-     - 7599f7b
+     - 3ae4f39
 
-At 64 sources ``reset_core`` fails in its phase with ``rst_n`` in each cycle of a register transfer (``reg_ack rose while the core was in reset`` at cycle 6,843).
-The bench of d6217f0 fails the same way on the current RTL, so the bench changes above did not bring it, and it stays open.
-We have not found its cause.
-Note that the monitor samples ``reg_ack`` on the rising ``reg_clk`` edge, where it reads the value of the edge before, so its 30 ns bound may act on a rise up to one ``reg_clk`` period earlier.
+The logs are ``build/bench_sources_N/run.*.log``, and the ``signoff`` run's folder is ``build/signoff/ver_reset_core_top``.
+At every size 9 of the 16 reads of the ``rst_n`` sweep return the value before the reset.
+
+A core reset against the register port's acknowledge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to 9f4ff94, ``reset_core`` failed at 64 sources with ``reg_ack rose while the core was in reset`` at cycle 6,843, in the read with ``rst_n`` 12.5 ns into the transfer.
+The design was right there and the monitor was not.
+We traced that read on a scratch copy of the bench at 9f4ff94 that printed the register port and the register file at every edge of both clocks (not kept):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Time (ns)
+     - Event
+   * - 6,031.7
+     - The host raises ``reg_req`` on a falling ``reg_clk`` edge.
+   * - 6,036.7
+     - The register port starts the transfer.
+   * - 6,041.5
+     - The core's access ends and its acknowledge rises with 0x77.
+   * - 6,044.2
+     - ``rst_n`` falls.
+   * - 6,046.7
+     - The register port's synchronizer samples the core's acknowledge, still high.
+   * - 6,046.8
+     - The third ``clk`` edge after ``rst_n`` resets the register file, and its acknowledge falls.
+   * - 6,066.7
+     - ``reg_ack`` rises with 0x77, 22.5 ns into the reset.
+   * - 6,076.7
+     - ``reg_ack`` falls after ``reg_req``. The monitor reads the rise at this edge and took the reset's age here, 32.5 ns.
+
+The specification (Interface, Register port) allows exactly this, since an acknowledge already on its way ends the transfer with the data read before the reset.
+Such an acknowledge rises at most three ``clk`` edges and two ``reg_clk`` periods after ``rst_n`` falls, 22.7 ns, so the design meets the monitor's 30 ns once the age is taken at the edge that raised ``reg_ack``.
+The case needs the reset to reach the register file just after a ``reg_clk`` edge that finds its acknowledge high.
+Among the 16 phases only the run at 64 sources had that phase of ``clk``.
+At 48 sources, which we traced as well, the same read's reset cleared the acknowledge first, and the read was carried out after the reset.
+The old monitor also judged ``!rst_n`` at the later edge, so it could miss a rise in the last ``reg_clk`` period before ``rst_n`` is released.
+
+3ae4f39 takes the age at the earlier edge and adds the ``rst_n`` sweep of ``reset_core``, which meets this case at every size.
+In the scratch trace at 48 sources the sweep's acknowledges rise 20.5 to 22.1 ns into the reset, and the 16 phases' at most 17.5 ns.
+Two patched copies of the register port show that the check still fails a port that acknowledges too late, each run with ``tb/bench_at_size.py --sources 48 --test reset_core --patch``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Result
+   * - ``tests/cases/reg_ack_in_core_reset`` (a transfer is acknowledged once the core's ready level falls, without the core's acknowledge)
+     - fails, ``reg_ack rose while the core had been in reset for 31.8 ns`` at cycle 1,167 and for 123.4 ns in the 1 us reset, and three reads return stale data
+   * - ``tests/cases/reg_ack_stage_late`` (a third stage on the core's acknowledge)
+     - fails in the sweep alone, in 9 of its 16 reads, with rises 30.5 to 32.1 ns into the reset from cycle 15,030
 
 At 64 sources the eleven runs took 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
 At 48 sources they take 16.5 s at 7599f7b, measured beside the mutant and coverage checks at ``-j 3`` (``timeout`` 6.1 s with its long tick and 32 arrival rounds, ``plane_fail`` 3.4 s, ``egress_pause`` and ``registers`` 1.4 s each, the rest under 1.2 s).
+The twelve runs took 13.9 s at 3ae4f39 in ``build/signoff/ver_reset_core_top`` (``timeout`` 4.2 s, ``plane_fail`` 3.6 s, the rest under 1 s each, ``reset_core`` 0.8 s with its sweep).
 
 Mutants
 -------
@@ -227,8 +283,16 @@ The draw depends only on the RTL's text, so every bench change below was judged 
      - #2, #7
      - 573 s
      - ``build/signoff/mut_slice``
+   * - ``rseq_top``
+     - 3ae4f39
+     - 29 of 30
+     - 19 of 20
+     - #22, #101
+     - 1,552 s at ``-j 2``
+     - ``build/signoff/ver_reset_core_top``
 
-The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b and the slice passes at 3f02d03.
+The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b, the slice passes at 3f02d03 and the top at 3ae4f39.
+The top's run at 3ae4f39 has the same survivors as at 7599f7b, and it ran on two cores of a loaded machine, so its time does not compare with the others.
 The slice's run at 3f02d03 kept the draw of 7599f7b, and its twelve bench runs took 14.0 s together, of which ``boundaries`` took 1.0 s.
 The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
 Each survivor that got a better test was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert``, and the patched copy fails the new test.
@@ -344,6 +408,11 @@ No exclusion is configured, and the bar is 90% of lines and of branches at each 
      - 99.7% (291 of 292)
      - 7599f7b
      - ``build/signoff/ci_top_bench_cov3``
+   * - ``rseq_top``
+     - 99.8% (1,014 of 1,016)
+     - 99.7% (293 of 294)
+     - 3ae4f39
+     - ``build/signoff/ver_reset_core_top``
    * - ``rseq_slice``
      - 99.7% (689 of 691)
      - 99.5% (185 of 186)
