@@ -19,7 +19,7 @@ model:
 	$(MAKE) -C model
 
 # The bench on scratch copies of the RTL with other NUM_SOURCES defaults
-BENCH_SIZES := 48 56 96
+BENCH_SIZES := 48 56 64 96
 
 bench-sizes:
 	for sources in $(BENCH_SIZES); do python3 tb/bench_at_size.py --sources $$sources --jobs $(JOBS) || exit 1; done

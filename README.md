@@ -66,7 +66,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make model` | both Murphi models and the reference model's self-test (outside CI) |
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
-| `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56 and 96 sources |
+| `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56, 64 and 96 sources |
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
 | `make b0-count`, `make flat-sta` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes |
 | `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
