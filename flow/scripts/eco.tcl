@@ -2,6 +2,7 @@ read_db $::env(LEVEL_DIR)/routed.odb
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
+source flow/scripts/clock_gates.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
@@ -10,7 +11,8 @@ set block [ord::get_db_block]
 # SLVT ON SETUP PATHS
 # Cells on paths under the margin get their SLVT twin, which has the same footprint and pins, so
 # the routing stands. A cell whose output has less hold slack than the guard keeps its flavour.
-# Returns the swaps as instance and master names.
+# Returns the swaps as instance and master names. Margin and guard are in the Liberty's unit (ps):
+# given in seconds, they had left only failing paths to swap and no hold guard at all.
 proc swap_vt_on_setup_paths {margin hold_guard} {
   set db [ord::get_db]
   set swaps {}
@@ -41,7 +43,7 @@ proc swap_vt_on_setup_paths {margin hold_guard} {
       incr changed
     }
     puts [format "Vt swap round %d: %d endpoints under %.0f ps, %d cells to SLVT" \
-      $round [llength $paths] [expr {$margin * 1e12}] $changed]
+      $round [llength $paths] $margin $changed]
     if {$changed == 0} {
       break
     }
@@ -63,44 +65,146 @@ proc write_with_swaps {source target swaps} {
   puts "ECO: [llength $swaps] cells moved to SLVT in $target"
 }
 
-# EXTRACTED TIMING
 # One set of extraction rules serves both corners, as in the final stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/eco_routed.spef
+proc extract_and_report {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Registers below a gate, through the tree's buffers
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set registers [concat $registers [registers_below [[$inst findITerm Y] getNet]]]
+    } elseif {[string match SDFH* $master]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
+proc cell_states {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# EXTRACTED TIMING
+# Extraction rewrites the session's wires and drops the router's patches, so the routed database
+# is extracted in a session of its own.
+set ::env(EXTRACT_DB) $level_dir/routed.odb
+set ::env(EXTRACT_SPEF) $level_dir/eco_routed.spef
+exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_extract.log \
+  flow/scripts/extract.tcl > /dev/null
+
+# Nets that the repair creates have no parasitics in the SPEF, and without an estimate they were
+# timed with no wire at all: one new BUFx2 reached 254 ps of slew once routed. Placement
+# estimates are made first, so each changed net gets one, and the SPEF then replaces them on
+# every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $level_dir/eco_routed.spef
 read_spef -corner fast $level_dir/eco_routed.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
 
 # An ECO mends the last misses of a level that is nearly closed. A level that misses setup or hold
 # by more than 30 ps goes to the final stage as routed, since its misses need the floorplan, the
-# tree or the RTL, and a repair of that size moves too much for a reroute along the old routes.
+# tree or the RTL.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
 if {$worst_setup < -30e-12 || $worst_hold < -30e-12} {
   puts [format "ECO: left out, worst setup %.1f ps and hold %.1f ps are beyond its reach" \
     [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
-  write_with_swaps $level_dir/routed.odb $level_dir/eco.odb [swap_vt_on_setup_paths 10e-12 20e-12]
+  write_with_swaps $level_dir/routed.odb $level_dir/eco.odb [swap_vt_on_setup_paths 10 20]
   exit
 }
 
-# Cells as they stand before the repair, to find the nets that it touches
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# REPAIR
-# The last misses after detailed routing are mended on the routed database: slew first, then
-# setup and hold with the extracted wires.
-# The margins cover what the whole reroute and sign-off's own extraction moved in the first run:
-# setup came out 3 ps worse after routing, and sign-off read hold 11 ps worse at SS than this
-# stage's extraction.
+set cells_before [cell_states $block]
 remove_fillers
 global_route -start_incremental
 
+# GATED BRANCHES
+# The tree stage sized each gate's delay chain to the arrival at the gate's first tree buffer,
+# and the two tree levels below it put every gated register 13 to 85 ps after the median of the
+# ungated ones on the routed slice. The crossbar's write registers of one gate copy then broke the
+# port skew limit. Each gate more than one stage late loses a stage of its chain per 30 ps,
+# nearest the gate first. The top balances its gated branches in its own tree stage, so only the
+# slice's chains are trimmed.
+set ungated {}
+set gated [dict create]
+set gates {}
+foreach inst [$block getInsts] {
+  if {$level eq "rseq_slice" && [string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
+      dict set gated [[$iterm getInst] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]} {
+    lappend ungated [clock_arrival [$inst findITerm CLK]]
+  }
+}
+set target [median $ungated]
+set removed 0
+foreach gate $gates {
+  set arrivals {}
+  foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
+    lappend arrivals [clock_arrival $iterm]
+  }
+  if {![llength $arrivals]} {
+    continue
+  }
+  set late [expr {[median $arrivals] - $target}]
+  set stages [expr {int(floor($late / 30.0))}]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set clock [$gate findITerm CLK]
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string first "[$gate getName]_delay" [[$driver getInst] getName]] != 0} {
+      break
+    }
+    set buffer [$driver getInst]
+    set feed [[$buffer findITerm A] getNet]
+    set output [$clock getNet]
+    $clock disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    $clock connect $feed
+    incr removed
+  }
+  if {$stages > 0} {
+    puts [format "ECO: %s registers %.1f ps after the ungated median, %d chain stages off" \
+      [$gate getName] $late $stages]
+  }
+}
+puts [format "ECO: ungated median %.1f ps, %d chain buffers removed" $target $removed]
+
+# GATE SIZES
 # A gate copy with up to four loads keeps ICGx1 from the tree stage, and one of them drove a long
 # wire at 151 ps of slew at global route, over the clock paths' 100 ps. Such gates get ICGx4.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
@@ -114,19 +218,82 @@ foreach inst [$block getInsts] {
     $inst swapMaster $strong_gate
   }
 }
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 15
-detailed_placement
 
-# Detailed routing only the touched nets crashed in its first pass (after checkConnectivity
-# break on a scan input), so every signal wire is taken off and the whole block is routed again
-# along the global routes.
+# The estimator lost track of the nets that the trim took out of the database (EST-0104 in
+# repair_design), so the estimates are made again and the SPEF read over them once more
+estimate_parasitics -placement
+read_spef -corner slow $level_dir/eco_routed.spef
+read_spef -corner fast $level_dir/eco_routed.spef
+
+# REPAIR
+# The hold margin covers the 11 ps by which sign-off read hold worse at SS than this stage's
+# extraction in the first run with an ECO.
+repair_design -slew_margin 10 -cap_margin 10
+
+# LONG WIRES
+# repair_design splits a wire by its wire model, which takes some extracted nets for short enough,
+# so their far loads stayed at 130 to 146 ps (a scan-enable branch on a BUFx12f among them). Each
+# data net with a load over 130 ps gets a BUFx4 halfway between its driver and those loads, and
+# the repeater drives them.
+set far_loads [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]]
+      || [get_property $pin slew_max] <= 130} {
+    continue
+  }
+  dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set microns [$block getDbUnitsPerMicron]
+set repeaters 0
+dict for {name pins} $far_loads {
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set x [expr {$x / 2.0}]
+  set y [expr {$y / 2.0}]
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / (2.0 * [llength $pins])}]
+    set y [expr {$y + $load_y / (2.0 * [llength $pins])}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+    -buffer_name slew_repeater -net_name slew_repeater_net
+  incr repeaters
+}
+puts "ECO: $repeaters repeaters on nets with loads over 130 ps"
+
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+
+# PLACEMENT
+# Cells that the repair left alone are locked, so the legalizer moves only new and resized cells.
+# Unlocked, it moved old cells by up to 17.8 um, which cost hold and slew after the reroute.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WHOLE REROUTE
+# Routing only the touched nets left about 109 shorts and spacing violations beside the new hold
+# buffers that no pass of the router took up, so every signal wire is taken off and the block is
+# routed again along the kept global routes.
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] ||
-      [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
     incr touched
   }
 }
@@ -139,18 +306,8 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $touched cells added, moved or resized, $cleared nets routed again"
-
-# The hold buffers stand beside the memories' pin edges, where the incremental global route ran
-# over capacity in a few tiles. The detailed router settles them.
 global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco.rpt
 
-# FILL AND DETAILED ROUTE
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fillers
 global_connect
 check_placement
@@ -160,17 +317,10 @@ detailed_route \
 write_db $level_dir/eco.odb
 
 # SLVT AFTER THE REROUTE
-# The whole reroute moved the update path from the release into the state array by more than the
-# repair's margin (+20 ps before it, -13.6 ps after it in the first run with this stage). The last
-# setup paths are mended here on the new wires, without another route.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/eco_final.spef
-read_spef -corner slow $level_dir/eco_final.spef
-read_spef -corner fast $level_dir/eco_final.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-set swaps [swap_vt_on_setup_paths 10e-12 20e-12]
+# The last setup paths are mended on the new wires, without another route
+define_process_corner -ext_model_index 0 X
+extract_and_report $level_dir/eco_final.spef
+set swaps [swap_vt_on_setup_paths 10 20]
 
 # The timer's incremental worst slack went stale after swapMaster in one trial (-1,126 ps against
 # +12.1 ps in a fresh session), so the paths themselves are reported
