@@ -88,6 +88,7 @@ Not adopted
 The stage is not in the flow yet.
 With it, ``make rseq_slice-gds`` stops at the ECO, and the top is being built on the views of the slice's final database of 9162a56.
 The flow therefore keeps the ECO stage of 9162a56, with its whole reroute, and the stage described here stands as written in 48e63c2, together with ``flow/scripts/extract.tcl``.
+Its edits and legalization were later kept, with a whole reroute in place of the incremental one (record "Slice ECO with locked legalization and a whole reroute").
 
 Results
 -------

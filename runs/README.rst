@@ -259,6 +259,16 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 109 (router)
      - not measured
+   * - slice, ECO with unchanged cells locked, far-load repeaters and a whole reroute, whole sign-off run
+     - ``rseq_slice``
+     - 40af173
+     - GDS; sign-off (build/signoff/slice_full_6)
+     - +17.8 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.7 (sign-off, FF), +6.9 at SS
+     - 0
+     - 0 (router); deck passes
+     - 4,324 um2 of cells, 57.0%
    * - top, southern scan ports south, tree and global route on the 9162a56 slice views (run 4)
      - ``rseq_top``
      - cfd6514
