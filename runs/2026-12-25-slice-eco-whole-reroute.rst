@@ -80,7 +80,7 @@ Results
 
 ``signoff run signoff/rseq_slice.toml -j 4 --record --out build/signoff/slice_full_6`` on the final database of 40af173 gave SIGNOFF FAIL only because the pending rows of slack, clocks and electrical had nothing left under them.
 Every other check passed, coverage included.
-The rows were removed in 8495e8b.
+The rows were removed in 8495e8b, and the same command with ``--out build/signoff/slice_full_7`` on the same database then gave SIGNOFF PASS (27 checks passed, 7 not applicable) in 42 minutes.
 
 ============================================  ==========================  ==========================
 Item                                          Old ECO (slice_full_5,      This stage (slice_full_6,
@@ -112,7 +112,7 @@ Commands and times
 
 * ``make rseq_slice-eco THREADS=6`` at 40af173, log ``build/rseq_slice/eco.log`` (a copy is kept as ``eco_whole_reroute.log``). It took 32 minutes, 18.6 of them in detailed route. The run before it stopped on EST-0104 after 4 minutes.
 * ``make rseq_slice-gds THREADS=6`` and ``make rseq_slice-views THREADS=6``, logs ``finish.log``, ``gds.log`` and ``views_*.log``, 6 minutes in all.
-* The whole sign-off run took 37 minutes.
+* The first whole sign-off run took 37 minutes.
 
 Not checked
 -----------

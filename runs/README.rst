@@ -262,7 +262,7 @@ A record of each run that decided something is in this folder, named by its date
    * - slice, ECO with unchanged cells locked, far-load repeaters and a whole reroute, whole sign-off run
      - ``rseq_slice``
      - 40af173
-     - GDS; sign-off (build/signoff/slice_full_6)
+     - GDS; SIGNOFF PASS (build/signoff/slice_full_7; figures of slice_full_6, the same database)
      - +17.8 (sign-off, SS)
      - 0 (sign-off)
      - +3.7 (sign-off, FF), +6.9 at SS
