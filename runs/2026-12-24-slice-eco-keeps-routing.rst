@@ -122,6 +122,32 @@ Commands
 * ``make rseq_slice-eco THREADS=6`` at 747f23f and its working copy, logs ``build/rseq_slice/eco.log`` (runs at 18:44, 18:55, 19:12, 19:43 and 20:07; the one at 19:43 was ended from outside with SIGTERM in the router's third attempt).
 * Each router attempt took 5 to 6 minutes, with 2 of them in pin access; the repair before it took 4.
 
+Router violations, second look
+------------------------------
+
+After the stage was rebuilt with a whole reroute, we ran this stage's first round once more in a scratch folder, from the same ``routed.odb`` and with the script of 11da235 stopped after its second route attempt.
+It gave the same 109 violations, and the count stayed at 109 from the router's third pass to its sixty-fourth:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_buffer.g_bank\[0\].u_high.write_data\[60\]$_DFF_P_/SE does not have access point
+   ...
+   [INFO DRT-0199]   Number of violations = 109.
+
+The report's markers were read against the database with a scratch OpenDB script:
+
+* 19 markers are against VDD or VSS, 15 on M3 and 4 on M4.
+  The slice has no M3 or M4 straps, so these are the landing pads of the V2 to V4 stacks under each M5 strap.
+  Every one lies within 0.05 um of a strap column's centre, beside the net of a new hold or repair buffer.
+* The new and resized cells are not placed under the strap columns more often than the others: 123 of the 358 have a signal pin within 0.15 um of a column's centre, against 9,761 of all 31,167 cells.
+  Buffers whose pins cannot be reached under a strap are therefore not the cause by themselves.
+* The other 90 markers (shorts, end-of-line keep-outs and cut spacing, mostly on M2) are between a new net and a kept one.
+  The router did rework kept nets: of the 75 kept nets in the report, 53 have other wires than on ``routed.odb``, and most of them are nets that the hold buffers split.
+* The whole reroute of the new stage, with edits of the same kind and the same locked legalization, ended clean in its sixth pass.
+  The placement of the new cells can be routed, so the cause lies in routing from the kept wires, and we have not found which shapes the router could not move.
+
+The scratch run took 27 minutes, and its database and report stay in ``build/scratch_keep``.
+
 Not checked
 -----------
 
@@ -130,6 +156,5 @@ Not checked
 * The final stage, the GDS and the views were not rebuilt, so ``build/rseq_slice/final.odb`` and the views are still those of 9162a56.
 * Port skew was not judged by sign-off after the trim.
   The registers of the worst gate copy moved 24 ps earlier, to within the 44.4 ps of a mean near 313 ps, but the mean moves with them.
-* The cause of the 109 router violations was not found.
-  Next are a look at the new hold buffers' pin access against the straps, and a second round that may keep a few hold buffers off the strap columns.
+* The cause of the 109 router violations was not found (section Router violations, second look).
 * The tree stage still sizes the gate chains to the first tree buffer, and a new tree would need the same trim until that measurement is moved to the registers.
