@@ -289,3 +289,23 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - 88,813 with the slices (74%)
+   * - top, slices moved onto the top's M4 and M5 tracks (run 1 of 2026-12-25)
+     - ``rseq_top``
+     - 9f4ff94
+     - detailed route passed its first pass (365,414 violations, 4,347 after the sixth pass)
+     - +7.0 after the tree; -234.5 after the second full route
+     - 0 after the tree; -20.46
+     - +2.3 after the tree; -68.3
+     - 0
+     - router still running
+     - 89,030 with the slices (74%)
+   * - top, scan chains in upright strips (run 2 of 2026-12-25)
+     - ``rseq_top``
+     - c7f3372
+     - global route after repair
+     - +3.7 after the tree; -47.2 after the second full route
+     - 0 after the tree; -4.72
+     - -2.1 after the tree; -42.2
+     - 0
+     - not routed
+     - 88,722 with the slices (74%)

@@ -15,24 +15,24 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +11.7 ps | whole `signoff run`, `build/signoff/slice_full_5`, 9162a56 |
-| Hold, slice | >= 0 at every corner | sign-off: -16.4 ps at SS, -11.4 ps at FF (one gated input queue) | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figure after the tree: +2.7 ps setup, +0.4 ps hold; not routed | `make rseq_top-grt`, cfd6514 (`runs/2026-12-24-top-pin-access.rst`) |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
+| Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figures after the tree: +3.7 ps setup, -2.1 ps hold; after global route -47.2 ps, hold -42.2 ps (incomplete routes); no whole sign-off run | `make rseq_top-grt`, c7f3372 on the 9162a56 slice views (`runs/2026-12-25-top-tracks-and-scan-order.rst`, run 2) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,767 after synthesis with the VOQ macros and slices (11,538 flops, 7,260 in the egress FIFOs) | `make rseq_top-synth`, 52e4153 |
-| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), 56.7% of the core after routing | slice whole run above |
+| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), 57.0% of the core after routing | slice whole run above |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: 35 pins over (worst 322 ps) after the ECO's reroute; top: 156 pins over after the tree (the flow's own figure) | slice whole run; `runs/2026-12-24-top-gated-tree.rst` |
-| Clock transition | <= 100 ps | slice: 92.1 ps the worst at SS | `make targets`, c79315a |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.39% VSS | slice whole run |
-| SLVT share | <= 25% of cells | slice 0.4% | `make targets`, c79315a |
-| Hold buffers | < 10% of cell area | slice 4.6% (2,725 buffers) | `make targets`, c79315a |
-| B0 changes | <= 3% of a level's instances | slice about 160 against 943 (1 hold endpoint, 159 nets over 100 ps) | `make b0-count`, c79315a |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe |
+| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: not measured on a routed database | slice whole run |
+| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS | `make targets`, 40af173 |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS | slice whole run |
+| SLVT share | <= 25% of cells | slice 0.9% | `make targets`, 40af173 |
+| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers) | `make targets`, 40af173 |
+| B0 changes | <= 3% of a level's instances | slice about 251 against 944 | `make b0-count`, 40af173 |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
 
@@ -81,20 +81,19 @@ RTL freeze is declared at 86fba5a: the RTL files have not changed since, and lat
 The last changes before it were the slice's separate header register, which keeps the check's header inputs beside the check, and the top's egress and ingress clock gates, whose enables now come from registers only (design review row T1).
 From the freeze on, the test command also measures coverage at both levels.
 
-The slice is routed, has its GDS, and has had a whole `signoff run` in both modes (`runs/2026-12-24-slice-routed.rst`).
+The slice is routed, has its GDS, and is signed off: its whole `signoff run` at 40af173 (`build/signoff/slice_full_7`, on the database of `slice_full_6`) ends in SIGNOFF PASS in both modes (`runs/2026-12-25-slice-eco-whole-reroute.rst`).
 Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid, which let detailed route converge.
-An ECO stage on the routed database repairs the last misses and routes the block again, then moves the cells of the last setup paths to SLVT, which needs no new route.
-With the denser grid (M5 straps at 2.7 um, four M6 straps of each net in every band period) and that swap, the slice's latest whole run (`runs/2026-12-24-slice-grid-and-slvt.rst`, 9162a56) meets setup at SS (+11.7 ps) and the drop (0.37% VDD, 0.39% VSS against 0.5%).
-It leaves three items open: hold at one gated input queue (-16.4 ps at SS, -11.4 ps at FF), 35 pins over the slew limit, port skew at SS (57.8 ps against 44.4 ps), all after the ECO's whole reroute.
-Its coverage compile was killed for lack of memory in that run; coverage passes in the test command on the same RTL.
-Every other check of the run passes.
+The ECO stage on the routed database trims the gated branches' delay chains, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths to SLVT.
+Sign-off reads setup +17.8 ps at SS, hold +3.7 ps at FF (the thinnest corner), no pin over the slew limit, port skew 30.9 ps at SS against 44.4 ps, and a drop of 0.37% (VDD) and 0.40% (VSS).
+An ECO that keeps the routing and reroutes only the touched nets was tried and left out, since its detailed route always ended on 109 violations (`runs/2026-12-24-slice-eco-keeps-routing.rst`).
 
 The top's clock tree gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), its spine is 84 um and its east edge column 20 um (die 430.4 x 280.3 um, `runs/2026-12-24-top-east-column.rst`).
-It is now built on the views of the slice's final database of 9162a56 (`runs/2026-12-24-top-pin-access.rst`).
-The southern slices' scan ports moved to the south edge, and the scan ports' functional-mode budget is a tenth of the period, so the tree stage meets setup at SS (+2.7 ps, TNS 0) and hold (+0.4 ps) with the flow's placement parasitics.
-Global route has no overflow, and its repair leaves setup near 0 on global-route parasitics; hold repair there is left out, since it stalled.
-The slice abstract now takes each pin's own M4 and M5 wires near the pin edge into the pin, which gave every slice pin an access point, but detailed route still stops in its first pass on two to four egress pins of one slice (DRT-0255), in five runs with different global-route settings.
-So the top has no routed database, GDS or whole sign-off run yet, and flat timing, the B0 count and the targets have not run on it.
+Its detailed route had stopped in the first pass on pins of one slice (DRT-0255) in five runs.
+The cause was the slices' placement on the site grid only, which left every slice pin 6 to 18 nm off the top's routing tracks, and the floorplan now moves each slice onto them (`runs/2026-12-25-top-tracks-and-scan-order.rst`).
+The first detailed route after that fix, on the views of the slice's database of 9162a56, passed its first pass and was still converging at the time of writing.
+The top's scan chains are now stitched in strips running north and south, since strips across the die ran over the slices with no room for a repeater.
+The top has no whole sign-off run yet, and flat timing, the B0 count and the targets have not run on it.
+Its next build takes the views of the signed-off slice.
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, and on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`).
 The test command runs in about 14 minutes on 15 cores.
