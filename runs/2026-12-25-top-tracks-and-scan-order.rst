@@ -3,7 +3,7 @@ Top: slices on the routing tracks, scan chains in upright strips, first detailed
 
 Runs 3 to 7 of the previous record stopped in the detailed router's first pass on ``egress_cell`` pins of ``u_slice_2`` (DRT-0255).
 This record covers the cause, two floorplan and scan fixes, and the first detailed route of the top that passed its first pass.
-Both runs were built from the floorplan on the views of the slice's final database of 9162a56.
+Runs 1 and 2 were built from the floorplan on the views of the slice's final database of 9162a56, run 3 on those of the slice signed off at 40af173.
 
 Slice pins off the top's tracks
 -------------------------------
@@ -69,16 +69,36 @@ Pass       Violations   Largest kinds
 1          45,154       M6 shorts 6,885, M4 end-of-line keep-out 5,494
 =========  ===========  ==========================================================
 
-The first pass took 41 minutes at 9 threads and 22 GB.
+The first pass took 41 minutes at 9 threads and 22 GB, the second 36 minutes.
 
 Run 2 was not routed, since run 1's router held 22 to 24 GB and a second router beside it would not have fitted in memory.
 Run 2's placement was stitched in the new order, and ``make scan-shift SCAN_LEVEL=rseq_top`` on it shifted every chain (SCAN SHIFT PASS) and rejected its three bad cases.
 
+Run 1's router did not finish.
+After the seventh pass (3,538 violations, 3,198 at 90% of the eighth) it was killed by the kernel for lack of memory, while a run of the test command (which compiles the simulators) and run 3's placement ran beside it::
+
+    Out of memory: Killed process 20685 (openroad.bin) total-vm:21518716kB, anon-rss:20863980kB
+
+The router writes nothing until its last pass, so nothing of its 2 hours 33 minutes was kept.
+
+=========  ===========
+Pass       Violations
+=========  ===========
+2          17,726
+3          6,560
+4          5,528
+5          5,189
+6          4,347
+7          3,538
+=========  ===========
+
+Run 3 is the top on the views of the slice signed off at 40af173, with the new chain order, built from the floorplan (``make rseq_top-grt THREADS=6`` at 0c5a733).
+Placed: +4.3 ps, hold -15.2 ps; after the tree +0.7 ps, TNS 0, hold -12.3 ps; global route before repair -52.9 ps (TNS -2.73 ns), hold -24.1 ps; after the second full route -47.2 ps (TNS -1.30 ns), hold -20.2 ps; 89,117 um2 with the slices (74%), no overflow.
+Its detailed route was started at 12 threads with nothing else running beside it, so that it does not meet the same end.
+
 Open
 ----
 
-* Run 1's detailed route had not ended when this record was written; its later passes, the ECO, the GDS and the whole sign-off run follow in ``build/signoff/top_full_1`` of that build, and are not recorded here.
-* Run 1 has the old chain order, so its long scan hops and their slew stay in its layout.
-* Both runs use the views of the slice's database of 9162a56. The slice signed off later at 40af173 with other internal wires, so the top is to be built again on its views, with the new chain order.
-* Hold after global route reads -42 to -68 ps on parasitics with missing routes (EST-0026), and the top's ECO leaves out repairs beyond 30 ps, so hold at the top is unknown until a routed database is extracted.
-* The violations of the router's first pass were not located; they fell by a factor of eight in the next pass.
+* No routed database of the top exists yet; run 3's router was still in its first passes when this record was written.
+* Hold after global route reads -20 to -68 ps on parasitics with missing routes (EST-0026), and the top's ECO leaves out repairs beyond 30 ps, so hold at the top is unknown until a routed database is extracted.
+* The router's first pass leaves hundreds of thousands of violations (M5 end-of-line keep-outs and shorts the most), and eight passes took over two and a half hours at 9 threads. Their places were not read, since the router writes its report only at the end.

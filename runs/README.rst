@@ -292,7 +292,7 @@ A record of each run that decided something is in this folder, named by its date
    * - top, slices moved onto the top's M4 and M5 tracks (run 1 of 2026-12-25)
      - ``rseq_top``
      - 9f4ff94
-     - detailed route passed its first pass (365,414 violations, 4,347 after the sixth pass)
+     - detailed route passed its first pass (365,414 violations, 3,538 after the seventh); killed for lack of memory in the eighth
      - +7.0 after the tree; -234.5 after the second full route
      - 0 after the tree; -20.46
      - +2.3 after the tree; -68.3
@@ -309,3 +309,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - 88,722 with the slices (74%)
+   * - top on the views of the slice signed off at 40af173, scan chains in upright strips (run 3 of 2026-12-25)
+     - ``rseq_top``
+     - 0c5a733
+     - global route after repair; detailed route started
+     - +0.7 after the tree; -47.2 after the second full route
+     - 0 after the tree; -1.30
+     - -12.3 after the tree; -20.2
+     - 0
+     - not routed
+     - 89,117 with the slices (74%)
