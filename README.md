@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figures after the tree: +3.7 ps setup, -2.1 ps hold; after global route -47.2 ps, hold -42.2 ps (incomplete routes); no whole sign-off run | `make rseq_top-grt`, c7f3372 on the 9162a56 slice views (`runs/2026-12-25-top-tracks-and-scan-order.rst`, run 2) |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | the flow's own figures after the tree: +0.7 ps setup, -12.3 ps hold; after global route -47.2 ps, hold -20.2 ps (incomplete routes); no whole sign-off run | `make rseq_top-grt`, 0c5a733 on the signed-off slice's views (`runs/2026-12-25-top-tracks-and-scan-order.rst`, run 3) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -90,10 +90,9 @@ An ECO that keeps the routing and reroutes only the touched nets was tried and l
 The top's clock tree gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), its spine is 84 um and its east edge column 20 um (die 430.4 x 280.3 um, `runs/2026-12-24-top-east-column.rst`).
 Its detailed route had stopped in the first pass on pins of one slice (DRT-0255) in five runs.
 The cause was the slices' placement on the site grid only, which left every slice pin 6 to 18 nm off the top's routing tracks, and the floorplan now moves each slice onto them (`runs/2026-12-25-top-tracks-and-scan-order.rst`).
-The first detailed route after that fix, on the views of the slice's database of 9162a56, passed its first pass and was still converging at the time of writing.
+The first detailed route after that fix, on the views of the slice's database of 9162a56, passed its first pass and fell from 365,414 to 3,538 violations in seven passes, and was then killed for lack of memory; a route on the signed-off slice's views was running when this was written.
 The top's scan chains are now stitched in strips running north and south, since strips across the die ran over the slices with no room for a repeater.
 The top has no whole sign-off run yet, and flat timing, the B0 count and the targets have not run on it.
-Its next build takes the views of the signed-off slice.
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, and on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`).
 The test command runs in about 14 minutes on 15 cores.
