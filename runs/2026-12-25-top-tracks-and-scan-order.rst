@@ -95,10 +95,11 @@ Pass       Violations
 Run 3 is the top on the views of the slice signed off at 40af173, with the new chain order, built from the floorplan (``make rseq_top-grt THREADS=6`` at 0c5a733).
 Placed: +4.3 ps, hold -15.2 ps; after the tree +0.7 ps, TNS 0, hold -12.3 ps; global route before repair -52.9 ps (TNS -2.73 ns), hold -24.1 ps; after the second full route -47.2 ps (TNS -1.30 ns), hold -20.2 ps; 89,117 um2 with the slices (74%), no overflow.
 Its detailed route was started at 12 threads with nothing else running beside it, so that it does not meet the same end.
+Its passes, at 05:07 on the day of this record (``build/logs/top3_route.log`` of that build): 357,004, 35,004, 16,435, 5,494 and 4,674 violations after passes 0 to 4, the first pass in 34 minutes and the second in 24.
 
 Open
 ----
 
-* No routed database of the top exists yet; run 3's router was still in its first passes when this record was written.
+* No routed database of the top exists yet; run 3's router was in its sixth pass when this record was written, and a script was set to run the ECO, the GDS and a whole sign-off run (``build/signoff/top_full_3``) after it.
 * Hold after global route reads -20 to -68 ps on parasitics with missing routes (EST-0026), and the top's ECO leaves out repairs beyond 30 ps, so hold at the top is unknown until a routed database is extracted.
 * The router's first pass leaves hundreds of thousands of violations (M5 end-of-line keep-outs and shorts the most), and eight passes took over two and a half hours at 9 threads. Their places were not read, since the router writes its report only at the end.

@@ -312,7 +312,7 @@ A record of each run that decided something is in this folder, named by its date
    * - top on the views of the slice signed off at 40af173, scan chains in upright strips (run 3 of 2026-12-25)
      - ``rseq_top``
      - 0c5a733
-     - global route after repair; detailed route started
+     - detailed route at 4,674 violations after five passes, still running
      - +0.7 after the tree; -47.2 after the second full route
      - 0 after the tree; -1.30
      - -12.3 after the tree; -20.2

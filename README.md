@@ -90,7 +90,7 @@ An ECO that keeps the routing and reroutes only the touched nets was tried and l
 The top's clock tree gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), its spine is 84 um and its east edge column 20 um (die 430.4 x 280.3 um, `runs/2026-12-24-top-east-column.rst`).
 Its detailed route had stopped in the first pass on pins of one slice (DRT-0255) in five runs.
 The cause was the slices' placement on the site grid only, which left every slice pin 6 to 18 nm off the top's routing tracks, and the floorplan now moves each slice onto them (`runs/2026-12-25-top-tracks-and-scan-order.rst`).
-The first detailed route after that fix, on the views of the slice's database of 9162a56, passed its first pass and fell from 365,414 to 3,538 violations in seven passes, and was then killed for lack of memory; a route on the signed-off slice's views was running when this was written.
+The first detailed route after that fix, on the views of the slice's database of 9162a56, passed its first pass and fell from 365,414 to 3,538 violations in seven passes, and was then killed for lack of memory; a route on the signed-off slice's views was at 4,674 violations after five passes when this was written.
 The top's scan chains are now stitched in strips running north and south, since strips across the die ran over the slices with no room for a repeater.
 The top has no whole sign-off run yet, and flat timing, the B0 count and the targets have not run on it.
 
