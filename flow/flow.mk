@@ -95,6 +95,12 @@ ROUTE_END_ITER         := 64
 # The top's first pass alone took 23 minutes on 10 threads, so its route is cut off after 24 passes
 rseq_top_ROUTE_END_ITER := 24
 
+# ECO
+# After its repair the ECO routes the whole level again. At the top that is three hours of
+# detailed routing, so the top's ECO only swaps cells to SLVT, which keeps the routing (0).
+ECO_REPAIR          := 1
+rseq_top_ECO_REPAIR := 0
+
 # CLOCK TREE
 rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
@@ -115,6 +121,7 @@ L_$(1) := $(BUILD_DIR)/$(1)
 $(1)_CTS_SCRIPT ?= $(SCRIPTS)/cts.tcl
 $(1)_ROUTE_ALLOW_CONGESTION ?= $(ROUTE_ALLOW_CONGESTION)
 $(1)_ROUTE_END_ITER ?= $(ROUTE_END_ITER)
+$(1)_ECO_REPAIR ?= $(ECO_REPAIR)
 
 $$(L_$(1))/synth.stamp: FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$($(1)_RTL) $(SCRIPTS)/synth.tcl
@@ -180,11 +187,11 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 
 # The last misses after routing are mended by an ECO on the routed database
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
-	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
+	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
 
 $$(L_$(1))/final.stamp: $$(L_$(1))/eco.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/eco.odb $$($(1)_SDC) \

@@ -133,12 +133,12 @@ report_check_types -max_slew -max_capacitance -violators
 
 # An ECO mends the last misses of a level that is nearly closed. A level that misses setup or hold
 # by more than 30 ps goes to the final stage as routed, since its misses need the floorplan, the
-# tree or the RTL.
+# tree or the RTL. So does a level whose repair is turned off.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {$worst_setup < -30e-12 || $worst_hold < -30e-12} {
-  puts [format "ECO: left out, worst setup %.1f ps and hold %.1f ps are beyond its reach" \
-    [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
+if {!$::env(ECO_REPAIR) || $worst_setup < -30e-12 || $worst_hold < -30e-12} {
+  puts [format "ECO: repair left out (ECO_REPAIR %s), worst setup %.1f ps and hold %.1f ps" \
+    $::env(ECO_REPAIR) [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
   write_with_swaps $level_dir/routed.odb $level_dir/eco.odb [swap_vt_on_setup_paths 10 20]
   exit
 }

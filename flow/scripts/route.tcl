@@ -17,8 +17,11 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
+# A report after every pass locates the violations of a long route while it still runs
+# (route_drc.rpt-N.rpt), and keeps them when the run is cut off
 detailed_route \
   -output_drc $level_dir/route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter $::env(ROUTE_END_ITER)
 
 write_db $level_dir/routed.odb
