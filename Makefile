@@ -97,15 +97,22 @@ b0-count: $(BUILD_DIR)/$(B0_LEVEL)/final.odb
 	fi; \
 	grep -q "^FAIL b0:" $(BUILD_DIR)/$(B0_LEVEL)/b0_count_bad.log || { echo "b0_count.tcl failed the bad case for another reason"; exit 1; }
 
-# Flat timing across the hierarchy: the top's and the slice's final netlists with each slice's SPEF
-flat-sta: $(BUILD_DIR)/rseq_top/final.odb $(BUILD_DIR)/rseq_slice/final.odb
+# Flat timing across the hierarchy: both levels' netlists and each corner's SPEF from their whole
+# sign-off runs, the slice's SPEF read once for each copy
+FLAT_SLICE_RUN ?= $(SIGNOFF_OUT)/slice
+FLAT_TOP_RUN   ?= $(SIGNOFF_OUT)/top
+
+flat-sta:
+	status=0; \
 	for mode in func shift; do \
 	  KIT_DIR=$(KIT_DIR) FLAT_MODE=$$mode FLAT_SDC=flow/sdc/rseq_top_$$mode.sdc \
-	    FLAT_TOP_V=$(BUILD_DIR)/rseq_top/final.v FLAT_SLICE_V=$(BUILD_DIR)/rseq_slice/final.v \
-	    FLAT_TOP_SPEF_SLOW=$(BUILD_DIR)/rseq_top/final.spef FLAT_TOP_SPEF_FAST=$(BUILD_DIR)/rseq_top/final.spef \
-	    FLAT_SLICE_SPEF_SLOW=$(BUILD_DIR)/rseq_slice/final.spef FLAT_SLICE_SPEF_FAST=$(BUILD_DIR)/rseq_slice/final.spef \
-	    sta -no_init -exit $(SCRIPTS)/flat_sta.tcl > $(BUILD_DIR)/flat_sta_$$mode.log 2>&1 || exit 1; \
-	done
+	    FLAT_TOP_V=$(FLAT_TOP_RUN)/layout/final.v FLAT_SLICE_V=$(FLAT_SLICE_RUN)/layout/final.v \
+	    FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_RUN)/parasitics/SS.spef FLAT_TOP_SPEF_FAST=$(FLAT_TOP_RUN)/parasitics/FF.spef \
+	    FLAT_SLICE_SPEF_SLOW=$(FLAT_SLICE_RUN)/parasitics/SS.spef FLAT_SLICE_SPEF_FAST=$(FLAT_SLICE_RUN)/parasitics/FF.spef \
+	    sta -no_init -exit $(SCRIPTS)/flat_sta.tcl > $(BUILD_DIR)/flat_sta_$$mode.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD_DIR)/flat_sta_$$mode.log; \
+	done; \
+	exit $$status
 
 # Targets that the sign-off command does not measure, on a level's final database: SLVT share,
 # hold-buffer share, clock transition at SS, insertion at the port registers, and the drop of each
