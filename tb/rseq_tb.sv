@@ -14,6 +14,7 @@ module rseq_tb;
   localparam int RESET_LAG = 3;          // edges from rst_n low to ready and egress valid low
   localparam int RESET_RELEASE = 4;      // edges from the first edge with rst_n high to the top leaving reset
   localparam int SYNC_STAGES = 2;        // stages of the reset synchronizer that test_mode bypasses
+  localparam int ACK_SYNC_STAGES = 2;    // reg_clk stages on the core's acknowledge
   localparam real RESET_MIN_NS = 40.0;
   localparam int REG_WAIT_LIMIT = 400;   // reg_clk cycles, four times the longest core reset of a run
 
@@ -53,6 +54,7 @@ module rseq_tb;
   endfunction
 
   // CLOCKS
+  localparam real REG_PERIOD_NS = 10.0;
   real period_ns;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -65,7 +67,7 @@ module rseq_tb;
   // The odd phase keeps register clock edges off core clock edges at 0.888 ns.
   initial begin
     #1.701;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
   // DESIGN
@@ -724,7 +726,14 @@ module rseq_tb;
   bit reg_armed = 1'b0;
   realtime rst_fell_at = 0.0;
   realtime core_reset_age = -1.0;       // at the previous reg_clk edge, -1 out of reset
+  realtime ack_in_reset_latest = -1.0;
   int reg_reset_edges = 0;
+
+  // An acknowledge already on its way when rst_n falls leaves the core by the third clk edge and then
+  // crosses the two reg_clk stages
+  function automatic realtime ack_in_reset_limit();
+    return RESET_LAG * period_ns + ACK_SYNC_STAGES * REG_PERIOD_NS;
+  endfunction
 
   always @(negedge reg_rst_n) reg_reset_seen = 1'b1;
   always @(negedge rst_n) rst_fell_at = $realtime;
@@ -736,8 +745,11 @@ module rseq_tb;
       if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high during reg_rst_n");
       if (reg_ack && !ack_prev && reg_rst_n && !reg_reset_seen) begin
         if (!req_prev) fail("reg_ack rose without reg_req");
-        if (core_reset_age > 30.0)
-          fail($sformatf("reg_ack rose while the core had been in reset for %0.1f ns", core_reset_age));
+        // The half picosecond absorbs only the rounding of real-valued times
+        if (core_reset_age > ack_in_reset_limit() + 0.0005)
+          fail($sformatf("reg_ack rose while the core had been in reset for %0.3f ns, more than %0.3f ns",
+                         core_reset_age, ack_in_reset_limit()));
+        if (core_reset_age > ack_in_reset_latest) ack_in_reset_latest = core_reset_age;
         if (reg_write && reg_rdata != '0) fail($sformatf("reg_rdata %08h on a write", reg_rdata));
         rdata_at_ack = reg_rdata;
       end
@@ -2783,6 +2795,8 @@ module rseq_tb;
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
              test_name, cycle, accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3],
              total_delivered(), latency_seen_max);
+    if (ack_in_reset_latest >= 0.0)
+      $display("reg_ack rose at most %0.3f ns into a core reset, bound %0.3f ns", ack_in_reset_latest, ack_in_reset_limit());
     if (rise_offset[1] >= 0) $display("plane ready rises at HOLDOFF+%0d after rst_n", rise_offset[1]);
     if (rise_offset[0] >= 0) $display("plane ready falls %0d cycles after link_up and rises at HOLDOFF+%0d after it", fall_lag[0], rise_offset[0]);
     if (errors == 0) $display("BENCH PASS");
