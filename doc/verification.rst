@@ -55,8 +55,17 @@ These port rules are checked in every cycle of every run:
   ``egress<e>_valid`` is low from 3 cycles after ``rst_n`` falls.
 * ``reg_ack`` rises only on a request and falls only after it.
   ``reg_rdata`` is stable while ``reg_ack`` is high, 0 for a write and 0 while ``reg_ack`` is low.
-  ``reg_ack`` is low from the second ``reg_clk`` edge of ``reg_rst_n``, and never rises while the core has been in reset for 30 ns or more.
+  ``reg_ack`` is low from the second ``reg_clk`` edge of ``reg_rst_n``, and never rises more than 22.664 ns into a core reset.
   The monitor reads ``reg_ack`` at each rising ``reg_clk`` edge as the edge before left it, so it takes the core reset's length at that earlier edge, where the design raised ``reg_ack``.
+
+The bound on ``reg_ack`` in a core reset follows from the specification (Interface, Resets and Register port).
+Only an acknowledge that is already on its way when ``rst_n`` falls may still end a transfer.
+An asserted ``rst_n`` reaches the logic at the third ``clk`` edge at the latest, and the core's acknowledge is low from that edge on.
+The register port samples that acknowledge through a two-flop synchronizer in ``reg_clk``, so ``reg_ack`` rises two ``reg_clk`` periods after the last edge that found it high, and that edge comes before the third ``clk`` edge.
+With the bench's clocks the bound is therefore 3 x 0.888 ns + 2 x 10 ns = 22.664 ns, and a rise is always strictly earlier.
+The bench computes the bound from ``+period_ns`` and its own ``reg_clk`` period.
+Both clocks have their edges on the 1 ps grid and the age is taken at the very edge that raised ``reg_ack``, so edge quantization needs no margin, and the comparison allows only 0.5 ps for the rounding of real-valued times.
+A run in which ``reg_ack`` rises during a core reset prints the latest such rise against the bound.
 
 Runs
 ----
@@ -179,7 +188,7 @@ We traced that read on a scratch copy of the bench at 9f4ff94 that printed the r
      - ``reg_ack`` falls after ``reg_req``. The monitor reads the rise at this edge and took the reset's age here, 32.5 ns.
 
 The specification (Interface, Register port) allows exactly this, since an acknowledge already on its way ends the transfer with the data read before the reset.
-Such an acknowledge rises at most three ``clk`` edges and two ``reg_clk`` periods after ``rst_n`` falls, 22.7 ns, so the design meets the monitor's 30 ns once the age is taken at the edge that raised ``reg_ack``.
+Its rise 22.5 ns into the reset lies within the bound derived above (22.664 ns), and it also met the monitor's bound of that time, 30 ns, once the age was taken at the edge that raised ``reg_ack``.
 The case needs the reset to reach the register file just after a ``reg_clk`` edge that finds its acknowledge high.
 Among the 16 phases only the run at 64 sources had that phase of ``clk``.
 At 48 sources, which we traced as well, the same read's reset cleared the acknowledge first, and the read was carried out after the reset.
@@ -199,6 +208,30 @@ Two patched copies of the register port show that the check still fails a port t
      - fails, ``reg_ack rose while the core had been in reset for 31.8 ns`` at cycle 1,167 and for 123.4 ns in the 1 us reset, and three reads return stale data
    * - ``tests/cases/reg_ack_stage_late`` (a third stage on the core's acknowledge)
      - fails in the sweep alone, in 9 of its 16 reads, with rises 30.5 to 32.1 ns into the reset from cycle 15,030
+
+8fbad6c replaces the monitor's 30 ns by the bound derived above, 22.664 ns.
+At 64 sources the bench at that commit passes ``reset_core``, ``reset_reg``, ``reset_both`` and ``boundaries`` under ``tb/bench_at_size.py --sources 64 --jobs 1``, and the latest rise of ``reg_ack`` into a core reset is 22.500 ns, in the sweep of ``reset_core`` (log ``build/ver7_b1_64/run.test=reset_core.log``).
+Two cases were added.
+One delays every acknowledge by one ``reg_clk`` period, and the other lets the core's acknowledge outlive ``rst_n`` by one ``clk`` edge more than the specification allows.
+Each case was run with ``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_core --patch`` on an export of 8fbad6c, with the log in ``build/ver7_bad_CASE/run.test=reset_core.log``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Result with the bound of 22.664 ns
+   * - ``tests/cases/reg_ack_in_core_reset``
+     - fails with rises 31.828 ns into the reset at cycle 1,167, 27.500 ns at cycle 6,517 among the 16 phases, 22.7 to 23.5 ns in five reads of the sweep from cycle 11,303 and 123.365 ns in the 1 us reset, and stale reads (11 errors)
+   * - ``tests/cases/reg_ack_stage_late``
+     - fails with a rise 27.500 ns into the reset at cycle 8,375 among the 16 phases, and in 9 reads of the sweep, 30.5 to 32.1 ns from cycle 15,030
+   * - ``tests/cases/reg_ack_output_late`` (``reg_ack`` and ``reg_rdata`` pass one more register in ``reg_clk``)
+     - fails with a rise 27.500 ns into the reset at cycle 7,699 among the 16 phases, and in 8 reads of the sweep, 30.5 to 31.9 ns from cycle 14,399
+   * - ``tests/cases/reg_ack_core_reset_late`` (the register file takes its reset from one more stage, so the reset reaches it at the fourth ``clk`` edge)
+     - fails in two reads of the sweep alone, with rises 22.900 ns into the reset at cycle 12,226 and 22.700 ns at cycle 12,508 (2 errors)
+
+The rises at 27.5 ns and those of the last case lie under the former 30 ns.
+The last case's run has no failure but these two, and the monitor's bound draws nothing from the random stream, so with the former bound the same run would have passed (not run).
 
 At 64 sources the eleven runs took 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
 At 48 sources they take 16.5 s at 7599f7b, measured beside the mutant and coverage checks at ``-j 3`` (``timeout`` 6.1 s with its long tick and 32 arrival rounds, ``plane_fail`` 3.4 s, ``egress_pause`` and ``registers`` 1.4 s each, the rest under 1.2 s).
