@@ -108,10 +108,10 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - ``rst_n`` alone for 40 ns in traffic, with a read waiting on it. Registers and counters return to their reset values, and sources resynchronize at a sequence number far from their old state. A request is raised in the first cycle after ``rst_n``. ``rst_n`` of 40 ns is asserted in each cycle of a register transfer (16 phases, reads and writes). Sixteen reads follow with ``rst_n`` from 11.5 to 14.5 ns after the request in 0.2 ns steps, which moves the reset across the first ``reg_clk`` edge after the core's access for any phase of ``clk``. Each read returns the value before the reset, if its acknowledge was already on its way, or the reset value. A 1 us reset then has a request waiting. Last, a 40 ns ``rst_n`` with ``test_mode`` high, which bypasses the two synchronizer stages, so the links must come up at HOLDOFF + 2 cycles instead of HOLDOFF + 4.
      - R8, resets
    * - ``reset_reg``
-     - ``reg_rst_n`` alone for 40 ns in each cycle of a transfer (16 phases), with a request in the first cycle after it. A cut write is either performed or not, and core registers and core traffic are untouched. A 500 ns register reset.
+     - ``reg_rst_n`` alone for 40 ns in each cycle of a transfer, with a request in the first cycle after it. The reset comes 2.5 or 7.5 ns after a ``reg_clk`` edge in each of the transfer's eight cycles (16 phases), moved in four steps of a quarter ``clk`` period from a start that the seed draws for each phase, so the resets meet every quarter of the ``clk`` period in every phase. Each of these 64 points cuts one read and one write. A cut write is either performed or not, and core registers and core traffic are untouched. A 500 ns register reset.
      - resets
    * - ``reset_both``
-     - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write (16 phases), and the write never survives.
+     - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write at 64 phases of both clocks chosen as in ``reset_reg``, and the write never survives.
      - resets
    * - ``boundaries``
      - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact.

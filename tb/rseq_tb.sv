@@ -16,6 +16,7 @@ module rseq_tb;
   localparam int SYNC_STAGES = 2;        // stages of the reset synchronizer that test_mode bypasses
   localparam int ACK_SYNC_STAGES = 2;    // reg_clk stages on the core's acknowledge
   localparam real RESET_MIN_NS = 40.0;
+  localparam int CLK_PHASES = 4;         // reset assertions over one clk period in each cycle of a transfer
   localparam int REG_WAIT_LIMIT = 400;   // reg_clk cycles, four times the longest core reset of a run
 
   // REGISTER MAP
@@ -1065,6 +1066,14 @@ module rseq_tb;
     #(length_ns);
     reg_rst_n = 1'b1;
   endtask
+
+  // The middle of one half reg_clk cycle of a transfer, moved by one of CLK_PHASES steps over a clk period
+  // from a start drawn for that half cycle. The clocks are asynchronous, so where a cut transfer stands on
+  // the core's side depends on the clk phase of the reset as well.
+  function automatic real transfer_offset(int half_cycle, int step, real start);
+    return (half_cycle / 2) * REG_PERIOD_NS + ((half_cycle % 2) ? 0.75 : 0.25) * REG_PERIOD_NS
+           + (start + step) * period_ns / CLK_PHASES;
+  endfunction
 
   function automatic logic [31:0] params_value();
     return PARAMS_FIXED | 32'(num_sources);
@@ -2415,6 +2424,7 @@ module rseq_tb;
     logic [31:0] value;
     logic [31:0] earlier;
     bit completed;
+    int performed;
     reg_wr(ADDR_HOLDOFF, 33);
     reg_wr(ADDR_WATCHDOG, 0);
     traffic(0, background_high, 600, 4'hf);
@@ -2422,34 +2432,42 @@ module rseq_tb;
     cycles(200);
     earlier = 0;
 
-    // reg_rst_n in each cycle of a transfer, then a request in the first cycle after it
+    // reg_rst_n in each cycle of a transfer and at several clk phases, then a request in the first cycle after it
     phase = "reg_rst_n in each cycle of a transfer, then a request in the first cycle after it";
+    performed = 0;
     for (int i = 0; i < 16; i++) begin
-      real offset;
-      logic [31:0] written;
-      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
-      written = 32'h2000 + i;
-      fork
-        if (i % 2 == 1) reg_access(1'b1, ADDR_WATCHDOG, written, value, completed);
-        else reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
-        begin
-          @(request_raised);
-          #(offset);
-          reg_reset_pulse(RESET_MIN_NS);
+      real start;
+      start = $urandom_range(0, 999) / 1000.0;
+      for (int step = 0; step < CLK_PHASES; step++)
+        for (int write = 0; write < 2; write++) begin
+          real offset;
+          logic [31:0] written;
+          offset = transfer_offset(i, step, start);
+          written = 32'h2000 + CLK_PHASES * i + step;
+          fork
+            if (write) reg_access(1'b1, ADDR_WATCHDOG, written, value, completed);
+            else reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
+            begin
+              @(request_raised);
+              #(offset);
+              reg_reset_pulse(RESET_MIN_NS);
+            end
+          join
+          if (!write && completed && value != 33) fail($sformatf("HOLDOFF read %08h before a register reset", value));
+          reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
+          if (!completed) fail("first request after reg_rst_n not completed");
+          if (write) begin
+            if (value != written && value != earlier)
+              fail($sformatf("WATCHDOG %08h after a write cut %0.3f ns in, expected %08h or %08h", value, offset, written, earlier));
+            performed += (value == written);
+            earlier = value;
+          end else if (value != earlier) begin
+            fail($sformatf("WATCHDOG %08h after a register reset %0.3f ns into a read, expected %08h", value, offset, earlier));
+          end
+          cycles($urandom_range(5, 40));
         end
-      join
-      if (i % 2 == 0 && completed && value != 33) fail($sformatf("HOLDOFF read %08h before a register reset", value));
-      reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
-      if (!completed) fail("first request after reg_rst_n not completed");
-      if (i % 2 == 1) begin
-        if (value != written && value != earlier)
-          fail($sformatf("WATCHDOG %08h after a write cut %0.1f ns in, expected %08h or %08h", value, offset, written, earlier));
-        earlier = value;
-      end else if (value != earlier) begin
-        fail($sformatf("WATCHDOG %08h after a register reset, expected %08h", value, earlier));
-      end
-      cycles($urandom_range(5, 40));
     end
+    $display("reg_rst_n in transfers: %0d of %0d cut writes performed", performed, 16 * CLK_PHASES);
 
     // register reset while idle keeps the core's registers
     phase = "register reset while idle keeps the core's registers";
@@ -2537,23 +2555,27 @@ module rseq_tb;
       check_credits_full("after both resets");
     end
 
-    // both resets in each cycle of a register transfer
+    // both resets in each cycle of a register transfer and at several clk phases
     phase = "both resets in each cycle of a register transfer";
     for (int i = 0; i < 16; i++) begin
-      real offset;
-      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
-      fork
-        reg_access(1'b1, ADDR_WATCHDOG, 32'h3000 + i, value, completed);
-        begin
-          @(request_raised);
-          #(offset);
-          both_resets(RESET_MIN_NS);
-        end
-      join
-      reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
-      if (!completed || value != WATCHDOG_RESET)
-        fail($sformatf("WATCHDOG %08h after both resets %0.1f ns into a write", value, offset));
-      wait_links_ready();
+      real start;
+      start = $urandom_range(0, 999) / 1000.0;
+      for (int step = 0; step < CLK_PHASES; step++) begin
+        real offset;
+        offset = transfer_offset(i, step, start);
+        fork
+          reg_access(1'b1, ADDR_WATCHDOG, 32'h3000 + CLK_PHASES * i + step, value, completed);
+          begin
+            @(request_raised);
+            #(offset);
+            both_resets(RESET_MIN_NS);
+          end
+        join
+        reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
+        if (!completed || value != WATCHDOG_RESET)
+          fail($sformatf("WATCHDOG %08h after both resets %0.3f ns into a write", value, offset));
+        wait_links_ready();
+      end
     end
     traffic(0, background_high, 800, 4'hf);
     cycles(400);
