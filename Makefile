@@ -24,6 +24,23 @@ BENCH_SIZES := 48 56 64 96
 bench-sizes:
 	for sources in $(BENCH_SIZES); do python3 tb/bench_at_size.py --sources $$sources --jobs $(JOBS) || exit 1; done
 
+# Register ports that acknowledge too late into a core reset: reset_core must fail each of them on the
+# monitor's bound, so a target succeeds only when the bench rejects its case with that message
+BENCH_BAD_CASES := reg_ack_in_core_reset reg_ack_stage_late reg_ack_output_late reg_ack_core_reset_late
+BENCH_BAD_FAIL  := BENCH FAIL reset_core (.*) cycle [0-9]*: reg_ack rose while the core had been in reset for
+
+$(addprefix bench-bad-,$(BENCH_BAD_CASES)): bench-bad-%:
+	@mkdir -p $(BUILD_DIR)/bench_bad; \
+	log=$(BUILD_DIR)/bench_bad/$*.log; \
+	if python3 tb/bench_at_size.py --sources 64 --jobs $(JOBS) --test reset_core --out $(BUILD_DIR)/bench_bad/$* \
+	  $(addprefix --patch ,$(wildcard tests/cases/$*/*.patch)) > $$log 2>&1; then \
+	  echo "the bench passed the $* case"; exit 1; \
+	fi; \
+	grep -m1 "$(BENCH_BAD_FAIL)" $(BUILD_DIR)/bench_bad/$*/run.test=reset_core.log || { echo "the bench failed the $* case for another reason, see $$log"; exit 1; }; \
+	echo "the bench rejected the $* case, as it must"
+
+bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_CASES))
+
 # FOUR-STATE CHECK
 # rseq_top from reset under Icarus, then each bad case, which must fail
 XCHECK_BAD_CASES := xcheck_no_reset
@@ -191,4 +208,4 @@ handoff:
 	done
 	cp $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_*.lib $(HANDOFF_DIR)/rseq_slice/
 
-.PHONY: bench bench-slice mutants model bench-sizes xcheck scan-shift test ci signoff handoff
+.PHONY: bench bench-slice mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) xcheck scan-shift test ci signoff handoff

@@ -62,7 +62,7 @@ The bound on ``reg_ack`` in a core reset follows from the specification (Interfa
 Only an acknowledge that is already on its way when ``rst_n`` falls may still end a transfer.
 An asserted ``rst_n`` reaches the logic at the third ``clk`` edge at the latest, and the core's acknowledge is low from that edge on.
 The register port samples that acknowledge through a two-flop synchronizer in ``reg_clk``, so ``reg_ack`` rises two ``reg_clk`` periods after the last edge that found it high, and that edge comes before the third ``clk`` edge.
-With the bench's clocks the bound is therefore 3 x 0.888 ns + 2 x 10 ns = 22.664 ns, and a rise is always strictly earlier.
+With the bench's clocks the bound is therefore 3 × 0.888 ns + 2 × 10 ns = 22.664 ns, and a rise always comes strictly earlier.
 The bench computes the bound from ``+period_ns`` and its own ``reg_clk`` period.
 Both clocks have their edges on the 1 ps grid and the age is taken at the very edge that raised ``reg_ack``, so edge quantization needs no margin, and the comparison allows only 0.5 ps for the rounding of real-valued times.
 A run in which ``reg_ack`` rises during a core reset prints the latest such rise against the bound.
@@ -153,9 +153,29 @@ It can also apply RTL patches and leave out the assertions, which is how the mut
      - 12 of 12
      - ``tb/bench_at_size.py --sources 96``
      - 3ae4f39
+   * - 48
+     - 12 of 12
+     - ``signoff run signoff/rseq_top.toml --only lock,design,bench,mutants,coverage -j 1``
+     - 3a0ebcc
+   * - 48
+     - 12 of 12
+     - ``tb/bench_at_size.py --sources 48 --jobs 1``
+     - 3a0ebcc
+   * - 64
+     - 2 of 2 (``reset_reg``, ``reset_both``)
+     - ``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_reg --test reset_both``
+     - 3a0ebcc
+   * - 96
+     - 12 of 12
+     - ``tb/bench_at_size.py --sources 96 --jobs 1``
+     - 3a0ebcc
 
-The logs are ``build/bench_sources_N/run.*.log``, and the ``signoff`` run's folder is ``build/signoff/ver_reset_core_top``.
+At 3ae4f39 the logs are ``build/bench_sources_N/run.*.log``, and the ``signoff`` run's folder is ``build/signoff/ver_reset_core_top``.
 At every size 9 of the 16 reads of the ``rst_n`` sweep return the value before the reset.
+At 3a0ebcc the logs are ``build/ver7_full_48``, ``build/ver7_b3_64`` and ``build/ver7_full_96``, and the ``signoff`` run's folder is ``build/signoff/ver7``.
+56 sources and the other runs at 64 were not repeated at 3a0ebcc.
+Its changes touch only ``reset_reg``, ``reset_both`` and the bound of the monitor, which acts only in runs with a core reset after start-up (``reset_core``, ``reset_both`` and ``boundaries``, run at 64 sources at 8fbad6c).
+The latest rise of ``reg_ack`` into a core reset is 22.100 ns at 48 and 96 sources and 22.500 ns at 64 (at 8fbad6c), against the bound of 22.664 ns, and 60 of the 64 writes cut by ``reg_rst_n`` are performed at every size.
 
 A core reset against the register port's acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,9 +253,42 @@ Each case was run with ``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_
 The rises at 27.5 ns and those of the last case lie under the former 30 ns.
 The last case's run has no failure but these two, and the monitor's bound draws nothing from the random stream, so with the former bound the same run would have passed (not run).
 
+``make bench-bad`` runs ``reset_core`` at 64 sources on each of the four cases and passes only if every run fails with ``reg_ack rose while the core had been in reset for``.
+Each case needs a Verilator build of its own patched RTL, about four minutes on one job, so the target took 889 s at ``JOBS=1`` on the bench of 3a0ebcc and is not part of the test command.
+Its logs are ``build/bench_bad/CASE.log`` and ``build/bench_bad/CASE/run.test=reset_core.log``, and each case fails on the bound at the same cycles as in the table above.
+Run on a case with no patch (``make bench-bad-none BENCH_BAD_CASES=none``), the target fails with ``the bench passed the none case``.
+
+Register transfers cut at every ``clk`` phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to 86385d0, ``reset_reg`` and ``reset_both`` asserted their resets at fixed offsets from the request, so each of the 16 phases of a transfer met one phase of ``clk``, set by wherever the run happened to stand.
+3a0ebcc moves each of them in four steps of a quarter ``clk`` period from a start drawn from the seed for every phase, as the table of runs above describes.
+The old ``reset_reg`` also cut writes only in the odd phases, 7.5 ns into a ``reg_clk`` cycle, where the port has already passed the request to the core, so it never met a write that the reset stops before the core starts it.
+It now cuts a read and a write at every point.
+At 64 sources (``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_reg --test reset_both``, logs in ``build/ver7_b3_64``) both runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Outcome
+   * - ``reset_reg``
+     - 8,617
+     - 33,009
+     - 60 of 64 cut writes performed. The other four were cut 2.5 ns into the first cycle, before the port takes the request.
+   * - ``reset_both``
+     - 25,126
+     - 36,162
+     - no write survives
+
+The cycle counts before are those of ``build/bench_sources_64`` at 3ae4f39.
+
 At 64 sources the eleven runs took 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
 At 48 sources they take 16.5 s at 7599f7b, measured beside the mutant and coverage checks at ``-j 3`` (``timeout`` 6.1 s with its long tick and 32 arrival rounds, ``plane_fail`` 3.4 s, ``egress_pause`` and ``registers`` 1.4 s each, the rest under 1.2 s).
 The twelve runs took 13.9 s at 3ae4f39 in ``build/signoff/ver_reset_core_top`` (``timeout`` 4.2 s, ``plane_fail`` 3.6 s, the rest under 1 s each, ``reset_core`` 0.8 s with its sweep).
+At 3a0ebcc they took 15.4 s in ``build/signoff/ver7`` (``timeout`` 4.5 s, ``plane_fail`` 2.5 s, ``reset_reg`` 1.8 s and ``reset_both`` 1.2 s with their ``clk`` phases, the rest about 1 s or less).
 
 Mutants
 -------
@@ -323,9 +376,16 @@ The draw depends only on the RTL's text, so every bench change below was judged 
      - #22, #101
      - 1,552 s at ``-j 2``
      - ``build/signoff/ver_reset_core_top``
+   * - ``rseq_top``
+     - 3a0ebcc
+     - 29 of 30
+     - 19 of 20
+     - #22, #101
+     - 2,378 s at ``-j 1``
+     - ``build/signoff/ver7``
 
-The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b, the slice passes at 3f02d03 and the top at 3ae4f39.
-The top's run at 3ae4f39 has the same survivors as at 7599f7b, and it ran on two cores of a loaded machine, so its time does not compare with the others.
+The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b, the slice passes at 3f02d03 and the top at 3ae4f39 and 3a0ebcc.
+The top's runs at 3ae4f39 and 3a0ebcc have the same survivors as at 7599f7b, and they ran on two cores and one core of a loaded machine, so their times do not compare with the others.
 The slice's run at 3f02d03 kept the draw of 7599f7b, and its twelve bench runs took 14.0 s together, of which ``boundaries`` took 1.0 s.
 The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
 Each survivor that got a better test was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert``, and the patched copy fails the new test.
@@ -446,6 +506,11 @@ No exclusion is configured, and the bar is 90% of lines and of branches at each 
      - 99.7% (293 of 294)
      - 3ae4f39
      - ``build/signoff/ver_reset_core_top``
+   * - ``rseq_top``
+     - 99.8% (1,014 of 1,016)
+     - 99.7% (293 of 294)
+     - 3a0ebcc
+     - ``build/signoff/ver7``
    * - ``rseq_slice``
      - 99.7% (689 of 691)
      - 99.5% (185 of 186)

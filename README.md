@@ -67,6 +67,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
 | `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56, 64 and 96 sources |
+| `make bench-bad` | `reset_core` on each register-port case in `tests/cases/reg_ack_*`, which must fail on the bound of `reg_ack` in a core reset (outside the test command, since each case needs its own Verilator build) |
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
 | `make b0-count`, `make flat-sta` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes |
 | `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
