@@ -251,7 +251,7 @@ Each case was run with ``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_
      - fails in two reads of the sweep alone, with rises 22.900 ns into the reset at cycle 12,226 and 22.700 ns at cycle 12,508 (2 errors)
 
 The rises at 27.5 ns and those of the last case lie under the former 30 ns.
-The last case's run has no failure but these two, and the monitor's bound draws nothing from the random stream, so with the former bound the same run would have passed (not run).
+The last case's run has no failure but these two, and the bench of e0769e1, with the former bound, passes it (``reset_core`` at 64 sources, 21,826 cycles, log ``build/ver7_old_core_reset_late/run.test=reset_core.log``).
 
 ``make bench-bad`` runs ``reset_core`` at 64 sources on each of the four cases and passes only if every run fails with ``reg_ack rose while the core had been in reset for``.
 Each case needs a Verilator build of its own patched RTL, about four minutes on one job, so the target took 889 s at ``JOBS=1`` on the bench of 3a0ebcc and is not part of the test command.
