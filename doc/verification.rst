@@ -55,8 +55,17 @@ These port rules are checked in every cycle of every run:
   ``egress<e>_valid`` is low from 3 cycles after ``rst_n`` falls.
 * ``reg_ack`` rises only on a request and falls only after it.
   ``reg_rdata`` is stable while ``reg_ack`` is high, 0 for a write and 0 while ``reg_ack`` is low.
-  ``reg_ack`` is low from the second ``reg_clk`` edge of ``reg_rst_n``, and never rises while the core has been in reset for 30 ns or more.
+  ``reg_ack`` is low from the second ``reg_clk`` edge of ``reg_rst_n``, and never rises more than 22.664 ns into a core reset.
   The monitor reads ``reg_ack`` at each rising ``reg_clk`` edge as the edge before left it, so it takes the core reset's length at that earlier edge, where the design raised ``reg_ack``.
+
+The bound on ``reg_ack`` in a core reset follows from the specification (Interface, Resets and Register port).
+Only an acknowledge that is already on its way when ``rst_n`` falls may still end a transfer.
+An asserted ``rst_n`` reaches the logic at the third ``clk`` edge at the latest, and the core's acknowledge is low from that edge on.
+The register port samples that acknowledge through a two-flop synchronizer in ``reg_clk``, so ``reg_ack`` rises two ``reg_clk`` periods after the last edge that found it high, and that edge comes before the third ``clk`` edge.
+With the bench's clocks the bound is therefore 3 × 0.888 ns + 2 × 10 ns = 22.664 ns, and a rise always comes strictly earlier.
+The bench computes the bound from ``+period_ns`` and its own ``reg_clk`` period.
+Both clocks have their edges on the 1 ps grid and the age is taken at the very edge that raised ``reg_ack``, so edge quantization needs no margin, and the comparison allows only 0.5 ps for the rounding of real-valued times.
+A run in which ``reg_ack`` rises during a core reset prints the latest such rise against the bound.
 
 Runs
 ----
@@ -99,10 +108,10 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - ``rst_n`` alone for 40 ns in traffic, with a read waiting on it. Registers and counters return to their reset values, and sources resynchronize at a sequence number far from their old state. A request is raised in the first cycle after ``rst_n``. ``rst_n`` of 40 ns is asserted in each cycle of a register transfer (16 phases, reads and writes). Sixteen reads follow with ``rst_n`` from 11.5 to 14.5 ns after the request in 0.2 ns steps, which moves the reset across the first ``reg_clk`` edge after the core's access for any phase of ``clk``. Each read returns the value before the reset, if its acknowledge was already on its way, or the reset value. A 1 us reset then has a request waiting. Last, a 40 ns ``rst_n`` with ``test_mode`` high, which bypasses the two synchronizer stages, so the links must come up at HOLDOFF + 2 cycles instead of HOLDOFF + 4.
      - R8, resets
    * - ``reset_reg``
-     - ``reg_rst_n`` alone for 40 ns in each cycle of a transfer (16 phases), with a request in the first cycle after it. A cut write is either performed or not, and core registers and core traffic are untouched. A 500 ns register reset.
+     - ``reg_rst_n`` alone for 40 ns in each cycle of a transfer, with a request in the first cycle after it. The reset comes 2.5 or 7.5 ns after a ``reg_clk`` edge in each of the transfer's eight cycles (16 phases), moved in four steps of a quarter ``clk`` period from a start that the seed draws for each phase, so the resets meet every quarter of the ``clk`` period in every phase. Each of these 64 points cuts one read and one write. A cut write is either performed or not, and core registers and core traffic are untouched. A 500 ns register reset.
      - resets
    * - ``reset_both``
-     - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write (16 phases), and the write never survives.
+     - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write at 64 phases of both clocks chosen as in ``reset_reg``, and the write never survives.
      - resets
    * - ``boundaries``
      - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact.
@@ -144,9 +153,29 @@ It can also apply RTL patches and leave out the assertions, which is how the mut
      - 12 of 12
      - ``tb/bench_at_size.py --sources 96``
      - 3ae4f39
+   * - 48
+     - 12 of 12
+     - ``signoff run signoff/rseq_top.toml --only lock,design,bench,mutants,coverage -j 1``
+     - 3a0ebcc
+   * - 48
+     - 12 of 12
+     - ``tb/bench_at_size.py --sources 48 --jobs 1``
+     - 3a0ebcc
+   * - 64
+     - 2 of 2 (``reset_reg``, ``reset_both``)
+     - ``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_reg --test reset_both``
+     - 3a0ebcc
+   * - 96
+     - 12 of 12
+     - ``tb/bench_at_size.py --sources 96 --jobs 1``
+     - 3a0ebcc
 
-The logs are ``build/bench_sources_N/run.*.log``, and the ``signoff`` run's folder is ``build/signoff/ver_reset_core_top``.
+At 3ae4f39 the logs are ``build/bench_sources_N/run.*.log``, and the ``signoff`` run's folder is ``build/signoff/ver_reset_core_top``.
 At every size 9 of the 16 reads of the ``rst_n`` sweep return the value before the reset.
+At 3a0ebcc the logs are ``build/ver7_full_48``, ``build/ver7_b3_64`` and ``build/ver7_full_96``, and the ``signoff`` run's folder is ``build/signoff/ver7``.
+56 sources and the other runs at 64 were not repeated at 3a0ebcc.
+Its changes touch only ``reset_reg``, ``reset_both`` and the bound of the monitor, which acts only in runs with a core reset after start-up (``reset_core``, ``reset_both`` and ``boundaries``, run at 64 sources at 8fbad6c).
+The latest rise of ``reg_ack`` into a core reset is 22.100 ns at 48 and 96 sources and 22.500 ns at 64 (at 8fbad6c), against the bound of 22.664 ns, and 60 of the 64 writes cut by ``reg_rst_n`` are performed at every size.
 
 A core reset against the register port's acknowledge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,7 +208,7 @@ We traced that read on a scratch copy of the bench at 9f4ff94 that printed the r
      - ``reg_ack`` falls after ``reg_req``. The monitor reads the rise at this edge and took the reset's age here, 32.5 ns.
 
 The specification (Interface, Register port) allows exactly this, since an acknowledge already on its way ends the transfer with the data read before the reset.
-Such an acknowledge rises at most three ``clk`` edges and two ``reg_clk`` periods after ``rst_n`` falls, 22.7 ns, so the design meets the monitor's 30 ns once the age is taken at the edge that raised ``reg_ack``.
+Its rise 22.5 ns into the reset lies within the bound derived above (22.664 ns), and it also met the monitor's bound of that time, 30 ns, once the age was taken at the edge that raised ``reg_ack``.
 The case needs the reset to reach the register file just after a ``reg_clk`` edge that finds its acknowledge high.
 Among the 16 phases only the run at 64 sources had that phase of ``clk``.
 At 48 sources, which we traced as well, the same read's reset cleared the acknowledge first, and the read was carried out after the reset.
@@ -200,9 +229,66 @@ Two patched copies of the register port show that the check still fails a port t
    * - ``tests/cases/reg_ack_stage_late`` (a third stage on the core's acknowledge)
      - fails in the sweep alone, in 9 of its 16 reads, with rises 30.5 to 32.1 ns into the reset from cycle 15,030
 
+8fbad6c replaces the monitor's 30 ns by the bound derived above, 22.664 ns.
+At 64 sources the bench at that commit passes ``reset_core``, ``reset_reg``, ``reset_both`` and ``boundaries`` under ``tb/bench_at_size.py --sources 64 --jobs 1``, and the latest rise of ``reg_ack`` into a core reset is 22.500 ns, in the sweep of ``reset_core`` (log ``build/ver7_b1_64/run.test=reset_core.log``).
+Two cases were added.
+One delays every acknowledge by one ``reg_clk`` period, and the other lets the core's acknowledge outlive ``rst_n`` by one ``clk`` edge more than the specification allows.
+Each case was run with ``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_core --patch`` on an export of 8fbad6c, with the log in ``build/ver7_bad_CASE/run.test=reset_core.log``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Result with the bound of 22.664 ns
+   * - ``tests/cases/reg_ack_in_core_reset``
+     - fails with rises 31.828 ns into the reset at cycle 1,167, 27.500 ns at cycle 6,517 among the 16 phases, 22.7 to 23.5 ns in five reads of the sweep from cycle 11,303 and 123.365 ns in the 1 us reset, and stale reads (11 errors)
+   * - ``tests/cases/reg_ack_stage_late``
+     - fails with a rise 27.500 ns into the reset at cycle 8,375 among the 16 phases, and in 9 reads of the sweep, 30.5 to 32.1 ns from cycle 15,030
+   * - ``tests/cases/reg_ack_output_late`` (``reg_ack`` and ``reg_rdata`` pass one more register in ``reg_clk``)
+     - fails with a rise 27.500 ns into the reset at cycle 7,699 among the 16 phases, and in 8 reads of the sweep, 30.5 to 31.9 ns from cycle 14,399
+   * - ``tests/cases/reg_ack_core_reset_late`` (the register file takes its reset from one more stage, so the reset reaches it at the fourth ``clk`` edge)
+     - fails in two reads of the sweep alone, with rises 22.900 ns into the reset at cycle 12,226 and 22.700 ns at cycle 12,508 (2 errors)
+
+The rises at 27.5 ns and those of the last case lie under the former 30 ns.
+The last case's run has no failure but these two, and the bench of e0769e1, with the former bound, passes it (``reset_core`` at 64 sources, 21,826 cycles, log ``build/ver7_old_core_reset_late/run.test=reset_core.log``).
+
+``make bench-bad`` runs ``reset_core`` at 64 sources on each of the four cases and passes only if every run fails with ``reg_ack rose while the core had been in reset for``.
+Each case needs a Verilator build of its own patched RTL, about four minutes on one job, so the target took 889 s at ``JOBS=1`` on the bench of 3a0ebcc and is not part of the test command.
+Its logs are ``build/bench_bad/CASE.log`` and ``build/bench_bad/CASE/run.test=reset_core.log``, and each case fails on the bound at the same cycles as in the table above.
+Run on a case with no patch (``make bench-bad-none BENCH_BAD_CASES=none``), the target fails with ``the bench passed the none case``.
+
+Register transfers cut at every ``clk`` phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to 86385d0, ``reset_reg`` and ``reset_both`` asserted their resets at fixed offsets from the request, so each of the 16 phases of a transfer met one phase of ``clk``, set by wherever the run happened to stand.
+3a0ebcc moves each of them in four steps of a quarter ``clk`` period from a start drawn from the seed for every phase, as the table of runs above describes.
+The old ``reset_reg`` also cut writes only in the odd phases, 7.5 ns into a ``reg_clk`` cycle, where the port has already passed the request to the core, so it never met a write that the reset stops before the core starts it.
+It now cuts a read and a write at every point.
+At 64 sources (``tb/bench_at_size.py --sources 64 --jobs 1 --test reset_reg --test reset_both``, logs in ``build/ver7_b3_64``) both runs pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Outcome
+   * - ``reset_reg``
+     - 8,617
+     - 33,009
+     - 60 of 64 cut writes performed. The other four were cut 2.5 ns into the first cycle, before the port takes the request.
+   * - ``reset_both``
+     - 25,126
+     - 36,162
+     - no write survives
+
+The cycle counts before are those of ``build/bench_sources_64`` at 3ae4f39.
+
 At 64 sources the eleven runs took 8.5 s together under ``signoff`` at a456547 (``plane_fail`` 2.5 s, the rest under 1 s each), against the 40 s allowed.
 At 48 sources they take 16.5 s at 7599f7b, measured beside the mutant and coverage checks at ``-j 3`` (``timeout`` 6.1 s with its long tick and 32 arrival rounds, ``plane_fail`` 3.4 s, ``egress_pause`` and ``registers`` 1.4 s each, the rest under 1.2 s).
 The twelve runs took 13.9 s at 3ae4f39 in ``build/signoff/ver_reset_core_top`` (``timeout`` 4.2 s, ``plane_fail`` 3.6 s, the rest under 1 s each, ``reset_core`` 0.8 s with its sweep).
+At 3a0ebcc they took 15.4 s in ``build/signoff/ver7`` (``timeout`` 4.5 s, ``plane_fail`` 2.5 s, ``reset_reg`` 1.8 s and ``reset_both`` 1.2 s with their ``clk`` phases, the rest about 1 s or less).
 
 Mutants
 -------
@@ -290,9 +376,16 @@ The draw depends only on the RTL's text, so every bench change below was judged 
      - #22, #101
      - 1,552 s at ``-j 2``
      - ``build/signoff/ver_reset_core_top``
+   * - ``rseq_top``
+     - 3a0ebcc
+     - 29 of 30
+     - 19 of 20
+     - #22, #101
+     - 2,378 s at ``-j 1``
+     - ``build/signoff/ver7``
 
-The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b, the slice passes at 3f02d03 and the top at 3ae4f39.
-The top's run at 3ae4f39 has the same survivors as at 7599f7b, and it ran on two cores of a loaded machine, so its time does not compare with the others.
+The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b, the slice passes at 3f02d03 and the top at 3ae4f39 and 3a0ebcc.
+The top's runs at 3ae4f39 and 3a0ebcc have the same survivors as at 7599f7b, and they ran on two cores and one core of a loaded machine, so their times do not compare with the others.
 The slice's run at 3f02d03 kept the draw of 7599f7b, and its twelve bench runs took 14.0 s together, of which ``boundaries`` took 1.0 s.
 The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
 Each survivor that got a better test was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert``, and the patched copy fails the new test.
@@ -413,6 +506,11 @@ No exclusion is configured, and the bar is 90% of lines and of branches at each 
      - 99.7% (293 of 294)
      - 3ae4f39
      - ``build/signoff/ver_reset_core_top``
+   * - ``rseq_top``
+     - 99.8% (1,014 of 1,016)
+     - 99.7% (293 of 294)
+     - 3a0ebcc
+     - ``build/signoff/ver7``
    * - ``rseq_slice``
      - 99.7% (689 of 691)
      - 99.5% (185 of 186)

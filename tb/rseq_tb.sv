@@ -14,7 +14,9 @@ module rseq_tb;
   localparam int RESET_LAG = 3;          // edges from rst_n low to ready and egress valid low
   localparam int RESET_RELEASE = 4;      // edges from the first edge with rst_n high to the top leaving reset
   localparam int SYNC_STAGES = 2;        // stages of the reset synchronizer that test_mode bypasses
+  localparam int ACK_SYNC_STAGES = 2;    // reg_clk stages on the core's acknowledge
   localparam real RESET_MIN_NS = 40.0;
+  localparam int CLK_PHASES = 4;         // reset assertions over one clk period in each cycle of a transfer
   localparam int REG_WAIT_LIMIT = 400;   // reg_clk cycles, four times the longest core reset of a run
 
   // REGISTER MAP
@@ -53,6 +55,7 @@ module rseq_tb;
   endfunction
 
   // CLOCKS
+  localparam real REG_PERIOD_NS = 10.0;
   real period_ns;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -65,7 +68,7 @@ module rseq_tb;
   // The odd phase keeps register clock edges off core clock edges at 0.888 ns.
   initial begin
     #1.701;
-    forever #5.0 reg_clk = ~reg_clk;
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
   // DESIGN
@@ -724,7 +727,14 @@ module rseq_tb;
   bit reg_armed = 1'b0;
   realtime rst_fell_at = 0.0;
   realtime core_reset_age = -1.0;       // at the previous reg_clk edge, -1 out of reset
+  realtime ack_in_reset_latest = -1.0;
   int reg_reset_edges = 0;
+
+  // An acknowledge already on its way when rst_n falls leaves the core by the third clk edge and then
+  // crosses the two reg_clk stages
+  function automatic realtime ack_in_reset_limit();
+    return RESET_LAG * period_ns + ACK_SYNC_STAGES * REG_PERIOD_NS;
+  endfunction
 
   always @(negedge reg_rst_n) reg_reset_seen = 1'b1;
   always @(negedge rst_n) rst_fell_at = $realtime;
@@ -736,8 +746,11 @@ module rseq_tb;
       if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high during reg_rst_n");
       if (reg_ack && !ack_prev && reg_rst_n && !reg_reset_seen) begin
         if (!req_prev) fail("reg_ack rose without reg_req");
-        if (core_reset_age > 30.0)
-          fail($sformatf("reg_ack rose while the core had been in reset for %0.1f ns", core_reset_age));
+        // The half picosecond absorbs only the rounding of real-valued times
+        if (core_reset_age > ack_in_reset_limit() + 0.0005)
+          fail($sformatf("reg_ack rose while the core had been in reset for %0.3f ns, more than %0.3f ns",
+                         core_reset_age, ack_in_reset_limit()));
+        if (core_reset_age > ack_in_reset_latest) ack_in_reset_latest = core_reset_age;
         if (reg_write && reg_rdata != '0) fail($sformatf("reg_rdata %08h on a write", reg_rdata));
         rdata_at_ack = reg_rdata;
       end
@@ -1053,6 +1066,14 @@ module rseq_tb;
     #(length_ns);
     reg_rst_n = 1'b1;
   endtask
+
+  // The middle of one half reg_clk cycle of a transfer, moved by one of CLK_PHASES steps over a clk period
+  // from a start drawn for that half cycle. The clocks are asynchronous, so where a cut transfer stands on
+  // the core's side depends on the clk phase of the reset as well.
+  function automatic real transfer_offset(int half_cycle, int step, real start);
+    return (half_cycle / 2) * REG_PERIOD_NS + ((half_cycle % 2) ? 0.75 : 0.25) * REG_PERIOD_NS
+           + (start + step) * period_ns / CLK_PHASES;
+  endfunction
 
   function automatic logic [31:0] params_value();
     return PARAMS_FIXED | 32'(num_sources);
@@ -2403,6 +2424,7 @@ module rseq_tb;
     logic [31:0] value;
     logic [31:0] earlier;
     bit completed;
+    int performed;
     reg_wr(ADDR_HOLDOFF, 33);
     reg_wr(ADDR_WATCHDOG, 0);
     traffic(0, background_high, 600, 4'hf);
@@ -2410,34 +2432,42 @@ module rseq_tb;
     cycles(200);
     earlier = 0;
 
-    // reg_rst_n in each cycle of a transfer, then a request in the first cycle after it
+    // reg_rst_n in each cycle of a transfer and at several clk phases, then a request in the first cycle after it
     phase = "reg_rst_n in each cycle of a transfer, then a request in the first cycle after it";
+    performed = 0;
     for (int i = 0; i < 16; i++) begin
-      real offset;
-      logic [31:0] written;
-      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
-      written = 32'h2000 + i;
-      fork
-        if (i % 2 == 1) reg_access(1'b1, ADDR_WATCHDOG, written, value, completed);
-        else reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
-        begin
-          @(request_raised);
-          #(offset);
-          reg_reset_pulse(RESET_MIN_NS);
+      real start;
+      start = $urandom_range(0, 999) / 1000.0;
+      for (int step = 0; step < CLK_PHASES; step++)
+        for (int write = 0; write < 2; write++) begin
+          real offset;
+          logic [31:0] written;
+          offset = transfer_offset(i, step, start);
+          written = 32'h2000 + CLK_PHASES * i + step;
+          fork
+            if (write) reg_access(1'b1, ADDR_WATCHDOG, written, value, completed);
+            else reg_access(1'b0, ADDR_HOLDOFF, 0, value, completed);
+            begin
+              @(request_raised);
+              #(offset);
+              reg_reset_pulse(RESET_MIN_NS);
+            end
+          join
+          if (!write && completed && value != 33) fail($sformatf("HOLDOFF read %08h before a register reset", value));
+          reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
+          if (!completed) fail("first request after reg_rst_n not completed");
+          if (write) begin
+            if (value != written && value != earlier)
+              fail($sformatf("WATCHDOG %08h after a write cut %0.3f ns in, expected %08h or %08h", value, offset, written, earlier));
+            performed += (value == written);
+            earlier = value;
+          end else if (value != earlier) begin
+            fail($sformatf("WATCHDOG %08h after a register reset %0.3f ns into a read, expected %08h", value, offset, earlier));
+          end
+          cycles($urandom_range(5, 40));
         end
-      join
-      if (i % 2 == 0 && completed && value != 33) fail($sformatf("HOLDOFF read %08h before a register reset", value));
-      reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
-      if (!completed) fail("first request after reg_rst_n not completed");
-      if (i % 2 == 1) begin
-        if (value != written && value != earlier)
-          fail($sformatf("WATCHDOG %08h after a write cut %0.1f ns in, expected %08h or %08h", value, offset, written, earlier));
-        earlier = value;
-      end else if (value != earlier) begin
-        fail($sformatf("WATCHDOG %08h after a register reset, expected %08h", value, earlier));
-      end
-      cycles($urandom_range(5, 40));
     end
+    $display("reg_rst_n in transfers: %0d of %0d cut writes performed", performed, 16 * CLK_PHASES);
 
     // register reset while idle keeps the core's registers
     phase = "register reset while idle keeps the core's registers";
@@ -2525,23 +2555,27 @@ module rseq_tb;
       check_credits_full("after both resets");
     end
 
-    // both resets in each cycle of a register transfer
+    // both resets in each cycle of a register transfer and at several clk phases
     phase = "both resets in each cycle of a register transfer";
     for (int i = 0; i < 16; i++) begin
-      real offset;
-      offset = (i / 2) * 10.0 + ((i % 2) ? 7.5 : 2.5);
-      fork
-        reg_access(1'b1, ADDR_WATCHDOG, 32'h3000 + i, value, completed);
-        begin
-          @(request_raised);
-          #(offset);
-          both_resets(RESET_MIN_NS);
-        end
-      join
-      reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
-      if (!completed || value != WATCHDOG_RESET)
-        fail($sformatf("WATCHDOG %08h after both resets %0.1f ns into a write", value, offset));
-      wait_links_ready();
+      real start;
+      start = $urandom_range(0, 999) / 1000.0;
+      for (int step = 0; step < CLK_PHASES; step++) begin
+        real offset;
+        offset = transfer_offset(i, step, start);
+        fork
+          reg_access(1'b1, ADDR_WATCHDOG, 32'h3000 + CLK_PHASES * i + step, value, completed);
+          begin
+            @(request_raised);
+            #(offset);
+            both_resets(RESET_MIN_NS);
+          end
+        join
+        reg_access(1'b0, ADDR_WATCHDOG, 0, value, completed, 1'b1);
+        if (!completed || value != WATCHDOG_RESET)
+          fail($sformatf("WATCHDOG %08h after both resets %0.3f ns into a write", value, offset));
+        wait_links_ready();
+      end
     end
     traffic(0, background_high, 800, 4'hf);
     cycles(400);
@@ -2783,6 +2817,8 @@ module rseq_tb;
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
              test_name, cycle, accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3],
              total_delivered(), latency_seen_max);
+    if (ack_in_reset_latest >= 0.0)
+      $display("reg_ack rose at most %0.3f ns into a core reset, bound %0.3f ns", ack_in_reset_latest, ack_in_reset_limit());
     if (rise_offset[1] >= 0) $display("plane ready rises at HOLDOFF+%0d after rst_n", rise_offset[1]);
     if (rise_offset[0] >= 0) $display("plane ready falls %0d cycles after link_up and rises at HOLDOFF+%0d after it", fall_lag[0], rise_offset[0]);
     if (errors == 0) $display("BENCH PASS");
