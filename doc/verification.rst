@@ -290,6 +290,13 @@ At 48 sources they take 16.5 s at 7599f7b, measured beside the mutant and covera
 The twelve runs took 13.9 s at 3ae4f39 in ``build/signoff/ver_reset_core_top`` (``timeout`` 4.2 s, ``plane_fail`` 3.6 s, the rest under 1 s each, ``reset_core`` 0.8 s with its sweep).
 At 3a0ebcc they took 15.4 s in ``build/signoff/ver7`` (``timeout`` 4.5 s, ``plane_fail`` 2.5 s, ``reset_reg`` 1.8 s and ``reset_both`` 1.2 s with their ``clk`` phases, the rest about 1 s or less).
 
+Known gaps
+^^^^^^^^^^
+
+* ``reset_reg`` accepts either outcome for a write cut by the reset, at every phase. The specification does not say at which edge the core has started an access, so a port that performed every cut write would also pass.
+* ``reset_core`` still cuts each of its 16 transfer phases at one fixed offset, so it meets one ``clk`` phase in each. Only its 0.2 ns sweep moves the acknowledge's return across ``clk``.
+* Single late rises of ``reg_ack`` of 27.5 ns among the 16 phases passed the former 30 ns bound, which caught those cases only in the sweep.
+
 Mutants
 -------
 
