@@ -45,8 +45,9 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -digits 1
 report_checks -path_delay min -corner fast -digits 1
+# worst_slack and total_negative_slack answer in the Liberty's time unit, which is ps in this kit
 puts [format "FLAT %s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast" \
-  $mode [expr {$setup * 1e12}] [expr {$setup_tns * 1e12}] [expr {$hold * 1e12}]]
+  $mode $setup $setup_tns $hold]
 if {$setup < 0 || $hold < 0} {
   puts "FAIL flat $mode"
   exit 1
