@@ -64,11 +64,14 @@ if {$corner eq "slow"} {
     }
   }
 
-  # A pin's own M4 and M5 wires within a micron of the pin edge go into the pin instead of the
-  # obstructions. The slice's clock net left its pin by a via just behind it and ran along the edge
-  # on M4, so that as obstructions its wires covered the pin and the top found no access point
-  # (DRT-0073). Lower layers stay obstructions: as pin shapes among the slice's cells they drew
-  # access points that the top could not route out of (DRT-0255).
+  # A pin's own M4 and M5 wires that start within a micron of the pin edge go whole into the pin,
+  # and the rest of its wires into the obstructions. The slice's clock net left its pin by a via
+  # just behind it and ran along the edge on M4, so that as obstructions its wires covered the pin
+  # and the top found no access point (DRT-0073). Lower layers stay obstructions: as pin shapes
+  # among the slice's cells they drew access points that the top could not route out of
+  # (DRT-0255). A pin cut at the micron line ended against its own wire's obstruction, and the
+  # top's router read that as an end-of-line keep-out, and lower-layer pieces inside the micron
+  # were left out of the abstract, so the top routed M3 over them and shorted in the GDS.
   set strip [expr {[[$block getDieArea] yMin] + 1000}]
   set widened 0
   foreach term [$block getBTerms] {
@@ -105,11 +108,10 @@ if {$corner eq "slow"} {
     foreach piece $pieces {
       lassign $piece layer x_low y_low x_high y_high
       if {$y_low < $strip && [$layer getName] in {M4 M5}} {
-        odb::dbBox_create $pin $layer $x_low $y_low $x_high [expr {min($y_high, $strip)}]
+        odb::dbBox_create $pin $layer $x_low $y_low $x_high $y_high
         incr widened
-      }
-      if {$y_high > $strip} {
-        odb::dbObstruction_create $block $layer $x_low [expr {max($y_low, $strip)}] $x_high $y_high
+      } else {
+        odb::dbObstruction_create $block $layer $x_low $y_low $x_high $y_high
       }
     }
   }
