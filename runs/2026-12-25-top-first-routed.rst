@@ -1,0 +1,107 @@
+Top: first routed database, GDS and whole sign-off run
+=====================================================
+
+Run 4 is the top of run 3 (the floorplan, placement, tree and global route of 0c5a733, on the views of the slice signed off at 40af173), taken on from its global-route database.
+Run 3's router had been stopped by the end of a session after five passes, and nothing of it was kept.
+Run 4 differs only in the route stage's report after each pass (``-drc_report_iter_step 1``, 140aaa4) and in its thread count (``make rseq_top-route THREADS=14``, alone on the machine).
+The ECO stage then ran with ``ECO_REPAIR`` 0 at the top (140aaa4), which swaps cells to SLVT on setup paths and adds no cell, since a repair at the top is followed by a whole reroute.
+The whole run is ``signoff run signoff/rseq_top.toml -j 8 --out build/signoff/top_full_4`` at 6d778b3, with the slice's run ``slice_full_7`` beside it.
+
+Detailed route
+--------------
+
+The route took 2 hours 14 minutes at 14 threads and up to 27.9 GB, and stopped after 24 passes with 4 violations:
+
+=========  ===========  =========  ===========
+Pass       Violations   Pass       Violations
+=========  ===========  =========  ===========
+0          357,004      8          2,347
+1          35,004       9          1,440
+2          16,435       10         869
+3          5,494        11         565
+4          4,674        12         406
+5          4,384        13         113
+6          3,610        14 and 15  6
+7          3,059        16 to 23   4
+=========  ===========  =========  ===========
+
+The first pass gave the same count as run 3's at 12 threads.
+Wire length is 1,160,223 um with 896,446 vias, most of it on M3 (337,682 um) and M4 (284,190 um).
+
+The reports of each pass (``route_drc.rpt-N.rpt``) show where the router worked longest.
+After pass 1, 23,390 of 30,403 markers lay in the spine between the slice rows, 8,196 of them in the bottom 5 um of the lower row of VOQ macros (y = 106 to 111 um) and 2,392 at the bottom of the upper row.
+They were M6 shorts and end-of-line keep-outs between the macros' ``read_data`` nets.
+Each ``fakeregfile_64x64`` has its 64 read-data pins at the bottom of its pin edge, so the eight macros of a row bring 512 read-data nets out within the same 6 um of height, and those nets cross the neighbouring macros eastward to the crossbar on M6, the only free horizontal layer over a macro.
+After pass 5, 3,389 of the 4,384 markers were still there, and the router cleared them by pass 14.
+A floorplan that staggers the macros or moves the read-data pins apart in height should shorten the route, but no run has tried one.
+
+The last four markers are end-of-line keep-outs on M5 at the pin ``egress_cell[78]`` of ``u_slice_2`` and ``u_slice_3``, 1 um inside each slice's edge::
+
+    violation type: Lef58EolKeepOut
+        srcs: inst:u_slice_2 net:g_port\[2\].u_egress.slice_cell\[78\]
+        bbox = (150.5040, 97.0400) - (150.5040, 97.0400) on Layer M5
+
+The abstract cut that pin's own M5 wire at 1 um from the edge, pin below and obstruction above, so the top's wire along the pin ended against the obstruction of the same net.
+Sign-off's ``routing`` check reports the same four.
+
+Short circuits through the abstract
+-----------------------------------
+
+Sign-off's ``lvs`` finds 64 shorts between top nets of the slice ports, for example ``u_xbar.g_port[1].output_cell[176]`` to ``u_xbar.g_port[1].output_cell[236]``, while the router's checker and ``routing`` find no short.
+A probe of the merged GDS (KLayout, top-cell metal against the slice's metal, scratch script not committed) found the top's own metal on slice metal away from any LEF pin in 96 places on M2, M3 and M6, all within 1 um of the slices' pin edges, and none of them under an obstruction of the abstract.
+The abstract had dropped every piece of a pin net's wire on layers other than M4 and M5 that lay wholly inside the 1 um strip (vias and short M2, M3 and M6 jogs behind the pins), so the top routed over them.
+
+``flow/scripts/views.tcl`` now takes each M4 and M5 piece that starts inside the strip whole into its pin, and every other piece whole into the obstructions (9c010e6).
+Written from the same slice database, the new abstract covers all 96 places by an obstruction, and the pin ``egress_cell[78]`` no longer ends against its own wire.
+The probe also finds 13 places on M4 and one on M5 where the top's metal meets slice metal outside a pin in both abstracts. Those were not traced to nets.
+No top has been built on the new abstract yet.
+
+Timing
+------
+
+Flow figures are from the ECO stage's extraction (before the Vt swap) and the final stage (after it). Sign-off's are from ``top_full_4``.
+
+==================================  ===================  ==========================
+Stage                               Setup at SS           Hold
+==================================  ===================  ==========================
+global route, after repair (run 3)  -47.2 ps, TNS -1.30  -20.2 ps
+routed, extracted                   -81.5 ps, TNS -5.96  -64.0 ps
+after 1,368 cells to SLVT           -53.3 ps, TNS -3.20  -38.3 ps
+sign-off, func                      -71.2 ps, 351        -38.3 ps at SS (63), -31.9 at
+                                    endpoints, TNS -6.33  TT (124), -33.7 at FF (381)
+==================================  ===================  ==========================
+
+The worst setup path runs from the input port ``egress1_ready`` to ``egress1_cell[39]`` under the specification's port budget.
+The worst hold paths are scan hops from one crossbar port's output register to another's (``u_xbar.g_port[1].output_cell[28]/QN`` to ``u_xbar.g_port[0].output_cell[17]/SI``).
+Sign-off finds 568 pins over the 140 ps slew limit at SS, 274 of them inputs of synthesized gates and 135 of placement repeaters, up to 266.9 ps.
+It also finds the slice clock buffers' inputs at 240 to 251 ps (``clk_u_slice_0/A``, ``clk_u_slice_2/A``), since one net drives the four slice clock buffers across the die.
+At global route no pin was over the limit, so the routed wires are longer than the estimates, and the ECO's ``repair_design`` was left out with the repair.
+Port skew is 47.7 ps against 44.4 ps (45 of 2,169 port registers over), and 129 register clock pins are over 60 ps of transition at TT (93.9 ps the worst).
+
+Flat timing (``make flat-sta`` with both levels' netlists and SPEF from their sign-off runs) reads setup +17.8 ps at SS, its worst paths inside ``u_slice_3``, and hold -81.7 ps at FF on the data pins of the VOQ macros (``g_plane[3].u_voq.g_part[3].u_ram.u_macro/wdata_in[53]``).
+In shift mode it reads hold -50.0 ps.
+Flat timing applies the SDC's port delays, not the specification's port budgets, so its setup leaves out the port paths above.
+Its first run printed slacks scaled by 10^12, since the tool answers in ps here, and fb34de3 fixed the print.
+
+The B0 count (``make b0-count B0_LEVEL=rseq_top``) is about 3,126 changes against 1,935 allowed (3% of 64,519 instances).
+
+Power and drop
+--------------
+
+Sign-off's drop is 3.41% on VDD and 3.31% on VSS against 2.5%, worst at the VOQ macros (``g_plane[0].u_voq.g_part[1].u_ram.u_macro``, 23.9 mV).
+Binned by 20 um, the drop is over 2% only over the two macro rows in the west half of the spine, and at most 0.8% elsewhere outside the slices.
+Each macro counts with 2.0 mW, fed from the M5 straps by the macro grid's M4 to M5 connection.
+
+Sign-off
+--------
+
+The whole run ends SIGNOFF OPEN or FAIL on the items below; every other check passes.
+
+(filled in from the finished run)
+
+Open
+----
+
+* The top misses setup, hold, slew, port skew, clock transition and drop, all listed above.
+* Its ECO has not run with the repair, which at the top reroutes the whole level (2 hours 14 minutes for this route at 14 threads).
+* The abstract's fix (9c010e6) needs a new top from the floorplan on, since the top's floorplan reads the abstract.
