@@ -101,6 +101,12 @@ rseq_top_ROUTE_END_ITER := 24
 ECO_REPAIR          := 1
 rseq_top_ECO_REPAIR := 0
 
+# PICTURES
+# The top's routed picture leaves out M7 to M9 and their vias, which cover the whole die
+rseq_slice_PICTURE_HEIGHT := 520
+rseq_top_PICTURE_HEIGHT   := 660
+rseq_top_PICTURE_HIDDEN   := 70,75,80,85,88,90,97,98,100
+
 # CLOCK TREE
 rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
@@ -222,7 +228,7 @@ $(1)-picture: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(PYTHON_EXE) $(SCRIPTS)/picture.py $$(L_$(1))/placed.def runs/$(1)_placed.png 800
 
 $(1)-picture-routed: $$(L_$(1))/final.gds
-	$(PYTHON_EXE) $(SCRIPTS)/picture_gds.py $$(L_$(1))/final.gds runs/$(1)_routed.png 1000 520
+	$(PYTHON_EXE) $(SCRIPTS)/picture_gds.py $$(L_$(1))/final.gds runs/$(1)_routed.png 1000 $$($(1)_PICTURE_HEIGHT) $$($(1)_PICTURE_HIDDEN)
 
 $(1)-check-floorplan: $$(L_$(1))/placed.odb
 	$$(call LEVEL_ENV,$(1)) $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $$(L_$(1))/placed.odb
