@@ -95,9 +95,37 @@ Each macro counts with 2.0 mW, fed from the M5 straps by the macro grid's M4 to 
 Sign-off
 --------
 
-The whole run ends SIGNOFF OPEN or FAIL on the items below; every other check passes.
+The whole run ``top_full_4`` ends in SIGNOFF FAIL::
 
-(filled in from the finished run)
+    SIGNOFF FAIL rseq_top-a0 (not signed off): 9 passed; failed: gatesim, size, equiv, rtl, structure,
+    placement, macros, grid, antenna, power, corners, parasitics, levels; open: crossings, routing, ir,
+    drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults
+
+The thirteen failed checks failed only on their pending rows, each of which said that no final netlist or GDS existed: their checks found nothing else (for example ``fail pending/*: nothing fails under the pending row rseq_top:gatesim: remove the row``).
+Those rows are removed, among them ``levels``, which now finds the slice's run ``slice_full_7`` passed on the same GDS and RTL.
+The power estimate is 459.4 mW, each slice counting with the 69.42 mW of its own run.
+
+=============  ======================================================================================
+Check          Open items
+=============  ======================================================================================
+crossings      82 crossings between ``clk`` and ``reg_clk`` with no ``[[crossing]]`` entry
+routing        the four end-of-line markers above
+drc            91 markers on six rules (M3.S.6, M4.S.2, M6.AUX.3, M6.S.1, V2.S.2, V4.S.1-2-3), all
+               within 1 um of the slices' pin edges, in the windows that the command samples
+lvs            64 shorts at the slice ports
+slack          setup and hold, above
+clocks         port skew and clock transition at TT, above
+electrical     slew, above
+ir             3.41% and 3.31%, above
+record         no row in ``runs/signoff.csv``
+=============  ======================================================================================
+
+The top's configuration had no ``[[crossing]]`` entry, since no earlier run had reached the final netlist.
+5d9d1ac lists the register port's handshake levels (``register_request``, ``core_ack``, ``core_ready``) as synchronisers, its held fields and read data as qualified by them, and the two reset synchronizers.
+``signoff run signoff/rseq_top.toml --only crossings --out build/signoff/crossings4`` then passed 7 of 7 items on run 4's netlist.
+The drc and lvs markers lie where the probe above found the abstract's holes.
+
+The project's targets on run 4 (``make targets LEVEL_CHECK=rseq_top``): SLVT 3.0% of cells (1,914 of 64,499), hold buffers 7.5% of cell area (9,811), both passing; 285 of 14,015 clock pins over 100 ps at SS (258.1 ps the worst, at a tree buffer), and the drop summed over both levels 3.78% on VDD and 3.70% on VSS against 3%, both failing.
 
 Open
 ----

@@ -312,10 +312,20 @@ A record of each run that decided something is in this folder, named by its date
    * - top on the views of the slice signed off at 40af173, scan chains in upright strips (run 3 of 2026-12-25)
      - ``rseq_top``
      - 0c5a733
-     - detailed route at 4,674 violations after five passes, still running
+     - detailed route stopped by the session's end after five passes (4,674 violations); nothing kept
      - +0.7 after the tree; -47.2 after the second full route
      - 0 after the tree; -1.30
      - -12.3 after the tree; -20.2
      - 0
      - not routed
+     - 89,117 with the slices (74%)
+   * - top, run 3's global route taken to GDS and a whole sign-off run (run 4 of 2026-12-25)
+     - ``rseq_top``
+     - 0c5a733, route and ECO stages of 140aaa4
+     - detailed route (24 passes), ECO with SLVT swaps only, GDS; sign-off ``top_full_4``
+     - sign-off -71.2
+     - sign-off -6.33
+     - sign-off -38.3 at SS, -33.7 at FF
+     - 0
+     - 4 router markers; sign-off 91 drc markers in the sampled windows, 64 lvs shorts
      - 89,117 with the slices (74%)
