@@ -117,13 +117,21 @@ slack          setup and hold, above
 clocks         port skew and clock transition at TT, above
 electrical     slew, above
 ir             3.41% and 3.31%, above
-record         no row in ``runs/signoff.csv``
+record         no row in ``runs/signoff.csv`` (written by the second run below)
 =============  ======================================================================================
 
 The top's configuration had no ``[[crossing]]`` entry, since no earlier run had reached the final netlist.
 5d9d1ac lists the register port's handshake levels (``register_request``, ``core_ack``, ``core_ready``) as synchronisers, its held fields and read data as qualified by them, and the two reset synchronizers.
 ``signoff run signoff/rseq_top.toml --only crossings --out build/signoff/crossings4`` then passed 7 of 7 items on run 4's netlist.
 The drc and lvs markers lie where the probe above found the abstract's holes.
+
+A second whole run on the same database, with the crossing entries and the pending rows above and ``--record`` (``build/signoff/top_full_5``, e59df00), gave::
+
+    SIGNOFF FAIL rseq_top-a0 (not signed off): 22 passed; failed: record; open: routing, ir, drc,
+    lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+It wrote the top's figures to ``runs/signoff.csv``, and ``record`` failed only on its pending row, which is now removed.
+Crossings, levels, gatesim, equivalence, mutants (29 of 30 and 19 of 20) and coverage passed, and the open items and figures were those of ``top_full_4``.
 
 The project's targets on run 4 (``make targets LEVEL_CHECK=rseq_top``): SLVT 3.0% of cells (1,914 of 64,499), hold buffers 7.5% of cell area (9,811), both passing; 285 of 14,015 clock pins over 100 ps at SS (258.1 ps the worst, at a tree buffer), and the drop summed over both levels 3.78% on VDD and 3.70% on VSS against 3%, both failing.
 

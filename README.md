@@ -92,7 +92,7 @@ The top's clock tree gives each gate a buffer of its own and balances its leaves
 Its detailed route had stopped in the first pass on pins of one slice (DRT-0255) in five runs, because the slices stood off the top's routing tracks, and the floorplan now moves each slice onto them (`runs/2026-12-25-top-tracks-and-scan-order.rst`).
 Its scan chains are stitched in strips running north and south, since strips across the die ran over the slices with no room for a repeater.
 
-The top is routed and has its GDS and a whole sign-off run (run 4, `build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`).
+The top is routed and has its GDS and whole sign-off runs (run 4, `build/signoff/top_full_4`, and `top_full_5` with `--record`, which ends with routing, ir, drc, lvs, slack, clocks and electrical open; `runs/2026-12-25-top-first-routed.rst`).
 The detailed route took 2 hours 14 minutes at 14 threads and ended with 4 markers, which came from the slice's abstract.
 Sign-off finds setup -71.2 ps, hold -38.3 ps, 568 pins over the slew limit, port skew 47.7 ps against 44.4 ps, a drop of 3.41% against 2.5%, and 64 shorts in the GDS.
 A probe of the GDS finds the top's metal on slice metal in 96 places where the abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, which is taken as the shorts' cause. The abstract's fix (9c010e6) needs a new top from the floorplan on.
