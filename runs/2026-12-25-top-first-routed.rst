@@ -29,9 +29,9 @@ The first pass gave the same count as run 3's at 12 threads.
 Wire length is 1,160,223 um with 896,446 vias, most of it on M3 (337,682 um) and M4 (284,190 um).
 
 The reports of each pass (``route_drc.rpt-N.rpt``) show where the router worked longest.
-After pass 1, 23,390 of 30,403 markers lay in the spine between the slice rows, 8,196 of them in the bottom 5 um of the lower row of VOQ macros (y = 106 to 111 um) and 2,392 at the bottom of the upper row.
+After pass 1, 23,390 of 30,403 markers lay in the spine between the slice rows, 8,196 of them over the lower row of VOQ macros between y = 106 and 111 um (the macros start at 107.18 um) and 2,392 at the bottom of the upper row.
 They were M6 shorts and end-of-line keep-outs between the macros' ``read_data`` nets.
-Each ``fakeregfile_64x64`` has its 64 read-data pins at the bottom of its pin edge, so the eight macros of a row bring 512 read-data nets out within the same 6 um of height, and those nets cross the neighbouring macros eastward to the crossbar on M6, the only free horizontal layer over a macro.
+Each ``fakeregfile_64x64`` has its 64 read-data pins at the bottom of its pin edge, so the eight macros of a row bring 512 read-data nets out within the same 6 um of height. As the markers show, those nets run over the neighbouring macros on M6, the only free horizontal layer over a macro, toward the crossbar.
 After pass 5, 3,389 of the 4,384 markers were still there, and the router cleared them by pass 14.
 A floorplan that staggers the macros or moves the read-data pins apart in height should shorten the route, but no run has tried one.
 
@@ -52,7 +52,8 @@ A probe of the merged GDS (KLayout, top-cell metal against the slice's metal, sc
 The abstract had dropped every piece of a pin net's wire on layers other than M4 and M5 that lay wholly inside the 1 um strip (vias and short M2, M3 and M6 jogs behind the pins), so the top routed over them.
 
 ``flow/scripts/views.tcl`` now takes each M4 and M5 piece that starts inside the strip whole into its pin, and every other piece whole into the obstructions (9c010e6).
-Written from the same slice database, the new abstract covers all 96 places by an obstruction, and the pin ``egress_cell[78]`` no longer ends against its own wire.
+Written from the same slice database, the new abstract covers all 96 places by an obstruction.
+The pin ``egress_cell[78]`` now runs to y = 1.176 um, and the obstruction of its own via (1.141 to 1.187 um) overlaps its end rather than abutting it. Whether the top's router still marks that place is not known until a top is routed on the new abstract.
 The probe also finds 13 places on M4 and one on M5 where the top's metal meets slice metal outside a pin in both abstracts. Those were not traced to nets.
 No top has been built on the new abstract yet.
 
@@ -61,15 +62,14 @@ Timing
 
 Flow figures are from the ECO stage's extraction (before the Vt swap) and the final stage (after it). Sign-off's are from ``top_full_4``.
 
-==================================  ===================  ==========================
-Stage                               Setup at SS           Hold
-==================================  ===================  ==========================
-global route, after repair (run 3)  -47.2 ps, TNS -1.30  -20.2 ps
-routed, extracted                   -81.5 ps, TNS -5.96  -64.0 ps
-after 1,368 cells to SLVT           -53.3 ps, TNS -3.20  -38.3 ps
-sign-off, func                      -71.2 ps, 351        -38.3 ps at SS (63), -31.9 at
-                                    endpoints, TNS -6.33  TT (124), -33.7 at FF (381)
-==================================  ===================  ==========================
+==================================  ==================================  ======================================
+Stage                               Setup at SS                         Hold
+==================================  ==================================  ======================================
+global route, after repair (run 3)  -47.2 ps, TNS -1.30 ns              -20.2 ps
+routed, extracted                   -81.5 ps, TNS -5.96 ns              -64.0 ps
+after 1,368 cells to SLVT           -53.3 ps, TNS -3.20 ns              -38.3 ps
+sign-off, func                      -71.2 ps, TNS -6.33 ns (351 ends)   -38.3 / -31.9 / -33.7 ps at SS / TT / FF
+==================================  ==================================  ======================================
 
 The worst setup path runs from the input port ``egress1_ready`` to ``egress1_cell[39]`` under the specification's port budget.
 The worst hold paths are scan hops from one crossbar port's output register to another's (``u_xbar.g_port[1].output_cell[28]/QN`` to ``u_xbar.g_port[0].output_cell[17]/SI``).
@@ -89,7 +89,7 @@ Power and drop
 --------------
 
 Sign-off's drop is 3.41% on VDD and 3.31% on VSS against 2.5%, worst at the VOQ macros (``g_plane[0].u_voq.g_part[1].u_ram.u_macro``, 23.9 mV).
-Binned by 20 um, the drop is over 2% only over the two macro rows in the west half of the spine, and at most 0.8% elsewhere outside the slices.
+Binned by 20 um, the drop outside the slices is over 2% only over the two macro rows in the west half of the spine, and at most 1.5% elsewhere. Inside the slices, which the top models by their supply pins and their own run's power, single points read up to 2.9% (``u_slice_0`` at 107.4, 232.1 um).
 Each macro counts with 2.0 mW, fed from the M5 straps by the macro grid's M4 to M5 connection.
 
 Sign-off
