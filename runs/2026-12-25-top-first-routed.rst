@@ -1,5 +1,5 @@
 Top: first routed database, GDS and whole sign-off run
-=====================================================
+======================================================
 
 Run 4 is the top of run 3 (the floorplan, placement, tree and global route of 0c5a733, on the views of the slice signed off at 40af173), taken on from its global-route database.
 Run 3's router had been stopped by the end of a session after five passes, and nothing of it was kept.
