@@ -135,9 +135,30 @@ Crossings, levels, gatesim, equivalence, mutants (29 of 30 and 19 of 20) and cov
 
 The project's targets on run 4 (``make targets LEVEL_CHECK=rseq_top``): SLVT 3.0% of cells (1,914 of 64,499), hold buffers 7.5% of cell area (9,811), both passing; 285 of 14,015 clock pins over 100 ps at SS (258.1 ps the worst, at a tree buffer), and the drop summed over both levels 3.78% on VDD and 3.70% on VSS against 3%, both failing.
 
+Run 5: the top on the fixed abstract, to global route
+-----------------------------------------------------
+
+Run 5 is ``make rseq_top-grt THREADS=12`` at 1ad7a21 in a build folder of its own.
+It wrote the slice's three views again from the signed-off slice database with the fixed ``views.tcl`` (the slice's layout is unchanged) and built the top from the floorplan on, from run 3's synthesized netlist.
+It took 24 minutes and routed globally without overflow:
+
+==================================  ==========================  ==========================
+Stage                               Run 3 (old abstract)        Run 5 (fixed abstract)
+==================================  ==========================  ==========================
+placed                              +4.3 ps, hold -15.2 ps      +6.7 ps, hold -11.6 ps
+after the tree                      +0.7 ps, hold -12.3 ps      +5.3 ps, hold -3.4 ps
+global route, before repair         -52.9 ps, TNS -2.73 ns      -27.3 ps, TNS -0.45 ns
+after the second full route         -47.2 ps, TNS -1.30 ns,     -8.1 ps, TNS -0.07 ns,
+                                    hold -20.2 ps               hold -26.8 ps
+area with the slices                89,117 um2 (74%)            89,026 um2 (74%)
+==================================  ==========================  ==========================
+
+The figures after global route again come with missing routes (EST-0026), so they are the flow's estimates only.
+Run 5 has not been routed in detail. Its global-route database is the starting point for the next detailed route.
+
 Open
 ----
 
 * The top misses setup, hold, slew, port skew, clock transition and drop, all listed above.
 * Its ECO has not run with the repair, which at the top reroutes the whole level (2 hours 14 minutes for this route at 14 threads).
-* The abstract's fix (9c010e6) needs a new top from the floorplan on, since the top's floorplan reads the abstract.
+* The abstract's fix (9c010e6) is in run 5, which reached global route; whether it clears the shorts, the drc markers and the router's four markers is known only after its detailed route and sign-off.

@@ -329,3 +329,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 4 router markers; sign-off 91 drc markers in the sampled windows, 64 lvs shorts
      - 89,117 with the slices (74%)
+   * - top on the fixed slice abstract (run 5 of 2026-12-25)
+     - ``rseq_top``
+     - 1ad7a21
+     - global route after repair
+     - +5.3 after the tree; -8.1 after the second full route
+     - 0 after the tree; -0.07
+     - -3.4 after the tree; -26.8
+     - 0
+     - not routed
+     - 89,026 with the slices (74%)

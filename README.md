@@ -95,7 +95,7 @@ Its scan chains are stitched in strips running north and south, since strips acr
 The top is routed and has its GDS and whole sign-off runs (run 4, `build/signoff/top_full_4`, and `top_full_5` with `--record`, which ends with routing, ir, drc, lvs, slack, clocks and electrical open; `runs/2026-12-25-top-first-routed.rst`).
 The detailed route took 2 hours 14 minutes at 14 threads and ended with 4 markers, which came from the slice's abstract.
 Sign-off finds setup -71.2 ps, hold -38.3 ps, 568 pins over the slew limit, port skew 47.7 ps against 44.4 ps, a drop of 3.41% against 2.5%, and 64 shorts in the GDS.
-A probe of the GDS finds the top's metal on slice metal in 96 places where the abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, which is taken as the shorts' cause. The abstract's fix (9c010e6) needs a new top from the floorplan on.
+A probe of the GDS finds the top's metal on slice metal in 96 places where the abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, which is taken as the shorts' cause. The abstract is fixed (9c010e6), and run 5, a new top on it, reached global route with setup -8.1 ps and hold -26.8 ps (the flow's estimates) and has not been routed in detail yet.
 The top's ECO swaps cells to SLVT only, since its repair would reroute the whole top.
 
 ![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
