@@ -58,6 +58,45 @@ write_timing_model -library_name rseq_slice_$corner $level_dir/rseq_slice_$corne
 # band blockages are dropped, and only in this session.
 if {$corner eq "slow"} {
   set block [ord::get_db_block]
+
+  # CUTS AT THE PIN EDGE
+  # write_abstract_lef writes no cut layers, so the top put its V4 cuts within 33 nm of the
+  # slice's own along the pin edge (61 V4 spacing markers in run 5's DRC). Every cut within two
+  # microns of the edge is written into the abstract's obstructions after it.
+  set die [$block getDieArea]
+  set reach [expr {[$die yMin] + 2000}]
+  set cuts [dict create]
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set walker [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $walker begin [$net getWire]
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {![$shape isVia]} {
+          continue
+        }
+        set point [$item cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          set y_low [expr {[$point getY] + [$box yMin]}]
+          if {[$layer getType] eq "CUT" && $y_low < $reach} {
+            dict lappend cuts [$layer getName] [list [expr {[$point getX] + [$box xMin]}] $y_low \
+              [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}]]
+          }
+        }
+      }
+    }
+  }
+
   foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
       odb::dbObstruction_destroy $obstruction
@@ -158,4 +197,28 @@ if {$corner eq "slow"} {
   }
   puts "abstract: $widened wire shapes near the pin edge taken into their pins"
   write_abstract_lef $level_dir/rseq_slice.lef
+
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set obstructions {}
+  dict for {layer boxes} $cuts {
+    lappend obstructions "    LAYER $layer ;"
+    foreach box [lsort -unique $boxes] {
+      lassign $box x_low y_low x_high y_high
+      lappend obstructions [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+        [expr {($x_low - [$die xMin]) / $scale}] [expr {($y_low - [$die yMin]) / $scale}] \
+        [expr {($x_high - [$die xMin]) / $scale}] [expr {($y_high - [$die yMin]) / $scale}]]
+    }
+  }
+  set file [open $level_dir/rseq_slice.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set macro_end [lsearch -exact $lines "END rseq_slice"]
+  if {$macro_end < 1 || [lindex $lines [expr {$macro_end - 1}]] ne "  END"} {
+    error "abstract: no obstruction section before END rseq_slice"
+  }
+  set lines [linsert $lines [expr {$macro_end - 1}] {*}$obstructions]
+  set file [open $level_dir/rseq_slice.lef w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  puts "abstract: [expr {[llength $obstructions] - [dict size $cuts]}] cuts near the pin edge written as obstructions"
 }
