@@ -72,15 +72,12 @@ report_tns -digits 1
 # Repair reads global-route parasitics, and only the nets that it touched are routed again. With
 # congestion allowed it is left out, because every move then reroutes its nets through the full
 # channels, and one repair_design ran for over 20 minutes without a report line.
-# The top's incremental route ends with an edge usage of 65535 (GRT-0228 and GRT-0229, an
-# underflow) even without the tree's non-default rules, so the top repairs on the first route's
-# parasitics and is routed again in full afterwards.
-set incremental [expr {$::env(LEVEL) ne "rseq_top"}]
+# The top was once routed again in full after its repair, because its incremental route had ended
+# in an underflow (GRT-0229). On the floorplan of run 8 the incremental route completes, and it
+# keeps the repaired timing: +6.2 ps against -60.7 ps after a full second route.
 if {!$::env(ROUTE_ALLOW_CONGESTION)} {
   write_db $level_dir/grt_unrepaired.odb
-  if {$incremental} {
-    global_route -start_incremental
-  }
+  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   if {$::env(LEVEL) eq "rseq_top"} {
     # The hold repair legalizes within the default reach and stopped on three of these repeaters
@@ -105,11 +102,7 @@ if {!$::env(ROUTE_ALLOW_CONGESTION)} {
   } else {
     detailed_placement
   }
-  if {$incremental} {
-    global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
-  } else {
-    global_route {*}$grid_args -congestion_iterations 100 -congestion_report_file $level_dir/congestion_repair.rpt
-  }
+  global_route -end_incremental -congestion_report_file $level_dir/congestion_repair.rpt
   check_placement -verbose
 }
 
