@@ -96,10 +96,8 @@ ROUTE_END_ITER         := 64
 rseq_top_ROUTE_END_ITER := 24
 
 # ECO
-# After its repair the ECO routes the whole level again. At the top that is three hours of
-# detailed routing, so the top's ECO only swaps cells to SLVT, which keeps the routing (0).
+# After its repair the ECO routes the whole level again, which took 39 minutes at the top in run 8
 ECO_REPAIR          := 1
-rseq_top_ECO_REPAIR := 0
 
 # PICTURES
 # The top's routed picture leaves out M7 to M9 and their vias, which cover the whole die

@@ -379,3 +379,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - not reached
+   * - the landed flow with cut obstructions in the slice abstract, repair followed by a full second global route (run 8 of 2026-12-25, route stopped)
+     - ``rseq_top``
+     - 2108eda
+     - global route after repair; detailed route stopped after 13 minutes
+     - +5.3 after the tree; -91.2 at the first route; -60.7 after the second full route
+     - 0 after the tree; -0.69 at the first route; -3.48
+     - -1.8 after the tree; -21.2
+     - 0
+     - not routed
+     - 89,052 with the slices (74%)

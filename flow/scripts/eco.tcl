@@ -131,12 +131,14 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
-# An ECO mends the last misses of a level that is nearly closed. A level that misses setup or hold
-# by more than 30 ps goes to the final stage as routed, since its misses need the floorplan, the
-# tree or the RTL. So does a level whose repair is turned off.
+# An ECO mends the last misses of a level that is nearly closed. A level that misses setup by more
+# than 30 ps goes to the final stage as routed, since its misses need the floorplan, the tree or
+# the RTL. So does a level whose repair is turned off. Hold is repaired at any size: the top's
+# hold misses come from skew that the routed clock wires add between its branches (-81.3 ps on
+# run 8's extraction), which buffers mend and the tree stage cannot see.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {!$::env(ECO_REPAIR) || $worst_setup < -30e-12 || $worst_hold < -30e-12} {
+if {!$::env(ECO_REPAIR) || $worst_setup < -30e-12} {
   puts [format "ECO: repair left out (ECO_REPAIR %s), worst setup %.1f ps and hold %.1f ps" \
     $::env(ECO_REPAIR) [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
   write_with_swaps $level_dir/routed.odb $level_dir/eco.odb [swap_vt_on_setup_paths 10 20]
@@ -152,13 +154,13 @@ global_route -start_incremental
 # and the two tree levels below it put every gated register 13 to 85 ps after the median of the
 # ungated ones on the routed slice. The crossbar's write registers of one gate copy then broke the
 # port skew limit. Each gate more than one stage late loses a stage of its chain per 30 ps,
-# nearest the gate first. The top balances its gated branches in its own tree stage, so only the
-# slice's chains are trimmed.
+# nearest the gate first. At the top, run 8's routed crossbar gates of ports 0 and 2 clocked their
+# registers 58.7 and 48.9 ps after the ungated median, with chains of two stages.
 set ungated {}
 set gated [dict create]
 set gates {}
 foreach inst [$block getInsts] {
-  if {$level eq "rseq_slice" && [string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
     foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
       dict set gated [[$iterm getInst] getName] 1
@@ -280,7 +282,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+if {$level eq "rseq_top"} {
+  # Repeaters of the top's long wires can fall over a slice, beyond the legalizer's default reach
+  detailed_placement -max_displacement {120 60}
+} else {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
