@@ -132,13 +132,14 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 # An ECO mends the last misses of a level that is nearly closed. A level that misses setup by more
-# than 30 ps goes to the final stage as routed, since its misses need the floorplan, the tree or
-# the RTL. So does a level whose repair is turned off. Hold is repaired at any size: the top's
-# hold misses come from skew that the routed clock wires add between its branches (-81.3 ps on
-# run 8's extraction), which buffers mend and the tree stage cannot see.
+# than 50 ps goes to the final stage as routed, since its misses need the floorplan, the tree or
+# the RTL. So does a level whose repair is turned off. Run 8 of the top read -30.5 ps here, and
+# the SLVT swaps alone closed it. Hold is repaired at any size: the top's hold misses come from
+# skew that the routed clock wires add between its branches (-81.3 ps in run 8), which buffers
+# mend and the tree stage cannot see.
 set worst_setup [sta::worst_slack_cmd max]
 set worst_hold [sta::worst_slack_cmd min]
-if {!$::env(ECO_REPAIR) || $worst_setup < -30e-12} {
+if {!$::env(ECO_REPAIR) || $worst_setup < -50e-12} {
   puts [format "ECO: repair left out (ECO_REPAIR %s), worst setup %.1f ps and hold %.1f ps" \
     $::env(ECO_REPAIR) [expr {$worst_setup * 1e12}] [expr {$worst_hold * 1e12}]]
   write_with_swaps $level_dir/routed.odb $level_dir/eco.odb [swap_vt_on_setup_paths 10 20]
