@@ -389,3 +389,23 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - 89,052 with the slices (74%)
+   * - the same with an incremental global route after repair (run 8 of 2026-12-25)
+     - ``rseq_top``
+     - 14af644
+     - detailed route (8 passes, 14 threads, 39 minutes), ECO with SLVT swaps only, GDS; sign-off ``top_run8``
+     - +6.2 after the incremental route; sign-off -32.6
+     - 0; sign-off -4.11
+     - -43.4; sign-off -66.3 at SS, -52.5 at FF
+     - 0
+     - 0 router markers; sign-off 16 routing markers, no drc marker in the sampled windows, no lvs short
+     - 89,052 with the slices (74%)
+   * - run 8's route through an ECO that repairs and routes the whole top again (run 9 of 2026-12-25)
+     - ``rseq_top``
+     - cf4ce5c
+     - ECO with repair (4,801 hold buffers) and a whole reroute (6 passes, 14 threads, 37 minutes), SLVT swaps, GDS; sign-off ``top_run9``
+     - -24.1 at the ECO's extraction, -10.4 at the final stage; sign-off -34.6
+     - -0.35 at the ECO's extraction; sign-off -2.54
+     - -1.1 at the final stage; sign-off +0.4 at SS, -1.1 at FF
+     - 0
+     - 0 router markers; sign-off 16 routing markers, no drc marker in the sampled windows, no lvs short
+     - 89,311 with the slices (75%, sign-off)

@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -48.1 ps (134 endpoints, TNS -1.71 ns), hold -61.8 ps at SS, -46.8 ps at TT, -39.3 ps at FF; flat timing setup +17.8 ps (inside a slice), hold -80.4 ps at FF | whole `signoff run`, `build/signoff/top_run5`, run 5 at 1ad7a21 (`runs/2026-12-25-top-fixed-abstract-routed.rst`); `make flat-sta` on it |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -34.6 ps (283 endpoints, TNS -2.54 ns), hold +0.4 ps at SS, +3.4 ps at TT, -1.1 ps at FF; flat timing setup +17.8 ps (inside a slice), hold -66.4 ps at FF | whole `signoff run`, `build/signoff/top_run9`, run 9 at cf4ce5c (`runs/2026-12-25-top-incremental-route-and-eco.rst`); `make flat-sta` on it |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -26,12 +26,12 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: 787 pins over at SS, up to 273.6 ps | slice whole run; top `top_run5` |
-| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 343 of 14,062 clock pins over | `make targets`, 40af173; top run 5 |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 3.41% VDD, 3.31% VSS, at the VOQ macros and the slices; the new top grid (ec782a5) is estimated at 2.08% and 1.88% and not yet routed | slice whole run; top `top_run5`; estimate in `runs/2026-12-25-top-grid-and-tree-trials.rst` |
-| SLVT share | <= 25% of cells | slice 0.9%; top 3.3% | `make targets`, 40af173; top run 5 |
-| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 7.7% (9,936) | `make targets`, 40af173; top run 5 |
-| B0 changes | <= 3% of a level's instances | slice about 251 against 944; top about 3,125 against 1,917 | `make b0-count`, 40af173; `make b0-count B0_LEVEL=rseq_top`, run 5 |
+| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: 143 pins over at SS, up to 355.7 ps | slice whole run; top `top_run9` |
+| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 267 of 14,153 clock pins over | `make targets`, 40af173; top run 9 |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run9`; `make targets` on run 9 |
+| SLVT share | <= 25% of cells | slice 0.9%; top 1.4% | `make targets`, 40af173; top run 9 |
+| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 12.4% (17,093), missed | `make targets`, 40af173; top run 9 |
+| B0 changes | <= 3% of a level's instances | slice about 251 against 944; top about 1,085 against 2,149 | `make b0-count`, 40af173; `make b0-count B0_LEVEL=rseq_top`, run 9 |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
@@ -93,15 +93,18 @@ Its detailed route had stopped in the first pass on pins of one slice (DRT-0255)
 Its scan chains are stitched in strips running north and south, since strips across the die ran over the slices with no room for a repeater.
 
 The top is routed and has its GDS and whole sign-off runs.
-Run 4 (`build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`) had 64 shorts in the GDS where the slice's abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge.
-Run 5 is a new top on the fixed abstract (9c010e6), routed in 3 hours 2 minutes at 10 threads to 17 router markers, all at the slices' pin edges (`runs/2026-12-25-top-fixed-abstract-routed.rst`).
-Its whole run (`build/signoff/top_run5`) finds no short in the GDS, setup -48.1 ps, hold -61.8 ps, 787 pins over the slew limit, port skew 57.3 ps against 44.4 ps, 67 drc markers at the slices' pin edges and a drop of 3.41% against 2.5%.
-The top's ECO swaps cells to SLVT only, since its repair would reroute the whole top, so its hold rests on the tree stage's repair on placement estimates.
-Since run 5, the top's grid has M7 and M8 straps at twice the density and M5 straps over the VOQ macros, estimated at a drop of 2.08% (ec782a5); the slice clock trunk is buffered on each side (bc0d647); and the abstract takes a pin's own via pad into the pin (bb6be8b). None of these is routed yet. Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
+Run 4 (`build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`) had 64 shorts in the GDS where the slice's abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, and run 5 removed them (`runs/2026-12-25-top-fixed-abstract-routed.rst`).
+Runs 8 and 9 are the current top (`runs/2026-12-25-top-incremental-route-and-eco.rst`).
+The abstract now carries the slice's cuts near the pin edge, which took away every drc marker, and the grid has M7 and M8 straps at twice the density and M5 straps over the VOQ macros, which brought the drop to 2.22%.
+The global route after repair is incremental, and the top routes clean in 39 minutes at 14 threads where run 5 took three hours to 17 markers.
+The ECO stage therefore repairs the top and routes it whole again, as it does the slice.
+Run 9's whole run (`build/signoff/top_run9`) finds setup -34.6 ps at the egress ready inputs, hold met at SS and TT and -1.1 ps at FF, 143 pins over the slew limit, port skew 45.4 ps against 44.4 ps, and 16 end-of-line markers at one pin of each slice.
+Hold is bought with buffers (12.4% of cell area against 10%), because the gated crossbar branches still come out of the tree stage up to 59 ps apart once routed.
+Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
 
 ![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
 
-`rseq_top` routed (run 5), from its merged GDS (`make rseq_top-picture-routed`).
+`rseq_top` routed (run 9), from its merged GDS (`make rseq_top-picture-routed`).
 
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`), and on run 5 of the top the B0 count, the targets and flat timing (`make flat-sta`).
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`), and on runs 8 and 9 of the top the B0 count, the targets and flat timing (`make flat-sta`).
 The test command ran in 20 minutes on 15 cores at ec89997.
