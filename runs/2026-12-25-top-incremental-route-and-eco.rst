@@ -172,6 +172,7 @@ What runs 8 and 9 settle and what they leave:
 - The cut obstructions take every drc marker away, and the new grid meets the drop limit at the top and summed over both levels.
 - With the incremental global route the top routes clean in 39 minutes, which makes a repairing ECO with a whole reroute affordable at the top. It closes hold at SS and TT and nearly at FF, halves the slew misses and brings the B0 count under its limit.
 - Hold is now bought with buffers (12.4% of cell area, over the 10% target). The skew between gated crossbar branches that causes it must come out of the tree stage, which balances on placement estimates; only one chain stage was trimmed after routing.
-- Setup at sign-off is set by the egress ready inputs (``egress0_ready``, ``egress1_ready``), which the final stage timed at -10.4 ps at worst. That gap is not traced.
+- Setup at sign-off is set by the egress ready inputs, which the final stage timed at -10.4 ps at worst; that gap is not traced.
+  In sign-off's worst path the input delay (355 ps) starts from the clock pin of ``g_port[3].u_egress.g_entry[5].entry_cell[155]``, a register on a gated egress branch clocked at 593 ps, while the capturing port register ``egress0_cell[31]`` is clocked at 486 ps. The 107 ps between them is most of the miss.
 - The 143 slew misses are led by ``wire`` repeaters of the global-route repair, and the ECO's long-wire pass found no net over 130 ps on its extraction. That is not traced either.
 - The end-of-line keep-outs at ``xbar_cell[245]`` need the abstract to cut a long pin wire, or the top to reach the pin at its edge.
