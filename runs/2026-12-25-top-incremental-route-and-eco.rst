@@ -175,5 +175,5 @@ What runs 8 and 9 settle and what they leave:
 - Setup at sign-off is set by the egress ready inputs, which the final stage timed at -10.4 ps at worst; that gap is not traced.
   In sign-off's worst path the input delay (355 ps) starts from the clock pin of ``g_port[3].u_egress.g_entry[5].entry_cell[155]``, a register on a gated egress branch clocked at 593 ps, while the capturing port register ``egress0_cell[31]`` is clocked at 486 ps. The 107 ps between them is most of the miss.
 - The 143 slew misses are led by ``wire`` repeaters of the global-route repair, and the ECO's long-wire pass found no net over 130 ps on its extraction, which is not traced.
-  The worst, ``wire53330/A`` (355.7 ps), ends a net that ``wire53331`` (BUFx12f at x = 6.9 um) drives 196 um along the die's south edge, routed on M2 at y = 0.5 um (``final.def`` of run 9). The repeaters were spaced for the estimate's average layer, and the wire went to the thinnest one.
+  The worst, ``wire53330/A`` (355.7 ps), ends a net that ``wire53331`` (BUFx12f at x = 6.9 um) drives 196 um along the die's south edge, routed on M2 at y = 0.5 um (``final.def`` of run 9). The net is a scan hop that leaves ``g_plane[3].u_ingress.input_cell[64]`` in the west edge column and runs east along the edge through repeaters about 200 um apart. The repeaters were spaced for the estimate's average layer, and the wire went to the thinnest one.
 - The end-of-line keep-outs at ``xbar_cell[245]`` need the abstract to cut a long pin wire, or the top to reach the pin at its edge.
