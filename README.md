@@ -107,4 +107,4 @@ Trials of two-level gated branches and wider global-route repair were not kept (
 `rseq_top` routed (run 9), from its merged GDS (`make rseq_top-picture-routed`).
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`), and on runs 8 and 9 of the top the B0 count, the targets and flat timing (`make flat-sta`).
-The test command ran in 20 minutes on 15 cores at ec89997.
+The test command ran in 17 minutes on 15 cores at e871cf2.
