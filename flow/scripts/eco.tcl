@@ -150,75 +150,82 @@ set cells_before [cell_states $block]
 remove_fillers
 global_route -start_incremental
 
-# GATED BRANCHES
-# The tree stage sized each gate's delay chain to the arrival at the gate's first tree buffer,
-# and the two tree levels below it put every gated register 13 to 85 ps after the median of the
-# ungated ones on the routed slice. The crossbar's write registers of one gate copy then broke the
-# port skew limit. Each gate more than one stage late loses a stage of its chain per 30 ps,
-# nearest the gate first. At the top, run 8's routed crossbar gates of ports 0 and 2 clocked their
-# registers 58.7 and 48.9 ps after the ungated median, with chains of two stages.
-set ungated {}
-set gated [dict create]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-    foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
-      dict set gated [[$iterm getInst] getName] 1
+# CLOCK BALANCE
+# The top balances its routed branches in a script of its own. The slice trims its gated
+# branches and sizes its gates here.
+if {$level eq "rseq_top"} {
+  source flow/scripts/clock_balance.tcl
+} else {
+  # GATED BRANCHES
+  # The tree stage sized each gate's delay chain to the arrival at the gate's first tree buffer,
+  # and the two tree levels below it put every gated register 13 to 85 ps after the median of the
+  # ungated ones on the routed slice. The crossbar's write registers of one gate copy then broke the
+  # port skew limit. Each gate more than one stage late loses a stage of its chain per 30 ps,
+  # nearest the gate first. At the top, run 8's routed crossbar gates of ports 0 and 2 clocked their
+  # registers 58.7 and 48.9 ps after the ungated median, with chains of two stages.
+  set ungated {}
+  set gated [dict create]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+      foreach iterm [registers_below [[$inst findITerm GCLK] getNet]] {
+        dict set gated [[$iterm getInst] getName] 1
+      }
     }
   }
-}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]} {
-    lappend ungated [clock_arrival [$inst findITerm CLK]]
-  }
-}
-set target [median $ungated]
-set removed 0
-foreach gate $gates {
-  set arrivals {}
-  foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
-    lappend arrivals [clock_arrival $iterm]
-  }
-  if {![llength $arrivals]} {
-    continue
-  }
-  set late [expr {[median $arrivals] - $target}]
-  set stages [expr {int(floor($late / 30.0))}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set clock [$gate findITerm CLK]
-    set driver [[$clock getNet] getFirstOutput]
-    if {$driver eq "NULL" || [string first "[$gate getName]_delay" [[$driver getInst] getName]] != 0} {
-      break
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]} {
+      lappend ungated [clock_arrival [$inst findITerm CLK]]
     }
-    set buffer [$driver getInst]
-    set feed [[$buffer findITerm A] getNet]
-    set output [$clock getNet]
-    $clock disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    $clock connect $feed
-    incr removed
   }
-  if {$stages > 0} {
-    puts [format "ECO: %s registers %.1f ps after the ungated median, %d chain stages off" \
-      [$gate getName] $late $stages]
+  set target [median $ungated]
+  set removed 0
+  foreach gate $gates {
+    set arrivals {}
+    foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
+      lappend arrivals [clock_arrival $iterm]
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set late [expr {[median $arrivals] - $target}]
+    set stages [expr {int(floor($late / 30.0))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set clock [$gate findITerm CLK]
+      set driver [[$clock getNet] getFirstOutput]
+      if {$driver eq "NULL" || [string first "[$gate getName]_delay" [[$driver getInst] getName]] != 0} {
+        break
+      }
+      set buffer [$driver getInst]
+      set feed [[$buffer findITerm A] getNet]
+      set output [$clock getNet]
+      $clock disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $clock connect $feed
+      incr removed
+    }
+    if {$stages > 0} {
+      puts [format "ECO: %s registers %.1f ps after the ungated median, %d chain stages off" \
+        [$gate getName] $late $stages]
+    }
   }
-}
-puts [format "ECO: ungated median %.1f ps, %d chain buffers removed" $target $removed]
+  puts [format "ECO: ungated median %.1f ps, %d chain buffers removed" $target $removed]
 
-# GATE SIZES
-# A gate copy with up to four loads keeps ICGx1 from the tree stage, and one of them drove a long
-# wire at 151 ps of slew at global route, over the clock paths' 100 ps. Such gates get ICGx4.
-set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
-    continue
-  }
-  set output [get_pins -quiet "[$inst getName]/GCLK"]
-  if {[llength $output] && [get_property $output slew_max] > 80} {
-    puts [format "ECO: %s to ICGx4 at %.1f ps" [$inst getName] [get_property $output slew_max]]
-    $inst swapMaster $strong_gate
+  # GATE SIZES
+  # A gate copy with up to four loads keeps ICGx1 from the tree stage, and one of them drove a long
+  # wire at 151 ps of slew at global route, over the clock paths' 100 ps. Such gates get ICGx4.
+  set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+      continue
+    }
+    set output [get_pins -quiet "[$inst getName]/GCLK"]
+    if {[llength $output] && [get_property $output slew_max] > 80} {
+      puts [format "ECO: %s to ICGx4 at %.1f ps" [$inst getName] [get_property $output slew_max]]
+      $inst swapMaster $strong_gate
+    }
   }
 }
 
