@@ -28,7 +28,7 @@ proc leaf_arrivals {} {
       continue
     }
     set pin [get_pins "[$inst getName]/CLK"]
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_property $clock full_name}] clk] < 0} {
       continue
     }
     dict lappend leaves [[[$net getFirstOutput] getInst] getName] \
