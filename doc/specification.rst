@@ -60,6 +60,7 @@ Sizes and margins
 * Sequence numbers are 12 bits and a cell is late when ``d >= 2048``, which sets the span limit of the interface note. The window and the parking store hold 16 cells, far below it.
 * The input side holds at most 16 headers and credits, which covers the slice's credit loop (credit register, top's credit counter, grant, VOQ read, crossbar register, slice input register, header queue: 7 cycles) with 9 to spare for check stalls.
 * The egress FIFO has 7 entries, counting its output register, which is exactly the egress credit loop (pipeline note, Egress FIFO).
+* The top's own logic is planned at its synthesis size of 33,747 cells (33,767 with the 16 VOQ macros and the four slices, commit 52e4153), of which 11,538 are flops. The plan's 18,000 counted about 6,200 FIFO flops. At 7 entries the egress FIFOs hold 7,260 flops (4 ports x 7 entries x 256 bits is 7,168, and the rest are pointers, counts and valid bits), and with their read multiplexers they are the largest part of the top. The other 4,278 flops are mostly the ingress registers (1,024), the crossbar's output registers (1,024) and the register file's event counters. The size comes from the depth that the credit loop needs, so no logic is added or removed to meet an estimate.
 * The timeout is at most 63 ticks and the tick is at least ``2^ceil(log2(NUM_SOURCES))`` cycles, so the scan sees every source at least once a tick and a 7-bit age never wraps unseen.
 * Latency for an in-order cell with empty queues is 12 cycles (E1 to E13 in the pipeline note), one under the limit of 13.
 * Sustained throughput is at most one cell per cycle per slice, four in all. Under uniform traffic the one-iteration iSLIP allocator with credit flow runs the crossbar close to full, and the requirement is 3.8 cells per cycle.
