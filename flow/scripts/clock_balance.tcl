@@ -15,24 +15,21 @@ proc retime {} {
   read_spef -corner fast $level_dir/eco_routed.spef
 }
 
-# Registers of clk by the buffer or gate that drives their clock pin, as {arrival name} pairs
+# Registers of clk by the buffer or gate that drives their clock pin, as {arrival name} pairs.
+# The pins come from the timer, because a lookup by name for each of 11,000 registers took over
+# ten minutes.
 proc leaf_arrivals {} {
   set leaves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![regexp {^(SDF|DFF)} [[[$pin instance] cell] name]]} {
       continue
     }
-    set clock [$inst findITerm CLK]
-    set net [$clock getNet]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
-    set pin [get_pins "[$inst getName]/CLK"]
-    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_property $clock full_name}] clk] < 0} {
-      continue
-    }
     dict lappend leaves [[[$net getFirstOutput] getInst] getName] \
-      [list [clock_arrival $clock] [string map {\\ {}} [$inst getName]]]
+      [list [get_property $pin arrival_max_rise] [string map {\\ {}} [get_full_name [$pin instance]]]]
   }
   return $leaves
 }
@@ -68,13 +65,26 @@ retime
 # LATE GATES
 # Each gate whose registers are more than one stage after the mean loses a stage per 30 ps,
 # nearest the gate first
-set mean_arrival [report_spread [leaf_arrivals] "routed"]
+set leaves [leaf_arrivals]
+set mean_arrival [report_spread $leaves "routed"]
+set arrival_of [dict create]
+dict for {name entries} $leaves {
+  foreach entry $entries {
+    dict set arrival_of [lindex $entry 1] [lindex $entry 0]
+  }
+}
 set removed 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set arrivals [lmap iterm [registers_below [[$gate findITerm GCLK] getNet]] {clock_arrival $iterm}]
+  set arrivals {}
+  foreach iterm [registers_below [[$gate findITerm GCLK] getNet]] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {[dict exists $arrival_of $name]} {
+      lappend arrivals [dict get $arrival_of $name]
+    }
+  }
   if {![llength $arrivals]} {
     continue
   }

@@ -4,7 +4,6 @@ source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
 source flow/scripts/clock_gates.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 
@@ -124,6 +123,13 @@ exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_
 # estimates are made first, so each changed net gets one, and the SPEF then replaces them on
 # every routed net.
 estimate_parasitics -placement
+read_spef -corner slow $level_dir/eco_routed.spef
+read_spef -corner fast $level_dir/eco_routed.spef
+
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when
+# the SDC is read. Read before the parasitics, it chose a register 24 ps earlier than sign-off's
+# (run 9), so the SDC follows the SPEF, and the SPEF is read again for the loads that it sets.
+read_sdc $::env(SDC_FILE)
 read_spef -corner slow $level_dir/eco_routed.spef
 read_spef -corner fast $level_dir/eco_routed.spef
 report_worst_slack -max -digits 1
@@ -298,6 +304,28 @@ if {$level eq "rseq_top"} {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# LEGALIZED REPEATERS
+# The legalizer moved two repeaters of one 198 um wire along the die's south edge by 50 and 78 um,
+# to the ends of their own wire, which left 356 ps of slew after the reroute (run 9). Slew is
+# repaired once more on the legal placement, with every cell placed so far locked.
+if {$level eq "rseq_top"} {
+  estimate_parasitics -placement
+  read_spef -corner slow $level_dir/eco_routed.spef
+  read_spef -corner fast $level_dir/eco_routed.spef
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
+  detailed_placement -max_displacement {120 60}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # WHOLE REROUTE

@@ -2,7 +2,6 @@ read_db $::env(LEVEL_DIR)/eco.odb
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 
 # NET NAMES
 # A netlist reader rejects a net named like an instance, which the top's own clock buffers are
@@ -28,6 +27,13 @@ write_verilog -include_pwr_gnd $level_dir/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/final.spef
+read_spef -corner slow $level_dir/final.spef
+read_spef -corner fast $level_dir/final.spef
+
+# CONSTRAINTS
+# Read after the parasitics, so that the port budgets count from the register that sign-off
+# chooses, and the SPEF again for the loads that the SDC sets
+read_sdc $::env(SDC_FILE)
 read_spef -corner slow $level_dir/final.spef
 read_spef -corner fast $level_dir/final.spef
 
