@@ -115,21 +115,45 @@ b0-count: $(BUILD_DIR)/$(B0_LEVEL)/final.odb
 	grep -q "^FAIL b0:" $(BUILD_DIR)/$(B0_LEVEL)/b0_count_bad.log || { echo "b0_count.tcl failed the bad case for another reason"; exit 1; }
 
 # Flat timing across the hierarchy: both levels' netlists and each corner's SPEF from their whole
-# sign-off runs, the slice's SPEF read once for each copy
+# sign-off runs, the slice's SPEF read under each copy. Each mode and corner gets a session of its
+# own, as in sign-off.
 FLAT_SLICE_RUN ?= $(SIGNOFF_OUT)/slice
 FLAT_TOP_RUN   ?= $(SIGNOFF_OUT)/top
+FLAT_DIR       := $(BUILD_DIR)/flat_sta
+FLAT_ENV = KIT_DIR=$(KIT_DIR) FLAT_TOP_V=$(FLAT_TOP_RUN)/layout/final.v FLAT_SLICE_V=$(FLAT_SLICE_RUN)/layout/final.v
 
 flat-sta:
+	@mkdir -p $(FLAT_DIR); \
 	status=0; \
 	for mode in func shift; do \
-	  KIT_DIR=$(KIT_DIR) FLAT_MODE=$$mode FLAT_SDC=flow/sdc/rseq_top_$$mode.sdc \
-	    FLAT_TOP_V=$(FLAT_TOP_RUN)/layout/final.v FLAT_SLICE_V=$(FLAT_SLICE_RUN)/layout/final.v \
-	    FLAT_TOP_SPEF_SLOW=$(FLAT_TOP_RUN)/parasitics/SS.spef FLAT_TOP_SPEF_FAST=$(FLAT_TOP_RUN)/parasitics/FF.spef \
-	    FLAT_SLICE_SPEF_SLOW=$(FLAT_SLICE_RUN)/parasitics/SS.spef FLAT_SLICE_SPEF_FAST=$(FLAT_SLICE_RUN)/parasitics/FF.spef \
-	    sta -no_init -exit $(SCRIPTS)/flat_sta.tcl > $(BUILD_DIR)/flat_sta_$$mode.log 2>&1 || status=1; \
-	  tail -n 1 $(BUILD_DIR)/flat_sta_$$mode.log; \
+	  for corner in slow fast; do \
+	    tag=$$([ $$corner = slow ] && echo SS || echo FF); \
+	    $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=flow/sdc/rseq_top_$$mode.sdc \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$$tag.spef FLAT_SLICE_SPEF=$(FLAT_SLICE_RUN)/parasitics/$$tag.spef \
+	      sta -no_init -exit -threads $(THREADS) $(SCRIPTS)/flat_sta.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -h "^FLAT\|^parasitics:" $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    tail -n 1 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status
+
+# The bad case reads a slice SPEF that keeps its header, name map and first net only, so nearly
+# every wire of the copies is missing, which must stop the check before any slack is judged
+FLAT_BAD_SPEF := $(FLAT_DIR)/bad_slice_unannotated.spef
+
+$(FLAT_BAD_SPEF): $(FLAT_SLICE_RUN)/parasitics/FF.spef tests/cases/flat_slice_unannotated/first_net.awk
+	@mkdir -p $(@D)
+	awk -f tests/cases/flat_slice_unannotated/first_net.awk $< > $@
+
+flat-sta-bad: $(FLAT_BAD_SPEF)
+	@log=$(FLAT_DIR)/bad_slice_unannotated.log; \
+	if $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=fast FLAT_SDC=flow/sdc/rseq_top_func.sdc \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/FF.spef FLAT_SLICE_SPEF=$(FLAT_BAD_SPEF) \
+	  sta -no_init -exit -threads $(THREADS) $(SCRIPTS)/flat_sta.tcl > $$log 2>&1; then \
+	  echo "flat_sta.tcl accepted slice copies without parasitics"; exit 1; \
+	fi; \
+	grep "^FAIL flat func fast: drivers without parasitics" $$log || { echo "flat_sta.tcl failed the bad case for another reason, see $$log"; exit 1; }; \
+	echo "flat_sta.tcl rejected slice copies without parasitics, as it must"
 
 # Targets that the sign-off command does not measure, on a level's final database: SLVT share,
 # hold-buffer share, clock transition at SS, insertion at the port registers, and the drop of each
@@ -178,7 +202,7 @@ $(addprefix targets-bad-,$(TARGETS_BAD_CASES)): targets-bad-%: $(TARGETS_DB)
 
 targets-bad: $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 
-.PHONY: b0-count flat-sta targets rseq_slice-targets rseq_top-targets targets-bad $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
+.PHONY: b0-count flat-sta flat-sta-bad targets rseq_slice-targets rseq_top-targets targets-bad $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 
 # SIGN-OFF
 # Every level is built to GDS in order, the slice's routed views before the top, and then judged.
