@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -34.6 ps (283 endpoints, TNS -2.54 ns), hold +0.4 ps at SS, +3.4 ps at TT, -1.1 ps at FF; flat timing setup +17.8 ps (inside a slice), hold -66.4 ps at FF | whole `signoff run`, `build/signoff/top_run9`, run 9 at cf4ce5c (`runs/2026-12-25-top-incremental-route-and-eco.rst`); `make flat-sta` on it |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -34.6 ps (283 endpoints, TNS -2.54 ns), hold +0.4 ps at SS, +3.4 ps at TT, -1.1 ps at FF; flat timing the same, setup -34.4 ps at SS and hold -1.1 ps at FF | whole `signoff run`, `build/signoff/top_run9`, run 9 at cf4ce5c (`runs/2026-12-25-top-incremental-route-and-eco.rst`); `make flat-sta` on it |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -69,7 +69,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56, 64 and 96 sources |
 | `make bench-bad` | `reset_core` on each register-port case in `tests/cases/reg_ack_*`, which must fail on the bound of `reg_ack` in a core reset (outside the test command, since each case needs its own Verilator build) |
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
-| `make b0-count`, `make flat-sta` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes |
+| `make b0-count`, `make flat-sta`, `make flat-sta-bad` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes at the slow and fast corners, with its bad case |
 | `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
