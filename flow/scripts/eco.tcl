@@ -282,7 +282,9 @@ dict for {name pins} $far_loads {
 puts "ECO: $repeaters repeaters on nets with loads over 130 ps"
 
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 15
+# The top reads its port budgets as sign-off does since the SDC follows the SPEF, so its hold
+# margin is smaller. Every hold buffer counts against the top's 10% of cell area.
+repair_timing -hold -hold_margin [expr {$level eq "rseq_top" ? 8 : 15}]
 
 # PLACEMENT
 # Cells that the repair left alone are locked, so the legalizer moves only new and resized cells.
