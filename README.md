@@ -23,6 +23,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,767 after synthesis with the VOQ macros and slices (11,538 flops, 7,260 in the egress FIFOs) | `make rseq_top-synth`, 52e4153 |
 | Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), 57.0% of the core after routing | slice whole run above |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | whole `signoff run`, `build/signoff/slice_full_8` (SIGNOFF PASS), d3c8d63, on the database of `slice_full_6` |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
