@@ -150,14 +150,16 @@ dict for {name entries} $leaves {
   set net [$input getNet]
   lassign [$leaf getLocation] x y
   $input disconnect
+  # Each buffer is placed before it is connected, because the incremental global route takes a
+  # pin's position when it is connected, and one taken at the origin stopped the repair (GRT-0703)
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $delay_master ${name}_balance$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_balance$stage]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     set net $output
   }
   $input connect $net
