@@ -34,6 +34,16 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
+# A net whose pins change keeps neither its wires nor its guides, because the incremental global
+# route starts such a net from its guides and stopped the repair when they missed a new pin
+# (GRT-0703)
+proc release_net {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+
 proc report_spread {leaves label} {
   set all {}
   set means {}
@@ -103,6 +113,7 @@ foreach gate [$block getInsts] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     $clock connect $feed
+    release_net $feed
     incr removed
   }
   if {$stages > 0} {
@@ -150,8 +161,7 @@ dict for {name entries} $leaves {
   set net [$input getNet]
   lassign [$leaf getLocation] x y
   $input disconnect
-  # Each buffer is placed before it is connected, because the incremental global route takes a
-  # pin's position when it is connected, and one taken at the origin stopped the repair (GRT-0703)
+  release_net $net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $delay_master ${name}_balance$stage]
     $buffer setLocation $x $y
