@@ -34,16 +34,6 @@ proc leaf_arrivals {} {
   return $leaves
 }
 
-# A net whose pins change keeps neither its wires nor its guides, because the incremental global
-# route starts such a net from its guides and stopped the repair when they missed a new pin
-# (GRT-0703)
-proc release_net {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearGuides
-}
-
 proc report_spread {leaves label} {
   set all {}
   set means {}
@@ -113,7 +103,6 @@ foreach gate [$block getInsts] {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
     $clock connect $feed
-    release_net $feed
     incr removed
   }
   if {$stages > 0} {
@@ -131,7 +120,7 @@ retime
 # run 9) while their outputs kept over 300 ps.
 set leaves [leaf_arrivals]
 set mean_arrival [report_spread $leaves "after the trim"]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set microns [$block getDbUnitsPerMicron]
 set delayed 0
 set added 0
 dict for {name entries} $leaves {
@@ -157,22 +146,14 @@ dict for {name entries} $leaves {
   if {$stages < 1} {
     continue
   }
-  set input [$leaf findITerm A]
-  set net [$input getNet]
+  # The stages go in through the resizer, which keeps the incremental global route informed.
+  # Buffers made in the database directly stopped the repair that followed (GRT-0703).
   lassign [$leaf getLocation] x y
-  $input disconnect
-  release_net $net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $delay_master ${name}_balance$stage]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_balance$stage]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+      -buffer_name ${name}_balance -net_name ${name}_balance
   }
-  $input connect $net
   incr delayed
   incr added $stages
 }
