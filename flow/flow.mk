@@ -177,7 +177,7 @@ $$(L_$(1))/cts.odb: $$(L_$(1))/cts.stamp
 
 $$(L_$(1))/grt.stamp: $$(L_$(1))/cts.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION)' $(STAMP) $$@ $$(L_$(1))/cts.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/global_route.tcl
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/global_route.tcl
 
 $$(L_$(1))/grt.odb: $$(L_$(1))/grt.stamp
 	$$(call LEVEL_ENV,$(1)) REPAIR_SETUP=$(REPAIR_SETUP) ROUTE_ALLOW_CONGESTION=$$($(1)_ROUTE_ALLOW_CONGESTION) \
@@ -192,7 +192,7 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 # The last misses after routing are mended by an ECO on the routed database
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl

@@ -154,7 +154,16 @@ if {!$::env(ECO_REPAIR) || $worst_setup < -50e-12} {
 
 set cells_before [cell_states $block]
 remove_fillers
-global_route -start_incremental
+
+# GLOBAL ROUTE MODE
+# The incremental global route takes each net from its guides, and on run 11's top one of them
+# missed its pin, so the first repair move stopped with GRT-0703 (with the clock balance left out
+# as well). The top is therefore repaired without it and routed globally in full once its wires
+# are taken off.
+set incremental [expr {$level ne "rseq_top"}]
+if {$incremental} {
+  global_route -start_incremental
+}
 
 # CLOCK BALANCE
 # The top balances its routed branches in a script of its own. The slice trims its gated
@@ -351,7 +360,13 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $touched cells added, moved or resized, $cleared nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco.rpt
+if {$incremental} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco.rpt
+} else {
+  source flow/scripts/grt_top.tcl
+  global_route {*}$grid_args -congestion_iterations 100 -allow_congestion \
+    -congestion_report_file $level_dir/congestion_eco.rpt
+}
 
 filler_placement $fillers
 global_connect
