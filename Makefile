@@ -4,6 +4,7 @@ SHELL := /bin/bash
 JOBS  ?= 8
 
 include flow/flow.mk
+include flow/b0.mk
 
 # FUNCTION
 bench:

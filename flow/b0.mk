@@ -1,0 +1,121 @@
+# B0 REVISION
+# B0 is an ECO on each level's routed A0 database, which the A0 flow above still builds unchanged.
+# The A0 database is named only inside the stamp, so make never rebuilds A0 for B0: a new A0
+# database changes the stamp and B0 runs again on it.
+B0_SDC_SCRIPT := $(SCRIPTS)/b0_sdc.py
+
+rseq_slice_B0_VIEWS :=
+rseq_top_B0_VIEWS   := $(BUILD_DIR)/rseq_slice/b0/rseq_slice.lef $(BUILD_DIR)/rseq_slice/b0/rseq_slice_slow.lib \
+                       $(BUILD_DIR)/rseq_slice/b0/rseq_slice_fast.lib
+
+# SDC
+# The B0 constraints are A0's with the B0 hold uncertainty and data transition, generated and committed
+B0_SDC_FILES := $(foreach level,rseq_slice rseq_top,$(foreach mode,func shift,flow/sdc/$(level)_b0_$(mode).sdc))
+
+b0-sdc:
+	for level in rseq_slice rseq_top; do for mode in func shift; do \
+	  python3 $(B0_SDC_SCRIPT) flow/sdc/$${level}_$${mode}.sdc flow/sdc/$${level}_b0_$${mode}.sdc || exit 1; \
+	done; done
+
+# The committed B0 constraints must equal the generator's output and carry the B0 figures, which
+# the sign-off limits cannot hold. In the bad case A0's constraints are checked and must fail.
+b0-sdc-check:
+	python3 $(B0_SDC_SCRIPT) --check $(B0_SDC_FILES)
+	@mkdir -p $(BUILD_DIR)/b0_sdc
+	for level in rseq_slice rseq_top; do for mode in func shift; do \
+	  python3 $(B0_SDC_SCRIPT) flow/sdc/$${level}_$${mode}.sdc $(BUILD_DIR)/b0_sdc/$${level}_b0_$${mode}.sdc > /dev/null || exit 1; \
+	  cmp flow/sdc/$${level}_b0_$${mode}.sdc $(BUILD_DIR)/b0_sdc/$${level}_b0_$${mode}.sdc || exit 1; \
+	done; done
+
+b0-sdc-check-bad:
+	@if python3 $(B0_SDC_SCRIPT) --check flow/sdc/rseq_slice_func.sdc > $(BUILD_DIR)/b0_sdc_bad.log 2>&1; then \
+	  echo "b0_sdc.py accepted A0's constraints"; exit 1; \
+	fi; \
+	grep "^FAIL b0_sdc:" $(BUILD_DIR)/b0_sdc_bad.log; \
+	echo "b0_sdc.py rejected A0's constraints, as it must"
+
+define b0_rules
+B0_$(1)       := $(BUILD_DIR)/$(1)/b0
+$(1)_B0_START ?= $(BUILD_DIR)/$(1)
+$(1)_B0_SDC   := flow/sdc/$(1)_b0_func.sdc
+B0_ENV_$(1)    = $$(call LEVEL_ENV,$(1)) LEVEL_DIR=$$(B0_$(1)) SDC_FILE=$$($(1)_B0_SDC) \
+  SDC_SHIFT_FILE=flow/sdc/$(1)_b0_shift.sdc VIEWS="$$($(1)_B0_VIEWS)" ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER)
+
+$$(B0_$(1))/eco.stamp: $$($(1)_B0_VIEWS) FORCE
+	@STAMP_VARS='$$(B0_ENV_$(1)) B0_START=$$($(1)_B0_START)' $(STAMP) $$@ \
+	  $$($(1)_B0_START)/final.odb $$($(1)_B0_START)/final.spef $$($(1)_B0_VIEWS) $$($(1)_B0_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/b0_procs.tcl $(SCRIPTS)/b0_eco.tcl
+
+# The second round repairs what the first round's routed wires left, on their extraction
+$$(B0_$(1))/eco_2.odb: $$(B0_$(1))/eco.stamp
+	$$(B0_ENV_$(1)) B0_ROUND=1 B0_START_DB=$$($(1)_B0_START)/final.odb B0_START_SPEF=$$($(1)_B0_START)/final.spef \
+	  $(OPENROAD) -log $$(B0_$(1))/eco_1.log $(SCRIPTS)/b0_eco.tcl
+	$$(B0_ENV_$(1)) B0_ROUND=2 B0_START_DB=$$(B0_$(1))/eco_1.odb B0_START_SPEF=$$(B0_$(1))/eco_1.spef \
+	  $(OPENROAD) -log $$(B0_$(1))/eco_2.log $(SCRIPTS)/b0_eco.tcl
+
+$$(B0_$(1))/flavours.stamp: $$(B0_$(1))/eco_2.odb FORCE
+	@STAMP_VARS='$$(B0_ENV_$(1))' $(STAMP) $$@ $$(B0_$(1))/eco_2.odb $$(B0_$(1))/eco_2.spef $$($(1)_B0_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/b0_procs.tcl $(SCRIPTS)/b0_flavours.tcl
+
+$$(B0_$(1))/eco.odb: $$(B0_$(1))/flavours.stamp
+	$$(B0_ENV_$(1)) B0_LAST_DB=$$(B0_$(1))/eco_2.odb B0_LAST_SPEF=$$(B0_$(1))/eco_2.spef B0_OUTPUT_DB=$$@ \
+	  $(OPENROAD) -log $$(B0_$(1))/flavours.log $(SCRIPTS)/b0_flavours.tcl
+
+$$(B0_$(1))/final.stamp: $$(B0_$(1))/eco.odb FORCE
+	@STAMP_VARS='$$(B0_ENV_$(1))' $(STAMP) $$@ $$(B0_$(1))/eco.odb $$($(1)_B0_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/finish.tcl
+
+$$(B0_$(1))/final.odb: $$(B0_$(1))/final.stamp
+	$$(B0_ENV_$(1)) $(OPENROAD) -log $$(B0_$(1))/finish.log $(SCRIPTS)/finish.tcl
+
+$$(B0_$(1))/final.gds: $$(B0_$(1))/final.odb $(SCRIPTS)/gds.py \
+  $$(foreach block,$$($(1)_HARD_BLOCKS),$(BUILD_DIR)/$$(block)/b0/final.gds)
+	$$(B0_ENV_$(1)) $(PYTHON_EXE) $(SCRIPTS)/gds.py $$(B0_$(1))/final.def $$@ \
+	  $$(foreach block,$$($(1)_HARD_BLOCKS),$(BUILD_DIR)/$$(block)/b0/final.gds) > $$(B0_$(1))/gds.log 2>&1 \
+	  || { tail -20 $$(B0_$(1))/gds.log; rm -f $$@; exit 1; }
+
+# DISTURBANCE
+# Added, resized and moved instances of B0 against 3% of the A0 level's. In the bad case every 25th
+# cell of the B0 database is moved one site in memory, so the count must fail.
+$(1)-b0-disturbance: $$(B0_$(1))/final.odb
+	$(OPENROAD_PY) $(SCRIPTS)/b0_disturbance.py $$($(1)_B0_START)/final.odb $$(B0_$(1))/final.odb \
+	  > $$(B0_$(1))/disturbance.log 2>&1; status=$$$$?; grep "^b0_disturbance\|^PASS\|^FAIL" $$(B0_$(1))/disturbance.log; exit $$$$status
+
+$(1)-b0-disturbance-bad: $$(B0_$(1))/final.odb
+	@log=$$(B0_$(1))/disturbance_bad.log; \
+	if B0_PATCH=tests/cases/b0_disturbance_moved/move.py $(OPENROAD_PY) $(SCRIPTS)/b0_disturbance.py \
+	  $$($(1)_B0_START)/final.odb $$(B0_$(1))/final.odb > $$$$log 2>&1; then \
+	  echo "b0_disturbance.py accepted the moved case"; exit 1; \
+	fi; \
+	grep "^FAIL b0_disturbance: .* disturbed, over" $$$$log || { echo "b0_disturbance.py failed the moved case for another reason"; exit 1; }; \
+	echo "b0_disturbance.py rejected the moved case, as it must"
+
+$(1)-b0-eco: $$(B0_$(1))/eco.odb
+$(1)-b0: $$(B0_$(1))/final.gds
+
+.PHONY: $(1)-b0-eco $(1)-b0 $(1)-b0-disturbance $(1)-b0-disturbance-bad
+endef
+
+$(eval $(call b0_rules,rseq_slice))
+$(eval $(call b0_rules,rseq_top))
+
+# SLICE VIEWS FOR THE B0 TOP
+# Written from the B0 slice's final database and SPEF, one session a corner, as for A0
+B0_SLICE := $(BUILD_DIR)/rseq_slice/b0
+
+$(B0_SLICE)/views.stamp: $(B0_SLICE)/final.odb FORCE
+	@STAMP_VARS='$(B0_ENV_rseq_slice)' $(STAMP) $@ $(B0_SLICE)/final.odb $(B0_SLICE)/final.spef $(SCRIPTS)/views.tcl \
+	  $(SCRIPTS)/rc.tcl $(rseq_slice_B0_SDC)
+
+$(B0_SLICE)/rseq_slice.lef $(B0_SLICE)/rseq_slice_slow.lib $(B0_SLICE)/rseq_slice_typical.lib \
+  $(B0_SLICE)/rseq_slice_fast.lib &: $(B0_SLICE)/views.stamp
+	for corner in slow typical fast; do \
+	  $(B0_ENV_rseq_slice) VIEW_SOURCE=$(B0_SLICE)/final.odb VIEW_SPEF=$(B0_SLICE)/final.spef VIEW_CORNER=$$corner \
+	    $(OPENROAD) -log $(B0_SLICE)/views_$$corner.log $(SCRIPTS)/views.tcl || exit 1; \
+	done
+
+rseq_slice-b0-views: $(B0_SLICE)/rseq_slice.lef
+
+b0: rseq_slice-b0 rseq_slice-b0-views rseq_top-b0
+
+.PHONY: b0-sdc b0-sdc-check b0-sdc-check-bad rseq_slice-b0-views b0

@@ -1,0 +1,346 @@
+# Each round starts from the database and SPEF of the round before it, the first from A0's
+read_db $::env(B0_START_DB)
+source flow/scripts/kit.tcl
+source flow/scripts/rc.tcl
+source flow/scripts/dont_use.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set round $::env(B0_ROUND)
+set output $level_dir/eco_$round
+
+source flow/scripts/b0_procs.tcl
+
+# FILL
+# The fill of A0 is put back wherever no new or resized cell lands on it
+set fill_before {}
+foreach inst [$block getInsts] {
+  if {[is_fill [$inst getMaster]]} {
+    lappend fill_before [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# A0 TIMING
+# Taking the fill out leaves the estimator inconsistent (EST-0104 in repair_design), so the
+# parasitics are read after it. Placement estimates come first, so that every net that the repair
+# creates is timed with a wire, and the A0 parasitics then replace them on every routed net.
+estimate_parasitics -placement
+read_spef -corner slow $::env(B0_START_SPEF)
+read_spef -corner fast $::env(B0_START_SPEF)
+report_state "A0 database"
+set cells_before [cell_states $block]
+
+# FROZEN CELLS
+set frozen [freeze_clock_tree]
+
+# FLAVOURS
+set slew_target 97
+set hold_margin 10
+set setup_guard 60
+faster_drivers $slew_target
+report_state "after faster flavours"
+slower_hold_cells $hold_margin $setup_guard $slew_target
+report_state "after slower flavours"
+
+# TRANSITION
+# A swap leaves the estimator inconsistent (EST-0104), so the parasitics are read again first
+estimate_parasitics -placement
+read_spef -corner slow $::env(B0_START_SPEF)
+read_spef -corner fast $::env(B0_START_SPEF)
+repair_design -slew_margin 5 -cap_margin 10
+check_frozen
+report_state "after repair_design"
+
+# LONG WIRES
+# repair_design judges a wire by its own wire model, which takes some extracted nets for short
+# enough: strong buffers (BUFx6f) still reached their far loads at 110 to 158 ps. Each data net
+# with loads over the target gets a BUFx4 halfway between its driver and those loads.
+set far_loads [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]]
+      || [get_property $pin slew_max] <= $slew_target} {
+    continue
+  }
+  dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set microns [$block getDbUnitsPerMicron]
+set repeaters 0
+dict for {name pins} $far_loads {
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set x [expr {$x / 2.0}]
+  set y [expr {$y / 2.0}]
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x / (2.0 * [llength $pins])}]
+    set y [expr {$y + $load_y / (2.0 * [llength $pins])}]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+    -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+    -buffer_name b0_repeater_${round} -net_name b0_repeater_${round}_net
+  incr repeaters
+}
+puts "B0: $repeaters repeaters on nets with loads over $slew_target ps"
+report_state "after repeaters"
+
+# HOLD BUFFERS
+repair_timing -hold -hold_margin $hold_margin
+check_frozen
+report_state "after hold repair"
+
+# SETUP
+# Setup at SS must stay at zero or above. Repair runs only when the hold work took it under 5 ps.
+if {[sta::worst_slack_cmd max] < 5e-12} {
+  repair_timing -setup -setup_margin 5
+  check_frozen
+  report_state "after setup repair"
+}
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$level eq "rseq_top"} {
+  # Repeaters of the top's long wires can fall over a slice, beyond the legalizer's default reach
+  detailed_placement -max_displacement {120 60}
+} else {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# CHANGES
+set added 0
+set resized 0
+set moved 0
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne $state} {
+    if {[lindex [dict get $cells_before $name] 1] ne [lindex $state 1]} {
+      incr resized
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+      incr moved
+    }
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+puts "B0: $added cells added, $resized resized, $moved moved, [dict size $touched_nets] nets to route"
+
+# FILL BACK
+# Each A0 fill cell returns under its own name unless a new or moved cell now covers it
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [$inst getLocation]
+      || [lindex [dict get $cells_before $name] 1] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+set open_spans [dict create]
+foreach fill $fill_before {
+  lassign $fill name master_name x y orient
+  set master [$db findMaster $master_name]
+  set x_high [expr {$x + [$master getWidth]}]
+  set covered 0
+  if {[dict exists $rows $y]} {
+    foreach span [dict get $rows $y] {
+      if {[lindex $span 0] < $x_high && [lindex $span 1] > $x} {
+        set covered 1
+        break
+      }
+    }
+  }
+  if {$covered} {
+    dict lappend open_spans $y [list $x $x_high]
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+puts "B0: $restored of [llength $fill_before] A0 fill cells put back"
+
+# GAPS
+# filler_placement takes no account of fill cells that are already placed (47,805 overlaps in a
+# trial), so the gaps are filled here: the spans of fill cells that were not put back and the old
+# places of moved and resized cells, less what stands there now. Each gap takes the flavour of the
+# cell on its left, because a gap takes the implant of the cells beside it.
+dict for {name state} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $state 0] ne [$inst getLocation]} {
+    lassign [lindex $state 0] x y
+    set width [[$db findMaster [lindex $state 1]] getWidth]
+    dict lappend open_spans $y [list $x [expr {$x + $width}]]
+  } elseif {$inst ne "NULL" && [lindex $state 1] ne [[$inst getMaster] getName]} {
+    lassign [lindex $state 0] x y
+    set width [expr {max([[$db findMaster [lindex $state 1]] getWidth], [[$inst getMaster] getWidth])}]
+    dict lappend open_spans $y [list $x [expr {$x + $width}]]
+  }
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[dict exists $open_spans [$box yMin]]} {
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
+  }
+}
+set fill_masters [dict create]
+foreach vt {R L SL} {
+  set masters {}
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    set master [$db findMaster ${cell}_ASAP7_75t_$vt]
+    lappend masters [list [$master getWidth] $master]
+  }
+  dict set fill_masters $vt [lsort -integer -decreasing -index 0 $masters]
+}
+set gap_cells 0
+dict for {y spans} $open_spans {
+  set cells {}
+  if {[dict exists $occupied $y]} {
+    set cells [lsort -integer -index 0 [dict get $occupied $y]]
+  }
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x x_high
+    while {$x < $x_high} {
+      set blocked 0
+      set vt R
+      foreach cell $cells {
+        lassign $cell low high master_name
+        if {$high <= $x} {
+          regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> vt
+        } elseif {$low <= $x && $high > $x} {
+          set blocked $high
+          break
+        }
+      }
+      if {$blocked} {
+        set x $blocked
+        continue
+      }
+      set end $x_high
+      foreach cell $cells {
+        if {[lindex $cell 0] > $x && [lindex $cell 0] < $end} {
+          set end [lindex $cell 0]
+        }
+      }
+      foreach choice [dict get $fill_masters $vt] {
+        lassign $choice width master
+        if {$width <= $end - $x} {
+          break
+        }
+      }
+      set inst [odb::dbInst_create $block $master "b0_fill_${round}_${gap_cells}"]
+      $inst setOrient [dict get $row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend cells [list $x [expr {$x + $width}] [$master getName]]
+      set cells [lsort -integer -index 0 $cells]
+      set x [expr {$x + $width}]
+      incr gap_cells
+    }
+  }
+}
+puts "B0: $gap_cells fill cells in the gaps"
+global_connect
+check_placement
+
+# ROUTING
+# Only the nets of new, resized and moved cells are routed again. If that leaves violations, every
+# signal wire is taken off and the level is routed again along the global routes, as A0's ECO does.
+dict for {name net} $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file ${output}_congestion.rpt
+if {[dict size $touched_nets]} {
+  detailed_route \
+    -output_drc ${output}_drc.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITER)
+}
+
+set violations 0
+if {[file exists ${output}_drc.rpt]} {
+  set report [open ${output}_drc.rpt]
+  set violations [llength [regexp -all -inline {violation type} [read $report]]]
+  close $report
+}
+puts "B0: $violations violations after routing the changed nets"
+if {$violations > 0} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "B0: $cleared nets routed again"
+  detailed_route \
+    -output_drc ${output}_drc_whole.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITER)
+}
+write_db $output.odb
+
+# ROUTED TIMING
+# Extraction rewrites the session's wires, so it follows the write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $output.spef
+read_spef -corner slow $output.spef
+read_spef -corner fast $output.spef
+report_state "routed"
+
+# FLAVOURS AFTER THE ROUTE
+# The routed wires leave some pins over the transition target and some paths under the hold
+# margin. Flavour swaps mend them without another route. Extraction has rewritten this session's
+# wires, so the swaps go into a fresh copy of the routed database.
+set swaps [concat [faster_drivers $slew_target] [slower_hold_cells $hold_margin $setup_guard $slew_target]]
+report_state "routed, after flavour swaps"
+report_check_types -max_slew -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $output.odb
+set copy_block [[$copy getChip] getBlock]
+foreach swap $swaps {
+  lassign $swap name master
+  [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+}
+odb::write_db $copy $output.odb
+puts "B0: [llength $swaps] flavour swaps after the route written to $output.odb"
