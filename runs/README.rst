@@ -409,3 +409,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router markers; sign-off 16 routing markers, no drc marker in the sampled windows, no lvs short
      - 89,311 with the slices (75%, sign-off)
+   * - B0 ECO on the signed-off A0 slice (``slice_full_7``), two rounds and a last flavour step (2026-12-26)
+     - ``rseq_slice``
+     - dadd14c
+     - B0 final database, GDS and views; sign-off ``slice_b0_1``
+     - +18.1 at the final stage (B0 constraints)
+     - 0
+     - +7.9 at the final stage, with 10 ps uncertainty
+     - 0
+     - 0 router violations in both rounds
+     - 10,622 (57%)
