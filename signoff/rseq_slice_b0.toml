@@ -37,6 +37,33 @@ macro_mw = { fakeram_256x128 = 6.0, fakeregfile_128x64 = 3.0 }
 [frozen]
 start = "build/rseq_slice/final.odb"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+# The ECO upsized these cells, and the legalizer then moved each by at most 2.8 um to a legal
+# site. They are counted as resized in the 3% disturbance.
+except = [
+  "_21545_",
+  "_21551_",
+  "_21796_",
+  "_21990_",
+  "_22086_",
+  "_22290_",
+  "_22308_",
+  "_23364_",
+  "_27306_",
+  "_27312_",
+  "_27321_",
+  "_27342_",
+  "_33059_",
+  "place6937",
+  "place7755",
+  "place8023",
+  "place8455",
+  "place5260",
+  "place7305",
+  "place7311",
+  "place7872",
+  "place5649",
+  "place5653",
+]
 
 # scan chains are stitched after placement
 [[inserted]]
