@@ -37,8 +37,7 @@ macro_mw = { fakeram_256x128 = 6.0, fakeregfile_128x64 = 3.0 }
 [frozen]
 start = "build/rseq_slice/final.odb"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
-# The ECO upsized these cells, and the legalizer then moved each by at most 2.8 um to a legal
-# site. They are counted as resized in the 3% disturbance.
+reason = "the ECO upsized these cells and the legalizer moved each by at most 2.8 um to a legal site; they count as resized in the 3% disturbance"
 except = [
   "_21545_",
   "_21551_",
