@@ -209,15 +209,21 @@ targets-bad: $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 # Every level is built to GDS in order, the slice's routed views before the top, and then judged.
 # Each check runs even when one before it fails, and the target fails if any did.
 SIGNOFF_OUT        := $(BUILD_DIR)/signoff
-SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_slice-targets rseq_top-targets targets-bad
+SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_slice-targets rseq_top-targets targets-bad \
+  flat-sta flat-sta-bad xcheck b0-sdc-check b0-sdc-check-bad \
+  rseq_slice-b0-disturbance rseq_slice-b0-disturbance-bad rseq_top-b0-disturbance rseq_top-b0-disturbance-bad
 
 signoff:
 	$(MAKE) rseq_slice-gds
 	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=$(SLICE_FINAL)
 	$(MAKE) rseq_top-gds SLICE_VIEW_SOURCE=$(SLICE_FINAL)
 	status=0; \
+	$(MAKE) rseq_slice-b0 rseq_slice-b0-views || status=1; \
+	$(MAKE) rseq_top-b0 || status=1; \
 	signoff run signoff/rseq_slice.toml -j $(JOBS) --out $(SIGNOFF_OUT)/slice || status=1; \
 	signoff run signoff/rseq_top.toml -j $(JOBS) --out $(SIGNOFF_OUT)/top || status=1; \
+	signoff run signoff/rseq_slice_b0.toml -j $(JOBS) --out $(SIGNOFF_OUT)/slice_b0 || status=1; \
+	signoff run signoff/rseq_top_b0.toml -j $(JOBS) --out $(SIGNOFF_OUT)/top_b0 || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
