@@ -156,14 +156,11 @@ set cells_before [cell_states $block]
 remove_fillers
 
 # GLOBAL ROUTE MODE
-# The incremental global route takes each net from its guides, and on run 11's top one of them
-# missed its pin, so the first repair move stopped with GRT-0703 (with the clock balance left out
-# as well). The top is therefore repaired without it and routed globally in full once its wires
-# are taken off.
-set incremental [expr {$level ne "rseq_top"}]
-if {$incremental} {
-  global_route -start_incremental
-}
+# The incremental global route takes each net from its guides. On run 11's top one net's guides
+# missed its pins (GRT-0304 in its global-route stage), and the first repair move stopped with
+# GRT-0703. A full global route in its place gave the detailed router 379,303 violations after
+# its first pass, so the incremental route stays, and such a top is not taken through the ECO.
+global_route -start_incremental
 
 # CLOCK BALANCE
 # The top balances its routed branches in a script of its own. The slice trims its gated
@@ -360,13 +357,7 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $touched cells added, moved or resized, $cleared nets routed again"
-if {$incremental} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco.rpt
-} else {
-  source flow/scripts/grt_top.tcl
-  global_route {*}$grid_args -congestion_iterations 100 -allow_congestion \
-    -congestion_report_file $level_dir/congestion_eco.rpt
-}
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco.rpt
 
 filler_placement $fillers
 global_connect
