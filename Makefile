@@ -58,27 +58,38 @@ xcheck:
 	done
 
 # SCAN SHIFT
-# Every chain of a level placed to global placement, then each bad case, which must fail
-SCAN_LEVEL               ?= rseq_slice
+# Every chain of a level, then each bad case on the same database, which must fail. SCAN_STAGE picks
+# the database: place_global, where the flow stitches the chains, or final, which sign-off judges.
+SCAN_LEVEL                ?= rseq_slice
+SCAN_STAGE                ?= place_global
 SCAN_BAD_CASES_rseq_slice := scan_link_cut scan_link_skipped
 SCAN_BAD_CASES_rseq_top   := top_scan_link_cut top_scan_clock_mix top_slice_ports_crossed
-SCAN_ARGUMENTS            = --level $(SCAN_LEVEL) --plan "$($(SCAN_LEVEL)_SCAN_CHAINS)" --limit $(SCAN_MAX_LENGTH)
+SCAN_OUT                  := $(BUILD_DIR)/scan_shift/$(SCAN_STAGE)
+SCAN_ARGUMENTS             = --level $(SCAN_LEVEL) --database $(BUILD_DIR)/$(SCAN_LEVEL)/$(SCAN_STAGE).odb \
+                             --plan "$($(SCAN_LEVEL)_SCAN_CHAINS)" --limit $(SCAN_MAX_LENGTH)
 
-# The top is not rebuilt from here, since its slice views would then come from the slice's full
-# placement: build it first with the slice views from place_global.odb, as the test target does.
-SCAN_DATABASE := $(if $(filter rseq_top,$(SCAN_LEVEL)),,$(BUILD_DIR)/$(SCAN_LEVEL)/place_global.odb)
+# Only the slice's global placement is built from here. The top's slice views would otherwise come
+# from the slice's full placement, so build the top first as the test target does. A routed level
+# is the one that make signoff has built, and the script fails when it is missing.
+SCAN_DATABASE := $(if $(filter rseq_slice:place_global,$(SCAN_LEVEL):$(SCAN_STAGE)),$(BUILD_DIR)/rseq_slice/place_global.odb)
 
 scan-shift: $(SCAN_DATABASE) kit
-	python3 tb/scan_shift.py $(SCAN_ARGUMENTS)
+	python3 tb/scan_shift.py $(SCAN_ARGUMENTS) --out $(SCAN_OUT)/$(SCAN_LEVEL)
 	@for case in $(SCAN_BAD_CASES_$(SCAN_LEVEL)); do \
-	  mkdir -p $(BUILD_DIR)/scan_shift/$$case; \
-	  python3 tb/scan_shift.py $(SCAN_ARGUMENTS) --case tests/cases/$$case > $(BUILD_DIR)/scan_shift/$$case/run.log 2>&1; status=$$?; \
+	  mkdir -p $(SCAN_OUT)/$$case; \
+	  python3 tb/scan_shift.py $(SCAN_ARGUMENTS) --case tests/cases/$$case --out $(SCAN_OUT)/$$case \
+	    > $(SCAN_OUT)/$$case/run.log 2>&1; status=$$?; \
 	  if [ $$status -ne 1 ]; then \
 	    echo "scan_shift.py gave status $$status on the $$case case, where it must find a broken chain"; exit 1; \
 	  fi; \
-	  grep -m1 "SCAN SHIFT FAIL" $(BUILD_DIR)/scan_shift/$$case/run.log; \
-	  echo "scan_shift.py rejected the $$case case, as it must"; \
+	  grep -m1 "SCAN SHIFT FAIL" $(SCAN_OUT)/$$case/run.log; \
+	  echo "scan_shift.py rejected the $$case case on $(SCAN_STAGE).odb, as it must"; \
 	done
+
+rseq_slice-scan-shift-final rseq_top-scan-shift-final: %-scan-shift-final:
+	$(MAKE) scan-shift SCAN_LEVEL=$* SCAN_STAGE=final
+
+.PHONY: rseq_slice-scan-shift-final rseq_top-scan-shift-final
 
 # CONTINUOUS INTEGRATION
 # The test command: function and coverage at both levels, mutants, the slice through global placement,

@@ -1,19 +1,4 @@
 # Scan input of the 200th flop of the chain from scan_in[3] left open
-set block [ord::get_db_block]
-set net [[$block findBTerm {scan_in[3]}] getNet]
-for {set position 1} {$position <= 200} {incr position} {
-  set flop ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set flop [$iterm getInst]
-    }
-  }
-  if {$flop eq ""} {
-    error "case: the chain from scan_in\[3\] ends before flop $position"
-  }
-  if {$position < 200} {
-    set net [[$flop findITerm QN] getNet]
-  }
-}
+set flop [chain_flop {scan_in[3]} 200]
 [$flop findITerm SI] disconnect
 puts "case: [$flop getName]/SI disconnected"

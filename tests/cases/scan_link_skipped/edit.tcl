@@ -1,24 +1,7 @@
 # The 200th flop of the chain from scan_in[3] bypassed, so the chain is one flop short
-set block [ord::get_db_block]
-set net [[$block findBTerm {scan_in[3]}] getNet]
-for {set position 1} {$position <= 201} {incr position} {
-  set flop ""
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      set flop [$iterm getInst]
-    }
-  }
-  if {$flop eq ""} {
-    error "case: the chain from scan_in\[3\] ends before flop $position"
-  }
-  if {$position == 200} {
-    set bypassed_input [[$flop findITerm SI] getNet]
-    set bypassed $flop
-  }
-  if {$position < 201} {
-    set net [[$flop findITerm QN] getNet]
-  }
-}
-[$flop findITerm SI] disconnect
-[$flop findITerm SI] connect $bypassed_input
+set bypassed [chain_flop {scan_in[3]} 200]
+set following [chain_flop {scan_in[3]} 201]
+set bypassed_input [[$bypassed findITerm SI] getNet]
+[$following findITerm SI] disconnect
+[$following findITerm SI] connect $bypassed_input
 puts "case: [$bypassed getName] bypassed"

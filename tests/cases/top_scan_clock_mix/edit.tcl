@@ -1,29 +1,10 @@
 # The 5th flops of the last clk chain (scan_in[46]) and of the reg_clk chain (scan_in[47]) change
 # places, so each chain crosses between the clocks twice without a lockup latch. Both clocks shift
 # on the same edge in the simulation, so only the chain rules can see it.
-set block [ord::get_db_block]
-
-proc chain_flop {block port position} {
-  set net [[$block findBTerm $port] getNet]
-  for {set step 1} {$step <= $position} {incr step} {
-    set flop ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
-      }
-    }
-    if {$flop eq ""} {
-      error "case: the chain from $port ends before flop $step"
-    }
-    set net [[$flop findITerm QN] getNet]
-  }
-  return $flop
-}
-
-set first [chain_flop $block {scan_in[46]} 5]
-set second [chain_flop $block {scan_in[47]} 5]
-set first_next [chain_flop $block {scan_in[46]} 6]
-set second_next [chain_flop $block {scan_in[47]} 6]
+set first [chain_flop {scan_in[46]} 5]
+set second [chain_flop {scan_in[47]} 5]
+set first_next [chain_flop {scan_in[46]} 6]
+set second_next [chain_flop {scan_in[47]} 6]
 
 set first_input [[$first findITerm SI] getNet]
 set second_input [[$second findITerm SI] getNet]
