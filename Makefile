@@ -62,7 +62,7 @@ xcheck:
 # the database: place_global, where the flow stitches the chains, or final, which sign-off judges.
 SCAN_LEVEL                ?= rseq_slice
 SCAN_STAGE                ?= place_global
-SCAN_BAD_CASES_rseq_slice := scan_link_cut scan_link_skipped
+SCAN_BAD_CASES_rseq_slice := scan_link_cut scan_link_skipped scan_gate_test_open
 SCAN_BAD_CASES_rseq_top   := top_scan_link_cut top_scan_clock_mix top_slice_ports_crossed
 SCAN_OUT                  := $(BUILD_DIR)/scan_shift/$(SCAN_STAGE)
 SCAN_ARGUMENTS             = --level $(SCAN_LEVEL) --database $(BUILD_DIR)/$(SCAN_LEVEL)/$(SCAN_STAGE).odb \

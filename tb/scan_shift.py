@@ -122,6 +122,8 @@ if level == "rseq_top":
 # CELL MODELS
 # Yosys builds each cell from its Liberty function. It leaves out the clock gates, whose models are
 # written here from the Liberty's clock-gating attributes, one for every size and threshold voltage.
+# A gate with an unknown enable reports it, because the 0 to x edge that it passes on still clocks
+# every flop behind it, and an open test enable would otherwise shift as if it were connected.
 libraries = sorted(glob.glob(str(ROOT / "build/kit/asap7sc7p5t_*_TT_*.lib")))
 if not libraries:
     cannot_run("no typical Liberty in build/kit; run make kit")
@@ -160,8 +162,13 @@ def clock_gate_models(path):
             latch = CLOCK_GATE_MODELS[kind.group(1)].format(**roles)
             declarations = "".join(f"  {'output' if role == 'out' else 'input'} wire {roles[role]};\n" for role in needed)
             models.append(f"module {cell} ({', '.join(roles[role] for role in needed)});\n{declarations}\n"
-                          f"  reg enable_latched;\n\n  always @(*)\n    if (!{roles['clock']}) {latch};\n\n"
-                          f"  assign {roles['out']} = {roles['clock']} & enable_latched;\n\nendmodule\n")
+                          f"  reg enable_latched;\n  reg reported = 1'b0;\n\n"
+                          f"  always_latch\n    if (!{roles['clock']}) {latch};\n\n"
+                          f"  assign {roles['out']} = {roles['clock']} & enable_latched;\n\n"
+                          f"  always @(posedge {roles['clock']})\n"
+                          f"    if (enable_latched !== 1'b0 && enable_latched !== 1'b1 && !reported) begin\n"
+                          f"      $display(\"SCAN SHIFT FAIL: %m passes a shift edge with an unknown enable\");\n"
+                          f"      reported = 1'b1;\n    end\n\nendmodule\n")
     path.write_text("".join(models))
 
 
@@ -290,4 +297,7 @@ print(f"{level} ({database}): {len(entries)} chains, {chain_flops} flops, "
 lines = [line for line in output.strip().splitlines() if "$finish" not in line]
 if misses:
     print(f"SCAN SHIFT FAIL: {len(misses)} chain rules broken")
-sys.exit(0 if lines and lines[-1] == "SCAN SHIFT PASS" and not misses else 1)
+faults = [line for line in lines if line.startswith("SCAN SHIFT FAIL")]
+if faults and lines[-1] == "SCAN SHIFT PASS":
+    print("SCAN SHIFT FAIL: the data shifted, but the simulation reported the faults above")
+sys.exit(0 if lines and lines[-1] == "SCAN SHIFT PASS" and not faults and not misses else 1)
