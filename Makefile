@@ -222,7 +222,8 @@ targets-bad: $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 SIGNOFF_OUT        := $(BUILD_DIR)/signoff
 SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_slice-targets rseq_top-targets targets-bad \
   flat-sta flat-sta-bad xcheck b0-sdc-check b0-sdc-check-bad \
-  rseq_slice-b0-disturbance rseq_slice-b0-disturbance-bad rseq_top-b0-disturbance rseq_top-b0-disturbance-bad
+  rseq_slice-b0-disturbance rseq_slice-b0-disturbance-bad rseq_top-b0-disturbance rseq_top-b0-disturbance-bad \
+  rseq_slice-scan-shift-final rseq_top-scan-shift-final
 
 signoff:
 	$(MAKE) rseq_slice-gds

@@ -623,15 +623,19 @@ The simulation cannot replace the lockup rule, because both clocks shift on the 
 Simulation
 ~~~~~~~~~~
 
-The netlist is written without physical-only cells, Yosys builds every cell's model from the typical Liberty, and ``tb/icg_model.v`` adds the clock gate, which Yosys leaves out.
+The netlist is written without physical-only cells, and Yosys builds every cell's model from the typical Liberty.
+Yosys leaves the clock gates out, so the script writes a model for each clock-gate master of the Liberty into the run folder, and a netlist cell with no model stops the run.
+A clock gate that passes a shift edge while its enable is unknown fails the run, because a rising edge from 0 to an unknown value still clocks the flops in Icarus.
 Icarus shifts with ``scan_en`` and ``test_mode`` at 1 and the shift clock at 100 MHz, on ``clk`` and ``reg_clk`` alike.
 Each chain gets its own random stream for twice the longest chain plus 16 edges.
 After edge ``k`` its ``scan_out`` must equal the bit applied before edge ``k - L + 1``, where ``L`` is the chain's length, inverted once for each flop and each inverter on the way, because every chain flop is an SDFH whose only output is ``QN``.
 
-At the top the four slices are hard blocks, and ``tb/rseq_slice_scan_stub.sv`` stands in for them.
-The stub has the slice's ports, drives its functional outputs at 0, and models each of its eight chains as a shift register with the length that the slice's ``scan_chains.txt`` lists, inverting where that length is odd as the real chain does.
-The top's run therefore checks that the top wires each slice's chains to its ports ``8s`` to ``8s+7`` and that its own sixteen chains are whole.
-It does not shift through the slices' flops, which the slice's own run covers on the database that the views come from.
+At the top each of the four slices is simulated from the slice's own netlist, read from the slice database beside the top's (``--slice-database``), so the top's ports 0 to 31 shift through every copy's flops.
+The trace follows up to 64 buffers on one link, since repair put up to nine in series on a routed link.
+
+``SCAN_STAGE=final`` (targets ``rseq_slice-scan-shift-final`` and ``rseq_top-scan-shift-final``) runs the check and its bad cases on the routed ``final.odb`` of the level, which sign-off judges.
+A missing routed database fails the run and is never rebuilt.
+The simulation has no delays, so hold on the scan links is left to static timing in shift mode.
 
 Results
 ~~~~~~~
@@ -656,6 +660,21 @@ Results
      - fails on the rules alone, with four clock changes without a lockup latch, while the simulation passes
    * - ``tests/cases/top_slice_ports_crossed`` (the top's nets to ``scan_in[2]`` and ``scan_in[3]`` of ``u_slice_1`` exchanged)
      - fails, ``scan_in[10] ends on scan_out[11]`` and the reverse, then 1,038 mismatches on ``scan_out[10]`` and ``scan_out[11]``
+
+On run 9's routed databases (``final.odb`` of both levels):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Slice, 8 ``clk`` chains (7 of 523 flops, one of 518)
+     - passes, 81 clock gates simulated (ICGx1 and ICGx4), 54 s
+   * - Top with the slice's netlist in each copy, 48 chains (32 through slices, 14 of 764, one of 756, one ``reg_clk`` chain of 79), 28,247 flops
+     - passes, 356 clock gates simulated, 8.7 minutes
+   * - ``scan_link_cut``, ``scan_link_skipped``, ``scan_gate_test_open`` (slice) and ``top_scan_link_cut``, ``top_scan_clock_mix``, ``top_slice_ports_crossed`` (top), each on the routed database
+     - each fails, with the same first failure as on the placed database, and ``scan_gate_test_open`` on ``passes a shift edge with an unknown enable``
 
 ``make scan-shift`` takes 2.2 minutes for the slice and its two cases, and ``make scan-shift SCAN_LEVEL=rseq_top`` 6.8 minutes for the top and its three cases, each run on one thread.
 
