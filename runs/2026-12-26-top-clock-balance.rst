@@ -1,0 +1,69 @@
+Top: gates at their leaves, a routed clock balance and sign-off's port reference in the flow (run 11)
+=====================================================================================================
+
+Run 11 rebuilds the top from the tree stage on the signed-off slice (``slice_full_7``), with the tree and ECO changes below.
+It took ``make rseq_top-grt THREADS=6``, ``make rseq_top-route THREADS=12`` and ``make rseq_top-gds THREADS=14``.
+
+Where the figures disagreed
+---------------------------
+
+Run 9's flow read setup -10.4 ps at its final stage, where sign-off read -34.6 ps, and its flat timing read hold -66.4 ps at FF, where sign-off read -1.1 ps.
+We traced both on run 9's databases before changing anything.
+
+* The top's SPEF in sign-off is the flow's ``final.spef`` byte for byte, and the SDC is the same file, so neither the extraction nor the constraints caused a gap.
+* The port budgets count from the register nearest the mean clock arrival, which ``at_mean_arrival`` picks when the SDC is read.
+  The ECO and the final stage read the SDC before the SPEF, and picked ``egress0_cell[217]`` (568.8 ps) where sign-off picks ``g_port[3].u_egress.g_entry[5].entry_cell[155]`` (593.0 ps).
+  That is the whole 24.2 ps.
+  Both stages now read the SPEF, then the SDC, then the SPEF again, and the final stage then reads -34.4 ps on run 9, sign-off's path within 0.2 ps.
+* ``read_spef -corner`` in the installed OpenSTA drops the file read before it, so flat timing kept the parasitics of ``u_slice_3`` alone (170,226 drivers without parasitics).
+  ``flow/scripts/flat_sta.tcl`` now reads every SPEF into one set, runs one corner a session, fails on any unannotated driver, and times the gated registers in shift mode.
+  On run 9 it reads setup -34.4 ps at SS and hold -1.1 ps at FF in ``func``, and +0.4 and -1.1 ps in ``shift``, the same endpoints as sign-off.
+  ``make flat-sta-bad`` cuts one slice SPEF to a single net and is seen to fail.
+* ``make targets`` counts 17,093 hold buffers on run 9, and that count is right.
+  The ECO's own message gave 4,801 because the resizer restarts its count whenever it backs a buffer out.
+  The tree stage had added 9,840 and the ECO 7,253 (the gaps in the ``hold`` numbering agree).
+* The worst slew pin of run 9 (``wire53330/A``, 355.7 ps) is read the same by the ECO's last report and by sign-off.
+  Its two repeaters came from the ECO's ``repair_design``, which had split a 198 um wire along the south edge, and the legalizer then moved them 50.5 and 78.2 um to the ends of their own wire.
+  The ECO now repairs slew once more after legalizing, with every cell placed so far locked.
+
+The clock tree
+--------------
+
+Run 9's routed registers spread from 494 to 618 ps at SS (the middle of early and late), and 82 of its 143 slew pins were clock pins.
+Sixty of them were the inputs of gated leaf buffers, at 190 to 229 ps, on the longest gated clock nets (140 to 195 um, ``clk_gate20``, ``21``, ``29`` and ``31``).
+A query of run 9's database put every gate 10 to 90 um from the centre of its leaf buffers, because the placer had placed it by its enable logic.
+
+The tree stage now places each gate at the centre of its leaf buffers and makes it ``ICGx8DC``, which has twice the drive of ``ICGx4``.
+The placement-estimate balance then needed 1,395 delay buffers (run 8: 1,743), its latest tenth came to 543.9 ps (564.1 ps), and global route read -65.2 ps and -31.2 ps of hold before repair (run 8: -91.2 and -43.4 ps).
+
+The ECO then balances the routed tree on the extracted wires (``flow/scripts/clock_balance.tcl``).
+The target is the mean arrival of all registers, from which sign-off counts the port budgets.
+A gate whose registers are late loses delay-chain stages, and a leaf buffer that drives only registers and is early gets BUFx4 stages ahead of it, at 27 ps a stage.
+The egress port registers are set 30 ps after the mean, because their ready inputs are the top's longest port paths, while their outputs kept over 300 ps of slack in run 9.
+
+.. code-block:: text
+
+   clock balance, routed: 11455 registers, mean 536.7 ps, 669 leaves from 451.6 to 597.3 ps
+   clock balance: u_xbar.g_port\[3\].u_cell_gate.u_icg registers 52.9 ps after the mean, 1 chain stages off
+   clock balance: 175 leaves delayed by 224 buffers
+   clock balance, balanced: 11455 registers, mean 544.8 ps, 669 leaves from 478.2 to 590.3 ps
+
+Failures on the way
+-------------------
+
+* The first ECO of run 11 stopped in its first setup move with GRT-0703 (no segment connects to the pin position).
+  Placing the balance's buffers before connecting them, then inserting them with ``insert_buffer``, did not help, and a scratch session with the balance left out stopped the same way.
+  The incremental global route takes each net of a loaded database from its guides, and one of them missed its pin.
+  The top's ECO now repairs without the incremental route and routes the top globally in full once its wires are taken off (``flow/scripts/grt_top.tcl`` holds the top's route settings for both stages).
+  That route took 16 minutes in maze routing and ended with 46 gcells of overflow at the slices' pins, where the abstract's pin wires reach into the slices.
+* A trial of the balance on run 8's routed database (run 10) stopped on a clock-name lookup, and the lookup of 11,000 pins by name took over ten minutes before it was replaced.
+
+Results
+-------
+
+RESULTS
+
+What was not checked
+--------------------
+
+UNCHECKED
