@@ -412,7 +412,7 @@ A record of each run that decided something is in this folder, named by its date
    * - B0 ECO on the signed-off A0 slice (``slice_full_7``), two rounds and a last flavour step (2026-12-26)
      - ``rseq_slice``
      - dadd14c
-     - B0 final database, GDS and views; sign-off ``slice_b0_1``
+     - B0 final database, GDS and views; sign-off ``slice_b0_2`` (all but record) and ``slice_b0_record`` (SIGNOFF PASS)
      - +18.1 at the final stage (B0 constraints)
      - 0
      - +7.9 at the final stage, with 10 ps uncertainty
