@@ -80,12 +80,13 @@ foreach iterm [$clock_net getITerms] {
 # GATED BRANCHES
 # Each clock gate drives its 256 registers through a single level of leaf buffers, one for each
 # group of at most 32 registers by location. Left to the tree builder, a gate got three or four
-# levels below it, and its registers came about 240 ps after the ungated ones. The gates' clock pins
+# levels below it, and its registers came about 240 ps after the ungated ones. The gate itself is
+# sized up, since it drives the leaf buffers' wires across its whole group. The gates' clock pins
 # are taken off the net here and joined to the register tree once it is built, because as sinks
 # the tree builder put gates from both ends of the die on one leaf.
-# Each gate is placed at the centre of its leaf buffers and drives them as ICGx8DC. Left where the
-# placer put it, by its enable logic, a gate stood 20 to 90 um from its leaves, and in run 9 the
-# longest gated clock nets (140 to 195 um) reached 190 to 229 ps of slew at the leaves at SS.
+# The ECO gives every gate ICGx8DC on the routed tree. Gates placed at the centre of their leaves
+# (run 11) gave a routed database whose incremental global route stopped the ECO (GRT-0703), so
+# they stay where the placer put them.
 proc split_sinks {sinks size} {
   if {[llength $sinks] <= $size} {
     return [list $sinks]
@@ -100,7 +101,7 @@ proc split_sinks {sinks size} {
     [split_sinks [lrange $sorted $half end] $size]]
 }
 
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set gate_sinks {}
 set gate_count 0
 foreach inst [$block getInsts] {
@@ -118,13 +119,9 @@ foreach inst [$block getInsts] {
     }
   }
   set leaf_count 0
-  set leaf_x {}
-  set leaf_y {}
   foreach group [split_sinks $sinks 32] {
     set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    lappend leaf_x $x
-    lappend leaf_y $y
     set leaf [add_buffer clk_gate${gate_count}_leaf[incr leaf_count] BUFx12_ASAP7_75t_L $gated $x $y]
     foreach sink $group {
       set iterm [lindex $sink 0]
@@ -134,8 +131,6 @@ foreach inst [$block getInsts] {
       dict lappend gate_sinks [$inst getName] [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
-  $inst setLocation [expr {int([tcl::mathop::+ {*}$leaf_x] / $leaf_count)}] \
-    [expr {int([tcl::mathop::+ {*}$leaf_y] / $leaf_count)}]
   incr gate_count
 }
 puts "clock: $gate_count clock gates, [llength [concat {*}[dict values $gate_sinks]]] gated registers"
