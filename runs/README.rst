@@ -409,6 +409,26 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router markers; sign-off 16 routing markers, no drc marker in the sampled windows, no lvs short
      - 89,311 with the slices (75%, sign-off)
+   * - top run 11: gates at their leaves' centre as ICGx8DC, from the tree stage (2026-12-26)
+     - ``rseq_top``
+     - 1396c3d to d9aae13
+     - detailed route (0 violations, 45 minutes at 12 threads); ECO stopped on GRT-0703, and with a full global route on 379,303 router violations
+     - +4.5 at global route
+     - 0
+     - -31.2 at global route
+     - 0 at global route, 46 gcells in the ECO's full route
+     - 0 after the route stage
+     - not measured
+   * - top run 12: the ECO with the routed clock balance on run 8's route (``runs/2026-12-26-top-clock-balance.rst``)
+     - ``rseq_top``
+     - 14af644 to the route, ECO d9aae13
+     - ECO (balance, 1,666 hold buffers, whole reroute, 311 SLVT swaps), GDS; sign-off ``top_run12``
+     - -9.4 at the final stage; sign-off -9.5
+     - sign-off -0.203
+     - sign-off -25.6 at SS
+     - 0
+     - 0 router violations
+     - not measured
    * - B0 ECO on the signed-off A0 slice (``slice_full_7``), two rounds and a last flavour step (2026-12-26)
      - ``rseq_slice``
      - dadd14c

@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -34.6 ps (283 endpoints, TNS -2.54 ns), hold +0.4 ps at SS, +3.4 ps at TT, -1.1 ps at FF; flat timing the same, setup -34.4 ps at SS and hold -1.1 ps at FF | whole `signoff run`, `build/signoff/top_run9`, run 9 at cf4ce5c (`runs/2026-12-25-top-incremental-route-and-eco.rst`); `make flat-sta` on it |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -9.5 ps (52 endpoints, TNS -0.203 ns), hold -25.6 ps at SS (115 endpoints); flat timing setup -14.1 ps, hold -25.6 ps at SS and -24.6 ps at FF | whole `signoff run`, `build/signoff/top_run12`, run 12 (run 8's route, ECO of d9aae13, `runs/2026-12-26-top-clock-balance.rst`); `make flat-sta` on it |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -27,12 +27,13 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: 143 pins over at SS, up to 355.7 ps | slice whole run; top `top_run9` |
+| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: 91 pins over at SS, up to 353.8 ps | slice whole run; top `top_run12` |
 | Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 267 of 14,153 clock pins over | `make targets`, 40af173; top run 9 |
 | IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run9`; `make targets` on run 9 |
 | SLVT share | <= 25% of cells | slice 0.9%; top 1.4% | `make targets`, 40af173; top run 9 |
 | Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 12.4% (17,093), missed | `make targets`, 40af173; top run 9 |
-| B0 changes | <= 3% of a level's instances | slice about 251 against 944; top about 1,085 against 2,149 | `make b0-count`, 40af173; `make b0-count B0_LEVEL=rseq_top`, run 9 |
+| B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (counted on the B0 database); top: about 1,801 against 2,059 (estimate) | `make rseq_slice-b0-disturbance`, dadd14c; `make b0-count B0_LEVEL=rseq_top` on run 12 |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | setup +18.1 ps, hold +3.8 ps, no pin over 100 ps (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml --record`, `build/signoff/slice_b0_record` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
@@ -72,7 +73,9 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
 | `make b0-count`, `make flat-sta`, `make flat-sta-bad` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes at the slow and fast corners, with its bad case |
 | `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each |
+| `make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final` | the scan shift and its bad cases on a level's routed `final.odb` |
+| `make rseq_slice-b0`, `make rseq_slice-b0-views`, `make rseq_top-b0` | the B0 ECO of a level on a copy of its routed A0 database, and the B0 slice's views; `make rseq_slice-b0-disturbance` counts the cells that B0 added, resized or moved against 3% of A0's, and `make b0-sdc-check` holds the B0 constraints to 10 ps and 100 ps |
+| `make signoff` | both levels and both B0 ECOs from a clean checkout, `signoff run` on A0 and B0 of each level, and every own check |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 
 `build/` holds every generated file and is not committed.
@@ -95,17 +98,22 @@ Its scan chains are stitched in strips running north and south, since strips acr
 
 The top is routed and has its GDS and whole sign-off runs.
 Run 4 (`build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`) had 64 shorts in the GDS where the slice's abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, and run 5 removed them (`runs/2026-12-25-top-fixed-abstract-routed.rst`).
-Runs 8 and 9 are the current top (`runs/2026-12-25-top-incremental-route-and-eco.rst`).
-The abstract now carries the slice's cuts near the pin edge, which took away every drc marker, and the grid has M7 and M8 straps at twice the density and M5 straps over the VOQ macros, which brought the drop to 2.22%.
-The global route after repair is incremental, and the top routes clean in 39 minutes at 14 threads where run 5 took three hours to 17 markers.
-The ECO stage therefore repairs the top and routes it whole again, as it does the slice.
-Run 9's whole run (`build/signoff/top_run9`) finds setup -34.6 ps at the egress ready inputs, hold met at SS and TT and -1.1 ps at FF, 143 pins over the slew limit, port skew 45.4 ps against 44.4 ps, and 16 end-of-line markers at one pin of each slice.
-Hold is bought with buffers (12.4% of cell area against 10%), because the gated crossbar branches still come out of the tree stage up to 59 ps apart once routed.
+Runs 8 and 9 (`runs/2026-12-25-top-incremental-route-and-eco.rst`) brought the abstract's cuts near the pin edge, which took away every drc marker, a denser grid that brought the drop to 2.22%, and an incremental global route after repair, with which the top routes clean in under 45 minutes.
+Run 12 is the current top (`runs/2026-12-26-top-clock-balance.rst`): run 8's route through the current ECO.
+The ECO and the final stage now read the SDC after the SPEF, so that the port budgets count from the register that sign-off picks, and the flow's final timing reads setup -9.4 ps where sign-off reads -9.5 ps.
+The ECO balances the routed clock tree to the mean arrival of all registers, with the egress port registers 30 ps later, and gives every clock gate `ICGx8DC`.
+Run 12's whole run (`build/signoff/top_run12`) finds setup -9.5 ps at the egress ready inputs (run 9: -34.6 ps), hold -25.6 ps at SS on scan links inside port 2's egress FIFO, 91 pins over the slew limit, port skew 48.3 ps against 44.4 ps, and 23 clock pins over 60 ps at TT.
+Run 11 placed the gates at their leaves in the tree stage, and its routed database could not be taken through the ECO (GRT-0703), so the tree stage keeps run 8's form.
 Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
 
 ![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
 
-`rseq_top` routed (run 9), from its merged GDS (`make rseq_top-picture-routed`).
+`rseq_top` routed (run 12), from its merged GDS (`make rseq_top-picture-routed`).
 
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top (`make scan-shift`, with `SCAN_LEVEL=rseq_top` for the top), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count (`make b0-count`) and the targets that the command does not measure (`make targets`), and on runs 8 and 9 of the top the B0 count, the targets and flat timing (`make flat-sta`).
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and on run 9's routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 9 of the top the targets, and on run 12 the B0 count and flat timing (`make flat-sta`, one session a mode and corner).
+
+The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
+The top's B0, the hand-off views of B0 and the top's own LEF and Liberty are not built yet, and `make signoff` has not been run from a clean checkout.
+Release 1.0 is not declared, because the top is not signed off.
+
 The test command ran in 17 minutes on 15 cores at e871cf2.
