@@ -89,8 +89,17 @@ slew pins at SS                       143 (355.7 ps)              91 (353.8 ps a
 port skew at SS                       45.4 ps, 6 registers        48.3 ps, 4 registers
                                                                   (``g_plane[3].u_ingress.cell_valid``)
 clock pins over 60 ps at TT           31 (96.0 ps)                23 (92.1 ps)
-equiv, rtl, lvs, crossings, bench     pass                        pass
+routing                               16 EOL markers on M5        the same 16
+drc (256 sampled windows)             pass                        pass
+equiv, rtl, lvs, crossings, ir,       pass                        pass
+gatesim, bench, mutants
 ====================================  ==========================  ====================================
+
+The verdict is ``SIGNOFF FAIL ... 24 passed; failed: levels, record; open: routing, slack, clocks, electrical``.
+``levels`` failed because run 12's build folder held no run of the slice.
+With ``slice_full_7`` linked into it, ``--only levels`` passes (``build/signoff/top_run12_levels``).
+``record`` fails because ``runs/signoff.csv`` holds run 9's figures, and no ``--record`` run of run 12 was made.
+Sign-off's power reads 181.2 mW where run 9's read 459.2 mW, which is not traced.
 
 Flat timing (``make flat-sta`` with ``slice_full_7``) reads setup -14.1 ps and hold -25.6 ps at SS, and hold -24.6 ps at FF, in both modes.
 ``make b0-count B0_LEVEL=rseq_top`` counts about 1,801 changes against 2,059 (3% of 68,641 instances) and passes.
@@ -102,6 +111,6 @@ The worst slew pins are again the repeaters of a long M2 wire along the south ed
 What was not checked
 --------------------
 
-* The whole run's routing, drc, ir, gatesim and mutants results, and ``make targets`` on run 12, were not in when this record was written.
+* ``make targets`` (hold-buffer share, clock transition, SLVT share, port-register insertion, IR summed) was not run on run 12.
 * Run 12's routed database is run 8's route (14af644 up to the route, at 14 threads) with the ECO of d9aae13, and the clean rebuild that ``make`` would make from the tree stage on was not run.
 * The scan shift on run 12's routed database was not run (it passes on run 9's).
