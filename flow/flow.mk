@@ -108,6 +108,11 @@ rseq_top_PICTURE_HIDDEN   := 70,75,80,85,88,90,97,98,100
 # CLOCK TREE
 rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
+# ECO
+# The top's ECO reroutes every signal net, so a second round repairs on that route's extraction
+# and reroutes only what it touches
+rseq_top_ECO_POST := $(SCRIPTS)/eco_post.tcl
+
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
   SDC_FILE=$($(1)_SDC) SDC_SHIFT_FILE=$($(1)_SDC_SHIFT) \
@@ -192,10 +197,12 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 # The last misses after routing are mended by an ECO on the routed database
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST)
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
+	$$(if $$($(1)_ECO_POST),mv $$@ $$(L_$(1))/eco_round1.odb && \
+	  $$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco_post.log $$($(1)_ECO_POST))
 
 $$(L_$(1))/final.stamp: $$(L_$(1))/eco.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/eco.odb $$($(1)_SDC) \

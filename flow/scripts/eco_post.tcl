@@ -1,0 +1,284 @@
+read_db $::env(LEVEL_DIR)/eco_round1.odb
+source flow/scripts/kit.tcl
+source flow/scripts/rc.tcl
+source flow/scripts/dont_use.tcl
+source flow/scripts/clock_gates.tcl
+set ::clock_tree_built 1
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc cell_states {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $cells
+}
+
+proc report_state {} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Setup paths under the margin get the SLVT twin of each cell on them, same footprint and pins,
+# unless the cell's output has less hold slack than the guard (both in ps)
+proc swap_vt_on_setup_paths {margin hold_guard} {
+  set db [ord::get_db]
+  set swaps {}
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin]
+    set outputs [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} {
+          dict set outputs [[sta::sta_to_db_pin $pin] getInst] $pin
+        }
+      }
+    }
+    set changed 0
+    dict for {inst pin} $outputs {
+      if {![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base] ||
+          [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+        continue
+      }
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL" || [get_property $pin slack_min] < $hold_guard} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swaps [list [$inst getName] [$twin getName]]
+      incr changed
+    }
+    puts [format "Vt swap round %d: %d endpoints under %.0f ps, %d cells to SLVT" \
+      $round [llength $paths] $margin $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# EXTRACTED TIMING
+# The first round routed every signal net again after its hold repair, which moved the hold
+# slack of the scan links between gated egress entries to -23.1 ps (run 12). This round repairs
+# on that route's own extraction and routes only what it touches.
+set ::env(EXTRACT_DB) $level_dir/eco_round1.odb
+set ::env(EXTRACT_SPEF) $level_dir/eco_post_routed.spef
+exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_post_extract.log \
+  flow/scripts/extract.tcl > /dev/null
+estimate_parasitics -placement
+read_spef -corner slow $level_dir/eco_post_routed.spef
+read_spef -corner fast $level_dir/eco_post_routed.spef
+read_sdc $::env(SDC_FILE)
+read_spef -corner slow $level_dir/eco_post_routed.spef
+read_spef -corner fast $level_dir/eco_post_routed.spef
+report_state
+
+set cells_before [cell_states $block]
+remove_fillers
+
+# SLIVERS
+# The slices stand 0.57 um from the die's south edge and 0.63 um from its north edge. The router
+# ran three nets 194 um along those strips on M2 under the slices' outline, where no repeater can
+# stand, and their far ends reached 352 ps of slew. M1 to M5 are closed there, so such nets climb
+# to the layers that the top keeps over the slices.
+set die [$block getDieArea]
+set slivers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "rseq_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > [$die yMin] && [$box yMin] - [$die yMin] < 2000} {
+    lappend slivers [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+  }
+  if {[$box yMax] < [$die yMax] && [$die yMax] - [$box yMax] < 2000} {
+    lappend slivers [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+  }
+}
+foreach sliver $slivers {
+  foreach layer {M1 M2 M3 M4 M5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$sliver
+  }
+}
+# A net with every pin within 20 um of a sliver's edge and a span of over 20 um along it is taken
+# for one routed along the sliver
+set sliver_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  foreach sliver $slivers {
+    lassign $sliver x_low y_low x_high y_high
+    set along [expr {min([$box xMax], $x_high) - max([$box xMin], $x_low)}]
+    if {$along > 20000 && [$box yMin] > $y_low - 20000 && [$box yMax] < $y_high + 20000} {
+      lappend sliver_nets $net
+      break
+    }
+  }
+}
+puts "ECO: [llength $slivers] slivers closed on M1 to M5, [llength $sliver_nets] nets routed along them"
+
+global_route -start_incremental
+
+# The incremental global route takes a net again only when its pins change, so each sliver net's
+# driver is connected anew
+foreach net $sliver_nets {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    $driver disconnect
+    $driver connect $net
+  }
+}
+
+# REPAIR
+# Slew first, then setup, then hold on the routed wires. New nets are timed on placement
+# estimates until the reroute. The sliver nets are left to their new route, since a repeater
+# for them would stand over a slice and be legalized to a wire's end.
+set sliver_names {}
+foreach net $sliver_nets {
+  lappend sliver_names [$net getName]
+}
+if {[llength $sliver_names]} {
+  set_dont_touch [get_nets $sliver_names]
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+if {[llength $sliver_names]} {
+  unset_dont_touch [get_nets $sliver_names]
+}
+
+# PLACEMENT
+# Cells that the repair left alone are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {120 60}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ROUTING
+# The wires of every net at a new, moved or resized cell are taken off, and so are those of the
+# data nets at cells within a micron of one, because the router had left shorts beside new hold
+# buffers that no pass took up when only their own nets were open (run 9). Clock nets keep their
+# wires unless a pin of theirs moved, so the clock arrivals that the repair saw stand.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] ||
+      [dict get $cells_before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend touched $inst
+  }
+}
+set open [dict create]
+foreach net $sliver_nets {
+  dict set open [$net getName] $net
+}
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set open [$net getName] $net
+    }
+  }
+}
+set margin 1000
+set bucket 10000
+set areas [dict create]
+foreach inst $touched {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $area x_low y_low x_high y_high
+  for {set x [expr {$x_low / $bucket}]} {$x <= $x_high / $bucket} {incr x} {
+    for {set y [expr {$y_low / $bucket}]} {$y <= $y_high / $bucket} {incr y} {
+      dict lappend areas $x,$y $area
+    }
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set key [expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]
+  if {![dict exists $areas $key]} {
+    continue
+  }
+  foreach area [dict get $areas $key] {
+    lassign $area x_low y_low x_high y_high
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set open [$net getName] $net
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+set cleared 0
+dict for {name net} $open {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "ECO: [llength $touched] cells added, moved or resized, $neighbours beside them, $cleared nets routed again"
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco_post.rpt
+
+filler_placement $fillers
+global_connect
+check_placement
+detailed_route \
+  -output_drc $level_dir/eco_post_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITER)
+write_db $level_dir/eco_post_routed.odb
+
+# SLVT AFTER THE ROUTE
+# Extraction rewrites the wires and drops the router's patches, so the swaps go into a fresh
+# copy of the routed database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/eco_post_final.spef
+read_spef -corner slow $level_dir/eco_post_final.spef
+read_spef -corner fast $level_dir/eco_post_final.spef
+report_state
+set swaps [swap_vt_on_setup_paths 10 20]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $level_dir/eco_post_routed.odb
+set copy_block [[$copy getChip] getBlock]
+foreach swap $swaps {
+  lassign $swap name master
+  [$copy_block findInst $name] swapMaster [$copy findMaster $master]
+}
+odb::write_db $copy $level_dir/eco.odb
+puts "ECO: [llength $swaps] cells moved to SLVT in $level_dir/eco.odb"
