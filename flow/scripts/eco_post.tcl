@@ -70,22 +70,6 @@ foreach vt {R L SL} {
   }
 }
 
-# EXTRACTED TIMING
-# The first round routed every signal net again after its hold repair, which moved the hold
-# slack of the scan links between gated egress entries to -23.1 ps (run 12). This round repairs
-# on that route's own extraction and routes only what it touches.
-set ::env(EXTRACT_DB) $level_dir/eco_round1.odb
-set ::env(EXTRACT_SPEF) $level_dir/eco_post_routed.spef
-exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_post_extract.log \
-  flow/scripts/extract.tcl > /dev/null
-estimate_parasitics -placement
-read_spef -corner slow $level_dir/eco_post_routed.spef
-read_spef -corner fast $level_dir/eco_post_routed.spef
-read_sdc $::env(SDC_FILE)
-read_spef -corner slow $level_dir/eco_post_routed.spef
-read_spef -corner fast $level_dir/eco_post_routed.spef
-report_state
-
 set cells_before [cell_states $block]
 remove_fillers
 
@@ -143,6 +127,23 @@ foreach net $sliver_nets {
     $driver connect $net
   }
 }
+
+# EXTRACTED TIMING
+# Read after the sliver nets are connected anew, which the estimator cannot follow once
+# parasitics are loaded (EST-0104). The first round routed every signal net again after its hold repair, which moved the hold
+# slack of the scan links between gated egress entries to -23.1 ps (run 12). This round repairs
+# on that route's own extraction and routes only what it touches.
+set ::env(EXTRACT_DB) $level_dir/eco_round1.odb
+set ::env(EXTRACT_SPEF) $level_dir/eco_post_routed.spef
+exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_post_extract.log \
+  flow/scripts/extract.tcl > /dev/null
+estimate_parasitics -placement
+read_spef -corner slow $level_dir/eco_post_routed.spef
+read_spef -corner fast $level_dir/eco_post_routed.spef
+read_sdc $::env(SDC_FILE)
+read_spef -corner slow $level_dir/eco_post_routed.spef
+read_spef -corner fast $level_dir/eco_post_routed.spef
+report_state
 
 # REPAIR
 # Slew first, then setup, then hold on the routed wires. New nets are timed on placement
