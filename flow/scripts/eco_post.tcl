@@ -70,6 +70,21 @@ foreach vt {R L SL} {
   }
 }
 
+# NET NAMES
+# 2,057 of the top's nets are named like an instance (a clock buffer and its output net), and a
+# SPEF reader takes such a net's nodes for that instance's pins. The first round read its SPEF so,
+# with those clock nets unannotated, and saw setup 21 ps better than the final stage on the same
+# database (run 12). They are renamed as in the final stage, and the copy is extracted.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from instances"
+write_db $level_dir/eco_post_named.odb
+
 set cells_before [cell_states $block]
 remove_fillers
 
@@ -133,7 +148,7 @@ foreach net $sliver_nets {
 # parasitics are loaded (EST-0104). The first round routed every signal net again after its hold repair, which moved the hold
 # slack of the scan links between gated egress entries to -23.1 ps (run 12). This round repairs
 # on that route's own extraction and routes only what it touches.
-set ::env(EXTRACT_DB) $level_dir/eco_round1.odb
+set ::env(EXTRACT_DB) $level_dir/eco_post_named.odb
 set ::env(EXTRACT_SPEF) $level_dir/eco_post_routed.spef
 exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_post_extract.log \
   flow/scripts/extract.tcl > /dev/null
@@ -143,6 +158,7 @@ read_spef -corner fast $level_dir/eco_post_routed.spef
 read_sdc $::env(SDC_FILE)
 read_spef -corner slow $level_dir/eco_post_routed.spef
 read_spef -corner fast $level_dir/eco_post_routed.spef
+report_parasitic_annotation
 report_state
 
 # REPAIR
