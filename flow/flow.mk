@@ -109,9 +109,10 @@ rseq_top_PICTURE_HIDDEN   := 70,75,80,85,88,90,97,98,100
 rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
 # ECO
-# The top's ECO reroutes every signal net, so a second round repairs on that route's extraction
-# and reroutes only what it touches
-rseq_top_ECO_POST := $(SCRIPTS)/eco_post.tcl
+# The top's ECO reroutes every signal net, so further rounds repair on the last route's
+# extraction and reroute only what they touch. The second of them also mends clock slew.
+rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
+rseq_top_ECO_POST_ROUNDS := 1 2
 
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
@@ -201,8 +202,10 @@ $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
-	$$(if $$($(1)_ECO_POST),mv $$@ $$(L_$(1))/eco_round1.odb && \
-	  $$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco_post.log $$($(1)_ECO_POST))
+	$$(if $$($(1)_ECO_POST),mv $$@ $$(L_$(1))/eco_post0.odb)
+	$$(foreach round,$$($(1)_ECO_POST_ROUNDS),$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_POST_ROUND=$$(round) \
+	  $(OPENROAD) -log $$(L_$(1))/eco_post$$(round).log $$($(1)_ECO_POST) &&) true
+	$$(if $$($(1)_ECO_POST),cp $$(L_$(1))/eco_post$$(lastword $$($(1)_ECO_POST_ROUNDS)).odb $$@)
 
 $$(L_$(1))/final.stamp: $$(L_$(1))/eco.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1))' $(STAMP) $$@ $$(L_$(1))/eco.odb $$($(1)_SDC) \

@@ -1,4 +1,6 @@
-read_db $::env(LEVEL_DIR)/eco_round1.odb
+set round $::env(ECO_POST_ROUND)
+set tag eco_post$round
+read_db $::env(LEVEL_DIR)/eco_post[expr {$round - 1}].odb
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
@@ -72,9 +74,10 @@ foreach vt {R L SL} {
 
 # NET NAMES
 # 2,057 of the top's nets are named like an instance (a clock buffer and its output net), and a
-# SPEF reader takes such a net's nodes for that instance's pins. The first round read its SPEF so,
-# with those clock nets unannotated, and saw setup 21 ps better than the final stage on the same
-# database (run 12). They are renamed as in the final stage, and the copy is extracted.
+# SPEF reader takes such a net's nodes for that instance's pins. The ECO's first pass (eco.tcl)
+# reads its SPEF so, with those clock nets unannotated, and saw setup 21 ps better than the final
+# stage on the same database (run 12). They are renamed as in the final stage, and the copy is
+# extracted.
 set renamed 0
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
@@ -83,7 +86,7 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $renamed nets renamed apart from instances"
-write_db $level_dir/eco_post_named.odb
+write_db $level_dir/${tag}_named.odb
 
 set cells_before [cell_states $block]
 remove_fillers
@@ -145,21 +148,86 @@ foreach net $sliver_nets {
 
 # EXTRACTED TIMING
 # Read after the sliver nets are connected anew, which the estimator cannot follow once
-# parasitics are loaded (EST-0104). The first round routed every signal net again after its hold repair, which moved the hold
-# slack of the scan links between gated egress entries to -23.1 ps (run 12). This round repairs
-# on that route's own extraction and routes only what it touches.
-set ::env(EXTRACT_DB) $level_dir/eco_post_named.odb
-set ::env(EXTRACT_SPEF) $level_dir/eco_post_routed.spef
-exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_post_extract.log \
+# parasitics are loaded (EST-0104). The first pass routed every signal net again after a hold
+# repair on unannotated clock nets, and its hold slack at SS came to -25.6 ps (run 12). Each round
+# here repairs on the last route's own extraction and routes only what it touches.
+set ::env(EXTRACT_DB) $level_dir/${tag}_named.odb
+set ::env(EXTRACT_SPEF) $level_dir/${tag}_routed.spef
+exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/${tag}_extract.log \
   flow/scripts/extract.tcl > /dev/null
 estimate_parasitics -placement
-read_spef -corner slow $level_dir/eco_post_routed.spef
-read_spef -corner fast $level_dir/eco_post_routed.spef
+read_spef -corner slow $level_dir/${tag}_routed.spef
+read_spef -corner fast $level_dir/${tag}_routed.spef
 read_sdc $::env(SDC_FILE)
-read_spef -corner slow $level_dir/eco_post_routed.spef
-read_spef -corner fast $level_dir/eco_post_routed.spef
+read_spef -corner slow $level_dir/${tag}_routed.spef
+read_spef -corner fast $level_dir/${tag}_routed.spef
 report_parasitic_annotation
 report_state
+
+# CLOCK NET SLEW
+# From the second round on, once data timing is closed on the balanced tree, a clock net whose
+# sinks see more than 120 ps at SS gets a BUFx12 halfway to its far sinks. Run 13 left 56 clock
+# pins over 140 ps, on tree nets of 130 to 240 um between the spine and the east column and on
+# gated nets of 90 um. Their wires are RC-limited, so a stronger driver does not help. The hold and
+# setup repair below then works on the new arrivals.
+if {$round >= 2} {
+  set repeaters 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set worst 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} {
+        continue
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    if {$worst <= 120 || [llength $sinks] < 2} {
+      continue
+    }
+    set reach [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign $sink pin distance x y
+      if {$distance > $reach / 2.0} {
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    puts [format "ECO: %s at %.1f ps, %d of %d sinks beyond %.1f um take a repeater at (%.1f, %.1f)" \
+      [$net getName] $worst [llength $far] [llength $sinks] [expr {$reach / 2000.0}] $x $y]
+    if {[catch {insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+      -buffer_name clock_repeater -net_name clock_repeater_net} message]} {
+      puts "ECO: [$net getName] not split: $message"
+      continue
+    }
+    incr repeaters
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clock_repeater* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+  puts "ECO: $repeaters clock nets split"
+}
 
 # REPAIR
 # Slew first, then setup, then hold on the routed wires. New nets are timed on placement
@@ -267,35 +335,35 @@ dict for {name net} $open {
   }
 }
 puts "ECO: [llength $touched] cells added, moved or resized, $neighbours beside them, $cleared nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/congestion_eco_post.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/${tag}_congestion.rpt
 
 filler_placement $fillers
 global_connect
 check_placement
 detailed_route \
-  -output_drc $level_dir/eco_post_drc.rpt \
+  -output_drc $level_dir/${tag}_drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITER)
-write_db $level_dir/eco_post_routed.odb
+write_db $level_dir/${tag}_routed.odb
 
 # SLVT AFTER THE ROUTE
 # Extraction rewrites the wires and drops the router's patches, so the swaps go into a fresh
 # copy of the routed database
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/eco_post_final.spef
-read_spef -corner slow $level_dir/eco_post_final.spef
-read_spef -corner fast $level_dir/eco_post_final.spef
+write_spef $level_dir/${tag}_final.spef
+read_spef -corner slow $level_dir/${tag}_final.spef
+read_spef -corner fast $level_dir/${tag}_final.spef
 report_state
 set swaps [swap_vt_on_setup_paths 10 20]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $level_dir/eco_post_routed.odb
+odb::read_db $copy $level_dir/${tag}_routed.odb
 set copy_block [[$copy getChip] getBlock]
 foreach swap $swaps {
   lassign $swap name master
   [$copy_block findInst $name] swapMaster [$copy findMaster $master]
 }
-odb::write_db $copy $level_dir/eco.odb
-puts "ECO: [llength $swaps] cells moved to SLVT in $level_dir/eco.odb"
+odb::write_db $copy $level_dir/${tag}.odb
+puts "ECO: [llength $swaps] cells moved to SLVT in $level_dir/${tag}.odb"
