@@ -5,6 +5,7 @@ JOBS  ?= 8
 
 include flow/flow.mk
 include flow/b0.mk
+include flow/handoff.mk
 
 # FUNCTION
 bench:
@@ -239,23 +240,4 @@ signoff:
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-# HAND-OFF
-# GDS, abstract, Liberty, netlists, SPEF and SDC of each level, named by the level
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-
-handoff:
-	$(MAKE) rseq_slice-gds
-	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=$(SLICE_FINAL)
-	$(MAKE) rseq_top-gds SLICE_VIEW_SOURCE=$(SLICE_FINAL)
-	rm -rf $(HANDOFF_DIR)
-	for level in rseq_slice rseq_top; do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(BUILD_DIR)/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	  cp $(BUILD_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	  cp $(BUILD_DIR)/$$level/final_pg.v $(HANDOFF_DIR)/$$level/$${level}_pg.v; \
-	  cp $(BUILD_DIR)/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-	  cp flow/sdc/$${level}_func.sdc flow/sdc/$${level}_shift.sdc $(HANDOFF_DIR)/$$level/; \
-	done
-	cp $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_*.lib $(HANDOFF_DIR)/rseq_slice/
-
-.PHONY: bench bench-slice mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) xcheck scan-shift test ci signoff handoff
+.PHONY: bench bench-slice mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) xcheck scan-shift test ci signoff
