@@ -76,7 +76,10 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final` | the scan shift and its bad cases on a level's routed `final.odb` |
 | `make rseq_slice-b0`, `make rseq_slice-b0-views`, `make rseq_top-b0` | the B0 ECO of a level on a copy of its routed A0 database, and the B0 slice's views; `make rseq_slice-b0-disturbance` counts the cells that B0 added, resized or moved against 3% of A0's, and `make b0-sdc-check` holds the B0 constraints to 10 ps and 100 ps |
 | `make signoff` | both levels and both B0 ECOs from a clean checkout, `signoff run` on A0 and B0 of each level, and every own check |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make handoff` | both revisions of both levels built from this checkout, then `make handoff-collect` |
+| `make handoff-collect` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner and mode) of A0 and B0 of each level in `build/handoff/<rev>/<level>/`, from the databases that `HANDOFF_SLICE_A0`, `HANDOFF_SLICE_B0`, `HANDOFF_TOP_A0` and `HANDOFF_TOP_B0` name (by default this build's), then `make handoff-check` |
+| `make rseq_top-views-a0`, `make rseq_top-views-b0` | the top's own abstract and Liberty at the three corners, one OpenROAD session a corner, in `build/top_views/<rev>/` |
+| `make handoff-check`, `make handoff-check-bad` | every hand-off file present and naming its level, each Liberty's corner and each SDC's revision, and the four bad cases that it must fail |
 
 `build/` holds every generated file and is not committed.
 
@@ -113,7 +116,9 @@ Trials of two-level gated branches and wider global-route repair were not kept (
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and on run 9's routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 9 of the top the targets, and on run 12 the B0 count and flat timing (`make flat-sta`, one session a mode and corner).
 
 The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
-The top's B0, the hand-off views of B0 and the top's own LEF and Liberty are not built yet, and `make signoff` has not been run from a clean checkout.
+The top's B0 is not built yet, and `make signoff` has not been run from a clean checkout.
+`make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 12 as a test (integration notes, Hand-off views).
+The B0 top's folder waits for its database.
 Release 1.0 is not declared, because the top is not signed off.
 
 The test command ran in 17 minutes on 15 cores at e871cf2.
