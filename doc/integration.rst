@@ -219,7 +219,7 @@ The top's views read the slices' Liberty of the same revision and corner as thei
 The views are timed from a copy of the functional SDC without ``set_driving_cell``, because the model would otherwise count each port's driving cell into every arc.
 The ports are therefore characterised at zero input transition, and the chip's own driver and its slew are outside the model.
 The clocks are propagated, and the SDC's derates and the parasitics of the final database are in place.
-The top's views are timed in sign-off's functional mode, with ``scan_en`` and ``test_mode`` held at 0.
+The top's views are timed in sign-off's functional mode, with ``scan_en`` and ``test_mode`` held at 0, so those two pins carry no arcs.
 A Liberty view holds the port arcs only, so the paths between registers inside the block, and the top's open misses among them, are not in it.
 
 The abstracts differ by level.
