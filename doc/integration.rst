@@ -58,7 +58,8 @@ TT         184 to 472          54 to 75
 FF         150 to 388          46 to 65
 =========  ==================  ==================
 
-The ``clk`` range spans the top's own registers and the slices' internal registers, which the slices' Liberty views add.
+They are the model's minimum and maximum clock tree paths for a rising edge, timed with the SDC's derates in place.
+Sign-off put the mean ``clk`` arrival at the top's port registers at 554.7 ps at SS on run 12.
 
 Resets
 ------
