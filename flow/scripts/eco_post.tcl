@@ -229,6 +229,85 @@ if {$round >= 2} {
   puts "ECO: $repeaters clock nets split"
 }
 
+# LEAF SLEW
+# From the third round on, a leaf buffer whose registers see over 68 ps at SS is cloned, and the
+# half of its registers farther from it moves to the copy, placed at their centre. Sign-off
+# allows 60 ps at the registers at TT, and 23 of them were over it in run 13, on gated leaves
+# of the crossbar. A copy keeps the leaf's stage count, so the arrivals move by the wire only.
+if {$round >= 3} {
+  set clones 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set worst 0
+    set sinks {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        set registers 0
+        break
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {!$registers || $worst <= 68 || [llength $sinks] < 4} {
+      continue
+    }
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set farthest -1
+    foreach group [split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set moved [list $group $x $y]
+      }
+    }
+    lassign $moved group x y
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_copy"]
+    set copy_net [odb::dbNet_create $block "[$buffer getName]_copy_clock"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "ECO: %s at %.1f ps, %d of %d registers to a copy at (%.1f, %.1f)" [$net getName] $worst \
+      [llength $group] [llength $sinks] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr clones
+  }
+  puts "ECO: $clones leaf buffers cloned"
+
+  # The estimator loses track of nets changed in the database (EST-0104), so the estimates are
+  # made again and the SPEF read over them once more
+  estimate_parasitics -placement
+  read_spef -corner slow $level_dir/${tag}_routed.spef
+  read_spef -corner fast $level_dir/${tag}_routed.spef
+}
+
 # REPAIR
 # Slew first, then setup, then hold on the routed wires. New nets are timed on placement
 # estimates until the reroute. The sliver nets are left to their new route, since a repeater
