@@ -230,11 +230,11 @@ if {$round >= 2} {
 }
 
 # LEAF SLEW
-# From the third round on, a leaf buffer whose registers see over 68 ps at SS is cloned, and the
+# In the same rounds, a leaf buffer whose registers see over 68 ps at SS is cloned, and the
 # half of its registers farther from it moves to the copy, placed at their centre. Sign-off
 # allows 60 ps at the registers at TT, and 23 of them were over it in run 13, on gated leaves
 # of the crossbar. A copy keeps the leaf's stage count, so the arrivals move by the wire only.
-if {$round >= 3} {
+if {$round >= 2} {
   set clones 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
