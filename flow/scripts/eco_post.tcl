@@ -1,5 +1,5 @@
 set round $::env(ECO_POST_ROUND)
-set tag eco_post$round
+set prefix eco_post$round
 read_db $::env(LEVEL_DIR)/eco_post[expr {$round - 1}].odb
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
@@ -86,7 +86,7 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $renamed nets renamed apart from instances"
-write_db $level_dir/${tag}_named.odb
+write_db $level_dir/${prefix}_named.odb
 
 set cells_before [cell_states $block]
 remove_fillers
@@ -151,16 +151,16 @@ foreach net $sliver_nets {
 # parasitics are loaded (EST-0104). The first pass routed every signal net again after a hold
 # repair on unannotated clock nets, and its hold slack at SS came to -25.6 ps (run 12). Each round
 # here repairs on the last route's own extraction and routes only what it touches.
-set ::env(EXTRACT_DB) $level_dir/${tag}_named.odb
-set ::env(EXTRACT_SPEF) $level_dir/${tag}_routed.spef
-exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/${tag}_extract.log \
+set ::env(EXTRACT_DB) $level_dir/${prefix}_named.odb
+set ::env(EXTRACT_SPEF) $level_dir/${prefix}_routed.spef
+exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/${prefix}_extract.log \
   flow/scripts/extract.tcl > /dev/null
 estimate_parasitics -placement
-read_spef -corner slow $level_dir/${tag}_routed.spef
-read_spef -corner fast $level_dir/${tag}_routed.spef
+read_spef -corner slow $level_dir/${prefix}_routed.spef
+read_spef -corner fast $level_dir/${prefix}_routed.spef
 read_sdc $::env(SDC_FILE)
-read_spef -corner slow $level_dir/${tag}_routed.spef
-read_spef -corner fast $level_dir/${tag}_routed.spef
+read_spef -corner slow $level_dir/${prefix}_routed.spef
+read_spef -corner fast $level_dir/${prefix}_routed.spef
 report_parasitic_annotation
 report_state
 
@@ -335,35 +335,35 @@ dict for {name net} $open {
   }
 }
 puts "ECO: [llength $touched] cells added, moved or resized, $neighbours beside them, $cleared nets routed again"
-global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/${tag}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/${prefix}_congestion.rpt
 
 filler_placement $fillers
 global_connect
 check_placement
 detailed_route \
-  -output_drc $level_dir/${tag}_drc.rpt \
+  -output_drc $level_dir/${prefix}_drc.rpt \
   -droute_end_iter $::env(ROUTE_END_ITER)
-write_db $level_dir/${tag}_routed.odb
+write_db $level_dir/${prefix}_routed.odb
 
 # SLVT AFTER THE ROUTE
 # Extraction rewrites the wires and drops the router's patches, so the swaps go into a fresh
 # copy of the routed database
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/${tag}_final.spef
-read_spef -corner slow $level_dir/${tag}_final.spef
-read_spef -corner fast $level_dir/${tag}_final.spef
+write_spef $level_dir/${prefix}_final.spef
+read_spef -corner slow $level_dir/${prefix}_final.spef
+read_spef -corner fast $level_dir/${prefix}_final.spef
 report_state
 set swaps [swap_vt_on_setup_paths 10 20]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 set copy [odb::dbDatabase_create]
-odb::read_db $copy $level_dir/${tag}_routed.odb
+odb::read_db $copy $level_dir/${prefix}_routed.odb
 set copy_block [[$copy getChip] getBlock]
 foreach swap $swaps {
   lassign $swap name master
   [$copy_block findInst $name] swapMaster [$copy findMaster $master]
 }
-odb::write_db $copy $level_dir/${tag}.odb
-puts "ECO: [llength $swaps] cells moved to SLVT in $level_dir/${tag}.odb"
+odb::write_db $copy $level_dir/${prefix}.odb
+puts "ECO: [llength $swaps] cells moved to SLVT in $level_dir/${prefix}.odb"
