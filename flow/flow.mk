@@ -110,9 +110,10 @@ rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
 # ECO
 # The top's ECO reroutes every signal net, so further rounds repair on the last route's
-# extraction and reroute only what they touch. The second also mends the clock slew.
+# extraction and reroute only what they touch. The second also mends the clock slew, and the
+# third repairs the hold that the second round's new clock wires moved.
 rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
-rseq_top_ECO_POST_ROUNDS := 1 2
+rseq_top_ECO_POST_ROUNDS := 1 2 3
 
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \

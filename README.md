@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup -9.5 ps (52 endpoints, TNS -0.203 ns), hold -25.6 ps at SS (115 endpoints); flat timing setup -14.1 ps, hold -25.6 ps at SS and -24.6 ps at FF | whole `signoff run`, `build/signoff/top_run12`, run 12 (run 8's route, ECO of d9aae13, `runs/2026-12-26-top-clock-balance.rst`); `make flat-sta` on it |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup +9.6 ps, hold +7.8 ps, every slack item of both modes at three corners passes; flat timing with the slice's SPEF under each copy: setup +7.0 ps at SS, hold +9.9 ps at SS and +7.8 ps at FF | whole `signoff run`, `build/signoff/top_run13`, run 13 (run 12's ECO database through the first ECO round on its routed extraction, 30842f2, `runs/2026-12-26-top-eco-rounds.rst`); `make flat-sta` on it with `slice_full_7` |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -27,11 +27,11 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: 91 pins over at SS, up to 353.8 ps | slice whole run; top `top_run12` |
-| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 267 of 14,153 clock pins over | `make targets`, 40af173; top run 9 |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run9`; `make targets` on run 9 |
-| SLVT share | <= 25% of cells | slice 0.9%; top 1.4% | `make targets`, 40af173; top run 9 |
-| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 12.4% (17,093), missed | `make targets`, 40af173; top run 9 |
+| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: no data pin over, 55 clock pins over at SS, up to 190.2 ps | slice whole run; top `top_run13` |
+| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 101 of 14,406 clock pins over at SS (run 9: 267), 99.6 ps the worst register pin | `make targets`, 40af173; top run 13 |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run13`; `make targets` on run 13 |
+| SLVT share | <= 25% of cells | slice 0.9%; top 1.5% | `make targets`, 40af173; top run 13 |
+| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 11.7% (16,043), missed | `make targets`, 40af173; top run 13 |
 | B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (counted on the B0 database); top: about 1,801 against 2,059 (estimate) | `make rseq_slice-b0-disturbance`, dadd14c; `make b0-count B0_LEVEL=rseq_top` on run 12 |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | setup +18.1 ps, hold +3.8 ps, no pin over 100 ps (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml --record`, `build/signoff/slice_b0_record` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
