@@ -439,3 +439,23 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router violations in both rounds
      - 10,622 (57%)
+   * - top run 13: the first ECO round on run 12's routed extraction (``runs/2026-12-26-top-eco-rounds.rst``)
+     - ``rseq_top``
+     - 30842f2
+     - ECO round (1,924 hold buffers, 32,505 nets routed again, 148 SLVT swaps), GDS; sign-off ``top_run13`` and ``top_run13_record``
+     - sign-off +9.6
+     - 0
+     - sign-off +7.8
+     - 0
+     - 0 router violations; sign-off: 2 M4.S.2 markers in a slice pin strip, 16 EOL markers
+     - 10,040 (cell area)
+   * - top run 14: the second ECO round, clock repeaters, on run 13
+     - ``rseq_top``
+     - 47e6a65
+     - ECO round (13 clock nets split, 168 hold buffers, 10,066 nets routed again, 40 SLVT swaps), GDS
+     - +1.2 at the final stage
+     - 0
+     - -0.8 at the final stage
+     - 0
+     - 0 router violations
+     - not measured

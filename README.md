@@ -102,16 +102,21 @@ Its scan chains are stitched in strips running north and south, since strips acr
 The top is routed and has its GDS and whole sign-off runs.
 Run 4 (`build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`) had 64 shorts in the GDS where the slice's abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, and run 5 removed them (`runs/2026-12-25-top-fixed-abstract-routed.rst`).
 Runs 8 and 9 (`runs/2026-12-25-top-incremental-route-and-eco.rst`) brought the abstract's cuts near the pin edge, which took away every drc marker, a denser grid that brought the drop to 2.22%, and an incremental global route after repair, with which the top routes clean in under 45 minutes.
-Run 12 is the current top (`runs/2026-12-26-top-clock-balance.rst`): run 8's route through the current ECO.
-The ECO and the final stage now read the SDC after the SPEF, so that the port budgets count from the register that sign-off picks, and the flow's final timing reads setup -9.4 ps where sign-off reads -9.5 ps.
-The ECO balances the routed clock tree to the mean arrival of all registers, with the egress port registers 30 ps later, and gives every clock gate `ICGx8DC`.
-Run 12's whole run (`build/signoff/top_run12`) finds setup -9.5 ps at the egress ready inputs (run 9: -34.6 ps), hold -25.6 ps at SS on scan links inside port 2's egress FIFO, 91 pins over the slew limit, port skew 48.3 ps against 44.4 ps, and 23 clock pins over 60 ps at TT.
+Run 12 took run 8's route through the ECO's first pass, which balances the routed clock tree to the mean arrival of all registers (the egress port registers 30 ps later), gives every clock gate `ICGx8DC`, repairs, and routes the whole top again (`runs/2026-12-26-top-clock-balance.rst`).
+The ECO and the final stage read the SDC after the SPEF, so that the port budgets count from the register that sign-off picks.
+Run 13 is the current top (`runs/2026-12-26-top-eco-rounds.rst`): run 12's ECO database through a further ECO round that repairs on the routed extraction and routes only the nets it touches.
+The round renames the 2,057 nets that share a name with an instance before extracting, because the SPEF reader had taken those clock nets for instance pins and the ECO had timed them without wires.
+It also closes M1 to M5 in the 0.6 um strips between the slices and the die's north and south edges, where the router had run three nets 194 um on M2 with no room for a repeater.
+Run 13's whole run (`build/signoff/top_run13`) passes every slack item (setup +9.6 ps, hold +7.8 ps), and the flat timing of both levels agrees with it within 3 ps.
+It still fails on 55 clock pins over the slew limit, port skew 48.5 ps against 44.4 ps, 23 register clock pins over 60 ps at TT, the 16 end-of-line markers at one slice pin, and 2 M4 spacing markers in a pin strip of slice 3.
+Run 14 adds a round that puts a BUFx12 halfway along each clock net over 120 ps, and its final stage reads no pin over the slew limit, setup +1.2 ps and hold -0.8 ps.
+Run 15, a third round that repairs the hold which the new clock wires moved, was running when this was written, and neither has a whole run.
 Run 11 placed the gates at their leaves in the tree stage, and its routed database could not be taken through the ECO (GRT-0703), so the tree stage keeps run 8's form.
 Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
 
 ![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
 
-`rseq_top` routed (run 12), from its merged GDS (`make rseq_top-picture-routed`).
+`rseq_top` routed (run 13), from its merged GDS (`make rseq_top-picture-routed`).
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and on run 9's routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 9 of the top the targets, and on run 12 the B0 count and flat timing (`make flat-sta`, one session a mode and corner).
 
