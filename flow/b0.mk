@@ -8,6 +8,20 @@ rseq_slice_B0_VIEWS :=
 rseq_top_B0_VIEWS   := $(BUILD_DIR)/rseq_slice/b0/rseq_slice.lef $(BUILD_DIR)/rseq_slice/b0/rseq_slice_slow.lib \
                        $(BUILD_DIR)/rseq_slice/b0/rseq_slice_fast.lib
 
+# HARDENED BLOCKS
+# A level with hardened blocks first takes their B0 abstracts in place of A0's and routes the nets
+# at changed pin shapes again (round 0)
+rseq_slice_B0_ABSTRACTS :=
+rseq_top_B0_ABSTRACTS   := $(BUILD_DIR)/rseq_slice/b0/rseq_slice.lef
+
+# REPAIR SETTINGS
+# The slice's margins (97 ps slew target, 5% slew margin, 10 ps hold margin, hold flavours) took
+# about 3,960 changes at the top before its setup repair, against 2,059 allowed (3% of 68,641).
+# The top repairs close to the limits instead, and leaves hold to buffers: its hold misses come
+# from the frozen tree's skew, and 1,039 slower flavours on its hold paths left the worst as it was.
+rseq_slice_B0_SETTINGS :=
+rseq_top_B0_SETTINGS   := B0_SLEW_TARGET=99 B0_SLEW_MARGIN=1 B0_HOLD_MARGIN=3 B0_HOLD_FLAVOURS=0 B0_SETUP_MARGIN=0
+
 # SDC
 # The B0 constraints are A0's with the B0 hold uncertainty and data transition, generated and committed
 B0_SDC_FILES := $(foreach level,rseq_slice rseq_top,$(foreach mode,func shift,flow/sdc/$(level)_b0_$(mode).sdc))
@@ -39,16 +53,29 @@ B0_$(1)       := $(BUILD_DIR)/$(1)/b0
 $(1)_B0_START ?= $(BUILD_DIR)/$(1)
 $(1)_B0_SDC   := flow/sdc/$(1)_b0_func.sdc
 B0_ENV_$(1)    = $$(call LEVEL_ENV,$(1)) LEVEL_DIR=$$(B0_$(1)) SDC_FILE=$$($(1)_B0_SDC) \
-  SDC_SHIFT_FILE=flow/sdc/$(1)_b0_shift.sdc VIEWS="$$($(1)_B0_VIEWS)" ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER)
+  SDC_SHIFT_FILE=flow/sdc/$(1)_b0_shift.sdc VIEWS="$$($(1)_B0_VIEWS)" ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER)$$(if \
+  $$($(1)_B0_SETTINGS), $$($(1)_B0_SETTINGS))
 
 $$(B0_$(1))/eco.stamp: $$($(1)_B0_VIEWS) FORCE
 	@STAMP_VARS='$$(B0_ENV_$(1)) B0_START=$$($(1)_B0_START)' $(STAMP) $$@ \
 	  $$($(1)_B0_START)/final.odb $$($(1)_B0_START)/final.spef $$($(1)_B0_VIEWS) $$($(1)_B0_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/b0_procs.tcl $(SCRIPTS)/b0_eco.tcl
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/b0_procs.tcl $(SCRIPTS)/b0_eco.tcl \
+	  $$(if $$($(1)_B0_ABSTRACTS),$(SCRIPTS)/b0_abstract.py $(SCRIPTS)/b0_abstract.tcl)
 
-# The second round repairs what the first round's routed wires left, on their extraction
-$$(B0_$(1))/eco_2.odb: $$(B0_$(1))/eco.stamp
-	$$(B0_ENV_$(1)) B0_ROUND=1 B0_START_DB=$$($(1)_B0_START)/final.odb B0_START_SPEF=$$($(1)_B0_START)/final.spef \
+$$(B0_$(1))/eco_0.odb: $$(B0_$(1))/eco.stamp
+	$(OPENROAD_PY) $(SCRIPTS)/b0_abstract.py $$($(1)_B0_START)/final.odb $$(B0_$(1))/eco_0_abstract.odb \
+	  $$(B0_$(1))/eco_0_nets.txt $$($(1)_B0_ABSTRACTS) > $$(B0_$(1))/eco_0_abstract.log 2>&1 \
+	  || { grep "^b0_abstract\|Error" $$(B0_$(1))/eco_0_abstract.log; exit 1; }
+	$$(B0_ENV_$(1)) B0_ABSTRACT_DB=$$(B0_$(1))/eco_0_abstract.odb B0_ABSTRACT_NETS=$$(B0_$(1))/eco_0_nets.txt \
+	  $(OPENROAD) -log $$(B0_$(1))/eco_0.log $(SCRIPTS)/b0_abstract.tcl
+
+# The first round starts from A0's database, or from round 0's where the level holds hardened
+# blocks, with A0's parasitics in either case. The second round repairs what the first round's
+# routed wires left, on their extraction.
+$(1)_B0_FIRST_DB = $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb,$$($(1)_B0_START)/final.odb)
+
+$$(B0_$(1))/eco_2.odb: $$(B0_$(1))/eco.stamp $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb)
+	$$(B0_ENV_$(1)) B0_ROUND=1 B0_START_DB=$$($(1)_B0_FIRST_DB) B0_START_SPEF=$$($(1)_B0_START)/final.spef \
 	  $(OPENROAD) -log $$(B0_$(1))/eco_1.log $(SCRIPTS)/b0_eco.tcl
 	$$(B0_ENV_$(1)) B0_ROUND=2 B0_START_DB=$$(B0_$(1))/eco_1.odb B0_START_SPEF=$$(B0_$(1))/eco_1.spef \
 	  $(OPENROAD) -log $$(B0_$(1))/eco_2.log $(SCRIPTS)/b0_eco.tcl

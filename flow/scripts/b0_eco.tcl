@@ -38,20 +38,22 @@ set cells_before [cell_states $block]
 set frozen [freeze_clock_tree]
 
 # FLAVOURS
-set slew_target 97
-set hold_margin 10
+set slew_target [setting B0_SLEW_TARGET 97]
+set hold_margin [setting B0_HOLD_MARGIN 10]
 set setup_guard 60
 faster_drivers $slew_target
 report_state "after faster flavours"
-slower_hold_cells $hold_margin $setup_guard $slew_target
-report_state "after slower flavours"
+if {[setting B0_HOLD_FLAVOURS 1]} {
+  slower_hold_cells $hold_margin $setup_guard $slew_target
+  report_state "after slower flavours"
+}
 
 # TRANSITION
 # A swap leaves the estimator inconsistent (EST-0104), so the parasitics are read again first
 estimate_parasitics -placement
 read_spef -corner slow $::env(B0_START_SPEF)
 read_spef -corner fast $::env(B0_START_SPEF)
-repair_design -slew_margin 5 -cap_margin 10
+repair_design -slew_margin [setting B0_SLEW_MARGIN 5] -cap_margin 10
 check_frozen
 report_state "after repair_design"
 
@@ -96,9 +98,12 @@ check_frozen
 report_state "after hold repair"
 
 # SETUP
-# Setup at SS must stay at zero or above. Repair runs only when the hold work took it under 5 ps.
-if {[sta::worst_slack_cmd max] < 5e-12} {
-  repair_timing -setup -setup_margin 5
+# Setup at SS must stay at zero or above. Repair runs only when the hold work took it under the
+# margin. It removes no buffers, because merging two nets whose routes come from their guides
+# stopped the top's first setup move with GRT-0703.
+set setup_margin [setting B0_SETUP_MARGIN 5]
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   check_frozen
   report_state "after setup repair"
 }
@@ -280,8 +285,10 @@ global_connect
 check_placement
 
 # ROUTING
-# Only the nets of new, resized and moved cells are routed again. If that leaves violations, every
-# signal wire is taken off and the level is routed again along the global routes, as A0's ECO does.
+# Only the nets of new, resized and moved cells are routed again. If that leaves violations, the
+# nets at the router's markers lose their wires too and are routed again, twice at most. Only then
+# is every signal wire taken off and the level routed again along the global routes, as A0's ECO
+# does, which took 50 minutes at the top.
 dict for {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -294,13 +301,24 @@ if {[dict size $touched_nets]} {
     -droute_end_iter $::env(ROUTE_END_ITER)
 }
 
-set violations 0
-if {[file exists ${output}_drc.rpt]} {
-  set report [open ${output}_drc.rpt]
-  set violations [llength [regexp -all -inline {violation type} [read $report]]]
-  close $report
-}
+set report ${output}_drc.rpt
+set violations [count_violations $report]
 puts "B0: $violations violations after routing the changed nets"
+for {set pass 1} {$violations > 0 && $pass <= 2} {incr pass} {
+  set names [marker_nets $report]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set report ${output}_drc_markers_$pass.rpt
+  detailed_route \
+    -output_drc $report \
+    -droute_end_iter $::env(ROUTE_END_ITER)
+  set violations [count_violations $report]
+  puts "B0: $violations violations after routing the [llength $names] nets at the markers again"
+}
 if {$violations > 0} {
   set cleared 0
   foreach net [$block getNets] {
@@ -329,7 +347,10 @@ report_state "routed"
 # The routed wires leave some pins over the transition target and some paths under the hold
 # margin. Flavour swaps mend them without another route. Extraction has rewritten this session's
 # wires, so the swaps go into a fresh copy of the routed database.
-set swaps [concat [faster_drivers $slew_target] [slower_hold_cells $hold_margin $setup_guard $slew_target]]
+set swaps [faster_drivers $slew_target]
+if {[setting B0_HOLD_FLAVOURS 1]} {
+  set swaps [concat $swaps [slower_hold_cells $hold_margin $setup_guard $slew_target]]
+}
 report_state "routed, after flavour swaps"
 report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -format end

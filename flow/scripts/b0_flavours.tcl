@@ -17,9 +17,9 @@ report_state "last round"
 # The repeaters and hold buffers of the last round cost setup once routed (-24.1 ps on a
 # u_timeout.read_offset path of the slice), so setup paths take faster flavours, and slew and
 # hold are checked again. Flavours keep every footprint, so the routing stands.
-set slew_target 97
-set swaps [concat [faster_setup_cells 5 15 $slew_target] [faster_drivers $slew_target] \
-  [slower_hold_cells 10 20 $slew_target]]
+set slew_target [setting B0_SLEW_TARGET 97]
+set swaps [concat [faster_setup_cells [setting B0_SETUP_MARGIN 5] 15 $slew_target] [faster_drivers $slew_target] \
+  [slower_hold_cells [setting B0_HOLD_MARGIN 10] 20 $slew_target]]
 report_state "after flavour swaps"
 report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -format end

@@ -13,6 +13,34 @@ proc report_state {stage} {
     [expr {[sta::worst_slack_cmd min] * 1e12}] $slew_pins]
 }
 
+# A level's own setting from the environment, or the slice's value
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [llength [regexp -all -inline {violation type} [read $file]]]
+  close $file
+  return $count
+}
+
+# Nets named at the markers of a router report
+proc marker_nets {report} {
+  set names [dict create]
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+      dict set names $name 1
+    }
+    close $file
+  }
+  return [dict keys $names]
+}
+
 proc cell_states {block} {
   set cells [dict create]
   foreach inst [$block getInsts] {
