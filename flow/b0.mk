@@ -10,7 +10,7 @@ rseq_top_B0_VIEWS   := $(BUILD_DIR)/rseq_slice/b0/rseq_slice.lef $(BUILD_DIR)/rs
 
 # HARDENED BLOCKS
 # A level with hardened blocks first takes their B0 abstracts in place of A0's and routes the nets
-# at changed pin shapes again (round 0)
+# at changed pin shapes again globally (round 0). The first round routes them in detail.
 rseq_slice_B0_ABSTRACTS :=
 rseq_top_B0_ABSTRACTS   := $(BUILD_DIR)/rseq_slice/b0/rseq_slice.lef
 

@@ -3,12 +3,12 @@ source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
-set output $level_dir/eco_0
 
 # NETS AT CHANGED PINS
-# b0_abstract.py took their wires off, but their guides still end at the A0 pins, and the first
-# repair move on such a net stopped with GRT-0703. Each of their pins is connected again inside
-# the incremental global route, which marks the net for a new global route.
+# b0_abstract.py took their wires off, but their guides still end at the A0 pins. Each of their
+# pins is connected again inside the incremental global route, which marks the net for a new
+# global route. The first round's detailed route then routes them with its own changes, since a
+# detailed route of the top takes about 20 minutes however few nets it has.
 set file [open $::env(B0_ABSTRACT_NETS)]
 set names [split [string trim [read $file]] "\n"]
 close $file
@@ -24,22 +24,6 @@ foreach name $names {
     $iterm connect $net
   }
 }
-global_route -end_incremental -congestion_report_file ${output}_congestion.rpt
-
-# DETAILED ROUTE
-# Every other wire stays, so the router routes only the listed nets and repairs around them
-detailed_route \
-  -output_drc ${output}_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITER)
-
-set violations 0
-if {[file exists ${output}_drc.rpt]} {
-  set report [open ${output}_drc.rpt]
-  set violations [llength [regexp -all -inline {violation type} [read $report]]]
-  close $report
-}
-puts "B0: [llength $names] nets at the B0 abstract routed again, $violations violations"
-if {$violations > 0} {
-  error "B0: the route at the B0 abstract left $violations violations (${output}_drc.rpt)"
-}
-write_db $output.odb
+global_route -end_incremental -congestion_report_file $level_dir/eco_0_congestion.rpt
+puts "B0: [llength $names] nets at the B0 abstract routed globally again"
+write_db $level_dir/eco_0.odb

@@ -296,9 +296,7 @@ dict for {name net} $touched_nets {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file ${output}_congestion.rpt
 if {[dict size $touched_nets]} {
-  detailed_route \
-    -output_drc ${output}_drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITER)
+  route_again ${output}_drc.rpt $output.log
 }
 
 set report ${output}_drc.rpt
@@ -313,9 +311,7 @@ for {set pass 1} {$violations > 0 && $pass <= 2} {incr pass} {
     }
   }
   set report ${output}_drc_markers_$pass.rpt
-  detailed_route \
-    -output_drc $report \
-    -droute_end_iter $::env(ROUTE_END_ITER)
+  route_again $report $output.log
   set violations [count_violations $report]
   puts "B0: $violations violations after routing the [llength $names] nets at the markers again"
 }
@@ -328,9 +324,7 @@ if {$violations > 0} {
     }
   }
   puts "B0: $cleared nets routed again"
-  detailed_route \
-    -output_drc ${output}_drc_whole.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITER)
+  route_again ${output}_drc_whole.rpt $output.log
 }
 write_db $output.odb
 

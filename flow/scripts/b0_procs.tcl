@@ -18,6 +18,38 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
+# DETAILED ROUTE
+# A route on a routed level can stop with DRT-1231 at a pin of an untouched net that has no access
+# point (the top's round 0 in a trial, the A0 slice's ECO before). The error names the pin only in
+# the log, so it is read there. That net loses its wires as well and the route runs again, three
+# times at most.
+proc route_again {report log} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_END_ITER)} message]} {
+      return
+    }
+    set pins {}
+    if {$attempt <= 3 && [file exists $log]} {
+      set file [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+      close $file
+    }
+    if {![llength $pins]} {
+      error $message
+    }
+    set pin [lindex $pins end]
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "B0: pin $pin of DRT-1231 is not connected in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "B0: [$net getName] at $pin, which has no access point, loses its wires, and the route runs again"
+  }
+}
+
 proc count_violations {report} {
   if {![file exists $report]} {
     return 0
