@@ -22,6 +22,13 @@ rseq_top_B0_ABSTRACTS   := $(BUILD_DIR)/rseq_slice/b0/rseq_slice.lef
 rseq_slice_B0_SETTINGS :=
 rseq_top_B0_SETTINGS   := B0_SLEW_TARGET=99 B0_SLEW_MARGIN=1 B0_HOLD_MARGIN=3 B0_HOLD_FLAVOURS=0 B0_SETUP_MARGIN=0
 
+# ROUNDS
+# The top runs one round: each of its detailed routes takes about 25 minutes and 21 GB, and its
+# first round alone already took more than its 3%. The flavour step then mends on the routed
+# extraction what it can without new cells.
+rseq_slice_B0_ROUNDS := 2
+rseq_top_B0_ROUNDS   := 1
+
 # SDC
 # The B0 constraints are A0's with the B0 hold uncertainty and data transition, generated and committed
 B0_SDC_FILES := $(foreach level,rseq_slice rseq_top,$(foreach mode,func shift,flow/sdc/$(level)_b0_$(mode).sdc))
@@ -73,19 +80,20 @@ $$(B0_$(1))/eco_0.odb: $$(B0_$(1))/eco.stamp
 # blocks, with A0's parasitics in either case. The second round repairs what the first round's
 # routed wires left, on their extraction.
 $(1)_B0_FIRST_DB = $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb,$$($(1)_B0_START)/final.odb)
+$(1)_B0_LAST     = $$(B0_$(1))/eco_$$($(1)_B0_ROUNDS)
 
-$$(B0_$(1))/eco_2.odb: $$(B0_$(1))/eco.stamp $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb)
+$$($(1)_B0_LAST).odb: $$(B0_$(1))/eco.stamp $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb)
 	$$(B0_ENV_$(1)) B0_ROUND=1 B0_START_DB=$$($(1)_B0_FIRST_DB) B0_START_SPEF=$$($(1)_B0_START)/final.spef \
 	  $(OPENROAD) -log $$(B0_$(1))/eco_1.log $(SCRIPTS)/b0_eco.tcl
-	$$(B0_ENV_$(1)) B0_ROUND=2 B0_START_DB=$$(B0_$(1))/eco_1.odb B0_START_SPEF=$$(B0_$(1))/eco_1.spef \
-	  $(OPENROAD) -log $$(B0_$(1))/eco_2.log $(SCRIPTS)/b0_eco.tcl
+	$$(if $$(filter 2,$$($(1)_B0_ROUNDS)),$$(B0_ENV_$(1)) B0_ROUND=2 B0_START_DB=$$(B0_$(1))/eco_1.odb \
+	  B0_START_SPEF=$$(B0_$(1))/eco_1.spef $(OPENROAD) -log $$(B0_$(1))/eco_2.log $(SCRIPTS)/b0_eco.tcl)
 
-$$(B0_$(1))/flavours.stamp: $$(B0_$(1))/eco_2.odb FORCE
-	@STAMP_VARS='$$(B0_ENV_$(1))' $(STAMP) $$@ $$(B0_$(1))/eco_2.odb $$(B0_$(1))/eco_2.spef $$($(1)_B0_SDC) \
+$$(B0_$(1))/flavours.stamp: $$($(1)_B0_LAST).odb FORCE
+	@STAMP_VARS='$$(B0_ENV_$(1))' $(STAMP) $$@ $$($(1)_B0_LAST).odb $$($(1)_B0_LAST).spef $$($(1)_B0_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/b0_procs.tcl $(SCRIPTS)/b0_flavours.tcl
 
 $$(B0_$(1))/eco.odb: $$(B0_$(1))/flavours.stamp
-	$$(B0_ENV_$(1)) B0_LAST_DB=$$(B0_$(1))/eco_2.odb B0_LAST_SPEF=$$(B0_$(1))/eco_2.spef B0_OUTPUT_DB=$$@ \
+	$$(B0_ENV_$(1)) B0_LAST_DB=$$($(1)_B0_LAST).odb B0_LAST_SPEF=$$($(1)_B0_LAST).spef B0_OUTPUT_DB=$$@ \
 	  $(OPENROAD) -log $$(B0_$(1))/flavours.log $(SCRIPTS)/b0_flavours.tcl
 
 $$(B0_$(1))/final.stamp: $$(B0_$(1))/eco.odb FORCE
