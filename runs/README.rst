@@ -439,3 +439,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router violations in both rounds
      - 10,622 (57%)
+   * - B0 ECO test on run 12's routed top: round 0 (B0 slice abstract, 27 nets) and the first round's repairs (``runs/2026-12-26-top-b0-eco.rst``, 2026-12-26)
+     - ``rseq_top``
+     - a7d4146
+     - first round legalized (2,172 added, 591 resized, 51 moved, over the 3% of 2,059); its detailed route stopped by the out-of-memory killer; no sign-off beyond ``top_b0_test_function`` (PARTIAL)
+     - -10.3 at the start (B0 constraints, A0's SPEF); +0.1 after repair, on placement estimates
+     - -0.247 at the start; 0 after repair
+     - -30.6 at the start; +3.0 after repair (both corners, 10 ps uncertainty)
+     - not reached
+     - not reached
+     - not measured

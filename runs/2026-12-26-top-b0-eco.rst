@@ -1,0 +1,154 @@
+Top B0: first test of the ECO on run 12's routed top
+====================================================
+
+B0 raises the hold uncertainty from 5 to 10 ps and lowers the data transition limit from 140 to 100 ps.
+At the top the ECO must also take the B0 slice's abstract in place of A0's, with the same cell name.
+We tested the scripts on run 12's routed top (``build/signoff/top_run12``), which already misses setup, hold and slew under A0's own figures.
+A later A0 top will be the real start.
+The test did not reach a routed B0 database (see Failures), so no B0 figure of the top is signed off and none is final.
+
+The B0 slice's abstract
+-----------------------
+
+The B0 slice routed 1,067 of its nets again, and ``flow/scripts/views.tcl`` takes the wires that reach the pin edge into the pins.
+Six of the 566 pins of ``rseq_slice`` differ between the A0 and the B0 abstract, all within 2 um of the pin edge:
+
+==================  ========================================================================================================
+Pin                 Change in slice coordinates (um)
+==================  ========================================================================================================
+``xbar_cell[65]``   the M5 stub up to y 1.752 is gone, and the M4 strip moves from y 0.528 to 0.576 and reaches x 137.397, not 136.2
+``xbar_cell[71]``   the M4 strip reaches x 137.973, not 137.865, and a new M4 piece runs from 137.949 to 138.225 at y 0.528
+``xbar_cell[72]``   the M4 strip ends at x 138.117, not 138.261
+``xbar_cell[90]``   the M4 strip ends at x 143.337, not 143.481
+``xbar_cell[207]``  the M4 strip ends at x 177.753, not 177.825
+``xbar_cell[219]``  the M4 strip ends at x 181.101, not 181.173
+==================  ========================================================================================================
+
+The obstructions differ as well (about 2,900 rectangles of A0's and 4,100 of B0's on M2 to M6 and the implant layers), where the slice itself was routed again.
+On the four slices the six pins are on 24 top nets.
+Three more nets have a wire within a routing pitch of a B0 shape where the A0 abstract left them room, all on M4: ``net29223`` beside the new strip of ``u_slice_0/xbar_cell[65]``, and ``net31822`` and ``g_port[1].u_egress.slice_cell[18]`` beside obstructions of ``u_slice_1``.
+No top wire on M5 to M7 comes that near a new shape.
+
+What the ECO does at the top
+----------------------------
+
+``make rseq_top-b0`` runs ``flow/b0.mk`` from the A0 top's ``final.odb`` and ``final.spef``:
+
+* Round 0 (``flow/scripts/b0_abstract.py``) reads the B0 LEF into the database under a library of its own, compares every pin's shapes with the A0 master's, and tests every top wire against both abstracts.
+  It takes the wires off the 27 nets above, swaps the four instances to the B0 master and removes the A0 master and library.
+  ``flow/scripts/b0_abstract.tcl`` then connects each pin of those nets again inside an incremental global route, so that their guides end at the B0 pins.
+* The first round (``flow/scripts/b0_eco.tcl``) is the slice's, with the top's own settings from ``flow/b0.mk`` (below).
+  Its detailed route routes the 27 nets with its own changes.
+* The flavour step, finish, GDS (with the B0 slice's GDS) and the disturbance count are the slice's.
+
+Three changes to the shared scripts came out of the trials.
+Each leaves the slice's recorded run as it was, so its stamps were renewed by hand and the signed-off slice stands (``build/rseq_slice/b0`` is unchanged).
+
+* The setup repair removes no buffers (``-skip_buffer_removal``).
+  A removed buffer merges the routes of two nets, and on the top's guides the global router found no segment at the buffer's pin:
+
+  .. code-block:: text
+
+     [INFO RSZ-0099] Repairing 117 out of 117 (100.00%) violating endpoints...
+     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+  A trial on the A0 database itself, without the abstract swap, stopped the same way, as run 11's ECO had.
+  The slice's rounds never ran the setup repair.
+* A detailed route that stops with DRT-1231 takes the named pin's net off as well and runs again, three times at most.
+  The first trial of round 0, with a detailed route of its own, stopped so at 40% of its first pass:
+
+  .. code-block:: text
+
+     Completing 40% with 27 violations.
+     [ERROR DRT-1231] Pin g_port\[3\].u_egress.g_entry\[1\].entry_cell\[89\]$_DFF_P_/SE does not have access point
+
+* Router markers left after the route of the changed nets are first mended by routing the nets at them again, twice at most, before the whole level is routed again.
+  The whole top took 50 minutes at 12 threads in run 12.
+
+Round 0 now routes globally only, since a detailed route of the top took about 20 minutes and 21 GB however few nets it had.
+
+The top's settings
+------------------
+
+The 3% of the top is 2,059 of its 68,641 instances (fill, decap and taps left out).
+On the B0 constraints and A0's SPEF, the flow reads run 12 as:
+
+.. code-block:: text
+
+   B0 A0 database: setup -10.3 ps, setup TNS -246.5 ps, hold -30.6 ps, 3810 pins over the transition limit
+
+A first round with the slice's settings took these steps before its setup repair stopped on GRT-0703, and the top's settings took the others:
+
+=========================================  ==============================  =====================================
+Step                                       Slice's settings                Top's settings
+=========================================  ==============================  =====================================
+Drivers to a faster flavour                579                             500 (target 99 ps)
+Hold cells to a slower flavour             1,039 (3,926 endpoints)         none
+``repair_design``                          1,165 buffers, 101 resizes      650 buffers, 73 resizes
+Long-wire repeaters                        3                               3
+Hold endpoints, hold buffers               3,552, 1,096 (10 ps margin)     1,342, 1,240 (3 ps margin)
+Setup repair                               stopped (GRT-0703)              3 buffers, 21 resizes, 8 pin swaps
+After the repairs (placement estimates)    not reached                     setup +0.1 ps, hold +3.0 ps
+=========================================  ==============================  =====================================
+
+The slower flavours left the worst hold at -30.6 ps and took the endpoints under 10 ps only from 3,926 to 3,516.
+The top's hold misses come from the frozen tree's skew between gated branches, so the top leaves hold to buffers (``B0_HOLD_FLAVOURS=0``).
+The top also repairs slew to 99 ps with a 1% margin and hold with a 3 ps margin, where the slice used 97 ps, 5% and 10 ps.
+``repair_design`` cost 20 ps of setup on placement estimates, which the setup repair took back.
+
+With the top's settings the first round's legalization reported:
+
+.. code-block:: text
+
+   B0: 2172 cells added, 591 resized, 51 moved, 5397 nets to route
+   B0: 132037 of 135100 A0 fill cells put back
+   B0: 3769 fill cells in the gaps
+
+That is at least 2,763 disturbed instances against 2,059 before any routed repair, so this start cannot pass the 3% goal.
+Most of it is hold (1,240 buffers for run 12's hold misses, which A0 itself does not meet) and slew on long crossbar wires (650 buffers on 506 nets).
+The top runs a single round (``rseq_top_B0_ROUNDS``), because each of its detailed routes takes about 25 minutes and a second round's repairs would add to a count that is already over.
+Whether one round and the flavour step leave the routed top within the slew and hold targets is not yet known.
+
+Disturbance count
+-----------------
+
+``flow/scripts/b0_disturbance.py`` was run directly on round 0's database, since no B0 final database exists:
+
+.. code-block:: text
+
+   b0_disturbance: 0 added, resized or moved against 2059 (3% of 68641)
+   PASS b0_disturbance
+
+With the bad case (every 25th standard cell moved one site in memory) it fails, as it must:
+
+.. code-block:: text
+
+   b0_disturbance: 2745 moved (first _29427_, _29452_, _29477_)
+   FAIL b0_disturbance: 2745 instances disturbed, over 2059
+
+The swapped slices keep their cell name, so the counter does not count them.
+
+Sign-off
+--------
+
+Only the groups that do not read the layout were run (``build/signoff/top_b0_test_function``): lock, design, bench, coverage, mutants and size passed, SIGNOFF PARTIAL.
+
+Failures
+--------
+
+* The kernel's out-of-memory killer stopped three of our detailed routes, at 19 to 23 GB, while other routes of the whole top ran beside them: a trial of round 0 with its own detailed route, and the first round twice.
+  The first of those two had reached 20% of its first pass with 2,469 violations.
+  No round finished, so there is no routed B0 database, no flavour step, final database, GDS or whole sign-off run, and ``make rseq_top-b0-disturbance`` could not run.
+* Round 0's global route of the 27 nets has not been checked by a detailed route, and the new DRT-1231 retry and marker repair have not run.
+* The 100 pins still over the transition limit after the first round's repairs were not examined.
+* The disturbance of the test exceeds 3% before routing (above).
+
+Rebuild
+-------
+
+The A0 top's ``final.odb``, ``final.spef`` and ``synth.v`` go in ``build/rseq_top``, where the B0 configuration's [frozen] table also looks for its start, with the B0 slice's views, GDS and whole run in ``build/rseq_slice/b0`` and ``build/signoff/slice_b0``.
+Then ``make rseq_top-b0 rseq_top-b0-disturbance rseq_top-b0-disturbance-bad THREADS=8`` and ``signoff run signoff/rseq_top_b0.toml -j 4``.
+The top's detailed route needs about 21 GB, so it must not run beside another route of the whole top.
+
+In a build folder whose slice B0 was made before these script changes, the slice's B0 stamps change, and make would run the slice's ECO again.
+Renewing them keeps the signed-off slice: ``make build/rseq_slice/b0/eco.stamp``, touch ``eco_1.odb``, ``eco_1.spef``, ``eco_2.odb`` and ``eco_2.spef`` in ``build/rseq_slice/b0``, ``make build/rseq_slice/b0/flavours.stamp -o build/rseq_slice/b0/eco_2.odb``, and touch ``build/rseq_slice/b0/eco.odb``.
