@@ -42,7 +42,7 @@ def master_shapes(master):
 
 
 def same_master(first, second):
-    # Master ids count within their library, so the library is compared too
+    # The A0 and B0 masters share a name until the swap, so the library is compared too
     return first.getName() == second.getName() and first.getLib().getName() == second.getLib().getName()
 
 
