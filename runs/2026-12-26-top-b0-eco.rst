@@ -27,7 +27,7 @@ Pin                 Change in slice coordinates (um)
 The obstructions differ as well (about 2,900 rectangles of A0's and 4,100 of B0's on M2 to M6 and the implant layers), where the slice itself was routed again.
 On the four slices the six pins are on 24 top nets.
 Three more nets have a wire within a routing pitch of a B0 shape where the A0 abstract left them room, all on M4: ``net29223`` beside the new strip of ``u_slice_0/xbar_cell[65]``, and ``net31822`` and ``g_port[1].u_egress.slice_cell[18]`` beside obstructions of ``u_slice_1``.
-No top wire on M5 to M7 comes that near a new shape.
+No top wire on another layer comes that near a new shape.
 
 What the ECO does at the top
 ----------------------------
@@ -55,7 +55,7 @@ Each leaves the slice's recorded run as it was, so its stamps were renewed by ha
   A trial on the A0 database itself, without the abstract swap, stopped the same way, as run 11's ECO had.
   The slice's rounds never ran the setup repair.
 * A detailed route that stops with DRT-1231 takes the named pin's net off as well and runs again, three times at most.
-  The first trial of round 0, with a detailed route of its own, stopped so at 40% of its first pass:
+  A trial of round 0 with a detailed route of its own stopped so at 40% of its first pass:
 
   .. code-block:: text
 
