@@ -7,17 +7,17 @@ These notes list what the block needs from the chip around it and what we hand o
 The behaviour at the ports is specified in the interface note (Interface of the cell resequencer), and the floorplan and clock structure in the specification (Cell resequencer specification).
 
 The top is not signed off.
-Its best routed database is run 12 (run record "Top: a routed clock balance and sign-off's port reference in the flow"), whose whole sign-off run (``build/signoff/top_run12``) reads setup -9.5 ps and hold -25.6 ps at SS, port skew 48.3 ps against 44.4 ps and 91 pins over the slew limit.
+Its best routed database is run 13 (run record "Top: ECO rounds on the routed extraction"), whose whole sign-off run (``build/signoff/top_run13``) passes every slack item (setup +9.6 ps, hold +7.8 ps) and still finds port skew 48.5 ps against 44.4 ps, 55 clock pins over the slew limit, 23 register clock pins over 60 ps at TT, and routing and drc markers at slice pins.
 Every open item stands in ``signoff/pending`` with its figure.
 The slice is signed off in both revisions.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 430.38 x 280.26 um (run 12's abstract) with its origin at the south-west corner.
+The block is a rectangle of 430.38 x 280.26 um (run 13's abstract) with its origin at the south-west corner.
 It routes signals on M1 to M7 and its supply grid on M1 to M9, and its abstract obstructs every layer over the whole outline, so the chip routes around it and never over it.
 Pins are rectangles 0.3 um deep at the edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.
-The floorplan script places them by query, so every run gives the same map, and the figures below are read from run 12's abstract.
+The floorplan script places them by query, so every run gives the same map, and the figures below are read from run 13's abstract.
 
 =======  =========  ======  ===============================================================================
 Edge     Layers     Pins    Order along the edge (positions in um)
@@ -48,7 +48,7 @@ Clock         Period      Relation and use
 In scan shift both clock pins carry the shift clock (see Modes and corners).
 All crossings between ``clk`` and ``reg_clk`` are inside the block, behind its own synchronizers, so the chip needs no constraint between the two clocks beyond the block's SDC.
 Both clocks enter at the south edge and are propagated inside the block, and the Liberty views give their insertion to the registers as clock tree paths.
-On run 12 with the A0 views these are:
+On run 13 with the A0 views these are:
 
 =========  ==================  ==================
 Corner     ``clk`` (ps)        ``reg_clk`` (ps)
@@ -59,7 +59,7 @@ FF         150 to 388          46 to 65
 =========  ==================  ==================
 
 They are the model's minimum and maximum clock tree paths for a rising edge, timed with the SDC's derates in place.
-Sign-off put the mean ``clk`` arrival at the top's port registers at 554.7 ps at SS on run 12.
+Sign-off put the mean ``clk`` arrival at the top's port registers at 554.7 ps at SS on run 13.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``.
-Its supply pins are its M9 straps, 1.6 um wide and running the whole height of the block, one of each rail every 12.5 um (35 ``VDD`` and 36 ``VSS`` straps in run 12's abstract).
+Its supply pins are its M9 straps, 1.6 um wide and running the whole height of the block, one of each rail every 12.5 um (35 ``VDD`` and 36 ``VSS`` straps in run 13's abstract).
 The chip feeds them from a bump array in a checkerboard of 25 um, so that each rail has a bump every 50 um in both directions, with pads of 16 um over the straps.
 Sign-off models each bump as three source points on each of the two straps under its pad, and the drops below rest on that model.
 A coarser bump pitch, or a feed at fewer points, raises the top's drop and must be analysed again.
@@ -129,13 +129,13 @@ The chip's own grid and package come on top of the 3%, which assumes ideal bumps
 ===========  ===========  =======================  ==================================================
 Rail         Slice        Top (slices as blocks)   Run
 ===========  ===========  =======================  ==================================================
-``VDD``      0.37%        2.21%                    slice ``slice_full_7``, top ``top_run12``
-``VSS``      0.40%        1.84%                    same runs
+``VDD``      0.37%        2.22%                    slice ``slice_full_7``, top ``top_run13``
+``VSS``      0.40%        1.89%                    same runs
 ===========  ===========  =======================  ==================================================
 
-Together the two levels drop 2.58% on ``VDD`` and 2.24% on ``VSS`` on these runs.
+Together the two levels drop 2.59% on ``VDD`` and 2.29% on ``VSS`` on these runs.
 The SRAM power is the specification's figure per macro (Power), and the slices' and the VOQ macros' Liberty views carry no power of their own, so both drops are estimates.
-No power figure of the whole block is given here, because sign-off's power report counts the macros differently in run 9 (410 mW) and run 12 (132 mW), which we have not traced.
+Sign-off's power report of the top reads 459.1 mW on run 13 and 181.2 mW on run 12, a difference that we have not traced, so no power figure of the whole block is given here.
 
 Routing over the slices
 -----------------------
@@ -183,7 +183,7 @@ Slice                            signed off (``slice_full_7``):     signed off (
                                  setup +17.8 ps, hold +3.7 ps       +18.1 ps, hold +3.8 ps against 10 ps,
                                                                     no pin over 100 ps, 670 instances
                                                                     disturbed against 944
-Top                              run 12, not signed off             not built yet
+Top                              run 13, not signed off             not built yet
 ===============================  =================================  ==========================================
 
 The B0 slice's abstract differs from A0's near the pin edge, where wires that the ECO routed again are taken into the pins, so the B0 top must be built on the B0 slice's views and never on A0's.
@@ -233,7 +233,7 @@ The chip's timing run must set ``SIGNOFF_MODE=func``.
 
 ``make handoff-check`` finds every file of each folder present and not empty, each LEF, Liberty, netlist, SPEF and GDS naming its level, the netlist without supplies and the other with them, and each SDC carrying its revision's hold uncertainty and data transition limit.
 It reads each Liberty's corner from its nominal voltage and temperature, and checks that the mean clock-to-output falls from slow to typical to fast.
-On run 12 with the A0 slice views that mean was 667.2, 500.3 and 403.8 ps.
+On run 13 with the A0 slice views that mean was 666.9, 500.1 and 403.7 ps.
 ``make handoff-check-bad`` builds four broken copies of the A0 slice's folder (a missing SPEF link, an empty netlist, a LEF naming ``rseq_top``, and the slow Liberty relabelled as the fast one), and the check must fail each on its own item.
 
 Rebuilding the views
@@ -262,7 +262,7 @@ It writes only into this build's ``build/handoff/`` and ``build/top_views/``.
 ``HANDOFF_PARTS`` limits it to some of ``a0/rseq_slice``, ``a0/rseq_top``, ``b0/rseq_slice`` and ``b0/rseq_top``.
 The top's views are written again when its database, its SPEF, the slices' Liberty, the SDC or the script changes.
 
-We ran the collection with the A0 slice of ``slice_full_7``, the B0 slice of ``slice_b0_record`` and the A0 top of run 12.
+We ran the collection with the A0 slice of ``slice_full_7``, the B0 slice of ``slice_b0_record`` and the A0 top of run 13.
 It wrote three of the four folders and the check passed on them.
 The B0 top has not been built, so its folder and its views have not been written, and the check fails on it until it is.
 
