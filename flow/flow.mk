@@ -110,10 +110,12 @@ rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
 # ECO
 # The top's ECO reroutes every signal net, so further rounds repair on the last route's
-# extraction and reroute only what they touch. The second also mends the clock slew, and the
-# third repairs the hold that the second round's new clock wires moved.
+# extraction and reroute only what they touch. From the second round on, a round also puts
+# repeaters on the clock nets over 120 ps. The landed top (run 13) had one round. Runs 14 and 15
+# took rseq_top_ECO_POST_ROUNDS="1 2 3": the second round cleared the slew limit but left hold at
+# -0.8 ps, and the third stopped in detailed route on DRT-1231.
 rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
-rseq_top_ECO_POST_ROUNDS := 1 2 3
+rseq_top_ECO_POST_ROUNDS := 1
 
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \

@@ -341,34 +341,9 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# A route can stop with DRT-1231 at a pin that has no access point beside the new cells (run 15,
-# the SE pin of a crossbar register). The error names the pin in the log only, so it is read
-# there, that pin's net loses its wires as well, and the route runs again, three times at most.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $level_dir/${prefix}_drc.rpt \
-        -droute_end_iter $::env(ROUTE_END_ITER)} message]} {
-    break
-  }
-  set pins {}
-  if {$attempt <= 3 && [file exists $level_dir/${prefix}.log]} {
-    set file [open $level_dir/${prefix}.log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-  }
-  if {![llength $pins]} {
-    error $message
-  }
-  set pin [lindex $pins end]
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO: pin $pin of DRT-1231 is not connected"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO: [$net getName] at $pin, which has no access point, loses its wires, and the route runs again"
-}
+detailed_route \
+  -output_drc $level_dir/${prefix}_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITER)
 write_db $level_dir/${prefix}_routed.odb
 
 # SLVT AFTER THE ROUTE
