@@ -99,10 +99,23 @@ Round 3 (run 15)
 ----------------
 
 The third round is the same script on run 14's database, so that hold is repaired on the routed clock repeaters.
+It found no clock net to split, repaired 3 setup and 187 hold endpoints (59 hold buffers), and took the wires off 5,892 nets.
+Its detailed route stopped twice in the first pass, at the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_port\[3\].u_egress.g_entry\[5\].entry_cell\[251\]$_DFF_P_/SE does not have access point
+
+The second attempt wrapped the route in a retry that reads the pin's name from the session's log, takes its net's wires off and routes again.
+The message reaches the log only when the session ends, so the retry found no name and stopped, and it was taken out again.
+The top's B0 trial on run 12 stopped on the same error at another SE pin of ``g_port[3]``'s egress entries, so the pin access there is the likely cause rather than this round's cells, which was not checked further.
+
+The flow keeps one round (``rseq_top_ECO_POST_ROUNDS := 1``), which makes run 13.
+Rounds 2 and 3 run when the variable names them.
 
 What was not checked
 --------------------
 
-* Run 14 has no sign-off run, only its final stage's reports.
+* Run 14 has no sign-off run, only its final stage's reports, and run 15 has no database.
 * Runs 13 to 15 start from run 12's ECO database, which is run 8's route with the first pass of d9aae13.
   The rebuild that ``make`` would make from the tree stage on, with the rounds in sequence, was not run.

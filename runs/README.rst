@@ -469,3 +469,13 @@ A record of each run that decided something is in this folder, named by its date
      - not reached
      - not reached
      - not measured
+   * - top run 15: the third ECO round, hold on the clock repeaters, on run 14
+     - ``rseq_top``
+     - 2e9cb49
+     - ECO round repairs (59 hold buffers, 5,892 nets); detailed route stopped twice by DRT-1231 at one SE pin
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not measured

@@ -109,8 +109,8 @@ The round renames the 2,057 nets that share a name with an instance before extra
 It also closes M1 to M5 in the 0.6 um strips between the slices and the die's north and south edges, where the router had run three nets 194 um on M2 with no room for a repeater.
 Run 13's whole run (`build/signoff/top_run13`) passes every slack item (setup +9.6 ps, hold +7.8 ps), and the flat timing of both levels agrees with it within 3 ps.
 It still fails on 55 clock pins over the slew limit, port skew 48.5 ps against 44.4 ps, 23 register clock pins over 60 ps at TT, the 16 end-of-line markers at one slice pin, and 2 M4 spacing markers in a pin strip of slice 3.
-Run 14 adds a round that puts a BUFx12 halfway along each clock net over 120 ps, and its final stage reads no pin over the slew limit, setup +1.2 ps and hold -0.8 ps.
-Run 15, a third round that repairs the hold which the new clock wires moved, was running when this was written, and neither has a whole run.
+Run 14 added a second round that puts a BUFx12 halfway along each clock net over 120 ps, and its final stage reads no pin over the slew limit, setup +1.2 ps and hold -0.8 ps, with no sign-off run.
+Run 15, a third round to repair that hold, stopped in detailed route on a pin without access point (DRT-1231), so the flow keeps one round.
 Run 11 placed the gates at their leaves in the tree stage, and its routed database could not be taken through the ECO (GRT-0703), so the tree stage keeps run 8's form.
 Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
 
