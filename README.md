@@ -32,7 +32,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run13`; `make targets` on run 13 |
 | SLVT share | <= 25% of cells | slice 0.9%; top 1.5% | `make targets`, 40af173; top run 13 |
 | Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 11.7% (16,043), missed | `make targets`, 40af173; top run 13 |
-| B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (counted on the B0 database); top: about 1,801 against 2,059 (estimate) | `make rseq_slice-b0-disturbance`, dadd14c; `make b0-count B0_LEVEL=rseq_top` on run 12 |
+| B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (counted on the B0 database); top: about 867 against 2,127 (estimate: no hold endpoint under 10 ps of uncertainty, 867 nets over 100 ps) | `make rseq_slice-b0-disturbance`, dadd14c; `make b0-count B0_LEVEL=rseq_top` on run 13 |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | setup +18.1 ps, hold +3.8 ps, no pin over 100 ps (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml --record`, `build/signoff/slice_b0_record` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
