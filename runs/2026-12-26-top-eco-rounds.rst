@@ -70,6 +70,7 @@ The own checks on run 13:
 * ``make targets LEVEL_CHECK=rseq_top`` fails on the hold-buffer share, 16,043 buffers and 11.7% of cell area (run 9: 17,093 and 12.4%), and on 101 of 14,406 clock pins over 100 ps at SS (run 9: 267).
   SLVT is 1.5% of cells, and the drop summed over both levels is 2.59% (VDD) and 2.29% (VSS).
   The port registers' insertion spreads by 54.5 ps on the plane ports and 28.8 ps on egress.
+* ``make b0-count B0_LEVEL=rseq_top`` estimates 867 B0 changes against 2,127 (3% of 70,901 instances), with no hold endpoint under B0's 10 ps of uncertainty and 867 nets over 100 ps.
 
 Round 2 (run 14)
 ----------------
