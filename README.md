@@ -41,6 +41,34 @@ Figures marked as the flow's own come from its placement or global-route parasit
 The design is not signed off.
 Every open item stands in `signoff/pending` with its figure.
 
+## Release 1.0
+
+Release 1.0 is the commit that adds this section to the README, on the databases named below.
+It hands the block to chip integration as it stands, and it is not a signed-off block: only the slice is signed off.
+
+| Part | State | Run |
+|---|---|---|
+| `rseq_slice` A0 | signed off, SIGNOFF PASS, and `signoff run --release` passes | `build/signoff/slice_full_7` at 40af173; `--release` run `build/signoff/slice_release` on the same database |
+| `rseq_slice` B0 | signed off, SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | `build/signoff/slice_b0_record` |
+| `rseq_top` A0 | not signed off: slack passes, and clocks, electrical, drc and routing are open | run 13, `build/signoff/top_run13` and `top_run13_record` |
+| `rseq_top` B0 | not built | |
+| Hand-off views | A0 and B0 of the slice and A0 of the top, checked by `make handoff-check` | `make handoff-collect` on the runs above |
+
+Each open item has its row in `signoff/pending`:
+
+| Row | Open item |
+|---|---|
+| `rseq_top:clocks` | port skew 48.5 ps against 44.4 ps, and 23 register clock pins over 60 ps at TT |
+| `rseq_top:electrical` | 55 clock pins over 140 ps at SS |
+| `rseq_top:drc` | 2 M4 spacing markers in a pin strip of slice 3 |
+| `rseq_top:routing` | 16 end-of-line markers at the slice pin `xbar_cell[245]` |
+| `hold_buffers` | hold buffers are 11.7% of the top's cell area, against 10% |
+| `clock_targets` | 101 of the top's clock pins over 100 ps at SS |
+| `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
+| `b0_top` | the top's B0 is not built |
+| `handoff` | the B0 top's hand-off folder is not written |
+| `clean_signoff` | `make signoff` has not been run from a clean checkout |
+
 ## Layout of the repository
 
 | folder | content |
