@@ -60,7 +60,9 @@ The round had routed that net again, and run 12 had no marker in the same 256 sa
 Sign-off's power reads 459.1 mW, as run 9's did, so run 12's 181.2 mW was not the design's.
 The other checks pass, ``levels`` with ``slice_full_7`` linked into the build folder.
 The verdict is ``SIGNOFF FAIL ... 24 passed; failed: drc, slack, record; open: routing, clocks, electrical``, and ``record`` failed only because ``runs/signoff.csv`` held run 9's figures.
-A second whole run with ``--record`` (``build/signoff/top_run13_record``) renews them.
+A second whole run with ``--record`` (``build/signoff/top_run13_record``, 90 minutes at ``-j 4``) wrote run 13's figures to ``runs/signoff.csv`` and gave the same results.
+Both runs read the pending rows of run 12, so ``slack`` failed on the stale row and ``drc`` had no row.
+With the rows now in ``signoff/pending`` the same results would leave ``drc``, ``routing``, ``clocks`` and ``electrical`` open, which was not run.
 
 The own checks on run 13:
 
