@@ -156,4 +156,4 @@ It is to start again from the closed A0 top.
 `make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 13 (integration notes, Hand-off views).
 The B0 top's folder waits for its database.
 
-The test command ran in 17 minutes on 15 cores at e871cf2.
+The test command ran in 19 minutes on 15 cores at 7138423, with HOME empty.
