@@ -72,6 +72,71 @@ foreach vt {R L SL} {
   }
 }
 
+# BLOCK PIN PADS
+# The rule of abstract_pins.py on the block masters in the database, which were read from an
+# abstract written before that script: a via pad of a signal pin's own width that overlaps the pin
+# and runs past its end joins the pin. At xbar_cell[245] the pad ran 11 nm past the pin's wire,
+# and the routing check reported the end-of-line keep-out at each slice (16 markers, run 13).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+}
+dict for {name master} $masters {
+  set upright [dict create]
+  set flat [dict create]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq "NULL"} {
+      continue
+    }
+    set layer [[$box getTechLayer] getName]
+    dict lappend upright "$layer [$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
+    dict lappend flat "$layer [$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+  }
+  set joined 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      set shapes {}
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set pads {}
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set key "[$layer getName] $x0 $x1"
+        foreach span [expr {[dict exists $upright $key] ? [dict get $upright $key] : {}}] {
+          lassign $span b d
+          if {$b < $y1 && $y0 < $d && ($b < $y0 || $d > $y1)} {
+            lappend pads [list $layer $x0 $b $x1 $d]
+          }
+        }
+        set key "[$layer getName] $y0 $y1"
+        foreach span [expr {[dict exists $flat $key] ? [dict get $flat $key] : {}}] {
+          lassign $span a c
+          if {$a < $x1 && $x0 < $c && ($a < $x0 || $c > $x1)} {
+            lappend pads [list $layer $a $y0 $c $y1]
+          }
+        }
+      }
+      foreach pad [lsort -unique $pads] {
+        if {$pad in $shapes} {
+          continue
+        }
+        odb::dbBox_create $mpin {*}$pad
+        puts "ECO: pin [$mterm getName] of $name takes the [[lindex $pad 0] getName] pad [lrange $pad 1 end]"
+        incr joined
+      }
+    }
+  }
+  puts "ECO: $joined via pads joined to their pins in $name"
+}
+
 # NET NAMES
 # 2,057 of the top's nets are named like an instance (a clock buffer and its output net), and a
 # SPEF reader takes such a net's nodes for that instance's pins. The ECO's first pass (eco.tcl)
@@ -341,19 +406,62 @@ filler_placement $fillers
 global_connect
 check_placement
 
-detailed_route \
-  -output_drc $level_dir/${prefix}_drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITER)
-write_db $level_dir/${prefix}_routed.odb
+# DETAILED ROUTE
+# In sessions of its own. The router can stop at the end of pin access with DRT-1231 (a pin
+# without access point) on a cell that the round did not touch: at scan-enable pins of g_port[3]'s
+# egress entries in run 15 and in a trial of the top's B0. The cell is then named in the next
+# attempt, which takes the wires off the signal nets at it and at cells within a micron; a cell
+# named twice loses its clock wires too. Any other stop ends the round.
+write_db $level_dir/${prefix}_grt.odb
+set open_names {}
+set clock_names {}
+set ::env(DRT_DB) $level_dir/${prefix}_grt.odb
+set ::env(DRT_OUT) $level_dir/${prefix}_routed.odb
+set ::env(DRT_REPORT) $level_dir/${prefix}_drc.rpt
+set ::env(DRT_REACH) 1.0
+set ::env(DRT_OPEN) $level_dir/${prefix}_drt_open.txt
+set ::env(DRT_OPEN_CLOCK) $level_dir/${prefix}_drt_open_clock.txt
+for {set attempt 1} {1} {incr attempt} {
+  foreach {path names} [list $::env(DRT_OPEN) $open_names $::env(DRT_OPEN_CLOCK) $clock_names] {
+    set file [open $path w]
+    foreach name $names {
+      puts $file $name
+    }
+    close $file
+  }
+  set log $level_dir/${prefix}_drt$attempt.log
+  if {![catch {exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $log \
+      flow/scripts/eco_drt.tcl > /dev/null}]} {
+    break
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> cell]} {
+    error "ECO route: attempt $attempt stopped without DRT-1231, see [file tail $log]"
+  }
+  if {$cell in $clock_names || $attempt >= 8} {
+    error "ECO route: attempt $attempt stopped on DRT-1231 at $cell again, see [file tail $log]"
+  }
+  if {$cell in $open_names} {
+    lappend clock_names $cell
+  } else {
+    lappend open_names $cell
+  }
+  puts "ECO route: attempt $attempt stopped on DRT-1231 at $cell, which the next attempt opens"
+}
+puts "ECO route: routed at attempt $attempt"
 
 # SLVT AFTER THE ROUTE
-# Extraction rewrites the wires and drops the router's patches, so the swaps go into a fresh
-# copy of the routed database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/${prefix}_final.spef
+# The routed database is extracted in a session of its own and its parasitics read here, where
+# the netlist is the same. The swaps go into a fresh copy of the routed database.
+set ::env(EXTRACT_DB) $level_dir/${prefix}_routed.odb
+set ::env(EXTRACT_SPEF) $level_dir/${prefix}_final.spef
+exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/${prefix}_final_extract.log \
+  flow/scripts/extract.tcl > /dev/null
 read_spef -corner slow $level_dir/${prefix}_final.spef
 read_spef -corner fast $level_dir/${prefix}_final.spef
+report_parasitic_annotation
 report_state
 set swaps [swap_vt_on_setup_paths 10 20]
 report_checks -path_delay max -group_path_count 5 -format end

@@ -1,0 +1,114 @@
+"""Joins the via pad at the end of a signal pin's wire to the pin, in an abstract LEF, in place.
+
+write_abstract_lef writes a pin's wire as the pin and the landing pad of the via at its end as an
+obstruction. Where that pad runs past the wire's end, by 11 nm at xbar_cell[245] of the slice, the
+pin's end and the pad form an end-of-line keep-out violation inside the abstract, which the top's
+routing check reported at each of the four slices (16 markers). A pad of the wire's own width that
+overlaps a pin rectangle and runs past it is added to the pin; the obstruction stays.
+
+Usage: abstract_pins.py LEF
+"""
+import re
+import sys
+
+path = sys.argv[1]
+with open(path) as file:
+    lines = file.read().split("\n")
+
+RECT = re.compile(r"^\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+
+# OBSTRUCTIONS, by layer
+obstructions = {}
+inside = False
+layer = None
+for line in lines:
+    if re.match(r"^\s*OBS\s*$", line):
+        inside = True
+    elif inside and re.match(r"^\s*END\s*$", line):
+        inside = False
+    elif inside:
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = RECT.match(line)
+        if match:
+            obstructions.setdefault(layer, []).append(tuple(float(value) for value in match.groups()))
+        elif line.strip():
+            sys.exit(f"abstract_pins: ERROR unparsed obstruction line: {line.strip()}")
+
+
+def pads(pin, candidates):
+    """Obstructions of the pin rectangle's own width that overlap it and run past one of its ends"""
+    x0, y0, x1, y1 = pin
+    found = []
+    for box in candidates:
+        a, b, c, d = box
+        if not (a < x1 and x0 < c and b < y1 and y0 < d):
+            continue
+        upright = a == x0 and c == x1 and (b < y0 or d > y1)
+        flat = b == y0 and d == y1 and (a < x0 or c > x1)
+        if upright or flat:
+            found.append(box)
+    return found
+
+
+# PINS
+# Each pin's rectangles first, so that a pad already joined is not added again
+pin_shapes = {}
+pin = None
+for line in lines:
+    match = re.match(r"^\s*PIN\s+(\S+)\s*$", line)
+    if match:
+        pin = match.group(1)
+        pin_shapes[pin] = set()
+    elif pin is not None and re.match(rf"^\s*END\s+{re.escape(pin)}\s*$", line):
+        pin = None
+    elif pin is not None and LAYER.match(line):
+        layer = LAYER.match(line).group(1)
+    elif pin is not None and RECT.match(line):
+        pin_shapes[pin].add((layer, tuple(float(value) for value in RECT.match(line).groups())))
+
+output = []
+pin = None
+signal = False
+layer = None
+joined = []
+for line in lines:
+    match = re.match(r"^\s*PIN\s+(\S+)\s*$", line)
+    if match:
+        pin = match.group(1)
+        signal = False
+        pin_rects = pin_shapes[pin]
+        output.append(line)
+        continue
+    if pin is not None and re.match(rf"^\s*END\s+{re.escape(pin)}\s*$", line):
+        pin = None
+        output.append(line)
+        continue
+    if pin is not None and re.match(r"^\s*USE\s+SIGNAL\s*;", line):
+        signal = True
+    if pin is not None:
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+        output.append(line)
+        match = RECT.match(line)
+        if match and signal:
+            box = tuple(float(value) for value in match.groups())
+            for pad in pads(box, obstructions.get(layer, [])):
+                if (layer, pad) in pin_rects:
+                    continue
+                pin_rects.add((layer, pad))
+                indent = line[:len(line) - len(line.lstrip())]
+                output.append(f"{indent}RECT  {pad[0]:g} {pad[1]:g} {pad[2]:g} {pad[3]:g} ;")
+                joined.append((pin, layer, pad))
+        continue
+    output.append(line)
+
+with open(path, "w") as file:
+    file.write("\n".join(output))
+for pin, layer, pad in joined:
+    print(f"abstract_pins: {pin} takes the {layer} pad {pad[0]:g} {pad[1]:g} {pad[2]:g} {pad[3]:g}")
+print(f"abstract_pins: {len(joined)} via pads joined to their pins in {path}")
