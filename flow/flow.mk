@@ -111,11 +111,12 @@ rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 # ECO
 # The top's ECO reroutes every signal net, so further rounds repair on the last route's
 # extraction and reroute only what they touch. From the second round on, a round also puts
-# repeaters on the clock nets over 120 ps. The landed top (run 13) had one round. Runs 14 and 15
-# took rseq_top_ECO_POST_ROUNDS="1 2 3": the second round cleared the slew limit but left hold at
-# -0.8 ps, and the third stopped in detailed route on DRT-1231.
+# repeaters on clock nets with slow sinks and speeds up the leaves of late port registers. Run 13
+# had one round and run 14 two, which cleared the slew limit but left hold at -0.8 ps; run 15's
+# third round stopped in detailed route on DRT-1231, which a round now routes through again. Run 16
+# is the third round, with this script, on run 14's second.
 rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
-rseq_top_ECO_POST_ROUNDS := 1
+rseq_top_ECO_POST_ROUNDS := 1 2 3
 
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
@@ -200,8 +201,9 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 
 # The last misses after routing are mended by an ECO on the routed database
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
-	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST)
+	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)$$(if $$($(1)_ECO_POST), ECO_POST_ROUNDS=$$($(1)_ECO_POST_ROUNDS))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST) \
+	  $$(if $$($(1)_ECO_POST),$(SCRIPTS)/eco_drt.tcl)
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl

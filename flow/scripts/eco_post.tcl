@@ -231,10 +231,13 @@ report_state
 
 # CLOCK NET SLEW
 # From the second round on, once data timing is closed on the balanced tree, a clock net whose
-# sinks see more than 120 ps at SS gets a BUFx12 halfway to its far sinks. Run 13 left 56 clock
-# pins over 140 ps, on tree nets of 130 to 240 um between the spine and the east column and on
-# gated nets of 90 um. Their wires are RC-limited, so a stronger driver does not help. The hold and
-# setup repair below then works on the new arrivals.
+# sinks see more than 120 ps at SS, or whose register clock pins see more than 62 ps at SS, gets a
+# BUFx12 halfway to its far sinks. Run 13 left 56 clock pins over 140 ps, on tree nets of 130 to
+# 240 um between the spine and the east column and on gated nets of 90 um. Their wires are
+# RC-limited, so a stronger driver does not help. Run 14 left 23 register clock pins over the
+# specification's 60 ps at TT, on 8 gated leaves of the crossbar and the egress entries (92.2 ps
+# the worst); on those pins SS read 6 to 11 ps above TT, so 62 ps at SS stands for 60 at TT with
+# a little room. The hold and setup repair below then works on the new arrivals.
 if {$round >= 2} {
   set repeaters 0
   foreach net [$block getNets] {
@@ -247,6 +250,7 @@ if {$round >= 2} {
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     set worst 0
+    set worst_register 0
     set sinks {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -257,10 +261,13 @@ if {$round >= 2} {
         continue
       }
       set worst [expr {max($worst, [get_property $pin slew_max])}]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        set worst_register [expr {max($worst_register, [get_property $pin slew_max])}]
+      }
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
     }
-    if {$worst <= 120 || [llength $sinks] < 2} {
+    if {($worst <= 120 && $worst_register <= 62) || [llength $sinks] < 2} {
       continue
     }
     set reach [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
@@ -277,8 +284,8 @@ if {$round >= 2} {
     }
     set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
     set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    puts [format "ECO: %s at %.1f ps, %d of %d sinks beyond %.1f um take a repeater at (%.1f, %.1f)" \
-      [$net getName] $worst [llength $far] [llength $sinks] [expr {$reach / 2000.0}] $x $y]
+    puts [format "ECO: %s at %.1f ps (registers %.1f ps), %d of %d sinks beyond %.1f um take a repeater at (%.1f, %.1f)" \
+      [$net getName] $worst $worst_register [llength $far] [llength $sinks] [expr {$reach / 2000.0}] $x $y]
     if {[catch {insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far -location [list $x $y] \
       -buffer_name clock_repeater -net_name clock_repeater_net} message]} {
       puts "ECO: [$net getName] not split: $message"
@@ -292,6 +299,87 @@ if {$round >= 2} {
     }
   }
   puts "ECO: $repeaters clock nets split"
+}
+
+# PORT REGISTER ARRIVALS
+# The specification holds each register on a port path within 5% of the period (44.4 ps) of the
+# port registers' mean clock arrival, at every corner. Run 14 left 8 at SS and 4 at TT beyond it,
+# all late (48.9 ps the worst, g_plane[3].u_ingress.link_up), on leaves whose delay chains from
+# the tree's balance are a few buffers too long. From the second round on, the buffers that feed
+# only such a leaf (its chain and its own buffer) take their SLVT twins, same footprint and pins,
+# from the leaf end up, until the leaf's latest port register is within 36 ps of the mean at SS.
+# The round's own timing read such deviations about 12% above sign-off's. Port registers are those
+# that a port's paths reach directly, without the scan enable, whose fanout is every register.
+if {$round >= 2} {
+  set port_registers [dict create]
+  foreach port [all_inputs] {
+    if {[get_name $port] in {clk reg_clk}} {
+      continue
+    }
+    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+    if {[llength $cells] > 300} {
+      puts "ECO: input [get_name $port] reaches [llength $cells] registers and counts for none"
+      continue
+    }
+    foreach cell $cells {
+      dict set port_registers [get_name $cell] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
+      dict set port_registers [get_name $cell] 1
+    }
+  }
+  set leaves [dict create]
+  set sum 0.0
+  set count 0
+  dict for {name _} $port_registers {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {![llength $pin] || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "ECO: %d port registers of clk, mean arrival %.1f ps at SS" $count $mean]
+  set swapped 0
+  dict for {leaf pins} $leaves {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$latest - $mean <= 36} {
+      continue
+    }
+    set before $latest
+    set net [$block findNet $leaf]
+    while {$latest - $mean > 36} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
+        if {[regexp {^BUF.*_ASAP7_75t_SL$} [[$inst getMaster] getName]]} {
+          set net [[$inst findITerm A] getNet]
+          if {[llength [$net getITerms]] == 2} {
+            continue
+          }
+        }
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr swapped
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      set net [[$inst findITerm A] getNet]
+      if {[llength [$net getITerms]] != 2} {
+        break
+      }
+    }
+    puts [format "ECO: leaf %s, port registers latest at %+.1f ps from the mean, now %+.1f" \
+      $leaf [expr {$before - $mean}] [expr {$latest - $mean}]]
+  }
+  puts "ECO: $swapped clock buffers of late port-register leaves moved to SLVT"
 }
 
 # REPAIR
