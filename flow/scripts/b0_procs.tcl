@@ -19,34 +19,55 @@ proc setting {name default} {
 }
 
 # DETAILED ROUTE
-# A route on a routed level can stop with DRT-1231 at a pin of an untouched net that has no access
-# point (the top's round 0 in a trial, the A0 slice's ECO before). The error names the pin only in
-# the log, so it is read there. That net loses its wires as well and the route runs again, three
-# times at most.
+# A route on a routed level can stop with DRT-1231 at a pin that has no access point, on a cell
+# that the round did not touch (the top's round 0 in a trial, the A0 slice's ECO before, the A0
+# top's third ECO round). The error's text is caught from the session's output, since the log is
+# written only at the session's end. The signal nets at the named cell and at cells within a
+# micron lose their wires and the route runs again; a cell named twice loses its clock wires too.
+# Four attempts at most.
 proc route_again {report log} {
+  set named {}
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_END_ITER)} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -droute_end_iter $::env(ROUTE_END_ITER)} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    set pins {}
-    if {$attempt <= 3 && [file exists $log]} {
-      set file [open $log]
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-      close $file
-    }
-    if {![llength $pins]} {
+    if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> cell]} {
       error $message
     }
-    set pin [lindex $pins end]
-    set iterm [$::block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "B0: pin $pin of DRT-1231 is not connected in the database"
+    set inst [$::block findInst $cell]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {\\ {}} $cell]]
     }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$inst eq "NULL"} {
+      error "B0: cell $cell of DRT-1231 is not in the database"
     }
-    puts "B0: [$net getName] at $pin, which has no access point, loses its wires, and the route runs again"
+    set clocks [expr {$cell in $named}]
+    lappend named $cell
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - 1000}]
+    set y_low [expr {[$box yMin] - 1000}]
+    set x_high [expr {[$box xMax] + 1000}]
+    set y_high [expr {[$box yMax] + 1000}]
+    set cleared 0
+    foreach other [$::block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] <= $x_low || [$near xMin] >= $x_high || [$near yMax] <= $y_low || [$near yMin] >= $y_high ||
+          [[$other getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" &&
+            ($clocks || [$net getSigType] ne "CLOCK")} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "B0: route stopped on DRT-1231 at $cell; $cleared nets at it and within a micron lose their wires, and the route runs again"
   }
 }
 
