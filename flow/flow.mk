@@ -203,7 +203,7 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)$$(if $$($(1)_ECO_POST), ECO_POST_ROUNDS=$$($(1)_ECO_POST_ROUNDS))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST) \
-	  $$(if $$($(1)_ECO_POST),$(SCRIPTS)/eco_drt.tcl)
+	  $$(if $$($(1)_ECO_POST),$(SCRIPTS)/eco_drt.tcl $(SCRIPTS)/refresh_abstract.py)
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
@@ -255,7 +255,7 @@ $(eval $(call level_rules,rseq_top))
 # SLICE VIEWS FOR THE TOP
 # The views come from the final database once it exists, timed on its extracted parasitics.
 # Until then the top is floorplanned on an abstract of the placed slice.
-# The abstract's pin wires then take the via pads at their ends (abstract_pins.py).
+# The via pad at the end of a pin's wire then moves from the obstructions to the pin (abstract_pins.py).
 SLICE_FINAL       := $(BUILD_DIR)/rseq_slice/final.odb
 SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_FINAL)),$(SLICE_FINAL),$(BUILD_DIR)/rseq_slice/placed.odb)
 SLICE_VIEW_SPEF   := $(if $(filter $(SLICE_FINAL),$(SLICE_VIEW_SOURCE)),$(BUILD_DIR)/rseq_slice/final.spef)

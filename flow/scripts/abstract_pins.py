@@ -1,10 +1,13 @@
-"""Joins the via pad at the end of a signal pin's wire to the pin, in an abstract LEF, in place.
+"""Moves the via pad at the end of a signal pin's wire from the obstructions to the pin, in an
+abstract LEF, in place.
 
 write_abstract_lef writes a pin's wire as the pin and the landing pad of the via at its end as an
 obstruction. Where that pad runs past the wire's end, by 11 nm at xbar_cell[245] of the slice, the
 pin's end and the pad form an end-of-line keep-out violation inside the abstract, which the top's
 routing check reported at each of the four slices (16 markers). A pad of the wire's own width that
-overlaps a pin rectangle and runs past it is added to the pin; the obstruction stays.
+overlaps a pin rectangle and runs past it is the pin's own metal: it joins the pin and leaves the
+obstructions. Joined to the pin but kept as an obstruction as well, its corners still stood at the
+pin's new end, and the check reported the same 16 markers there (run 16).
 
 Usage: abstract_pins.py LEF
 """
@@ -107,8 +110,27 @@ for line in lines:
         continue
     output.append(line)
 
+# OBSTRUCTIONS, without the joined pads
+pads_joined = {(layer, pad) for pin, layer, pad in joined}
+result = []
+inside = False
+layer = None
+for line in output:
+    if re.match(r"^\s*OBS\s*$", line):
+        inside = True
+    elif inside and re.match(r"^\s*END\s*$", line):
+        inside = False
+    elif inside:
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+        match = RECT.match(line)
+        if match and (layer, tuple(float(value) for value in match.groups())) in pads_joined:
+            continue
+    result.append(line)
+
 with open(path, "w") as file:
-    file.write("\n".join(output))
+    file.write("\n".join(result))
 for pin, layer, pad in joined:
     print(f"abstract_pins: {pin} takes the {layer} pad {pad[0]:g} {pad[1]:g} {pad[2]:g} {pad[3]:g}")
-print(f"abstract_pins: {len(joined)} via pads joined to their pins in {path}")
+print(f"abstract_pins: {len(joined)} via pads moved from the obstructions to their pins in {path}")

@@ -1,6 +1,27 @@
 set round $::env(ECO_POST_ROUND)
 set prefix eco_post$round
-read_db $::env(LEVEL_DIR)/eco_post[expr {$round - 1}].odb
+
+# BLOCK ABSTRACTS
+# The hardened blocks' abstracts as the views now give them, where that needs no new route
+# (refresh_abstract.py). A run built on an abstract whose via pad at the end of pin
+# xbar_cell[245] was an obstruction takes the abstract in which the pad is the pin's
+# (abstract_pins.py). Each LEF is read from a copy named for the round, so that its library's name
+# differs from the one it replaces.
+set start $::env(LEVEL_DIR)/eco_post[expr {$round - 1}].odb
+set lefs {}
+foreach view $::env(VIEWS) {
+  if {[string match *.lef $view]} {
+    set copy $::env(LEVEL_DIR)/${prefix}_abstract_[file tail $view]
+    file copy -force $view $copy
+    lappend lefs $copy
+  }
+}
+if {[llength $lefs]} {
+  exec -ignorestderr openroad -python -exit flow/scripts/refresh_abstract.py $start \
+    $::env(LEVEL_DIR)/${prefix}_abstract.odb {*}$lefs > $::env(LEVEL_DIR)/${prefix}_abstract.log
+  set start $::env(LEVEL_DIR)/${prefix}_abstract.odb
+}
+read_db $start
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
@@ -70,71 +91,6 @@ foreach vt {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fillers ${cell}_ASAP7_75t_$vt
   }
-}
-
-# BLOCK PIN PADS
-# The rule of abstract_pins.py on the block masters in the database, which were read from an
-# abstract written before that script: a via pad of a signal pin's own width that overlaps the pin
-# and runs past its end joins the pin. At xbar_cell[245] the pad ran 11 nm past the pin's wire,
-# and the routing check reported the end-of-line keep-out at each slice (16 markers, run 13).
-set masters [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  }
-}
-dict for {name master} $masters {
-  set upright [dict create]
-  set flat [dict create]
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq "NULL"} {
-      continue
-    }
-    set layer [[$box getTechLayer] getName]
-    dict lappend upright "$layer [$box xMin] [$box xMax]" [list [$box yMin] [$box yMax]]
-    dict lappend flat "$layer [$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
-  }
-  set joined 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      set shapes {}
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] ne "NULL"} {
-          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      set pads {}
-      foreach shape $shapes {
-        lassign $shape layer x0 y0 x1 y1
-        set key "[$layer getName] $x0 $x1"
-        foreach span [expr {[dict exists $upright $key] ? [dict get $upright $key] : {}}] {
-          lassign $span b d
-          if {$b < $y1 && $y0 < $d && ($b < $y0 || $d > $y1)} {
-            lappend pads [list $layer $x0 $b $x1 $d]
-          }
-        }
-        set key "[$layer getName] $y0 $y1"
-        foreach span [expr {[dict exists $flat $key] ? [dict get $flat $key] : {}}] {
-          lassign $span a c
-          if {$a < $x1 && $x0 < $c && ($a < $x0 || $c > $x1)} {
-            lappend pads [list $layer $a $y0 $c $y1]
-          }
-        }
-      }
-      foreach pad [lsort -unique $pads] {
-        if {$pad in $shapes} {
-          continue
-        }
-        odb::dbBox_create $mpin {*}$pad
-        puts "ECO: pin [$mterm getName] of $name takes the [[lindex $pad 0] getName] pad [lrange $pad 1 end]"
-        incr joined
-      }
-    }
-  }
-  puts "ECO: $joined via pads joined to their pins in $name"
 }
 
 # NET NAMES
