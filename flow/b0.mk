@@ -140,7 +140,7 @@ B0_SLICE := $(BUILD_DIR)/rseq_slice/b0
 
 $(B0_SLICE)/views.stamp: $(B0_SLICE)/final.odb FORCE
 	@STAMP_VARS='$(B0_ENV_rseq_slice)' $(STAMP) $@ $(B0_SLICE)/final.odb $(B0_SLICE)/final.spef $(SCRIPTS)/views.tcl \
-	  $(SCRIPTS)/rc.tcl $(SCRIPTS)/abstract_pins.py $(rseq_slice_B0_SDC)
+	  $(SCRIPTS)/rc.tcl $(SCRIPTS)/abstract_pins.py $(B0_SLICE)/final.def $(rseq_slice_B0_SDC)
 
 $(B0_SLICE)/rseq_slice.lef $(B0_SLICE)/rseq_slice_slow.lib $(B0_SLICE)/rseq_slice_typical.lib \
   $(B0_SLICE)/rseq_slice_fast.lib &: $(B0_SLICE)/views.stamp
@@ -148,7 +148,7 @@ $(B0_SLICE)/rseq_slice.lef $(B0_SLICE)/rseq_slice_slow.lib $(B0_SLICE)/rseq_slic
 	  $(B0_ENV_rseq_slice) VIEW_SOURCE=$(B0_SLICE)/final.odb VIEW_SPEF=$(B0_SLICE)/final.spef VIEW_CORNER=$$corner \
 	    $(OPENROAD) -log $(B0_SLICE)/views_$$corner.log $(SCRIPTS)/views.tcl || exit 1; \
 	done
-	python3 $(SCRIPTS)/abstract_pins.py $(B0_SLICE)/rseq_slice.lef
+	python3 $(SCRIPTS)/abstract_pins.py $(B0_SLICE)/rseq_slice.lef $(B0_SLICE)/final.def
 
 rseq_slice-b0-views: $(B0_SLICE)/rseq_slice.lef
 

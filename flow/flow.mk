@@ -255,14 +255,16 @@ $(eval $(call level_rules,rseq_top))
 # SLICE VIEWS FOR THE TOP
 # The views come from the final database once it exists, timed on its extracted parasitics.
 # Until then the top is floorplanned on an abstract of the placed slice.
-# The via pad at the end of a pin's wire then moves from the obstructions to the pin (abstract_pins.py).
+# The via pad at the end of a pin's wire then moves from the obstructions to the pin, and the
+# router's patches of the pin nets near the edge join the pins (abstract_pins.py, from the DEF).
 SLICE_FINAL       := $(BUILD_DIR)/rseq_slice/final.odb
 SLICE_VIEW_SOURCE ?= $(if $(wildcard $(SLICE_FINAL)),$(SLICE_FINAL),$(BUILD_DIR)/rseq_slice/placed.odb)
 SLICE_VIEW_SPEF   := $(if $(filter $(SLICE_FINAL),$(SLICE_VIEW_SOURCE)),$(BUILD_DIR)/rseq_slice/final.spef)
+SLICE_VIEW_DEF    := $(if $(filter $(SLICE_FINAL),$(SLICE_VIEW_SOURCE)),$(BUILD_DIR)/rseq_slice/final.def)
 
 $(BUILD_DIR)/rseq_slice/views.stamp: $(SLICE_VIEW_SOURCE) FORCE
 	@STAMP_VARS='$(SLICE_VIEW_SOURCE)' $(STAMP) $@ $(SLICE_VIEW_SOURCE) $(SLICE_VIEW_SPEF) $(SCRIPTS)/views.tcl \
-	  $(SCRIPTS)/rc.tcl $(SCRIPTS)/abstract_pins.py $(rseq_slice_SDC)
+	  $(SCRIPTS)/rc.tcl $(SCRIPTS)/abstract_pins.py $(SLICE_VIEW_DEF) $(rseq_slice_SDC)
 
 $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.lib $(BUILD_DIR)/rseq_slice/rseq_slice_typical.lib \
   $(BUILD_DIR)/rseq_slice/rseq_slice_fast.lib &: $(BUILD_DIR)/rseq_slice/views.stamp
@@ -272,7 +274,7 @@ $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(BUILD_DIR)/rseq_slice/rseq_slice_slow.l
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_typical.log $(SCRIPTS)/views.tcl
 	$(call LEVEL_ENV,rseq_slice) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_SPEF=$(SLICE_VIEW_SPEF) VIEW_CORNER=fast \
 	  $(OPENROAD) -log $(BUILD_DIR)/rseq_slice/views_fast.log $(SCRIPTS)/views.tcl
-	python3 $(SCRIPTS)/abstract_pins.py $(BUILD_DIR)/rseq_slice/rseq_slice.lef
+	python3 $(SCRIPTS)/abstract_pins.py $(BUILD_DIR)/rseq_slice/rseq_slice.lef $(SLICE_VIEW_DEF)
 
 rseq_slice-views: $(BUILD_DIR)/rseq_slice/rseq_slice.lef
 

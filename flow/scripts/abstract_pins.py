@@ -9,12 +9,19 @@ overlaps a pin rectangle and runs past it is the pin's own metal: it joins the p
 obstructions. Joined to the pin but kept as an obstruction as well, its corners still stood at the
 pin's new end, and the check reported the same 16 markers there (run 16).
 
-Usage: abstract_pins.py LEF
+The abstract also leaves out the router's patches (RECT in the block's DEF), since they are no
+path of the wire: a 55 nm M4 patch of egress_cell[124] stood 18 nm from a top via in the GDS, which
+the drc check reported in runs 13 and 16 (M4.S.2) and the top's router could not see. With the
+block's DEF given, each patch of a pin's net within 2 um of the block's edge that no pin rectangle
+or obstruction of its layer covers is added to the pin.
+
+Usage: abstract_pins.py LEF [DEF]
 """
 import re
 import sys
 
 path = sys.argv[1]
+def_path = sys.argv[2] if len(sys.argv) > 2 else None
 with open(path) as file:
     lines = file.read().split("\n")
 
@@ -57,6 +64,35 @@ def pads(pin, candidates):
     return found
 
 
+# PATCHES OF PIN NETS, from the block's DEF, in microns
+patches = {}
+if def_path:
+    with open(def_path) as file:
+        text = file.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    start = text.find("\nNETS ")
+    if not units or not die or start < 0:
+        sys.exit(f"abstract_pins: ERROR {def_path} has no units, die area or NETS section")
+    scale = int(units.group(1))
+    die = [int(value) for value in die.groups()]
+    reach = 2 * scale
+    for match in re.finditer(r"^\s*- (\S+) \( PIN (\S+) \)[^\n]*\n(.*?);\s*$", text[start:], re.S | re.M):
+        pin_name, body = match.group(2), match.group(3)
+        for rect in re.finditer(r"NEW (\S+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", body):
+            layer = rect.group(1)
+            x, y, a, b, c, d = (int(value) for value in rect.groups()[1:])
+            box = (x + a, y + b, x + c, y + d)
+            if min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3]) > reach:
+                continue
+            patches.setdefault(pin_name, []).append((layer, tuple(round(value / scale, 4) for value in box)))
+
+
+def covered(layer, box, shapes):
+    return any(other_layer == layer and other[0] <= box[0] and other[1] <= box[1] and other[2] >= box[2] and
+               other[3] >= box[3] for other_layer, other in shapes)
+
+
 # PINS
 # Each pin's rectangles first, so that a pad already joined is not added again
 pin_shapes = {}
@@ -78,6 +114,8 @@ pin = None
 signal = False
 layer = None
 joined = []
+added = []
+patched = set()
 for line in lines:
     match = re.match(r"^\s*PIN\s+(\S+)\s*$", line)
     if match:
@@ -92,6 +130,17 @@ for line in lines:
         continue
     if pin is not None and re.match(r"^\s*USE\s+SIGNAL\s*;", line):
         signal = True
+    if pin is not None and signal and re.match(r"^\s*END\s*$", line) and pin not in patched:
+        patched.add(pin)
+        indent = line[:len(line) - len(line.lstrip())]
+        for patch_layer, box in patches.get(pin, []):
+            if covered(patch_layer, box, pin_rects) or covered(
+                    patch_layer, box, [(patch_layer, other) for other in obstructions.get(patch_layer, [])]):
+                continue
+            pin_rects.add((patch_layer, box))
+            output.append(f"{indent}  LAYER {patch_layer} ;")
+            output.append(f"{indent}    RECT  {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;")
+            added.append((pin, patch_layer, box))
     if pin is not None:
         match = LAYER.match(line)
         if match:
@@ -134,3 +183,7 @@ with open(path, "w") as file:
 for pin, layer, pad in joined:
     print(f"abstract_pins: {pin} takes the {layer} pad {pad[0]:g} {pad[1]:g} {pad[2]:g} {pad[3]:g}")
 print(f"abstract_pins: {len(joined)} via pads moved from the obstructions to their pins in {path}")
+for pin, layer, box in added:
+    print(f"abstract_pins: {pin} takes the {layer} patch {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g}")
+if def_path:
+    print(f"abstract_pins: {len(added)} router patches of pin nets added to their pins from {def_path}")

@@ -2,11 +2,12 @@ set round $::env(ECO_POST_ROUND)
 set prefix eco_post$round
 
 # BLOCK ABSTRACTS
-# The hardened blocks' abstracts as the views now give them, where that needs no new route
-# (refresh_abstract.py). A run built on an abstract whose via pad at the end of pin
-# xbar_cell[245] was an obstruction takes the abstract in which the pad is the pin's
-# (abstract_pins.py). Each LEF is read from a copy named for the round, so that its library's name
-# differs from the one it replaces.
+# The hardened blocks' abstracts as the views now give them (refresh_abstract.py). A run built on
+# an abstract whose via pad at the end of pin xbar_cell[245] was an obstruction, and which left
+# out the router's patches of the pin nets, takes the abstract with both in the pins
+# (abstract_pins.py). The top nets with a wire within a routing pitch of a new pin shape lose their
+# wires and are routed again below. Each LEF is read from a copy named for the round, so that its
+# library's name differs from the one it replaces.
 set start $::env(LEVEL_DIR)/eco_post[expr {$round - 1}].odb
 set lefs {}
 foreach view $::env(VIEWS) {
@@ -18,10 +19,17 @@ foreach view $::env(VIEWS) {
 }
 if {[llength $lefs]} {
   exec -ignorestderr openroad -python -exit flow/scripts/refresh_abstract.py $start \
-    $::env(LEVEL_DIR)/${prefix}_abstract.odb {*}$lefs > $::env(LEVEL_DIR)/${prefix}_abstract.log
+    $::env(LEVEL_DIR)/${prefix}_abstract.odb --reroute $::env(LEVEL_DIR)/${prefix}_abstract_nets.txt \
+    {*}$lefs > $::env(LEVEL_DIR)/${prefix}_abstract.log
   set start $::env(LEVEL_DIR)/${prefix}_abstract.odb
 }
 read_db $start
+set abstract_names {}
+if {[llength $lefs]} {
+  set file [open $::env(LEVEL_DIR)/${prefix}_abstract_nets.txt]
+  set abstract_names [split [string trim [read $file]] "\n"]
+  close $file
+}
 source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
@@ -158,7 +166,7 @@ puts "ECO: [llength $slivers] slivers closed on M1 to M5, [llength $sliver_nets]
 global_route -start_incremental
 
 # The incremental global route takes a net again only when its pins change, so each sliver net's
-# driver is connected anew
+# driver is connected anew, and so is every pin of the nets beside new block pin shapes
 foreach net $sliver_nets {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
@@ -166,6 +174,19 @@ foreach net $sliver_nets {
     $driver connect $net
   }
 }
+set abstract_nets {}
+foreach name $abstract_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name beside a new block pin shape is not in the database"
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend abstract_nets $net
+}
+puts "ECO: [llength $abstract_nets] nets beside new block pin shapes routed again"
 
 # EXTRACTED TIMING
 # Read after the sliver nets are connected anew, which the estimator cannot follow once
@@ -386,7 +407,7 @@ foreach inst [$block getInsts] {
   }
 }
 set open [dict create]
-foreach net $sliver_nets {
+foreach net [concat $sliver_nets $abstract_nets] {
   dict set open [$net getName] $net
 }
 foreach inst $touched {

@@ -1,19 +1,27 @@
 """Takes a hardened block's current abstract into a level's database in place of the one that the
 level was built on, where the change needs no new route.
 
-The new abstract's pins may only grow, and only over shapes that were obstructions of the same
-layer, and its obstructions may only shrink, so that no top wire meets a shape that it did not
-meet before. Any other change stops the script: such a level must be routed again on the new
-abstract. A block whose abstract is unchanged keeps its master.
+The new abstract's pins may only grow and its obstructions only shrink. A pin shape that was no
+obstruction before may meet a top wire that the old abstract left room for: with --reroute, each
+net with a wire on that layer within a routing pitch of such a shape loses its wires and is named
+in the file, for the round to route again; without it, the script stops. Any other change stops
+the script: such a level must be routed again on the new abstract. A block whose abstract is
+unchanged keeps its master.
 
-Usage (openroad -python): refresh_abstract.py INPUT.odb OUTPUT.odb LEF...
+Usage (openroad -python): refresh_abstract.py INPUT.odb OUTPUT.odb [--reroute NETS] LEF...
 """
 import sys
 
 import odb
 
-input_path, output_path = sys.argv[1:3]
-lef_paths = sys.argv[3:]
+arguments = sys.argv[1:]
+reroute_path = None
+if "--reroute" in arguments:
+    index = arguments.index("--reroute")
+    reroute_path = arguments[index + 1]
+    del arguments[index:index + 2]
+input_path, output_path = arguments[:2]
+lef_paths = arguments[2:]
 
 database = odb.dbDatabase.create()
 odb.read_db(database, input_path)
@@ -30,12 +38,53 @@ def pins_of(master):
             for mterm in master.getMTerms()}
 
 
+def to_level(inst, shape):
+    """A shape of the master in the level's coordinates"""
+    layer, low_x, low_y, high_x, high_y = shape
+    x, y = inst.getLocation()
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    orient = inst.getOrient()
+    if orient in ("MY", "R180"):
+        low_x, high_x = width - high_x, width - low_x
+    if orient in ("MX", "R180"):
+        low_y, high_y = height - high_y, height - low_y
+    if orient not in ("R0", "MY", "MX", "R180"):
+        sys.exit(f"refresh_abstract: ERROR {inst.getName()} has orientation {orient}")
+    return layer, low_x + x, low_y + y, high_x + x, high_y + y
+
+
+def wire_shapes(wire):
+    """Each path segment and via box of a wire as (layer, box)"""
+    shapes = []
+    walker = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    walker.begin(wire)
+    while walker.getNextPath(path):
+        while walker.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getType() == "ROUTING":
+                        shapes.append((layer.getName(), (shape.xMin() + box.xMin() - via.getBBox().xMin(),
+                                                         shape.yMin() + box.yMin() - via.getBBox().yMin(),
+                                                         shape.xMin() + box.xMax() - via.getBBox().xMin(),
+                                                         shape.yMin() + box.yMax() - via.getBBox().yMin())))
+            else:
+                shapes.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return shapes
+
+
 def covered(shape, boxes):
     layer, x0, y0, x1, y1 = shape
     return any(other[0] == layer and other[1] <= x0 and other[2] <= y0 and other[3] >= x1 and other[4] >= y1
                for other in boxes)
 
 
+reroute = {}
 for path in lef_paths:
     library = odb.read_lef(database, path)
     for new in list(library.getMasters()):
@@ -56,6 +105,7 @@ for path in lef_paths:
             sys.exit(f"refresh_abstract: ERROR {new.getName()} has {len(added_obstructions)} new obstructions, "
                      f"such as {sorted(added_obstructions)[0]}: route the level again")
         grown = 0
+        exposed = []
         for name in sorted(old_pins):
             removed = old_pins[name] - new_pins[name]
             if removed:
@@ -63,9 +113,13 @@ for path in lef_paths:
                          f"route the level again")
             for shape in sorted(new_pins[name] - old_pins[name]):
                 if not covered(shape, old_obstructions):
-                    sys.exit(f"refresh_abstract: ERROR pin {name} of {new.getName()} grew by {shape}, "
-                             f"which was no obstruction: route the level again")
-                print(f"refresh_abstract: pin {name} of {new.getName()} takes {shape}, an obstruction before")
+                    if reroute_path is None:
+                        sys.exit(f"refresh_abstract: ERROR pin {name} of {new.getName()} grew by {shape}, "
+                                 f"which was no obstruction: route the level again (--reroute)")
+                    exposed.append((name, shape))
+                    print(f"refresh_abstract: pin {name} of {new.getName()} takes {shape}, no obstruction before")
+                else:
+                    print(f"refresh_abstract: pin {name} of {new.getName()} takes {shape}, an obstruction before")
                 grown += 1
         dropped = len(old_obstructions - new_obstructions)
 
@@ -73,6 +127,34 @@ for path in lef_paths:
             odb.dbMaster_destroy(new)
             print(f"refresh_abstract: {new.getName()} unchanged")
             continue
+        # NETS BESIDE THE NEW PIN SHAPES
+        if exposed:
+            tech = block.getTech()
+            reach = {layer.getName(): max(layer.getPitch(), layer.getSpacing()) for layer in tech.getLayers()
+                     if layer.getType() == "ROUTING"}
+            instances = [inst for inst in block.getInsts() if inst.getMaster().getName() == old.getName()
+                         and inst.getMaster().getLib().getName() == old.getLib().getName()]
+            targets = []
+            for inst in instances:
+                for name, shape in exposed:
+                    iterm = inst.findITerm(name)
+                    own = iterm.getNet() if iterm is not None else None
+                    layer, x0, y0, x1, y1 = to_level(inst, shape)
+                    grow = reach.get(layer, 0)
+                    targets.append((layer, (x0 - grow, y0 - grow, x1 + grow, y1 + grow), own,
+                                    f"{inst.getName()}/{name}"))
+            for net in block.getNets():
+                wire = net.getWire()
+                if wire is None or net.isSpecial():
+                    continue
+                for layer, box in wire_shapes(wire):
+                    hit = next((where for target_layer, area, own, where in targets
+                                if target_layer == layer and (own is None or own.getId() != net.getId())
+                                and box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]),
+                               None)
+                    if hit:
+                        reroute[net.getName()] = (net, f"{layer} beside {hit}")
+                        break
         swapped = 0
         for inst in block.getInsts():
             if inst.getMaster().getName() == old.getName() and inst.getMaster().getLib().getName() == old.getLib().getName():
@@ -87,5 +169,14 @@ for path in lef_paths:
               f"{grown} pin shapes added, {dropped} obstructions dropped")
     if not list(library.getMasters()):
         odb.dbLib_destroy(library)
+
+if reroute_path is not None:
+    with open(reroute_path, "w") as listing:
+        for name, (net, reason) in sorted(reroute.items()):
+            print(f"refresh_abstract: route again {name} ({reason})")
+            listing.write(f"{name}\n")
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+    print(f"refresh_abstract: {len(reroute)} nets to route again")
 
 odb.write_db(database, output_path)
