@@ -357,6 +357,14 @@ if {$round >= 2} {
       $leaf [expr {$before - $mean}] [expr {$latest - $mean}]]
   }
   puts "ECO: $swapped clock buffers of late port-register leaves moved to SLVT"
+  # The swaps leave the estimator's parasitics stale, and the repair below then stopped with
+  # EST-0104 (run 17's first attempt, where no clock net was split). The estimates are made again
+  # and the routed extraction read over them.
+  if {$swapped} {
+    estimate_parasitics -placement
+    read_spef -corner slow $level_dir/${prefix}_routed.spef
+    read_spef -corner fast $level_dir/${prefix}_routed.spef
+  }
 }
 
 # REPAIR
