@@ -110,13 +110,13 @@ rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 
 # ECO
 # The top's ECO reroutes every signal net, so further rounds repair on the last route's
-# extraction and reroute only what they touch. From the second round on, a round also puts
-# repeaters on clock nets with slow sinks and speeds up the leaves of late port registers. Run 13
-# had one round and run 14 two, which cleared the slew limit but left hold at -0.8 ps; run 15's
-# third round stopped in detailed route on DRT-1231, which a round now routes through again. Run 16
-# is the third round, with this script, on run 14's second.
+# extraction and reroute only what they touch. Each round first takes the slice's current
+# abstract. From the second round on, a round also puts repeaters on clock nets with slow sinks
+# and speeds up the leaves of late port registers. Run 13 had one round and run 14 two; run 15's
+# third stopped in detailed route on DRT-1231, which a round now routes through again. Run 16 is
+# the third round on run 14's second, and run 17 the fourth on run 16's third.
 rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
-rseq_top_ECO_POST_ROUNDS := 1 2 3
+rseq_top_ECO_POST_ROUNDS := 1 2 3 4
 
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
