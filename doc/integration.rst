@@ -225,6 +225,8 @@ A Liberty view holds the port arcs only, so the paths between registers inside t
 
 The abstracts differ by level.
 The slice's shows its own wires near the pin edge and leaves the M6 bands open, because the top routes to its pins and over its bands.
+Two kinds of the slice's metal that ``write_abstract_lef`` leaves out of a pin are put into it by ``flow/scripts/abstract_pins.py``: the via pad at the end of a pin's wire, which it writes as an obstruction (one pad, at ``xbar_cell[245]``), and the router's patches on the pin nets within 2 um of the edge, which are no path of the wire and are read from the slice's DEF (137 in A0, 134 in B0).
+Without them the top's routing check found end-of-line markers at that pin and the GDS a spacing marker beside a patch (top runs 13 and 16; run record "Top: third and fourth ECO rounds, the slice abstract's pins, and sign-off").
 The top's obstructs each layer over the whole outline (``write_abstract_lef -bloat_occupied_layers``), because the chip routes neither into nor over it.
 
 The SDC sources the sign-off tool's ``sdc.tcl`` (see Port budgets).

@@ -70,7 +70,18 @@ Its routing is run 16's.
 Run 16b at sign-off
 -------------------
 
-RUN16B_SIGNOFF
+The whole run with ``--record`` on run 16b (``build/signoff/top_run16b``, 84 minutes at ``-j 4``), with the pending rows of clocks, electrical and routing removed:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (256.69, 97.69) in rseq_top, (256.68, 97.69) in rseq_top
+   SIGNOFF OPEN rseq_top-a0 (not signed off): 28 passed; open: drc
+
+Setup +3.5 ps, hold +2.8 ps, 459.3 mW.
 
 Round 4 (run 17, on run 16)
 ---------------------------
@@ -85,7 +96,44 @@ The fourth round (run 17) is the same script on run 16's ECO database.
 Its first attempt stopped in ``repair_design`` with EST-0104 (inconsistent parasitics state): with no clock net to split, nothing had brought the estimator up to date after the port-register swaps.
 The round now estimates again and reads the extraction again after those swaps.
 
-RUN17
+The round found no clock net to split and moved 1 clock buffer of a port-register leaf to SLVT (``clknet_leaf_61``).
+It put 3 buffers on slew nets, mended 2 setup endpoints and 93 hold endpoints (81 hold buffers), and took the wires off 4,378 nets.
+The route ran in one session, to 0 violations, in 43.5 minutes at 8 threads (24.4 GB at its peak), beside run 16b's sign-off.
+The final stage reads setup +1.5 ps and hold +7.9 ps.
+A query of run 17's GDS finds no top shape on M4 near the patch at 256.62 to 256.675 um any more.
+
+Run 17 at sign-off
+------------------
+
+The whole run with ``--record`` (``build/signoff/top_run17``, 80 minutes at ``-j 4``), with the drc row removed from ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 256 of the die's 1276 windows; --seed draws others
+   SIGNOFF PASS rseq_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +0.7 ps and hold +7.9 ps at sign-off, 10,090 um2 of cells, 1,066,700 um of wire, 459.3 mW.
+``record`` wrote run 17's figures to ``runs/signoff.csv``.
+
+The own checks on run 17:
+
+* ``make flat-sta`` with ``top_run17`` and ``slice_full_7`` fails in ``func`` at SS by 0.6 ps on ``egress3_ready`` to ``egress3_cell[37]``, and passes the other three sessions (hold +13.2 ps at SS and +7.9 ps at FF in both modes; setup +160.0 ps at FF, +583.3 and +703.1 ps in ``shift``).
+  Sign-off reads the same path at +0.7 ps.
+  The input delay counts from the register nearest the mean clock arrival, which the SDC picks when it is read: sign-off, which times the slices by their Liberty views, picks ``g_plane[3].u_ingress.input_cell[153]`` at 592.0 ps, and flat timing, which also sees the slices' registers, picks ``u_slice_0/u_in.write_select[3]`` at 593.3 ps.
+  The 1.3 ps between them is the whole difference; the path's cells and wires agree.
+  The specification's port budget is sign-off's, and the miss stays listed (``flat_timing`` in ``signoff/pending``).
+* ``make rseq_top-scan-shift-final`` passes on every chain (48 chains, 28,247 flops), and each of its three bad cases fails as it must.
+* ``make targets LEVEL_CHECK=rseq_top`` fails on two items:
+
+  - hold buffers: 16,618 of them, 1,211.9 um2, 12.0% of cell area against 10% (run 13: 16,043 and 11.7%);
+  - clock transition: 14 of 14,428 clock pins over 100 ps at SS (run 13: 101), all on the inputs of leaf buffers (``clk_gate21_leaf1/A`` at 120.1 ps the worst, and ``clk_gate3_leaf1`` to ``3``), with 61.8 ps the worst register pin.
+
+  SLVT is 1.6% of cells, and the drop summed over both levels is 2.59% (VDD) and 2.29% (VSS).
 
 What was not checked
 --------------------
@@ -94,5 +142,5 @@ What was not checked
   A rebuild with ``rseq_top_ECO_POST_ROUNDS`` as committed runs every round with today's script on a top built from the corrected abstract; that rebuild was not run, so its figures are not these.
 * The ECO's first pass (``eco.tcl``) still extracts without the rename; the rounds rename, and the slice shares ``eco.tcl``, whose stamp would change with it.
 * The scan shift ran on run 16's final database (``make rseq_top-scan-shift-final``, every chain and each bad case); run 16b's netlist is the same.
-* The retry on DRT-1231 ran once, at the pin of run 15.
-  The B0 rounds' route catches the error's text from the session's output instead and routes again in the same session, which was not run on a case that stops.
+* The retry on DRT-1231 ran once in an A0 round, at the pin of run 15.
+* The drc deck ran on the 256 windows of the default draw, as in every whole run; the other 1,020 windows of the die were not checked.

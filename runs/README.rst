@@ -479,3 +479,33 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not reached
      - not measured
+   * - top run 16: the third ECO round on run 14 (register-leaf repeaters, port-register SLVT, route restarted on DRT-1231; ``runs/2026-12-26-top-eco-round3.rst``)
+     - ``rseq_top``
+     - e05ba4f
+     - ECO round (9 clock nets split, 31 clock buffers to SLVT, 68 hold buffers, 9,039 nets routed again in a second route session), GDS; sign-off of slack, electrical, clocks and routing
+     - +3.5 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0 router violations; 16 end-of-line markers at sign-off
+     - not measured
+   * - top run 16b: run 16 with the slice abstract's pad at ``xbar_cell[245]`` taken in, no route changed
+     - ``rseq_top``
+     - 34fb8ef
+     - whole ``signoff run --record`` (``build/signoff/top_run16b``): SIGNOFF OPEN, 28 passed, drc open
+     - +3.5 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 2 M4.S.2 markers at sign-off
+     - 10,083 (sign-off)
+   * - top run 17: the fourth ECO round on run 16, with the slice abstract's pads and patches (7 nets routed again)
+     - ``rseq_top``
+     - b669a52
+     - ECO round (1 clock buffer to SLVT, 81 hold buffers, 4,378 nets routed again in one route session), GDS; whole ``signoff run --record`` (``build/signoff/top_run17``): SIGNOFF PASS, 29 passed
+     - +0.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 at sign-off
+     - 10,090 (sign-off)

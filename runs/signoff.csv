@@ -30,16 +30,16 @@ rseq_slice-b0,timed_endpoints,19122
 rseq_slice-b0,wire_length_um,260991
 rseq_top-a0,bench_cells_per_kcycle,3996
 rseq_top-a0,bench_latency_cycles,12
-rseq_top-a0,cell_area_um2,10039.6
+rseq_top-a0,cell_area_um2,10090.1
 rseq_top-a0,core_area_um2,119852
 rseq_top-a0,die_area_um2,120618
 rseq_top-a0,excepted_endpoints,488
 rseq_top-a0,exceptions,16
-rseq_top-a0,hold_slack_ns,0.0078
+rseq_top-a0,hold_slack_ns,0.007888
 rseq_top-a0,max_delays_ns,0.888
 rseq_top-a0,period_ns,0.888
-rseq_top-a0,power_mw,459.132
-rseq_top-a0,setup_slack_ns,0.009583
+rseq_top-a0,power_mw,459.293
+rseq_top-a0,setup_slack_ns,0.000741
 rseq_top-a0,synth_cells,33747
 rseq_top-a0,timed_endpoints,53178
-rseq_top-a0,wire_length_um,1.06527e+06
+rseq_top-a0,wire_length_um,1.06669e+06

@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +17.8 ps, TNS 0 | whole `signoff run`, `build/signoff/slice_full_6` and `slice_full_7` (SIGNOFF PASS), 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +6.9 ps at SS, +7.9 ps at TT, +3.7 ps at FF | same run |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup +9.6 ps, hold +7.8 ps, every slack item of both modes at three corners passes; flat timing with the slice's SPEF under each copy: setup +7.0 ps at SS, hold +9.9 ps at SS and +7.8 ps at FF | whole `signoff run`, `build/signoff/top_run13`, run 13 (run 12's ECO database through the first ECO round on its routed extraction, 30842f2, `runs/2026-12-26-top-eco-rounds.rst`); `make flat-sta` on it with `slice_full_7` |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup +0.7 ps, hold +7.9 ps, SIGNOFF PASS in both modes; flat timing with the slice's SPEF under each copy: setup -0.6 ps at SS on one input path whose port budget counts from another reference register (listed miss `flat_timing`), hold +13.2 ps at SS and +7.9 ps at FF | whole `signoff run --record`, `build/signoff/top_run17`, run 17 (fourth ECO round, b669a52, `runs/2026-12-26-top-eco-round3.rst`); `make flat-sta` on it with `slice_full_7` |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -27,46 +27,43 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: no data pin over, 55 clock pins over at SS, up to 190.2 ps | slice whole run; top `top_run13` |
-| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 101 of 14,406 clock pins over at SS (run 9: 267), 99.6 ps the worst register pin | `make targets`, 40af173; top run 13 |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run13`; `make targets` on run 13 |
-| SLVT share | <= 25% of cells | slice 0.9%; top 1.5% | `make targets`, 40af173; top run 13 |
-| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 11.7% (16,043), missed | `make targets`, 40af173; top run 13 |
+| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: none over at any corner | slice whole run; top `top_run17` |
+| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 14 of 14,428 clock pins over at SS (run 13: 101), all leaf-buffer inputs, 120.1 ps the worst; 61.8 ps the worst register pin | `make targets`, 40af173; top run 17 |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run17`; `make targets` on run 17 |
+| SLVT share | <= 25% of cells | slice 0.9%; top 1.6% | `make targets`, 40af173; top run 17 |
+| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 12.0% (16,618), missed | `make targets`, 40af173; top run 17 |
 | B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (counted on the B0 database); top: about 867 against 2,127 (estimate: no hold endpoint under 10 ps of uncertainty, 867 nets over 100 ps) | `make rseq_slice-b0-disturbance`, dadd14c; `make b0-count B0_LEVEL=rseq_top` on run 13 |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | setup +18.1 ps, hold +3.8 ps, no pin over 100 ps (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml --record`, `build/signoff/slice_b0_record` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
 
-The design is not signed off.
-Every open item stands in `signoff/pending` with its figure.
+Both levels' A0 is signed off: a whole `signoff run` of each ends in SIGNOFF PASS in both modes (the slice `slice_full_7`, the top `top_run17`).
+The top's B0, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds this section to the README, on the databases named below.
-It hands the block to chip integration as it stands, and it is not a signed-off block: only the slice is signed off.
+Release 1.1 is the commit that adds this section to the README, on the databases named below.
+Release 1.0 (f5c41da) had the slice signed off and the top's run 13 open on clocks, electrical, drc and routing; release 1.1 adds the top's A0, signed off at run 17.
 
 | Part | State | Run |
 |---|---|---|
 | `rseq_slice` A0 | signed off, SIGNOFF PASS, and `signoff run --release` passes | `build/signoff/slice_full_7` at 40af173; `--release` run `build/signoff/slice_release` on the same database |
 | `rseq_slice` B0 | signed off, SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | `build/signoff/slice_b0_record` |
-| `rseq_top` A0 | not signed off: slack passes, and clocks, electrical, drc and routing are open | run 13, `build/signoff/top_run13` and `top_run13_record` |
+| `rseq_top` A0 | signed off, SIGNOFF PASS in both modes; `signoff run --release` not run on it | run 17, `build/signoff/top_run17` (`--record`), b669a52 |
 | `rseq_top` B0 | not built | |
-| Hand-off views | A0 and B0 of the slice and A0 of the top, checked by `make handoff-check` | `make handoff-collect` on the runs above |
+| Hand-off views | A0 and B0 of the slice and A0 of the top (run 13), checked by `make handoff-check`; not collected again for run 17 | `make handoff-collect` on run 13 |
 
 Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `rseq_top:clocks` | port skew 48.5 ps against 44.4 ps, and 23 register clock pins over 60 ps at TT |
-| `rseq_top:electrical` | 55 clock pins over 140 ps at SS |
-| `rseq_top:drc` | 2 M4 spacing markers in a pin strip of slice 3 |
-| `rseq_top:routing` | 16 end-of-line markers at the slice pin `xbar_cell[245]` |
-| `hold_buffers` | hold buffers are 11.7% of the top's cell area, against 10% |
-| `clock_targets` | 101 of the top's clock pins over 100 ps at SS |
+| `hold_buffers` | hold buffers are 12.0% of the top's cell area, against 10% |
+| `clock_targets` | 14 of the top's clock pins over 100 ps at SS, all leaf-buffer inputs |
+| `flat_timing` | flat timing of both levels misses setup by 0.6 ps on one input path, which sign-off passes at +0.7 ps |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `b0_top` | the top's B0 is not built |
-| `handoff` | the B0 top's hand-off folder is not written |
+| `handoff` | the B0 top's hand-off folder is not written, and the A0 top's is from run 13 |
 | `clean_signoff` | `make signoff` has not been run from a clean checkout |
 
 ## Layout of the repository
@@ -132,19 +129,24 @@ Run 4 (`build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`) had 6
 Runs 8 and 9 (`runs/2026-12-25-top-incremental-route-and-eco.rst`) brought the abstract's cuts near the pin edge, which took away every drc marker, a denser grid that brought the drop to 2.22%, and an incremental global route after repair, with which the top routes clean in under 45 minutes.
 Run 12 took run 8's route through the ECO's first pass, which balances the routed clock tree to the mean arrival of all registers (the egress port registers 30 ps later), gives every clock gate `ICGx8DC`, repairs, and routes the whole top again (`runs/2026-12-26-top-clock-balance.rst`).
 The ECO and the final stage read the SDC after the SPEF, so that the port budgets count from the register that sign-off picks.
-Run 13 is the current top (`runs/2026-12-26-top-eco-rounds.rst`): run 12's ECO database through a further ECO round that repairs on the routed extraction and routes only the nets it touches.
+Run 13 (`runs/2026-12-26-top-eco-rounds.rst`) took run 12's ECO database through a further ECO round that repairs on the routed extraction and routes only the nets it touches.
 The round renames the 2,057 nets that share a name with an instance before extracting, because the SPEF reader had taken those clock nets for instance pins and the ECO had timed them without wires.
 It also closes M1 to M5 in the 0.6 um strips between the slices and the die's north and south edges, where the router had run three nets 194 um on M2 with no room for a repeater.
-Run 13's whole run (`build/signoff/top_run13`) passes every slack item (setup +9.6 ps, hold +7.8 ps), and the flat timing of both levels agrees with it within 3 ps.
-It still fails on 55 clock pins over the slew limit, port skew 48.5 ps against 44.4 ps, 23 register clock pins over 60 ps at TT, the 16 end-of-line markers at one slice pin, and 2 M4 spacing markers in a pin strip of slice 3.
-Run 14 added a second round that puts a BUFx12 halfway along each clock net over 120 ps, and its final stage reads no pin over the slew limit, setup +1.2 ps and hold -0.8 ps, with no sign-off run.
-Run 15, a third round to repair that hold, stopped in detailed route on a pin without access point (DRT-1231), so the flow keeps one round.
+Run 13's whole run (`build/signoff/top_run13`) passed every slack item and left clock slew, port skew, the clock transition at TT, 16 end-of-line markers at one slice pin and 2 M4 spacing markers in a pin strip of slice 3 open.
+Run 14 added a second round that puts a BUFx12 halfway along each clock net over 120 ps, which cleared the slew limit and left hold at -0.8 ps.
+Run 17 is the current top (`runs/2026-12-26-top-eco-round3.rst`), made by a third round on run 14 (run 16) and a fourth on run 16:
+
+- The detailed route of a round runs in sessions of its own and starts again when it stops on a pin without access point (DRT-1231), with the nets at and around that cell opened; run 16's route stopped so once at run 15's pin and then routed clean.
+- Leaves whose register clock pins pass 62 ps at SS take a repeater too, and the leaves of port registers more than 36 ps late take SLVT buffers in their delay chains, which cleared the clock transition at TT and the port skew.
+- The slice's abstract now carries the via pad at the end of `xbar_cell[245]`'s wire and the router's patches of the pin nets in its pins (`flow/scripts/abstract_pins.py`); the slice's abstract had left them out, which made the 16 end-of-line markers and the 2 M4 spacing markers. Each round first takes the current abstract into the database (`flow/scripts/refresh_abstract.py`), and the fourth routed again the 7 nets that stood within a pitch of a new pin shape.
+
+Run 16b, run 16's database with the corrected pad alone, ended its whole run (`build/signoff/top_run16b`) in SIGNOFF OPEN with only drc open; run 17's whole run (`build/signoff/top_run17`) ends in SIGNOFF PASS in both modes, with setup +0.7 ps and hold +7.9 ps.
 Run 11 placed the gates at their leaves in the tree stage, and its routed database could not be taken through the ECO (GRT-0703), so the tree stage keeps run 8's form.
 Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
 
 ![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
 
-`rseq_top` routed (run 13), from its merged GDS (`make rseq_top-picture-routed`).
+`rseq_top` routed (run 17), from its merged GDS (`make rseq_top-picture-routed`).
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 13), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 13 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner), and the hand-off check on the collected views.
 
