@@ -148,12 +148,12 @@ Trials of two-level gated branches and wider global-route repair were not kept (
 
 `rseq_top` routed (run 17), from its merged GDS (`make rseq_top-picture-routed`).
 
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 13), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 13 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner), and the hand-off check on the collected views.
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
 
 The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
-The top's B0 is not built.
-Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name (6 pins changed, 27 nets routed again) and then repair, but on run 12 the first round alone changed 2,763 instances against the 2,059 that 3% allows, most of them hold buffers for A0's own misses, and its detailed route did not finish (`runs/2026-12-26-top-b0-eco.rst`).
-It is to start again from the closed A0 top.
+The top's B0 is not finished.
+Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name and then repair; on run 12 the first round alone changed 2,763 instances against the 2,059 that 3% allows, most of them hold buffers for A0's own misses, and its detailed route did not finish (`runs/2026-12-26-top-b0-eco.rst`).
+On run 17 the first round changed 950 + 522 + 41 instances before routing, with hold +3.0 ps at 10 ps of uncertainty, and its route, which stopped once on DRT-1231, was running again when this was written.
 `make signoff` has not been run from a clean checkout.
 `make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 13 (integration notes, Hand-off views).
 The B0 top's folder waits for its database.
