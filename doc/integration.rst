@@ -6,15 +6,15 @@ It holds four placed copies of the hard partition ``rseq_slice``, which the chip
 These notes list what the block needs from the chip around it and what we hand over.
 The behaviour at the ports is specified in the interface note (Interface of the cell resequencer), and the floorplan and clock structure in the specification (Cell resequencer specification).
 
-The top is not signed off.
-Its best routed database is run 13 (run record "Top: ECO rounds on the routed extraction"), whose whole sign-off run (``build/signoff/top_run13``) passes every slack item (setup +9.6 ps, hold +7.8 ps) and still finds port skew 48.5 ps against 44.4 ps, 55 clock pins over the slew limit, 23 register clock pins over 60 ps at TT, and routing and drc markers at slice pins.
+The top's A0 is signed off at run 17 (run record "Top: third and fourth ECO rounds, the slice abstract's pins, and sign-off"): its whole sign-off run (``build/signoff/top_run17``) ends in SIGNOFF PASS in both modes, with setup +0.7 ps and hold +7.9 ps.
+The top's B0 is not finished.
 Every open item stands in ``signoff/pending`` with its figure.
 The slice is signed off in both revisions.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 430.38 x 280.26 um (run 13's abstract) with its origin at the south-west corner.
+The block is a rectangle of 430.38 x 280.26 um (run 13's abstract; run 17's has the same outline and pins) with its origin at the south-west corner.
 It routes signals on M1 to M7 and its supply grid on M1 to M9, and its abstract obstructs every layer over the whole outline, so the chip routes around it and never over it.
 Pins are rectangles 0.3 um deep at the edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.
 The floorplan script places them by query, so every run gives the same map, and the figures below are read from run 13's abstract.
@@ -59,7 +59,7 @@ FF         150 to 388          46 to 65
 =========  ==================  ==================
 
 They are the model's minimum and maximum clock tree paths for a rising edge, timed with the SDC's derates in place.
-Sign-off put the mean ``clk`` arrival at the top's port registers at 554.7 ps at SS on run 13.
+Sign-off put the mean ``clk`` arrival at the top's port registers at 554.7 ps at SS on run 13 and 554.3 ps on run 17, where every port register lies within 34.4 ps of it at SS, 37.3 ps at TT and 38.9 ps at FF.
 
 Resets
 ------
@@ -135,7 +135,7 @@ Rail         Slice        Top (slices as blocks)   Run
 
 Together the two levels drop 2.59% on ``VDD`` and 2.29% on ``VSS`` on these runs.
 The SRAM power is the specification's figure per macro (Power), and the slices' and the VOQ macros' Liberty views carry no power of their own, so both drops are estimates.
-Sign-off's power report of the top reads 459.1 mW on run 13 and 181.2 mW on run 12, a difference that we have not traced, so no power figure of the whole block is given here.
+Sign-off's power report of the top reads 459.3 mW on run 17, 459.1 mW on run 13 and 181.2 mW on run 12; the difference to run 12 has not been traced, so no power figure of the whole block is given here.
 
 Routing over the slices
 -----------------------
@@ -183,7 +183,8 @@ Slice                            signed off (``slice_full_7``):     signed off (
                                  setup +17.8 ps, hold +3.7 ps       +18.1 ps, hold +3.8 ps against 10 ps,
                                                                     no pin over 100 ps, 670 instances
                                                                     disturbed against 944
-Top                              run 13, not signed off             not built yet
+Top                              signed off (``top_run17``):        not finished
+                                 setup +0.7 ps, hold +7.9 ps
 ===============================  =================================  ==========================================
 
 The B0 slice's abstract differs from A0's near the pin edge, where wires that the ECO routed again are taken into the pins, so the B0 top must be built on the B0 slice's views and never on A0's.
@@ -235,7 +236,7 @@ The chip's timing run must set ``SIGNOFF_MODE=func``.
 
 ``make handoff-check`` finds every file of each folder present and not empty, each LEF, Liberty, netlist, SPEF and GDS naming its level, the netlist without supplies and the other with them, and each SDC carrying its revision's hold uncertainty and data transition limit.
 It reads each Liberty's corner from its nominal voltage and temperature, and checks that the mean clock-to-output falls from slow to typical to fast.
-On run 13 with the A0 slice views that mean was 666.9, 500.1 and 403.7 ps.
+On run 13 with the A0 slice views that mean was 666.9, 500.1 and 403.7 ps, and on run 17 665.8, 498.1 and 401.1 ps.
 ``make handoff-check-bad`` builds four broken copies of the A0 slice's folder (a missing SPEF link, an empty netlist, a LEF naming ``rseq_top``, and the slow Liberty relabelled as the fast one), and the check must fail each on its own item.
 
 Rebuilding the views
@@ -264,8 +265,8 @@ It writes only into this build's ``build/handoff/`` and ``build/top_views/``.
 ``HANDOFF_PARTS`` limits it to some of ``a0/rseq_slice``, ``a0/rseq_top``, ``b0/rseq_slice`` and ``b0/rseq_top``.
 The top's views are written again when its database, its SPEF, the slices' Liberty, the SDC or the script changes.
 
-We ran the collection with the A0 slice of ``slice_full_7``, the B0 slice of ``slice_b0_record`` and the A0 top of run 13.
-It wrote three of the four folders and the check passed on them.
+The collection ran with the A0 slice of ``slice_full_7``, the B0 slice of ``slice_b0_record`` and the A0 top of run 13, and again with the A0 top of run 17 and both slices' abstracts corrected by ``abstract_pins.py``.
+Each time it wrote three of the four folders, and the check passed on them (36 files).
 The B0 top has not been built, so its folder and its views have not been written, and the check fails on it until it is.
 
 Modes and corners

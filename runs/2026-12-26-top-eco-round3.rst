@@ -118,6 +118,7 @@ The whole run with ``--record`` (``build/signoff/top_run17``, 80 minutes at ``-j
    SIGNOFF PASS rseq_top-a0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup +0.7 ps and hold +7.9 ps at sign-off, 10,090 um2 of cells, 1,066,700 um of wire, 459.3 mW.
+Port skew is 34.4 ps at SS, 37.3 ps at TT and 38.9 ps at FF against 44.4 ps (run 13: 48.5 ps at SS), and the worst register clock pin at TT 54.0 ps against 60 ps (run 13: 92.2 ps).
 ``record`` wrote run 17's figures to ``runs/signoff.csv``.
 
 The own checks on run 17:
@@ -134,6 +135,7 @@ The own checks on run 17:
   - clock transition: 14 of 14,428 clock pins over 100 ps at SS (run 13: 101), all on the inputs of leaf buffers (``clk_gate21_leaf1/A`` at 120.1 ps the worst, and ``clk_gate3_leaf1`` to ``3``), with 61.8 ps the worst register pin.
 
   SLVT is 1.6% of cells, and the drop summed over both levels is 2.59% (VDD) and 2.29% (VSS).
+* ``make handoff-collect`` in run 17's build, with both slices' abstracts corrected by ``abstract_pins.py``, passes its check on 36 files in three folders; the top's abstract has the same outline and pins as run 13's.
 
 What was not checked
 --------------------

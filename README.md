@@ -52,7 +52,7 @@ Release 1.0 (f5c41da) had the slice signed off and the top's run 13 open on cloc
 | `rseq_slice` B0 | signed off, SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | `build/signoff/slice_b0_record` |
 | `rseq_top` A0 | signed off, SIGNOFF PASS in both modes; `signoff run --release` not run on it | run 17, `build/signoff/top_run17` (`--record`), b669a52 |
 | `rseq_top` B0 | not built | |
-| Hand-off views | A0 and B0 of the slice and A0 of the top (run 13), checked by `make handoff-check`; not collected again for run 17 | `make handoff-collect` on run 13 |
+| Hand-off views | A0 and B0 of the slice and A0 of the top (run 17), checked by `make handoff-check` (PASS, 36 files) | `make handoff-collect` in run 17's build |
 
 Each open item has its row in `signoff/pending`:
 
@@ -63,7 +63,7 @@ Each open item has its row in `signoff/pending`:
 | `flat_timing` | flat timing of both levels misses setup by 0.6 ps on one input path, which sign-off passes at +0.7 ps |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `b0_top` | the top's B0 is not built |
-| `handoff` | the B0 top's hand-off folder is not written, and the A0 top's is from run 13 |
+| `handoff` | the B0 top's hand-off folder is not written |
 | `clean_signoff` | `make signoff` has not been run from a clean checkout |
 
 ## Layout of the repository
@@ -155,7 +155,7 @@ The top's B0 is not finished.
 Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name and then repair; on run 12 the first round alone changed 2,763 instances against the 2,059 that 3% allows, most of them hold buffers for A0's own misses, and its detailed route did not finish (`runs/2026-12-26-top-b0-eco.rst`).
 On run 17 the first round changed 950 + 522 + 41 instances before routing, with hold +3.0 ps at 10 ps of uncertainty, and its route, which stopped once on DRT-1231, was running again when this was written.
 `make signoff` has not been run from a clean checkout.
-`make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 13 (integration notes, Hand-off views).
+`make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 17 (integration notes, Hand-off views).
 The B0 top's folder waits for its database.
 
 The test command ran in 19 minutes on 15 cores at 7138423, with HOME empty.
