@@ -143,6 +143,23 @@ Failures
 * The 100 pins still over the transition limit after the first round's repairs were not examined.
 * The disturbance of the test exceeds 3% before routing (above).
 
+On run 17, the signed-off A0 top
+--------------------------------
+
+``make rseq_top-b0 THREADS=6`` ran in run 17's build, with the B0 slice's abstract corrected by ``abstract_pins.py`` as the A0 one was (pads and patches of the pin nets in the pins).
+
+* Round 0 took the B0 abstract into the database; 43 nets were named to route again (the 6 changed pins on each slice, and nets beside new shapes), and routed globally.
+* The first round read the B0 constraints on A0's SPEF: setup +15.4 ps, hold -1.5 ps at 10 ps of uncertainty, 3,207 pins over 100 ps.
+  472 faster flavours, ``repair_design``, 1 repeater and the hold repair left setup +3.2 ps, hold +3.0 ps and 14 pins over the transition target, with 950 cells added, 522 resized and 41 moved (1,513 against 3% of about 71,500 instances, 2,145) and 2,905 nets to route.
+  On run 12 the same round had changed 2,763 before routing.
+* The route of the changed nets stopped after its second pass on DRT-1231 at ``g_port[0].u_egress.g_entry[0].entry_cell[28]/SI``.
+  The retry caught the error's text from the session's output, took the wires off 75 nets at that cell and within a micron, and ran the route again in the same session, which worked.
+  That route ended after 57 minutes at 6 threads with 836 violations that its last passes no longer reduced: 250 shorts, 284 end-of-line keep-outs and 117 spacing markers, mostly on M2 and M3 in the spine between x 100 and 220 um, between new nets and kept ones.
+* The round had then started to route the nets at the markers again when it was stopped by hand at 15:30, so that the landing's test command could run alone; a marker pass or the whole-level route that follows it takes about an hour more at 6 threads.
+
+So the top's B0 still has no routed database, no flavour step, final database, GDS, disturbance count or sign-off run.
+The 836 markers are of the kind that the slice's A0 ECO trial met (109 markers between new and kept wires that no later pass took up, run record "Slice ECO that keeps the routing"), for which the slice's A0 ECO routes the whole level again; this script does so after two marker passes, which were not reached.
+
 Rebuild
 -------
 

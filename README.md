@@ -153,7 +153,7 @@ The project's own checks that have run: the Murphi models (`make model`), the fo
 The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
 The top's B0 is not finished.
 Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name and then repair; on run 12 the first round alone changed 2,763 instances against the 2,059 that 3% allows, most of them hold buffers for A0's own misses, and its detailed route did not finish (`runs/2026-12-26-top-b0-eco.rst`).
-On run 17 the first round changed 950 + 522 + 41 instances before routing, with hold +3.0 ps at 10 ps of uncertainty, and its route, which stopped once on DRT-1231, was running again when this was written.
+On run 17 the first round changed 950 + 522 + 41 instances before routing (1,513 against about 2,145), with hold +3.0 ps at 10 ps of uncertainty; its route restarted after DRT-1231 and ended with 836 markers between new and kept wires, and the run was stopped during the marker passes that follow, so the top's B0 has no routed database yet.
 `make signoff` has not been run from a clean checkout.
 `make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 17 (integration notes, Hand-off views).
 The B0 top's folder waits for its database.
