@@ -158,4 +158,4 @@ On run 17 the first round changed 950 + 522 + 41 instances before routing (1,513
 `make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 17 (integration notes, Hand-off views).
 The B0 top's folder waits for its database.
 
-The test command ran in 19 minutes on 15 cores at 7138423, with HOME empty.
+The test command ran in 18 minutes on 15 cores at 396eef5, with HOME empty.
