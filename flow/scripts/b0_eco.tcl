@@ -134,6 +134,7 @@ set added 0
 set resized 0
 set moved 0
 set touched_nets [dict create]
+set touched_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
@@ -149,6 +150,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  lappend touched_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -293,6 +295,56 @@ dict for {name net} $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+}
+# A level may also open the data nets of cells within B0_OPEN_REACH um of a changed cell. At the
+# top, with only the changed nets open, 836 shorts and spacing markers between new and kept wires
+# in the spine stayed through 20 passes (run 17's first B0 trial); the A0 rounds open the same
+# neighbourhood for the same reason. Clock nets keep their wires.
+set reach [expr {round([setting B0_OPEN_REACH 0] * [$block getDbUnitsPerMicron])}]
+if {$reach > 0} {
+  set bucket 10000
+  set areas [dict create]
+  foreach inst $touched_insts {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    lassign $area x_low y_low x_high y_high
+    for {set x [expr {$x_low / $bucket}]} {$x <= $x_high / $bucket} {incr x} {
+      for {set y [expr {$y_low / $bucket}]} {$y <= $y_high / $bucket} {incr y} {
+        dict lappend areas $x,$y $area
+      }
+    }
+  }
+  set neighbour_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bucket}],[expr {([$box yMin] + [$box yMax]) / 2 / $bucket}]
+    if {![dict exists $areas $key]} {
+      continue
+    }
+    foreach area [dict get $areas $key] {
+      lassign $area x_low y_low x_high y_high
+      if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" &&
+              ![dict exists $touched_nets [$net getName]]} {
+            dict set neighbour_nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  dict for {name net} $neighbour_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "B0: [dict size $neighbour_nets] data nets at cells within [setting B0_OPEN_REACH 0] um of a changed cell routed again too"
 }
 global_route -end_incremental -allow_congestion -congestion_report_file ${output}_congestion.rpt
 if {[dict size $touched_nets]} {
