@@ -287,7 +287,9 @@ dict for {name pins} $far_loads {
 }
 puts "ECO: $repeaters repeaters on nets with loads over 130 ps"
 
-repair_timing -setup -setup_margin 10
+# No buffer removal: merging two nets whose routes come from their guides stopped this stage with
+# GRT-0703 in a build from a clean checkout, as it had stopped the top's B0 (see b0_eco.tcl)
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # The top reads its port budgets as sign-off does since the SDC follows the SPEF, so its hold
 # margin is smaller. Every hold buffer counts against the top's 10% of cell area.
 repair_timing -hold -hold_margin [expr {$level eq "rseq_top" ? 8 : 15}]

@@ -379,7 +379,8 @@ if {[llength $sliver_names]} {
   set_dont_touch [get_nets $sliver_names]
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10
+# No buffer removal, which can stop an incremental global route with GRT-0703 (see eco.tcl)
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 if {[llength $sliver_names]} {
   unset_dont_touch [get_nets $sliver_names]

@@ -50,7 +50,8 @@ if {!$::env(ROUTE_ALLOW_CONGESTION)} {
     detailed_placement -max_displacement {120 60}
   }
   if {$::env(REPAIR_SETUP)} {
-    repair_timing -setup -setup_margin 5
+    # No buffer removal, which can stop an incremental global route with GRT-0703 (see eco.tcl)
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal
   }
   if {$::env(LEVEL) eq "rseq_top"} {
     # The tree stage repairs the top's hold. Here the hold repair added about ten buffers in each
