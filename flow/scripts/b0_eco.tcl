@@ -4,7 +4,6 @@ source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -31,6 +30,13 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $::env(B0_START_SPEF)
 read_spef -corner fast $::env(B0_START_SPEF)
+# The port budgets count from the register nearest the mean clock arrival, chosen when the SDC is
+# read, so the SDC follows the SPEF as in A0's ECO and final stages, and the SPEF is read again for
+# the loads that it sets. Read first, the top's B0 repaired on another register and its final
+# stage read setup -13.6 ps where the round had read +3.2 ps before routing (run 17's B0).
+read_sdc $::env(SDC_FILE)
+read_spef -corner slow $::env(B0_START_SPEF)
+read_spef -corner fast $::env(B0_START_SPEF)
 report_state "A0 database"
 set cells_before [cell_states $block]
 
@@ -53,6 +59,48 @@ if {[setting B0_HOLD_FLAVOURS 1]} {
 estimate_parasitics -placement
 read_spef -corner slow $::env(B0_START_SPEF)
 read_spef -corner fast $::env(B0_START_SPEF)
+# Data nets whose driver and a load stand more than B0_HOP_SPAN um apart keep A0's form. At the
+# top these are four nets of about 200 um along the die's north and south edges past a slice, with
+# no site for a repeater between their ends: repair_design's buffers were legalized to the ends,
+# and a BUFx12f after A0's BUFx16f took the far pin from A0's 131 ps to 207 ps (run 17's B0).
+set hop_nets {}
+set hop_span [setting B0_HOP_SPAN 0]
+if {$hop_span > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver {}
+    set points {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend points [list $x $y]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver x0 y0
+    foreach point $points {
+      lassign $point x y
+      if {abs($x - $x0) + abs($y - $y0) > $hop_span * [$block getDbUnitsPerMicron]} {
+        lappend hop_nets [$net getName]
+        break
+      }
+    }
+  }
+  if {[llength $hop_nets]} {
+    set_dont_touch [get_nets $hop_nets]
+  }
+  puts "B0: [llength $hop_nets] data nets longer than $hop_span um keep A0's form: $hop_nets"
+}
 repair_design -slew_margin [setting B0_SLEW_MARGIN 5] -cap_margin 10
 check_frozen
 report_state "after repair_design"
@@ -73,7 +121,7 @@ set microns [$block getDbUnitsPerMicron]
 set repeaters 0
 dict for {name pins} $far_loads {
   set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
-  if {[llength $driver] != 1} {
+  if {[llength $driver] != 1 || $name in $hop_nets} {
     continue
   }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y

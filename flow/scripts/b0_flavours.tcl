@@ -3,11 +3,15 @@ source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 source flow/scripts/b0_procs.tcl
 
+# The SDC follows the SPEF, so that the port budgets count from the register that sign-off
+# chooses, and the SPEF is read again for the loads that it sets (see b0_eco.tcl)
+read_spef -corner slow $::env(B0_LAST_SPEF)
+read_spef -corner fast $::env(B0_LAST_SPEF)
+read_sdc $::env(SDC_FILE)
 read_spef -corner slow $::env(B0_LAST_SPEF)
 read_spef -corner fast $::env(B0_LAST_SPEF)
 set frozen [freeze_clock_tree]
