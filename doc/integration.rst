@@ -7,7 +7,7 @@ These notes list what the block needs from the chip around it and what we hand o
 The behaviour at the ports is specified in the interface note (Interface of the cell resequencer), and the floorplan and clock structure in the specification (Cell resequencer specification).
 
 The top's A0 is signed off at run 17 (run record "Top: third and fourth ECO rounds, the slice abstract's pins, and sign-off"): its whole sign-off run (``build/signoff/top_run17``) ends in SIGNOFF PASS in both modes, with setup +0.7 ps and hold +7.9 ps.
-The top's B0 is not finished.
+The top's B0 is built by its scripts on run 17 and is not signed off (``b0_top`` in ``signoff/pending``).
 Every open item stands in ``signoff/pending`` with its figure.
 The slice is signed off in both revisions.
 
@@ -174,17 +174,21 @@ Maximum transition, data nets    140 ps                             100 ps
 Maximum transition, clock nets   100 ps                             100 ps
 Constraints                      ``flow/sdc/<level>_<mode>.sdc``    ``flow/sdc/<level>_b0_<mode>.sdc``,
                                                                     generated from A0's by ``b0_sdc.py``
-How it is built                  the A0 flow                        ``flow/b0.mk``: two rounds of repair and
-                                                                    routing of the changed nets, then flavour
-                                                                    swaps for setup
+How it is built                  the A0 flow                        ``flow/b0.mk``: rounds of repair (two at
+                                                                    the slice, one at the top) and routing of
+                                                                    the changed nets (at the top with the data
+                                                                    nets beside them), then flavour swaps
 Change allowed                   the whole flow                     at most 3% of a level's instances added,
                                                                     resized or moved
 Slice                            signed off (``slice_full_7``):     signed off (``slice_b0_record``): setup
                                  setup +17.8 ps, hold +3.7 ps       +18.1 ps, hold +3.8 ps against 10 ps,
                                                                     no pin over 100 ps, 670 instances
                                                                     disturbed against 944
-Top                              signed off (``top_run17``):        not finished
-                                 setup +0.7 ps, hold +7.9 ps
+Top                              signed off (``top_run17``):        not signed off (``top_b0_v2``): setup
+                                 setup +0.7 ps, hold +7.9 ps;       +2.0 ps, hold +2.4 ps against 10 ps in
+                                 ``--release`` passes               the flow's final stage, 115 data pins
+                                                                    over 100 ps, 1,274 instances disturbed
+                                                                    against 2,145
 ===============================  =================================  ==========================================
 
 The B0 slice's abstract differs from A0's near the pin edge, where wires that the ECO routed again are taken into the pins, so the B0 top must be built on the B0 slice's views and never on A0's.
@@ -267,7 +271,8 @@ The top's views are written again when its database, its SPEF, the slices' Liber
 
 The collection ran with the A0 slice of ``slice_full_7``, the B0 slice of ``slice_b0_record`` and the A0 top of run 13, and again with the A0 top of run 17 and both slices' abstracts corrected by ``abstract_pins.py``.
 Each time it wrote three of the four folders, and the check passed on them (36 files).
-The B0 top has not been built, so its folder and its views have not been written, and the check fails on it until it is.
+With the top's second B0 on run 17 (32ba81a) it wrote all four, and the check passed on 48 files.
+The B0 top's views come from a database that is not signed off: it leaves 115 data pins over B0's 100 ps, and its figures may still change.
 
 Modes and corners
 ~~~~~~~~~~~~~~~~~

@@ -169,3 +169,75 @@ The top's detailed route needs about 21 GB, so it must not run beside another ro
 
 In a build folder whose slice B0 was made before these script changes, the slice's B0 stamps change, and make would run the slice's ECO again.
 Renewing them keeps the signed-off slice: ``make build/rseq_slice/b0/eco.stamp``, touch ``eco_1.odb``, ``eco_1.spef``, ``eco_2.odb`` and ``eco_2.spef`` in ``build/rseq_slice/b0``, ``make build/rseq_slice/b0/flavours.stamp -o build/rseq_slice/b0/eco_2.odb``, and touch ``build/rseq_slice/b0/eco.odb``.
+
+First B0 on run 17 with the neighbourhood open
+----------------------------------------------
+
+The 836 markers of the trial above stood between new and kept wires, the case that A0's ECO rounds meet by opening the data nets of cells within a micron of each changed cell (run 9).
+``flow/scripts/b0_eco.tcl`` now does the same where a level sets ``B0_OPEN_REACH`` (the top: 1.0 um; the slice: 0, as before).
+``make rseq_top-b0 rseq_top-b0-disturbance rseq_top-b0-disturbance-bad THREADS=8`` ran on run 17 at 4a1b346 (folder kept as ``build/rseq_top/b0_v1``).
+
+* The round before routing was the same as the trial's: 950 cells added, 522 resized, 41 moved; setup +3.2 ps and hold +3.0 ps in the round's own timing.
+* 2,905 changed nets and 28,858 data nets beside them lost their wires.
+  The route took 61 minutes at 8 threads, 27.6 GB at its peak, and ended with no violation (38,206 after its first pass, 3,846 after the second, 0 after the eighth).
+* Routed, the round read setup -14.3 ps, hold -6.7 ps and 227 pins over 100 ps; 80 drivers then took faster flavours, which left 105.
+* The flavour step swapped 39 more cells; the final stage read setup -13.6 ps (``egress3_ready`` to ``egress3_cell[48]``), hold -0.2 ps (a VOQ macro's ``wdata_in[24]``) and 105 pins over 100 ps.
+* ``make rseq_top-b0-disturbance``: 950 added, 627 resized, 41 moved, 1,577 against 2,145 (PASS); the bad case fails at 4,409, as it must.
+
+Three causes were read from that database:
+
+* **The port reference.** The round and the flavour step read the SDC before any parasitics, so the port budgets counted from another register than sign-off's.
+  The round's own figures (setup +3.2 ps before routing, +0.7 ps in the flavour step's report on ``egress3_cell[48]``) did not match the final stage's -13.6 ps, which reads the SDC after the SPEF as A0's ECO has done since run 9.
+* **Setup lost in the route.** Every data net beside a changed cell is routed again, so the routed paths differ from A0's: the egress ready paths lost about 17 ps between the round's estimate and its extraction.
+* **Four long nets.** ``wire60745/A`` and ``wire60747/A`` were at 207 ps.
+  A0 has four data nets whose driver and load stand about 200 um apart (``net53031``, ``net53101``, ``net57736``, ``net57738``), along the die's north and south edges past a slice, with no site for a repeater between their ends.
+  repair_design put two BUFx12f on each of the two southern ones, and the legalizer placed them beside the ends, so a BUFx12f drove the 196 um M6 wire where A0's BUFx16f had (130.8 ps at the far pin in A0's sign-off).
+
+B0 on run 17 with the SDC after the SPEF
+----------------------------------------
+
+``flow/scripts/b0_eco.tcl`` and ``flow/scripts/b0_flavours.tcl`` now read the SDC after the SPEF, as A0's ECO and final stage do.
+Data nets with a driver and a load more than ``B0_HOP_SPAN`` um apart (the top: 150) are set dont_touch before the repair, so they keep A0's form, and the top repairs setup to 15 ps before its route (``B0_SETUP_MARGIN``) to leave room for what the route takes.
+The same make targets ran again at 32ba81a in a fresh ``build/rseq_top/b0``.
+
+* With the SDC after the SPEF, the A0 database read setup +1.5 ps, near sign-off's +0.7 ps on run 17 (the first B0 had read +15.4 ps).
+* repair_design took setup to -10.8 ps, and the setup repair brought it to +15.7 ps; the hold repair left +3.0 ps and 16 pins over 100 ps.
+* Before routing: 597 added, 563 resized, 42 moved; 2,297 changed nets and 25,183 data nets beside them routed again.
+* The route took 58 minutes at 8 threads (28.5 GB at its peak) and ended with no violation (42,718 after its first pass, 3,855 after the second, 0 after the ninth).
+* Routed, the round read setup -3.3 ps, hold -5.8 ps and 211 pins over 100 ps; 75 drivers took faster flavours, which left 131.
+* The flavour step swapped 23 cells on setup paths and 29 on hold paths.
+* The final stage reads setup +2.0 ps (``egress3_ready`` to ``egress3_cell[92]``), hold +2.4 ps at 10 ps of uncertainty (``wdata_in[24]`` of a VOQ macro), TNS 0, and 131 pins over 100 ps at SS:
+  16 in the frozen clock tree (``clk_gate21_leaf1/A`` at 120.9 ps the worst; A0 had 14 over 100 ps there) and 115 data pins, of which the two far pins of the southern long nets are at 134.9 and 132.2 ps, 21 are scan-enable pins of ``g_port[3]``'s egress entries near 109 ps, and the rest lie between 100 and 128 ps.
+* ``make rseq_top-b0-disturbance``: 597 added, 677 resized, 42 moved, 0 removed, **1,274 against 2,145** (PASS); the bad case fails at 4,106, as it must.
+* The flavour step's own report after its swaps reads setup -674.3 ps, where the final stage, reading the same database with a fresh extraction, reads +2.0 ps; the same happened in the first B0 (-1,237.6 ps against -13.6 ps).
+  The cause was not traced; the step decides its swaps before that report, and the figures above are the final stage's.
+
+What the top's B0 still lacks, and why:
+
+* **Transition.** One round leaves 115 data pins over 100 ps, because the route changes the slew that the round repaired on estimates; the slice runs a second round on its routed extraction for this reason.
+  A second round at the top costs another route of about an hour. It was not run.
+* **The four long nets.** A0 drives each across about 200 um with one strong buffer and no site between, at 131 ps; B0's 100 ps needs a repeater there, which only a path round the slice (through the edge column, the spine and the channel) could hold. Not tried.
+* **The frozen tree.** The 16 clock pins over 100 ps belong to A0's tree, which B0 may not touch (``clock_targets`` in A0).
+
+The whole sign-off run of the second B0 (``signoff run signoff/rseq_top_b0.toml -j 4 --out build/signoff/top_b0_v2``, 79 minutes) ends in SIGNOFF FAIL with 28 checks passed:
+
+.. code-block:: text
+
+   FAIL  frozen       6 of 7 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 439 s
+   FAIL  electrical   7 of 13 items passed, 1328 s
+   PASS  slack        42 of 42 items passed, 1330 s
+   PASS  drc          3 of 3 items passed, 4752 s
+   SIGNOFF FAIL rseq_top-b0 (not signed off): 28 passed; failed: frozen, electrical, record; not applicable: antenna, rebuilt, faults
+
+* Slack: setup +3.9 ps at SS, hold +2.4 ps at FF with 10 ps of hold uncertainty, both modes; port skew 34.9 ps; drop 2.22%; 459.7 mW; cell area 10,169 um2.
+* Electrical: 131 pins over 100 ps at SS, 11 at TT and FF, the worst ``wire57755/A`` at 134.9 ps and ``wire57757/A`` at 132.2 ps (the southern long nets).
+* Frozen: its placement item counted the 42 cells that the round upsized and the legalizer moved (by 2.54 um at most), which the slice's B0 configuration already lists under ``except``.
+  They are now listed in ``signoff/rseq_top_b0.toml`` with that reason, and ``--only frozen`` on the same database passes, 8 of 8 items (``build/signoff/top_b0_v2_frozen``).
+  The list names this database's cells; a rebuild that moves other cells fails the item until the list follows it.
+* Record: the top's B0 has no row in ``runs/signoff.csv``, since no run of it was made with ``--record``.
+
+``signoff/pending`` lists the electrical items and the record of this configuration, so a later whole run of this database ends in SIGNOFF OPEN, not PASS.
+
+A second round on this B0's routed extraction was started by hand at 4 threads (``build/rseq_top/b0/eco_2.*``): before routing it changed 89 + 7 + 2 instances and left 18 pins over 100 ps (the 16 of the frozen tree and the 2 southern long-net ends), with setup +15.5 ps and hold +3.1 ps in its own timing.
+Its detailed route had not finished when this record was written, and the committed flow still runs one round at the top.

@@ -146,3 +146,19 @@ What was not checked
 * The scan shift ran on run 16's final database (``make rseq_top-scan-shift-final``, every chain and each bad case); run 16b's netlist is the same.
 * The retry on DRT-1231 ran once in an A0 round, at the pin of run 15.
 * The drc deck ran on the 256 windows of the default draw, as in every whole run; the other 1,020 windows of the die were not checked.
+
+Release run of run 17
+---------------------
+
+``signoff run signoff/rseq_top.toml -j 4 --release --out build/signoff/top_run17_release`` ran on run 17's database with the configuration of 32ba81a (unchanged for A0 since b669a52), in 79 minutes.
+The last lines of its output:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4082 s
+   PASS  drc          3 of 3 items passed, 4724 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rseq_top-a0: 30 passed; not applicable: frozen, antenna, rebuilt, faults

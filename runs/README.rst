@@ -509,3 +509,43 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 at sign-off
      - 10,090 (sign-off)
+   * - top run 17, ``signoff run --release`` (``build/signoff/top_run17_release``)
+     - ``rseq_top``
+     - configuration of 32ba81a, run 17's database
+     - the release bars: SIGNOFF PASS, 30 passed
+     - +0.7 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0 at sign-off
+     - 10,090 (sign-off)
+   * - top B0 on run 17, first (neighbour nets open; ``build/rseq_top/b0_v1``; ``runs/2026-12-26-top-b0-eco.rst``)
+     - ``rseq_top`` B0
+     - 4a1b346
+     - one B0 round (950 added, 522 resized, 41 moved before routing; 31,763 nets routed again), flavours, GDS; disturbance 1,577 of 2,145
+     - -13.6 (final stage, 10 ps hold uncertainty)
+     - -0.045
+     - -0.2
+     - 0
+     - 0 router violations
+     - not measured
+   * - top B0 on run 17, second (SDC after SPEF, long nets kept, setup to 15 ps; ``build/rseq_top/b0``)
+     - ``rseq_top`` B0
+     - 32ba81a
+     - one B0 round (597 added, 563 resized, 42 moved before routing; 27,480 nets routed again), flavours, GDS; disturbance 1,274 of 2,145; whole ``signoff run`` (``build/signoff/top_b0_v2``): SIGNOFF FAIL, 28 passed, failed frozen (42 moved cells, since listed), electrical (131 pins over 100 ps at SS) and record
+     - +3.9 (sign-off, 10 ps hold uncertainty)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0 at sign-off
+     - 10,169 (sign-off)
+   * - ``make signoff`` from a clean checkout (build folder emptied), first time
+     - both
+     - 4a1b346, then 65ca769
+     - slice: stopped in its ECO on GRT-0703 at 4a1b346; at 65ca769 GDS and views; top: synthesis to clock tree, then its global route was stopped by the out-of-memory killer
+     - slice +13.6 (flow's final stage)
+     - slice 0
+     - slice +10.5 (flow's final stage)
+     - slice 0
+     - slice 0 router violations
+     - not measured

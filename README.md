@@ -32,27 +32,29 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run17`; `make targets` on run 17 |
 | SLVT share | <= 25% of cells | slice 0.9%; top 1.6% | `make targets`, 40af173; top run 17 |
 | Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers); top 12.0% (16,618), missed | `make targets`, 40af173; top run 17 |
-| B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (counted on the B0 database); top: about 867 against 2,127 (estimate: no hold endpoint under 10 ps of uncertainty, 867 nets over 100 ps) | `make rseq_slice-b0-disturbance`, dadd14c; `make b0-count B0_LEVEL=rseq_top` on run 13 |
+| B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944; top: 1,274 against 2,145 (597 added, 677 resized, 42 moved), both counted on the B0 database | `make rseq_slice-b0-disturbance`, dadd14c; `make rseq_top-b0-disturbance` on run 17's second B0, 32ba81a |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | setup +18.1 ps, hold +3.8 ps, no pin over 100 ps (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml --record`, `build/signoff/slice_b0_record` |
+| B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not met: whole run SIGNOFF FAIL, 28 passed. Slack passes at every corner in both modes (setup +3.9 ps at SS, hold +2.4 ps at FF with 10 ps of uncertainty), as do equivalence, lvs, drc and routing. Electrical fails: 131 pins over 100 ps at SS and 11 at TT and FF, the two southern 200 um nets at 134.9 and 132.2 ps the worst. Frozen failed on 42 upsized cells that the legalizer moved; they are now listed under except, and `--only frozen` passes (`top_b0_v2_frozen`). Record fails because the top's B0 has no recorded run | run 17's second B0 at 32ba81a, whole `signoff run signoff/rseq_top_b0.toml`, `build/signoff/top_b0_v2` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
 
 Both levels' A0 is signed off: a whole `signoff run` of each ends in SIGNOFF PASS in both modes (the slice `slice_full_7`, the top `top_run17`).
-The top's B0, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
+The top's B0 is built, routed and counted, but not signed off; it, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that adds this section to the README, on the databases named below.
-Release 1.0 (f5c41da) had the slice signed off and the top's run 13 open on clocks, electrical, drc and routing; release 1.1 adds the top's A0, signed off at run 17.
+Release 1.2 is the commit that adds this section to the README, on the databases named below.
+Release 1.0 (f5c41da) had the slice signed off and the top's run 13 open; release 1.1 (834722d) added the top's A0, signed off at run 17.
+Release 1.2 adds the release run of the top's A0, the top's B0 built, routed, counted and judged by its own configuration (not signed off), and the hand-off views of all four parts.
 
 | Part | State | Run |
 |---|---|---|
 | `rseq_slice` A0 | signed off, SIGNOFF PASS, and `signoff run --release` passes | `build/signoff/slice_full_7` at 40af173; `--release` run `build/signoff/slice_release` on the same database |
 | `rseq_slice` B0 | signed off, SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | `build/signoff/slice_b0_record` |
-| `rseq_top` A0 | signed off, SIGNOFF PASS in both modes; `signoff run --release` not run on it | run 17, `build/signoff/top_run17` (`--record`), b669a52 |
-| `rseq_top` B0 | not built | |
-| Hand-off views | A0 and B0 of the slice and A0 of the top (run 17), checked by `make handoff-check` (PASS, 36 files) | `make handoff-collect` in run 17's build |
+| `rseq_top` A0 | signed off, SIGNOFF PASS in both modes, and `signoff run --release` passes (30 passed) | run 17, `build/signoff/top_run17` (`--record`), b669a52; `--release` run `build/signoff/top_run17_release` with the configuration of 32ba81a |
+| `rseq_top` B0 | not signed off: its whole run is SIGNOFF FAIL (28 passed; electrical with 131 pins over 100 ps at SS; frozen until the 42 moved cells were listed; no recorded run), see `b0_top` | run 17's second B0, 32ba81a, `build/signoff/top_b0_v2` |
+| Hand-off views | A0 and B0 of both levels, the B0 top from its unsigned database, checked by `make handoff-check` (PASS, 48 files) | `make handoff-collect` in run 17's build |
 
 Each open item has its row in `signoff/pending`:
 
@@ -62,9 +64,8 @@ Each open item has its row in `signoff/pending`:
 | `clock_targets` | 14 of the top's clock pins over 100 ps at SS, all leaf-buffer inputs |
 | `flat_timing` | flat timing of both levels misses setup by 0.6 ps on one input path, which sign-off passes at +0.7 ps |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
-| `b0_top` | the top's B0 is not built |
-| `handoff` | the B0 top's hand-off folder is not written |
-| `clean_signoff` | `make signoff` has not been run from a clean checkout |
+| `b0_top` | the top's B0 leaves 115 data pins over 100 ps and is not signed off |
+| `clean_signoff` | `make signoff` from a clean checkout reached the top's global route and was stopped there |
 
 ## Layout of the repository
 
@@ -99,7 +100,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make b0-count`, `make flat-sta`, `make flat-sta-bad` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes at the slow and fast corners, with its bad case |
 | `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
 | `make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final` | the scan shift and its bad cases on a level's routed `final.odb` |
-| `make rseq_slice-b0`, `make rseq_slice-b0-views`, `make rseq_top-b0` | the B0 ECO of a level on a copy of its routed A0 database, and the B0 slice's views; `make rseq_slice-b0-disturbance` counts the cells that B0 added, resized or moved against 3% of A0's, and `make b0-sdc-check` holds the B0 constraints to 10 ps and 100 ps |
+| `make rseq_slice-b0`, `make rseq_slice-b0-views`, `make rseq_top-b0` | the B0 ECO of a level on a copy of its routed A0 database, and the B0 slice's views; `make rseq_slice-b0-disturbance` and `make rseq_top-b0-disturbance` count the cells that B0 added, resized or moved against 3% of A0's, and `make b0-sdc-check` holds the B0 constraints to 10 ps and 100 ps |
 | `make signoff` | both levels and both B0 ECOs from a clean checkout, `signoff run` on A0 and B0 of each level, and every own check |
 | `make handoff` | both revisions of both levels built from this checkout, then `make handoff-collect` |
 | `make handoff-collect` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC by corner and mode) of A0 and B0 of each level in `build/handoff/<rev>/<level>/`, from the databases that `HANDOFF_SLICE_A0`, `HANDOFF_SLICE_B0`, `HANDOFF_TOP_A0` and `HANDOFF_TOP_B0` name (by default this build's), then `make handoff-check` |
@@ -148,14 +149,26 @@ Trials of two-level gated branches and wider global-route repair were not kept (
 
 `rseq_top` routed (run 17), from its merged GDS (`make rseq_top-picture-routed`).
 
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on the top's second B0 the disturbance count (PASS, with its bad case failing), on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
 
 The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
-The top's B0 is not finished.
-Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name and then repair; on run 12 the first round alone changed 2,763 instances against the 2,059 that 3% allows, most of them hold buffers for A0's own misses, and its detailed route did not finish (`runs/2026-12-26-top-b0-eco.rst`).
-On run 17 the first round changed 950 + 522 + 41 instances before routing (1,513 against about 2,145), with hold +3.0 ps at 10 ps of uncertainty; its route restarted after DRT-1231 and ended with 836 markers between new and kept wires, and the run was stopped during the marker passes that follow, so the top's B0 has no routed database yet.
-`make signoff` has not been run from a clean checkout.
-`make handoff-collect` has written and checked the hand-off folders of both slices and of the A0 top, with the top's own abstract and Liberty written from run 17 (integration notes, Hand-off views).
-The B0 top's folder waits for its database.
+The top's B0 is built, routed and counted, and is not signed off (`runs/2026-12-26-top-b0-eco.rst`).
+Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name and then repair in one round.
+On run 17 a first trial ended its route with 836 markers between new and kept wires; the round now also routes again the data nets of cells within a micron of a changed cell, as A0's rounds do, and then routes clean.
+The round and the flavour step now read the SDC after the SPEF, as A0's stages do, so that their port budgets count from sign-off's register; read before it, the round had judged setup 14 ps too well.
+The second B0 on run 17 (32ba81a) changed 597 + 677 + 42 instances (1,274 against 2,145), and its final stage reads setup +2.0 ps and hold +2.4 ps at 10 ps of uncertainty, with 115 data pins and 16 pins of A0's frozen clock tree over 100 ps at SS.
+Two of those data pins are the far ends of 200 um nets along the south edge that A0 drives with one strong buffer and no site between (131 ps in A0); the others need a second round on the routed extraction, which was not run.
+Its whole sign-off run (`build/signoff/top_b0_v2`) passes slack at every corner with 10 ps of hold uncertainty (setup +3.9 ps, hold +2.4 ps), equivalence, lvs, drc and routing. It fails on three checks:
+
+- electrical: 131 pins over 100 ps at SS, 11 at TT and FF;
+- frozen: 42 upsized cells that the legalizer moved by up to 2.54 um. They are now listed with their reason, and `--only frozen` then passes;
+- record: no recorded run yet.
+
+`make handoff-collect` has written and checked the hand-off folders of all four parts, the B0 top from that database (PASS, 48 files).
+
+`make signoff` ran from a clean checkout (build folder emptied) for the first time.
+Its slice ECO stopped on GRT-0703, where `repair_timing` removed a buffer between two nets whose routes came from their guides; the ECO stages' setup repair no longer removes buffers (65ca769).
+With that, the slice reached its GDS and views, with setup +13.6 ps and hold +10.5 ps in the flow's final stage and no router marker, and the top's synthesis, floorplan, placement and clock tree followed in 25 minutes; the kernel's out-of-memory killer stopped its global route, which ran beside the B0 top's detailed route.
+The rest of that run (the top's route and ECO rounds, both B0s, the four sign-off runs and the own checks) has not run, so the README's figures still come from the runs that each row names.
 
 The test command ran in 18 minutes on 15 cores at 396eef5, with HOME empty.
