@@ -66,6 +66,8 @@ Each open item has its row in `signoff/pending`:
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `b0_top` | the top's B0 leaves 115 data pins over 100 ps and is not signed off |
 | `clean_signoff` | `make signoff` from a clean checkout reached the top's global route and was stopped there |
+| `rseq_top_b0:electrical:slew/*` | sign-off's slew items of the top's B0: 131 pins over 100 ps at SS, 11 at TT and FF |
+| `rseq_top_b0:record` | the top's B0 has no recorded whole run |
 
 ## Layout of the repository
 
