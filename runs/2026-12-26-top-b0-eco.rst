@@ -240,4 +240,4 @@ The whole sign-off run of the second B0 (``signoff run signoff/rseq_top_b0.toml 
 ``signoff/pending`` lists the electrical items and the record of this configuration, so a later whole run of this database ends in SIGNOFF OPEN, not PASS.
 
 A second round on this B0's routed extraction was started by hand at 4 threads (``build/rseq_top/b0/eco_2.*``): before routing it changed 89 + 7 + 2 instances and left 18 pins over 100 ps (the 16 of the frozen tree and the 2 southern long-net ends), with setup +15.5 ps and hold +3.1 ps in its own timing.
-Its detailed route had not finished when this record was written, and the committed flow still runs one round at the top.
+Its detailed route had reached 3,489 violations in its second pass when the kernel's out-of-memory killer stopped it (27 GB), as the test command started beside it; the committed flow still runs one round at the top.

@@ -173,4 +173,4 @@ Its slice ECO stopped on GRT-0703, where `repair_timing` removed a buffer betwee
 With that, the slice reached its GDS and views, with setup +13.6 ps and hold +10.5 ps in the flow's final stage and no router marker, and the top's synthesis, floorplan, placement and clock tree followed in 25 minutes; the kernel's out-of-memory killer stopped its global route, which ran beside the B0 top's detailed route.
 The rest of that run (the top's route and ECO rounds, both B0s, the four sign-off runs and the own checks) has not run, so the README's figures still come from the runs that each row names.
 
-The test command ran in 18 minutes on 15 cores at 396eef5, with HOME empty.
+The test command ran in 17 minutes on 15 cores at cf86b02, with HOME empty.
