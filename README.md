@@ -40,7 +40,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
 
 Both levels' A0 is signed off: a whole `signoff run` of each ends in SIGNOFF PASS in both modes (the slice `slice_full_7`, the top `top_run17`).
-The top's B0 is built, routed and counted, but not signed off; it, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
+The top's B0 is built, routed and counted, but not signed off. It is open, as are `make signoff` from a clean checkout and two of the project's own targets at the top, each in `signoff/pending` with its figure.
 
 ## Release 1.2
 
