@@ -35,9 +35,16 @@ rseq_top_B0_SETTINGS   := B0_SLEW_TARGET=99 B0_SLEW_MARGIN=1 B0_HOLD_MARGIN=3 B0
 # Each of the top's detailed routes takes about 25 minutes and 21 GB. On run 17 its first round
 # changed 1,274 instances against 2,145 and left 115 data pins over 100 ps on the routed
 # extraction; a second round there added 89 buffers, resized 7 cells and moved 2, and left 18
-# pins over 100 ps before its route. The top therefore runs two rounds, as the slice does. The
-# flavour step then mends on the routed extraction what it can without new cells.
-rseq_slice_B0_ROUNDS := 2
+# pins over 100 ps before its route. The top therefore runs two rounds. The flavour step then
+# mends on the routed extraction what it can without new cells.
+# The rebuilt slice's second round (5ebf3cf) repaired the 63 pins that its first round's route
+# left, but its own new nets came out of the detailed route with detours: a BUFx4 that
+# repair_design put beside its driver reached loads 31 to 36 um west through 156 um of wire
+# around the crowded south-west of the slice, at 211.5 ps. A third round repaired those on the
+# second round's routed extraction and left 2 pins over (157.6 ps), loads of a BUFx6f of its own
+# whose 65 um net was routed over 118 um; each round left fewer (63, 8, 2 pins once routed), so
+# the slice runs four.
+rseq_slice_B0_ROUNDS := 4
 rseq_top_B0_ROUNDS   := 2
 
 # SDC
@@ -66,6 +73,13 @@ b0-sdc-check-bad:
 	grep "^FAIL b0_sdc:" $(BUILD_DIR)/b0_sdc_bad.log; \
 	echo "b0_sdc.py rejected A0's constraints, as it must"
 
+# Round N starts from round N-1's database and its routed SPEF
+define b0_round
+$$(B0_$(1))/eco_$(2).odb: $$(B0_$(1))/eco_$(3).odb
+	$$(B0_ENV_$(1)) B0_ROUND=$(2) B0_START_DB=$$(B0_$(1))/eco_$(3).odb B0_START_SPEF=$$(B0_$(1))/eco_$(3).spef \
+	  $(OPENROAD) -log $$(B0_$(1))/eco_$(2).log $(SCRIPTS)/b0_eco.tcl
+endef
+
 define b0_rules
 B0_$(1)       := $(BUILD_DIR)/$(1)/b0
 $(1)_B0_START ?= $(BUILD_DIR)/$(1)
@@ -88,16 +102,16 @@ $$(B0_$(1))/eco_0.odb: $$(B0_$(1))/eco.stamp
 	  $(OPENROAD) -log $$(B0_$(1))/eco_0.log $(SCRIPTS)/b0_abstract.tcl
 
 # The first round starts from A0's database, or from round 0's where the level holds hardened
-# blocks, with A0's parasitics in either case. The second round repairs what the first round's
-# routed wires left, on their extraction.
+# blocks, with A0's parasitics in either case. Each later round repairs what the round before
+# it left once routed, on its extraction.
 $(1)_B0_FIRST_DB = $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb,$$($(1)_B0_START)/final.odb)
 $(1)_B0_LAST     = $$(B0_$(1))/eco_$$($(1)_B0_ROUNDS)
 
-$$($(1)_B0_LAST).odb: $$(B0_$(1))/eco.stamp $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb)
+$$(B0_$(1))/eco_1.odb: $$(B0_$(1))/eco.stamp $$(if $$($(1)_B0_ABSTRACTS),$$(B0_$(1))/eco_0.odb)
 	$$(B0_ENV_$(1)) B0_ROUND=1 B0_START_DB=$$($(1)_B0_FIRST_DB) B0_START_SPEF=$$($(1)_B0_START)/final.spef \
 	  $(OPENROAD) -log $$(B0_$(1))/eco_1.log $(SCRIPTS)/b0_eco.tcl
-	$$(if $$(filter 2,$$($(1)_B0_ROUNDS)),$$(B0_ENV_$(1)) B0_ROUND=2 B0_START_DB=$$(B0_$(1))/eco_1.odb \
-	  B0_START_SPEF=$$(B0_$(1))/eco_1.spef $(OPENROAD) -log $$(B0_$(1))/eco_2.log $(SCRIPTS)/b0_eco.tcl)
+
+$$(foreach round,$$(wordlist 2,$$($(1)_B0_ROUNDS),1 2 3 4 5 6),$$(eval $$(call b0_round,$(1),$$(round),$$(shell expr $$(round) - 1))))
 
 $$(B0_$(1))/flavours.stamp: $$($(1)_B0_LAST).odb FORCE
 	@STAMP_VARS='$$(B0_ENV_$(1))' $(STAMP) $$@ $$($(1)_B0_LAST).odb $$($(1)_B0_LAST).spef $$($(1)_B0_SDC) \

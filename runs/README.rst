@@ -589,3 +589,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router violations
      - not measured
+   * - rebuild, slice B0 in four rounds (``build/rseq_slice/b0``)
+     - ``rseq_slice`` B0
+     - this row's commit (rounds 1 and 2 at 5ebf3cf, whose scripts are unchanged)
+     - four rounds, each routed to no marker at its first attempt after round 1; routed pins over 100 ps 63, 8, 2, 0; disturbance 792 of 944; whole ``signoff run`` (``build/signoff/slice_b0_r4b``): SIGNOFF PASS, 30 passed
+     - +6.8 (sign-off)
+     - 0
+     - +9.7 (sign-off, 10 ps hold uncertainty)
+     - 0
+     - 0 router violations
+     - 4,366.6 (cell area, sign-off)

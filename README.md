@@ -32,8 +32,8 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run17`; `make targets` on run 17 |
 | SLVT share | <= 25% of cells | slice 0.9%; top 1.6% | `make targets`, 40af173; top run 17 |
 | Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers; rebuild 2,663, 4.5%); top 12.0% (16,618), missed; the top's hold repair now takes the delay cell HB4xp67, not yet measured on a finished top | `make targets`, 40af173 and the rebuild; top run 17 |
-| B0 changes | <= 3% of a level's instances | slice: 670 disturbed against 944 (rebuild: 442 added, 352 resized, 0 moved, 794); top: 1,274 against 2,145 (597 added, 677 resized, 42 moved), both counted on the B0 database | `make rseq_slice-b0-disturbance`, dadd14c and the rebuild; `make rseq_top-b0-disturbance` on run 17's second B0, 32ba81a |
-| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | earlier database: setup +18.1 ps, hold +3.8 ps, no pin over 100 ps, SIGNOFF PASS. Rebuild: not met, 6 pins over 100 ps at SS (211.5 ps the worst, electrical OPEN under its pending row); slack, frozen (no moved cell), equivalence and lvs pass; flow's final stage setup +7.2 ps, hold +9.5 ps (`make b0-sdc-check` holds the constraints) | earlier: `build/signoff/slice_b0_record`; rebuild: whole `signoff run signoff/rseq_slice_b0.toml`, `build/signoff/slice_b0_drt`, 5ebf3cf (not ended when the session did) |
+| B0 changes | <= 3% of a level's instances | slice: 792 against 944 (472 added, 320 resized, 0 moved; earlier database 670); top: 1,274 against 2,145 (597 added, 677 resized, 42 moved), both counted on the B0 database | `make rseq_slice-b0-disturbance` on the four-round B0 of this commit (earlier: dadd14c); `make rseq_top-b0-disturbance` on run 17's second B0, 32ba81a |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | rebuild: SIGNOFF PASS (30 passed), setup +6.8 ps at SS, hold +12.8 ps at SS, +14.1 ps at TT, +9.7 ps at FF, no pin over 100 ps (96.8 ps the worst), no frozen change; four ECO rounds (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml`, `build/signoff/slice_b0_r4b`, flow of this commit; figures recorded by `build/signoff/slice_b0_r4` (`runs/2026-12-27-slice-b0-four-rounds.rst`) |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not met: whole run SIGNOFF FAIL, 28 passed. Slack passes at every corner in both modes (setup +3.9 ps at SS, hold +2.4 ps at FF with 10 ps of uncertainty), as do equivalence, lvs, drc and routing. Electrical fails: 131 pins over 100 ps at SS and 11 at TT and FF, the two southern 200 um nets at 134.9 and 132.2 ps the worst. Frozen failed on 42 upsized cells that the legalizer moved; they are now listed under except, and `--only frozen` passes (`top_b0_v2_frozen`). Record fails because the top's B0 has no recorded run | run 17's second B0 at 32ba81a, whole `signoff run signoff/rseq_top_b0.toml`, `build/signoff/top_b0_v2` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
@@ -42,7 +42,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 The machine that held the earlier databases was replaced on 2026-12-26, and with it every build; the commits named above rebuild them, not byte for byte, since the routers' results depend on how their threads are scheduled.
 At this commit, the slice's A0 is signed off again on a rebuild from a clean checkout (`build/signoff/slice`, SIGNOFF PASS in both modes).
 The top's A0 was signed off at b669a52 (run 17, `top_run17`), but its flow has changed since (the delay cell in its hold repair, clock nets split at 95 ps) and its rebuild at this commit had not finished when the session ended, so the top is not signed off at this commit.
-Neither B0 is signed off at this commit: the rebuilt slice's B0 leaves 6 pins over 100 ps, and the top's B0 has not run on a rebuilt top.
+The slice's B0 is signed off again at this commit: four ECO rounds on the rebuilt A0 slice end its whole run in SIGNOFF PASS (`build/signoff/slice_b0_r4b`). The top's B0 has not run on a rebuilt top and is not signed off.
 These, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
 
 ## Release 1.2
@@ -73,8 +73,6 @@ Each open item has its row in `signoff/pending`:
 | `rseq_top_b0:electrical:slew/*` | sign-off's slew items of the top's B0: 131 pins over 100 ps at SS, 11 at TT and FF |
 | `rseq_top_b0:record` | the top's B0 has no recorded whole run |
 | `top_rebuild` | the top's flow has changed since run 17, and its rebuild at this commit has not finished, so the top is not signed off at this commit |
-| `rseq_slice_b0:electrical:slew/*` | the rebuilt slice's B0 leaves 6 pins over 100 ps at SS |
-| `rseq_slice_b0:record` | the rebuilt slice's B0 has no recorded whole run |
 
 ## Layout of the repository
 
