@@ -55,3 +55,11 @@ The second whole run (``signoff run signoff/rseq_slice_b0.toml -j 4 --out build/
 
 With 10 ps of hold uncertainty and 100 ps of data transition (the B0 constraints), sign-off reads setup +6.8 ps at SS (``u_timeout.read_offset[0][3]`` to ``skip_valid``), hold +12.8 ps at SS, +14.1 ps at TT and +9.7 ps at FF (``cfg_timeout[4]`` to ``u_timeout.timeout[4]``), no pin over 100 ps at any corner (96.8 ps the worst, ``place8241/A`` at SS), port skew 21.6 ps at SS, and no change to ports, clock tree, logic, placement, pins, pin order or outline against the A0 final database.
 The B0 scripts took the slice from A0 to this database in four rounds of about 12 to 25 minutes each.
+
+Do the round's global routes show the detours?
+-----------------------------------------------
+
+A scratch script read round 3's globally routed database (``eco_3_grt.odb``, before its detailed route) with ``estimate_parasitics -global_routing``: ``_36281_/A1`` reads 149.6 ps and ``_25768_/C2`` 123.9 ps, against 157.6 and 126.7 ps once routed and extracted.
+The global routes therefore already carry the detours that the round's placement estimates miss, and a slew check on the round's own nets after its incremental global route could repair them before the detailed route, which would save a round (at the top about an hour each).
+The same estimate also puts 36 other pins over 100 ps that the routed extraction does not (write data and scan inputs of the payload banks, for example), so such a check must judge only the nets that the round changed or opened.
+It is not in the scripts; the slice's four rounds stand as run.
