@@ -61,5 +61,5 @@ Do the round's global routes show the detours?
 
 A scratch script read round 3's globally routed database (``eco_3_grt.odb``, before its detailed route) with ``estimate_parasitics -global_routing``: ``_36281_/A1`` reads 149.6 ps and ``_25768_/C2`` 123.9 ps, against 157.6 and 126.7 ps once routed and extracted.
 The global routes therefore already carry the detours that the round's placement estimates miss, and a slew check on the round's own nets after its incremental global route could repair them before the detailed route, which would save a round (at the top about an hour each).
-The same estimate also puts 36 other pins over 100 ps that the routed extraction does not (write data and scan inputs of the payload banks, for example), so such a check must judge only the nets that the round changed or opened.
+The same estimate also puts 80 other pins over 100 ps (up to 125.4 ps) that the routed extraction does not (write data and scan inputs of the payload banks, for example), so such a check must judge only the nets that the round changed or opened.
 It is not in the scripts; the slice's four rounds stand as run.
