@@ -127,6 +127,10 @@ b0-count: $(BUILD_DIR)/$(B0_LEVEL)/final.odb
 	fi; \
 	grep -q "^FAIL b0:" $(BUILD_DIR)/$(B0_LEVEL)/b0_count_bad.log || { echo "b0_count.tcl failed the bad case for another reason"; exit 1; }
 
+# The whole sign-off runs that make signoff writes, which the own checks below read. Defined ahead
+# of them, since a prerequisite is expanded where its rule stands.
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
 # Flat timing across the hierarchy: both levels' netlists and each corner's SPEF from their whole
 # sign-off runs, the slice's SPEF read under each copy. Each mode and corner gets a session of its
 # own, as in sign-off.
@@ -220,7 +224,6 @@ targets-bad: $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 # SIGN-OFF
 # Every level is built to GDS in order, the slice's routed views before the top, and then judged.
 # Each check runs even when one before it fails, and the target fails if any did.
-SIGNOFF_OUT        := $(BUILD_DIR)/signoff
 SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_slice-targets rseq_top-targets targets-bad \
   flat-sta flat-sta-bad xcheck b0-sdc-check b0-sdc-check-bad \
   rseq_slice-b0-disturbance rseq_slice-b0-disturbance-bad rseq_top-b0-disturbance rseq_top-b0-disturbance-bad \

@@ -115,6 +115,9 @@ rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 # and speeds up the leaves of late port registers. Run 13 had one round and run 14 two; run 15's
 # third stopped in detailed route on DRT-1231, which a round now routes through again. Run 16 is
 # the third round on run 14's second, and run 17 the fourth on run 16's third.
+# On the rebuild of 2026-12-27, the database after two rounds failed hold on 21 scan-input
+# endpoints by up to 11.2 ps at FF in its whole run, after round 2's new clock repeaters, so the
+# top keeps four rounds (runs/2026-12-27-slice-b0-four-rounds.rst).
 rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
 rseq_top_ECO_POST_ROUNDS := 1 2 3 4
 

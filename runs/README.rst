@@ -599,3 +599,13 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router violations
      - 4,366.6 (cell area, sign-off)
+   * - rebuild, top A0 after two of four ECO rounds (``build/signoff/top``)
+     - ``rseq_top``
+     - this row's commit, with ``rseq_top_ECO_POST_ROUNDS`` set to ``1 2`` for the run (the flow keeps four)
+     - ECO rounds 1 and 2 (round 2 routed at its third attempt, after two DRT-1231 stops), final stage, GDS; whole ``signoff run``: SIGNOFF FAIL on slack alone (hold on 21 scan-input endpoints); hold buffers 9.0% of cell area
+     - +9.6 (sign-off)
+     - 0
+     - -11.2 (sign-off)
+     - 0
+     - 0 router violations
+     - 9,621.4 (cell area, sign-off)

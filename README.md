@@ -17,7 +17,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 |---|---|---|---|
 | `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +12.5 ps, TNS 0, SIGNOFF PASS (29 passed); earlier database: +17.8 ps | rebuild from a clean checkout, whole `signoff run`, `build/signoff/slice`, flow of 820606b (`runs/2026-12-26-clean-rebuild.rst`); earlier `slice_full_7`, 40af173 |
 | Hold, slice | >= 0 at every corner | sign-off: +17.1 ps at SS, +15.5 ps at TT, +6.5 ps at FF (earlier database: +6.9, +7.9, +3.7 ps) | same runs |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | sign-off: setup +0.7 ps, hold +7.9 ps, SIGNOFF PASS in both modes; flat timing with the slice's SPEF under each copy: setup -0.6 ps at SS on one input path whose port budget counts from another reference register (listed miss `flat_timing`), hold +13.2 ps at SS and +7.9 ps at FF | whole `signoff run --record`, `build/signoff/top_run17`, run 17 (fourth ECO round, b669a52, `runs/2026-12-26-top-eco-round3.rst`); `make flat-sta` on it with `slice_full_7` |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | rebuild after two of its four ECO rounds: setup +9.6 ps, hold -11.2 ps at FF on 21 scan-input endpoints, SIGNOFF FAIL on slack alone (`build/signoff/top`, flow of this commit, `runs/2026-12-27-slice-b0-four-rounds.rst`). Run 17: sign-off: setup +0.7 ps, hold +7.9 ps, SIGNOFF PASS in both modes; flat timing with the slice's SPEF under each copy: setup -0.6 ps at SS on one input path whose port budget counts from another reference register (listed miss `flat_timing`), hold +13.2 ps at SS and +7.9 ps at FF | whole `signoff run --record`, `build/signoff/top_run17`, run 17 (fourth ECO round, b669a52, `runs/2026-12-26-top-eco-round3.rst`); `make flat-sta` on it with `slice_full_7` |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
@@ -27,21 +27,21 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
 | Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
-| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: none over at any corner | slice whole run; top `top_run17` |
-| Clock transition | <= 100 ps | slice: 72.8 ps the worst at SS; top: 14 of 14,428 clock pins over at SS (run 13: 101), all leaf-buffer inputs, 120.1 ps the worst; 61.8 ps the worst register pin | `make targets`, 40af173 (rebuild: 0 of 5,178 over, 27.6 ps the worst register pin); top run 17 |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.40% VSS; top 2.22% VDD, 1.89% VSS; summed over both levels 2.59% and 2.29% | slice whole run; top `top_run17`; `make targets` on run 17 |
-| SLVT share | <= 25% of cells | slice 0.9%; top 1.6% | `make targets`, 40af173; top run 17 |
-| Hold buffers | < 10% of cell area | slice 4.5% (2,645 buffers; rebuild 2,663, 4.5%); top 12.0% (16,618), missed; the top's hold repair now takes the delay cell HB4xp67, not yet measured on a finished top | `make targets`, 40af173 and the rebuild; top run 17 |
+| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: none over at any corner on the rebuild after two ECO rounds (133.3 ps the worst, `wire50668/A` at SS) and on run 17 | slice whole run; top `build/signoff/top` (rebuild) and `top_run17` |
+| Clock transition | <= 100 ps | slice: 0 of 5,178 clock pins over at SS on the rebuild (27.6 ps the worst register pin; 72.8 ps the worst pin at 40af173); top: 1 of 14,120 over at SS on the rebuild after two ECO rounds, a delay-chain buffer input at 108.7 ps, 61.7 ps the worst register pin (run 17: 14 of 14,428, up to 120.1 ps) | `make targets` on the rebuilt slice and top (`runs/2026-12-27-slice-b0-four-rounds.rst`); top run 17 |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.37% VSS; top 2.14% VDD, 1.90% VSS; summed over both levels 2.50% and 2.27% (run 17: top 2.22% and 1.89%) | whole runs `build/signoff/slice` and `build/signoff/top` on the rebuild; `make targets` on them |
+| SLVT share | <= 25% of cells | slice 1.1%; top 1.9% | `make targets` on the rebuilt slice and on the rebuilt top after two ECO rounds |
+| Hold buffers | < 10% of cell area | slice 4.5% (2,663 buffers on the rebuild; 2,645 at 40af173); top: 9.0% (8,478, of them 8,356 of the delay cell HB4xp67) on the rebuild after two ECO rounds, met there; run 17 (all BUFx2) 12.0% (16,618), missed | `make targets` on the rebuilt slice and on the rebuilt top after two rounds (`runs/2026-12-27-slice-b0-four-rounds.rst`); top run 17 |
 | B0 changes | <= 3% of a level's instances | slice: 792 against 944 (472 added, 320 resized, 0 moved; earlier database 670); top: 1,274 against 2,145 (597 added, 677 resized, 42 moved), both counted on the B0 database | `make rseq_slice-b0-disturbance` on the four-round B0 of this commit (earlier: dadd14c); `make rseq_top-b0-disturbance` on run 17's second B0, 32ba81a |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | rebuild: SIGNOFF PASS (30 passed), setup +6.8 ps at SS, hold +12.8 ps at SS, +14.1 ps at TT, +9.7 ps at FF, no pin over 100 ps (96.8 ps the worst), no frozen change; four ECO rounds (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml`, `build/signoff/slice_b0_r4b`, flow of this commit; figures recorded by `build/signoff/slice_b0_r4` (`runs/2026-12-27-slice-b0-four-rounds.rst`) |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not met: whole run SIGNOFF FAIL, 28 passed. Slack passes at every corner in both modes (setup +3.9 ps at SS, hold +2.4 ps at FF with 10 ps of uncertainty), as do equivalence, lvs, drc and routing. Electrical fails: 131 pins over 100 ps at SS and 11 at TT and FF, the two southern 200 um nets at 134.9 and 132.2 ps the worst. Frozen failed on 42 upsized cells that the legalizer moved; they are now listed under except, and `--only frozen` passes (`top_b0_v2_frozen`). Record fails because the top's B0 has no recorded run | run 17's second B0 at 32ba81a, whole `signoff run signoff/rseq_top_b0.toml`, `build/signoff/top_b0_v2` |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 520 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make scan-shift` at both levels, 93f38fe; the top's new chain order again with `SCAN_LEVEL=rseq_top` at c7f3372 |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 518 to 523 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make rseq_slice-scan-shift-final` and `make rseq_top-scan-shift-final` on the rebuilt final databases (the top's after two ECO rounds), this commit |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
 | Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 29 of 30 and 19 of 20 | slice whole run; `signoff run --only mutants`, 7599f7b |
 
 The machine that held the earlier databases was replaced on 2026-12-26, and with it every build; the commits named above rebuild them, not byte for byte, since the routers' results depend on how their threads are scheduled.
 At this commit, the slice's A0 is signed off again on a rebuild from a clean checkout (`build/signoff/slice`, SIGNOFF PASS in both modes).
-The top's A0 was signed off at b669a52 (run 17, `top_run17`), but its flow has changed since (the delay cell in its hold repair, clock nets split at 95 ps) and its rebuild at this commit had not finished when the session ended, so the top is not signed off at this commit.
+The top's A0 was signed off at b669a52 (run 17, `top_run17`), but its flow has changed since (the delay cell in its hold repair, clock nets split at 95 ps), so the top is not signed off at this commit. Its rebuild went through two of its four ECO rounds; that database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, and meets the hold-buffer target at 9.0%. The third round was in its detailed route when the session ended.
 The slice's B0 is signed off again at this commit: four ECO rounds on the rebuilt A0 slice end its whole run in SIGNOFF PASS (`build/signoff/slice_b0_r4b`). The top's B0 has not run on a rebuilt top and is not signed off.
 These, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
 
@@ -64,15 +64,15 @@ Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `hold_buffers` | hold buffers are 12.0% of the top's cell area, against 10% |
-| `clock_targets` | 14 of the top's clock pins over 100 ps at SS, all leaf-buffer inputs |
-| `flat_timing` | flat timing of both levels misses setup by 0.6 ps on one input path, which sign-off passes at +0.7 ps |
+| `hold_buffers` | met at 9.0% of the cell area on the rebuilt top after two ECO rounds (run 17: 12.0%), to be measured again on the finished top |
+| `clock_targets` | 1 of the rebuilt top's 14,120 clock pins over 100 ps at SS (108.7 ps), the one sink of a delay-chain net, which the rounds' split does not take |
+| `flat_timing` | flat timing misses setup by 1.5 ps on one input path of the rebuilt top, which sign-off passes at +9.6 ps, since it takes the input delay's reference register inside a slice |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `b0_top` | the top's B0 left 115 data pins over 100 ps on run 17 and is not signed off; its changed scripts have not run on a rebuilt top |
-| `clean_signoff` | `make signoff` has not run to its end from a clean checkout; on the new machine its targets rebuilt the slice (signed off) and took the top into its ECO |
+| `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session; its targets ran in its order across two sessions |
 | `rseq_top_b0:electrical:slew/*` | sign-off's slew items of the top's B0: 131 pins over 100 ps at SS, 11 at TT and FF |
 | `rseq_top_b0:record` | the top's B0 has no recorded whole run |
-| `top_rebuild` | the top's flow has changed since run 17, and its rebuild at this commit has not finished, so the top is not signed off at this commit |
+| `top_rebuild` | the top's flow has changed since run 17; its rebuild after two of four ECO rounds fails hold on 21 scan-input endpoints (-11.2 ps at FF), and rounds 3 and 4 have not finished, so the top is not signed off at this commit |
 
 ## Layout of the repository
 
@@ -154,7 +154,7 @@ Trials of two-level gated branches and wider global-route repair were not kept (
 
 ![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
 
-`rseq_top` routed (run 17), from its merged GDS (`make rseq_top-picture-routed`).
+`rseq_top` routed, the rebuild after two of its four ECO rounds (not signed off, see `top_rebuild`), from its merged GDS by the command of `make rseq_top-picture-routed`.
 
 The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on the top's second B0 the disturbance count (PASS, with its bad case failing), on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
 
@@ -183,5 +183,11 @@ On 2026-12-26 the machine was replaced and every database was lost. The targets 
 - The slice took 50.5 minutes to its GDS, and its whole run (`build/signoff/slice`) ends in SIGNOFF PASS with setup +12.5 ps at SS and hold +6.5 ps at FF. Its own checks pass, but for the drop summed over both levels, which needs the top's whole run.
 - The top's hold repairs now take the platform's delay cell `HB4xp67`, which the platform's `*xp*` bar had kept out, with a `BUFx2` pass after it; its tree stage took 4,349 hold buffers, and the whole share is measured once the top is finished. Its ECO rounds split clock nets over 95 ps at SS, where the bar was 120 ps. The top reached its ECO before the session ended.
 - B0 no longer moves A0 cells: a cell that the legalizer moved goes back to its A0 place and size (next faster flavour), so the B0 configurations need no list of moved cells, and the rebuilt slice's B0 passed frozen with none (794 changes against 944). Its route now runs in sessions of its own, as A0's rounds do, since the retry after DRT-1231 in the same session kept hundreds to thousands of markers and forced a whole reroute; so routed, the slice's B0 needs no whole reroute, but still leaves 6 pins over 100 ps, loads of buffers that its own repair put 25 to 37 um away. The top's B0 runs two rounds and gives its long nets past a slice a wide rule; neither has run.
+
+On 2026-12-27 the rebuild went on (`runs/2026-12-27-slice-b0-four-rounds.rst`):
+
+- The slice's B0 now runs four rounds, which make chains from one round's routed database and extraction to the next. Its second round's own buffers had come out of the detailed route on detours of up to 156 um (211.5 ps); the third left 2 pins over and the fourth none. Its whole run ends in SIGNOFF PASS (`build/signoff/slice_b0_r4b`, 30 passed), with 792 changes against 944.
+- The top's first and second ECO rounds ran again after the out-of-memory stop; the second routed at its third attempt, after two stops on DRT-1231 of about an hour each. That database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, which the flow's final stage reads the same; its hold buffers are 9.0% of the cell area with the delay cell, under the 10% target that run 17 missed at 12.0%, and the scan shift passes through all 48 chains. The third round was in its detailed route when the session ended.
+- `make flat-sta-bad` could not run from `make signoff`, since the Makefile defined the sign-off folder below the rule that names it; it is defined ahead of the own checks now, and the bad case fails as it must.
 
 The test command ran in 17 minutes on 15 cores at cf86b02, with HOME empty.
