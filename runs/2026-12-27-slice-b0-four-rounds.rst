@@ -123,3 +123,6 @@ Hold agrees with sign-off in every session. Setup at SS misses by 1.5 ps on ``eg
 
 ``make flat-sta-bad`` stopped at first with ``No rule to make target '/slice/parasitics/FF.spef'``: the bad case's prerequisite named ``$(SIGNOFF_OUT)``, which the Makefile defined further down, so ``make signoff`` could not have run it; the run on run 17 named the slice's sign-off folder (``slice_full_7``) on the command line, which gave the prerequisite a path.
 ``SIGNOFF_OUT`` is now defined ahead of the own checks, and the bad case then fails as it must (``FAIL flat func fast: drivers without parasitics``).
+
+Round 3 went on beside the whole run, on round 2's routed extraction: 2 clock nets split, 2 slew violations repaired with 2 buffers, 1 setup endpoint, 69 hold buffers for 80 hold endpoints; 74 cells added, moved or resized, 1,906 beside them, 3,177 nets routed again.
+Its route ended with no marker at the first attempt (about 45 minutes), and on its extraction the round read **setup +6.1 ps and hold +5.3 ps**, then moved 15 cells to SLVT. Round 4 had started when the session ended; no whole run has judged round 3's or round 4's database.

@@ -41,7 +41,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 The machine that held the earlier databases was replaced on 2026-12-26, and with it every build; the commits named above rebuild them, not byte for byte, since the routers' results depend on how their threads are scheduled.
 At this commit, the slice's A0 is signed off again on a rebuild from a clean checkout (`build/signoff/slice`, SIGNOFF PASS in both modes).
-The top's A0 was signed off at b669a52 (run 17, `top_run17`), but its flow has changed since (the delay cell in its hold repair, clock nets split at 95 ps), so the top is not signed off at this commit. Its rebuild went through two of its four ECO rounds; that database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, and meets the hold-buffer target at 9.0%. The third round was in its detailed route when the session ended.
+The top's A0 was signed off at b669a52 (run 17, `top_run17`), but its flow has changed since (the delay cell in its hold repair, clock nets split at 95 ps), so the top is not signed off at this commit. Its rebuild went through two of its four ECO rounds; that database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, and meets the hold-buffer target at 9.0%. The third round routed to no marker and reads setup +6.1 ps and hold +5.3 ps on its own extraction; the fourth had started when the session ended, and no whole run has judged either.
 The slice's B0 is signed off again at this commit: four ECO rounds on the rebuilt A0 slice end its whole run in SIGNOFF PASS (`build/signoff/slice_b0_r4b`). The top's B0 has not run on a rebuilt top and is not signed off.
 These, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
 
@@ -187,7 +187,7 @@ On 2026-12-26 the machine was replaced and every database was lost. The targets 
 On 2026-12-27 the rebuild went on (`runs/2026-12-27-slice-b0-four-rounds.rst`):
 
 - The slice's B0 now runs four rounds, which make chains from one round's routed database and extraction to the next. Its second round's own buffers had come out of the detailed route on detours of up to 156 um (211.5 ps); the third left 2 pins over and the fourth none. Its whole run ends in SIGNOFF PASS (`build/signoff/slice_b0_r4b`, 30 passed), with 792 changes against 944.
-- The top's first and second ECO rounds ran again after the out-of-memory stop; the second routed at its third attempt, after two stops on DRT-1231 of about an hour each. That database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, which the flow's final stage reads the same; its hold buffers are 9.0% of the cell area with the delay cell, under the 10% target that run 17 missed at 12.0%, and the scan shift passes through all 48 chains. The third round was in its detailed route when the session ended.
+- The top's first and second ECO rounds ran again after the out-of-memory stop; the second routed at its third attempt, after two stops on DRT-1231 of about an hour each. That database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, which the flow's final stage reads the same; its hold buffers are 9.0% of the cell area with the delay cell, under the 10% target that run 17 missed at 12.0%, and the scan shift passes through all 48 chains. The third round routed to no marker and reads setup +6.1 ps and hold +5.3 ps on its own extraction; the fourth had started when the session ended, and no whole run has judged either.
 - `make flat-sta-bad` could not run from `make signoff`, since the Makefile defined the sign-off folder below the rule that names it; it is defined ahead of the own checks now, and the bad case fails as it must.
 
 The test command ran in 17 minutes on 15 cores at cf86b02, with HOME empty.
