@@ -42,7 +42,8 @@ Clocks
 Clock         Period      Relation and use
 ============  ==========  =====================================================================================
 ``clk``       0.888 ns    core clock of every plane link and egress port
-``reg_clk``   10 ns       register port clock, asynchronous to ``clk``, no phase or frequency relation needed
+``reg_clk``   10 ns       register port clock, asynchronous to ``clk``, no phase or frequency relation needed,
+                          may stop while ``reg_req`` and ``reg_ack`` are both low
 ============  ==========  =====================================================================================
 
 In scan shift both clock pins carry the shift clock (see Modes and corners).

@@ -93,6 +93,7 @@ A cell transferred while ``plane<p>_link_up`` is high is kept, even if the link 
 The sender keeps one credit counter for each egress port group (VOQ) of each plane, and sends a cell only when it holds a credit for the cell's group.
 Each VOQ holds 16 cells, so a sender never holds more than 16 credits for one VOQ.
 Credits are returned one per cycle on ``plane<p>_credit_valid``, with the group on ``plane<p>_credit_voq``.
+A credit can be used from the cycle in which ``plane<p>_credit_valid`` returns it.
 A credit is owed for each entry that leaves a VOQ toward a slice, and owed credits are returned round-robin over the plane's four VOQs.
 ``plane<p>_credit_valid`` is never high while ``plane<p>_ready`` is low, so the sender counts credits only while ready is high and holds its counters of plane ``p`` at zero while ready is low.
 
@@ -100,7 +101,7 @@ The link of plane ``p`` is in reset while the core is in reset or ``plane<p>_lin
 ``plane<p>_ready`` falls within 2 cycles of the cycle in which ``plane<p>_link_up`` is first low.
 It rises HOLDOFF cycles after the first cycle in which ``plane<p>_link_up`` is high again, with the core out of reset.
 The port register and the ready register take one cycle each, so HOLDOFF values 0, 1 and 2 all give 2 cycles.
-After a core reset the hold-off runs from HOLDOFF's reset value when the core leaves reset (see Resets), so with ``plane<p>_link_up`` high ``plane<p>_ready`` rises 68 cycles after the first ``clk`` edge that samples ``rst_n`` high.
+After a core reset the hold-off runs from HOLDOFF's reset value when the core leaves reset (see Resets), so with ``plane<p>_link_up`` high ``plane<p>_ready`` is first sampled high at the 68th ``clk`` edge after the first edge that samples ``rst_n`` high.
 
 The first credit after a hold-off comes in the cycle in which ``plane<p>_ready`` rises.
 The top then returns one credit for each free entry of each of the plane's VOQs (every entry after a core reset).
@@ -121,13 +122,15 @@ The mask is a register computed from the next values of these three, so a mask b
 Clearing a PLANE_FORCE bit returns the plane to the mask without a hold-off.
 
 The activity watchdog keeps a silent count for each plane.
-The count is held at zero while the plane is out of the mask, and cleared in every cycle in which the plane's cell is written into its VOQ.
+The count is zero in every cycle in which the plane is out of the mask, and it takes the other planes' writes of the cycle at whose end its mask bit rises.
+It is cleared in every cycle in which the plane's cell is written into its VOQ.
 Otherwise it adds the cells that the other three planes write in that cycle (0 to 3), and it stops counting once it reaches 65,536.
 When the count is greater than WATCHDOG, the plane is removed.
 WATCHDOG = 0 turns the watchdog off.
 A silent plane is therefore seen only while other planes carry traffic, and an idle fabric keeps every healthy plane in the mask.
 
 A removal is counted in the plane's watchdog counter and shown in PLANE_STATUS.
+A plane is removed, and the removal counted, only while it would otherwise stay in the mask, so no removal is counted in a cycle in which PLANE_FORCE or its link takes it out.
 The mask bit is low from the cycle after the removal and rises again HOLDOFF cycles after the removal (at least 2), when the plane rejoins on trial with its count at zero.
 A removed plane keeps ``plane<p>_ready`` high and still accepts cells and returns credits, because cells sprayed onto it before the removal may still arrive.
 A link reset clears the removal and the count, since the link's own hold-off follows.
@@ -173,8 +176,8 @@ Two parked copies of one sequence number are both kept until they are checked ag
 
 Release is in order and one cell per cycle for the whole slice, and only while the slice holds an egress credit.
 The pick is a two-level round robin over the sources whose ``expected`` cell is stored.
-The sources form eight groups of eight (0 to 7, 8 to 15, and so on), the groups with a ready source take turns, and each group keeps its own turn among its members.
-A source that stays ready is therefore picked within 64 picks, but the shares are equal between groups, not between sources.
+The sources form ``ceil(NUM_SOURCES/8)`` groups of eight (0 to 7, 8 to 15, and so on), the groups with a ready source take turns, and each group keeps its own turn among its members.
+A source that stays ready is therefore picked within ``8 x ceil(NUM_SOURCES/8)`` picks, but the shares are equal between groups, not between sources.
 For example, with source 0 alone in its group and sources 8 to 15 all ready, source 0 gets every second pick and each of the others one in sixteen.
 A source with a pending release can be picked again in the next cycle for its next cell.
 
@@ -216,6 +219,8 @@ A skip is decided on the source's state as read in its visit cycle, and it is wr
 An arrival of the source checked in that fourth cycle is already checked against the skip's new ``expected``.
 The skip is abandoned if an update of the source (a release or a skip) is written after the read and before the skip, or if the check stores or parks a cell of the source in any cycle from the one before the visit to the one before the skip is written (a cell parked again included).
 A dropped cell and a stalled check do not abandon a skip.
+A cell of the source stored or parked near the visit either keeps the skip from being decided, so that no pick is held off, or abandons it.
+Which of the two happens is free.
 A skip that finds the previous one still waiting is dropped.
 An abandoned or dropped skip is reconsidered on the source's next visit, so a skip never jumps over a cell that arrived meanwhile.
 The slice picks no cell in the third cycle after the visit of a skip that is still waiting then, whether the skip takes effect or is abandoned, so a skip delays the slice's releases by at most one cycle.
@@ -249,7 +254,8 @@ Reset          Effect
                for the core is carried out after the reset.
 ``reg_rst_n``  Resets the register port's ``reg_clk`` logic alone. ``reg_ack`` falls at the next ``reg_clk`` edge
                and a transfer in progress is abandoned. Its access is performed if the core had already started
-               it and not otherwise, so the host must repeat it. Core traffic is not affected.
+               it and not otherwise, so the host must repeat it. A ``reg_req`` that is high when the reset
+               ends starts a new transfer with the fields then on the port. Core traffic is not affected.
 =============  =====================================================================================================
 
 Both resets are asserted asynchronously and released inside the block by two-flop synchronizers.
@@ -276,7 +282,7 @@ A transfer is a four-phase handshake in ``reg_clk``:
 #. The host drives ``reg_addr``, ``reg_write`` and ``reg_wdata``, then raises ``reg_req`` and keeps all of them stable until ``reg_ack`` is high.
 #. The block performs the access in ``clk`` and raises ``reg_ack`` with ``reg_rdata`` (0 for a write), and holds both until ``reg_req`` falls.
 #. The host lowers ``reg_req``.
-   ``reg_ack`` falls once ``reg_req`` is low and the core's acknowledge has fallen, normally 2 to 4 ``reg_clk`` cycles later.
+   ``reg_ack`` falls once ``reg_req`` is low and the core's acknowledge has fallen, within 4 ``reg_clk`` cycles of ``reg_req`` falling while both clocks run at their rated periods and no reset is asserted.
 #. The host does not raise ``reg_req`` again until ``reg_ack`` has fallen.
 
 ``reg_rdata`` is 0 whenever ``reg_ack`` is low.
@@ -294,6 +300,7 @@ Registers
 Addresses are word addresses.
 Addresses not listed read 0 and ignore writes, as do the spare slot 7 of each slice group and slot 3 of each plane group.
 Writes to read-only registers are ignored.
+Bits outside the listed fields read 0 and ignore writes.
 Counters are 32 bits, wrap, count from reset, and take the written value on a write (plus any event in the same cycle).
 A read of a counter returns its exact count.
 
@@ -369,3 +376,5 @@ The slice returns a credit only while it has room for another header and a free 
 
 The slice sends a cell only with an egress credit.
 It starts with 7, which is the depth of the top's egress FIFO, and the top returns one as each cell leaves the FIFO.
+
+While ``rst_n`` is low, ``xbar_credit``, ``egress_valid`` and every ``stat_`` output are low from the second ``clk`` edge that samples it low.

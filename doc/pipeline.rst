@@ -141,7 +141,7 @@ Pick
 ~~~~
 
 The pick is a two-level round robin: groups of eight sources take turns, and each group keeps its own turn among its members.
-Every source with a ready cell is served within 64 picks.
+Every source with a ready cell is served within ``8 x ceil(NUM_SOURCES/8)`` picks.
 
 Bypasses
 ~~~~~~~~

@@ -103,7 +103,7 @@ Every path between the slices and the top is registered at both ends, and each s
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The constraints hold four kinds of exception, and no other.
+The constraints hold six kinds of exception, and no other.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +120,13 @@ The constraints hold four kinds of exception, and no other.
      - Each reset port drives only the first stage of its ``rseq_reset_sync``, which samples an input that is asynchronous to its clock. A hold miss there costs one cycle of reset, not a wrong state.
    * - ``set_multicycle_path -setup 10 -hold 9`` from ``scan_en``
      - flow only, both levels
-     - ``scan_en`` is tied to 0 in functional use and changes only between shift and capture, at the 10 ns shift period. The exception only keeps the flow from buffering a static net for the core period. Sign-off never sees it: the ``func`` mode holds ``scan_en`` at 0 by case analysis and the ``shift`` mode times it at 10 ns.
+     - ``scan_en`` is tied to 0 in functional use and changes only between shift and capture, at the 10 ns shift period. The exception only keeps the flow from buffering a static net for the core period. Sign-off never sees it, because case analysis holds ``scan_en`` at 0 in the ``func`` mode and at 1 in the ``shift`` mode.
+   * - ``set_false_path -setup`` from ``test_mode``
+     - flow only, top
+     - ``test_mode`` is held at 0 in the ``func`` mode and at 1 in ``shift``, so sign-off times no setup path from it. Left in, its path into the register port took the effort of setup repair.
+   * - ``set_false_path -setup`` from ``scan_en`` to ``reg_clk``
+     - flow only, top
+     - Without it the crossing bound of one core period would apply to the paths from ``scan_en`` into the register port's scan flops, which shift on ``reg_clk`` alone.
    * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
      - sign-off modes
      - These pins are constant in each mode (see Test).
