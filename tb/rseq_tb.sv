@@ -1492,6 +1492,14 @@ module rseq_tb;
       fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, tick_cycles));
   endtask
 
+  // A gap behind cells that have all passed the timeout is skipped at the source's next visit, one round of
+  // the visit pointer after the skip before it. Sixteen cycles cover the release of the cell between them.
+  task automatic check_next_visit(string what, longint waited);
+    if (waited > longint'(num_sources + 16))
+      fail($sformatf("%s: skip %0d cycles after the one before, where the next visit comes %0d cycles later",
+                     what, waited, num_sources));
+  endtask
+
   // A source equal to a test source, or one bit below it, would hide a wrong compare of that bit.
   function automatic bit near_test_source(int candidate, int test_source [2]);
     foreach (test_source[i]) begin
@@ -1504,7 +1512,6 @@ module rseq_tb;
   task automatic test_timeout();
     logic [11:0] base;
     longint start;
-    longint second_start;
     longint repeat_period;
     longint accept_latency;
     longint skip_at;
@@ -1558,7 +1565,7 @@ module rseq_tb;
       end
 
     // Every source of every slice waits out its own timeout. Traffic on the other half of the sources keeps
-    // restarting their waits, which must not touch the waiting half.
+    // storing and releasing cells, which must not change the ages of the waiting half.
     phase = "every source of every slice waits out its own timeout";
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < num_sources; s++) send_seq(s % 4, g, s, take_seq(g, s));
@@ -1586,10 +1593,11 @@ module rseq_tb;
                           delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
     end
 
-    // A parked cell starts its source's wait, and a cell stored behind it later must not restart it.
+    // The parked cell is its source's oldest, so a cell stored later must not delay the first skip, and the
+    // gap between the two is skipped at the next visit.
     // Over eight rounds the two test sources take every parking entry, so every entry's source compare is
     // used with every source bit set. The fillers differ from both in more than one bit.
-    phase = "a parked cell starts the wait, and a later stored cell does not restart it";
+    phase = "a parked cell is the oldest, and the gap after a later stored cell follows at the next visit";
     test_source[0] = num_sources - 1;
     test_source[1] = ~(num_sources - 1) & (num_sources < 64 ? 31 : 63);
     reg_wr(ADDR_TIMEOUT, (LONG_TICKS << 8) | 2);
@@ -1627,9 +1635,8 @@ module rseq_tb;
             if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
               fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
                              g, source, entry, waited, LONG_TICKS, tick_cycles));
-            check_skip_time($sformatf("egress%0d source %0d after the first skip", g, source),
-                            delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5),
-                            LONG_TICKS);
+            check_next_visit($sformatf("egress%0d source %0d after the first skip", g, source),
+                             delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5));
           end else begin
             check_skip_time($sformatf("egress%0d filler source %0d", g, source),
                             delivered_at(g, source, parked_base[g][entry] + 8) - accepted_at(g, source, parked_base[g][entry] + 8),
@@ -1662,8 +1669,8 @@ module rseq_tb;
     end
     traffic(0, directed_base - 1, 300, 4'b1110);
 
-    // a lost cell with its successors out of order, then a second gap
-    phase = "a lost cell with its successors out of order, then a second gap";
+    // a lost cell with its successors out of order, then two gaps, the second skipped at the next visit
+    phase = "a lost cell with its successors out of order, then two gaps";
     sync_source(0, 0, directed_base);
     base = take_seq(0, directed_base);
     void'(take_seq(0, directed_base));
@@ -1684,9 +1691,7 @@ module rseq_tb;
     bump_slice(0, K_SKIP, 2);
     bump_slice(0, K_SKIPPED, 2);
     wait_quiet(3000);
-    second_start = delivered_at(0, directed_base, base + 1);
-    if (delivered_at(0, directed_base, base + 3) - second_start < longint'(TICKS * tick_cycles))
-      fail($sformatf("second gap skipped %0d cycles after the first, timeout %0d cycles", delivered_at(0, directed_base, base + 3) - second_start, TICKS * tick_cycles));
+    check_next_visit("second gap", delivered_at(0, directed_base, base + 3) - delivered_at(0, directed_base, base + 1));
 
     // Arrival against skip: one source's skip is measured, then repeated in rounds that start in the same
     // phase of the tick and of the slice's visit of its sources, which repeats every NUM_SOURCES cycles.

@@ -6,6 +6,7 @@ module rseq_check
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic [TICK_BITS-1:0]         tick,
 
   // HEADER SOURCES
   input  logic                         park_candidate_valid,
@@ -18,8 +19,7 @@ module rseq_check
 
   // PARKING STORE
   input  logic                         park_full,
-  input  logic [PARK_ENTRIES-1:0]      park_valid,
-  input  logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES],
+  input  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES],
   output logic                         park_write,
   output header_t                      park_write_header,
   output logic                         park_keep,
@@ -51,7 +51,7 @@ module rseq_check
   output header_t                      result_header,
   output logic [NUM_SOURCES-1:0]       result_select,
   output logic                         result_first,
-  output logic                         result_restart,
+  output logic [TICK_BITS-1:0]         result_tick,
   output logic                         result_ready_first,
   output logic                         result_ready_second,
 
@@ -254,8 +254,6 @@ module rseq_check
   logic drop_late;
   logic drop_range;
   logic park;
-  logic has_parked;
-  logic idle;
 
   always_comb begin
     if (skip_match) begin
@@ -265,12 +263,6 @@ module rseq_check
     end else begin
       {in_window, late, zero, one} = {variant_window[0], variant_late[0], variant_zero[0], variant_one[0]};
     end
-
-    has_parked = 1'b0;
-    for (int i = 0; i < PARK_ENTRIES; i++) begin
-      has_parked = has_parked || (park_valid[i] && (park_source[i] == check_header.source));
-    end
-    idle = (presence == '0) && !has_parked;
 
     first = check_in_range && !synchronized;
     duplicate = presence[position];
@@ -365,7 +357,6 @@ module rseq_check
       result_range <= 1'b0;
       result_park <= 1'b0;
       result_from_park <= 1'b0;
-      result_restart <= 1'b0;
     end else begin
       result_valid <= check_valid && !stall;
       result_store <= store;
@@ -374,7 +365,6 @@ module rseq_check
       result_range <= drop_range;
       result_park <= park && !stall;
       result_from_park <= check_valid && check_from_park;
-      result_restart <= (store || (park && !stall)) && idle;
     end
   end
 
@@ -386,6 +376,8 @@ module rseq_check
     result_first <= first;
     result_ready_first <= store && (first || zero);
     result_ready_second <= store && !first && one;
+    // A rechecked cell keeps the tick of its first check
+    result_tick <= check_from_park ? park_tick[check_park_index] : tick;
   end
 
   // INVARIANTS

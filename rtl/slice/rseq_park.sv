@@ -5,6 +5,7 @@ module rseq_park
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
+  input  logic [TICK_BITS-1:0]         tick,
 
   // CHECK STAGE
   input  logic                         write,
@@ -26,7 +27,8 @@ module rseq_park
   output header_t                      candidate,
   output logic [PARK_ENTRIES-1:0]      entry_valid,
   output logic [SOURCE_BITS-1:0]       entry_source [PARK_ENTRIES],
-  output logic [SEQ_BITS-1:0]          entry_seq [PARK_ENTRIES]
+  output logic [SEQ_BITS-1:0]          entry_seq [PARK_ENTRIES],
+  output logic [TICK_BITS-1:0]         entry_tick [PARK_ENTRIES]
 );
 
   logic [PARK_ENTRIES-1:0] busy;
@@ -80,11 +82,12 @@ module rseq_park
 
   // ENTRIES
   for (genvar i = 0; i < PARK_ENTRIES; i++) begin : g_entry
-    logic                write_here;
-    logic                entry_clk;
-    header_t             stored;
-    logic [SEQ_BITS-1:0] offset;
-    logic                reached;
+    logic                 write_here;
+    logic                 entry_clk;
+    header_t              stored;
+    logic [TICK_BITS-1:0] stored_tick;
+    logic [SEQ_BITS-1:0]  offset;
+    logic                 reached;
 
     always_comb begin
       write_here = write && (free_index == PARK_INDEX_BITS'(i));
@@ -100,8 +103,10 @@ module rseq_park
       .gated_clk   (entry_clk)
     );
 
+    // An entry parked again on its recheck keeps the tick of its first check
     always_ff @(posedge entry_clk) begin
       stored <= write_header;
+      stored_tick <= tick;
     end
 
     assign entry[i] = stored;
@@ -134,6 +139,7 @@ module rseq_park
 
     assign entry_source[i] = entry[i].source;
     assign entry_seq[i] = entry[i].seq;
+    assign entry_tick[i] = stored_tick;
   end
 
   // INVARIANTS

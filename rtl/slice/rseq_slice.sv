@@ -69,6 +69,7 @@ module rseq_slice
   logic [PARK_ENTRIES-1:0]      park_valid;
   logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES];
   logic [SEQ_BITS-1:0]          park_seq [PARK_ENTRIES];
+  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES];
   logic                         park_write;
   header_t                      park_write_header;
   logic                         park_keep;
@@ -84,7 +85,7 @@ module rseq_slice
   header_t                      result_header;
   logic [NUM_SOURCES-1:0]       result_select;
   logic                         result_first;
-  logic                         result_restart;
+  logic [TICK_BITS-1:0]         result_tick;
   logic                         result_ready_first;
   logic                         result_ready_second;
   logic                         stall;
@@ -101,7 +102,7 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          visit_expected;
   logic                         visit_synchronized;
   logic [WINDOW-1:0]            visit_presence;
-  logic [TICK_BITS-1:0]         visit_wait_tick;
+  logic [TICK_BITS-1:0]         visit_tick [WINDOW];
 
   // RELEASE
   logic                         update_valid;
@@ -201,6 +202,7 @@ module rseq_slice
   ) u_check (
     .clk                   (clk),
     .rst_n                 (rst_n_q),
+    .tick                  (tick),
     .park_candidate_valid  (park_candidate_valid),
     .park_candidate_index  (park_candidate_index),
     .park_candidate        (park_candidate),
@@ -209,8 +211,7 @@ module rseq_slice
     .queue_pop             (queue_pop),
     .park_take             (park_take),
     .park_full             (park_full),
-    .park_valid            (park_valid),
-    .park_source           (park_source),
+    .park_tick             (park_tick),
     .park_write            (park_write),
     .park_write_header     (park_write_header),
     .park_keep             (park_keep),
@@ -236,7 +237,7 @@ module rseq_slice
     .result_header         (result_header),
     .result_select         (result_select),
     .result_first          (result_first),
-    .result_restart        (result_restart),
+    .result_tick           (result_tick),
     .result_ready_first    (result_ready_first),
     .result_ready_second   (result_ready_second),
     .stall                 (stall)
@@ -246,6 +247,7 @@ module rseq_slice
     .clk             (clk),
     .rst_n           (rst_n_q),
     .scan_en         (scan_en),
+    .tick            (tick),
     .write           (park_write),
     .write_header    (park_write_header),
     .keep            (park_keep),
@@ -261,7 +263,8 @@ module rseq_slice
     .candidate       (park_candidate),
     .entry_valid     (park_valid),
     .entry_source    (park_source),
-    .entry_seq       (park_seq)
+    .entry_seq       (park_seq),
+    .entry_tick      (park_tick)
   );
 
   rseq_state_array #(
@@ -269,7 +272,6 @@ module rseq_slice
   ) u_state (
     .clk                (clk),
     .rst_n              (rst_n_q),
-    .tick               (tick),
     .check_select       (state_select),
     .check_expected     (state_expected),
     .check_synchronized (state_synchronized),
@@ -278,7 +280,7 @@ module rseq_slice
     .result_store       (result_store),
     .result_first       (result_first),
     .result_seq         (result_header.seq),
-    .result_restart     (result_restart),
+    .result_tick        (result_tick),
     .result_event       (result_event),
     .update_select      (update_select),
     .update_skip        (update_skip),
@@ -291,7 +293,7 @@ module rseq_slice
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_wait_tick    (visit_wait_tick)
+    .visit_tick         (visit_tick)
   );
 
   rseq_window_index u_index (
@@ -367,10 +369,11 @@ module rseq_slice
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_wait_tick    (visit_wait_tick),
+    .visit_tick         (visit_tick),
     .park_valid         (park_valid),
     .park_source        (park_source),
     .park_seq           (park_seq),
+    .park_tick          (park_tick),
     .update_valid       (update_valid),
     .update_source      (update_source),
     .result_event       (result_event),

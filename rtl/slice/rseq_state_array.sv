@@ -6,7 +6,6 @@ module rseq_state_array
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic [TICK_BITS-1:0]         tick,
 
   // CHECK PORT
   input  logic [NUM_SOURCES-1:0]       check_select,
@@ -19,7 +18,7 @@ module rseq_state_array
   input  logic                         result_store,
   input  logic                         result_first,
   input  logic [SEQ_BITS-1:0]          result_seq,
-  input  logic                         result_restart,
+  input  logic [TICK_BITS-1:0]         result_tick,
   input  logic                         result_event,
 
   // UPDATE REGISTER
@@ -38,18 +37,18 @@ module rseq_state_array
   output logic [SEQ_BITS-1:0]          visit_expected,
   output logic                         visit_synchronized,
   output logic [WINDOW-1:0]            visit_presence,
-  output logic [TICK_BITS-1:0]         visit_wait_tick
+  output logic [TICK_BITS-1:0]         visit_tick [WINDOW]
 );
 
   logic [SEQ_BITS-1:0]      expected [NUM_SOURCES];
   logic [NUM_SOURCES-1:0]   synchronized;
   logic [WINDOW-1:0]        presence [NUM_SOURCES];
-  logic [TICK_BITS-1:0]     wait_tick [NUM_SOURCES];
+  logic [TICK_BITS-1:0]     stored_tick [NUM_SOURCES][WINDOW];  // check tick of each stored cell
 
   // COLUMNS FOR THE ONE-HOT READS
   logic [NUM_SOURCES-1:0] expected_column [SEQ_BITS];
   logic [NUM_SOURCES-1:0] presence_column [WINDOW];
-  logic [NUM_SOURCES-1:0] wait_column [TICK_BITS];
+  logic [NUM_SOURCES-1:0] tick_column [WINDOW][TICK_BITS];
 
   always_comb begin
     for (int b = 0; b < SEQ_BITS; b++) begin
@@ -62,9 +61,11 @@ module rseq_state_array
         presence_column[b][s] = presence[s][b];
       end
     end
-    for (int b = 0; b < TICK_BITS; b++) begin
-      for (int s = 0; s < NUM_SOURCES; s++) begin
-        wait_column[b][s] = wait_tick[s][b];
+    for (int p = 0; p < WINDOW; p++) begin
+      for (int b = 0; b < TICK_BITS; b++) begin
+        for (int s = 0; s < NUM_SOURCES; s++) begin
+          tick_column[p][b][s] = stored_tick[s][p][b];
+        end
       end
     end
   end
@@ -108,8 +109,10 @@ module rseq_state_array
     for (int b = 0; b < WINDOW; b++) begin
       visit_presence[b] = |(presence_column[b] & visit_select);
     end
-    for (int b = 0; b < TICK_BITS; b++) begin
-      visit_wait_tick[b] = |(wait_column[b] & visit_select);
+    for (int p = 0; p < WINDOW; p++) begin
+      for (int b = 0; b < TICK_BITS; b++) begin
+        visit_tick[p][b] = |(tick_column[p][b] & visit_select);
+      end
     end
     visit_synchronized = |(synchronized & visit_select);
   end
@@ -131,7 +134,6 @@ module rseq_state_array
     logic                     first_hit;
     logic                     release_hit;
     logic                     skip_hit;
-    logic                     restart_hit;
     logic [POSITION_BITS-1:0] position;
     logic [POSITION_BITS-1:0] next_position;
     logic [WINDOW-1:0]        set_mask;
@@ -144,7 +146,6 @@ module rseq_state_array
       release_hit = update_select[s] && !update_skip;
       // A skip is cancelled by a stored or parked cell of its source in the result register
       skip_hit = update_select[s] && update_skip && !(result_event && result_select[s]);
-      restart_hit = result_restart && result_select[s];
       position = expected[s][POSITION_BITS-1:0];
       for (int p = 0; p < WINDOW; p++) begin
         set_mask[p] = store_hit && (result_position == POSITION_BITS'(p));
@@ -170,7 +171,6 @@ module rseq_state_array
         expected[s] <= '0;
         synchronized[s] <= 1'b0;
         presence[s] <= '0;
-        wait_tick[s] <= '0;
         ready_first[s] <= 1'b0;
         ready_second[s] <= 1'b0;
       end else begin
@@ -181,13 +181,19 @@ module rseq_state_array
           expected[s] <= update_expected;
         end
         presence[s] <= next_presence;
-        if (release_hit || skip_hit || restart_hit) begin
-          wait_tick[s] <= tick;
-        end
 
         // Ready bits follow the presence at the new expected position and the one after it
         ready_first[s] <= next_presence[next_position];
         ready_second[s] <= next_presence[next_position + 1'b1];
+      end
+    end
+
+    // Check ticks have no reset, because only a tick whose presence bit is set is used
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < WINDOW; p++) begin
+        if (set_mask[p]) begin
+          stored_tick[s][p] <= result_tick;
+        end
       end
     end
 

@@ -17,12 +17,13 @@ module rseq_timeout
   input  logic [SEQ_BITS-1:0]          visit_expected,
   input  logic                         visit_synchronized,
   input  logic [WINDOW-1:0]            visit_presence,
-  input  logic [TICK_BITS-1:0]         visit_wait_tick,
+  input  logic [TICK_BITS-1:0]         visit_tick [WINDOW],
 
   // PARKING STORE
   input  logic [PARK_ENTRIES-1:0]      park_valid,
   input  logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES],
   input  logic [SEQ_BITS-1:0]          park_seq [PARK_ENTRIES],
+  input  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES],
 
   // EVENTS THAT ABANDON A SKIP
   input  logic                         update_valid,
@@ -118,14 +119,20 @@ module rseq_timeout
   logic [SEQ_BITS-1:0]    read_expected;
   logic                   read_synchronized;
   logic [WINDOW-1:0]      read_presence;
-  logic                   read_expired;
+  logic [TICK_BITS-1:0]   read_tick [WINDOW];
   logic [PARK_ENTRIES-1:0] read_match;
+  logic [PARK_ENTRIES-1:0] read_park_expired;
   logic [SEQ_BITS-1:0]    read_offset [PARK_ENTRIES];
   logic                   read_abandon;
 
-  logic [TICK_BITS-1:0]   age;
+  // Ages wrap at 128 ticks
+  logic [TICK_BITS-1:0]   park_age [PARK_ENTRIES];
 
-  assign age = tick - visit_wait_tick;
+  always_comb begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      park_age[i] = tick - park_tick[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,16 +148,22 @@ module rseq_timeout
     read_expected <= visit_expected;
     read_synchronized <= visit_synchronized;
     read_presence <= visit_presence;
-    read_expired <= age > {1'b0, timeout};
+    for (int p = 0; p < WINDOW; p++) begin
+      read_tick[p] <= visit_tick[p];
+    end
     // An update or a check result pending in the read cycle lands after the read
     read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source);
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       read_match[i] <= park_valid[i] && (park_source[i] == visit_source);
       read_offset[i] <= park_seq[i] - visit_expected;
+      read_park_expired[i] <= park_age[i] > {1'b0, timeout};
     end
   end
 
   // TARGET STAGE
+  logic [TICK_BITS-1:0]   stored_age [WINDOW];
+  logic [WINDOW-1:0]      stored_expired;
+  logic                   expired;
   logic                   blocked;
   logic [PARK_ENTRIES-1:0] rechecked;
   logic [WINDOW-1:0]      rotated;
@@ -164,6 +177,13 @@ module rseq_timeout
   logic                   target_abandon;
 
   always_comb begin
+    // Expired when any stored or parked cell of the source is older than the timeout
+    for (int p = 0; p < WINDOW; p++) begin
+      stored_age[p] = tick - read_tick[p];
+      stored_expired[p] = read_presence[p] && (stored_age[p] > {1'b0, timeout});
+    end
+    expired = (stored_expired != '0) || ((read_match & read_park_expired) != '0);
+
     // A parked cell back inside the window waits for its recheck, and the source is not blocked
     // until then, so that no skip passes it
     for (int i = 0; i < PARK_ENTRIES; i++) begin
@@ -211,7 +231,7 @@ module rseq_timeout
 
     count = (read_presence != '0) ? present_count : parked_count;
     target_abandon = read_abandon || touched(read_source, update_valid, update_source, result_event, result_source);
-    offer = read_valid && blocked && read_expired && (count != '0) && !target_abandon;
+    offer = read_valid && blocked && expired && (count != '0) && !target_abandon;
   end
 
   // OFFER STAGE
