@@ -200,17 +200,17 @@ The tick counter advances only in cycles in which the slice's input credit is av
 Input credit is available while the top holds an unused credit of this slice (credits returned minus cells arrived is not zero), or while the slice returns a credit in this cycle.
 The tick counter therefore stands still while releasable cells wait for egress credit alone, so a long egress pause does not age cells that wait upstream.
 
-Each source keeps a wait tick.
-It is restarted by every release or skip of the source, and by the check of a cell that is stored or parked while the source has no stored and no parked cell.
-The wait therefore starts when the check sees the first waiting cell, not when that cell reaches the slice.
-The age is the current tick minus the wait tick, modulo 128.
+Every stored or parked cell keeps the tick of its first check, also when a recheck later stores a parked cell.
+A cell's age therefore starts when the check first sees it, not when it reaches the slice.
+The age is the current tick minus that tick, modulo 128.
 
-When a blocked source's age is greater than TIMEOUT.TICKS, the slice skips.
+When a blocked source's oldest stored or parked cell has an age greater than TIMEOUT.TICKS, the slice skips.
 ``expected`` moves to the nearest cell that the slice holds for the source.
 This is the first stored position after ``expected``, or, with none stored, the parked cell with the smallest offset, where only offsets from 8 to 2047 count.
 A late parked copy is never a target, and a skip of length 0 never happens.
 The number of skipped sequence numbers is added to the slice's skipped counter and the skip to its skip counter.
-The age restarts at the skip, so a second gap is waited for in full.
+A skip or a release restarts no age, and the next gap is judged by the ages of the cells held then.
+A gap behind a cell that has already passed the timeout is therefore skipped at the first visit that finds the source blocked.
 
 A skip is decided on the source's state as read in its visit cycle, and it is written at the end of the fourth cycle after the visit, which is the latest point that a bound of four cycles allows.
 An arrival of the source checked in that fourth cycle is already checked against the skip's new ``expected``.

@@ -115,12 +115,13 @@ The bitmap and the slice's credit count take it on the same edge.
 State array
 ~~~~~~~~~~~
 
-``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, the wait tick (7 bits), 8 presence bits and two ready bits, in flip-flops.
+``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, 8 presence bits, the check tick (7 bits) of each window position and two ready bits, in flip-flops.
+A check tick has no reset and counts only while its presence bit is set.
 It has a read port for the check stage, a read port for the timeout scan, a read port for the update register and the ready bits of all sources for the pick.
 It is written only from two registers, on the same edge:
 
-* The update register U, loaded at the pick edge (release) or by the timeout (skip), applies at the next edge. A release moves ``expected`` one past the released cell and clears that cell's position, and a skip moves it to the skip target. Either restarts the wait tick.
-* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit, loads ``expected`` and ``synchronized`` for a first cell, and restarts the wait tick for the first waiting cell of a source.
+* The update register U, loaded at the pick edge (release) or by the timeout (skip), applies at the next edge. A release moves ``expected`` one past the released cell and clears that cell's position, and a skip moves it to the skip target.
+* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit and writes its check tick, and it loads ``expected`` and ``synchronized`` for a first cell. The check tick is the tick of the check cycle for an arrival and the parking entry's tick for a rechecked cell.
 
 U holds the one-hot select of its source rather than a sequence number.
 A pending release always holds its source's current ``expected``, so the released sequence number is read back from the array through U's select, for the slot stage and for the new ``expected``.
@@ -173,11 +174,11 @@ Stalls
 Parking store
 ~~~~~~~~~~~~~
 
-Each of the 8 entries holds {source, seq, slot} and a flag "checkable".
+Each of the 8 entries holds {source, seq, slot}, the tick of the cycle in which the check parked it, and a flag "checkable".
 The check stage writes a new entry on the edge that registers the check, so an update of that source in the next cycle already sees the entry.
 Every update that applies is registered once more with its new ``expected``, and one edge after it applies, every entry of its source whose offset from that ``expected`` is below 8 or at least 2048 is flagged.
 The check stage handles a flagged entry like an arrival, and the entry stays in place while it is under check.
-If it is parked again it keeps the same entry, so a recheck never stalls.
+If it is parked again it keeps the same entry and tick, so a recheck never stalls.
 Otherwise the entry is freed on the edge that registers the outcome.
 
 Timeout scan
@@ -186,8 +187,8 @@ Timeout scan
 A visit pointer steps to the next source every cycle and never stops.
 The scan has three stages:
 
-#. Read the source's state and the parking entries.
-#. Compute whether the source is blocked and expired, the skip target and its length. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
+#. Read the source's state with the check tick of each window position, and the parking entries, each with whether its age is greater than TIMEOUT.TICKS.
+#. Compute whether the source is blocked and expired, the skip target and its length. The source is expired when a present position's age (the tick minus its check tick, modulo 128) or a matching parking entry's age is greater than TIMEOUT.TICKS. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
 #. Offer the skip to U from a one-entry offer stage. A candidate that finds the offer stage occupied is dropped and comes back at its next visit.
 
 An offer waits one cycle, and in the next it takes U while the pick is held off, so a skip never competes with a release.
