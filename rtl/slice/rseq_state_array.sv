@@ -188,13 +188,18 @@ module rseq_state_array
       end
     end
 
-    // Check ticks have no reset, because only a tick whose presence bit is set is used
-    always_ff @(posedge clk) begin
-      for (int p = 0; p < WINDOW; p++) begin
+    // CHECK TICKS
+    // No reset, because only a tick whose presence bit is set is used
+    for (genvar p = 0; p < WINDOW; p++) begin : g_position
+      logic [TICK_BITS-1:0] check_tick;
+
+      always_ff @(posedge clk) begin
         if (set_mask[p]) begin
-          stored_tick[s][p] <= result_tick;
+          check_tick <= result_tick;
         end
       end
+
+      assign stored_tick[s][p] = check_tick;
     end
 
     // INVARIANTS
