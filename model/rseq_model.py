@@ -61,7 +61,7 @@ class SourceState:
         self.synchronized = False
         self.expected = 0
         self.window = {}              # position -> cell
-        self.wait_tick = 0
+        self.stamps = {}              # position -> tick of the cell's first check
 
 
 class Slice:
@@ -69,7 +69,7 @@ class Slice:
         self.num_sources = num_sources
         self.sources = [SourceState() for _ in range(num_sources)]
         self.headers = collections.deque()
-        self.parking = []             # [cell, checkable]
+        self.parking = []             # [cell, checkable, tick of its first check]
         self.counters = [0] * 7
         self.cycle_count = 0
         self.tick_cycles = 0
@@ -110,6 +110,11 @@ class Slice:
     def holds(self, source):
         return bool(self.sources[source].window) or bool(self.parked_cells(source))
 
+    def expired(self, source):
+        ages = [(self.tick - stamp) % STAMP_MODULO for stamp in self.sources[source].stamps.values()]
+        ages += [(self.tick - entry[2]) % STAMP_MODULO for entry in self.parking if cell_source(entry[0]) == source]
+        return any(age > self.timeout for age in ages)
+
     def blocked(self, source):
         state = self.sources[source]
         if not state.synchronized or self.releasable(source):
@@ -146,14 +151,13 @@ class Slice:
     def advance(self, source, target):
         state = self.sources[source]
         state.expected = target
-        state.wait_tick = self.tick
         for entry in self.parking:
             if cell_source(entry[0]) == source:
                 d = offset(cell_seq(entry[0]), target)
                 if d < WINDOW or d >= LATE_FROM:
                     entry[1] = True
 
-    def handle(self, cell, outcome):
+    def handle(self, cell, outcome, stamp):
         source = cell_source(cell)
         if outcome == "range":
             self.counters[COUNTER_RANGE] += 1
@@ -165,15 +169,14 @@ class Slice:
             self.counters[COUNTER_LATE] += 1
             return
         state = self.sources[source]
-        if not self.holds(source):
-            state.wait_tick = self.tick
         if outcome == "first":
             state.synchronized = True
             state.expected = cell_seq(cell)
         if outcome == "park":
-            self.parking.append([cell, False])
+            self.parking.append([cell, False, stamp])
         else:
             state.window[cell_seq(cell) % WINDOW] = cell
+            state.stamps[cell_seq(cell) % WINDOW] = stamp
 
     def release(self):
         for step in range(self.num_sources):
@@ -181,6 +184,7 @@ class Slice:
             if self.releasable(source):
                 state = self.sources[source]
                 cell = state.window.pop(state.expected % WINDOW)
+                del state.stamps[state.expected % WINDOW]
                 self.advance(source, (state.expected + 1) % SEQ_MODULO)
                 self.release_pointer = (source + 1) % self.num_sources
                 self.counters[COUNTER_RELEASED] += 1
@@ -193,7 +197,7 @@ class Slice:
                 del self.parking[index]
                 outcome = self.classify(entry[0])
                 assert outcome != "park", "a checkable parked cell was parked again"
-                self.handle(entry[0], outcome)
+                self.handle(entry[0], outcome, entry[2])
                 return entry[0], outcome
         if not self.headers:
             return None, None
@@ -202,7 +206,7 @@ class Slice:
             self.counters[COUNTER_PARK_FULL] += 1
             return None, "stall"
         cell = self.headers.popleft()
-        self.handle(cell, outcome)
+        self.handle(cell, outcome, self.tick)
         return cell, outcome
 
     def cycle(self, egress_credit=True):
@@ -220,13 +224,11 @@ class Slice:
         touched = checked is not None and outcome in ("first", "store", "park") and cell_source(checked) == source
         touched = touched or (released is not None and cell_source(released) == source)
         state = self.sources[source]
-        if not touched and self.blocked(source):
-            age = (self.tick - state.wait_tick) % STAMP_MODULO
-            if age > self.timeout:
-                target = self.skip_target(source)
-                self.counters[COUNTER_SKIPS] += 1
-                self.counters[COUNTER_SKIPPED] += offset(target, state.expected)
-                self.advance(source, target)
+        if not touched and self.blocked(source) and self.expired(source):
+            target = self.skip_target(source)
+            self.counters[COUNTER_SKIPS] += 1
+            self.counters[COUNTER_SKIPPED] += offset(target, state.expected)
+            self.advance(source, target)
 
         self.cycle_count += 1
         return released
@@ -526,8 +528,8 @@ def test_r3_arrival_in_skip_cycle():
     for now in range(40):
         for cell in arrivals.get(now, []):
             slice_model.arrive(cell)
-        state = slice_model.sources[0]
-        age = (slice_model.tick - state.wait_tick) % STAMP_MODULO
+        stamps = slice_model.sources[0].stamps.values()
+        age = max(((slice_model.tick - stamp) % STAMP_MODULO for stamp in stamps), default=0)
         if not sent and now > 2 and age >= slice_model.timeout:
             slice_model.arrive(tagged(0, 1))
             sent = True

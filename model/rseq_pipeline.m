@@ -66,7 +66,6 @@ type
     valid: boolean;
     class: CheckClass;
     from_park: boolean;
-    restart: boolean;
     ready_first: boolean;
     ready_second: boolean;
     header: Header;
@@ -88,7 +87,7 @@ type
     synchronized: boolean;
     expected: Seq;
     presence: array [Position] of boolean;
-    expired: boolean;        -- age has passed the timeout
+    expired: boolean;        -- a stored or parked cell has passed the timeout
   end;
 
   Update: record
@@ -497,7 +496,6 @@ begin
   result.valid := false;
   result.class := CLASS_NONE;
   result.from_park := false;
-  result.restart := false;
   result.ready_first := false;
   result.ready_second := false;
   undefine result.header;
@@ -534,9 +532,9 @@ end;
 --
 -- One rule is one clock cycle.  The parameters are the inputs of the cycle:
 -- what the planes deliver (act), whether the source sprays a new cell (send),
--- whether an egress credit returns (credit_in), whether a blocked source's
--- age passes the timeout in this cycle (expire) and which requesting source
--- the round-robin pick selects (choice).
+-- whether an egress credit returns (credit_in), whether the source's oldest
+-- held cell passes the timeout in this cycle (expire) and which requesting
+-- source the round-robin pick selects (choice).
 --
 -- The sections before the first EDGE compute the cycle from the registers.
 -- The EDGE sections are ordered so that each reads only registers that no
@@ -558,7 +556,6 @@ var base: Seq;
 var d: Seq;
 var class: CheckClass;
 var stall: boolean;
-var idle: boolean;
 var zero: boolean;
 var one: boolean;
 var advance_check: boolean;
@@ -589,7 +586,6 @@ var new_offer: boolean;
 var new_read: boolean;
 var new_count: Seq;
 var read_expected: Seq;
-var restart: boolean;
 var lands: boolean;
 var new_expected: Seq;
 var found: boolean;
@@ -639,15 +635,13 @@ begin
     return;
   end;
   cancel := update_cancel();
-  restart := (update.valid & update.source = s & !(update.skip & cancel)) | (result.valid & result.restart & result.header.source = s);
-  if expire & !(ticks_run() & blocked(s) & !state[s].expired & !restart) then
+  if expire & !(ticks_run() & !state[s].expired) then
     return;
   end;
 
   -- CHECK
   class := CLASS_NONE;
   stall := false;
-  idle := false;
   zero := false;
   one := false;
   if check.valid then
@@ -674,8 +668,6 @@ begin
     stall := class = CLASS_PARK & !check.from_park & park_full();
     held_snapshot := check.snapshot;
     after_edge(check.header.source, held_snapshot);
-    idle := (forall q: Position do !effective.presence[q] end)
-            & !(exists i: ParkIndex do park[i].valid & park[i].header.source = check.header.source end);
   end;
 
   -- HEADER FLOW
@@ -964,7 +956,6 @@ begin
       undefine index[update.source][state[update.source].expected % WINDOW];
     end;
     state[update.source].expected := new_expected;
-    state[update.source].expired := false;
     advance.valid := true;
     advance.source := update.source;
     advance.expected := new_expected;
@@ -979,16 +970,12 @@ begin
       state[result.header.source].expected := result.header.seq;
     end;
   end;
-  if result.valid & result.restart then
-    state[result.header.source].expired := false;
-  end;
 
   -- EDGE: RESULT REGISTER
   undefine result.header;
   result.valid := check.valid & !stall;
   result.class := result.valid ? class : CLASS_NONE;
   result.from_park := result.valid & check.from_park;
-  result.restart := (class = CLASS_FIRST | class = CLASS_STORE | (class = CLASS_PARK & !stall)) & idle;
   result.ready_first := class = CLASS_FIRST | (class = CLASS_STORE & zero);
   result.ready_second := class = CLASS_STORE & one;
   if result.valid then
@@ -1100,6 +1087,14 @@ begin
     end;
     senders[s].in_flight[0] := true;
     senders[s].next_seq := (senders[s].next_seq + 1) % SEQ_SPACE;
+  end;
+
+  -- AGE
+  -- The flag stands for the oldest held cell, so it lasts until the source holds no cell
+  for k: SourceId do
+    if !holds_cell(k) then
+      state[k].expired := false;
+    end;
   end;
   normalize();
 end;
