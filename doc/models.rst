@@ -58,15 +58,16 @@ Pipeline model
 * the input register, whose slot comes from the prefetched slot of the bank that the buffer read does not use, the preferred bank that alternates between cells, the free bitmap (refills search it as it stood before the edge's frees) and the payload buffer in two banks,
 * the header queue with its head register, which takes a header straight from the input register when the queue is empty, and the holding register of a header displaced by a parked one,
 * the check register with the snapshot of its source's state read a cycle ahead, brought forward by the writes of every stall cycle,
-* the result register, which writes the presence set, the first-cell load and the wait restart into the state array one edge after the check, and the window index on the same edge,
-* the state array (``expected``, synchronized, presence bits, an expired flag in place of the wait tick),
+* the result register, which writes the presence set and the first-cell load into the state array one edge after the check, and the window index on the same edge,
+* the state array (``expected``, synchronized, presence bits, and an expired flag in place of the check ticks of the source's stored and parked cells),
 * U, holding only its source for a release, with the released sequence number read back from the array,
 * the advance register, which flags parked entries one edge after their source's update applies, and the parking store with its busy and checkable flags and its registered candidate,
 * the pick with the bypasses of U and the result register, the index row read on the pick edge, the forward of the index write of that edge, the two-entry slot stage, the read-done register that frees the slot, egress credits and the output register,
 * the timeout scan with its read, target and offer stages, the skip's wait cycle, its hold-off of the pick and its cancel by the result register.
 
 It has the stalls and bypasses of the pipeline note and no others.
-The inputs of each cycle are chosen freely: which in-flight cell the planes deliver or lose, whether the source sends a new cell, whether an egress credit returns, whether a blocked source's age passes the timeout in a cycle in which the tick counter runs, and which requesting source the pick takes.
+The inputs of each cycle are chosen freely: which in-flight cell the planes deliver or lose, whether the source sends a new cell, whether an egress credit returns, whether the source's oldest stored or parked cell passes the timeout in a cycle in which the tick counter runs, and which requesting source the pick takes.
+The expired flag then stays set until the source holds no stored or parked cell, so the model has every skip time of the RTL, and also earlier ones after the oldest cell has left.
 The planes can reorder a source's cells by up to two positions.
 
 =====================  =====  ======
@@ -121,19 +122,19 @@ We did not repeat the removal of the skip to a parked cell in this version of th
 Results
 -------
 
-Both models were run with ``make model`` at commit fbc0c39, with the protocol model unchanged.
+Both models were run with ``make model`` at commit f7f2c19, with the protocol model unchanged.
 
 =====================  ==========  ============  ====================  =========
 Model                  States      Rules fired   Time (4 threads)      Result
 =====================  ==========  ============  ====================  =========
-``rseq_protocol``      5,523,716   39,607,856    66 s                  no error
-``rseq_pipeline``      1,583,077   88,652,312    109 s                 no error
+``rseq_protocol``      5,523,716   39,607,856    71 s                  no error
+``rseq_pipeline``      2,261,184   126,626,304   168 s                 no error
 =====================  ==========  ============  ====================  =========
 
 The logs are ``build/model/rseq_protocol.log`` and ``build/model/rseq_pipeline.log``.
-The run took 3 min 0 s in all with both compilations.
-The first run of this model, at 4d791d6, gave the same counts in 74 s and 113 s.
-The same pipeline model with two input credits gave 1,550,114 states in 98 s, so the third credit adds few states.
+The run took 4 min 13 s in all with both compilations.
+At fbc0c39, when the pipeline model still restarted the age at each release and skip, it gave 1,583,077 states and 88,652,312 rules in 109 s, and the first run of this model, at 4d791d6, gave the same counts.
+That model gave 1,550,114 states in 98 s with two input credits, so the third credit adds few states.
 
 The restructured pipeline showed no counterexample.
 The slice unit bench still gained ``skip_cancel``, because the model needs the cancel of a skip that meets a store on its take edge, and no earlier test was known to reach that edge.
