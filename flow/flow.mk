@@ -60,7 +60,8 @@ SYNTH_VT        := LVT RVT SLVT
 SYNTH_PERIOD_PS := 888
 
 # FLOORPLAN
-rseq_slice_UTILIZATION := 0.52
+# The slice's 53% keeps its die under the specification's 18,900 um2, which 52% passes by 150 um2
+rseq_slice_UTILIZATION := 0.53
 rseq_slice_ASPECT      := 2.0
 rseq_slice_TOP_LAYER   := M6
 rseq_top_SPINE         := 84

@@ -12,8 +12,12 @@ module rseq_release
   input  logic [NUM_SOURCES-1:0]       ready_second,
   input  logic [SEQ_BITS-1:0]          update_seq,
   input  logic [SEQ_BITS-1:0]          update_expected,
+  input  logic [WINDOW-1:0]            update_presence,
+  input  logic [TICK_BITS-1:0]         tick,
 
   // CHECK RESULT
+  input  logic                         result_store,
+  input  logic [TICK_BITS-1:0]         result_tick,
   input  logic                         result_event,
   input  logic [SOURCE_BITS-1:0]       result_source,
   input  logic [NUM_SOURCES-1:0]       result_select,
@@ -34,6 +38,12 @@ module rseq_release
   output logic                         advance_valid,
   output logic [SOURCE_BITS-1:0]       advance_source,
   output logic [SEQ_BITS-1:0]          advance_expected,
+
+  // OLDEST TICK AFTER A RELEASE
+  output logic                         rebase_valid,
+  output logic [NUM_SOURCES-1:0]       rebase_select,
+  output logic [SOURCE_BITS-1:0]       rebase_source,
+  output logic [TICK_BITS-1:0]         rebase_tick,
 
   // SKIP OFFER
   input  logic                         skip_valid,
@@ -56,6 +66,7 @@ module rseq_release
   input  logic [WINDOW*ENTRY_BITS-1:0] index_read_data,
   input  logic                         index_write_valid,
   input  header_t                      index_write_header,
+  input  logic [TICK_BITS-1:0]         index_write_tick,
 
   // BUFFER READ
   output logic                         read_request,
@@ -244,6 +255,7 @@ module rseq_release
   logic [SEQ_BITS-1:0]    pick_seq;
   logic                   written_valid;
   header_t                written_header;
+  logic [TICK_BITS-1:0]   written_tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,6 +269,7 @@ module rseq_release
 
   always_ff @(posedge clk) begin
     written_header <= index_write_header;
+    written_tick <= index_write_tick;
   end
 
   assign pick_source = update_source;
@@ -267,14 +280,96 @@ module rseq_release
   logic [ENTRY_BITS-1:0]  entry;
   logic                   forward;
   logic [SLOT_BITS-1:0]   slot;
-  logic                   tag_match;
 
   always_comb begin
     entry = index_read_data[pick_seq[POSITION_BITS-1:0]*ENTRY_BITS +: ENTRY_BITS];
     forward = written_valid && (written_header.source == pick_source) && (written_header.seq == pick_seq);
     slot = forward ? written_header.slot : entry[SLOT_BITS-1:0];
-    tag_match = forward || (entry[ENTRY_BITS-1:SLOT_BITS] == pick_seq[POSITION_BITS+TAG_BITS-1:POSITION_BITS]);
   end
+
+  // OLDEST TICK AFTER A RELEASE
+  // The released source's oldest tick is found again from the ticks of its row, less the released
+  // cell, and of the cells stored while the row is read. A second cycle keeps the index read off the
+  // compare, so the array takes the new tick one edge after the release.
+  localparam int CANDIDATES = WINDOW + 2;
+  localparam int TREE = 16;
+
+  logic [WINDOW-1:0]      row_valid;
+  logic [TICK_BITS-1:0]   row_tick [WINDOW];
+  logic [WINDOW-1:0]      row_written;
+  logic                   rebase_pending;
+  logic [WINDOW:0]        held_valid;
+  logic [TICK_BITS-1:0]   held_tick [WINDOW+1];
+  logic [TREE-1:0]        level_valid [5];
+  logic [TICK_BITS-1:0]   level_tick [5][TREE];
+  logic [TICK_BITS-1:0]   level_age [5][TREE];
+
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      row_written[p] = written_valid && (written_header.source == pick_source)
+                       && (written_header.seq[POSITION_BITS-1:0] == POSITION_BITS'(p));
+      row_valid[p] = update_presence[p] && (pick_seq[POSITION_BITS-1:0] != POSITION_BITS'(p));
+      row_tick[p] = row_written[p] ? written_tick : index_read_data[p*ENTRY_BITS+SLOT_BITS +: TICK_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebase_pending <= 1'b0;
+    end else begin
+      rebase_pending <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rebase_select <= update_select;
+    rebase_source <= pick_source;
+    for (int p = 0; p < WINDOW; p++) begin
+      held_valid[p] <= row_valid[p];
+      held_tick[p] <= row_tick[p];
+    end
+    held_valid[WINDOW] <= result_store && (result_source == pick_source);
+    held_tick[WINDOW] <= result_tick;
+  end
+
+  // Oldest of the candidates by a tree of age compares, with the cell stored on the edge that
+  // writes the new tick as the last candidate. Ages wrap at 128 ticks.
+  always_comb begin
+    for (int i = 0; i < TREE; i++) begin
+      if (i <= WINDOW) begin
+        level_valid[0][i] = held_valid[i];
+        level_tick[0][i] = held_tick[i];
+      end else if (i == WINDOW + 1) begin
+        level_valid[0][i] = result_store && (result_source == rebase_source);
+        level_tick[0][i] = result_tick;
+      end else begin
+        level_valid[0][i] = 1'b0;
+        level_tick[0][i] = '0;
+      end
+      level_age[0][i] = tick - level_tick[0][i];
+    end
+    for (int level = 1; level < 5; level++) begin
+      for (int i = 0; i < TREE; i++) begin
+        level_valid[level][i] = 1'b0;
+        level_tick[level][i] = '0;
+        level_age[level][i] = '0;
+      end
+      for (int i = 0; i < (TREE >> level); i++) begin
+        if (level_valid[level-1][2*i+1]
+            && (!level_valid[level-1][2*i] || (level_age[level-1][2*i+1] > level_age[level-1][2*i]))) begin
+          level_tick[level][i] = level_tick[level-1][2*i+1];
+          level_age[level][i] = level_age[level-1][2*i+1];
+        end else begin
+          level_tick[level][i] = level_tick[level-1][2*i];
+          level_age[level][i] = level_age[level-1][2*i];
+        end
+        level_valid[level][i] = level_valid[level-1][2*i] || level_valid[level-1][2*i+1];
+      end
+    end
+  end
+
+  assign rebase_valid = rebase_pending && level_valid[4][0];
+  assign rebase_tick = level_tick[4][0];
 
   // SLOT QUEUE
   logic [SLOT_BITS-1:0] slot_queue [2];
@@ -328,8 +423,6 @@ module rseq_release
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pick_valid && !tag_match))
-        else $error("window index tag differs from the released sequence number");
       assert (!(pick_valid && (kept_count == 2'd2)))
         else $error("slot queue overflow");
     end

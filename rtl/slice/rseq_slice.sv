@@ -102,7 +102,7 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          visit_expected;
   logic                         visit_synchronized;
   logic [WINDOW-1:0]            visit_presence;
-  logic [TICK_BITS-1:0]         visit_tick [WINDOW];
+  logic [TICK_BITS-1:0]         visit_oldest_tick;
 
   // RELEASE
   logic                         update_valid;
@@ -113,6 +113,11 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          update_target;
   logic [SEQ_BITS-1:0]          update_seq;
   logic [SEQ_BITS-1:0]          update_expected;
+  logic [WINDOW-1:0]            update_presence;
+  logic                         rebase_valid;
+  logic [NUM_SOURCES-1:0]       rebase_select;
+  logic [SOURCE_BITS-1:0]       rebase_source;
+  logic [TICK_BITS-1:0]         rebase_tick;
   logic                         skip_applied;
   logic [SEQ_BITS-1:0]          skip_applied_count;
   logic                         advance_valid;
@@ -272,6 +277,7 @@ module rseq_slice
   ) u_state (
     .clk                (clk),
     .rst_n              (rst_n_q),
+    .tick               (tick),
     .check_select       (state_select),
     .check_expected     (state_expected),
     .check_synchronized (state_synchronized),
@@ -287,19 +293,24 @@ module rseq_slice
     .update_target      (update_target),
     .update_seq         (update_seq),
     .update_expected    (update_expected),
+    .update_presence    (update_presence),
+    .rebase_valid       (rebase_valid),
+    .rebase_select      (rebase_select),
+    .rebase_tick        (rebase_tick),
     .ready_first        (ready_first),
     .ready_second       (ready_second),
     .visit_select       (visit_select),
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_tick         (visit_tick)
+    .visit_oldest_tick  (visit_oldest_tick)
   );
 
   rseq_window_index u_index (
     .clk          (clk),
     .write_valid  (result_store),
     .write_header (result_header),
+    .write_tick   (result_tick),
     .read_valid   (index_read_valid),
     .read_source  (index_read_source),
     .read_data    (index_read_data)
@@ -314,6 +325,10 @@ module rseq_slice
     .ready_second        (ready_second),
     .update_seq          (update_seq),
     .update_expected     (update_expected),
+    .update_presence     (update_presence),
+    .tick                (tick),
+    .result_store        (result_store),
+    .result_tick         (result_tick),
     .result_event        (result_event),
     .result_source       (result_header.source),
     .result_select       (result_select),
@@ -330,6 +345,10 @@ module rseq_slice
     .advance_valid       (advance_valid),
     .advance_source      (advance_source),
     .advance_expected    (advance_expected),
+    .rebase_valid        (rebase_valid),
+    .rebase_select       (rebase_select),
+    .rebase_source       (rebase_source),
+    .rebase_tick         (rebase_tick),
     .skip_valid          (skip_valid),
     .skip_priority       (skip_priority),
     .skip_abandon        (skip_abandon),
@@ -346,6 +365,7 @@ module rseq_slice
     .index_read_data     (index_read_data),
     .index_write_valid   (result_store),
     .index_write_header  (result_header),
+    .index_write_tick    (result_tick),
     .read_request        (read_request),
     .read_bank           (read_bank),
     .read_stall          (read_stall),
@@ -369,7 +389,7 @@ module rseq_slice
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_tick         (visit_tick),
+    .visit_oldest_tick  (visit_oldest_tick),
     .park_valid         (park_valid),
     .park_source        (park_source),
     .park_seq           (park_seq),
@@ -378,6 +398,8 @@ module rseq_slice
     .update_source      (update_source),
     .result_event       (result_event),
     .result_source      (result_header.source),
+    .rebase_valid       (rebase_valid),
+    .rebase_source      (rebase_source),
     .skip_valid         (skip_valid),
     .skip_priority      (skip_priority),
     .skip_abandon       (skip_abandon),

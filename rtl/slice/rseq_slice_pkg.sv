@@ -24,8 +24,7 @@ package rseq_slice_pkg;
   localparam int QUEUE_INDEX_BITS = 4;
   localparam int INPUT_CREDITS = 16;
   localparam int EGRESS_CREDITS = 7;
-  localparam int TAG_BITS = 7;
-  localparam int ENTRY_BITS = TAG_BITS + SLOT_BITS;
+  localparam int ENTRY_BITS = TICK_BITS + SLOT_BITS;
 
   typedef struct packed {
     logic [SOURCE_BITS-1:0] source;

@@ -6,6 +6,7 @@ module rseq_state_array
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic [TICK_BITS-1:0]         tick,
 
   // CHECK PORT
   input  logic [NUM_SOURCES-1:0]       check_select,
@@ -27,6 +28,12 @@ module rseq_state_array
   input  logic [SEQ_BITS-1:0]          update_target,
   output logic [SEQ_BITS-1:0]          update_seq,
   output logic [SEQ_BITS-1:0]          update_expected,
+  output logic [WINDOW-1:0]            update_presence,
+
+  // OLDEST TICK AFTER A RELEASE, ONE EDGE AFTER IT
+  input  logic                         rebase_valid,
+  input  logic [NUM_SOURCES-1:0]       rebase_select,
+  input  logic [TICK_BITS-1:0]         rebase_tick,
 
   // PICK PORT
   output logic [NUM_SOURCES-1:0]       ready_first,
@@ -37,18 +44,18 @@ module rseq_state_array
   output logic [SEQ_BITS-1:0]          visit_expected,
   output logic                         visit_synchronized,
   output logic [WINDOW-1:0]            visit_presence,
-  output logic [TICK_BITS-1:0]         visit_tick [WINDOW]
+  output logic [TICK_BITS-1:0]         visit_oldest_tick
 );
 
   logic [SEQ_BITS-1:0]      expected [NUM_SOURCES];
   logic [NUM_SOURCES-1:0]   synchronized;
   logic [WINDOW-1:0]        presence [NUM_SOURCES];
-  logic [TICK_BITS-1:0]     stored_tick [NUM_SOURCES][WINDOW];  // check tick of each stored cell
+  logic [TICK_BITS-1:0]     oldest_tick [NUM_SOURCES];  // first check of the oldest stored cell
 
   // COLUMNS FOR THE ONE-HOT READS
   logic [NUM_SOURCES-1:0] expected_column [SEQ_BITS];
   logic [NUM_SOURCES-1:0] presence_column [WINDOW];
-  logic [NUM_SOURCES-1:0] tick_column [WINDOW][TICK_BITS];
+  logic [NUM_SOURCES-1:0] oldest_column [TICK_BITS];
 
   always_comb begin
     for (int b = 0; b < SEQ_BITS; b++) begin
@@ -61,11 +68,9 @@ module rseq_state_array
         presence_column[b][s] = presence[s][b];
       end
     end
-    for (int p = 0; p < WINDOW; p++) begin
-      for (int b = 0; b < TICK_BITS; b++) begin
-        for (int s = 0; s < NUM_SOURCES; s++) begin
-          tick_column[p][b][s] = stored_tick[s][p][b];
-        end
+    for (int b = 0; b < TICK_BITS; b++) begin
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        oldest_column[b][s] = oldest_tick[s][b];
       end
     end
   end
@@ -102,6 +107,7 @@ module rseq_state_array
     end
     {check_expected, check_presence, check_synchronized} = check_read;
     update_seq = update_read[READ_BITS-1 -: SEQ_BITS];
+    update_presence = update_read[WINDOW:1];
 
     for (int b = 0; b < SEQ_BITS; b++) begin
       visit_expected[b] = |(expected_column[b] & visit_select);
@@ -109,10 +115,8 @@ module rseq_state_array
     for (int b = 0; b < WINDOW; b++) begin
       visit_presence[b] = |(presence_column[b] & visit_select);
     end
-    for (int p = 0; p < WINDOW; p++) begin
-      for (int b = 0; b < TICK_BITS; b++) begin
-        visit_tick[p][b] = |(tick_column[p][b] & visit_select);
-      end
+    for (int b = 0; b < TICK_BITS; b++) begin
+      visit_oldest_tick[b] = |(oldest_column[b] & visit_select);
     end
     visit_synchronized = |(synchronized & visit_select);
   end
@@ -121,6 +125,19 @@ module rseq_state_array
   // A pending release always holds its source's current expected, so the release value is read back
   // from the array through the update's own select rather than carried from the pick.
   assign update_expected = update_skip ? update_target : update_seq + 1'b1;
+
+  // OLDEST TICK OF A STORE
+  // A cell stored from the parking store keeps its first check tick, which can be older than every
+  // cell already in the window. Ages wrap at 128 ticks.
+  logic [TICK_BITS-1:0] result_oldest;
+  logic                 result_older;
+
+  always_comb begin
+    for (int b = 0; b < TICK_BITS; b++) begin
+      result_oldest[b] = |(oldest_column[b] & result_select);
+    end
+    result_older = TICK_BITS'(tick - result_tick) > TICK_BITS'(tick - result_oldest);
+  end
 
   // PER-SOURCE UPDATE
   logic [POSITION_BITS-1:0] result_position;
@@ -171,6 +188,7 @@ module rseq_state_array
         expected[s] <= '0;
         synchronized[s] <= 1'b0;
         presence[s] <= '0;
+        oldest_tick[s] <= '0;
         ready_first[s] <= 1'b0;
         ready_second[s] <= 1'b0;
       end else begin
@@ -182,24 +200,17 @@ module rseq_state_array
         end
         presence[s] <= next_presence;
 
+        // A release sets the oldest tick again one edge later, from the cells then held
+        if (rebase_valid && rebase_select[s]) begin
+          oldest_tick[s] <= rebase_tick;
+        end else if (store_hit && ((presence[s] == '0) || result_older)) begin
+          oldest_tick[s] <= result_tick;
+        end
+
         // Ready bits follow the presence at the new expected position and the one after it
         ready_first[s] <= next_presence[next_position];
         ready_second[s] <= next_presence[next_position + 1'b1];
       end
-    end
-
-    // CHECK TICKS
-    // No reset, because only a tick whose presence bit is set is used
-    for (genvar p = 0; p < WINDOW; p++) begin : g_position
-      logic [TICK_BITS-1:0] check_tick;
-
-      always_ff @(posedge clk) begin
-        if (set_mask[p]) begin
-          check_tick <= result_tick;
-        end
-      end
-
-      assign stored_tick[s][p] = check_tick;
     end
 
     // INVARIANTS

@@ -17,7 +17,7 @@ module rseq_timeout
   input  logic [SEQ_BITS-1:0]          visit_expected,
   input  logic                         visit_synchronized,
   input  logic [WINDOW-1:0]            visit_presence,
-  input  logic [TICK_BITS-1:0]         visit_tick [WINDOW],
+  input  logic [TICK_BITS-1:0]         visit_oldest_tick,
 
   // PARKING STORE
   input  logic [PARK_ENTRIES-1:0]      park_valid,
@@ -30,6 +30,8 @@ module rseq_timeout
   input  logic [SOURCE_BITS-1:0]       update_source,
   input  logic                         result_event,
   input  logic [SOURCE_BITS-1:0]       result_source,
+  input  logic                         rebase_valid,
+  input  logic [SOURCE_BITS-1:0]       rebase_source,
 
   // SKIP OFFER
   output logic                         skip_valid,
@@ -119,16 +121,18 @@ module rseq_timeout
   logic [SEQ_BITS-1:0]    read_expected;
   logic                   read_synchronized;
   logic [WINDOW-1:0]      read_presence;
-  logic [TICK_BITS-1:0]   read_tick [WINDOW];
+  logic                   read_window_expired;
   logic [PARK_ENTRIES-1:0] read_match;
   logic [PARK_ENTRIES-1:0] read_park_expired;
   logic [SEQ_BITS-1:0]    read_offset [PARK_ENTRIES];
   logic                   read_abandon;
 
   // Ages wrap at 128 ticks
+  logic [TICK_BITS-1:0]   window_age;
   logic [TICK_BITS-1:0]   park_age [PARK_ENTRIES];
 
   always_comb begin
+    window_age = tick - visit_oldest_tick;
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       park_age[i] = tick - park_tick[i];
     end
@@ -148,11 +152,11 @@ module rseq_timeout
     read_expected <= visit_expected;
     read_synchronized <= visit_synchronized;
     read_presence <= visit_presence;
-    for (int p = 0; p < WINDOW; p++) begin
-      read_tick[p] <= visit_tick[p];
-    end
-    // An update or a check result pending in the read cycle lands after the read
-    read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source);
+    // An update or a check result pending in the read cycle lands after the read, and so does the
+    // oldest tick of a source released in the cycle before
+    read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source)
+                    || (rebase_valid && (rebase_source == visit_source));
+    read_window_expired <= (visit_presence != '0) && (window_age > {1'b0, timeout});
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       read_match[i] <= park_valid[i] && (park_source[i] == visit_source);
       read_offset[i] <= park_seq[i] - visit_expected;
@@ -161,8 +165,6 @@ module rseq_timeout
   end
 
   // TARGET STAGE
-  logic [TICK_BITS-1:0]   stored_age [WINDOW];
-  logic [WINDOW-1:0]      stored_expired;
   logic                   expired;
   logic                   blocked;
   logic [PARK_ENTRIES-1:0] rechecked;
@@ -178,11 +180,7 @@ module rseq_timeout
 
   always_comb begin
     // Expired when any stored or parked cell of the source is older than the timeout
-    for (int p = 0; p < WINDOW; p++) begin
-      stored_age[p] = tick - read_tick[p];
-      stored_expired[p] = read_presence[p] && (stored_age[p] > {1'b0, timeout});
-    end
-    expired = (stored_expired != '0) || ((read_match & read_park_expired) != '0);
+    expired = read_window_expired || ((read_match & read_park_expired) != '0);
 
     // A parked cell back inside the window waits for its recheck, and the source is not blocked
     // until then, so that no skip passes it

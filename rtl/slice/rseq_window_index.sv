@@ -1,4 +1,4 @@
-// Window index that holds the slot and tag of every stored cell, one row a source.
+// Window index that holds the slot and first check tick of every stored cell, one row a source.
 module rseq_window_index
   import rseq_slice_pkg::*;
 (
@@ -6,6 +6,7 @@ module rseq_window_index
 
   input  logic                         write_valid,
   input  header_t                      write_header,
+  input  logic [TICK_BITS-1:0]         write_tick,
 
   input  logic                         read_valid,
   input  logic [SOURCE_BITS-1:0]       read_source,
@@ -19,7 +20,7 @@ module rseq_window_index
   logic [ENTRY_BITS-1:0]    entry;
 
   assign position = write_header.seq[POSITION_BITS-1:0];
-  assign entry = {write_header.seq[POSITION_BITS+TAG_BITS-1:POSITION_BITS], write_header.slot};
+  assign entry = {write_tick, write_header.slot};
 
   // Entries 0 to 3 live in the first memory and 4 to 7 in the second
   for (genvar m = 0; m < 2; m++) begin : g_half
