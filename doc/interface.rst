@@ -214,7 +214,7 @@ A gap behind a cell that has already passed the timeout is therefore skipped at 
 
 A skip is decided on the source's state as read in its visit cycle, and it is written at the end of the fourth cycle after the visit, which is the latest point that a bound of four cycles allows.
 An arrival of the source checked in that fourth cycle is already checked against the skip's new ``expected``.
-The skip is abandoned if an update of the source (a release or a skip) is written after the read and before the skip, or if the check stores or parks a cell of the source in any cycle from the one before the visit to the one before the skip is written (a cell parked again included).
+The skip is abandoned if an update of the source (a release or a skip) is written after the read and before the skip, or a release of the source on the edge that starts the visit cycle, or if the check stores or parks a cell of the source in any cycle from the one before the visit to the one before the skip is written (a cell parked again included).
 A dropped cell and a stalled check do not abandon a skip.
 A skip that finds the previous one still waiting is dropped.
 An abandoned or dropped skip is reconsidered on the source's next visit, so a skip never jumps over a cell that arrived meanwhile.

@@ -115,13 +115,15 @@ The bitmap and the slice's credit count take it on the same edge.
 State array
 ~~~~~~~~~~~
 
-``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, 8 presence bits, the check tick (7 bits) of each window position and two ready bits, in flip-flops.
-A check tick has no reset and counts only while its presence bit is set.
+``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, 8 presence bits, the oldest tick (7 bits) and two ready bits, in flip-flops.
+The oldest tick is the first check tick of the oldest stored cell of the source, and it counts only while a presence bit is set.
+The first check tick of each stored cell is kept in its window index entry.
 It has a read port for the check stage, a read port for the timeout scan, a read port for the update register and the ready bits of all sources for the pick.
 It is written only from two registers, on the same edge:
 
 * The update register U, loaded at the pick edge (release) or by the timeout (skip), applies at the next edge. A release moves ``expected`` one past the released cell and clears that cell's position, and a skip moves it to the skip target.
-* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit and writes its check tick, and it loads ``expected`` and ``synchronized`` for a first cell. The check tick is the tick of the check cycle for an arrival and the parking entry's tick for a rechecked cell.
+* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit, and it loads ``expected`` and ``synchronized`` for a first cell. The stored cell's first check tick is the tick of the check cycle for an arrival and the parking entry's tick for a rechecked cell. It becomes the source's oldest tick when no presence bit of the source is set, or when it is older than the oldest tick.
+* The oldest-tick register, loaded one edge after a release is written, applies at the next edge. It holds the oldest first check tick of the cells that the source holds after the release: the entries of the index row read at the pick edge at the positions still present, the index write of the pick edge forwarded, and the cells stored on the two edges after the pick. It takes precedence over a store of the source on the same edge, which it already counts.
 
 U holds the one-hot select of its source rather than a sequence number.
 A pending release always holds its source's current ``expected``, so the released sequence number is read back from the array through U's select, for the slot stage and for the new ``expected``.
@@ -160,7 +162,6 @@ Ordering of index accesses
 A release reads its index row at the pick edge P.
 A cell of the next window round can be accepted at the freed position at the earliest in the cycle after P (by U's bypass), is registered at P+1, and its index write takes place at P+2.
 An entry is therefore never written before the index read of its previous occupant, and release stalls cannot change this, since they act after the index read.
-A tag that differs from bits 9 to 3 of the released sequence number is an internal fault, which a simulation assertion reports, and the slot is released as read.
 
 Stalls
 ~~~~~~
@@ -187,10 +188,10 @@ Timeout scan
 A visit pointer steps to the next source every cycle and never stops.
 The scan has three stages:
 
-#. Read the source's state with the check tick of each window position, and the parking entries, each with whether its age is greater than TIMEOUT.TICKS.
-#. Compute whether the source is blocked and expired, the skip target and its length. The source is expired when a present position's age (the tick minus its check tick, modulo 128) or a matching parking entry's age is greater than TIMEOUT.TICKS. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
+#. Read the source's state, with whether the age of its oldest tick is greater than TIMEOUT.TICKS while a presence bit is set, and the parking entries, each with whether its age is greater than TIMEOUT.TICKS.
+#. Compute whether the source is blocked and expired, the skip target and its length. The source is expired when the oldest tick's age (the tick minus the oldest tick, modulo 128) or a matching parking entry's age is greater than TIMEOUT.TICKS. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
 #. Offer the skip to U from a one-entry offer stage. A candidate that finds the offer stage occupied is dropped and comes back at its next visit.
 
 An offer waits one cycle, and in the next it takes U while the pick is held off, so a skip never competes with a release.
-A skip is abandoned when, between the read and the edge on which it enters U, U or the result register holds an update or a stored or parked cell of its source.
+A skip is abandoned when, between the read and the edge on which it enters U, U or the result register holds an update or a stored or parked cell of its source, or when the oldest-tick register of its source is loaded in the read cycle, since the read then saw the oldest tick from before the release.
 A cell of the source stored or parked by the check on the edge on which the skip enters U is seen in the result register in the next cycle, and U then cancels the skip, which writes nothing and is not counted.

@@ -40,8 +40,8 @@ Unit                        Job
 ``rseq_park``               parking store of 8 beyond-window headers with their check ticks
 ``rseq_free_slots``         free bitmap of 256 slots per bank with a prefetched free slot per bank
 ``rseq_payload_buffer``     two banks of two single-port 256x128 macros, 256 bits by 256 cells per bank
-``rseq_window_index``       two two-port 128x64 macros, a row per source, 8 entries of {tag 7, slot 9}
-``rseq_state_array``        per source ``expected``, synchronized, 8 presence bits and 8 check ticks, in flops
+``rseq_window_index``       two two-port 128x64 macros, a row per source, 8 entries of {first check tick 7, slot 9}
+``rseq_state_array``        per source ``expected``, synchronized, 8 presence bits and the oldest tick, in flops
 ``rseq_check``              offset, class, presence set, parking, drops
 ``rseq_release``            round-robin pick, index read, update register, slot stage, buffer read
 ``rseq_timeout``            tick counter and the scan of sources for expired gaps
