@@ -90,7 +90,7 @@ The model differs from the RTL in three places, none of which hides a behaviour 
 
 * The ready bits are computed from the state array instead of being registered from its next state. The RTL asserts that they are equal.
 * Credits to the top reach the top on the edge that issues them, one cycle before the design's ``xbar_credit`` register lets them. Arrivals are a free choice, so this only adds arrival times.
-* A window index entry is undefined once its cell is released, to avoid counting stale entries as states. The row of a release is read on the pick edge, one edge earlier, and a read of an undefined entry is an error, which is stricter than the RTL's tag check.
+* A window index entry is undefined once its cell is released, to avoid counting stale entries as states. The row of a release is read on the pick edge, one edge earlier, and a read of an undefined entry is an error, which the RTL does not check.
 
 It checks:
 
