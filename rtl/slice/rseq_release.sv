@@ -292,23 +292,24 @@ module rseq_release
   // cell, and of the cells stored while the row is read. A second cycle keeps the index read off the
   // compare, so the array takes the new tick one edge after the release.
   localparam int CANDIDATES = WINDOW + 2;
-  localparam int TREE = 16;
 
-  logic [WINDOW-1:0]      row_valid;
-  logic [TICK_BITS-1:0]   row_tick [WINDOW];
   logic [WINDOW-1:0]      row_written;
+  logic [TICK_BITS-1:0]   row_tick [WINDOW];
   logic                   rebase_pending;
+  logic [TICK_BITS-1:0]   rebase_base;  // tick of the cycle in which the row was read
+  logic [CANDIDATES-1:0]  candidate_valid;
+  logic [TICK_BITS-1:0]   candidate_tick [CANDIDATES];
+  logic [TICK_BITS-1:0]   candidate_age [CANDIDATES];
   logic [WINDOW:0]        held_valid;
   logic [TICK_BITS-1:0]   held_tick [WINDOW+1];
-  logic [TREE-1:0]        level_valid [5];
-  logic [TICK_BITS-1:0]   level_tick [5][TREE];
-  logic [TICK_BITS-1:0]   level_age [5][TREE];
+  logic [TICK_BITS-1:0]   held_age [WINDOW+1];
+  logic [CANDIDATES-1:0]  not_younger [CANDIDATES];
+  logic [CANDIDATES-1:0]  oldest;
 
   always_comb begin
     for (int p = 0; p < WINDOW; p++) begin
       row_written[p] = written_valid && (written_header.source == pick_source)
                        && (written_header.seq[POSITION_BITS-1:0] == POSITION_BITS'(p));
-      row_valid[p] = update_presence[p] && (pick_seq[POSITION_BITS-1:0] != POSITION_BITS'(p));
       row_tick[p] = row_written[p] ? written_tick : index_read_data[p*ENTRY_BITS+SLOT_BITS +: TICK_BITS];
     end
   end
@@ -321,55 +322,55 @@ module rseq_release
     end
   end
 
+  // Ages are taken against the tick of the read cycle. The result register's tick is never newer,
+  // because it was loaded from the tick counter on the edge that ended that cycle.
   always_ff @(posedge clk) begin
     rebase_select <= update_select;
     rebase_source <= pick_source;
+    rebase_base <= tick;
     for (int p = 0; p < WINDOW; p++) begin
-      held_valid[p] <= row_valid[p];
+      held_valid[p] <= update_presence[p] && (pick_seq[POSITION_BITS-1:0] != POSITION_BITS'(p));
       held_tick[p] <= row_tick[p];
+      held_age[p] <= tick - row_tick[p];
     end
     held_valid[WINDOW] <= result_store && (result_source == pick_source);
     held_tick[WINDOW] <= result_tick;
+    held_age[WINDOW] <= tick - result_tick;
   end
 
-  // Oldest of the candidates by a tree of age compares, with the cell stored on the edge that
-  // writes the new tick as the last candidate. Ages wrap at 128 ticks.
+  // The cell stored on the edge that writes the new tick is the last candidate. Each candidate is
+  // compared with every other at once, and equal ages mean equal ticks.
   always_comb begin
-    for (int i = 0; i < TREE; i++) begin
-      if (i <= WINDOW) begin
-        level_valid[0][i] = held_valid[i];
-        level_tick[0][i] = held_tick[i];
-      end else if (i == WINDOW + 1) begin
-        level_valid[0][i] = result_store && (result_source == rebase_source);
-        level_tick[0][i] = result_tick;
-      end else begin
-        level_valid[0][i] = 1'b0;
-        level_tick[0][i] = '0;
-      end
-      level_age[0][i] = tick - level_tick[0][i];
+    for (int i = 0; i <= WINDOW; i++) begin
+      candidate_valid[i] = held_valid[i];
+      candidate_tick[i] = held_tick[i];
+      candidate_age[i] = held_age[i];
     end
-    for (int level = 1; level < 5; level++) begin
-      for (int i = 0; i < TREE; i++) begin
-        level_valid[level][i] = 1'b0;
-        level_tick[level][i] = '0;
-        level_age[level][i] = '0;
+    candidate_valid[WINDOW+1] = result_store && (result_source == rebase_source);
+    candidate_tick[WINDOW+1] = result_tick;
+    candidate_age[WINDOW+1] = rebase_base - result_tick;
+
+    for (int i = 0; i < CANDIDATES; i++) begin
+      not_younger[i] = '0;
+      for (int j = i + 1; j < CANDIDATES; j++) begin
+        not_younger[i][j] = candidate_age[i] >= candidate_age[j];
       end
-      for (int i = 0; i < (TREE >> level); i++) begin
-        if (level_valid[level-1][2*i+1]
-            && (!level_valid[level-1][2*i] || (level_age[level-1][2*i+1] > level_age[level-1][2*i]))) begin
-          level_tick[level][i] = level_tick[level-1][2*i+1];
-          level_age[level][i] = level_age[level-1][2*i+1];
-        end else begin
-          level_tick[level][i] = level_tick[level-1][2*i];
-          level_age[level][i] = level_age[level-1][2*i];
+    end
+    rebase_tick = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      oldest[i] = candidate_valid[i];
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j < i) begin
+          oldest[i] = oldest[i] && (!candidate_valid[j] || !not_younger[j][i]);
+        end else if (j > i) begin
+          oldest[i] = oldest[i] && (!candidate_valid[j] || not_younger[i][j]);
         end
-        level_valid[level][i] = level_valid[level-1][2*i] || level_valid[level-1][2*i+1];
       end
+      rebase_tick = rebase_tick | (candidate_tick[i] & {TICK_BITS{oldest[i]}});
     end
   end
 
-  assign rebase_valid = rebase_pending && level_valid[4][0];
-  assign rebase_tick = level_tick[4][0];
+  assign rebase_valid = rebase_pending && (candidate_valid != '0);
 
   // SLOT QUEUE
   logic [SLOT_BITS-1:0] slot_queue [2];
