@@ -60,8 +60,8 @@ SYNTH_VT        := LVT RVT SLVT
 SYNTH_PERIOD_PS := 888
 
 # FLOORPLAN
-# The slice's 53% keeps its die under the specification's 18,900 um2, which 52% passes by 150 um2
-rseq_slice_UTILIZATION := 0.53
+# The slice takes 54% to keep its die under the specification's 18,900 um2: the ticks of the timeout add 3% to its area
+rseq_slice_UTILIZATION := 0.54
 rseq_slice_ASPECT      := 2.0
 rseq_slice_TOP_LAYER   := M6
 rseq_top_SPINE         := 84
