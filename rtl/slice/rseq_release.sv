@@ -12,8 +12,12 @@ module rseq_release
   input  logic [NUM_SOURCES-1:0]       ready_second,
   input  logic [SEQ_BITS-1:0]          update_seq,
   input  logic [SEQ_BITS-1:0]          update_expected,
+  input  logic [WINDOW-1:0]            update_presence,
+  input  logic [TICK_BITS-1:0]         tick,
 
   // CHECK RESULT
+  input  logic                         result_store,
+  input  logic [TICK_BITS-1:0]         result_tick,
   input  logic                         result_event,
   input  logic [SOURCE_BITS-1:0]       result_source,
   input  logic [NUM_SOURCES-1:0]       result_select,
@@ -34,6 +38,12 @@ module rseq_release
   output logic                         advance_valid,
   output logic [SOURCE_BITS-1:0]       advance_source,
   output logic [SEQ_BITS-1:0]          advance_expected,
+
+  // OLDEST TICK AFTER A RELEASE
+  output logic                         rebase_valid,
+  output logic [NUM_SOURCES-1:0]       rebase_select,
+  output logic [SOURCE_BITS-1:0]       rebase_source,
+  output logic [TICK_BITS-1:0]         rebase_tick,
 
   // SKIP OFFER
   input  logic                         skip_valid,
@@ -56,6 +66,7 @@ module rseq_release
   input  logic [WINDOW*ENTRY_BITS-1:0] index_read_data,
   input  logic                         index_write_valid,
   input  header_t                      index_write_header,
+  input  logic [TICK_BITS-1:0]         index_write_tick,
 
   // BUFFER READ
   output logic                         read_request,
@@ -244,6 +255,7 @@ module rseq_release
   logic [SEQ_BITS-1:0]    pick_seq;
   logic                   written_valid;
   header_t                written_header;
+  logic [TICK_BITS-1:0]   written_tick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,6 +269,7 @@ module rseq_release
 
   always_ff @(posedge clk) begin
     written_header <= index_write_header;
+    written_tick <= index_write_tick;
   end
 
   assign pick_source = update_source;
@@ -267,14 +280,97 @@ module rseq_release
   logic [ENTRY_BITS-1:0]  entry;
   logic                   forward;
   logic [SLOT_BITS-1:0]   slot;
-  logic                   tag_match;
 
   always_comb begin
     entry = index_read_data[pick_seq[POSITION_BITS-1:0]*ENTRY_BITS +: ENTRY_BITS];
     forward = written_valid && (written_header.source == pick_source) && (written_header.seq == pick_seq);
     slot = forward ? written_header.slot : entry[SLOT_BITS-1:0];
-    tag_match = forward || (entry[ENTRY_BITS-1:SLOT_BITS] == pick_seq[POSITION_BITS+TAG_BITS-1:POSITION_BITS]);
   end
+
+  // OLDEST TICK AFTER A RELEASE
+  // The released source's oldest tick is found again from the ticks of its row, less the released
+  // cell, and of the cells stored while the row is read. A second cycle keeps the index read off the
+  // compare, so the array takes the new tick one edge after the release.
+  localparam int CANDIDATES = WINDOW + 2;
+
+  logic [WINDOW-1:0]      row_written;
+  logic [TICK_BITS-1:0]   row_tick [WINDOW];
+  logic                   rebase_pending;
+  logic [TICK_BITS-1:0]   rebase_base;  // tick of the cycle in which the row was read
+  logic [CANDIDATES-1:0]  candidate_valid;
+  logic [TICK_BITS-1:0]   candidate_tick [CANDIDATES];
+  logic [TICK_BITS-1:0]   candidate_age [CANDIDATES];
+  logic [WINDOW:0]        held_valid;
+  logic [TICK_BITS-1:0]   held_tick [WINDOW+1];
+  logic [TICK_BITS-1:0]   held_age [WINDOW+1];
+  logic [CANDIDATES-1:0]  not_younger [CANDIDATES];
+  logic [CANDIDATES-1:0]  oldest;
+
+  always_comb begin
+    for (int p = 0; p < WINDOW; p++) begin
+      row_written[p] = written_valid && (written_header.source == pick_source)
+                       && (written_header.seq[POSITION_BITS-1:0] == POSITION_BITS'(p));
+      row_tick[p] = row_written[p] ? written_tick : index_read_data[p*ENTRY_BITS+SLOT_BITS +: TICK_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebase_pending <= 1'b0;
+    end else begin
+      rebase_pending <= pick_valid;
+    end
+  end
+
+  // Ages are taken against the tick of the read cycle. The result register's tick is never newer,
+  // because it was loaded from the tick counter on the edge that ended that cycle.
+  always_ff @(posedge clk) begin
+    rebase_select <= update_select;
+    rebase_source <= pick_source;
+    rebase_base <= tick;
+    for (int p = 0; p < WINDOW; p++) begin
+      held_valid[p] <= update_presence[p] && (pick_seq[POSITION_BITS-1:0] != POSITION_BITS'(p));
+      held_tick[p] <= row_tick[p];
+      held_age[p] <= tick - row_tick[p];
+    end
+    held_valid[WINDOW] <= result_store && (result_source == pick_source);
+    held_tick[WINDOW] <= result_tick;
+    held_age[WINDOW] <= tick - result_tick;
+  end
+
+  // The cell stored on the edge that writes the new tick is the last candidate. Each candidate is
+  // compared with every other at once, and equal ages mean equal ticks.
+  always_comb begin
+    for (int i = 0; i <= WINDOW; i++) begin
+      candidate_valid[i] = held_valid[i];
+      candidate_tick[i] = held_tick[i];
+      candidate_age[i] = held_age[i];
+    end
+    candidate_valid[WINDOW+1] = result_store && (result_source == rebase_source);
+    candidate_tick[WINDOW+1] = result_tick;
+    candidate_age[WINDOW+1] = rebase_base - result_tick;
+
+    for (int i = 0; i < CANDIDATES; i++) begin
+      not_younger[i] = '0;
+      for (int j = i + 1; j < CANDIDATES; j++) begin
+        not_younger[i][j] = candidate_age[i] >= candidate_age[j];
+      end
+    end
+    rebase_tick = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      oldest[i] = candidate_valid[i];
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j < i) begin
+          oldest[i] = oldest[i] && (!candidate_valid[j] || !not_younger[j][i]);
+        end else if (j > i) begin
+          oldest[i] = oldest[i] && (!candidate_valid[j] || not_younger[i][j]);
+        end
+      end
+      rebase_tick = rebase_tick | (candidate_tick[i] & {TICK_BITS{oldest[i]}});
+    end
+  end
+
+  assign rebase_valid = rebase_pending && (candidate_valid != '0);
 
   // SLOT QUEUE
   logic [SLOT_BITS-1:0] slot_queue [2];
@@ -328,8 +424,6 @@ module rseq_release
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pick_valid && !tag_match))
-        else $error("window index tag differs from the released sequence number");
       assert (!(pick_valid && (kept_count == 2'd2)))
         else $error("slot queue overflow");
     end

@@ -69,6 +69,7 @@ module rseq_slice
   logic [PARK_ENTRIES-1:0]      park_valid;
   logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES];
   logic [SEQ_BITS-1:0]          park_seq [PARK_ENTRIES];
+  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES];
   logic                         park_write;
   header_t                      park_write_header;
   logic                         park_keep;
@@ -84,7 +85,7 @@ module rseq_slice
   header_t                      result_header;
   logic [NUM_SOURCES-1:0]       result_select;
   logic                         result_first;
-  logic                         result_restart;
+  logic [TICK_BITS-1:0]         result_tick;
   logic                         result_ready_first;
   logic                         result_ready_second;
   logic                         stall;
@@ -101,7 +102,7 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          visit_expected;
   logic                         visit_synchronized;
   logic [WINDOW-1:0]            visit_presence;
-  logic [TICK_BITS-1:0]         visit_wait_tick;
+  logic [TICK_BITS-1:0]         visit_oldest_tick;
 
   // RELEASE
   logic                         update_valid;
@@ -112,6 +113,11 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          update_target;
   logic [SEQ_BITS-1:0]          update_seq;
   logic [SEQ_BITS-1:0]          update_expected;
+  logic [WINDOW-1:0]            update_presence;
+  logic                         rebase_valid;
+  logic [NUM_SOURCES-1:0]       rebase_select;
+  logic [SOURCE_BITS-1:0]       rebase_source;
+  logic [TICK_BITS-1:0]         rebase_tick;
   logic                         skip_applied;
   logic [SEQ_BITS-1:0]          skip_applied_count;
   logic                         advance_valid;
@@ -201,6 +207,7 @@ module rseq_slice
   ) u_check (
     .clk                   (clk),
     .rst_n                 (rst_n_q),
+    .tick                  (tick),
     .park_candidate_valid  (park_candidate_valid),
     .park_candidate_index  (park_candidate_index),
     .park_candidate        (park_candidate),
@@ -209,8 +216,7 @@ module rseq_slice
     .queue_pop             (queue_pop),
     .park_take             (park_take),
     .park_full             (park_full),
-    .park_valid            (park_valid),
-    .park_source           (park_source),
+    .park_tick             (park_tick),
     .park_write            (park_write),
     .park_write_header     (park_write_header),
     .park_keep             (park_keep),
@@ -236,7 +242,7 @@ module rseq_slice
     .result_header         (result_header),
     .result_select         (result_select),
     .result_first          (result_first),
-    .result_restart        (result_restart),
+    .result_tick           (result_tick),
     .result_ready_first    (result_ready_first),
     .result_ready_second   (result_ready_second),
     .stall                 (stall)
@@ -246,6 +252,7 @@ module rseq_slice
     .clk             (clk),
     .rst_n           (rst_n_q),
     .scan_en         (scan_en),
+    .tick            (tick),
     .write           (park_write),
     .write_header    (park_write_header),
     .keep            (park_keep),
@@ -261,7 +268,8 @@ module rseq_slice
     .candidate       (park_candidate),
     .entry_valid     (park_valid),
     .entry_source    (park_source),
-    .entry_seq       (park_seq)
+    .entry_seq       (park_seq),
+    .entry_tick      (park_tick)
   );
 
   rseq_state_array #(
@@ -278,26 +286,31 @@ module rseq_slice
     .result_store       (result_store),
     .result_first       (result_first),
     .result_seq         (result_header.seq),
-    .result_restart     (result_restart),
+    .result_tick        (result_tick),
     .result_event       (result_event),
     .update_select      (update_select),
     .update_skip        (update_skip),
     .update_target      (update_target),
     .update_seq         (update_seq),
     .update_expected    (update_expected),
+    .update_presence    (update_presence),
+    .rebase_valid       (rebase_valid),
+    .rebase_select      (rebase_select),
+    .rebase_tick        (rebase_tick),
     .ready_first        (ready_first),
     .ready_second       (ready_second),
     .visit_select       (visit_select),
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_wait_tick    (visit_wait_tick)
+    .visit_oldest_tick  (visit_oldest_tick)
   );
 
   rseq_window_index u_index (
     .clk          (clk),
     .write_valid  (result_store),
     .write_header (result_header),
+    .write_tick   (result_tick),
     .read_valid   (index_read_valid),
     .read_source  (index_read_source),
     .read_data    (index_read_data)
@@ -312,6 +325,10 @@ module rseq_slice
     .ready_second        (ready_second),
     .update_seq          (update_seq),
     .update_expected     (update_expected),
+    .update_presence     (update_presence),
+    .tick                (tick),
+    .result_store        (result_store),
+    .result_tick         (result_tick),
     .result_event        (result_event),
     .result_source       (result_header.source),
     .result_select       (result_select),
@@ -328,6 +345,10 @@ module rseq_slice
     .advance_valid       (advance_valid),
     .advance_source      (advance_source),
     .advance_expected    (advance_expected),
+    .rebase_valid        (rebase_valid),
+    .rebase_select       (rebase_select),
+    .rebase_source       (rebase_source),
+    .rebase_tick         (rebase_tick),
     .skip_valid          (skip_valid),
     .skip_priority       (skip_priority),
     .skip_abandon        (skip_abandon),
@@ -344,6 +365,7 @@ module rseq_slice
     .index_read_data     (index_read_data),
     .index_write_valid   (result_store),
     .index_write_header  (result_header),
+    .index_write_tick    (result_tick),
     .read_request        (read_request),
     .read_bank           (read_bank),
     .read_stall          (read_stall),
@@ -367,14 +389,17 @@ module rseq_slice
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_wait_tick    (visit_wait_tick),
+    .visit_oldest_tick  (visit_oldest_tick),
     .park_valid         (park_valid),
     .park_source        (park_source),
     .park_seq           (park_seq),
+    .park_tick          (park_tick),
     .update_valid       (update_valid),
     .update_source      (update_source),
     .result_event       (result_event),
     .result_source      (result_header.source),
+    .rebase_valid       (rebase_valid),
+    .rebase_source      (rebase_source),
     .skip_valid         (skip_valid),
     .skip_priority      (skip_priority),
     .skip_abandon       (skip_abandon),

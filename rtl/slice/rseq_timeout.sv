@@ -17,18 +17,21 @@ module rseq_timeout
   input  logic [SEQ_BITS-1:0]          visit_expected,
   input  logic                         visit_synchronized,
   input  logic [WINDOW-1:0]            visit_presence,
-  input  logic [TICK_BITS-1:0]         visit_wait_tick,
+  input  logic [TICK_BITS-1:0]         visit_oldest_tick,
 
   // PARKING STORE
   input  logic [PARK_ENTRIES-1:0]      park_valid,
   input  logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES],
   input  logic [SEQ_BITS-1:0]          park_seq [PARK_ENTRIES],
+  input  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES],
 
   // EVENTS THAT ABANDON A SKIP
   input  logic                         update_valid,
   input  logic [SOURCE_BITS-1:0]       update_source,
   input  logic                         result_event,
   input  logic [SOURCE_BITS-1:0]       result_source,
+  input  logic                         rebase_valid,
+  input  logic [SOURCE_BITS-1:0]       rebase_source,
 
   // SKIP OFFER
   output logic                         skip_valid,
@@ -118,14 +121,22 @@ module rseq_timeout
   logic [SEQ_BITS-1:0]    read_expected;
   logic                   read_synchronized;
   logic [WINDOW-1:0]      read_presence;
-  logic                   read_expired;
+  logic                   read_window_expired;
   logic [PARK_ENTRIES-1:0] read_match;
+  logic [PARK_ENTRIES-1:0] read_park_expired;
   logic [SEQ_BITS-1:0]    read_offset [PARK_ENTRIES];
   logic                   read_abandon;
 
-  logic [TICK_BITS-1:0]   age;
+  // Ages wrap at 128 ticks
+  logic [TICK_BITS-1:0]   window_age;
+  logic [TICK_BITS-1:0]   park_age [PARK_ENTRIES];
 
-  assign age = tick - visit_wait_tick;
+  always_comb begin
+    window_age = tick - visit_oldest_tick;
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      park_age[i] = tick - park_tick[i];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,16 +152,20 @@ module rseq_timeout
     read_expected <= visit_expected;
     read_synchronized <= visit_synchronized;
     read_presence <= visit_presence;
-    read_expired <= age > {1'b0, timeout};
-    // An update or a check result pending in the read cycle lands after the read
-    read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source);
+    // An update or a check result pending in the read cycle lands after the read, and so does the
+    // oldest tick of a source released in the cycle before
+    read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source)
+                    || (rebase_valid && (rebase_source == visit_source));
+    read_window_expired <= (visit_presence != '0) && (window_age > {1'b0, timeout});
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       read_match[i] <= park_valid[i] && (park_source[i] == visit_source);
       read_offset[i] <= park_seq[i] - visit_expected;
+      read_park_expired[i] <= park_age[i] > {1'b0, timeout};
     end
   end
 
   // TARGET STAGE
+  logic                   expired;
   logic                   blocked;
   logic [PARK_ENTRIES-1:0] rechecked;
   logic [WINDOW-1:0]      rotated;
@@ -164,6 +179,9 @@ module rseq_timeout
   logic                   target_abandon;
 
   always_comb begin
+    // Expired when any stored or parked cell of the source is older than the timeout
+    expired = read_window_expired || ((read_match & read_park_expired) != '0);
+
     // A parked cell back inside the window waits for its recheck, and the source is not blocked
     // until then, so that no skip passes it
     for (int i = 0; i < PARK_ENTRIES; i++) begin
@@ -211,7 +229,7 @@ module rseq_timeout
 
     count = (read_presence != '0) ? present_count : parked_count;
     target_abandon = read_abandon || touched(read_source, update_valid, update_source, result_event, result_source);
-    offer = read_valid && blocked && read_expired && (count != '0) && !target_abandon;
+    offer = read_valid && blocked && expired && (count != '0) && !target_abandon;
   end
 
   // OFFER STAGE
