@@ -32,6 +32,9 @@ The credit test is a registered flag, with both outcomes of the counter update c
 Each plane reads one VOQ a cycle and each slice takes one cell a cycle.
 A VOQ entry read at E3 adds to a counter of owed credits for its VOQ, and the ingress returns one owed credit a cycle on ``plane<p>_credit_valid``.
 While the link is in reset, each owed count follows its VOQ's free entries.
+These still count the entry of a cell captured at E1 in the last cycle of the reset, when ``plane<p>_link_up`` is high again and ``plane<p>_ready`` has not yet fallen.
+That cell is written at E2 after the reset.
+In that cycle its write is taken off its VOQ's owed count, and a count that holds only that entry returns no credit.
 
 Egress FIFO
 ~~~~~~~~~~~

@@ -32,6 +32,7 @@ module rseq_ingress
   logic                  cell_clock;
   logic                  cell_valid;
   logic [CELL_WIDTH-1:0] input_cell;
+  logic                  link_up_previous;
 
   // INPUT REGISTER
   // The register takes the link in every ready cycle, with or without a cell, and cell_valid says
@@ -54,9 +55,11 @@ module rseq_ingress
     if (!rst_n) begin
       cell_valid <= 1'b0;
       link_up <= 1'b0;
+      link_up_previous <= 1'b0;
     end else begin
       cell_valid <= capture;
       link_up <= plane_link_up;
+      link_up_previous <= link_up;
     end
   end
 
@@ -69,13 +72,18 @@ module rseq_ingress
   // OWED CREDITS
   logic [PORTS-1:0][4:0] owed;
   logic [PORTS-1:0]      owed_any;
+  logic [PORTS-1:0]      late_write;
   logic [3:0]            credit_pick;
   logic [1:0]            credit_pointer;
   logic                  credit_take;
 
+  // A cell taken with the pin high again but the link_up register still low is written in the first
+  // cycle after the link reset, and its entry has already been counted as free. That write comes off
+  // its VOQ's owed count and, since the count may hold only that entry, off the same cycle's pick.
   always_comb begin
     for (int voq = 0; voq < PORTS; voq++) begin
-      owed_any[voq] = owed[voq] != '0;
+      late_write[voq] = write_enable && !link_up_previous && (write_voq == 2'(voq));
+      owed_any[voq] = (owed[voq][4:1] != '0) || (owed[voq][0] && !late_write[voq]);
     end
   end
 
@@ -96,7 +104,7 @@ module rseq_ingress
       end else if (!link_up) begin
         owed[voq] <= free_next;
       end else begin
-        owed[voq] <= owed[voq] + 5'(read_done[voq]) - 5'(returned);
+        owed[voq] <= owed[voq] + 5'(read_done[voq]) - 5'(returned) - 5'(late_write[voq]);
       end
     end
 
