@@ -247,7 +247,8 @@ Reset          Effect
                their reset values and counters are 0. Every ``plane<p>_ready`` and ``egress<e>_valid`` is low, and
                ``plane<p>_ready`` stays low until the hold-off after the reset ends. A register transfer that waits
                for the core is carried out after the reset.
-``reg_rst_n``  Resets the register port's ``reg_clk`` logic alone. ``reg_ack`` falls at the next ``reg_clk`` edge
+``reg_rst_n``  Resets the register port's ``reg_clk`` logic alone. ``reg_ack`` falls at the second ``reg_clk``
+               edge after ``reg_rst_n`` falls (the third if it falls at an edge),
                and a transfer in progress is abandoned. Its access is performed if the core had already started
                it and not otherwise, so the host must repeat it. Core traffic is not affected.
 =============  =====================================================================================================

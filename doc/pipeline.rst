@@ -69,7 +69,8 @@ Resets
 The regions are west (ingress, VOQs, plane monitor), centre (allocator, crossbar), east (egress) and south (register file).
 Every top register leaves reset on the same edge.
 Each slice registers its ``rst_n`` once more, so it leaves reset one cycle after the top.
-``reg_rst_n`` passes through its own ``rseq_reset_sync`` in ``reg_clk`` and is used directly there.
+``reg_rst_n`` passes through its own ``rseq_reset_sync`` in ``reg_clk`` and then one ``reg_clk`` register, which resets the register port.
+The synchronizer's output falls at any point of a cycle, and the register makes every flop of the port enter reset on the same edge.
 
 Slice
 -----

@@ -55,7 +55,7 @@ These port rules are checked in every cycle of every run:
   ``egress<e>_valid`` is low from 3 cycles after ``rst_n`` falls.
 * ``reg_ack`` rises only on a request and falls only after it.
   ``reg_rdata`` is stable while ``reg_ack`` is high, 0 for a write and 0 while ``reg_ack`` is low.
-  ``reg_ack`` is low from the second ``reg_clk`` edge of ``reg_rst_n``, and never rises more than 22.664 ns into a core reset.
+  ``reg_ack`` is low from the third ``reg_clk`` edge of ``reg_rst_n``, and never rises more than 22.664 ns into a core reset.
   The monitor reads ``reg_ack`` at each rising ``reg_clk`` edge as the edge before left it, so it takes the core reset's length at that earlier edge, where the design raised ``reg_ack``.
 
 The bound on ``reg_ack`` in a core reset follows from the specification (Interface, Resets and Register port).
@@ -573,7 +573,7 @@ Icarus does not read enough of the RTL's SystemVerilog (indexed arrays of packed
 The macros and the clock gate keep their behavioural models (``rtl/macros``, ``tb/icg_model.v``), so memories start unknown.
 The bench (``tb/xcheck_tb.sv``) holds both resets for 40 ns, idles 200 cycles, reads ID and sends one cell from plane 0 to egress 0.
 From the fourth ``clk`` edge of the reset on, every ``plane<p>_ready``, ``plane<p>_credit_valid``, ``plane<p>_credit_voq``, ``plane_spray_mask``, ``egress<e>_valid`` and ``scan_out`` must be known at every falling ``clk`` edge, and ``egress<e>_cell`` while its valid is high.
-From the second ``reg_clk`` edge of the reset on, ``reg_ack`` and ``reg_rdata`` must be known at every falling ``reg_clk`` edge.
+From the third ``reg_clk`` edge of the reset on, ``reg_ack`` and ``reg_rdata`` must be known at every falling ``reg_clk`` edge.
 
 .. list-table::
    :header-rows: 1

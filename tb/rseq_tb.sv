@@ -15,6 +15,7 @@ module rseq_tb;
   localparam int RESET_RELEASE = 4;      // edges from the first edge with rst_n high to the top leaving reset
   localparam int SYNC_STAGES = 2;        // stages of the reset synchronizer that test_mode bypasses
   localparam int ACK_SYNC_STAGES = 2;    // reg_clk stages on the core's acknowledge
+  localparam int REG_RESET_LAG = 2;      // reg_clk edges from reg_rst_n low to reg_ack low
   localparam real RESET_MIN_NS = 40.0;
   localparam int CLK_PHASES = 4;         // reset assertions over one clk period in each cycle of a transfer
   localparam int REG_WAIT_LIMIT = 400;   // reg_clk cycles, four times the longest core reset of a run
@@ -743,7 +744,7 @@ module rseq_tb;
     if (!reg_rst_n) reg_reset_edges++;
     else reg_reset_edges = 0;
     if (reg_armed) begin
-      if (reg_reset_edges >= 2 && reg_ack) fail("reg_ack high during reg_rst_n");
+      if (reg_reset_edges > REG_RESET_LAG && reg_ack) fail("reg_ack high during reg_rst_n");
       if (reg_ack && !ack_prev && reg_rst_n && !reg_reset_seen) begin
         if (!req_prev) fail("reg_ack rose without reg_req");
         // The half picosecond absorbs only the rounding of real-valued times
@@ -752,8 +753,10 @@ module rseq_tb;
                          core_reset_age, ack_in_reset_limit()));
         if (core_reset_age > ack_in_reset_latest) ack_in_reset_latest = core_reset_age;
         if (reg_write && reg_rdata != '0) fail($sformatf("reg_rdata %08h on a write", reg_rdata));
-        rdata_at_ack = reg_rdata;
       end
+      // An acknowledge seen first in a register reset stays up until the port takes the reset, and its
+      // data must hold as well
+      if (reg_ack && !ack_prev) rdata_at_ack = reg_rdata;
       if (reg_ack && ack_prev && reg_rdata != rdata_at_ack) fail("reg_rdata changed while reg_ack was high");
       if (!reg_ack && reg_rdata != '0) fail($sformatf("reg_rdata %08h while reg_ack was low", reg_rdata));
       if (!reg_ack && ack_prev && req_prev && !reg_reset_seen) fail("reg_ack fell while reg_req was high");

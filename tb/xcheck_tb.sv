@@ -6,6 +6,7 @@ module xcheck_tb;
   localparam real REG_CLK_PERIOD_NS = 10.0;
   localparam real RESET_NS = 40.0;
   localparam int RESET_LAG = 3;          // clk edges before rst_n reaches the ports
+  localparam int REG_RESET_LAG = 3;      // reg_clk edges before reg_rst_n reaches reg_ack
   localparam int IDLE_CYCLES = 200;
 
   // CLOCKS
@@ -118,7 +119,7 @@ module xcheck_tb;
 
   always @(posedge reg_clk) begin
     reg_edges++;
-    if (reg_edges >= 2) reg_armed = 1'b1;
+    if (reg_edges >= REG_RESET_LAG) reg_armed = 1'b1;
   end
 
   // Outputs are sampled on the falling edge, half a cycle after they change.

@@ -105,6 +105,7 @@ module rseq_top
   // RESETS
   logic             core_reset_n;
   logic             register_reset_n;
+  logic             reset_register_port_n;
   logic             reset_spine_n;
   logic             reset_west_n;
   logic             reset_centre_n;
@@ -135,6 +136,12 @@ module rseq_top
     reset_east_n <= reset_spine_n;
     reset_south_n <= reset_spine_n;
     reset_slice_n <= {PORTS{reset_spine_n}};
+  end
+
+  // The synchronizer's output falls at any point of a cycle, so the register port takes it through one
+  // register, and all of its flops enter reset on the same edge.
+  always_ff @(posedge reg_clk) begin
+    reset_register_port_n <= register_reset_n;
   end
 
   // PLANE INGRESS AND QUEUES
@@ -384,7 +391,7 @@ module rseq_top
 
   rseq_reg_port u_reg_port (
     .reg_clk      (reg_clk),
-    .reg_rst_n    (register_reset_n),
+    .reg_rst_n    (reset_register_port_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
