@@ -72,18 +72,19 @@ module rseq_ingress
   // OWED CREDITS
   logic [PORTS-1:0][4:0] owed;
   logic [PORTS-1:0]      owed_any;
-  logic [PORTS-1:0]      late_write;
+  logic [PORTS-1:0]      late_cell;
   logic [3:0]            credit_pick;
   logic [1:0]            credit_pointer;
   logic                  credit_take;
 
   // A cell taken with the pin high again but the link_up register still low is written in the first
-  // cycle after the link reset, and its entry has already been counted as free. That write comes off
-  // its VOQ's owed count and, since the count may hold only that entry, off the same cycle's pick.
+  // cycle after the link reset, when its entry has already been counted as free. That write comes
+  // off its VOQ's owed count and, since the count may hold only that entry, off the same cycle's
+  // pick. link_up stays out of the term for timing, as nothing uses it while link_up is low.
   always_comb begin
     for (int voq = 0; voq < PORTS; voq++) begin
-      late_write[voq] = write_enable && !link_up_previous && (write_voq == 2'(voq));
-      owed_any[voq] = (owed[voq][4:1] != '0) || (owed[voq][0] && !late_write[voq]);
+      late_cell[voq] = cell_valid && !link_up_previous && (write_voq == 2'(voq));
+      owed_any[voq] = (owed[voq][4:1] != '0) || (owed[voq][0] && !late_cell[voq]);
     end
   end
 
@@ -94,9 +95,11 @@ module rseq_ingress
   for (genvar voq = 0; voq < PORTS; voq++) begin : g_owed
     logic       returned;
     logic [4:0] free_next;
+    logic [4:0] kept;
 
     assign returned = credit_take && credit_pick[voq];
     assign free_next = 5'(VOQ_DEPTH) - occupancy[voq] + 5'(read_done[voq]);
+    assign kept = owed[voq] + 5'(read_done[voq]) - 5'(late_cell[voq]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -104,7 +107,7 @@ module rseq_ingress
       end else if (!link_up) begin
         owed[voq] <= free_next;
       end else begin
-        owed[voq] <= owed[voq] + 5'(read_done[voq]) - 5'(returned) - 5'(late_write[voq]);
+        owed[voq] <= returned ? kept - 5'd1 : kept;
       end
     end
 
