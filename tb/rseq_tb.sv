@@ -78,6 +78,8 @@ module rseq_tb;
   logic [3:0] plane_valid = '0;
   logic [3:0][255:0] plane_cell = '0;
   logic [3:0] plane_link_up = 4'hf;
+  logic [3:0] blip_down = '0;            // one-cycle drops made by the senders
+  wire [3:0] link_up_pin = plane_link_up & ~blip_down;
   wire [3:0] plane_ready;
   wire [3:0] plane_credit_valid;
   wire [3:0][1:0] plane_credit_voq;
@@ -101,25 +103,25 @@ module rseq_tb;
     .reg_rst_n           (reg_rst_n),
     .plane0_valid        (plane_valid[0]),
     .plane0_cell         (plane_cell[0]),
-    .plane0_link_up      (plane_link_up[0]),
+    .plane0_link_up      (link_up_pin[0]),
     .plane0_ready        (plane_ready[0]),
     .plane0_credit_valid (plane_credit_valid[0]),
     .plane0_credit_voq   (plane_credit_voq[0]),
     .plane1_valid        (plane_valid[1]),
     .plane1_cell         (plane_cell[1]),
-    .plane1_link_up      (plane_link_up[1]),
+    .plane1_link_up      (link_up_pin[1]),
     .plane1_ready        (plane_ready[1]),
     .plane1_credit_valid (plane_credit_valid[1]),
     .plane1_credit_voq   (plane_credit_voq[1]),
     .plane2_valid        (plane_valid[2]),
     .plane2_cell         (plane_cell[2]),
-    .plane2_link_up      (plane_link_up[2]),
+    .plane2_link_up      (link_up_pin[2]),
     .plane2_ready        (plane_ready[2]),
     .plane2_credit_valid (plane_credit_valid[2]),
     .plane2_credit_voq   (plane_credit_voq[2]),
     .plane3_valid        (plane_valid[3]),
     .plane3_cell         (plane_cell[3]),
-    .plane3_link_up      (plane_link_up[3]),
+    .plane3_link_up      (link_up_pin[3]),
     .plane3_ready        (plane_ready[3]),
     .plane3_credit_valid (plane_credit_valid[3]),
     .plane3_credit_voq   (plane_credit_voq[3]),
@@ -439,6 +441,11 @@ module rseq_tb;
   offer_t retry [$];
   timed_t timed [$];
   bit [3:0] plane_hold = '0;
+  bit [3:0] hold_on_ready = '0;          // counters held at zero on ready alone, as the link rules allow
+  int blip_permille [4] = '{0, 0, 0, 0};
+  longint blip_up_at [4] = '{-1, -1, -1, -1};  // edge that ends the first cycle up after a one-cycle drop
+  int blips = 0;
+  int blip_cells = 0;                    // cells taken in the first cycle up
   int either_drop [4];                   // copies that may count as duplicate or late
   int last_voq [4];
   bit [3:0] credit_rotation = '0;
@@ -537,11 +544,12 @@ module rseq_tb;
     bit ready;
     bit live;
     bit junk;
+    bit may_send;
     int group;
     int kind;
     int rise_at;
     offer_t next_offer;
-    link_ok = rst_n && plane_link_up[p];
+    link_ok = rst_n && link_up_pin[p];
     ready = plane_ready[p];
     live = 1'b0;
     junk = 1'b0;
@@ -554,8 +562,11 @@ module rseq_tb;
     // transfer at this edge
     if (armed && plane_valid[p] && ready) begin
       if (offer_junk[p]) fail($sformatf("plane%0d took a cell while its link was in reset or hold-off", p));
-      else if (offer_live[p] && rst_n && !plane_link_up[p]) discard(p, offer[p]);
-      else if (offer_live[p] && rst_n) accept(p, offer[p]);
+      else if (offer_live[p] && rst_n && !link_up_pin[p]) discard(p, offer[p]);
+      else if (offer_live[p] && rst_n) begin
+        accept(p, offer[p]);
+        if (cycle == blip_up_at[p]) blip_cells++;
+      end
     end else if (offer_live[p] && rst_n && !offer[p].one_shot) begin
       if (offer[p].generated) retry.push_back(offer[p]);
       else directed[p].push_front(offer[p]);
@@ -606,7 +617,7 @@ module rseq_tb;
     ready_prev[p] = ready;
 
     // credits
-    if (!link_ok || !ready) begin
+    if (!ready || (!link_ok && !hold_on_ready[p])) begin
       for (int v = 0; v < 4; v++) credits[p][v] = 0;
     end else if (plane_credit_valid[p]) begin
       if (credit_rotation[p] && last_voq[p] >= 0 && credits[p][0] < VOQ_DEPTH && credits[p][1] < VOQ_DEPTH &&
@@ -619,8 +630,22 @@ module rseq_tb;
         fail($sformatf("plane%0d returned a credit beyond %0d for VOQ %0d", p, VOQ_DEPTH, plane_credit_voq[p]));
     end
 
+    // A sender that drops its link for one cycle offers nothing in that cycle and sends again in the next,
+    // while ready is still high
+    may_send = hold_on_ready[p] ? rst_n : link_ok;
+    if (blip_down[p]) begin
+      blip_down[p] <= 1'b0;
+      blip_up_at[p] = cycle + 1;
+    end else if (armed && blip_permille[p] != 0 && link_ok && ready && !rise_pending[p] &&
+                 $urandom_range(0, 999) < blip_permille[p]) begin
+      blip_down[p] <= 1'b1;
+      blips++;
+      bump_plane(p, K_LINK_DROP);
+      may_send = 1'b0;
+    end
+
     // next offer
-    if (link_ok && ready && !plane_hold[p]) begin
+    if (may_send && ready && !plane_hold[p]) begin
       if (directed[p].size() != 0) begin
         group = cell_group(directed[p][0].data);
         if (credits[p][group] > 0) begin
@@ -1333,6 +1358,115 @@ module rseq_tb;
     reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS after rejoining");
   endtask
 
+  // ONE-CYCLE LINK DROPS
+  // The sender of plane p drops link_up for one cycle and sends one cell in the next, while ready is still
+  // high. It holds its counters at zero only while ready is low, so it still has the credit for the cell.
+  task automatic blip_with_cell(int p, int group, int source);
+    longint accepted;
+    hold_on_ready[p] = 1'b1;
+    plane_hold[p] = 1'b1;
+    cycles(2);
+    accepted = accepted_total[p];
+    plane_link_up[p] = 1'b0;
+    bump_plane(p, K_LINK_DROP);
+    send(p, make_cell(source, group, take_seq(group, source)));
+    plane_hold[p] = 1'b0;
+    cycles(1);
+    plane_link_up[p] = 1'b1;
+    plane_hold[p] = 1'b1;
+    cycles(1);
+    if (accepted_total[p] != accepted + 1) fail("set-up: no cell was taken in the first cycle after the one-cycle link drop");
+    plane_hold[p] = 1'b0;
+    wait_plane_ready(p);
+    cycles(100);
+  endtask
+
+  task automatic expect_plane_credits(int p, int expected [4], string what);
+    if (credits[p][0] != expected[0] || credits[p][1] != expected[1] || credits[p][2] != expected[2] ||
+        credits[p][3] != expected[3])
+      fail($sformatf("plane %0d holds credits %0d %0d %0d %0d %s, expected %0d %0d %0d %0d", p, credits[p][0],
+                     credits[p][1], credits[p][2], credits[p][3], what, expected[0], expected[1], expected[2],
+                     expected[3]));
+  endtask
+
+  task automatic blips_with_cell();
+    int waited;
+    bit full;
+    reg_wr(ADDR_HOLDOFF, 2);
+
+    // Slice 1 is stalled with the VOQs of planes 1 to 3 full, so the cell stays in VOQ 1 of plane 0
+    phase = "a cell after a one-cycle link drop, held in its VOQ";
+    set_ready(1, READY_NEVER);
+    traffic(0, background_high, 1000, 4'b0010, 1'b1);
+    gen_load[0] = 0;
+    slice_low[1][K_PARK_FULL] += 1;
+    slice_high[1][K_PARK_FULL] = UNBOUNDED;
+    waited = 0;
+    do begin
+      cycles(1);
+      full = 1'b1;
+      for (int p = 1; p < 4; p++) if (credits[p][1] != 0 || cycle - last_credit_at[p][1] < 60) full = 1'b0;
+      if (++waited > 6000) begin
+        fail("set-up: VOQ 1 of planes 1 to 3 did not fill with egress1 stopped");
+        full = 1'b1;
+      end
+    end while (!full);
+    gen_on = 1'b0;
+    cycles(20);
+    expect_plane_credits(0, '{16, 16, 16, 16}, "before the drop");
+    blip_with_cell(0, 1, num_sources - 7);
+    expect_plane_credits(0, '{16, 15, 16, 16}, "after a one-cycle link drop with its cell in VOQ 1");
+    set_ready(1, READY_ALWAYS);
+    gen_pinned = 1'b0;
+    wait_quiet();
+    cycles(100);
+    expect_plane_credits(0, '{16, 16, 16, 16}, "once the cell has left VOQ 1");
+
+    // the case of an idle block
+    phase = "a cell after a one-cycle link drop, idle block";
+    expect_plane_credits(0, '{16, 16, 16, 16}, "before the drop");
+    blip_with_cell(0, 0, num_sources - 7);
+    wait_quiet();
+    expect_plane_credits(0, '{16, 16, 16, 16}, "after a one-cycle link drop with a cell for VOQ 0");
+    hold_on_ready[0] = 1'b0;
+  endtask
+
+  // Senders spend every credit, with drops that meet a cell in the first cycle up. The egress ports are
+  // slow in every other round, so that the VOQs fill and an extra credit would overrun one.
+  task automatic blips_in_traffic();
+    reg_wr(ADDR_HOLDOFF, 2);
+    phase = "one-cycle link drops in traffic, senders spending every credit";
+    hold_on_ready = 4'hf;
+    for (int p = 0; p < 4; p++) blip_permille[p] = 20;
+    traffic(0, background_high, 1000, 4'hf);
+    for (int round = 0; round < 6; round++) begin
+      for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, round % 2 == 0 ? 250 : 1000);
+      cycles(500);
+    end
+    for (int p = 0; p < 4; p++) blip_permille[p] = 0;
+    cycles(10);
+    gen_on = 1'b0;
+    for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+    wait_quiet();
+    cycles(100);
+    check_credits_full("after one-cycle link drops");
+    hold_on_ready = '0;
+    $display("one-cycle link drops in traffic: %0d, %0d of them with a cell in the first cycle up", blips, blip_cells);
+    if (blip_cells == 0) fail("set-up: no one-cycle link drop met a cell in its first cycle up");
+  endtask
+
+  task automatic test_link_blip();
+    reg_wr(ADDR_WATCHDOG, 0);
+    blips_with_cell();
+    check_counters("one-cycle link drops");
+  endtask
+
+  task automatic test_link_blip_traffic();
+    reg_wr(ADDR_WATCHDOG, 0);
+    blips_in_traffic();
+    check_counters("one-cycle link drops in traffic");
+  endtask
+
   task automatic test_plane_fail();
     int rejoin_offset;
     longint others_start;
@@ -1342,6 +1476,8 @@ module rseq_tb;
     int drop_holdoff [5] = '{40, 40, 40, 17, 90};
     rejoin_offset = -1;
     reg_wr(ADDR_WATCHDOG, 0);
+    blips_with_cell();
+    blips_in_traffic();
 
     // drops under traffic
     phase = "drops under traffic";
@@ -2812,6 +2948,8 @@ module rseq_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "boundaries": test_boundaries();
+      "link_blip": test_link_blip();
+      "link_blip_traffic": test_link_blip_traffic();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
