@@ -1612,6 +1612,7 @@ module rseq_tb;
   localparam int LONG_TICKS = 6;
   localparam int PARK_SOURCE = 22;
   localparam int LONGEST_TICK = 1 << 15;  // TICK_SHIFT of 15
+  localparam int VISIT_SLACK = 8;        // cycles of skip and pick beyond one visit period
 
   function automatic int greatest_divisor(int a, int b);
     int rest;
@@ -1640,7 +1641,7 @@ module rseq_tb;
   task automatic test_timeout();
     logic [11:0] base;
     longint start;
-    longint second_start;
+    longint second_gap;
     longint repeat_period;
     longint accept_latency;
     longint skip_at;
@@ -1722,7 +1723,9 @@ module rseq_tb;
                           delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
     end
 
-    // A parked cell starts its source's wait, and a cell stored behind it later must not restart it.
+    // A parked cell starts its source's wait, and a cell stored behind it later must not restart it. The
+    // parked cell is then the oldest behind the second gap, which goes at a later visit of the source: the
+    // next one, or the one after when another source's skip holds the offer stage.
     // Over eight rounds the two test sources take every parking entry, so every entry's source compare is
     // used with every source bit set. The fillers differ from both in more than one bit.
     phase = "a parked cell starts the wait, and a later stored cell does not restart it";
@@ -1763,9 +1766,10 @@ module rseq_tb;
             if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
               fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
                              g, source, entry, waited, LONG_TICKS, tick_cycles));
-            check_skip_time($sformatf("egress%0d source %0d after the first skip", g, source),
-                            delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5),
-                            LONG_TICKS);
+            waited = delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5);
+            if (waited > longint'(2 * num_sources + VISIT_SLACK))
+              fail($sformatf("egress%0d source %0d: second skip %0d cycles after the first, expected at a visit within %0d cycles",
+                             g, source, waited, 2 * num_sources + VISIT_SLACK));
           end else begin
             check_skip_time($sformatf("egress%0d filler source %0d", g, source),
                             delivered_at(g, source, parked_base[g][entry] + 8) - accepted_at(g, source, parked_base[g][entry] + 8),
@@ -1798,7 +1802,9 @@ module rseq_tb;
     end
     traffic(0, directed_base - 1, 300, 4'b1110);
 
-    // a lost cell with its successors out of order, then a second gap
+    // A lost cell with its successors out of order, then a second gap. Both successors pass the timeout
+    // together, so the second gap goes at the source's next visit, or a tick later when a tick boundary
+    // falls between their checks.
     phase = "a lost cell with its successors out of order, then a second gap";
     sync_source(0, 0, directed_base);
     base = take_seq(0, directed_base);
@@ -1820,9 +1826,10 @@ module rseq_tb;
     bump_slice(0, K_SKIP, 2);
     bump_slice(0, K_SKIPPED, 2);
     wait_quiet(3000);
-    second_start = delivered_at(0, directed_base, base + 1);
-    if (delivered_at(0, directed_base, base + 3) - second_start < longint'(TICKS * tick_cycles))
-      fail($sformatf("second gap skipped %0d cycles after the first, timeout %0d cycles", delivered_at(0, directed_base, base + 3) - second_start, TICKS * tick_cycles));
+    second_gap = delivered_at(0, directed_base, base + 3) - delivered_at(0, directed_base, base + 1);
+    if (second_gap > longint'(tick_cycles + num_sources + VISIT_SLACK))
+      fail($sformatf("second gap skipped %0d cycles after the first, expected at the next visit (%0d sources, ticks of %0d cycles)",
+                     second_gap, num_sources, tick_cycles));
 
     // Arrival against skip: one source's skip is measured, then repeated in rounds that start in the same
     // phase of the tick and of the slice's visit of its sources, which repeats every NUM_SOURCES cycles.
@@ -1935,6 +1942,8 @@ module rseq_tb;
     gen_on = 1'b0;
     wait_quiet();
 
+    oldest_cell_timeout();
+
     // The longest tick counts on every bit of the prescaler
     phase = "a lost cell on every port with the longest tick";
     reg_wr(ADDR_TIMEOUT, (1 << 8) | 15);
@@ -1956,6 +1965,98 @@ module rseq_tb;
                        LONGEST_TICK));
     end
     check_counters("timeout");
+  endtask
+
+  // TIMEOUT OF THE OLDEST HELD CELL
+  // Four slices at once, one source each, with a tick of 128 cycles. The skip must come once the source's
+  // oldest stored or parked cell has waited more than TIMEOUT.TICKS ticks since its check: not earlier,
+  // and within one more tick for the tick's grain and one for the visit.
+  localparam int OLDEST_TICK_SHIFT = 7;
+  localparam int OLDEST_TICKS = 8;
+
+  task automatic check_oldest_skip(string what, longint waited, int tick);
+    if (waited <= longint'(OLDEST_TICKS * tick) || waited > longint'((OLDEST_TICKS + 2) * tick + 40))
+      fail($sformatf("%s: skip %0d cycles after the oldest held cell arrived, timeout %0d ticks of %0d cycles", what,
+                     waited, OLDEST_TICKS, tick));
+  endtask
+
+  task automatic oldest_cell_timeout();
+    int tick;
+    int source [4];
+    logic [11:0] first [4];
+    longint start;
+    longint gap;
+    int late_visits;
+    tick = 1 << OLDEST_TICK_SHIFT;
+    for (int g = 0; g < 4; g++) source[g] = directed_base + 12 + g;
+    reg_wr(ADDR_TIMEOUT, (OLDEST_TICKS << 8) | OLDEST_TICK_SHIFT);
+    cycles(1000);
+    phase = "timeout of the oldest held cell";
+    for (int g = 0; g < 4; g++) begin
+      sync_source(g, g, source[g]);
+      first[g] = take_seq(g, source[g]);
+      for (int i = 1; i < 10; i++) void'(take_seq(g, source[g]));
+    end
+    start = cycle + 2;
+
+    // Slice 0: e+2 waits seven ticks for e, whose release opens the gap at e+1
+    send_at(start, 1, make_cell(source[0], 0, first[0] + 2));
+    send_at(start + 7 * tick, 2, make_cell(source[0], 0, first[0]));
+    bump_slice(0, K_SKIP);
+    bump_slice(0, K_SKIPPED);
+
+    // Slice 1: four gaps behind cells that pass the timeout together
+    for (int i = 1; i < 8; i += 2) send_at(start + i / 2, 3, make_cell(source[1], 1, first[1] + 12'(i)));
+    bump_slice(1, K_SKIP, 4);
+    bump_slice(1, K_SKIPPED, 4);
+
+    // Slice 2: an old cell is released and a young one stays behind a gap
+    send_at(start, 0, make_cell(source[2], 2, first[2] + 1));
+    send_at(start + 6 * tick, 1, make_cell(source[2], 2, first[2] + 3));
+    send_at(start + 7 * tick, 2, make_cell(source[2], 2, first[2]));
+    bump_slice(2, K_SKIP);
+    bump_slice(2, K_SKIPPED);
+
+    // Slice 3: a parked cell waits seven ticks for e, and the skip then reaches it over eight positions
+    send_at(start, 2, make_cell(source[3], 3, first[3] + 9));
+    send_at(start + 7 * tick, 0, make_cell(source[3], 3, first[3]));
+    bump_slice(3, K_SKIP);
+    bump_slice(3, K_SKIPPED, 8);
+
+    wait_quiet(7000);
+    check_oldest_skip("egress0, a gap opened by a release behind a cell that waited seven ticks",
+                      delivered_at(0, source[0], first[0] + 2) - accepted_at(0, source[0], first[0] + 2), tick);
+    check_oldest_skip("egress1, the first of four gaps",
+                      delivered_at(1, source[1], first[1] + 1) - accepted_at(1, source[1], first[1] + 1), tick);
+    check_oldest_skip("egress2, a young cell behind a gap after an old cell's release",
+                      delivered_at(2, source[2], first[2] + 3) - accepted_at(2, source[2], first[2] + 3), tick);
+    check_oldest_skip("egress3, a parked cell older than the release that opens its gap",
+                      delivered_at(3, source[3], first[3] + 9) - accepted_at(3, source[3], first[3] + 9), tick);
+
+    // Each later gap is skipped at the source's next visit. A tick boundary between the four checks may
+    // delay one of them by a tick.
+    $display("timeout of the oldest held cell: skips %0d, %0d, %0d and %0d cycles after the oldest cells, later gaps of slice 1 after %0d, %0d and %0d",
+             delivered_at(0, source[0], first[0] + 2) - accepted_at(0, source[0], first[0] + 2),
+             delivered_at(1, source[1], first[1] + 1) - accepted_at(1, source[1], first[1] + 1),
+             delivered_at(2, source[2], first[2] + 3) - accepted_at(2, source[2], first[2] + 3),
+             delivered_at(3, source[3], first[3] + 9) - accepted_at(3, source[3], first[3] + 9),
+             delivered_at(1, source[1], first[1] + 3) - delivered_at(1, source[1], first[1] + 1),
+             delivered_at(1, source[1], first[1] + 5) - delivered_at(1, source[1], first[1] + 3),
+             delivered_at(1, source[1], first[1] + 7) - delivered_at(1, source[1], first[1] + 5));
+    late_visits = 0;
+    for (int i = 3; i < 8; i += 2) begin
+      gap = delivered_at(1, source[1], first[1] + 12'(i)) - delivered_at(1, source[1], first[1] + 12'(i - 2));
+      if (gap > num_sources + VISIT_SLACK) late_visits++;
+      if (gap > tick + num_sources + VISIT_SLACK || late_visits > 1)
+        fail($sformatf("egress1: gap before seq offset %0d skipped %0d cycles after the previous skip, expected at the next visit (%0d sources)",
+                       i - 1, gap, num_sources));
+    end
+  endtask
+
+  task automatic test_timeout_oldest();
+    reg_wr(ADDR_WATCHDOG, 0);
+    oldest_cell_timeout();
+    check_counters("timeout of the oldest held cell");
   endtask
 
   // PLANE SKEW
@@ -2950,6 +3051,7 @@ module rseq_tb;
       "boundaries": test_boundaries();
       "link_blip": test_link_blip();
       "link_blip_traffic": test_link_blip_traffic();
+      "timeout_oldest": test_timeout_oldest();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
