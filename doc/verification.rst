@@ -122,6 +122,12 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
 The one-cycle link drops and the timeout of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic`` and ``+test=timeout_oldest``.
 ``design.json`` does not list them, since a bench has twelve runs at most.
 
+The unit bench of the top (``tb/unit/rseq_top_unit_tb.sv``) reaches inside the design, which the top-level bench must not.
+It checks that the reset input of the register port (``dut.u_reg_port.reg_rst_n``) changes only on an edge of ``reg_clk``, as the output of a ``reg_clk`` register does, since the port's flip-flops take their reset through their D logic, and that ``reg_rdata`` is 0 at both edges of ``reg_clk`` whenever ``reg_ack`` is low.
+Its run ``+test=register_reset_edge`` cuts 18 writes of HOLDOFF with ``reg_rst_n`` of 40 ns, asserted 1 ps before and 1 ps after the rising edge at which the port starts the transfer, and 2.5 and 7.5 ns after that edge and each of the seven after it.
+WATCHDOG, TIMEOUT and PLANE_FORCE must keep their values, and HOLDOFF takes the written value or keeps its own.
+The unit benches are built by hand with Verilator over the files of ``design.json``, the macro models and ``tb/icg_model.v``, with the bench module as the top.
+
 Other source counts
 -------------------
 

@@ -301,17 +301,7 @@ module rseq_top_unit_tb;
     end
   end
 
-  initial begin
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-
-    // Resets at the minimum length, both together
-    #40;
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-
+  task automatic test_sequence();
     // CREDITS AFTER RESET
     // Ready waits for the reset pipeline and the default hold-off of 64 cycles.
     mark = cycle;
@@ -511,6 +501,92 @@ module rseq_top_unit_tb;
     end
     register_write(10'h003, 32'd0);
     $display("reset sweep: done");
+  endtask
+
+  // REGISTER PORT RESET TIMING
+  // The port's flip-flops take their reset through their D logic, so the reset that reaches them must come
+  // from a reg_clk register and change only on a reg_clk edge. One that changes between edges is taken by
+  // some of them at one edge and by the rest at the next, which a zero-delay simulation does not show, so
+  // the bench watches the port's reset input.
+  localparam real EDGE_TOLERANCE = 0.0005;  // ns, rounding of real-valued times only
+  localparam logic [31:0] WATCHDOG_HELD = 32'h0000_a5c3;
+  localparam logic [31:0] TIMEOUT_HELD = 32'h0000_1b05;
+  realtime reg_edge_at = 0.0;
+  bit reset_watch = 1'b0;
+
+  always @(posedge reg_clk or negedge reg_clk) reg_edge_at = $realtime;
+
+  always @(posedge dut.u_reg_port.reg_rst_n or negedge dut.u_reg_port.reg_rst_n)
+    if (reset_watch && $realtime - reg_edge_at > EDGE_TOLERANCE)
+      fail($sformatf("register port reset input went to %0b %0.3f ns after a reg_clk edge", dut.u_reg_port.reg_rst_n,
+                     $realtime - reg_edge_at));
+
+  always @(posedge reg_clk or negedge reg_clk)
+    if (reset_watch && !reg_ack && reg_rdata != '0) fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+
+  // The host raises reg_req for a write of HOLDOFF half a period before the edge at which the port starts
+  // the transfer, and reg_rst_n falls at offset from that edge. The write is performed or abandoned, and no
+  // other register changes.
+  task automatic cut_holdoff_write(input real offset, input logic [31:0] written, inout logic [31:0] holdoff);
+    logic [31:0] value;
+    @(negedge reg_clk);
+    reg_write = 1'b1;
+    reg_addr = 10'h005;
+    reg_wdata = written;
+    reg_req = 1'b1;
+    #(REGISTER_PERIOD / 2.0 + offset);
+    reg_rst_n = 1'b0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    #(40.0);
+    reg_rst_n = 1'b1;
+    clocks(20);
+    register_expect(10'h004, WATCHDOG_HELD);
+    register_expect(10'h002, TIMEOUT_HELD);
+    register_expect(10'h003, 32'd0);
+    register_access(1'b0, 10'h005, 32'd0, value);
+    if (value != holdoff && value != written)
+      fail($sformatf("HOLDOFF %h after a write of %h cut %0.3f ns from its start, expected it or %h", value, written,
+                     offset, holdoff));
+    holdoff = value;
+  endtask
+
+  task automatic test_register_reset_edge();
+    logic [31:0] holdoff;
+    int cut;
+    holdoff = 32'd64;
+    register_write(10'h004, WATCHDOG_HELD);
+    register_write(10'h002, TIMEOUT_HELD);
+    register_write(10'h003, 32'd0);
+    register_expect(10'h005, holdoff);
+    cut = 0;
+
+    // just before and just after the start edge, then in mid-cycle through the transfer
+    cut_holdoff_write(-0.001, 32'h0000_7e00 | 32'(cut++), holdoff);
+    cut_holdoff_write(0.001, 32'h0000_7e00 | 32'(cut++), holdoff);
+    for (int period = 0; period < 8; period++) begin
+      cut_holdoff_write(REGISTER_PERIOD * period + 2.5, 32'h0000_7e00 | 32'(cut++), holdoff);
+      cut_holdoff_write(REGISTER_PERIOD * period + 7.5, 32'h0000_7e00 | 32'(cut++), holdoff);
+    end
+    $display("register reset edge: %0d cut writes of HOLDOFF", cut);
+  endtask
+
+  string test_name;
+
+  initial begin
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "all";
+
+    // Resets at the minimum length, both together
+    #40;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    reset_watch = 1'b1;
+    if (test_name == "all" || test_name == "sequence") test_sequence();
+    if (test_name == "all" || test_name == "register_reset_edge") test_register_reset_edge();
 
     if (errors == 0) begin
       $display("BENCH PASS");
