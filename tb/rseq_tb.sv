@@ -79,6 +79,8 @@ module rseq_tb;
   logic [3:0] plane_valid = '0;
   logic [3:0][255:0] plane_cell = '0;
   logic [3:0] plane_link_up = 4'hf;
+  logic [3:0] blip_down = '0;            // one-cycle drops made by the senders
+  wire [3:0] link_up_pin = plane_link_up & ~blip_down;
   wire [3:0] plane_ready;
   wire [3:0] plane_credit_valid;
   wire [3:0][1:0] plane_credit_voq;
@@ -102,25 +104,25 @@ module rseq_tb;
     .reg_rst_n           (reg_rst_n),
     .plane0_valid        (plane_valid[0]),
     .plane0_cell         (plane_cell[0]),
-    .plane0_link_up      (plane_link_up[0]),
+    .plane0_link_up      (link_up_pin[0]),
     .plane0_ready        (plane_ready[0]),
     .plane0_credit_valid (plane_credit_valid[0]),
     .plane0_credit_voq   (plane_credit_voq[0]),
     .plane1_valid        (plane_valid[1]),
     .plane1_cell         (plane_cell[1]),
-    .plane1_link_up      (plane_link_up[1]),
+    .plane1_link_up      (link_up_pin[1]),
     .plane1_ready        (plane_ready[1]),
     .plane1_credit_valid (plane_credit_valid[1]),
     .plane1_credit_voq   (plane_credit_voq[1]),
     .plane2_valid        (plane_valid[2]),
     .plane2_cell         (plane_cell[2]),
-    .plane2_link_up      (plane_link_up[2]),
+    .plane2_link_up      (link_up_pin[2]),
     .plane2_ready        (plane_ready[2]),
     .plane2_credit_valid (plane_credit_valid[2]),
     .plane2_credit_voq   (plane_credit_voq[2]),
     .plane3_valid        (plane_valid[3]),
     .plane3_cell         (plane_cell[3]),
-    .plane3_link_up      (plane_link_up[3]),
+    .plane3_link_up      (link_up_pin[3]),
     .plane3_ready        (plane_ready[3]),
     .plane3_credit_valid (plane_credit_valid[3]),
     .plane3_credit_voq   (plane_credit_voq[3]),
@@ -440,6 +442,11 @@ module rseq_tb;
   offer_t retry [$];
   timed_t timed [$];
   bit [3:0] plane_hold = '0;
+  bit [3:0] hold_on_ready = '0;          // counters held at zero on ready alone, as the link rules allow
+  int blip_permille [4] = '{0, 0, 0, 0};
+  longint blip_up_at [4] = '{-1, -1, -1, -1};  // edge that ends the first cycle up after a one-cycle drop
+  int blips = 0;
+  int blip_cells = 0;                    // cells taken in the first cycle up
   int either_drop [4];                   // copies that may count as duplicate or late
   int last_voq [4];
   bit [3:0] credit_rotation = '0;
@@ -538,11 +545,12 @@ module rseq_tb;
     bit ready;
     bit live;
     bit junk;
+    bit may_send;
     int group;
     int kind;
     int rise_at;
     offer_t next_offer;
-    link_ok = rst_n && plane_link_up[p];
+    link_ok = rst_n && link_up_pin[p];
     ready = plane_ready[p];
     live = 1'b0;
     junk = 1'b0;
@@ -555,8 +563,11 @@ module rseq_tb;
     // transfer at this edge
     if (armed && plane_valid[p] && ready) begin
       if (offer_junk[p]) fail($sformatf("plane%0d took a cell while its link was in reset or hold-off", p));
-      else if (offer_live[p] && rst_n && !plane_link_up[p]) discard(p, offer[p]);
-      else if (offer_live[p] && rst_n) accept(p, offer[p]);
+      else if (offer_live[p] && rst_n && !link_up_pin[p]) discard(p, offer[p]);
+      else if (offer_live[p] && rst_n) begin
+        accept(p, offer[p]);
+        if (cycle == blip_up_at[p]) blip_cells++;
+      end
     end else if (offer_live[p] && rst_n && !offer[p].one_shot) begin
       if (offer[p].generated) retry.push_back(offer[p]);
       else directed[p].push_front(offer[p]);
@@ -607,7 +618,7 @@ module rseq_tb;
     ready_prev[p] = ready;
 
     // credits
-    if (!link_ok || !ready) begin
+    if (!ready || (!link_ok && !hold_on_ready[p])) begin
       for (int v = 0; v < 4; v++) credits[p][v] = 0;
     end else if (plane_credit_valid[p]) begin
       if (credit_rotation[p] && last_voq[p] >= 0 && credits[p][0] < VOQ_DEPTH && credits[p][1] < VOQ_DEPTH &&
@@ -620,8 +631,22 @@ module rseq_tb;
         fail($sformatf("plane%0d returned a credit beyond %0d for VOQ %0d", p, VOQ_DEPTH, plane_credit_voq[p]));
     end
 
+    // A sender that drops its link for one cycle offers nothing in that cycle and sends again in the next,
+    // while ready is still high
+    may_send = hold_on_ready[p] ? rst_n : link_ok;
+    if (blip_down[p]) begin
+      blip_down[p] <= 1'b0;
+      blip_up_at[p] = cycle + 1;
+    end else if (armed && blip_permille[p] != 0 && link_ok && ready && !rise_pending[p] &&
+                 $urandom_range(0, 999) < blip_permille[p]) begin
+      blip_down[p] <= 1'b1;
+      blips++;
+      bump_plane(p, K_LINK_DROP);
+      may_send = 1'b0;
+    end
+
     // next offer
-    if (link_ok && ready && !plane_hold[p]) begin
+    if (may_send && ready && !plane_hold[p]) begin
       if (directed[p].size() != 0) begin
         group = cell_group(directed[p][0].data);
         if (credits[p][group] > 0) begin
@@ -1336,6 +1361,115 @@ module rseq_tb;
     reg_expect(ADDR_STATUS, 32'h0000_0fff, "PLANE_STATUS after rejoining");
   endtask
 
+  // ONE-CYCLE LINK DROPS
+  // The sender of plane p drops link_up for one cycle and sends one cell in the next, while ready is still
+  // high. It holds its counters at zero only while ready is low, so it still has the credit for the cell.
+  task automatic blip_with_cell(int p, int group, int source);
+    longint accepted;
+    hold_on_ready[p] = 1'b1;
+    plane_hold[p] = 1'b1;
+    cycles(2);
+    accepted = accepted_total[p];
+    plane_link_up[p] = 1'b0;
+    bump_plane(p, K_LINK_DROP);
+    send(p, make_cell(source, group, take_seq(group, source)));
+    plane_hold[p] = 1'b0;
+    cycles(1);
+    plane_link_up[p] = 1'b1;
+    plane_hold[p] = 1'b1;
+    cycles(1);
+    if (accepted_total[p] != accepted + 1) fail("set-up: no cell was taken in the first cycle after the one-cycle link drop");
+    plane_hold[p] = 1'b0;
+    wait_plane_ready(p);
+    cycles(100);
+  endtask
+
+  task automatic expect_plane_credits(int p, int expected [4], string what);
+    if (credits[p][0] != expected[0] || credits[p][1] != expected[1] || credits[p][2] != expected[2] ||
+        credits[p][3] != expected[3])
+      fail($sformatf("plane %0d holds credits %0d %0d %0d %0d %s, expected %0d %0d %0d %0d", p, credits[p][0],
+                     credits[p][1], credits[p][2], credits[p][3], what, expected[0], expected[1], expected[2],
+                     expected[3]));
+  endtask
+
+  task automatic blips_with_cell();
+    int waited;
+    bit full;
+    reg_wr(ADDR_HOLDOFF, 2);
+
+    // Slice 1 is stalled with the VOQs of planes 1 to 3 full, so the cell stays in VOQ 1 of plane 0
+    phase = "a cell after a one-cycle link drop, held in its VOQ";
+    set_ready(1, READY_NEVER);
+    traffic(0, background_high, 1000, 4'b0010, 1'b1);
+    gen_load[0] = 0;
+    slice_low[1][K_PARK_FULL] += 1;
+    slice_high[1][K_PARK_FULL] = UNBOUNDED;
+    waited = 0;
+    do begin
+      cycles(1);
+      full = 1'b1;
+      for (int p = 1; p < 4; p++) if (credits[p][1] != 0 || cycle - last_credit_at[p][1] < 60) full = 1'b0;
+      if (++waited > 6000) begin
+        fail("set-up: VOQ 1 of planes 1 to 3 did not fill with egress1 stopped");
+        full = 1'b1;
+      end
+    end while (!full);
+    gen_on = 1'b0;
+    cycles(20);
+    expect_plane_credits(0, '{16, 16, 16, 16}, "before the drop");
+    blip_with_cell(0, 1, num_sources - 7);
+    expect_plane_credits(0, '{16, 15, 16, 16}, "after a one-cycle link drop with its cell in VOQ 1");
+    set_ready(1, READY_ALWAYS);
+    gen_pinned = 1'b0;
+    wait_quiet();
+    cycles(100);
+    expect_plane_credits(0, '{16, 16, 16, 16}, "once the cell has left VOQ 1");
+
+    // the case of an idle block
+    phase = "a cell after a one-cycle link drop, idle block";
+    expect_plane_credits(0, '{16, 16, 16, 16}, "before the drop");
+    blip_with_cell(0, 0, num_sources - 7);
+    wait_quiet();
+    expect_plane_credits(0, '{16, 16, 16, 16}, "after a one-cycle link drop with a cell for VOQ 0");
+    hold_on_ready[0] = 1'b0;
+  endtask
+
+  // Senders spend every credit, with drops that meet a cell in the first cycle up. The egress ports are
+  // slow in every other round, so that the VOQs fill and an extra credit would overrun one.
+  task automatic blips_in_traffic();
+    reg_wr(ADDR_HOLDOFF, 2);
+    phase = "one-cycle link drops in traffic, senders spending every credit";
+    hold_on_ready = 4'hf;
+    for (int p = 0; p < 4; p++) blip_permille[p] = 20;
+    traffic(0, background_high, 1000, 4'hf);
+    for (int round = 0; round < 6; round++) begin
+      for (int e = 0; e < 4; e++) set_ready(e, READY_RANDOM, round % 2 == 0 ? 250 : 1000);
+      cycles(500);
+    end
+    for (int p = 0; p < 4; p++) blip_permille[p] = 0;
+    cycles(10);
+    gen_on = 1'b0;
+    for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+    wait_quiet();
+    cycles(100);
+    check_credits_full("after one-cycle link drops");
+    hold_on_ready = '0;
+    $display("one-cycle link drops in traffic: %0d, %0d of them with a cell in the first cycle up", blips, blip_cells);
+    if (blip_cells == 0) fail("set-up: no one-cycle link drop met a cell in its first cycle up");
+  endtask
+
+  task automatic test_link_blip();
+    reg_wr(ADDR_WATCHDOG, 0);
+    blips_with_cell();
+    check_counters("one-cycle link drops");
+  endtask
+
+  task automatic test_link_blip_traffic();
+    reg_wr(ADDR_WATCHDOG, 0);
+    blips_in_traffic();
+    check_counters("one-cycle link drops in traffic");
+  endtask
+
   task automatic test_plane_fail();
     int rejoin_offset;
     longint others_start;
@@ -1345,6 +1479,8 @@ module rseq_tb;
     int drop_holdoff [5] = '{40, 40, 40, 17, 90};
     rejoin_offset = -1;
     reg_wr(ADDR_WATCHDOG, 0);
+    blips_with_cell();
+    blips_in_traffic();
 
     // drops under traffic
     phase = "drops under traffic";
@@ -1479,6 +1615,7 @@ module rseq_tb;
   localparam int LONG_TICKS = 6;
   localparam int PARK_SOURCE = 22;
   localparam int LONGEST_TICK = 1 << 15;  // TICK_SHIFT of 15
+  localparam int VISIT_SLACK = 8;        // cycles of skip and pick beyond one visit period
 
   function automatic int greatest_divisor(int a, int b);
     int rest;
@@ -1495,14 +1632,6 @@ module rseq_tb;
       fail($sformatf("%s: skip after %0d cycles, timeout %0d ticks of %0d cycles", what, waited, ticks, tick_cycles));
   endtask
 
-  // A gap behind cells that have all passed the timeout is skipped at the source's next visit, one round of
-  // the visit pointer after the skip before it. Sixteen cycles cover the release of the cell between them.
-  task automatic check_next_visit(string what, longint waited);
-    if (waited > longint'(num_sources + 16))
-      fail($sformatf("%s: skip %0d cycles after the one before, where the next visit comes %0d cycles later",
-                     what, waited, num_sources));
-  endtask
-
   // A source equal to a test source, or one bit below it, would hide a wrong compare of that bit.
   function automatic bit near_test_source(int candidate, int test_source [2]);
     foreach (test_source[i]) begin
@@ -1515,6 +1644,7 @@ module rseq_tb;
   task automatic test_timeout();
     logic [11:0] base;
     longint start;
+    longint second_gap;
     longint repeat_period;
     longint accept_latency;
     longint skip_at;
@@ -1596,8 +1726,9 @@ module rseq_tb;
                           delivered_at(g, s, successor_seq[g][s]) - accepted_at(g, s, successor_seq[g][s]), TICKS);
     end
 
-    // The parked cell is its source's oldest, so a cell stored later must not delay the first skip, and the
-    // gap between the two is skipped at the next visit.
+    // A parked cell starts its source's wait, and a cell stored behind it later must not restart it. The
+    // parked cell is then the oldest behind the second gap, which goes at a later visit of the source: the
+    // next one, or the one after when another source's skip holds the offer stage.
     // Over eight rounds the two test sources take every parking entry, so every entry's source compare is
     // used with every source bit set. The fillers differ from both in more than one bit.
     phase = "a parked cell is the oldest, and the gap after a later stored cell follows at the next visit";
@@ -1638,8 +1769,10 @@ module rseq_tb;
             if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
               fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
                              g, source, entry, waited, LONG_TICKS, tick_cycles));
-            check_next_visit($sformatf("egress%0d source %0d after the first skip", g, source),
-                             delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5));
+            waited = delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5);
+            if (waited > longint'(2 * num_sources + VISIT_SLACK))
+              fail($sformatf("egress%0d source %0d: second skip %0d cycles after the first, expected at a visit within %0d cycles",
+                             g, source, waited, 2 * num_sources + VISIT_SLACK));
           end else begin
             check_skip_time($sformatf("egress%0d filler source %0d", g, source),
                             delivered_at(g, source, parked_base[g][entry] + 8) - accepted_at(g, source, parked_base[g][entry] + 8),
@@ -1672,8 +1805,10 @@ module rseq_tb;
     end
     traffic(0, directed_base - 1, 300, 4'b1110);
 
-    // a lost cell with its successors out of order, then two gaps, the second skipped at the next visit
-    phase = "a lost cell with its successors out of order, then two gaps";
+    // A lost cell with its successors out of order, then a second gap. Both successors pass the timeout
+    // together, so the second gap goes at the source's next visit, or a tick later when a tick boundary
+    // falls between their checks.
+    phase = "a lost cell with its successors out of order, then a second gap";
     sync_source(0, 0, directed_base);
     base = take_seq(0, directed_base);
     void'(take_seq(0, directed_base));
@@ -1694,7 +1829,10 @@ module rseq_tb;
     bump_slice(0, K_SKIP, 2);
     bump_slice(0, K_SKIPPED, 2);
     wait_quiet(3000);
-    check_next_visit("second gap", delivered_at(0, directed_base, base + 3) - delivered_at(0, directed_base, base + 1));
+    second_gap = delivered_at(0, directed_base, base + 3) - delivered_at(0, directed_base, base + 1);
+    if (second_gap > longint'(tick_cycles + num_sources + VISIT_SLACK))
+      fail($sformatf("second gap skipped %0d cycles after the first, expected at the next visit (%0d sources, ticks of %0d cycles)",
+                     second_gap, num_sources, tick_cycles));
 
     // Arrival against skip: one source's skip is measured, then repeated in rounds that start in the same
     // phase of the tick and of the slice's visit of its sources, which repeats every NUM_SOURCES cycles.
@@ -1807,6 +1945,8 @@ module rseq_tb;
     gen_on = 1'b0;
     wait_quiet();
 
+    oldest_cell_timeout();
+
     // The longest tick counts on every bit of the prescaler
     phase = "a lost cell on every port with the longest tick";
     reg_wr(ADDR_TIMEOUT, (1 << 8) | 15);
@@ -1828,6 +1968,98 @@ module rseq_tb;
                        LONGEST_TICK));
     end
     check_counters("timeout");
+  endtask
+
+  // TIMEOUT OF THE OLDEST HELD CELL
+  // Four slices at once, one source each, with a tick of 128 cycles. The skip must come once the source's
+  // oldest stored or parked cell has waited more than TIMEOUT.TICKS ticks since its check: not earlier,
+  // and within one more tick for the tick's grain and one for the visit.
+  localparam int OLDEST_TICK_SHIFT = 7;
+  localparam int OLDEST_TICKS = 8;
+
+  task automatic check_oldest_skip(string what, longint waited, int tick);
+    if (waited <= longint'(OLDEST_TICKS * tick) || waited > longint'((OLDEST_TICKS + 2) * tick + 40))
+      fail($sformatf("%s: skip %0d cycles after the oldest held cell arrived, timeout %0d ticks of %0d cycles", what,
+                     waited, OLDEST_TICKS, tick));
+  endtask
+
+  task automatic oldest_cell_timeout();
+    int tick;
+    int source [4];
+    logic [11:0] first [4];
+    longint start;
+    longint gap;
+    int late_visits;
+    tick = 1 << OLDEST_TICK_SHIFT;
+    for (int g = 0; g < 4; g++) source[g] = directed_base + 12 + g;
+    reg_wr(ADDR_TIMEOUT, (OLDEST_TICKS << 8) | OLDEST_TICK_SHIFT);
+    cycles(1000);
+    phase = "timeout of the oldest held cell";
+    for (int g = 0; g < 4; g++) begin
+      sync_source(g, g, source[g]);
+      first[g] = take_seq(g, source[g]);
+      for (int i = 1; i < 10; i++) void'(take_seq(g, source[g]));
+    end
+    start = cycle + 2;
+
+    // Slice 0: e+2 waits seven ticks for e, whose release opens the gap at e+1
+    send_at(start, 1, make_cell(source[0], 0, first[0] + 2));
+    send_at(start + 7 * tick, 2, make_cell(source[0], 0, first[0]));
+    bump_slice(0, K_SKIP);
+    bump_slice(0, K_SKIPPED);
+
+    // Slice 1: four gaps behind cells that pass the timeout together
+    for (int i = 1; i < 8; i += 2) send_at(start + i / 2, 3, make_cell(source[1], 1, first[1] + 12'(i)));
+    bump_slice(1, K_SKIP, 4);
+    bump_slice(1, K_SKIPPED, 4);
+
+    // Slice 2: an old cell is released and a young one stays behind a gap
+    send_at(start, 0, make_cell(source[2], 2, first[2] + 1));
+    send_at(start + 6 * tick, 1, make_cell(source[2], 2, first[2] + 3));
+    send_at(start + 7 * tick, 2, make_cell(source[2], 2, first[2]));
+    bump_slice(2, K_SKIP);
+    bump_slice(2, K_SKIPPED);
+
+    // Slice 3: a parked cell waits seven ticks for e, and the skip then reaches it over eight positions
+    send_at(start, 2, make_cell(source[3], 3, first[3] + 9));
+    send_at(start + 7 * tick, 0, make_cell(source[3], 3, first[3]));
+    bump_slice(3, K_SKIP);
+    bump_slice(3, K_SKIPPED, 8);
+
+    wait_quiet(7000);
+    check_oldest_skip("egress0, a gap opened by a release behind a cell that waited seven ticks",
+                      delivered_at(0, source[0], first[0] + 2) - accepted_at(0, source[0], first[0] + 2), tick);
+    check_oldest_skip("egress1, the first of four gaps",
+                      delivered_at(1, source[1], first[1] + 1) - accepted_at(1, source[1], first[1] + 1), tick);
+    check_oldest_skip("egress2, a young cell behind a gap after an old cell's release",
+                      delivered_at(2, source[2], first[2] + 3) - accepted_at(2, source[2], first[2] + 3), tick);
+    check_oldest_skip("egress3, a parked cell older than the release that opens its gap",
+                      delivered_at(3, source[3], first[3] + 9) - accepted_at(3, source[3], first[3] + 9), tick);
+
+    // Each later gap is skipped at the source's next visit. A tick boundary between the four checks may
+    // delay one of them by a tick.
+    $display("timeout of the oldest held cell: skips %0d, %0d, %0d and %0d cycles after the oldest cells, later gaps of slice 1 after %0d, %0d and %0d",
+             delivered_at(0, source[0], first[0] + 2) - accepted_at(0, source[0], first[0] + 2),
+             delivered_at(1, source[1], first[1] + 1) - accepted_at(1, source[1], first[1] + 1),
+             delivered_at(2, source[2], first[2] + 3) - accepted_at(2, source[2], first[2] + 3),
+             delivered_at(3, source[3], first[3] + 9) - accepted_at(3, source[3], first[3] + 9),
+             delivered_at(1, source[1], first[1] + 3) - delivered_at(1, source[1], first[1] + 1),
+             delivered_at(1, source[1], first[1] + 5) - delivered_at(1, source[1], first[1] + 3),
+             delivered_at(1, source[1], first[1] + 7) - delivered_at(1, source[1], first[1] + 5));
+    late_visits = 0;
+    for (int i = 3; i < 8; i += 2) begin
+      gap = delivered_at(1, source[1], first[1] + 12'(i)) - delivered_at(1, source[1], first[1] + 12'(i - 2));
+      if (gap > num_sources + VISIT_SLACK) late_visits++;
+      if (gap > tick + num_sources + VISIT_SLACK || late_visits > 1)
+        fail($sformatf("egress1: gap before seq offset %0d skipped %0d cycles after the previous skip, expected at the next visit (%0d sources)",
+                       i - 1, gap, num_sources));
+    end
+  endtask
+
+  task automatic test_timeout_oldest();
+    reg_wr(ADDR_WATCHDOG, 0);
+    oldest_cell_timeout();
+    check_counters("timeout of the oldest held cell");
   endtask
 
   // PLANE SKEW
@@ -2820,6 +3052,9 @@ module rseq_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "boundaries": test_boundaries();
+      "link_blip": test_link_blip();
+      "link_blip_traffic": test_link_blip_traffic();
+      "timeout_oldest": test_timeout_oldest();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
