@@ -43,6 +43,42 @@ $(addprefix bench-bad-,$(BENCH_BAD_CASES)): bench-bad-%:
 
 bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
+# UNIT BENCHES
+# Each unit bench runs all of its tests under Verilator. The bad case feeds the register port the
+# synchronizer's output directly, which the reset-edge test must reject.
+UNIT_BENCHES    := rseq_slice_unit_tb rseq_top_unit_tb rseq_egress_unit_tb
+UNIT_MODELS     := tb/icg_model.v rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram_256x128.v rtl/macros/fakeregfile_128x64.v
+UNIT_RTL         = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+UNIT_VERILATOR  := verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD --prefix Vbench -o bench
+UNIT_PASS       := ^(BENCH|UNIT) PASS
+UNIT_BAD_FAIL   := register port reset input went to
+
+# unit_build(folder, top module, RTL files)
+define unit_build
+rm -rf $(1) && mkdir -p $(1)
+$(UNIT_VERILATOR) --Mdir $(1)/obj --top-module $(2) $(UNIT_MODELS) $(3) tb/unit/$(2).sv > $(1)/build.log 2>&1
+$(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(JOBS) OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0 >> $(1)/build.log 2>&1
+endef
+
+$(addprefix bench-unit-,$(UNIT_BENCHES)): bench-unit-%:
+	$(call unit_build,$(BUILD_DIR)/unit/$*,$*,$(UNIT_RTL))
+	$(BUILD_DIR)/unit/$*/obj/bench > $(BUILD_DIR)/unit/$*/run.log 2>&1; \
+	grep -E "$(UNIT_PASS)" $(BUILD_DIR)/unit/$*/run.log || { tail -20 $(BUILD_DIR)/unit/$*/run.log; exit 1; }
+
+bench-unit-bad:
+	rm -rf $(BUILD_DIR)/unit/bad_rtl && mkdir -p $(BUILD_DIR)/unit/bad_rtl && cp -r rtl $(BUILD_DIR)/unit/bad_rtl/
+	patch -s -d $(BUILD_DIR)/unit/bad_rtl -p1 < tests/cases/unit_port_reset_direct/rseq_top.patch
+	$(call unit_build,$(BUILD_DIR)/unit/bad,rseq_top_unit_tb,$(addprefix $(BUILD_DIR)/unit/bad_rtl/,$(UNIT_RTL)))
+	@$(BUILD_DIR)/unit/bad/obj/bench +test=register_reset_edge > $(BUILD_DIR)/unit/bad/run.log 2>&1; \
+	if grep -qE "$(UNIT_PASS)" $(BUILD_DIR)/unit/bad/run.log; then \
+	  echo "the unit bench passed the unit_port_reset_direct case"; exit 1; \
+	fi; \
+	grep -m1 "$(UNIT_BAD_FAIL)" $(BUILD_DIR)/unit/bad/run.log || { echo "the unit bench failed the bad case for another reason"; exit 1; }; \
+	echo "the unit bench rejected the unit_port_reset_direct case, as it must"
+
+bench-unit: $(addprefix bench-unit-,$(UNIT_BENCHES)) bench-unit-bad
+
 # FOUR-STATE CHECK
 # rseq_top from reset under Icarus, then each bad case, which must fail
 XCHECK_BAD_CASES := xcheck_no_reset
@@ -94,13 +130,14 @@ rseq_slice-scan-shift-final rseq_top-scan-shift-final: %-scan-shift-final:
 .PHONY: rseq_slice-scan-shift-final rseq_top-scan-shift-final
 
 # CONTINUOUS INTEGRATION
-# The test command: function and coverage at both levels, mutants, the slice through global placement,
+# The test command: function and coverage at both levels, mutants, the unit benches, the slice through global placement,
 # early constraint checks at both levels and the floorplan checks with their bad cases.
 SIGNOFF_CI := build/signoff/ci
 
 test:
 	signoff run signoff/rseq_slice.toml -j $(JOBS) --only lock,design,bench,coverage --out $(SIGNOFF_CI)/slice_bench
 	signoff run signoff/rseq_top.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_CI)/top_bench
+	$(MAKE) bench-unit
 	$(MAKE) ci-flow
 	signoff run signoff/rseq_slice.toml -j $(JOBS) --early build/rseq_slice/place_global.odb --out $(SIGNOFF_CI)/slice_early
 	$(MAKE) rseq_slice-views SLICE_VIEW_SOURCE=build/rseq_slice/place_global.odb
@@ -243,4 +280,4 @@ signoff:
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-.PHONY: bench bench-slice mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) xcheck scan-shift test ci signoff
+.PHONY: bench bench-slice bench-unit bench-unit-bad $(addprefix bench-unit-,$(UNIT_BENCHES)) mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) xcheck scan-shift test ci signoff

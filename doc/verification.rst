@@ -126,7 +126,8 @@ The unit bench of the top (``tb/unit/rseq_top_unit_tb.sv``) reaches inside the d
 It checks that the reset input of the register port (``dut.u_reg_port.reg_rst_n``) changes only on an edge of ``reg_clk``, as the output of a ``reg_clk`` register does, since the port's flip-flops take their reset through their D logic, and that ``reg_rdata`` is 0 at both edges of ``reg_clk`` whenever ``reg_ack`` is low.
 Its run ``+test=register_reset_edge`` cuts 18 writes of HOLDOFF with ``reg_rst_n`` of 40 ns, asserted 1 ps before and 1 ps after the rising edge at which the port starts the transfer, and 2.5 and 7.5 ns after that edge and each of the seven after it.
 WATCHDOG, TIMEOUT and PLANE_FORCE must keep their values, and HOLDOFF takes the written value or keeps its own.
-The unit benches are built by hand with Verilator over the files of ``design.json``, the macro models and ``tb/icg_model.v``, with the bench module as the top.
+``make bench-unit`` builds each unit bench (slice, top and egress FIFO) with Verilator over the files of ``design.json``, the macro models and ``tb/icg_model.v``, runs all of its tests, and is part of the test command.
+Its bad case feeds the register port the synchronizer's output directly (``tests/cases/unit_port_reset_direct``), and ``register_reset_edge`` must reject it.
 
 Other source counts
 -------------------

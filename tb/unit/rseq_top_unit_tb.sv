@@ -313,7 +313,7 @@ module rseq_top_unit_tb;
 
     // REGISTERS
     register_expect(10'h000, 32'h5253_0001);
-    register_expect(10'h001, 32'h0000_4440);
+    register_expect(10'h001, 32'h0000_4400 | 32'(rseq_slice_pkg::TRACKED_SOURCES));
     register_expect(10'h002, 32'h0000_2008);
     register_expect(10'h004, 32'd256);
     register_expect(10'h005, 32'd64);
