@@ -60,8 +60,10 @@ SYNTH_VT        := LVT RVT SLVT
 SYNTH_PERIOD_PS := 888
 
 # FLOORPLAN
-# The slice takes 54% to keep its die under the specification's 18,900 um2: the ticks of the timeout add 3% to its area
-rseq_slice_UTILIZATION := 0.54
+# The slice keeps the core of 192.564 x 96.39 um that the top and its integration outline were built
+# around (die 18,874 um2, under the specification's 18,900). The timeout's ticks fill it to about 54%.
+rseq_slice_CORE        := 192.564 96.390
+rseq_slice_UTILIZATION := 0.52
 rseq_slice_ASPECT      := 2.0
 rseq_slice_TOP_LAYER   := M6
 rseq_top_SPINE         := 84
@@ -126,7 +128,7 @@ LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_D
   RTL_FILES="$($(1)_RTL)" VIEWS="$($(1)_VIEWS)" MACROS="$($(1)_MACROS)" HARD_BLOCKS="$($(1)_HARD_BLOCKS)" \
   SDC_FILE=$($(1)_SDC) SDC_SHIFT_FILE=$($(1)_SDC_SHIFT) \
   SYNTH_VT="$(SYNTH_VT)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
-  UTILIZATION=$($(1)_UTILIZATION) ASPECT=$($(1)_ASPECT) TOP_LAYER=$($(1)_TOP_LAYER) \
+  UTILIZATION=$($(1)_UTILIZATION) ASPECT=$($(1)_ASPECT) CORE_SIZE="$($(1)_CORE)" TOP_LAYER=$($(1)_TOP_LAYER) \
   TOP_SPINE=$($(1)_SPINE) TOP_CHANNEL=$($(1)_CHANNEL) TOP_EDGE_COLUMN="$($(1)_EDGE_COLUMN)" \
   M6_BAND_PERIOD=$(M6_BAND_PERIOD) M6_BAND_HEIGHT=$(M6_BAND_HEIGHT) \
   SCAN_CHAINS="$($(1)_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) PLACE_DENSITY=$(PLACE_DENSITY)

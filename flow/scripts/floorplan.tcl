@@ -42,11 +42,17 @@ puts "floorplan: cells $cell_area um2, macros $macro_area um2"
 
 set margin 0.54
 if {$level eq "rseq_slice"} {
-  set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-  set core_width [expr {sqrt($core_area * $::env(ASPECT))}]
-  set core_height [expr {$core_width / $::env(ASPECT)}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  if {$::env(CORE_SIZE) ne ""} {
+    lassign $::env(CORE_SIZE) core_width core_height
+  } else {
+    set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
+    set core_width [expr {sqrt($core_area * $::env(ASPECT))}]
+    set core_height [expr {$core_width / $::env(ASPECT)}]
+  }
+  set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+  set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+  puts [format "floorplan: cells and macros fill %.1f%% of the core" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
 } else {
