@@ -53,15 +53,16 @@ def pin_track_offset(inst):
     return 0
 
 
-def place(inst, x, y, orient):
+def place(inst, x, y, orient, onto_tracks=True):
     # The location is the lower left corner of the placed outline, whatever the orientation
     inst.setOrient(orient)
     inst.setLocation(0, 0)
     box = inst.getBBox()
     inst.setLocation(x - box.xMin(), y - box.yMin())
-    offset = pin_track_offset(inst)
-    location = inst.getLocation()
-    inst.setLocation(location[0], location[1] - offset)
+    if onto_tracks:
+        offset = pin_track_offset(inst)
+        location = inst.getLocation()
+        inst.setLocation(location[0], location[1] - offset)
     inst.setPlacementStatus("FIRM")
     box = inst.getBBox()
     print(f"macro {inst.getName()} {orient} at {to_um(box.xMin()):.3f} {to_um(box.yMin()):.3f}"
@@ -263,9 +264,12 @@ def floorplan_top():
         2: (west_x, south_y, "MX"),
         3: (east_x, south_y, "R180"),
     }
+    # Only align_block_pins moves a slice onto the tracks, always towards the die centre, so the
+    # southern slices stay inside the core. The memories' move down onto the M4 tracks would put
+    # them below it.
     for number, inst in enumerate(slices):
         x, y, orient = corners[number]
-        place(inst, snap(x, site_width), y, orient)
+        place(inst, snap(x, site_width), y, orient, onto_tracks=False)
         align_block_pins(inst, east=x == west_x, north=y == south_y)
     # Routing over the slices stays on the M6 bands and M7. The abstract shows the slice's own
     # wires with gaps between them on M2 to M5, and a top route in such a gap would short with a
