@@ -224,7 +224,8 @@ targets-bad: $(addprefix targets-bad-,$(TARGETS_BAD_CASES))
 # SIGN-OFF
 # Every level is built to GDS in order, the slice's routed views before the top, and then judged.
 # Each check runs even when one before it fails, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_slice-targets rseq_top-targets targets-bad \
+SIGNOFF_OWN_CHECKS := rseq_slice-check-floorplan check-floorplan-bad rseq_top-check-floorplan rseq_top-check-floorplan-bad \
+  rseq_slice-targets rseq_top-targets targets-bad \
   flat-sta flat-sta-bad xcheck b0-sdc-check b0-sdc-check-bad \
   rseq_slice-b0-disturbance rseq_slice-b0-disturbance-bad rseq_top-b0-disturbance rseq_top-b0-disturbance-bad \
   rseq_slice-scan-shift-final rseq_top-scan-shift-final

@@ -290,6 +290,20 @@ check-floorplan-bad:
 	  echo "check_floorplan.py rejected the bad case, as it must"; \
 	fi
 
+# The top's bad case edits its placed database in memory, and each edit must fail its own item
+FLOORPLAN_TOP_BAD_ITEMS := "slice orientations" "channel between" "spine between" "plane pins" "VOQ macros"
+
+rseq_top-check-floorplan-bad: $(BUILD_DIR)/rseq_top/placed.odb
+	@log=$(BUILD_DIR)/rseq_top/check_floorplan_bad.log; \
+	if $(call LEVEL_ENV,rseq_top) FLOORPLAN_PATCH=tests/cases/floorplan_top_bad/edit.py \
+	  $(OPENROAD_PY) $(SCRIPTS)/check_floorplan.py $< > $$log 2>&1; then \
+	  echo "check_floorplan.py accepted the top's bad case"; exit 1; \
+	fi; \
+	for item in $(FLOORPLAN_TOP_BAD_ITEMS); do \
+	  grep "^FAIL  $$item" $$log || { echo "check_floorplan.py did not fail $$item in the top's bad case, see $$log"; exit 1; }; \
+	done; \
+	echo "check_floorplan.py rejected the top's bad case, as it must"
+
 # CONTINUOUS INTEGRATION
 # The slice through global placement, with its chains stitched, checked in both modes for
 # unconstrained endpoints, names that match nothing, illegal macros and unconnected supplies.
@@ -326,4 +340,4 @@ ci-flow-bad: $(addprefix ci-flow-bad-,$(CI_BAD_CASES))
 
 ci-floorplan-checks: check-floorplan-bad ci-flow-bad
 
-.PHONY: kit rseq_slice-views check-floorplan-bad ci-flow ci-flow-bad ci-floorplan-checks $(addprefix ci-flow-bad-,$(CI_BAD_CASES))
+.PHONY: kit rseq_slice-views check-floorplan-bad rseq_top-check-floorplan-bad ci-flow ci-flow-bad ci-floorplan-checks $(addprefix ci-flow-bad-,$(CI_BAD_CASES))

@@ -25,6 +25,12 @@ if path.endswith(".def"):
 else:
     design.readDb(path)
 block = design.getBlock()
+
+# A bad case edits the database in memory here, never on disk
+patch = os.environ.get("FLOORPLAN_PATCH", "")
+if patch:
+    exec(open(patch).read(), {"block": block, "odb": odb})
+
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 core = block.getCoreArea()
@@ -176,35 +182,102 @@ def check_slice():
 
 # TOP
 def check_top():
-    check(abs(um(die.dx()) - 420) <= 10 and abs(um(die.dy()) - 258) <= 10,
-          f"die {um(die.dx()):.1f} x {um(die.dy()):.1f} um, planned about 420 x 258")
+    # The plan's figures, which the flow's settings must keep
+    channel_limit = 12.0
+    planned_columns = (10.0, 20.0)
+    channel_setting = float(os.environ["TOP_CHANNEL"])
+    spine_setting = float(os.environ["TOP_SPINE"])
+    columns = tuple(float(width) for width in os.environ["TOP_EDGE_COLUMN"].split())
+    check(0 < channel_setting <= channel_limit,
+          f"flow sets a channel of {channel_setting:g} um, planned at most {channel_limit:g}")
+    check(columns == planned_columns,
+          f"flow sets edge columns of {' and '.join(f'{width:g}' for width in columns)} um, "
+          f"planned {' and '.join(f'{width:g}' for width in planned_columns)}")
+
     slices = {inst.getName(): inst for inst in macros if inst.getMaster().getName() == "rseq_slice"}
     planned = {"u_slice_0": "R0", "u_slice_1": "MY", "u_slice_2": "MX", "u_slice_3": "R180"}
     found = {name: slices[name].getOrient() if name in slices else None for name in planned}
     check(found == planned, f"slice orientations {found}")
-    if len(slices) == 4:
-        box = {name: slices[name].getBBox() for name in planned}
-        channel = box["u_slice_1"].xMin() - box["u_slice_0"].xMax()
-        check(0 < channel <= 12 * dbu + 1, f"channel between slices {um(channel):.1f} um, at most 12")
-        spine = box["u_slice_0"].yMin() - box["u_slice_2"].yMax()
-        check(abs(um(spine) - 64) <= 6, f"spine {um(spine):.1f} um, planned about 64")
+    if set(slices) != set(planned):
+        check(False, f"four slices named as planned ({sorted(slices)})")
+        return
+
+    # The floorplan snaps each slice to a site or row and then moves it towards the die centre by
+    # less than a track pitch (M5 across, M4 up), so the figures may differ from the settings by
+    # that much for each slice. The core is rounded up to whole sites and rows.
+    site = block.getRows()[0].getSite()
+    m5_step = block.findTrackGrid(block.getTech().findLayer("M5")).getGridPatternX(0)[2]
+    m4_step = block.findTrackGrid(block.getTech().findLayer("M4")).getGridPatternY(0)[2]
+    grain_x = 2 * (site.getWidth() + m5_step)
+    grain_y = 2 * (site.getHeight() + m4_step)
+
+    # Core from the slice outline and the settings
+    master = slices["u_slice_0"].getMaster()
+    width = 2 * master.getWidth() + dbu * (channel_setting + sum(columns))
+    height = 2 * master.getHeight() + dbu * spine_setting
+    width = -(-round(width) // site.getWidth()) * site.getWidth()
+    height = -(-round(height) // site.getHeight()) * site.getHeight()
+    check(core.dx() == width and core.dy() == height,
+          f"core {um(core.dx()):.2f} x {um(core.dy()):.2f} um, planned {um(width):.2f} x {um(height):.2f} "
+          f"from the slice outline and the settings")
+    margins = {core.xMin() - die.xMin(), die.xMax() - core.xMax(), core.yMin() - die.yMin(), die.yMax() - core.yMax()}
+    check(len(margins) == 1,
+          f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, an even margin around the core "
+          f"({', '.join(f'{um(margin):.2f}' for margin in sorted(margins))} um)")
+
+    outlines = {name: slices[name].getBBox() for name in planned}
+    for west, east in (("u_slice_0", "u_slice_1"), ("u_slice_2", "u_slice_3")):
+        channel = outlines[east].xMin() - outlines[west].xMax()
+        check(0 < channel <= channel_limit * dbu and abs(channel - channel_setting * dbu) < grain_x,
+              f"channel between {west} and {east} {um(channel):.2f} um, at most {channel_limit:g} "
+              f"and set to {channel_setting:g}")
+    for north, south in (("u_slice_0", "u_slice_2"), ("u_slice_1", "u_slice_3")):
+        spine = outlines[north].yMin() - outlines[south].yMax()
+        check(abs(spine - spine_setting * dbu) < grain_y,
+              f"spine between {north} and {south} {um(spine):.2f} um, set to {spine_setting:g}")
+    for name, column, setting in (("u_slice_0", outlines["u_slice_0"].xMin() - core.xMin(), columns[0]),
+                                  ("u_slice_2", outlines["u_slice_2"].xMin() - core.xMin(), columns[0]),
+                                  ("u_slice_1", core.xMax() - outlines["u_slice_1"].xMax(), columns[1]),
+                                  ("u_slice_3", core.xMax() - outlines["u_slice_3"].xMax(), columns[1])):
+        check(abs(column - setting * dbu) < grain_x,
+              f"edge column beside {name} {um(column):.2f} um, set to {setting:g}")
+
     sides = {"west": ("plane",), "east": ("egress",), "south": ("clk", "rst_n", "reg_")}
     for side, prefixes in sides.items():
-        wrong = [term.getName() for term in signal_terms() if term.getName().startswith(prefixes)
-                 and any(side_of(box) != side for box in pin_boxes(term))]
-        check(not wrong, f"{'/'.join(prefixes)} pins on the {side} edge ({len(wrong)} elsewhere)")
+        terms = [term for term in signal_terms() if term.getName().startswith(prefixes)]
+        wrong = [term.getName() for term in terms if any(side_of(box) != side for box in pin_boxes(term))]
+        check(terms and not wrong,
+              f"{'/'.join(prefixes)} pins on the {side} edge ({len(terms) - len(wrong)} of {len(terms)}, {wrong[:3]})")
+
+    # VOQ macros: two rows in the spine, west of the crossbar at the die centre, pin edge east
+    spine_bottom = max(outlines["u_slice_2"].yMax(), outlines["u_slice_3"].yMax())
+    spine_top = min(outlines["u_slice_0"].yMin(), outlines["u_slice_1"].yMin())
+    centre = (die.xMin() + die.xMax()) // 2
     queues = [inst for inst in macros if inst.getMaster().getName() == "fakeregfile_64x64"]
-    check(len(queues) == 16 and all(inst.getOrient() == "MY" for inst in queues),
-          "16 VOQ macros with pins facing the crossbar")
+    astray = []
+    for inst in queues:
+        outline = inst.getBBox()
+        pins = [iterm.getBBox() for iterm in inst.getITerms()
+                if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+        pins_east = pins and all(pin.xMax() == outline.xMax() for pin in pins)
+        if not (pins_east and outline.xMax() <= centre and spine_bottom <= outline.yMin()
+                and outline.yMax() <= spine_top):
+            astray.append(f"{inst.getName()} {inst.getOrient()}")
+    rows = {inst.getBBox().yMin() for inst in queues}
+    check(len(queues) == 16 and len(rows) == 2 and not astray,
+          f"VOQ macros: {len(queues)} of 16 in {len(rows)} rows in the spine, west of the crossbar, "
+          f"pins facing it ({astray[:3]})")
 
 
 # SCAN
 def reach(net):
-    # The scan inputs and ports that a net reaches, through the buffers and inverters that repair added
+    # The scan inputs and ports that a net reaches, through the buffers and inverters that repair added.
+    # The placed top has eight buffers in series on a port's link, so the walk goes as deep as the
+    # scan shift's trace.
     inputs = []
     ports = []
     frontier = [net]
-    for depth in range(8):
+    for depth in range(64):
         following = []
         for current in frontier:
             ports += [term.getName() for term in current.getBTerms()]
