@@ -588,6 +588,40 @@ From the second ``reg_clk`` edge of the reset on, ``reg_ack`` and ``reg_rdata`` 
 The target takes 3.6 minutes, most of it Icarus compiling the flattened netlist.
 Icarus 13 reads ``$isunknown`` of a variable index into a packed array as unknown even for known bits, so the bench copies each value before testing it.
 
+Floorplan check
+---------------
+
+``flow/scripts/check_floorplan.py`` holds a level's placed database and the flow's settings to the floorplan of the specification.
+``make rseq_slice-check-floorplan`` and ``make rseq_top-check-floorplan`` run it on ``placed.odb``, and the test command runs it on the slice's global placement.
+At both levels it checks the top routing layer of the flow and of the pins and wires, that every instance is placed and every macro lies inside the core, and the scan chains by count, length and end.
+The slice is held to its utilization and aspect, its pins on the south edge toward the inner end on M5, its macro orientations, the free gaps behind the macros and the M6 bands.
+
+At the top we check:
+
+* the channel setting against the plan's 12 um, and the edge columns against 10 and 20 um;
+* the slice orientations R0, MY, MX and R180;
+* the core against two slice outlines plus the channel and edge columns across, and two outlines plus the spine setting up, rounded up to whole sites and rows, with an even margin to the die;
+* both channels (at most 12 um), both spine gaps and the four edge columns against their settings, within two sites or rows and two track pitches, because the floorplan snaps each slice and moves it onto the top's tracks;
+* plane pins on the west edge, egress pins on the east edge, and ``clk``, the resets and the register port on the south edge;
+* the 16 VOQ macros in two rows inside the spine, west of the die centre, with their pins on their east edge.
+
+Each level has a bad case, and its target fails unless the check rejects it.
+The slice's is a small DEF (``tests/cases/floorplan_bad``).
+The top's is an edit that the script applies to the placed database in memory (``FLOORPLAN_PATCH``, ``tests/cases/floorplan_top_bad/edit.py``).
+It moves the eastern slices 4 um east and the northern slices 4 um south, turns ``u_slice_2`` and one VOQ macro to R0 and moves ``plane0_valid`` to the south edge, and the target needs a failure of each kind.
+Both top targets need the placed top, which CI does not build, so they run in ``make signoff`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Result
+   * - Top placed at 54e63ee, on the views of the slice's ``final.odb``, at 4 threads
+     - passes: core 429.30 x 279.18 um as planned, die 430.38 x 280.26 um, channels 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um, 1,052 plane, 1,032 egress and 81 south pins on their edges, 16 chains of at most 764 flops
+   * - ``tests/cases/floorplan_top_bad`` on that database
+     - fails 9 items: orientations, channels of 15.95 um, spine of 80.17 um, east columns of 16.04 um, ``plane0_valid``, the turned VOQ macro
+
 Scan shift
 ----------
 

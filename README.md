@@ -26,7 +26,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | whole `signoff run`, `build/signoff/slice_full_8` (SIGNOFF PASS), d3c8d63, on the database of `slice_full_6` |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
 | M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
-| Top channels | at most 12 um | 11.99 um | `make rseq_top-pdn` |
+| Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed at 54e63ee |
 | Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: none over at any corner on the rebuild after two ECO rounds (133.3 ps the worst, `wire50668/A` at SS) and on run 17 | slice whole run; top `build/signoff/top` (rebuild) and `top_run17` |
 | Clock transition | <= 100 ps | slice: 0 of 5,178 clock pins over at SS on the rebuild (27.6 ps the worst register pin; 72.8 ps the worst pin at 40af173); top: 1 of 14,120 over at SS on the rebuild after two ECO rounds, a delay-chain buffer input at 108.7 ps, 61.7 ps the worst register pin (run 17: 14 of 14,428, up to 120.1 ps) | `make targets` on the rebuilt slice and top (`runs/2026-12-27-slice-b0-four-rounds.rst`); top run 17 |
 | IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.37% VSS; top 2.14% VDD, 1.90% VSS; summed over both levels 2.50% and 2.27% (run 17: top 2.22% and 1.89%) | whole runs `build/signoff/slice` and `build/signoff/top` on the rebuild; `make targets` on them |
@@ -97,7 +97,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: bench, mutants, early constraint checks, the slice through global placement and the floorplan check (what CI runs) |
+| `make test` | the test command: bench, mutants, early constraint checks, the slice through global placement and the slice's floorplan check (what CI runs) |
 | `make model` | both Murphi models and the reference model's self-test (outside CI) |
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
@@ -106,6 +106,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
 | `make b0-count`, `make flat-sta`, `make flat-sta-bad` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes at the slow and fast corners, with its bad case |
 | `make targets LEVEL_CHECK=rseq_slice` | the targets that the command does not measure (SLVT share, hold-buffer area, clock transition, port-register insertion, the drop summed over both levels), and `make targets-bad` for its bad cases |
+| `make rseq_slice-check-floorplan`, `make rseq_top-check-floorplan` | the floorplan check on a level's placed database, and `make check-floorplan-bad`, `make rseq_top-check-floorplan-bad` for the bad case of each level |
 | `make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final` | the scan shift and its bad cases on a level's routed `final.odb` |
 | `make rseq_slice-b0`, `make rseq_slice-b0-views`, `make rseq_top-b0` | the B0 ECO of a level on a copy of its routed A0 database, and the B0 slice's views; `make rseq_slice-b0-disturbance` and `make rseq_top-b0-disturbance` count the cells that B0 added, resized or moved against 3% of A0's, and `make b0-sdc-check` holds the B0 constraints to 10 ps and 100 ps |
 | `make signoff` | both levels and both B0 ECOs from a clean checkout, `signoff run` on A0 and B0 of each level, and every own check |
@@ -156,7 +157,7 @@ Trials of two-level gated branches and wider global-route repair were not kept (
 
 `rseq_top` routed, the rebuild after two of its four ECO rounds (not signed off, see `top_rebuild`), from its merged GDS by the command of `make rseq_top-picture-routed`.
 
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the floorplan check in CI, the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on the top's second B0 the disturbance count (PASS, with its bad case failing), on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
+The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the slice's floorplan check in CI, the top's floorplan check and its bad case on the top placed at 54e63ee (`make rseq_top-check-floorplan`, `make rseq_top-check-floorplan-bad`), the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on the top's second B0 the disturbance count (PASS, with its bad case failing), on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
 
 The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
 The top's B0 is built, routed and counted, and is not signed off (`runs/2026-12-26-top-b0-eco.rst`).
