@@ -50,6 +50,39 @@ proc swap_vt_on_setup_paths {margin hold_guard} {
   return $swaps
 }
 
+# SLVT FOR SLOW LOADS
+# Drivers of data nets with a load pin over the bar (ps) get their SLVT twin, under the same hold
+# guard as the setup swaps. Returns the swaps as instance and master names.
+proc swap_vt_on_slow_nets {bar hold_guard} {
+  set db [ord::get_db]
+  set swaps {}
+  set drivers [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [llength [get_property $pin clocks]]
+        || [get_property $pin slew_max] <= $bar} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      dict set drivers [[sta::sta_to_db_pin $driver] getInst] $driver
+    }
+  }
+  dict for {inst pin} $drivers {
+    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
+      continue
+    }
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL" || [get_property $pin slack_min] < $hold_guard} {
+      puts "ECO: [$inst getName] drives a load over $bar ps and keeps its flavour"
+      continue
+    }
+    $inst swapMaster $twin
+    lappend swaps [list [$inst getName] [$twin getName]]
+  }
+  puts "ECO: [llength $swaps] drivers of loads over $bar ps moved to SLVT"
+  return $swaps
+}
+
 # Extraction rewrites the wires and drops the router's patches, so the swaps go into a fresh copy
 # of the routed database rather than into the one in this session
 proc write_with_swaps {source target swaps} {
@@ -382,6 +415,12 @@ write_db $level_dir/eco.odb
 define_process_corner -ext_model_index 0 X
 extract_and_report $level_dir/eco_final.spef
 set swaps [swap_vt_on_setup_paths 10 20]
+
+# The reroute's wires can take a load past the slew limit that the repair before it did not see
+# (145 ps at one NOR3x2's far load in the slice, against 140 ps). A stronger driver of the same
+# footprint keeps the routing.
+lappend swaps {*}[swap_vt_on_slow_nets 130 20]
+report_check_types -max_slew -violators
 
 # The timer's incremental worst slack went stale after swapMaster in one trial (-1,126 ps against
 # +12.1 ps in a fresh session), so the paths themselves are reported
