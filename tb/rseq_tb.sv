@@ -1946,6 +1946,8 @@ module rseq_tb;
     wait_quiet();
 
     oldest_cell_timeout();
+    position_seven_timeout();
+    release_before_visit();
 
     // The longest tick counts on every bit of the prescaler
     phase = "a lost cell on every port with the longest tick";
@@ -2060,6 +2062,133 @@ module rseq_tb;
     reg_wr(ADDR_WATCHDOG, 0);
     oldest_cell_timeout();
     check_counters("timeout of the oldest held cell");
+  endtask
+
+  // OLDEST HELD CELL AT WINDOW POSITION 7
+  // A cell at window position 7 waits behind a gap. Cells at positions 4 and 5 come exactly two ticks later
+  // and leave, and the release of the second reads the row after the write of the first. The cell at
+  // position 7 is then the oldest held cell, with its tick taken from that row. Four sources a slice start
+  // about a tick apart, so that for at least one of them bit 1 of the first tick is set and that of the
+  // later one is clear.
+  localparam int POSITION_TICK_SHIFT = 8;
+  localparam int POSITION_TICKS = 3;
+
+  task automatic position_seven_timeout();
+    int tick;
+    int source [4];
+    logic [11:0] first [4][4];
+    longint start;
+    longint offset;
+    string waits;
+    tick = 1 << POSITION_TICK_SHIFT;
+    for (int k = 0; k < 4; k++) source[k] = directed_base + 16 + k;
+    reg_wr(ADDR_TIMEOUT, (POSITION_TICKS << 8) | POSITION_TICK_SHIFT);
+    phase = "the oldest held cell at window position 7, two ticks older than a later cell of its row";
+
+    // expected at window position 4
+    for (int g = 0; g < 4; g++)
+      for (int k = 0; k < 4; k++)
+        do send_seq(k, g, source[k], take_seq(g, source[k])); while (next_seq[g][source[k]] % 8 != 4);
+    wait_quiet();
+
+    // Source k sends on plane k only, and the sources' sends stay 16 cycles apart, so that each cell
+    // reaches its check after the same delay
+    start = cycle + 2;
+    for (int k = 0; k < 4; k++) begin
+      offset = k * (tick + 8);
+      for (int g = 0; g < 4; g++) begin
+        first[g][k] = take_seq(g, source[k]);
+        for (int i = 1; i < 4; i++) void'(take_seq(g, source[k]));
+        send_at(start + offset, k, make_cell(source[k], g, first[g][k] + 3));
+        send_at(start + offset + 2 * tick, k, make_cell(source[k], g, first[g][k]));
+        bump_slice(g, K_SKIP);
+        bump_slice(g, K_SKIPPED);
+      end
+      for (int g = 0; g < 4; g++) send_at(start + offset + 2 * tick, k, make_cell(source[k], g, first[g][k] + 1));
+    end
+    wait_quiet(3 * tick + (POSITION_TICKS + 3) * tick + 400);
+
+    waits = "";
+    for (int g = 0; g < 4; g++)
+      for (int k = 0; k < 4; k++) begin
+        offset = delivered_at(g, source[k], first[g][k] + 3) - accepted_at(g, source[k], first[g][k] + 3);
+        waits = {waits, $sformatf(" %0d", offset)};
+        if (offset <= longint'(POSITION_TICKS * tick) || offset > longint'((POSITION_TICKS + 2) * tick + 40))
+          fail($sformatf("egress%0d source %0d: skip %0d cycles after its cell at window position 7 arrived, two ticks before those at positions 4 and 5, timeout %0d ticks of %0d cycles",
+                         g, source[k], offset, POSITION_TICKS, tick));
+      end
+    $display("oldest held cell at window position 7: skips after%s cycles", waits);
+  endtask
+
+  task automatic test_timeout_position();
+    reg_wr(ADDR_WATCHDOG, 0);
+    position_seven_timeout();
+    check_counters("oldest held cell at window position 7");
+  endtask
+
+  // RELEASE OF THE OLDEST CELL AHEAD OF THE SOURCE'S VISIT
+  // A stopped port holds a source's expected cell past the timeout, since ticks run while the slice has
+  // input credit. A younger cell is stored behind a gap, the port starts, and the release of the old cell
+  // leaves the young one as the oldest. The gap's cell follows 25 cycles after the start, well inside the
+  // timeout, so it must never be skipped. Each round starts one cycle later in the slice's visit of its
+  // sources, which repeats every NUM_SOURCES cycles, so that in one round the visit of the source meets
+  // the cycles right after the release.
+  localparam int RELEASE_TICKS = 2;
+
+  task automatic release_before_visit();
+    int source;
+    int skipped;
+    logic [11:0] old_seq [4];
+    longint base;
+    longint start;
+    longint resume;
+    source = directed_base + 20;
+    reg_wr(ADDR_TIMEOUT, (RELEASE_TICKS << 8) | 2);
+    phase = "release of the oldest held cell ahead of the source's visit, with a young cell behind a gap";
+    for (int g = 0; g < 4; g++) send_seq(g, g, source, take_seq(g, source));
+    wait_quiet();
+
+    skipped = 0;
+    base = cycle + 2;
+    for (int round = 0; round < num_sources; round++) begin
+      start = base + round + num_sources * ((cycle + 2 - base - round + num_sources - 1) / num_sources);
+      resume = start + (RELEASE_TICKS + 1) * tick_cycles + 48;
+      while (cycle < start) cycles(1);
+      for (int e = 0; e < 4; e++) set_ready(e, READY_NEVER);
+
+      // seven cells fill the egress FIFO and the eighth stays in the slice
+      for (int g = 0; g < 4; g++) begin
+        for (int i = 0; i < 8; i++) begin
+          old_seq[g] = take_seq(g, source);
+          send_at(start, g, make_cell(source, g, old_seq[g]));
+        end
+        void'(take_seq(g, source));
+        void'(take_seq(g, source));
+        send_at(resume - 20, g, make_cell(source, g, old_seq[g] + 2));
+        send_at(resume + 25, g, make_cell(source, g, old_seq[g] + 1));
+      end
+
+      while (cycle < resume) cycles(1);
+      for (int e = 0; e < 4; e++) set_ready(e, READY_ALWAYS);
+      while (cycle < resume + 100) cycles(1);
+      for (int g = 0; g < 4; g++)
+        if (!was_delivered(g, source, old_seq[g] + 1)) begin
+          skipped++;
+          fail($sformatf("egress%0d source %0d round %0d: seq %0d skipped, and seq %0d behind it left %0d cycles after it arrived, timeout %0d ticks of %0d cycles",
+                         g, source, round, old_seq[g] + 1, old_seq[g] + 2,
+                         delivered_at(g, source, old_seq[g] + 2) - accepted_at(g, source, old_seq[g] + 2),
+                         RELEASE_TICKS, tick_cycles));
+        end
+      wait_quiet();
+    end
+    $display("release of the oldest held cell ahead of the visit: %0d rounds on every port, %0d gaps skipped early",
+             num_sources, skipped);
+  endtask
+
+  task automatic test_timeout_release();
+    reg_wr(ADDR_WATCHDOG, 0);
+    release_before_visit();
+    check_counters("release of the oldest held cell ahead of the visit");
   endtask
 
   // PLANE SKEW
@@ -3055,6 +3184,8 @@ module rseq_tb;
       "link_blip": test_link_blip();
       "link_blip_traffic": test_link_blip_traffic();
       "timeout_oldest": test_timeout_oldest();
+      "timeout_position": test_timeout_position();
+      "timeout_release": test_timeout_release();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
