@@ -92,7 +92,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off. The silent count stops at 65,536: with the watchdog off, plane 3 stays silent while the others carry 140,000 cells (past the wrap of a 17-bit count), and WATCHDOG 65535 must then remove it at once. Before all of this come one-cycle drops of ``link_up`` at HOLDOFF 2, each with a cell sent in the first cycle after the drop while ready is still high. With slice 1 stalled, the cell for group 1 stays in VOQ 1 of plane 0, which must then return 15 credits for that VOQ at the rise of ready and the sixteenth once the cell leaves. An idle block must end with 16 credits for VOQ 0. Last, one-cycle drops at random, one in about 50 cycles on each plane over 3,000 cycles of full traffic, with every egress port slow in every other round so that the VOQs fill, and senders that spend every credit: no sender ever holds more than 16 credits, no cell is lost and every plane ends with 16 credits for each VOQ.
      - R7, case 6
    * - ``timeout``
-     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait, and the second, with the parked cell now the oldest behind the gap, within two visits of the source. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap, which goes at the source's next visit since both successors have passed the timeout (a tick later when a tick boundary falls between their checks). Arrival against skip: one source's skip is measured and then repeated in 32 rounds that start in the same phase of the tick and of the slice's visit of its sources, with the lost cell sent one cycle later in each round, from 24 cycles before the measured release to 7 after. Each lost cell either arrives in order or is counted as late with a skip, never anything else, and ten in-order cells follow. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. With TIMEOUT of 8 ticks at TICK_SHIFT 7 (128 cycles), four slices at once: a gap opened by a release behind a cell that has waited seven ticks, four gaps behind cells that arrive in four successive cycles, a young cell behind a gap after an old cell's release, and a parked cell older than the release that opens its gap. Each first skip must come more than 8 and at most 10 ticks (plus 40 cycles) after the oldest held cell arrived, and each later gap of the four at the source's next visit, one of them a tick later when a tick boundary falls between the arrivals. Last, one lost cell on every port with TIMEOUT of 1 tick at TICK_SHIFT 15 (32,768 cycles), which must skip more than 1 and at most 2 ticks after its successor. Skip times are checked against the timeout.
+     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait, and the second, with the parked cell now the oldest behind the gap, within two visits of the source. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap, which goes at the source's next visit since both successors have passed the timeout (a tick later when a tick boundary falls between their checks). Arrival against skip: one source's skip is measured and then repeated in 32 rounds that start in the same phase of the tick and of the slice's visit of its sources, with the lost cell sent one cycle later in each round, from 24 cycles before the measured release to 7 after. Each lost cell either arrives in order or is counted as late with a skip, never anything else, and ten in-order cells follow. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. With TIMEOUT of 8 ticks at TICK_SHIFT 7 (128 cycles), four slices at once: a gap opened by a release behind a cell that has waited seven ticks, four gaps behind cells that arrive in four successive cycles, a young cell behind a gap after an old cell's release, and a parked cell older than the release that opens its gap. Each first skip must come more than 8 and at most 10 ticks (plus 40 cycles) after the oldest held cell arrived, and each later gap of the four at the source's next visit, one of them a tick later when a tick boundary falls between the arrivals. With TIMEOUT of 3 ticks at TICK_SHIFT 8 (256 cycles), four sources on every port store a cell at window position 7 behind a gap, and exactly two ticks later cells at positions 4 and 5, which leave at once. The cell at position 7 is then the oldest held cell, and its tick is read back from the index row that those writes changed. The sources start about a tick apart, so that in at least one of them bit 1 of the first tick is set and that of the later one is clear. Each skip must come more than 3 and at most 5 ticks (plus 40 cycles) after the cell at position 7 arrived. With TIMEOUT of 2 ticks, in ``NUM_SOURCES`` rounds on every port, a stopped port holds a source's ``expected`` cell for three ticks, a younger cell of the source is stored behind a gap 20 cycles before the port starts, and the gap's cell follows 25 cycles after the start. The release of the old cell leaves the young one as the oldest, so the gap must never be skipped. Each round starts one cycle later in the slice's visit of its sources, so in one round the source's visit reads the state array in the cycle after the release is written, before the oldest tick is loaded again. Last, one lost cell on every port with TIMEOUT of 1 tick at TICK_SHIFT 15 (32,768 cycles), which must skip more than 1 and at most 2 ticks after its successor. Skip times are checked against the timeout.
      - R2, R3, cases 1, 2, 3, 4
    * - ``skew``
      - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
@@ -119,7 +119,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact.
      - R3, R5
 
-The one-cycle link drops and the timeout of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic`` and ``+test=timeout_oldest``.
+The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7) and ``+test=timeout_release`` (the release ahead of the visit).
 ``design.json`` does not list them, since a bench has twelve runs at most.
 
 The unit bench of the top (``tb/unit/rseq_top_unit_tb.sv``) reaches inside the design, which the top-level bench must not.
@@ -305,6 +305,10 @@ At 3a0ebcc they took 15.4 s in ``build/signoff/ver7`` (``timeout`` 4.5 s, ``plan
 Known gaps
 ^^^^^^^^^^
 
+* At 64 sources the timeout run fails in its parked-cell phase, where source 0's second skip comes 191 cycles after the first and at most 136 are allowed (``tb/bench_at_size.py --sources 64 --test timeout``, on fe95cd6 as well).
+  The phase's two test sources are then 63 and 0, which the visit pointer reads in successive cycles.
+  A scratch trace of slice 0 shows source 0's second skip offered at two visits in a row while the offer stage held a skip, and taken at the third, where the run allows one such visit.
+  This failure is open.
 * ``reset_reg`` accepts either outcome for a write cut by the reset, at every phase. The specification does not say at which edge the core has started an access, so a port that performed every cut write would also pass.
 * ``reset_core`` still cuts each of its 16 transfer phases at one fixed offset, so it meets one ``clk`` phase in each. Only its 0.2 ns sweep moves the acknowledge's return across ``clk``.
 * Single late rises of ``reg_ack`` of 27.5 ns among the 16 phases passed the former 30 ns bound, which caught those cases only in the sweep.
@@ -313,187 +317,82 @@ Mutants
 -------
 
 ``signoff run signoff/LEVEL.toml --only mutants`` draws 30 mutants over all modules and 20 more in control logic, at each level through the top-level bench.
-The draw depends only on the RTL's text, so every bench change below was judged on the same mutants.
+The draw depends only on the RTL's text, so a bench change is judged on the same mutants.
+The bars are 26 of 30 and 14 of 20.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Commit
+     - RTL
      - All modules
      - Control logic
      - Survivors
-     - Time at ``-j 3``
+     - Time
      - Output folder
    * - ``rseq_top``
-     - 334b030
-     - 29 of 30
-     - 19 of 20
-     - #21, #105
-     - 706 s
-     - ``build/signoff/mutants_params``
-   * - ``rseq_top``
-     - a456547
-     - 29 of 30
-     - 20 of 20
-     - #21
-     - 618 s
-     - ``build/signoff/mutants_top_final``
-   * - ``rseq_slice``
-     - eeb5cb3
-     - 26 of 30
-     - 18 of 20
-     - #0, #7, #24, #27, #100, #102
-     - 291 s
-     - ``build/signoff/mutants_slice``
-   * - ``rseq_slice``
-     - a456547
+     - c76aba0 (unchanged at fe95cd6)
      - 28 of 30
-     - 20 of 20
-     - #0, #7
-     - 233 s
-     - ``build/signoff/mutants_slice_final``
-   * - ``rseq_top``
-     - 1dbeb74
-     - 29 of 30
-     - 17 of 20
-     - #22, #92, #94, #101
-     - 868 s
-     - ``build/signoff/ci_top_bench``
-   * - ``rseq_top``
-     - 7599f7b
-     - 29 of 30
      - 19 of 20
-     - #22, #101
-     - 768 s
-     - ``build/signoff/ci_top_bench_cov3``
-   * - ``rseq_slice``
-     - 93f38fe
-     - 24 of 30
-     - 19 of 20
-     - #2, #7, #13, #16, #25, #32, #96
-     - 601 s
-     - ``build/signoff/ci_slice_bench_cov2``
-   * - ``rseq_slice``
-     - 7599f7b
-     - 26 of 30
-     - 19 of 20
-     - #2, #7, #16, #32, #96
-     - 504 s
-     - ``build/signoff/ci_slice_bench_cov3``
-   * - ``rseq_slice``
-     - 3f02d03
-     - 28 of 30
-     - 20 of 20
-     - #2, #7
-     - 573 s
-     - ``build/signoff/mut_slice``
-   * - ``rseq_top``
-     - 3ae4f39
-     - 29 of 30
-     - 19 of 20
-     - #22, #101
-     - 1,552 s at ``-j 2``
-     - ``build/signoff/ver_reset_core_top``
-   * - ``rseq_top``
-     - 3a0ebcc
-     - 29 of 30
-     - 19 of 20
-     - #22, #101
-     - 2,378 s at ``-j 1``
-     - ``build/signoff/ver7``
+     - #10, #22, #100
+     - 1,150 s
+     - ``build/signoff/ci/top_bench``
 
-The bars are 26 of 30 and 14 of 20, so both levels pass at 7599f7b, the slice passes at 3f02d03 and the top at 3ae4f39 and 3a0ebcc.
-The top's runs at 3ae4f39 and 3a0ebcc have the same survivors as at 7599f7b, and they ran on two cores and one core of a loaded machine, so their times do not compare with the others.
-The slice's run at 3f02d03 kept the draw of 7599f7b, and its twelve bench runs took 14.0 s together, of which ``boundaries`` took 1.0 s.
-The runs from 1dbeb74 on were made with ``--only lock,design,bench,mutants`` and, from 93f38fe on, with coverage as well, so their times include those checks running beside the mutants.
-Each survivor that got a better test was reproduced by a patch on a scratch copy of the RTL with ``bench_at_size.py --patch --no-assert``, and the patched copy fails the new test.
+The run was made with ``--only lock,design,bench,coverage,mutants`` on the bench of fe95cd6, so its time includes the coverage check running beside the mutants.
+The slice level has not been drawn on this RTL.
 
-The restructured slice's RTL gives a new draw at both levels, which 1dbeb74 first met.
-These survivors of that draw got better tests:
-
-* Top #92 holds bit 13 of the increment in slice 0's tick prescaler at 0, so with TICK_SHIFT of 14 or more no tick ever ends.
-  No run set TICK_SHIFT above 8.
-  The timeout run now ends with a lost cell on every port at TICK_SHIFT 15, and the patched copy finds no skip within 98,704 cycles.
-* Top #94 never stalls a read of slice 2 when the write of that cycle must take the bank that it reads.
-  Only a full bank leads there (see Coverage), and the first full-bank phase filled the slice of egress 0 alone, with dropped cells behind the read.
-  The phase now runs on every port with in-order cells behind the read, and the patched copy delivers cells that were never sent.
-* Slice #25 takes a release of a slot in group 7 for one in group 15 as well, and a release in group 15 for none.
-  The first frees a slot that a held cell still uses, which shows only when a new cell is stored there before the held cell leaves.
-  The full-bank phase now releases one source first and then stores 56 new held cells, and the patched copy delivers a cell that was never sent.
-* Slice #13 lets a skip go ahead while a stored cell of its source is in the result register, so that cell stays behind the new ``expected``.
-  The arrival-against-skip phase of 24 sources accepted its lost cells 13 to 50 cycles away from their successors' release at 48 sources, because the slice's visit of its sources no longer repeats with the tick, so no lost cell came in the cycles that matter.
-  The phase now repeats one source's skip in 32 rounds aligned to both, with the lost cell one cycle later in each round, and the patched copy releases seq 2495 after seq 2496.
-
-Three later survivors of the slice's draw are answered by the ``boundaries`` run, added at 3f02d03:
-
-* Slice #16 inverts the allocation of slot 114 in bank 0, which takes the slot out of the free map from the first cycle out of reset, and #32 takes slot 152 of bank 1 out of the free map whenever member 8 is the lowest free member of group 9.
-  At 48 sources a slice holds at most eight window positions a source, its parking store and its header queue, about 400 cells, so the buffer is never full and no cell is lost.
-  A bank with one slot less is full one cell earlier, though, and the write then takes the other bank, so a read of that bank must wait while cells keep arriving.
-  The run leaves exactly one free slot in each bank in turn and sends an in-order cell into it with 48 dropped cells behind it.
-  The patched copies (``tests/cases/mutant_slot_114`` and ``tests/cases/mutant_slot_152``) release that cell after 57 cycles instead of 12, on every port, in the round of the bank that they change.
-* Slice #96 makes a skip of source 19 count as a release in the state array as well.
-  A skip that U cancels, because a stored cell of the source is in the result register, then still moves ``expected`` to its target, so the stored cell stays behind ``expected`` and leaves when its window position comes round again.
-  The timeout run meets that cycle only for its one test source.
-  The run now finds the cycle for one source and then checks it on every source of every slice, and the patched copy (``tests/cases/mutant_skip_release_19``) releases seq 1993 after seq 1994 on every port, and later cells of source 19 are lost behind it.
-
-Each patched copy was run with ``tb/bench_at_size.py --sources 48 --test boundaries --no-assert --patch`` and its patch file, and the same run passes on the unpatched copy.
-The ``signoff`` draw at 3f02d03 then caught all three in ``boundaries``.
-At 3f02d03 the unpatched ``boundaries`` run also passes under ``tb/bench_at_size.py`` at 64 sources (22,727 cycles, 10.5 s at ``-O0``) and at 96 (31,376 cycles, 23.5 s). The other runs were not repeated at those sizes.
-
-These survivors change nothing at the ports, or nothing that a slice of 48 sources can reach:
-
-* Top #22 is the former #21 below, the same bit of the same write mask under a new number.
-* Top #101 removes the reset of ``expected`` in slice 0's state array.
-  A source's ``expected`` is read only once the source is synchronized, and the cell that synchronizes it loads ``expected`` on that edge, while ``synchronized`` keeps its reset.
-* Slice #2 is the former #0 and slice #7 the former #7, both below.
-
-The survivors of the earlier draws, with their tests:
-
-* Top #105 sets the wait tick of source 60 in slice 3 to zero in every cycle out of reset, since the condition of its reset branch is inverted.
-  That source's age then counts from tick zero, so a blocked source 60 skips too early or too late.
-  The timeout run used source 60 only on egress 0.
-  It now loses one cell of every source on every port, and the patched copy fails there with skips after 66 to 114 cycles, where more than 192 are required.
-* Slice #100 restarts the wait of source 10 whenever another source's wait restarts, and never for its own cells.
-  While every source waited at once, the others' restarts came at about the right time.
-  Half the sources now wait while the other half carries traffic, and the patched copy then skips source 10 only once that traffic stops, 4,297 cycles after its successor.
-* Slice #102 ignores parked cells when it decides whether a stored cell starts a source's wait, and #27 does the same for a source with bit 4 set whose parked cell sits in parking entry 3.
-  No run stored a cell behind a parked cell of a waiting source.
-  The parked-wait phase of the timeout run does, and its two test sources take every parking entry in turn.
-  The patched copies fail with the first skip 776 to 797 cycles after the parked cell, where at most 552 are allowed.
-* Slice #24 takes slot 152 of bank 1 out of the free map whenever member 8 is the lowest free member of the first group with a free slot, whether or not a slot is allocated.
-  The slice then holds one slot less than its credits allow, and only a full buffer shows it.
-  The egress pause run now fills all 512 slots of every slice, and the patched copy overwrites stored cells there (``passed over`` from cycle 4,086).
-
-The earlier survivors that change nothing at the top's ports:
-
-* Top #21 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
-  Bit 58 is bit 10 of window position 7's entry, which is bit 1 of its tag (``seq[4]``).
-  Every write to positions 4 to 6 of a source's row then also overwrites that tag bit with the new entry's own.
-  The tag is read by nothing but the assertion in ``rseq_release`` that compares it with the released sequence number, and a mutant run leaves out assertions.
-  The slot, which addresses the payload, sits in bits 48 to 56 and is untouched.
-  On a scratch copy with the same mask bit held in every slice, all eleven runs pass without assertions, and with assertions the ``skew`` run stops on ``window index tag differs from the released sequence number``.
-  The proof step of ``signoff`` cannot show this, since it cuts the macro out, and the set-aside rule does not apply because the mask changes during writes.
-  Note that ``signoff`` names the mutant ``write_mask[48]``, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
-* Slice #0 never frees a parking entry that a recheck parks again.
-  A recheck parks the entry again only if its offset lies from 8 to 2047, and it was flagged with an offset below 8, since a skip never passes a parked cell and so cannot carry ``expected`` past it.
-  Until the recheck, ``expected`` moves on by one a release, and it moves no further by a skip, because a source with an entry back inside its window is not blocked.
-  With eight entries rechecked one every second cycle, that is about 20 sequence numbers, far from the 2,041 that would bring the offset back into 8 to 2047.
-  No run reaches that path, and we know of no input that does (see Coverage), so the mutant changes nothing that can be seen.
-* Slice #7 removes the reset of the slice's ``stat_drop_late`` register.
-  In the first cycle of a reset it can then still carry a late drop that the check classified just before.
-  The slices and the top's counters enter reset on the same edge, from the same stage of the reset tree, so the counter is cleared while that pulse arrives, and from the second cycle on the register holds 0 as usual.
-  The pulse is visible only on the slice's own ``stat_drop_late`` port.
-
-The check's time is set by the survivors and the proofs, not by the runs.
-In the first top-level run, reading and mutating the RTL took 30 s, building the bench and running it twice without a mutant 90 s, and the 50 mutants' runs 4.6 minutes beside the proofs.
-The undecided proofs and the set-aside analysis of the two survivors then took the last five minutes.
-The same check took 722 s at ``-j 15`` in CI, so more cores hardly shorten it.
 Every killed mutant stops at its first failing run.
-In the top-level run at eeb5cb3 the kills came from ``latency`` (21), ``reset_reg`` (12), ``timeout`` (6), ``skew`` (6) and ``egress_pause`` (4), and only the survivor ran all eleven runs.
-Shorter runs would therefore save little, and they would lose kills: 20 of the 49 came after the middle of their run, and five after 90% of it (for example #0 at cycle 9,270 of ``reset_reg``, #19 at 5,217 of 5,328 in ``latency``, #96 at 8,193 of ``skew``).
-One change was made: the host now gives up on a register transfer after 400 ``reg_clk`` cycles instead of 4,000, so each of the four mutants that hang the register port costs about 4,500 cycles instead of 45,000.
-The longest wait that a correct design needs is the 1 us core reset of ``reset_core``, 100 ``reg_clk`` cycles.
+The kills came from ``latency`` (22), ``skew`` (9), ``timeout`` (4), ``egress_pause``, ``workload`` and ``drops`` (3 each), ``boundaries`` (2) and ``reset_both`` (1).
+The host gives up on a register transfer after 400 ``reg_clk`` cycles, four times the longest wait that a correct design needs (the 1 us core reset of ``reset_core``), so a mutant that hangs the register port costs about 4,500 cycles.
+
+Each survivor that got a better test is reproduced by a patch on a scratch copy of the RTL (``tests/cases/mutant_*``).
+The patch applies to every slice, the copy is run with ``tb/bench_at_size.py --sources 48 --no-assert --patch``, and it must fail the new phase while the unpatched copy passes it.
+
+Survivors of this draw
+~~~~~~~~~~~~~~~~~~~~~~
+
+* #10 drops the second term of ``read_abandon`` in slice 3's timeout, so a visit whose read falls in the cycle in which the oldest-tick register of its source is loaded goes ahead.
+  That is the cycle after a release is written, where the state array already holds the presence and ``expected`` after the release but still the oldest tick from before it.
+  A gap behind a young cell is then judged by the age of the cell just released.
+  The hazard needs a source whose oldest held cell has passed the timeout while the source is not blocked, such as a releasable cell that waits for egress credit while ticks run, and the source's visit in the one cycle after that cell's release.
+  No run had both.
+  The new release-ahead-of-the-visit phase of the timeout run (alone ``+test=timeout_release``) does both, with a stopped port and a sweep of ``NUM_SOURCES`` rounds.
+  The patched copy (``tests/cases/mutant_rebase_abandon_10``) fails the timeout run in round 18 of 48 on every port, for example ``egress3 source 44 round 18: seq 4091 skipped, and seq 4092 behind it left 35 cycles after it arrived, timeout 2 ticks of 64 cycles`` at cycle 48,253, and ``+test=timeout_release`` alone in round 33.
+* #22 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
+  ``signoff`` names the mutant ``write_mask[48]``, because all 16 mask bits of an entry are one net, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
+  Bit 58 is bit 10 of window position 7's entry, which is bit 1 of that cell's first check tick, so every write to positions 4 to 6 of a source's row also writes the new entry's own tick bit 1 there.
+  The slot, in bits 48 to 56, is untouched, and the tick is read only when a release finds the source's oldest tick again.
+  A wrong bit 1 therefore moves a skip by two ticks, but only where the cell at position 7 becomes the oldest held cell after a release that read its row after such a write, with bit 1 of the two ticks different.
+  The new window-position-7 phase of the timeout run (alone ``+test=timeout_position``) builds exactly that in both directions.
+  The patched copy (``tests/cases/mutant_index_mask_22``) fails the timeout run there at cycle 41,334 with 15 errors.
+  On every port two sources skip early, after 550 to 578 cycles where more than 768 are required (for example ``egress0 source 41: skip 553 cycles after its cell at window position 7 arrived, two ticks before those at positions 4 and 5, timeout 3 ticks of 256 cycles``), and two late, after 1,320 to 1,344 cycles where at most 1,320 are allowed, so one of those eight passes.
+  Alone, the phase fails with 16 errors, early after 537 to 565 cycles and late after 1,428 to 1,454.
+  A late skip can fall anywhere in its tick, so only the early direction is certain to fail, and the four starting ticks make sure that at least one source goes early.
+* #100 holds the reset term at 1 in the load of ``expected`` of source 14 in slice 0 by a release or a skip, so on a reset edge with such an update in U, ``expected`` takes the update's value instead of 0.
+  This changes nothing at the ports.
+  U is reset on that same edge, and the slice's reset lasts at least two edges, since the top's synchronizer asserts at once, releases two edges after ``rst_n`` rises and feeds plain registers down to the slice.
+  The second reset edge therefore clears ``expected`` as usual.
+  A single reset edge is possible only with ``test_mode``, and even then ``synchronized`` is cleared, so the value is never used.
+  The check stores the first cell of an unsynchronized source as a first cell and loads ``expected`` from it, the timeout finds such a source never blocked, and U is never loaded for it.
+  The patched copy (``tests/cases/mutant_expected_reset_100``) passes all twelve runs.
+
+Under ``tb/bench_at_size.py`` the unpatched RTL passes all twelve runs at 48 sources, and the new phases alone (``timeout_position`` 5,768 cycles, ``timeout_release`` 22,468).
+The timeout run still ends at cycle 102,040, because its last phase waits for a tick of 32,768 cycles that counts from reset.
+At 96 sources the timeout run passes in 167,558 cycles instead of 102,085, against the limit of 200,000, and the patched copy of #10 fails ``timeout_release`` in round 81 of 96.
+At 64 sources the timeout run stops before them (see Known gaps), and the new phases pass there when run alone (5,813 and 28,628 cycles).
+
+Earlier mutants kept as patches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``boundaries`` run answers three mutants of earlier draws, which are kept as patches and still fail it on this RTL:
+
+* ``tests/cases/mutant_slot_114`` inverts the allocation of slot 114 in bank 0, and ``tests/cases/mutant_slot_152`` takes slot 152 of bank 1 out of the free map whenever member 8 is the lowest free member of group 9.
+  A bank with one slot less is full one cell earlier, so the write then takes the other bank, and a read of that bank must wait while cells keep arriving.
+  The run leaves exactly one free slot in each bank in turn and sends an in-order cell into it with 48 dropped cells behind it.
+  Both patched copies fail with ``the cell in the last free slot of a bank took 57 cycles with cells arriving behind it, planned 12`` on every port, in the round of the bank that they change.
+* ``tests/cases/mutant_skip_release_19`` makes a skip of source 19 count as a release in the state array as well.
+  A skip that U cancels, because a stored cell of the source is in the result register, then still moves ``expected`` to its target, so the stored cell stays behind ``expected``.
+  The run finds that cycle for one source and then checks it on every source of every slice, and the patched copy fails with ``source 19 seq 1993 after seq 1994`` on every port at cycle 17,765.
 
 Coverage
 --------
