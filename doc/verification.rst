@@ -330,19 +330,26 @@ The bars are 26 of 30 and 14 of 20.
      - Survivors
      - Time
      - Output folder
-   * - ``rseq_top``
+   * - ``rseq_top``, bench of fe95cd6
      - c76aba0 (unchanged at fe95cd6)
      - 28 of 30
      - 19 of 20
      - #10, #22, #100
      - 1,150 s
      - ``build/signoff/ci/top_bench``
+   * - ``rseq_top``, bench of f28ddf0
+     - c76aba0
+     - 30 of 30
+     - 19 of 20
+     - #100
+     - 943 s at ``-j 4``
+     - ``build/signoff/mutants_top``
 
-The run was made with ``--only lock,design,bench,coverage,mutants`` on the bench of fe95cd6, so its time includes the coverage check running beside the mutants.
+The first run was made with ``--only lock,design,bench,coverage,mutants``, so its time includes the coverage check running beside the mutants, and the second with ``--only lock,design,bench,mutants``, in which the twelve runs pass.
 The slice level has not been drawn on this RTL.
 
 Every killed mutant stops at its first failing run.
-The kills came from ``latency`` (22), ``skew`` (9), ``timeout`` (4), ``egress_pause``, ``workload`` and ``drops`` (3 each), ``boundaries`` (2) and ``reset_both`` (1).
+With the bench of f28ddf0 the kills came from ``latency`` (22), ``skew`` (9), ``timeout`` (6), ``boundaries`` (5), ``workload`` and ``drops`` (3 each) and ``reset_both`` (1).
 The host gives up on a register transfer after 400 ``reg_clk`` cycles, four times the longest wait that a correct design needs (the 1 us core reset of ``reset_core``), so a mutant that hangs the register port costs about 4,500 cycles.
 
 Each survivor that got a better test is reproduced by a patch on a scratch copy of the RTL (``tests/cases/mutant_*``).
@@ -358,6 +365,7 @@ Survivors of this draw
   No run had both.
   The new release-ahead-of-the-visit phase of the timeout run (alone ``+test=timeout_release``) does both, with a stopped port and a sweep of ``NUM_SOURCES`` rounds.
   The patched copy (``tests/cases/mutant_rebase_abandon_10``) fails the timeout run in round 18 of 48 on every port, for example ``egress3 source 44 round 18: seq 4091 skipped, and seq 4092 behind it left 35 cycles after it arrived, timeout 2 ticks of 64 cycles`` at cycle 48,253, and ``+test=timeout_release`` alone in round 33.
+  ``signoff`` kills the mutant itself in the same round, on egress 3 alone.
 * #22 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
   ``signoff`` names the mutant ``write_mask[48]``, because all 16 mask bits of an entry are one net, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
   Bit 58 is bit 10 of window position 7's entry, which is bit 1 of that cell's first check tick, so every write to positions 4 to 6 of a source's row also writes the new entry's own tick bit 1 there.
@@ -368,6 +376,7 @@ Survivors of this draw
   On every port two sources skip early, after 550 to 578 cycles where more than 768 are required (for example ``egress0 source 41: skip 553 cycles after its cell at window position 7 arrived, two ticks before those at positions 4 and 5, timeout 3 ticks of 256 cycles``), and two late, after 1,320 to 1,344 cycles where at most 1,320 are allowed, so one of those eight passes.
   Alone, the phase fails with 16 errors, early after 537 to 565 cycles and late after 1,428 to 1,454.
   A late skip can fall anywhere in its tick, so only the early direction is certain to fail, and the four starting ticks make sure that at least one source goes early.
+  ``signoff`` kills the mutant itself there on egress 0, with sources 41 and 42 early and 40 and 43 late.
 * #100 holds the reset term at 1 in the load of ``expected`` of source 14 in slice 0 by a release or a skip, so on a reset edge with such an update in U, ``expected`` takes the update's value instead of 0.
   This changes nothing at the ports.
   U is reset on that same edge, and the slice's reset lasts at least two edges, since the top's synchronizer asserts at once, releases two edges after ``rst_n`` rises and feeds plain registers down to the slice.

@@ -37,7 +37,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not met: whole run SIGNOFF FAIL, 28 passed. Slack passes at every corner in both modes (setup +3.9 ps at SS, hold +2.4 ps at FF with 10 ps of uncertainty), as do equivalence, lvs, drc and routing. Electrical fails: 131 pins over 100 ps at SS and 11 at TT and FF, the two southern 200 um nets at 134.9 and 132.2 ps the worst. Frozen failed on 42 upsized cells that the legalizer moved; they are now listed under except, and `--only frozen` passes (`top_b0_v2_frozen`). Record fails because the top's B0 has no recorded run | run 17's second B0 at 32ba81a, whole `signoff run signoff/rseq_top_b0.toml`, `build/signoff/top_b0_v2` |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 518 to 523 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make rseq_slice-scan-shift-final` and `make rseq_top-scan-shift-final` on the rebuilt final databases (the top's after two ECO rounds), this commit |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
-| Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 28 of 30 and 19 of 20 on the current RTL, and the bench now fails two of the three survivors' patches (verification note, Mutants) | slice whole run; `signoff run --only lock,design,bench,coverage,mutants` on the RTL of c76aba0, `build/signoff/ci/top_bench` |
+| Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants) | slice whole run; `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top` |
 
 The machine that held the earlier databases was replaced on 2026-12-26, and with it every build; the commits named above rebuild them, not byte for byte, since the routers' results depend on how their threads are scheduled.
 At this commit, the slice's A0 is signed off again on a rebuild from a clean checkout (`build/signoff/slice`, SIGNOFF PASS in both modes).
