@@ -97,7 +97,8 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: bench, mutants, early constraint checks, the slice through global placement and the slice's floorplan check (what CI runs) |
+| `make test` | the test command: bench, coverage and mutants, the unit benches, early constraint checks, the slice through global placement and the slice's floorplan check (what CI runs) |
+| `make bench-unit` | the slice, top and egress unit benches under Verilator, and the bad case of the register port's reset edge |
 | `make model` | both Murphi models and the reference model's self-test (outside CI) |
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
@@ -119,76 +120,16 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 
 ## State of the work
 
-RTL freeze is declared at 86fba5a: the RTL files have not changed since, and later RTL changes need a reason from a report, a review or a failing test.
-The last changes before it were the slice's separate header register, which keeps the check's header inputs beside the check, and the top's egress and ingress clock gates, whose enables now come from registers only (design review row T1).
-From the freeze on, the test command also measures coverage at both levels.
+The RTL was frozen at 86fba5a, and since then changes only for a failing test.
+At this commit it carries three such mends, each with the test that failed before it (`runs/2026-12-27-three-rtl-mends.rst`): the owed credits after a one-cycle drop of `plane<p>_link_up`, the timeout, which now skips a gap once the source's oldest stored or parked cell passes TIMEOUT.TICKS, and a `reg_clk` register between the register reset's synchronizer and the register port.
+The slice keeps the first check tick of each stored cell in its window index entry, in place of a tag that only an assertion read, and one oldest tick a source in its state array.
 
-The slice is routed, has its GDS, and is signed off: its whole `signoff run` at 40af173 (`build/signoff/slice_full_7`, on the database of `slice_full_6`) ends in SIGNOFF PASS in both modes (`runs/2026-12-25-slice-eco-whole-reroute.rst`).
-Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid, which let detailed route converge.
-The ECO stage on the routed database trims the gated branches' delay chains, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths to SLVT.
-Sign-off reads setup +17.8 ps at SS, hold +3.7 ps at FF (the thinnest corner), no pin over the slew limit, port skew 30.9 ps at SS against 44.4 ps, and a drop of 0.37% (VDD) and 0.40% (VSS).
-An ECO that keeps the routing and reroutes only the touched nets was tried and left out, since its detailed route always ended on 109 violations (`runs/2026-12-24-slice-eco-keeps-routing.rst`).
+The slice is laid out again on this RTL, in the core of 192.564 x 96.39 um that the top was built around.
+Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid.
+The ECO stage on the routed database trims the gated branches' delay chains, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
 
-The top's clock tree gives each gate a buffer of its own and balances its leaves (`runs/2026-12-24-top-gated-tree.rst`), its spine is 84 um and its east edge column 20 um (die 430.4 x 280.3 um, `runs/2026-12-24-top-east-column.rst`).
-Its detailed route had stopped in the first pass on pins of one slice (DRT-0255) in five runs, because the slices stood off the top's routing tracks, and the floorplan now moves each slice onto them (`runs/2026-12-25-top-tracks-and-scan-order.rst`).
-Its scan chains are stitched in strips running north and south, since strips across the die ran over the slices with no room for a repeater.
+The top's layout on the new slice had started, but not finished, when this commit was made, so the top at this commit is not laid out, not signed off, and its figures in the table come from earlier RTL.
+Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
+The B0 of each level is an ECO on that level's routed A0 database and has to be made again on the new A0.
 
-The top is routed and has its GDS and whole sign-off runs.
-Run 4 (`build/signoff/top_full_4`, `runs/2026-12-25-top-first-routed.rst`) had 64 shorts in the GDS where the slice's abstract had left out a pin net's lower-layer pieces within a micron of the slice's edge, and run 5 removed them (`runs/2026-12-25-top-fixed-abstract-routed.rst`).
-Runs 8 and 9 (`runs/2026-12-25-top-incremental-route-and-eco.rst`) brought the abstract's cuts near the pin edge, which took away every drc marker, a denser grid that brought the drop to 2.22%, and an incremental global route after repair, with which the top routes clean in under 45 minutes.
-Run 12 took run 8's route through the ECO's first pass, which balances the routed clock tree to the mean arrival of all registers (the egress port registers 30 ps later), gives every clock gate `ICGx8DC`, repairs, and routes the whole top again (`runs/2026-12-26-top-clock-balance.rst`).
-The ECO and the final stage read the SDC after the SPEF, so that the port budgets count from the register that sign-off picks.
-Run 13 (`runs/2026-12-26-top-eco-rounds.rst`) took run 12's ECO database through a further ECO round that repairs on the routed extraction and routes only the nets it touches.
-The round renames the 2,057 nets that share a name with an instance before extracting, because the SPEF reader had taken those clock nets for instance pins and the ECO had timed them without wires.
-It also closes M1 to M5 in the 0.6 um strips between the slices and the die's north and south edges, where the router had run three nets 194 um on M2 with no room for a repeater.
-Run 13's whole run (`build/signoff/top_run13`) passed every slack item and left clock slew, port skew, the clock transition at TT, 16 end-of-line markers at one slice pin and 2 M4 spacing markers in a pin strip of slice 3 open.
-Run 14 added a second round that puts a BUFx12 halfway along each clock net over 120 ps, which cleared the slew limit and left hold at -0.8 ps.
-Run 17 is the current top (`runs/2026-12-26-top-eco-round3.rst`), made by a third round on run 14 (run 16) and a fourth on run 16:
-
-- The detailed route of a round runs in sessions of its own and starts again when it stops on a pin without access point (DRT-1231), with the nets at and around that cell opened; run 16's route stopped so once at run 15's pin and then routed clean.
-- Leaves whose register clock pins pass 62 ps at SS take a repeater too, and the leaves of port registers more than 36 ps late take SLVT buffers in their delay chains, which cleared the clock transition at TT and the port skew.
-- The slice's abstract now carries the via pad at the end of `xbar_cell[245]`'s wire and the router's patches of the pin nets in its pins (`flow/scripts/abstract_pins.py`); the slice's abstract had left them out, which made the 16 end-of-line markers and the 2 M4 spacing markers. Each round first takes the current abstract into the database (`flow/scripts/refresh_abstract.py`), and the fourth routed again the 7 nets that stood within a pitch of a new pin shape.
-
-Run 16b, run 16's database with the corrected pad alone, ended its whole run (`build/signoff/top_run16b`) in SIGNOFF OPEN with only drc open; run 17's whole run (`build/signoff/top_run17`) ends in SIGNOFF PASS in both modes, with setup +0.7 ps and hold +7.9 ps.
-Run 11 placed the gates at their leaves in the tree stage, and its routed database could not be taken through the ECO (GRT-0703), so the tree stage keeps run 8's form.
-Trials of two-level gated branches and wider global-route repair were not kept (`runs/2026-12-25-top-grid-and-tree-trials.rst`).
-
-![rseq_top routed: the four slices in the corners, the VOQ macros in two rows in the west half of the spine, M7 to M9 hidden](runs/rseq_top_routed.png)
-
-`rseq_top` routed, the rebuild after two of its four ECO rounds (not signed off, see `top_rebuild`), from its merged GDS by the command of `make rseq_top-picture-routed`.
-
-The project's own checks that have run: the Murphi models (`make model`), the four-state check (`make xcheck`), the scan shift through every chain of the slice and of the top on the placed and the routed databases (`make rseq_slice-scan-shift-final`, `make rseq_top-scan-shift-final`, the top on run 17), the slice's floorplan check in CI, the top's floorplan check and its bad case on the top placed at 54e63ee (`make rseq_top-check-floorplan`, `make rseq_top-check-floorplan-bad`), the register-port bad cases (`make bench-bad`), on the routed slice the B0 count and the targets that the command does not measure (`make targets`), on the B0 slice the disturbance count and the B0 constraint check, on the top's second B0 the disturbance count (PASS, with its bad case failing), on run 17 of the top the targets and flat timing (`make flat-sta`, one session a mode and corner; it misses by 0.6 ps in one session, see `flat_timing`), and the hand-off check on the collected views.
-
-The slice's B0 is built by `make rseq_slice-b0 rseq_slice-b0-views` on the signed-off A0 slice and is signed off with its own configuration (`signoff/rseq_slice_b0.toml`, `runs/2026-12-26-slice-b0-eco.rst`).
-The top's B0 is built, routed and counted, and is not signed off (`runs/2026-12-26-top-b0-eco.rst`).
-Its scripts take the B0 slice's abstract into the top's A0 database under the same cell name and then repair in one round.
-On run 17 a first trial ended its route with 836 markers between new and kept wires; the round now also routes again the data nets of cells within a micron of a changed cell, as A0's rounds do, and then routes clean.
-The round and the flavour step now read the SDC after the SPEF, as A0's stages do, so that their port budgets count from sign-off's register; read before it, the round had judged setup 14 ps too well.
-The second B0 on run 17 (32ba81a) changed 597 + 677 + 42 instances (1,274 against 2,145), and its final stage reads setup +2.0 ps and hold +2.4 ps at 10 ps of uncertainty, with 115 data pins and 16 pins of A0's frozen clock tree over 100 ps at SS.
-Two of those data pins are the far ends of 200 um nets along the south edge that A0 drives with one strong buffer and no site between (131 ps in A0); the others need a second round on the routed extraction, which was not run.
-Its whole sign-off run (`build/signoff/top_b0_v2`) passes slack at every corner with 10 ps of hold uncertainty (setup +3.9 ps, hold +2.4 ps), equivalence, lvs, drc and routing. It fails on three checks:
-
-- electrical: 131 pins over 100 ps at SS, 11 at TT and FF;
-- frozen: 42 upsized cells that the legalizer moved by up to 2.54 um. They are now listed with their reason, and `--only frozen` then passes;
-- record: no recorded run yet.
-
-`make handoff-collect` has written and checked the hand-off folders of all four parts, the B0 top from that database (PASS, 48 files).
-
-`make signoff` ran from a clean checkout (build folder emptied) for the first time.
-Its slice ECO stopped on GRT-0703, where `repair_timing` removed a buffer between two nets whose routes came from their guides; the ECO stages' setup repair no longer removes buffers (65ca769).
-With that, the slice reached its GDS and views, with setup +13.6 ps and hold +10.5 ps in the flow's final stage and no router marker, and the top's synthesis, floorplan, placement and clock tree followed in 25 minutes; the kernel's out-of-memory killer stopped its global route, which ran beside the B0 top's detailed route.
-The rest of that run (the top's route and ECO rounds, both B0s, the four sign-off runs and the own checks) has not run, so the README's figures still come from the runs that each row names.
-
-On 2026-12-26 the machine was replaced and every database was lost. The targets of `make signoff` ran again from an empty build folder, in its order (`runs/2026-12-26-clean-rebuild.rst`):
-
-- The slice took 50.5 minutes to its GDS, and its whole run (`build/signoff/slice`) ends in SIGNOFF PASS with setup +12.5 ps at SS and hold +6.5 ps at FF. Its own checks pass, but for the drop summed over both levels, which needs the top's whole run.
-- The top's hold repairs now take the platform's delay cell `HB4xp67`, which the platform's `*xp*` bar had kept out, with a `BUFx2` pass after it; its tree stage took 4,349 hold buffers, and the whole share is measured once the top is finished. Its ECO rounds split clock nets over 95 ps at SS, where the bar was 120 ps. The top reached its ECO before the session ended.
-- B0 no longer moves A0 cells: a cell that the legalizer moved goes back to its A0 place and size (next faster flavour), so the B0 configurations need no list of moved cells, and the rebuilt slice's B0 passed frozen with none (794 changes against 944). Its route now runs in sessions of its own, as A0's rounds do, since the retry after DRT-1231 in the same session kept hundreds to thousands of markers and forced a whole reroute; so routed, the slice's B0 needs no whole reroute, but still leaves 6 pins over 100 ps, loads of buffers that its own repair put 25 to 37 um away. The top's B0 runs two rounds and gives its long nets past a slice a wide rule; neither has run.
-
-On 2026-12-27 the rebuild went on (`runs/2026-12-27-slice-b0-four-rounds.rst`):
-
-- The slice's B0 now runs four rounds, which make chains from one round's routed database and extraction to the next. Its second round's own buffers had come out of the detailed route on detours of up to 156 um (211.5 ps); the third left 2 pins over and the fourth none. Its whole run ends in SIGNOFF PASS (`build/signoff/slice_b0_r4b`, 30 passed), with 792 changes against 944.
-- The top's first and second ECO rounds ran again after the out-of-memory stop; the second routed at its third attempt, after two stops on DRT-1231 of about an hour each. That database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, which the flow's final stage reads the same; its hold buffers are 9.0% of the cell area with the delay cell, under the 10% target that run 17 missed at 12.0%, and the scan shift passes through all 48 chains. The third round routed to no marker and reads setup +6.1 ps and hold +5.3 ps on its own extraction; the fourth had started when the session ended, and no whole run has judged either.
-- `make flat-sta-bad` could not run from `make signoff`, since the Makefile defined the sign-off folder below the rule that names it; it is defined ahead of the own checks now, and the bad case fails as it must.
-
-The test command ran in 17 minutes on 15 cores at cf86b02, with HOME empty.
+The history of the layout, run by run, is in `runs/README.rst` and the records beside it.
