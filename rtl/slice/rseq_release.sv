@@ -291,20 +291,19 @@ module rseq_release
   // The released source's oldest tick is found again from the ticks of its row, less the released
   // cell, and of the cells stored while the row is read. A second cycle keeps the index read off the
   // compare, so the array takes the new tick one edge after the release.
-  localparam int CANDIDATES = WINDOW + 2;
-
   logic [WINDOW-1:0]      row_written;
   logic [TICK_BITS-1:0]   row_tick [WINDOW];
   logic                   rebase_pending;
   logic [TICK_BITS-1:0]   rebase_base;  // tick of the cycle in which the row was read
-  logic [CANDIDATES-1:0]  candidate_valid;
-  logic [TICK_BITS-1:0]   candidate_tick [CANDIDATES];
-  logic [TICK_BITS-1:0]   candidate_age [CANDIDATES];
   logic [WINDOW:0]        held_valid;
   logic [TICK_BITS-1:0]   held_tick [WINDOW+1];
   logic [TICK_BITS-1:0]   held_age [WINDOW+1];
-  logic [CANDIDATES-1:0]  not_younger [CANDIDATES];
-  logic [CANDIDATES-1:0]  oldest;
+  logic                   late_valid;
+  logic [TICK_BITS-1:0]   late_age;
+  logic [WINDOW:0]        not_younger [WINDOW+1];
+  logic [WINDOW:0]        not_younger_late;
+  logic [WINDOW:0]        oldest;
+  logic                   oldest_late;
 
   always_comb begin
     for (int p = 0; p < WINDOW; p++) begin
@@ -338,39 +337,36 @@ module rseq_release
     held_age[WINDOW] <= tick - result_tick;
   end
 
-  // The cell stored on the edge that writes the new tick is the last candidate. Each candidate is
+  // The cell stored on the edge that writes the new tick is the late candidate. Each candidate is
   // compared with every other at once, and equal ages mean equal ticks.
   always_comb begin
+    late_valid = result_store && (result_source == rebase_source);
+    late_age = rebase_base - result_tick;
     for (int i = 0; i <= WINDOW; i++) begin
-      candidate_valid[i] = held_valid[i];
-      candidate_tick[i] = held_tick[i];
-      candidate_age[i] = held_age[i];
-    end
-    candidate_valid[WINDOW+1] = result_store && (result_source == rebase_source);
-    candidate_tick[WINDOW+1] = result_tick;
-    candidate_age[WINDOW+1] = rebase_base - result_tick;
-
-    for (int i = 0; i < CANDIDATES; i++) begin
       not_younger[i] = '0;
-      for (int j = i + 1; j < CANDIDATES; j++) begin
-        not_younger[i][j] = candidate_age[i] >= candidate_age[j];
+      for (int j = i + 1; j <= WINDOW; j++) begin
+        not_younger[i][j] = held_age[i] >= held_age[j];
       end
+      not_younger_late[i] = held_age[i] >= late_age;
     end
+
     rebase_tick = '0;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      oldest[i] = candidate_valid[i];
-      for (int j = 0; j < CANDIDATES; j++) begin
+    for (int i = 0; i <= WINDOW; i++) begin
+      oldest[i] = held_valid[i] && (!late_valid || not_younger_late[i]);
+      for (int j = 0; j <= WINDOW; j++) begin
         if (j < i) begin
-          oldest[i] = oldest[i] && (!candidate_valid[j] || !not_younger[j][i]);
+          oldest[i] = oldest[i] && (!held_valid[j] || !not_younger[j][i]);
         end else if (j > i) begin
-          oldest[i] = oldest[i] && (!candidate_valid[j] || not_younger[i][j]);
+          oldest[i] = oldest[i] && (!held_valid[j] || not_younger[i][j]);
         end
       end
-      rebase_tick = rebase_tick | (candidate_tick[i] & {TICK_BITS{oldest[i]}});
+      rebase_tick = rebase_tick | (held_tick[i] & {TICK_BITS{oldest[i]}});
     end
+    oldest_late = late_valid && ((held_valid & not_younger_late) == '0);
+    rebase_tick = rebase_tick | (result_tick & {TICK_BITS{oldest_late}});
   end
 
-  assign rebase_valid = rebase_pending && (candidate_valid != '0);
+  assign rebase_valid = rebase_pending && ((held_valid != '0) || late_valid);
 
   // SLOT QUEUE
   logic [SLOT_BITS-1:0] slot_queue [2];

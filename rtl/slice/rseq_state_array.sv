@@ -55,7 +55,6 @@ module rseq_state_array
   // COLUMNS FOR THE ONE-HOT READS
   logic [NUM_SOURCES-1:0] expected_column [SEQ_BITS];
   logic [NUM_SOURCES-1:0] presence_column [WINDOW];
-  logic [NUM_SOURCES-1:0] oldest_column [TICK_BITS];
 
   always_comb begin
     for (int b = 0; b < SEQ_BITS; b++) begin
@@ -66,11 +65,6 @@ module rseq_state_array
     for (int b = 0; b < WINDOW; b++) begin
       for (int s = 0; s < NUM_SOURCES; s++) begin
         presence_column[b][s] = presence[s][b];
-      end
-    end
-    for (int b = 0; b < TICK_BITS; b++) begin
-      for (int s = 0; s < NUM_SOURCES; s++) begin
-        oldest_column[b][s] = oldest_tick[s][b];
       end
     end
   end
@@ -115,8 +109,9 @@ module rseq_state_array
     for (int b = 0; b < WINDOW; b++) begin
       visit_presence[b] = |(presence_column[b] & visit_select);
     end
-    for (int b = 0; b < TICK_BITS; b++) begin
-      visit_oldest_tick[b] = |(oldest_column[b] & visit_select);
+    visit_oldest_tick = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      visit_oldest_tick = visit_oldest_tick | (oldest_tick[s] & {TICK_BITS{visit_select[s]}});
     end
     visit_synchronized = |(synchronized & visit_select);
   end
@@ -133,8 +128,9 @@ module rseq_state_array
   logic                 result_older;
 
   always_comb begin
-    for (int b = 0; b < TICK_BITS; b++) begin
-      result_oldest[b] = |(oldest_column[b] & result_select);
+    result_oldest = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      result_oldest = result_oldest | (oldest_tick[s] & {TICK_BITS{result_select[s]}});
     end
     result_older = TICK_BITS'(tick - result_tick) > TICK_BITS'(tick - result_oldest);
   end
