@@ -82,6 +82,17 @@ After the reroute the ECO stage now moves the driver of any data load over 130 p
 The ECO stage ran again from the same routed database at 8 threads and reached the same reroute (19,401 markers after its first pass, as before).
 The slice's views changed in a few obstruction shapes and by hundredths of a picosecond in their arcs, so the top's layout, which had reached its global route on the first views, was started again.
 
+The whole run on that layout (``build/signoff/slice``, stopped before its drc, gate-level and mutant items) passed electrical, slack at every corner, equivalence, lvs, ir, routing, bench and coverage, and failed rtl:
+
+.. code-block:: text
+
+   fail registers: 650 of 3478 registers' next states differ from the RTL: u_state.expected[1][0], ...
+
+The flops of ``oldest_tick`` had taken the name of its transposed read column (``oldest_column``), and those of the rebase's held candidates the names of the ``candidate_*`` copies, so 336 and 135 registers had no partner by name, and the registers that they feed could not be matched either.
+The reads now take ``oldest_tick`` directly, and the late candidate is compared beside the held ones instead of joining a copied array; the logic is the same.
+On synthesized netlists (``openroad`` ``read_verilog`` and ``write_db``, then ``signoff run --only rtl`` on a scratch copy of the configuration) the previous RTL fails with the same 650 registers and the new one passes 6 of 6.
+The slice was then laid out a third time, from synthesis, and the top started again on its views.
+
 Not run or open at the time of writing
 --------------------------------------
 

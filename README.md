@@ -15,35 +15,33 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | sign-off: setup +12.5 ps, TNS 0, SIGNOFF PASS (29 passed); earlier database: +17.8 ps | rebuild from a clean checkout, whole `signoff run`, `build/signoff/slice`, flow of 820606b (`runs/2026-12-26-clean-rebuild.rst`); earlier `slice_full_7`, 40af173 |
-| Hold, slice | >= 0 at every corner | sign-off: +17.1 ps at SS, +15.5 ps at TT, +6.5 ps at FF (earlier database: +6.9, +7.9, +3.7 ps) | same runs |
-| `clk` period at SS, top | 0.888 ns, WNS >= 0 | rebuild after two of its four ECO rounds: setup +9.6 ps, hold -11.2 ps at FF on 21 scan-input endpoints, SIGNOFF FAIL on slack alone (`build/signoff/top`, flow of this commit, `runs/2026-12-27-slice-b0-four-rounds.rst`). Run 17: sign-off: setup +0.7 ps, hold +7.9 ps, SIGNOFF PASS in both modes; flat timing with the slice's SPEF under each copy: setup -0.6 ps at SS on one input path whose port budget counts from another reference register (listed miss `flat_timing`), hold +13.2 ps at SS and +7.9 ps at FF | whole `signoff run --record`, `build/signoff/top_run17`, run 17 (fourth ECO round, b669a52, `runs/2026-12-26-top-eco-round3.rst`); `make flat-sta` on it with `slice_full_7` |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | slice whole run above |
-| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
-| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 22,838 after synthesis at 48 sources, so `NUM_SOURCES` is 48 | same run |
-| Top's own size | about 14,000 cells (plan 18,000) | 33,767 after synthesis with the VOQ macros and slices (11,538 flops, 7,260 in the egress FIFOs) | `make rseq_top-synth`, 52e4153 |
-| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), 57.0% of the core after routing | slice whole run above |
-| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | whole `signoff run`, `build/signoff/slice_full_8` (SIGNOFF PASS), d3c8d63, on the database of `slice_full_6` |
-| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | floorplan check |
-| M6 over the slice | one third reserved | 33.1% in 9 bands, no strap in a band | floorplan check |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | SLICE_SETUP | SLICE_RUN |
+| Hold, slice | >= 0 at every corner | SLICE_HOLD | same run |
+| `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `make bench` on the merged RTL, 6172e80, and the slice's whole run |
+| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same runs |
+| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 25,170 after synthesis at 48 sources (4,440 flops), so `NUM_SOURCES` stays 48; 22,844 before the timeout's ticks | `make rseq_slice-synth`, 7c0bd7c; d156a81 |
+| Top's own size | about 14,000 cells (plan 18,000) | 33,897 after synthesis with the VOQ macros and slices | `make rseq_top-synth`, 63624c9 |
+| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layout; 53.5% of the core after synthesis, SLICE_UTIL | floorplan stage and SLICE_RUN |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | SLICE_RUN |
+| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | `make rseq_slice-check-floorplan` on the slice placed at 7c0bd7c |
+| M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
 | Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed at 54e63ee |
-| Data transition | <= 140 ps | slice: none over (worst 133.3 ps at SS); top: none over at any corner on the rebuild after two ECO rounds (133.3 ps the worst, `wire50668/A` at SS) and on run 17 | slice whole run; top `build/signoff/top` (rebuild) and `top_run17` |
-| Clock transition | <= 100 ps | slice: 0 of 5,178 clock pins over at SS on the rebuild (27.6 ps the worst register pin; 72.8 ps the worst pin at 40af173); top: 1 of 14,120 over at SS on the rebuild after two ECO rounds, a delay-chain buffer input at 108.7 ps, 61.7 ps the worst register pin (run 17: 14 of 14,428, up to 120.1 ps) | `make targets` on the rebuilt slice and top (`runs/2026-12-27-slice-b0-four-rounds.rst`); top run 17 |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% VDD, 0.37% VSS; top 2.14% VDD, 1.90% VSS; summed over both levels 2.50% and 2.27% (run 17: top 2.22% and 1.89%) | whole runs `build/signoff/slice` and `build/signoff/top` on the rebuild; `make targets` on them |
-| SLVT share | <= 25% of cells | slice 1.1%; top 1.9% | `make targets` on the rebuilt slice and on the rebuilt top after two ECO rounds |
-| Hold buffers | < 10% of cell area | slice 4.5% (2,663 buffers on the rebuild; 2,645 at 40af173); top: 9.0% (8,478, of them 8,356 of the delay cell HB4xp67) on the rebuild after two ECO rounds, met there; run 17 (all BUFx2) 12.0% (16,618), missed | `make targets` on the rebuilt slice and on the rebuilt top after two rounds (`runs/2026-12-27-slice-b0-four-rounds.rst`); top run 17 |
-| B0 changes | <= 3% of a level's instances | slice: 792 against 944 (472 added, 320 resized, 0 moved; earlier database 670); top: 1,274 against 2,145 (597 added, 677 resized, 42 moved), both counted on the B0 database | `make rseq_slice-b0-disturbance` on the four-round B0 of this commit (earlier: dadd14c); `make rseq_top-b0-disturbance` on run 17's second B0, 32ba81a |
-| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | rebuild: SIGNOFF PASS (30 passed), setup +6.8 ps at SS, hold +12.8 ps at SS, +14.1 ps at TT, +9.7 ps at FF, no pin over 100 ps (96.8 ps the worst), no frozen change; four ECO rounds (`make b0-sdc-check` holds the constraints) | whole `signoff run signoff/rseq_slice_b0.toml`, `build/signoff/slice_b0_r4b`, flow of this commit; figures recorded by `build/signoff/slice_b0_r4` (`runs/2026-12-27-slice-b0-four-rounds.rst`) |
-| B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not met: whole run SIGNOFF FAIL, 28 passed. Slack passes at every corner in both modes (setup +3.9 ps at SS, hold +2.4 ps at FF with 10 ps of uncertainty), as do equivalence, lvs, drc and routing. Electrical fails: 131 pins over 100 ps at SS and 11 at TT and FF, the two southern 200 um nets at 134.9 and 132.2 ps the worst. Frozen failed on 42 upsized cells that the legalizer moved; they are now listed under except, and `--only frozen` passes (`top_b0_v2_frozen`). Record fails because the top's B0 has no recorded run | run 17's second B0 at 32ba81a, whole `signoff run signoff/rseq_top_b0.toml`, `build/signoff/top_b0_v2` |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 518 to 523 flops; top 15 of 756 to 764 and 1 of 79; every chain shifts and meets the chain rules | `make rseq_slice-scan-shift-final` and `make rseq_top-scan-shift-final` on the rebuilt final databases (the top's after two ECO rounds), this commit |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches; slice 99.7% and 98.4% | `signoff run --only coverage`, 7599f7b; slice whole run |
-| Mutants | 85% of 30, 70% of 20 in control | slice passes in its whole run; top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants) | slice whole run; `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top` |
+| Data transition | <= 140 ps | slice: SLICE_SLEW; top: not measured on this commit's RTL | SLICE_RUN |
+| Clock transition | <= 100 ps | slice: not measured on this layout; top: not measured on this commit's RTL | `make targets` has not run on them |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice: SLICE_IR; top and the sum over both levels: not measured on this commit's RTL | SLICE_RUN |
+| SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
+| Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
+| B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: the first trial stopped in its second round (see `b0_slice`) | `make rseq_slice-b0` on the first layout of the mended slice |
+| B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice SLICE_SCAN; top: not laid out on this commit's RTL | SLICE_SCAN_RUN |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage` on 6172e80's RTL and bench (`build/signoff/ci`) |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice SLICE_MUTANTS | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top`; SLICE_RUN |
 
-The machine that held the earlier databases was replaced on 2026-12-26, and with it every build; the commits named above rebuild them, not byte for byte, since the routers' results depend on how their threads are scheduled.
-At this commit, the slice's A0 is signed off again on a rebuild from a clean checkout (`build/signoff/slice`, SIGNOFF PASS in both modes).
-The top's A0 was signed off at b669a52 (run 17, `top_run17`), but its flow has changed since (the delay cell in its hold repair, clock nets split at 95 ps), so the top is not signed off at this commit. Its rebuild went through two of its four ECO rounds; that database's whole run (`build/signoff/top`) fails only hold, on 21 scan-input endpoints by up to 11.2 ps at FF, and meets the hold-buffer target at 9.0%. The third round routed to no marker and reads setup +6.1 ps and hold +5.3 ps on its own extraction; the fourth had started when the session ended, and no whole run has judged either.
-The slice's B0 is signed off again at this commit: four ECO rounds on the rebuilt A0 slice end its whole run in SIGNOFF PASS (`build/signoff/slice_b0_r4b`). The top's B0 has not run on a rebuilt top and is not signed off.
-These, `make signoff` from a clean checkout and two of the project's own targets at the top are open, each in `signoff/pending` with its figure.
+Every database of this commit's RTL was built on 2026-12-27 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
+STATE_SENTENCE
+The open items are each in `signoff/pending` with their figures.
 
 ## Release 1.2
 
@@ -60,19 +58,23 @@ Release 1.2 adds the release run of the top's A0, the top's B0 built, routed, co
 | `rseq_top` B0 | not signed off: its whole run is SIGNOFF FAIL (28 passed; electrical with 131 pins over 100 ps at SS; frozen until the 42 moved cells were listed; no recorded run), see `b0_top` | run 17's second B0, 32ba81a, `build/signoff/top_b0_v2` |
 | Hand-off views | A0 and B0 of both levels, the B0 top from its unsigned database, checked by `make handoff-check` (PASS, 48 files) | `make handoff-collect` in run 17's build |
 
+Release 1.2 is on the RTL before the three mends of this commit; no release has been made on this commit's RTL.
+
+## Open items
+
 Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `hold_buffers` | met at 9.0% of the cell area on the rebuilt top after two ECO rounds (run 17: 12.0%), to be measured again on the finished top |
-| `clock_targets` | 1 of the rebuilt top's 14,120 clock pins over 100 ps at SS (108.7 ps), the one sink of a delay-chain net, which the rounds' split does not take |
-| `flat_timing` | flat timing misses setup by 1.5 ps on one input path of the rebuilt top, which sign-off passes at +9.6 ps, since it takes the input delay's reference register inside a slice |
+| `top_rebuild` | the top is not laid out on this commit's RTL and slice; its flow had been started again on the slice's views when the session ended |
+| `slice_signoff` | SLICE_PENDING |
+| `b0_slice` | the slice's B0 has not been made on this commit's A0; on the first layout of the mended slice its second round stopped on an overlap that its own placement check found |
+| `b0_top` | the top's B0 has not been made on this commit's A0 |
+| `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
-| `b0_top` | the top's B0 left 115 data pins over 100 ps on run 17 and is not signed off; its changed scripts have not run on a rebuilt top |
-| `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session; its targets ran in its order across two sessions |
-| `rseq_top_b0:electrical:slew/*` | sign-off's slew items of the top's B0: 131 pins over 100 ps at SS, 11 at TT and FF |
-| `rseq_top_b0:record` | the top's B0 has no recorded whole run |
-| `top_rebuild` | the top's flow has changed since run 17; its rebuild after two of four ECO rounds fails hold on 21 scan-input endpoints (-11.2 ps at FF), and rounds 3 and 4 have not finished, so the top is not signed off at this commit |
+| `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session |
+| `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends |
+| `rseq_top_b0:electrical:slew/*`, `rseq_top_b0:record` | sign-off's items of the top's B0, which has not been made on this A0 |
 
 ## Layout of the repository
 
