@@ -155,7 +155,8 @@ The block has full scan.
 The chains and their port bits are listed with the ports in the interface note, and their number and length in the specification (Test).
 Each scan flip-flop has only an inverted output, so the test program must account for the inversion along each chain.
 ``scan_en`` high shifts the chains and enables every clock gate.
-``test_mode`` high bypasses the synchronizers of ``rst_n`` and ``reg_rst_n``, so that the tester controls the resets; each reset still passes the one register of its clock that follows its synchronizer (the spine register in ``clk``, the register port's reset register in ``reg_clk``).
+``test_mode`` high bypasses the synchronizers of ``rst_n`` and ``reg_rst_n``, so that the tester controls the resets.
+Each reset still passes the one register of its clock that follows its synchronizer (the spine register in ``clk``, the register port's reset register in ``reg_clk``).
 The first stage of every synchronizer and both stages of each reset synchronizer are on no chain.
 In functional use the chip ties ``scan_en`` and ``test_mode`` to 0.
 The constraints cover shift only, and no at-speed capture mode is constrained.
