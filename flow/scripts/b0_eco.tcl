@@ -411,7 +411,7 @@ dict for {y spans} $open_spans {
 }
 puts "B0: $gap_cells fill cells in the gaps"
 global_connect
-check_placement
+check_placement -verbose
 
 # ROUTING
 # Only the nets of new, resized and moved cells are routed again. If that leaves violations, the
