@@ -93,9 +93,26 @@ The reads now take ``oldest_tick`` directly, and the late candidate is compared 
 On synthesized netlists (``openroad`` ``read_verilog`` and ``write_db``, then ``signoff run --only rtl`` on a scratch copy of the configuration) the previous RTL fails with the same 650 registers and the new one passes 6 of 6.
 The slice was then laid out a third time, from synthesis, and the top started again on its views.
 
-Not run or open at the time of writing
---------------------------------------
+The third layout
+----------------
 
-* The top's layout, its ECO rounds, its whole run, and the top's own checks.
-* The B0 of both levels on the new A0.
-* The survivors of the top's mutant draw on the current RTL: 28 of 30 and 19 of 20 were caught (``signoff run --only mutants``), and better tests for the survivors were being written.
+The third layout, on the RTL of 7c0bd7c, read setup +9.0 ps and hold +6.5 ps after the clock tree on placement estimates; the second had read +6.2 ps and +7.4 ps there.
+Its global route read -170.7 ps before repair (the second layout: -64.4 ps), and repair took it to -4.6 ps (TNS -11.2 ps at endpoints) with 470 cells resized and 46 buffers added.
+The incremental reroute after that repair was still running 15 minutes later, when this record was written, so its detailed route, ECO, sign-off and views are not known.
+
+The slice's B0
+--------------
+
+``make rseq_slice-b0`` on the second layout stopped in its second round on the placement check after the fill (DPL-0033, one overlap, no cell named), after 12 A0 cells that the legalizer had moved went back to their A0 places.
+The same round, run again by hand from the same round-1 database at 4 threads, passed that check with the same counts (151 cells added, 50 resized, 284 fill cells in the gaps) and was stopped in its route, since that A0 was to be replaced.
+The cause is not known; the check now names the cells of any overlap.
+
+Not run or open when this record was written
+---------------------------------------------
+
+* The slice's third layout past its global route, its whole run with ``--record``, its views, and the own checks on it.
+* The top's layout on it, its ECO rounds, its whole run, and the top's own checks (targets, flat timing, scan shift, floorplan check on the placed top).
+* The B0 of both levels on the new A0, and ``b0_margins`` on the new B0 slice.
+* The slice's mutant draw on the current RTL. The top's draw on the current RTL and bench catches 30 of 30 and 19 of 20 (``build/signoff/mutants_top``).
+* ``make bench-sizes``, which fails at 64 sources in one phase of the ``timeout`` run as it did before the mends.
+* A whole ``.ci/run`` on a clean checkout of this commit; its parts ran one by one (the benches with coverage and mutants, the unit benches, the slice's early checks on its global placement and the top's on its synthesis, the floorplan checks).

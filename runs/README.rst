@@ -609,3 +609,33 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - 0 router violations
      - 9,621.4 (cell area, sign-off)
+   * - mended slice, first layout (``runs/2026-12-27-three-rtl-mends.rst``)
+     - ``rseq_slice``
+     - b62a0d7
+     - GDS; whole ``signoff run`` FAIL on electrical alone so far (2 pins over 140 ps at SS, 145.2 ps the worst), stopped
+     - +11.6 (flow's final stage)
+     - 0
+     - +1.5 (flow's final stage)
+     - 0
+     - 0 router violations
+     - not measured
+   * - mended slice, second layout: the ECO stage again, with the SLVT twin for drivers of loads over 130 ps
+     - ``rseq_slice``
+     - d6f5fda
+     - GDS; whole ``signoff run`` (``build/signoff/slice``) passed every item that ran but rtl (650 registers without a partner by name), stopped before drc, gate-level simulation and mutants
+     - +11.6 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0 router violations
+     - 4,674.6 (cell area, sign-off)
+   * - mended slice, third layout, flops named as their registers
+     - ``rseq_slice``
+     - 7c0bd7c
+     - global route with repair; its incremental reroute had not ended when this row was written
+     - -4.6 (after repair)
+     - -0.011 (endpoints)
+     - not measured
+     - not known
+     - not routed
+     - not measured

@@ -15,32 +15,32 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | SLICE_SETUP | SLICE_RUN |
-| Hold, slice | >= 0 at every corner | SLICE_HOLD | same run |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | not signed off at this commit (see `slice_signoff`); second layout: setup +11.6 ps, TNS 0 | second layout of the mended slice (RTL before 7c0bd7c, same logic), whole `signoff run`, `build/signoff/slice`, stopped before drc, gate-level simulation and mutants (`runs/2026-12-27-three-rtl-mends.rst`) |
+| Hold, slice | >= 0 at every corner | second layout: +6.0 ps at SS, +2.8 ps at TT, +1.5 ps at FF | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `make bench` on the merged RTL, 6172e80, and the slice's whole run |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same runs |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 25,170 after synthesis at 48 sources (4,440 flops), so `NUM_SOURCES` stays 48; 22,844 before the timeout's ticks | `make rseq_slice-synth`, 7c0bd7c; d156a81 |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,897 after synthesis with the VOQ macros and slices | `make rseq_top-synth`, 63624c9 |
-| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layout; 53.5% of the core after synthesis, SLICE_UTIL | floorplan stage and SLICE_RUN |
-| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | SLICE_RUN |
+| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layout; 53.5% of the core after synthesis, 56.9% after placement | floorplan stage and `make rseq_slice-check-floorplan` on the first layout of the mended slice |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | floorplan stage at 7c0bd7c |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | `make rseq_slice-check-floorplan` on the slice placed at 7c0bd7c |
 | M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
 | Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed at 54e63ee |
-| Data transition | <= 140 ps | slice: SLICE_SLEW; top: not measured on this commit's RTL | SLICE_RUN |
+| Data transition | <= 140 ps | slice: none over on the second layout (130.6 ps the worst, `macro_clkbuf_2/A` at SS); top: not measured on this commit's RTL | same run |
 | Clock transition | <= 100 ps | slice: not measured on this layout; top: not measured on this commit's RTL | `make targets` has not run on them |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice: SLICE_IR; top and the sum over both levels: not measured on this commit's RTL | SLICE_RUN |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% on the second layout; top and the sum over both levels: not measured on this commit's RTL | same run |
 | SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
 | Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
 | B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: the first trial stopped in its second round (see `b0_slice`) | `make rseq_slice-b0` on the first layout of the mended slice |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice SLICE_SCAN; top: not laid out on this commit's RTL | SLICE_SCAN_RUN |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 555 flops on the first layout of the mended slice, every chain shifts and its bad cases are rejected; top: not laid out on this commit's RTL | `make rseq_slice-scan-shift-final` on that layout |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage` on 6172e80's RTL and bench (`build/signoff/ci`) |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice SLICE_MUTANTS | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top`; SLICE_RUN |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice: not run on this commit's RTL | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top` |
 
 Every database of this commit's RTL was built on 2026-12-27 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
-STATE_SENTENCE
+At this commit neither level is laid out on its RTL: the slice's third layout was in its global route when this commit was made, and the top's flow has not started on it. The slice's second layout, whose RTL had the same logic and other flop names, passed every sign-off item that ran but rtl.
 The open items are each in `signoff/pending` with their figures.
 
 ## Release 1.2
@@ -66,8 +66,8 @@ Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `top_rebuild` | the top is not laid out on this commit's RTL and slice; its flow had been started again on the slice's views when the session ended |
-| `slice_signoff` | SLICE_PENDING |
+| `top_rebuild` | the top is not laid out on this commit's RTL and slice; its flow had been started again on the slice's views when this commit was made |
+| `slice_signoff` | the slice is not laid out on this commit's RTL; its second layout failed sign-off's rtl check on flop names alone |
 | `b0_slice` | the slice's B0 has not been made on this commit's A0; on the first layout of the mended slice its second round stopped on an overlap that its own placement check found |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
 | `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
@@ -126,11 +126,12 @@ The RTL was frozen at 86fba5a, and since then changes only for a failing test.
 At this commit it carries three such mends, each with the test that failed before it (`runs/2026-12-27-three-rtl-mends.rst`): the owed credits after a one-cycle drop of `plane<p>_link_up`, the timeout, which now skips a gap once the source's oldest stored or parked cell passes TIMEOUT.TICKS, and a `reg_clk` register between the register reset's synchronizer and the register port.
 The slice keeps the first check tick of each stored cell in its window index entry, in place of a tag that only an assertion read, and one oldest tick a source in its state array.
 
-The slice is laid out again on this RTL, in the core of 192.564 x 96.39 um that the top was built around.
+The slice keeps the core of 192.564 x 96.39 um that the top was built around.
+Its third layout on the mended RTL, the first on this commit's, was in its global route when this commit was made; the second, on RTL with the same logic but flop names that sign-off's rtl check could not pair, passed every other item of its whole run that ran (see `slice_signoff`).
 Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid.
 The ECO stage on the routed database trims the gated branches' delay chains, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
 
-The top's layout on the new slice had started, but not finished, when this commit was made, so the top at this commit is not laid out, not signed off, and its figures in the table come from earlier RTL.
+The top is not laid out on this commit's RTL: its flow was started on the first two layouts of the mended slice and stopped each time the slice's views changed, so it is not signed off, and its figures in the table come from earlier RTL.
 Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
 The B0 of each level is an ECO on that level's routed A0 database and has to be made again on the new A0.
 
