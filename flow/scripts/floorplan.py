@@ -210,6 +210,19 @@ def floorplan_slice():
         odb.dbBlockage_create(block, strip_start, box.yMin(), strip_start + snap(to_dbu(4.0), site_width), box.yMax())
     print("datapath columns: " + ", ".join(f"{to_um(a):.2f} to {to_um(b):.2f}" for a, b in columns))
 
+    # Under the two middle banks, which abut with no column between them, the strip below the
+    # macros carries the east-west routes between the columns and the western logic. With cells
+    # packed there, 35 gcells within 9 um of the abutment overflowed horizontally after repair,
+    # and the incremental reroute took 20 um nets 370 um round through the die. A soft blockage
+    # keeps global placement out of that part of the strip.
+    abutment = halves["u_high"][0].getBBox().xMin()
+    macro_bottom = payload[0].getBBox().yMin()
+    reach = snap(to_dbu(9.0), site_width)
+    soft = odb.dbBlockage_create(block, abutment - reach, core.yMin(), abutment + reach, macro_bottom)
+    soft.setSoft()
+    print(f"soft blockage: {to_um(abutment - reach):.2f} {to_um(core.yMin()):.2f}"
+          f" to {to_um(abutment + reach):.2f} {to_um(macro_bottom):.2f}")
+
     # Pins: the south edge, packed toward the east end, so that mirrored copies meet at the die
     # centre. Controls come first, then each cell bit's input and output pins side by side, the low
     # half below the western column and the high half below the eastern one.
