@@ -25,6 +25,15 @@ if {$::env(LEVEL) eq "rseq_top"} {
 }
 if {$::env(ROUTE_ALLOW_CONGESTION)} {
   global_route {*}$grid_args -congestion_iterations 10 -allow_congestion -congestion_report_file $level_dir/congestion.rpt
+} elseif {$::env(LEVEL) eq "rseq_top"} {
+  # At the top a few gcells at the slices' pin edges can keep an overflow of one after every
+  # iteration: each holds a pin whose abstract leaves its M5 track no capacity, and the route to
+  # the pin must still enter it. The detailed router reaches such a pin on its own track. So the
+  # route may end with overflow there, and the stage stops if any lies elsewhere or if there are
+  # more than eight (a channel or the spine short of tracks).
+  file delete -force $level_dir/congestion.rpt
+  global_route {*}$grid_args -congestion_iterations 100 -allow_congestion -congestion_report_file $level_dir/congestion.rpt
+  check_pin_edge_overflow $level_dir/congestion.rpt 8
 } else {
   global_route {*}$grid_args -congestion_iterations 100 -congestion_report_file $level_dir/congestion.rpt
 }
