@@ -208,7 +208,7 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 # The last misses after routing are mended by an ECO on the routed database
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)$$(if $$($(1)_ECO_POST), ECO_POST_ROUNDS=$$($(1)_ECO_POST_ROUNDS))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
-	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST) \
+	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_split.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST) \
 	  $$(if $$($(1)_ECO_POST),$(SCRIPTS)/eco_drt.tcl $(SCRIPTS)/refresh_abstract.py)
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp

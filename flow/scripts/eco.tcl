@@ -3,6 +3,7 @@ source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
 source flow/scripts/clock_gates.tcl
+source flow/scripts/clock_split.tcl
 set ::clock_tree_built 1
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
@@ -279,6 +280,16 @@ if {$level eq "rseq_top"} {
 estimate_parasitics -placement
 read_spef -corner slow $level_dir/eco_routed.spef
 read_spef -corner fast $level_dir/eco_routed.spef
+
+# LEAF SLEW
+# On the slice's fourth layout sign-off read up to 70.9 ps at TT, over the specification's 60 ps,
+# on 33 register clock pins of five gated leaves (nine park entries on one of them, whose
+# BUFx12's output read 16.1 ps): the wire, not the driver, makes that slew. As in the top's later
+# rounds, each clock net whose register clock pins see more than 62 ps at SS, or any sink more
+# than 95 ps, gets a repeater halfway to its far sinks, ahead of the repair below.
+if {$level ne "rseq_top"} {
+  puts "ECO: [split_slow_clock_nets $block 95 62] clock nets split"
+}
 
 # REPAIR
 # The hold margin covers the 11 ps by which sign-off read hold worse at SS than this stage's

@@ -34,6 +34,7 @@ source flow/scripts/kit.tcl
 source flow/scripts/rc.tcl
 source flow/scripts/dont_use.tcl
 source flow/scripts/clock_gates.tcl
+source flow/scripts/clock_split.tcl
 set ::clock_tree_built 1
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set block [ord::get_db_block]
@@ -219,65 +220,7 @@ report_state
 # the worst); on those pins SS read 6 to 11 ps above TT, so 62 ps at SS stands for 60 at TT with
 # a little room. The hold and setup repair below then works on the new arrivals.
 if {$round >= 2} {
-  set repeaters 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set worst 0
-    set worst_register 0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {![llength $pin]} {
-        continue
-      }
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-        set worst_register [expr {max($worst_register, [get_property $pin slew_max])}]
-      }
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
-    }
-    if {($worst <= 95 && $worst_register <= 62) || [llength $sinks] < 2} {
-      continue
-    }
-    set reach [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 1}]]
-    set far {}
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-      lassign $sink pin distance x y
-      if {$distance > $reach / 2.0} {
-        lappend far $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-    }
-    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
-    puts [format "ECO: %s at %.1f ps (registers %.1f ps), %d of %d sinks beyond %.1f um take a repeater at (%.1f, %.1f)" \
-      [$net getName] $worst $worst_register [llength $far] [llength $sinks] [expr {$reach / 2000.0}] $x $y]
-    if {[catch {insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $far -location [list $x $y] \
-      -buffer_name clock_repeater -net_name clock_repeater_net} message]} {
-      puts "ECO: [$net getName] not split: $message"
-      continue
-    }
-    incr repeaters
-  }
-  foreach inst [$block getInsts] {
-    if {[string match clock_repeater* [$inst getName]]} {
-      [[$inst findITerm Y] getNet] setSigType CLOCK
-    }
-  }
+  set repeaters [split_slow_clock_nets $block 95 62]
   puts "ECO: $repeaters clock nets split"
 }
 
