@@ -285,13 +285,13 @@ read_spef -corner fast $level_dir/eco_routed.spef
 # On the slice's fourth layout sign-off read up to 70.9 ps at TT, over the specification's 60 ps,
 # on 33 register clock pins of five gated leaves (nine park entries on one of them, whose
 # BUFx12's output read 16.1 ps): the wire, not the driver, makes that slew. As in the top's later
-# rounds, each clock net whose register clock pins see more than 62 ps at SS, or any sink more
-# than 95 ps, got a repeater halfway to its far sinks, ahead of the repair below. That took the
-# five leaves under 60 ps at TT, but the repeater on one tree net (109.4 ps on this stage's
-# extraction; the whole run without it had passed every clock and electrical limit but the 60 ps)
-# put six port registers below it over the 44.4 ps allowed after the port registers' mean at SS,
-# up to 48.9 ps. The slice's tree nets are therefore left as they are, and only nets with slow
-# register clock pins are split.
+# rounds, a clock net whose register clock pins see more than 62 ps at SS gets a repeater halfway
+# to its far sinks, ahead of the repair below. That took every register clock pin under 60 ps at
+# TT. One of the five leaves, under the input gate's copy 10, holds port registers (the payload
+# buffer's write data), and its repeater put five of them over the 44.4 ps allowed after the port
+# registers' mean at SS, up to 47.5 ps; the gated-branch trim above runs before the
+# split and so does not see that delay. Tree nets are not split here (the whole run without any
+# split had passed every clock and electrical limit but the 60 ps at TT).
 if {$level ne "rseq_top"} {
   puts "ECO: [split_slow_clock_nets $block Inf 62] clock nets split"
 }
