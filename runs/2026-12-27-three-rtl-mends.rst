@@ -99,6 +99,7 @@ The third layout
 The third layout, on the RTL of 7c0bd7c, read setup +9.0 ps and hold +6.5 ps after the clock tree on placement estimates; the second had read +6.2 ps and +7.4 ps there.
 Its global route read -170.7 ps before repair (the second layout: -64.4 ps), and repair took it to -4.6 ps (TNS -11.2 ps at endpoints) with 470 cells resized and 46 buffers added.
 The incremental reroute after that repair was still running 40 minutes later, in FastRoute's maze routing (read from a stack trace of the process), when this record was written; the earlier layouts had passed that stage in a few minutes. Its detailed route, ECO, sign-off and views are not known.
+It was stopped there; its cause, and the fourth layout that replaced it, are in ``runs/2026-12-28-slice-fourth-layout.rst``.
 
 The slice's B0
 --------------

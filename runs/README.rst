@@ -632,10 +632,50 @@ A record of each run that decided something is in this folder, named by its date
    * - mended slice, third layout, flops named as their registers
      - ``rseq_slice``
      - 7c0bd7c
-     - global route with repair; its incremental reroute had not ended when this row was written
-     - -4.6 (after repair)
+     - global route with repair; its incremental reroute ran 40 minutes without ending and was stopped (``runs/2026-12-28-slice-fourth-layout.rst``)
+     - -4.6 (after repair; -170.7 before it)
      - -0.011 (endpoints)
+     - -97.3 (before repair)
+     - 0 (no report), guides 2.09 times the HPWL
+     - not routed
      - not measured
-     - not known
+   * - mended slice, fourth layout: soft blockage below the middle banks (``runs/2026-12-28-slice-fourth-layout.rst``)
+     - ``rseq_slice``
+     - f713b93 (global route from a scratch run at 4 threads)
+     - GDS; whole ``signoff run`` stopped after clocks failed (33 register clock pins over 60 ps at TT, 70.9 ps the worst), every other item that had run passed
+     - +4.8 (after global-route repair), slack item passed
+     - 0
+     - +6.6 (after global-route repair), slack item passed
+     - 0
+     - 0 router violations
+     - not measured
+   * - fourth layout, ECO stage with six clock nets split
+     - ``rseq_slice``
+     - c6b409f
+     - GDS; whole ``signoff run`` (``build/signoff/slice_v4_split6``): SIGNOFF FAIL on clocks alone (port skew, 6 of 578 port registers over 44.4 ps, 48.9 ps the worst)
+     - +10.8 (sign-off)
+     - 0
+     - +8.9 (sign-off; +7.7 at SS)
+     - 0
+     - 0 router violations
+     - 4,711.4 (cell area, sign-off)
+   * - fourth layout, ECO stage with the five leaves split
+     - ``rseq_slice``
+     - 11f1f8e
+     - GDS; whole ``signoff run`` (``build/signoff/slice``): clocks failed on the port skew alone (5 of 578 port registers over 44.4 ps, 47.5 ps the worst, below the split leaf of the input gate's copy 10); every other item passed, drc, rtl, gate-level simulation and mutants (27 of 30, 19 of 20) among them
+     - +11.2 (sign-off)
+     - 0
+     - +10.2 (sign-off; +6.9 at SS)
+     - 0
+     - 0 router violations
+     - 4,708.3 (cell area, sign-off)
+   * - top on the fourth layout's three sets of views (first ECO, six splits, five splits)
+     - ``rseq_top``
+     - 3b151d6, c6b409f, 11f1f8e
+     - global route with repair, no overflow each time; stopped in detailed route the first two times when the slice's views changed, and in detailed route the third time when this row was written
+     - +5.0, +5.9 and 0.0 (after repair; -40.7, -88.2 and -67.3 before it)
+     - 0
+     - -21.7, -37.2 and -30.0 (left to the ECO)
+     - 0
      - not routed
      - not measured

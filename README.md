@@ -7,7 +7,7 @@ The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40
 
 ![rseq_slice routed: index macros at the west edge, sequencing logic in the western half, the payload banks in two datapath columns in the eastern half, pins on the south edge](runs/rseq_slice_routed.png)
 
-`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Run record `runs/2026-12-24-slice-routed.rst`.
+`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Fourth layout on the mended RTL, 11f1f8e; run record `runs/2026-12-28-slice-fourth-layout.rst`.
 
 ## Targets and results
 
@@ -15,8 +15,8 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | not signed off at this commit (see `slice_signoff`); second layout: setup +11.6 ps, TNS 0 | second layout of the mended slice (RTL before 7c0bd7c, same logic), whole `signoff run`, `build/signoff/slice`, stopped before drc, gate-level simulation and mutants (`runs/2026-12-27-three-rtl-mends.rst`) |
-| Hold, slice | >= 0 at every corner | second layout: +6.0 ps at SS, +2.8 ps at TT, +1.5 ps at FF | same run |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | not signed off (see `slice_signoff`): the fourth layout's whole run fails clocks on the port skew alone; setup +11.2 ps, TNS 0 | fourth layout of the mended slice, whole `signoff run`, `build/signoff/slice`, 11f1f8e (`runs/2026-12-28-slice-fourth-layout.rst`) |
+| Hold, slice | >= 0 at every corner | +6.9 ps at SS, +11.7 ps at TT, +10.2 ps at FF, in both modes | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `make bench` on the merged RTL, 6172e80, and the slice's whole run |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same runs |
@@ -27,20 +27,20 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | `make rseq_slice-check-floorplan` on the slice placed at 7c0bd7c |
 | M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
 | Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed at 54e63ee |
-| Data transition | <= 140 ps | slice: none over on the second layout (130.6 ps the worst, `macro_clkbuf_2/A` at SS); top: not measured on this commit's RTL | same run |
-| Clock transition | <= 100 ps | slice: not measured on this layout; top: not measured on this commit's RTL | `make targets` has not run on them |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% on the second layout; top and the sum over both levels: not measured on this commit's RTL | same run |
+| Data transition | <= 140 ps | slice: none over on the fourth layout (129.8 ps the worst, `_34003_/B2` at SS); top: not measured on this commit's RTL | same run |
+| Clock transition | <= 100 ps | slice: sign-off's clock slew items pass on the fourth layout (register clock pins at most 60 ps at TT), its port skew does not (47.5 ps against 44.4 ps); top: not measured on this commit's RTL | same run; `make targets` has not run on this layout |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% on the fourth layout (both rails); top and the sum over both levels: not measured on this commit's RTL | same run |
 | SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
 | Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
 | B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: the first trial stopped in its second round (see `b0_slice`) | `make rseq_slice-b0` on the first layout of the mended slice |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 555 flops on the first layout of the mended slice, every chain shifts and its bad cases are rejected; top: not laid out on this commit's RTL | `make rseq_slice-scan-shift-final` on that layout |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 555 flops on the fourth layout, every chain shifts and its bad cases are rejected; top: not laid out on this commit's RTL | `make rseq_slice-scan-shift-final` on that layout |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage` on 6172e80's RTL and bench (`build/signoff/ci`) |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice: not run on this commit's RTL | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top` |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice 27 of 30 and 19 of 20 on the fourth layout's whole run, with four survivors that have no better test yet (see `slice_mutants`) | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top`; the slice's whole run |
 
-Every database of this commit's RTL was built on 2026-12-27 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
-At this commit neither level is laid out on its RTL: the slice's third layout was in its global route when this commit was made, and the top's flow has not started on it. The slice's second layout, whose RTL had the same logic and other flop names, passed every sign-off item that ran but rtl.
+Every database of this commit's RTL was built on 2026-12-27 and 2026-12-28 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
+At this commit neither level is signed off on its RTL. The slice's fourth layout passes every item of its whole run but clocks, where five port registers below one split clock leaf sit 47.5 ps after the port registers' mean at SS (44.4 ps allowed). The top's flow was in its detailed route on that layout's views.
 The open items are each in `signoff/pending` with their figures.
 
 ## Release 1.2
@@ -66,14 +66,15 @@ Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `top_rebuild` | the top is not laid out on this commit's RTL and slice; its flow had been started again on the slice's views when this commit was made |
-| `slice_signoff` | the slice is not laid out on this commit's RTL; its second layout failed sign-off's rtl check on flop names alone |
-| `b0_slice` | the slice's B0 has not been made on this commit's A0; on the first layout of the mended slice its second round stopped on an overlap that its own placement check found |
+| `top_rebuild` | the top is not laid out on this commit's RTL and slice; its flow was in its detailed route on the slice's final views when this commit was made |
+| `slice_signoff` | the slice's fourth layout fails sign-off's port skew: five port registers below one split clock leaf, 47.5 ps after the mean at SS against 44.4 ps |
+| `b0_slice` | the slice's B0 has not been made on this commit's A0; on the second layout of the mended slice its second round stopped once on an overlap that its own placement check found |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
 | `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session |
 | `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends |
+| `slice_mutants` | four surviving mutants of the slice have no better test yet; two show that no bench phase sees a wrong oldest tick after a release |
 | `rseq_top_b0:electrical:slew/*`, `rseq_top_b0:record` | sign-off's items of the top's B0, which has not been made on this A0 |
 
 ## Layout of the repository
@@ -127,11 +128,13 @@ At this commit it carries three such mends, each with the test that failed befor
 The slice keeps the first check tick of each stored cell in its window index entry, in place of a tag that only an assertion read, and one oldest tick a source in its state array.
 
 The slice keeps the core of 192.564 x 96.39 um that the top was built around.
-Its third layout on the mended RTL, the first on this commit's, was in its global route when this commit was made; the second, on RTL with the same logic but flop names that sign-off's rtl check could not pair, passed every other item of its whole run that ran (see `slice_signoff`).
+Its fourth layout on the mended RTL, on this commit's RTL and flow, fails only the port skew in its whole run (see `slice_signoff`); the third stopped in its global route, whose cause is in `runs/2026-12-28-slice-fourth-layout.rst`.
 Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid.
-The ECO stage on the routed database trims the gated branches' delay chains, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
+A soft placement blockage keeps cells out of the strip below the two middle payload banks, which carries the routes between the datapath columns and the western logic.
+The ECO stage on the routed database trims the gated branches' delay chains, puts a repeater on each clock leaf whose register clock pins are over 62 ps at SS, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
 
-The top is not laid out on this commit's RTL: its flow was started on the first two layouts of the mended slice and stopped each time the slice's views changed, so it is not signed off, and its figures in the table come from earlier RTL.
+The top is not laid out on this commit's RTL: its flow was in its detailed route on the slice's final views when this commit was made, so it is not signed off, and its figures in the table come from earlier RTL.
+Its global route may now end with overflow only in a few gcells at the slices' pin edges, which its own check bounds, and its M5 keeps all its tracks.
 Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
 The B0 of each level is an ECO on that level's routed A0 database and has to be made again on the new A0.
 
