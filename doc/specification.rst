@@ -117,7 +117,7 @@ The constraints hold six kinds of exception, and no other.
      - The clocks are asynchronous. Every crossing goes through the register port's request and acknowledge levels and their two-stage ``rseq_sync`` synchronizers, and the held fields are stable for at least two cycles of the receiving clock before they are captured. The bound of one core period keeps the data ahead of the synchronized level.
    * - ``set_max_delay 888`` and no hold check from ``rst_n`` and ``reg_rst_n``
      - top, both modes
-     - Each reset port reaches the asynchronous clears of both stages of its ``rseq_reset_sync`` and, through the synchronizer's output, a single register of that clock (the spine register in ``clk``, the register port's reset register in ``reg_clk``). Every other flop of the clock takes its reset from that register, directly or through the region copies, so all of them enter and leave reset on the same edge. A late arrival or a hold miss at that register, or a removal miss at the first stage, moves that edge by one cycle for all of them alike and cannot split it. The bound of one core period keeps the lag to that cycle.
+     - Each reset port reaches the asynchronous clears of both stages of its ``rseq_reset_sync`` and, through the synchronizer's output, a single register of that clock (the spine register in ``clk``, the register port's reset register in ``reg_clk``). Every other flop of the clock takes its reset from that register, directly or through the region copies, so every flop of the top enters and leaves reset on the same edge, and every flop of a slice one edge later. A late arrival or a hold miss at that register, or a removal miss at the first stage, moves that edge by one cycle for all of them alike and cannot split it. The bound of one core period keeps the lag to that cycle.
    * - ``set_multicycle_path -setup 10 -hold 9`` from ``scan_en``
      - flow only, both levels
      - ``scan_en`` is tied to 0 in functional use and changes only between shift and capture, at the 10 ns shift period. The exception only keeps the flow from buffering a static net for the core period. Sign-off never sees it, because case analysis holds ``scan_en`` at 0 in the ``func`` mode and at 1 in the ``shift`` mode.
