@@ -45,8 +45,8 @@ First review
    * - R6
      - A long egress pause fills the slice and the VOQs. A cell held upstream by back-pressure ages out and its successors are skipped, with no plane failed. Ages past 128 ticks wrapped.
      - major
-     - The tick counter stands still while releasable cells wait for egress credit alone. The timeout is at most 63 ticks and the scan visits every source within a tick.
-     - ``test=egress_pause`` (no skip, no drop)
+     - The tick counter stands still while releasable cells wait for egress credit alone. The timeout is at most 63 ticks and the scan visits every source within a tick. Every held tick carries a stale flag, so an age past the timeout stays past it however long the cell is held.
+     - ``test=egress_pause`` (no skip, no drop); ``test=timeout`` (cells held past 128 ticks); the reference model's case 5
    * - R7
      - A link drops with 40 cells queued; their credits are sent over the dead link and lost, and after a few drops the plane carries nothing.
      - major

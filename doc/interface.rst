@@ -205,7 +205,10 @@ The tick counter therefore stands still while releasable cells wait for egress c
 
 Every stored or parked cell keeps the tick of its first check, also when a recheck later stores a parked cell.
 A cell's age therefore starts when the check first sees it, not when it reaches the slice.
-The age is the current tick minus that tick, modulo 128.
+The age is the current tick minus that tick.
+The slice keeps 7-bit ticks and takes ages modulo 128, and it marks a cell's tick stale once the tick counter, having left the half of its range (64 ticks) in which the tick was taken, enters that half again.
+A stale tick is at least 65 ticks old, so it is past every TIMEOUT.TICKS and stays past it for as long as the cell is held, however long that is.
+Below 65 ticks the remainder is the age.
 
 When a blocked source's oldest stored or parked cell has an age greater than TIMEOUT.TICKS, the slice skips.
 ``expected`` moves to the nearest cell that the slice holds for the source.

@@ -158,7 +158,7 @@ Left out
 * the register port and ``reg_rst_n``,
 * the top's allocator and crossbar timing, replaced by a free choice of plane,
 * a cell transferred in the cycle before a link drop, which the design keeps and the protocol model loses with the input register,
-* ticks as numbers: the age is a flag that may be set in any cycle in which the tick counter runs, so the 7-bit wrap and TIMEOUT.TICKS are not modelled,
+* ticks as numbers: the age is a flag that may be set in any cycle in which the tick counter runs, so the 7-bit ticks, their stale flags and TIMEOUT.TICKS are not modelled,
 * in the pipeline model, more than one source, copies of a cell and the core reset, all of which the protocol model has, so the two-level pick, the source compares of the bypasses and the round-robin fairness are not checked by a model,
 * range drops, which touch no state.
 
@@ -169,4 +169,5 @@ Reference model
 Each slice takes its cells in the order in which they reach it, so any allocator order can be replayed through ``Slice.arrive``.
 In one cycle a slice releases first, then checks one header, then counts time and visits one source with the timeout scan.
 It is exact in the cells that leave each port and in the counters, but not cycle exact: a release, check or skip can come a few cycles earlier than in the RTL.
-The self-test has directed scenarios for the design-review cases R1 to R8 (R4 only as one release a cycle, since the model has no latency) and the second-review cases 1 to 4, and prints one line for each.
+The self-test has directed scenarios for the design-review cases R1 to R8 (R4 only as one release a cycle, since the model has no latency) the second-review cases 1 to 4, and case 5 (a cell held 130 ticks before its source is blocked, whose gap goes at the next visit), and prints one line for each.
+Ticks are whole numbers in the model, so an age never wraps.

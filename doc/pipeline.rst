@@ -119,15 +119,24 @@ The bitmap and the slice's credit count take it on the same edge.
 State array
 ~~~~~~~~~~~
 
-``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, 8 presence bits, the oldest tick (7 bits) and two ready bits, in flip-flops.
+``rseq_state_array`` holds, for each source, ``expected`` (12 bits), ``synchronized``, 8 presence bits, the oldest tick (7 bits) with its stale flag, two ready bits, and for each window position the stored cell's stale flag and the top bit of its tick, in flip-flops.
 The oldest tick is the first check tick of the oldest stored cell of the source, and it counts only while a presence bit is set.
 The first check tick of each stored cell is kept in its window index entry.
+
+Stale flags
+~~~~~~~~~~~
+
+Every register that holds a check tick, and every parking entry and window position, holds a stale flag beside it (interface note, Timeout and skip).
+The timeout raises ``tick_half_start`` for the cycle after the tick counter enters a new 64-tick half of its range.
+In that cycle every held tick whose top bit equals the counter's new top bit, and so was taken at least two half turns before, reads as stale, and its flag is set on the next edge.
+A register that takes a tick from another register takes that register's flag as it reads in the same cycle, and a tick taken from the counter itself starts clear.
+An unflagged age is therefore exact modulo 128, and a stale tick is older than every unflagged one, which keeps the comparisons of ages in order.
 It has a read port for the check stage, a read port for the timeout scan, a read port for the update register and the ready bits of all sources for the pick.
 It is written only from two registers, on the same edge:
 
 * The update register U, loaded at the pick edge (release) or by the timeout (skip), applies at the next edge. A release moves ``expected`` one past the released cell and clears that cell's position, and a skip moves it to the skip target.
-* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit, and it loads ``expected`` and ``synchronized`` for a first cell. The stored cell's first check tick is the tick of the check cycle for an arrival and the parking entry's tick for a rechecked cell. It becomes the source's oldest tick when no presence bit of the source is set, or when it is older than the oldest tick.
-* The oldest-tick register, loaded one edge after a release is written, applies at the next edge. It holds the oldest first check tick of the cells that the source holds after the release: the entries of the index row read at the pick edge at the positions still present, the index write of the pick edge forwarded, and the cells stored on the two edges after the pick. It takes precedence over a store of the source on the same edge, which it already counts.
+* The check's result register, loaded at the edge that registers the check (E7), applies at the next edge (E8). It sets the stored cell's presence bit, and it loads ``expected`` and ``synchronized`` for a first cell. The stored cell's first check tick is the tick of the check cycle for an arrival and the parking entry's tick for a rechecked cell. It becomes the source's oldest tick when no presence bit of the source is set, or when it is older than the oldest tick, where a stale tick is older than any that is not.
+* The oldest-tick register, loaded one edge after a release is written, applies at the next edge. It holds the oldest first check tick of the cells that the source holds after the release: the entries of the index row read at the pick edge at the positions still present, with their stale flags from the array, the index write of the pick edge forwarded, and the cells stored on the two edges after the pick. A stale entry is older than any that is not, and of several stale entries the lowest is taken. It takes precedence over a store of the source on the same edge, which it already counts.
 
 U holds the one-hot select of its source rather than a sequence number.
 A pending release always holds its source's current ``expected``, so the released sequence number is read back from the array through U's select, for the slot stage and for the new ``expected``.
@@ -193,7 +202,7 @@ A visit pointer steps to the next source every cycle and never stops.
 The scan has three stages:
 
 #. Read the source's state, with whether the age of its oldest tick is greater than TIMEOUT.TICKS while a presence bit is set, and the parking entries, each with whether its age is greater than TIMEOUT.TICKS.
-#. Compute whether the source is blocked and expired, the skip target and its length. The source is expired when the oldest tick's age (the tick minus the oldest tick, modulo 128) or a matching parking entry's age is greater than TIMEOUT.TICKS. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
+#. Compute whether the source is blocked and expired, the skip target and its length. The source is expired when the oldest tick is stale or its age (the tick minus the oldest tick, modulo 128) is greater than TIMEOUT.TICKS, or when a matching parking entry is stale or its age is greater than TIMEOUT.TICKS. A source with a parked entry back inside its window waits for that entry's recheck and is not blocked, so no skip passes a cell that the slice holds. No skip of length 0 is offered.
 #. Offer the skip to U from a one-entry offer stage. A candidate that finds the offer stage occupied is dropped and comes back at its next visit.
 
 An offer waits one cycle, and in the next it takes U while the pick is held off, so a skip never competes with a release.

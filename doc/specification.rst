@@ -41,7 +41,7 @@ Unit                        Job
 ``rseq_free_slots``         free bitmap of 256 slots per bank with a prefetched free slot per bank
 ``rseq_payload_buffer``     two banks of two single-port 256x128 macros, 256 bits by 256 cells per bank
 ``rseq_window_index``       two two-port 128x64 macros, a row per source, 8 entries of {first check tick 7, slot 9}
-``rseq_state_array``        per source ``expected``, synchronized, 8 presence bits and the oldest tick, in flops
+``rseq_state_array``        per source ``expected``, synchronized, 8 presence bits, the oldest tick and the stale flags of its cells, in flops
 ``rseq_check``              offset, class, presence set, parking, drops
 ``rseq_release``            round-robin pick, index read, update register, slot stage, buffer read
 ``rseq_timeout``            tick counter and the scan of sources for expired gaps
@@ -61,7 +61,8 @@ Sizes and margins
 * The input side holds at most 16 headers and credits, which covers the slice's credit loop (credit register, top's credit counter, grant, VOQ read, crossbar register, slice input register, header queue: 7 cycles) with 9 to spare for check stalls.
 * The egress FIFO has 7 entries, counting its output register, which is exactly the egress credit loop (pipeline note, Egress FIFO).
 * The top's own logic is planned at its synthesis size of 33,747 cells (33,767 with the 16 VOQ macros and the four slices, commit 52e4153), of which 11,538 are flops. The plan's 18,000 counted about 6,200 FIFO flops. At 7 entries the egress FIFOs hold 7,260 flops (4 ports x 7 entries x 256 bits is 7,168, and the rest are pointers, counts and valid bits), and with their read multiplexers they are the largest part of the top. The other 4,278 flops are mostly the ingress registers (1,024), the crossbar's output registers (1,024) and the register file's event counters. The size comes from the depth that the credit loop needs, so no logic is added or removed to meet an estimate.
-* The timeout is at most 63 ticks and the tick is at least ``2^ceil(log2(NUM_SOURCES))`` cycles, so the scan sees every source at least once a tick and a 7-bit age never wraps unseen.
+* The timeout is at most 63 ticks and the tick is at least ``2^ceil(log2(NUM_SOURCES))`` cycles, so the scan sees every source at least once a tick.
+* A cell can be held for any number of ticks before its source is blocked, so a 7-bit tick alone would let its age wrap. Each held tick therefore carries a stale flag, set when the tick counter, having left the 64-tick half in which the tick was taken, enters that half again. A flagged tick is at least 65 ticks old, past the largest timeout, and an unflagged one is under 128 ticks old, so its age modulo 128 is exact. The flags cost two flops a window position (the flag and the tick's top bit, since the tick itself is in the index macro), one a source for the oldest tick and one a parking entry, which with the pipeline's registers come to 835 flops at 48 sources.
 * Latency for an in-order cell with empty queues is 12 cycles (E1 to E13 in the pipeline note), one under the limit of 13.
 * Sustained throughput is at most one cell per cycle per slice, four in all. Under uniform traffic the one-iteration iSLIP allocator with credit flow runs the crossbar close to full, and the requirement is 3.8 cells per cycle.
 

@@ -16,7 +16,6 @@ PLANES = 4
 PORTS = 4
 VOQ_SIZE = 16
 EGRESS_FIFO = 7
-STAMP_MODULO = 128
 
 # CELL FORMAT
 
@@ -84,7 +83,7 @@ class Slice:
 
     @property
     def tick(self):
-        return (self.tick_cycles >> self.tick_shift) % STAMP_MODULO
+        return self.tick_cycles >> self.tick_shift
 
     def slots_used(self):
         stored = sum(len(state.window) for state in self.sources)
@@ -111,8 +110,8 @@ class Slice:
         return bool(self.sources[source].window) or bool(self.parked_cells(source))
 
     def expired(self, source):
-        ages = [(self.tick - stamp) % STAMP_MODULO for stamp in self.sources[source].stamps.values()]
-        ages += [(self.tick - entry[2]) % STAMP_MODULO for entry in self.parking if cell_source(entry[0]) == source]
+        ages = [self.tick - stamp for stamp in self.sources[source].stamps.values()]
+        ages += [self.tick - entry[2] for entry in self.parking if cell_source(entry[0]) == source]
         return any(age > self.timeout for age in ages)
 
     def blocked(self, source):
@@ -529,7 +528,7 @@ def test_r3_arrival_in_skip_cycle():
         for cell in arrivals.get(now, []):
             slice_model.arrive(cell)
         stamps = slice_model.sources[0].stamps.values()
-        age = max(((slice_model.tick - stamp) % STAMP_MODULO for stamp in stamps), default=0)
+        age = max((slice_model.tick - stamp for stamp in stamps), default=0)
         if not sent and now > 2 and age >= slice_model.timeout:
             slice_model.arrive(tagged(0, 1))
             sent = True
@@ -578,6 +577,16 @@ def test_r6_pause_does_not_age():
     expect(slice_model.counters[COUNTER_SKIPS] == 0, "R6: source aged while egress held")
     expect(seqs(out, 9) == list(range(0, 8)), "R6: held cell lost")
     return "R6  ticks stand still while releasable cells wait for egress; no skip"
+
+
+def test_case5_held_past_128_ticks():
+    slice_model = Slice(num_sources=1, tick_shift=0, timeout=8)
+    arrivals = {0: [tagged(0, 0)], 1: [tagged(0, 1)], 2: [tagged(0, 3)]}
+    out = run_slice(slice_model, arrivals, 400, egress=lambda now: now > 262)
+    times = {cell_seq(cell): now for now, cell in out}
+    expect(sorted(times) == [0, 1, 3], "case 5: cells lost around the skip")
+    expect(times[3] - times[1] <= 6, f"case 5: seq 3, held 130 ticks, left {times[3] - times[1]} cycles after seq 1")
+    return "case 5  a cell held 130 ticks is past the timeout, and the gap before it goes at the next visit"
 
 
 def test_r7_plane_credits():
@@ -693,7 +702,7 @@ TESTS = [
     test_r1_slow_plane, test_r1_park_full, test_r2_skip_stops_at_stored, test_r3_arrival_in_skip_cycle,
     test_r4_one_release_a_cycle, test_r5_long_egress_pause, test_r6_pause_does_not_age, test_r7_plane_credits,
     test_r8_first_cell_and_range, test_case1_park_full_timeout, test_case2_long_gap, test_case3_position_reuse,
-    test_case4_single_pick, test_registers,
+    test_case4_single_pick, test_case5_held_past_128_ticks, test_registers,
 ]
 
 

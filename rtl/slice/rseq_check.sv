@@ -7,6 +7,7 @@ module rseq_check
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic [TICK_BITS-1:0]         tick,
+  input  logic                         tick_half_start,
 
   // HEADER SOURCES
   input  logic                         park_candidate_valid,
@@ -20,6 +21,7 @@ module rseq_check
   // PARKING STORE
   input  logic                         park_full,
   input  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES],
+  input  logic [PARK_ENTRIES-1:0]      park_stale,
   output logic                         park_write,
   output header_t                      park_write_header,
   output logic                         park_keep,
@@ -52,6 +54,7 @@ module rseq_check
   output logic [NUM_SOURCES-1:0]       result_select,
   output logic                         result_first,
   output logic [TICK_BITS-1:0]         result_tick,
+  output logic                         result_stale,
   output logic                         result_ready_first,
   output logic                         result_ready_second,
 
@@ -347,6 +350,8 @@ module rseq_check
   end
 
   // RESULT
+  logic result_tick_stale;
+
   // The state array takes the check's writes from these registers one edge later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,7 +383,10 @@ module rseq_check
     result_ready_second <= store && !first && one;
     // A rechecked cell keeps the tick of its first check
     result_tick <= check_from_park ? park_tick[check_park_index] : tick;
+    result_tick_stale <= check_from_park && park_stale[check_park_index];
   end
+
+  assign result_stale = stale_after(result_tick_stale, result_tick[TICK_BITS-1], tick_half_start, tick[TICK_BITS-1]);
 
   // INVARIANTS
   always_ff @(posedge clk) begin

@@ -6,6 +6,7 @@ module rseq_park
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic [TICK_BITS-1:0]         tick,
+  input  logic                         tick_half_start,
 
   // CHECK STAGE
   input  logic                         write,
@@ -28,7 +29,8 @@ module rseq_park
   output logic [PARK_ENTRIES-1:0]      entry_valid,
   output logic [SOURCE_BITS-1:0]       entry_source [PARK_ENTRIES],
   output logic [SEQ_BITS-1:0]          entry_seq [PARK_ENTRIES],
-  output logic [TICK_BITS-1:0]         entry_tick [PARK_ENTRIES]
+  output logic [TICK_BITS-1:0]         entry_tick [PARK_ENTRIES],
+  output logic [PARK_ENTRIES-1:0]      entry_stale
 );
 
   logic [PARK_ENTRIES-1:0] busy;
@@ -86,6 +88,7 @@ module rseq_park
     logic                 entry_clk;
     header_t              stored;
     logic [TICK_BITS-1:0] stored_tick;
+    logic                 stored_stale;
     logic [SEQ_BITS-1:0]  offset;
     logic                 reached;
 
@@ -110,6 +113,10 @@ module rseq_park
     end
 
     assign entry[i] = stored;
+
+    always_ff @(posedge clk) begin
+      stored_stale <= write_here ? 1'b0 : entry_stale[i];
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -140,6 +147,7 @@ module rseq_park
     assign entry_source[i] = entry[i].source;
     assign entry_seq[i] = entry[i].seq;
     assign entry_tick[i] = stored_tick;
+    assign entry_stale[i] = stale_after(stored_stale, stored_tick[TICK_BITS-1], tick_half_start, tick[TICK_BITS-1]);
   end
 
   // INVARIANTS

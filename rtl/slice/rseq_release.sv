@@ -13,11 +13,14 @@ module rseq_release
   input  logic [SEQ_BITS-1:0]          update_seq,
   input  logic [SEQ_BITS-1:0]          update_expected,
   input  logic [WINDOW-1:0]            update_presence,
+  input  logic [WINDOW-1:0]            update_stale,
   input  logic [TICK_BITS-1:0]         tick,
+  input  logic                         tick_half_start,
 
   // CHECK RESULT
   input  logic                         result_store,
   input  logic [TICK_BITS-1:0]         result_tick,
+  input  logic                         result_stale,
   input  logic                         result_event,
   input  logic [SOURCE_BITS-1:0]       result_source,
   input  logic [NUM_SOURCES-1:0]       result_select,
@@ -44,6 +47,7 @@ module rseq_release
   output logic [NUM_SOURCES-1:0]       rebase_select,
   output logic [SOURCE_BITS-1:0]       rebase_source,
   output logic [TICK_BITS-1:0]         rebase_tick,
+  output logic                         rebase_stale,
 
   // SKIP OFFER
   input  logic                         skip_valid,
@@ -298,6 +302,8 @@ module rseq_release
   logic [WINDOW:0]        held_valid;
   logic [TICK_BITS-1:0]   held_tick [WINDOW+1];
   logic [TICK_BITS-1:0]   held_age [WINDOW+1];
+  logic [WINDOW:0]        held_stale;
+  logic [WINDOW:0]        held_stale_now;
   logic                   late_valid;
   logic [TICK_BITS-1:0]   late_age;
   logic [WINDOW:0]        not_younger [WINDOW+1];
@@ -332,25 +338,31 @@ module rseq_release
       held_tick[p] <= row_tick[p];
       held_age[p] <= tick - row_tick[p];
     end
+    held_stale <= {result_stale, update_stale};
     held_valid[WINDOW] <= result_store && (result_source == pick_source);
     held_tick[WINDOW] <= result_tick;
     held_age[WINDOW] <= tick - result_tick;
   end
 
   // The cell stored on the edge that writes the new tick is the late candidate. Each candidate is
-  // compared with every other at once, and equal ages mean equal ticks.
+  // compared with every other at once, and equal ages mean equal ticks. A stale candidate is older
+  // than any that is not, and the lowest of several stale ones is taken.
   always_comb begin
     late_valid = result_store && (result_source == rebase_source);
     late_age = rebase_base - result_tick;
     for (int i = 0; i <= WINDOW; i++) begin
+      held_stale_now[i] = stale_after(held_stale[i], held_tick[i][TICK_BITS-1], tick_half_start, tick[TICK_BITS-1]);
+    end
+    for (int i = 0; i <= WINDOW; i++) begin
       not_younger[i] = '0;
       for (int j = i + 1; j <= WINDOW; j++) begin
-        not_younger[i][j] = held_age[i] >= held_age[j];
+        not_younger[i][j] = held_stale_now[i] || (!held_stale_now[j] && (held_age[i] >= held_age[j]));
       end
-      not_younger_late[i] = held_age[i] >= late_age;
+      not_younger_late[i] = held_stale_now[i] || (!result_stale && (held_age[i] >= late_age));
     end
 
     rebase_tick = '0;
+    rebase_stale = 1'b0;
     for (int i = 0; i <= WINDOW; i++) begin
       oldest[i] = held_valid[i] && (!late_valid || not_younger_late[i]);
       for (int j = 0; j <= WINDOW; j++) begin
@@ -361,9 +373,11 @@ module rseq_release
         end
       end
       rebase_tick = rebase_tick | (held_tick[i] & {TICK_BITS{oldest[i]}});
+      rebase_stale = rebase_stale | (held_stale_now[i] && oldest[i]);
     end
     oldest_late = late_valid && ((held_valid & not_younger_late) == '0);
     rebase_tick = rebase_tick | (result_tick & {TICK_BITS{oldest_late}});
+    rebase_stale = rebase_stale | (result_stale && oldest_late);
   end
 
   assign rebase_valid = rebase_pending && ((held_valid != '0) || late_valid);

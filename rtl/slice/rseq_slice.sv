@@ -70,6 +70,7 @@ module rseq_slice
   logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES];
   logic [SEQ_BITS-1:0]          park_seq [PARK_ENTRIES];
   logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES];
+  logic [PARK_ENTRIES-1:0]      park_stale;
   logic                         park_write;
   header_t                      park_write_header;
   logic                         park_keep;
@@ -86,12 +87,14 @@ module rseq_slice
   logic [NUM_SOURCES-1:0]       result_select;
   logic                         result_first;
   logic [TICK_BITS-1:0]         result_tick;
+  logic                         result_stale;
   logic                         result_ready_first;
   logic                         result_ready_second;
   logic                         stall;
 
   // STATE ARRAY
   logic [TICK_BITS-1:0]         tick;
+  logic                         tick_half_start;
   logic [NUM_SOURCES-1:0]       state_select;
   logic [SEQ_BITS-1:0]          state_expected;
   logic                         state_synchronized;
@@ -103,6 +106,7 @@ module rseq_slice
   logic                         visit_synchronized;
   logic [WINDOW-1:0]            visit_presence;
   logic [TICK_BITS-1:0]         visit_oldest_tick;
+  logic                         visit_oldest_stale;
 
   // RELEASE
   logic                         update_valid;
@@ -114,10 +118,12 @@ module rseq_slice
   logic [SEQ_BITS-1:0]          update_seq;
   logic [SEQ_BITS-1:0]          update_expected;
   logic [WINDOW-1:0]            update_presence;
+  logic [WINDOW-1:0]            update_stale;
   logic                         rebase_valid;
   logic [NUM_SOURCES-1:0]       rebase_select;
   logic [SOURCE_BITS-1:0]       rebase_source;
   logic [TICK_BITS-1:0]         rebase_tick;
+  logic                         rebase_stale;
   logic                         skip_applied;
   logic [SEQ_BITS-1:0]          skip_applied_count;
   logic                         advance_valid;
@@ -208,6 +214,7 @@ module rseq_slice
     .clk                   (clk),
     .rst_n                 (rst_n_q),
     .tick                  (tick),
+    .tick_half_start       (tick_half_start),
     .park_candidate_valid  (park_candidate_valid),
     .park_candidate_index  (park_candidate_index),
     .park_candidate        (park_candidate),
@@ -217,6 +224,7 @@ module rseq_slice
     .park_take             (park_take),
     .park_full             (park_full),
     .park_tick             (park_tick),
+    .park_stale            (park_stale),
     .park_write            (park_write),
     .park_write_header     (park_write_header),
     .park_keep             (park_keep),
@@ -243,6 +251,7 @@ module rseq_slice
     .result_select         (result_select),
     .result_first          (result_first),
     .result_tick           (result_tick),
+    .result_stale          (result_stale),
     .result_ready_first    (result_ready_first),
     .result_ready_second   (result_ready_second),
     .stall                 (stall)
@@ -253,6 +262,7 @@ module rseq_slice
     .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .tick            (tick),
+    .tick_half_start (tick_half_start),
     .write           (park_write),
     .write_header    (park_write_header),
     .keep            (park_keep),
@@ -269,7 +279,8 @@ module rseq_slice
     .entry_valid     (park_valid),
     .entry_source    (park_source),
     .entry_seq       (park_seq),
-    .entry_tick      (park_tick)
+    .entry_tick      (park_tick),
+    .entry_stale     (park_stale)
   );
 
   rseq_state_array #(
@@ -278,6 +289,7 @@ module rseq_slice
     .clk                (clk),
     .rst_n              (rst_n_q),
     .tick               (tick),
+    .tick_half_start    (tick_half_start),
     .check_select       (state_select),
     .check_expected     (state_expected),
     .check_synchronized (state_synchronized),
@@ -287,6 +299,7 @@ module rseq_slice
     .result_first       (result_first),
     .result_seq         (result_header.seq),
     .result_tick        (result_tick),
+    .result_stale       (result_stale),
     .result_event       (result_event),
     .update_select      (update_select),
     .update_skip        (update_skip),
@@ -294,16 +307,19 @@ module rseq_slice
     .update_seq         (update_seq),
     .update_expected    (update_expected),
     .update_presence    (update_presence),
+    .update_stale       (update_stale),
     .rebase_valid       (rebase_valid),
     .rebase_select      (rebase_select),
     .rebase_tick        (rebase_tick),
+    .rebase_stale       (rebase_stale),
     .ready_first        (ready_first),
     .ready_second       (ready_second),
     .visit_select       (visit_select),
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
-    .visit_oldest_tick  (visit_oldest_tick)
+    .visit_oldest_tick  (visit_oldest_tick),
+    .visit_oldest_stale (visit_oldest_stale)
   );
 
   rseq_window_index u_index (
@@ -326,9 +342,12 @@ module rseq_slice
     .update_seq          (update_seq),
     .update_expected     (update_expected),
     .update_presence     (update_presence),
+    .update_stale        (update_stale),
     .tick                (tick),
+    .tick_half_start     (tick_half_start),
     .result_store        (result_store),
     .result_tick         (result_tick),
+    .result_stale        (result_stale),
     .result_event        (result_event),
     .result_source       (result_header.source),
     .result_select       (result_select),
@@ -349,6 +368,7 @@ module rseq_slice
     .rebase_select       (rebase_select),
     .rebase_source       (rebase_source),
     .rebase_tick         (rebase_tick),
+    .rebase_stale        (rebase_stale),
     .skip_valid          (skip_valid),
     .skip_priority       (skip_priority),
     .skip_abandon        (skip_abandon),
@@ -385,15 +405,18 @@ module rseq_slice
     .credit_available   (credit_available),
     .any_ready          (any_ready),
     .tick               (tick),
+    .tick_half_start    (tick_half_start),
     .visit_select       (visit_select),
     .visit_expected     (visit_expected),
     .visit_synchronized (visit_synchronized),
     .visit_presence     (visit_presence),
     .visit_oldest_tick  (visit_oldest_tick),
+    .visit_oldest_stale (visit_oldest_stale),
     .park_valid         (park_valid),
     .park_source        (park_source),
     .park_seq           (park_seq),
     .park_tick          (park_tick),
+    .park_stale         (park_stale),
     .update_valid       (update_valid),
     .update_source      (update_source),
     .result_event       (result_event),

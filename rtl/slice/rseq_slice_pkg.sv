@@ -32,6 +32,15 @@ package rseq_slice_pkg;
     logic [SLOT_BITS-1:0]   slot;
   } header_t;
 
+  // STALE STAMPS
+  // A tick stamp goes stale when the tick enters the stamp's own half of its range again, two
+  // half turns after the stamp was taken. Its age is then at least 65 ticks, past every timeout, and
+  // its remainder modulo 128 no longer counts. A fresh stamp of the current tick is never stale.
+  function automatic logic stale_after(input logic stale, input logic stamp_half, input logic half_start,
+                                       input logic tick_half);
+    return stale || (half_start && (stamp_half == tick_half));
+  endfunction
+
   function automatic int ceil_log2(input int value);
     int result;
     result = 0;

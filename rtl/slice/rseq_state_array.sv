@@ -7,6 +7,7 @@ module rseq_state_array
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic [TICK_BITS-1:0]         tick,
+  input  logic                         tick_half_start,
 
   // CHECK PORT
   input  logic [NUM_SOURCES-1:0]       check_select,
@@ -20,6 +21,7 @@ module rseq_state_array
   input  logic                         result_first,
   input  logic [SEQ_BITS-1:0]          result_seq,
   input  logic [TICK_BITS-1:0]         result_tick,
+  input  logic                         result_stale,
   input  logic                         result_event,
 
   // UPDATE REGISTER
@@ -29,11 +31,13 @@ module rseq_state_array
   output logic [SEQ_BITS-1:0]          update_seq,
   output logic [SEQ_BITS-1:0]          update_expected,
   output logic [WINDOW-1:0]            update_presence,
+  output logic [WINDOW-1:0]            update_stale,
 
   // OLDEST TICK AFTER A RELEASE, ONE EDGE AFTER IT
   input  logic                         rebase_valid,
   input  logic [NUM_SOURCES-1:0]       rebase_select,
   input  logic [TICK_BITS-1:0]         rebase_tick,
+  input  logic                         rebase_stale,
 
   // PICK PORT
   output logic [NUM_SOURCES-1:0]       ready_first,
@@ -44,13 +48,17 @@ module rseq_state_array
   output logic [SEQ_BITS-1:0]          visit_expected,
   output logic                         visit_synchronized,
   output logic [WINDOW-1:0]            visit_presence,
-  output logic [TICK_BITS-1:0]         visit_oldest_tick
+  output logic [TICK_BITS-1:0]         visit_oldest_tick,
+  output logic                         visit_oldest_stale
 );
 
   logic [SEQ_BITS-1:0]      expected [NUM_SOURCES];
   logic [NUM_SOURCES-1:0]   synchronized;
   logic [WINDOW-1:0]        presence [NUM_SOURCES];
   logic [TICK_BITS-1:0]     oldest_tick [NUM_SOURCES];  // first check of the oldest stored cell
+  logic [NUM_SOURCES-1:0]   oldest_stale;
+  logic [WINDOW-1:0]        cell_half [NUM_SOURCES];    // top bit of each stored cell's stamp
+  logic [WINDOW-1:0]        cell_stale [NUM_SOURCES];
 
   // COLUMNS FOR THE ONE-HOT READS
   logic [NUM_SOURCES-1:0] expected_column [SEQ_BITS];
@@ -113,7 +121,25 @@ module rseq_state_array
     for (int s = 0; s < NUM_SOURCES; s++) begin
       visit_oldest_tick = visit_oldest_tick | (oldest_tick[s] & {TICK_BITS{visit_select[s]}});
     end
+    visit_oldest_stale = stale_after(|(oldest_stale & visit_select), visit_oldest_tick[TICK_BITS-1],
+                                     tick_half_start, tick[TICK_BITS-1]);
     visit_synchronized = |(synchronized & visit_select);
+  end
+
+  // STALE FLAGS OF THE UPDATE'S ROW
+  logic [WINDOW-1:0] update_half;
+  logic [WINDOW-1:0] update_stale_read;
+
+  always_comb begin
+    update_half = '0;
+    update_stale_read = '0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      update_half = update_half | (cell_half[s] & {WINDOW{update_select[s]}});
+      update_stale_read = update_stale_read | (cell_stale[s] & {WINDOW{update_select[s]}});
+    end
+    for (int p = 0; p < WINDOW; p++) begin
+      update_stale[p] = stale_after(update_stale_read[p], update_half[p], tick_half_start, tick[TICK_BITS-1]);
+    end
   end
 
   // UPDATE VALUE
@@ -123,8 +149,9 @@ module rseq_state_array
 
   // OLDEST TICK OF A STORE
   // A cell stored from the parking store keeps its first check tick, which can be older than every
-  // cell already in the window. Ages wrap at 128 ticks.
+  // cell already in the window. A stale stamp is older than any other that is not.
   logic [TICK_BITS-1:0] result_oldest;
+  logic                 result_oldest_stale;
   logic                 result_older;
 
   always_comb begin
@@ -132,7 +159,13 @@ module rseq_state_array
     for (int s = 0; s < NUM_SOURCES; s++) begin
       result_oldest = result_oldest | (oldest_tick[s] & {TICK_BITS{result_select[s]}});
     end
-    result_older = TICK_BITS'(tick - result_tick) > TICK_BITS'(tick - result_oldest);
+    result_oldest_stale = stale_after(|(oldest_stale & result_select), result_oldest[TICK_BITS-1],
+                                      tick_half_start, tick[TICK_BITS-1]);
+    if (result_stale || result_oldest_stale) begin
+      result_older = !result_oldest_stale;
+    end else begin
+      result_older = TICK_BITS'(tick - result_tick) > TICK_BITS'(tick - result_oldest);
+    end
   end
 
   // PER-SOURCE UPDATE
@@ -185,6 +218,7 @@ module rseq_state_array
         synchronized[s] <= 1'b0;
         presence[s] <= '0;
         oldest_tick[s] <= '0;
+        oldest_stale[s] <= 1'b0;
         ready_first[s] <= 1'b0;
         ready_second[s] <= 1'b0;
       end else begin
@@ -199,13 +233,30 @@ module rseq_state_array
         // A release sets the oldest tick again one edge later, from the cells then held
         if (rebase_valid && rebase_select[s]) begin
           oldest_tick[s] <= rebase_tick;
+          oldest_stale[s] <= rebase_stale;
         end else if (store_hit && ((presence[s] == '0) || result_older)) begin
           oldest_tick[s] <= result_tick;
+          oldest_stale[s] <= result_stale;
+        end else begin
+          oldest_stale[s] <= stale_after(oldest_stale[s], oldest_tick[s][TICK_BITS-1], tick_half_start,
+                                         tick[TICK_BITS-1]);
         end
 
         // Ready bits follow the presence at the new expected position and the one after it
         ready_first[s] <= next_presence[next_position];
         ready_second[s] <= next_presence[next_position + 1'b1];
+      end
+    end
+
+    // STALE FLAGS OF THE STORED CELLS
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < WINDOW; p++) begin
+        if (set_mask[p]) begin
+          cell_half[s][p] <= result_tick[TICK_BITS-1];
+          cell_stale[s][p] <= result_stale;
+        end else begin
+          cell_stale[s][p] <= stale_after(cell_stale[s][p], cell_half[s][p], tick_half_start, tick[TICK_BITS-1]);
+        end
       end
     end
 

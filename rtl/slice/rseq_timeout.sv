@@ -11,6 +11,7 @@ module rseq_timeout
   input  logic                         credit_available,
   input  logic                         any_ready,
   output logic [TICK_BITS-1:0]         tick,
+  output logic                         tick_half_start,
 
   // STATE ARRAY
   output logic [NUM_SOURCES-1:0]       visit_select,
@@ -18,12 +19,14 @@ module rseq_timeout
   input  logic                         visit_synchronized,
   input  logic [WINDOW-1:0]            visit_presence,
   input  logic [TICK_BITS-1:0]         visit_oldest_tick,
+  input  logic                         visit_oldest_stale,
 
   // PARKING STORE
   input  logic [PARK_ENTRIES-1:0]      park_valid,
   input  logic [SOURCE_BITS-1:0]       park_source [PARK_ENTRIES],
   input  logic [SEQ_BITS-1:0]          park_seq [PARK_ENTRIES],
   input  logic [TICK_BITS-1:0]         park_tick [PARK_ENTRIES],
+  input  logic [PARK_ENTRIES-1:0]      park_stale,
 
   // EVENTS THAT ABANDON A SKIP
   input  logic                         update_valid,
@@ -92,6 +95,15 @@ module rseq_timeout
     end
   end
 
+  // High for the cycle after the tick enters a new half of its range
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_half_start <= 1'b0;
+    end else begin
+      tick_half_start <= tick_enable && (tick_next[TICK_BITS-1] != tick[TICK_BITS-1]);
+    end
+  end
+
   // VISIT POINTER
   logic [SOURCE_BITS-1:0] visit_source;
 
@@ -127,7 +139,7 @@ module rseq_timeout
   logic [SEQ_BITS-1:0]    read_offset [PARK_ENTRIES];
   logic                   read_abandon;
 
-  // Ages wrap at 128 ticks
+  // Ages are taken modulo 128, and a stale stamp is past the timeout whatever its remainder
   logic [TICK_BITS-1:0]   window_age;
   logic [TICK_BITS-1:0]   park_age [PARK_ENTRIES];
 
@@ -156,11 +168,11 @@ module rseq_timeout
     // oldest tick of a source released in the cycle before
     read_abandon <= touched(visit_source, update_valid, update_source, result_event, result_source)
                     || (rebase_valid && (rebase_source == visit_source));
-    read_window_expired <= (visit_presence != '0) && (window_age > {1'b0, timeout});
+    read_window_expired <= (visit_presence != '0) && (visit_oldest_stale || (window_age > {1'b0, timeout}));
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       read_match[i] <= park_valid[i] && (park_source[i] == visit_source);
       read_offset[i] <= park_seq[i] - visit_expected;
-      read_park_expired[i] <= park_age[i] > {1'b0, timeout};
+      read_park_expired[i] <= park_stale[i] || (park_age[i] > {1'b0, timeout});
     end
   end
 
