@@ -65,3 +65,90 @@ proc split_slow_clock_nets {block bar register_bar} {
   }
   return $repeaters
 }
+
+# PORT REGISTER ARRIVALS
+# The specification holds each register on a port path within 5% of the period (44.4 ps) of the
+# port registers' mean clock arrival, at every corner. The buffers that feed only a late leaf (its
+# own buffer or repeater, its chain, and past a gate copy the gate's delay chain) take their SLVT
+# twins, same footprint and pins, from the leaf end up, until the leaf's latest port register is
+# within bound ps of the mean at SS. Port registers are those that a port's paths reach directly,
+# without the scan enable, whose fanout is every register. Returns the number of swaps.
+proc speed_late_port_leaves {block bound} {
+  set port_registers [dict create]
+  foreach port [all_inputs] {
+    if {[get_name $port] in {clk reg_clk}} {
+      continue
+    }
+    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+    if {[llength $cells] > 300} {
+      puts "ECO: input [get_name $port] reaches [llength $cells] registers and counts for none"
+      continue
+    }
+    foreach cell $cells {
+      dict set port_registers [get_name $cell] 1
+    }
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
+      dict set port_registers [get_name $cell] 1
+    }
+  }
+  set leaves [dict create]
+  set sum 0.0
+  set count 0
+  dict for {name _} $port_registers {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {![llength $pin] || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set mean [expr {$sum / $count}]
+  puts [format "ECO: %d port registers of clk, mean arrival %.1f ps at SS" $count $mean]
+  set swapped 0
+  dict for {leaf pins} $leaves {
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    if {$latest - $mean <= $bound} {
+      continue
+    }
+    set before $latest
+    set net [$block findNet $leaf]
+    while {$latest - $mean > $bound} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {[llength [$net getITerms]] != 2} {
+          break
+        }
+        continue
+      }
+      if {![regexp {^(BUF.*)_ASAP7_75t_[LR]$} $master -> base]} {
+        if {[regexp {^BUF.*_ASAP7_75t_SL$} $master]} {
+          set net [[$inst findITerm A] getNet]
+          if {[llength [$net getITerms]] == 2} {
+            continue
+          }
+        }
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      incr swapped
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+      set net [[$inst findITerm A] getNet]
+      if {[llength [$net getITerms]] != 2} {
+        break
+      }
+    }
+    puts [format "ECO: leaf %s, port registers latest at %+.1f ps from the mean, now %+.1f" \
+      $leaf [expr {$before - $mean}] [expr {$latest - $mean}]]
+  }
+  return $swapped
+}

@@ -287,13 +287,26 @@ read_spef -corner fast $level_dir/eco_routed.spef
 # BUFx12's output read 16.1 ps): the wire, not the driver, makes that slew. As in the top's later
 # rounds, a clock net whose register clock pins see more than 62 ps at SS gets a repeater halfway
 # to its far sinks, ahead of the repair below. That took every register clock pin under 60 ps at
-# TT. One of the five leaves, under the input gate's copy 10, holds port registers (the payload
+# TT. Tree nets are not split here (the whole run without any split had passed every clock and
+# electrical limit but the 60 ps at TT).
+#
+# One of the five leaves, under the input gate's copy 10, held port registers (the payload
 # buffer's write data), and its repeater put five of them over the 44.4 ps allowed after the port
-# registers' mean at SS, up to 47.5 ps; the gated-branch trim above runs before the
-# split and so does not see that delay. Tree nets are not split here (the whole run without any
-# split had passed every clock and electrical limit but the 60 ps at TT).
+# registers' mean at SS, up to 47.5 ps, since the gated-branch trim above runs before the split.
+# The buffers that feed such a leaf then take their SLVT twins until its port registers are
+# within 36 ps of the mean on this stage's timing, as in the top's later rounds.
 if {$level ne "rseq_top"} {
   puts "ECO: [split_slow_clock_nets $block Inf 62] clock nets split"
+  estimate_parasitics -placement
+  read_spef -corner slow $level_dir/eco_routed.spef
+  read_spef -corner fast $level_dir/eco_routed.spef
+  set swapped [speed_late_port_leaves $block 36]
+  puts "ECO: $swapped clock buffers of late port-register leaves moved to SLVT"
+  if {$swapped} {
+    estimate_parasitics -placement
+    read_spef -corner slow $level_dir/eco_routed.spef
+    read_spef -corner fast $level_dir/eco_routed.spef
+  }
 }
 
 # REPAIR

@@ -225,83 +225,12 @@ if {$round >= 2} {
 }
 
 # PORT REGISTER ARRIVALS
-# The specification holds each register on a port path within 5% of the period (44.4 ps) of the
-# port registers' mean clock arrival, at every corner. Run 14 left 8 at SS and 4 at TT beyond it,
-# all late (48.9 ps the worst, g_plane[3].u_ingress.link_up), on leaves whose delay chains from
-# the tree's balance are a few buffers too long. From the second round on, the buffers that feed
-# only such a leaf (its chain and its own buffer) take their SLVT twins, same footprint and pins,
-# from the leaf end up, until the leaf's latest port register is within 36 ps of the mean at SS.
-# The round's own timing read such deviations about 12% above sign-off's. Port registers are those
-# that a port's paths reach directly, without the scan enable, whose fanout is every register.
+# Run 14 left 8 port registers at SS and 4 at TT beyond the port skew limit, all late (48.9 ps the
+# worst, g_plane[3].u_ingress.link_up), on leaves whose delay chains from the tree's balance are a
+# few buffers too long. From the second round on, such leaves are sped up to 36 ps from the mean
+# at SS, since the round's own timing read such deviations about 12% above sign-off's.
 if {$round >= 2} {
-  set port_registers [dict create]
-  foreach port [all_inputs] {
-    if {[get_name $port] in {clk reg_clk}} {
-      continue
-    }
-    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
-    if {[llength $cells] > 300} {
-      puts "ECO: input [get_name $port] reaches [llength $cells] registers and counts for none"
-      continue
-    }
-    foreach cell $cells {
-      dict set port_registers [get_name $cell] 1
-    }
-  }
-  foreach port [all_outputs] {
-    foreach cell [get_fanin -to $port -flat -startpoints_only -only_cells] {
-      dict set port_registers [get_name $cell] 1
-    }
-  }
-  set leaves [dict create]
-  set sum 0.0
-  set count 0
-  dict for {name _} $port_registers {
-    set pin [get_pins -quiet "$name/CLK"]
-    if {![llength $pin] || [lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
-    incr count
-    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-  }
-  set mean [expr {$sum / $count}]
-  puts [format "ECO: %d port registers of clk, mean arrival %.1f ps at SS" $count $mean]
-  set swapped 0
-  dict for {leaf pins} $leaves {
-    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-    if {$latest - $mean <= 36} {
-      continue
-    }
-    set before $latest
-    set net [$block findNet $leaf]
-    while {$latest - $mean > 36} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set inst [$driver getInst]
-      if {![regexp {^(BUF.*)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
-        if {[regexp {^BUF.*_ASAP7_75t_SL$} [[$inst getMaster] getName]]} {
-          set net [[$inst findITerm A] getNet]
-          if {[llength [$net getITerms]] == 2} {
-            continue
-          }
-        }
-        break
-      }
-      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-      incr swapped
-      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-      set net [[$inst findITerm A] getNet]
-      if {[llength [$net getITerms]] != 2} {
-        break
-      }
-    }
-    puts [format "ECO: leaf %s, port registers latest at %+.1f ps from the mean, now %+.1f" \
-      $leaf [expr {$before - $mean}] [expr {$latest - $mean}]]
-  }
+  set swapped [speed_late_port_leaves $block 36]
   puts "ECO: $swapped clock buffers of late port-register leaves moved to SLVT"
   # The swaps leave the estimator's parasitics stale, and the repair below then stopped with
   # EST-0104 (run 17's first attempt, where no clock net was split). The estimates are made again
