@@ -1969,6 +1969,8 @@ module rseq_tb;
         fail($sformatf("egress%0d: skip %0d cycles after the first successor, timeout 1 tick of %0d cycles", g, waited,
                        LONGEST_TICK));
     end
+
+    held_cell_timeout();
     check_counters("timeout");
   endtask
 
@@ -2189,6 +2191,107 @@ module rseq_tb;
     reg_wr(ADDR_WATCHDOG, 0);
     release_before_visit();
     check_counters("release of the oldest held cell ahead of the visit");
+  endtask
+
+  // GAPS BEHIND CELLS HELD OVER 128 TICKS
+  // A stopped port keeps each source's expected cell in its slice while ticks run, since the top holds
+  // unused input credit of the slice. The cells behind it wait 130 ticks, longer than a 7-bit age can
+  // count. Once the port starts, a gap behind a cell past the timeout must go at the first visit that
+  // finds the source blocked. The release that opens the gap may abandon the visit after it, so two
+  // visits are allowed. Slice 0 has one gap behind an old stored cell, slice 1 a gap behind an old cell
+  // and a second behind a young one, and slice 2 a gap behind an old parked cell.
+  localparam int HOLD_TICK_SHIFT = 0;    // the slice's shortest tick
+  localparam int HOLD_TICKS = 8;
+  localparam int HOLD_LENGTH = 130;      // ticks
+  localparam int YOUNG_LENGTH = 5;       // ticks
+  localparam int FILL_CELLS = 8;         // seven for the egress FIFO and one left in the slice
+  localparam int RECHECK_EDGES = 4;      // from a skip to its parked target's check outcome
+
+  task automatic held_cell_timeout();
+    int filler;
+    int source;
+    int visits;
+    logic [11:0] first [3];
+    longint start;
+    longint resume;
+    longint gap [3];
+    longint second;
+    longint young;
+    filler = directed_base + 21;
+    source = directed_base + 22;
+    visits = 2 * num_sources + VISIT_SLACK;
+    reg_wr(ADDR_TIMEOUT, (HOLD_TICKS << 8) | HOLD_TICK_SHIFT);
+    phase = "gaps behind cells held over 128 ticks behind a stopped port";
+    for (int g = 0; g < 3; g++) begin
+      send_seq(g, g, filler, take_seq(g, filler));
+      send_seq(g, g, source, take_seq(g, source));
+    end
+    wait_quiet();
+
+    // egress FIFO full
+    for (int g = 0; g < 3; g++) set_ready(g, READY_NEVER);
+    for (int g = 0; g < 3; g++)
+      for (int i = 0; i < FILL_CELLS; i++) send_seq(g, g, filler, take_seq(g, filler));
+    wait_sent();
+    cycles(50);
+    start = cycle + 2;
+    resume = start + HOLD_LENGTH * tick_cycles;
+    for (int g = 0; g < 3; g++) first[g] = take_seq(g, source);
+
+    // Slice 0: e and e+1 leave, then e+3 is past the timeout behind the gap at e+2
+    for (int i = 1; i < 4; i++) void'(take_seq(0, source));
+    send_at(start, 0, make_cell(source, 0, first[0]));
+    send_at(start, 1, make_cell(source, 0, first[0] + 1));
+    send_at(start, 2, make_cell(source, 0, first[0] + 3));
+    bump_slice(0, K_SKIP);
+    bump_slice(0, K_SKIPPED);
+
+    // Slice 1: e+2 is past the timeout and e+4 is not
+    for (int i = 1; i < 5; i++) void'(take_seq(1, source));
+    send_at(start, 0, make_cell(source, 1, first[1]));
+    send_at(start, 1, make_cell(source, 1, first[1] + 2));
+    send_at(resume - YOUNG_LENGTH * tick_cycles, 2, make_cell(source, 1, first[1] + 4));
+    bump_slice(1, K_SKIP, 2);
+    bump_slice(1, K_SKIPPED, 2);
+
+    // Slice 2: e+9 stays parked after the release of e
+    for (int i = 1; i < 10; i++) void'(take_seq(2, source));
+    send_at(start, 0, make_cell(source, 2, first[2]));
+    send_at(start, 1, make_cell(source, 2, first[2] + 9));
+    bump_slice(2, K_SKIP);
+    bump_slice(2, K_SKIPPED, 8);
+
+    while (cycle < resume) cycles(1);
+    for (int g = 0; g < 3; g++) set_ready(g, READY_ALWAYS);
+    wait_quiet((HOLD_TICKS + 4) * tick_cycles + 400);
+
+    gap[0] = delivered_at(0, source, first[0] + 3) - delivered_at(0, source, first[0] + 1);
+    gap[1] = delivered_at(1, source, first[1] + 2) - delivered_at(1, source, first[1]);
+    gap[2] = delivered_at(2, source, first[2] + 9) - delivered_at(2, source, first[2]);
+    second = delivered_at(1, source, first[1] + 4) - delivered_at(1, source, first[1] + 2);
+    young = delivered_at(1, source, first[1] + 4) - accepted_at(1, source, first[1] + 4);
+    $display("gaps behind cells held %0d ticks of %0d cycles: skips %0d, %0d and %0d cycles after the release ahead of the gap, second gap of slice 1 after %0d, %0d cycles after its young cell arrived",
+             HOLD_LENGTH, tick_cycles, gap[0], gap[1], gap[2], second, young);
+    if (!was_delivered(0, source, first[0] + 3) || gap[0] > visits)
+      fail($sformatf("egress0 source %0d: gap at seq %0d skipped %0d cycles after seq %0d left, behind seq %0d held %0d ticks, expected within two visits (%0d cycles)",
+                     source, 12'(first[0] + 2), gap[0], 12'(first[0] + 1), 12'(first[0] + 3), HOLD_LENGTH, visits));
+    if (!was_delivered(1, source, first[1] + 2) || gap[1] > visits)
+      fail($sformatf("egress1 source %0d: gap at seq %0d skipped %0d cycles after seq %0d left, behind seq %0d held %0d ticks and seq %0d held %0d, expected within two visits (%0d cycles)",
+                     source, 12'(first[1] + 1), gap[1], first[1], 12'(first[1] + 2), HOLD_LENGTH, 12'(first[1] + 4), YOUNG_LENGTH, visits));
+
+    // Once e+2 leaves, e+4 is the only held cell, and the gap at e+3 waits for its timeout
+    if (young <= longint'(HOLD_TICKS * tick_cycles) || young > longint'((HOLD_TICKS + 2) * tick_cycles + 40))
+      fail($sformatf("egress1 source %0d: gap at seq %0d skipped %0d cycles after seq %0d arrived, timeout %0d ticks of %0d cycles",
+                     source, 12'(first[1] + 3), young, 12'(first[1] + 4), HOLD_TICKS, tick_cycles));
+    if (!was_delivered(2, source, first[2] + 9) || gap[2] > visits + RECHECK_EDGES)
+      fail($sformatf("egress2 source %0d: gap at seq %0d skipped %0d cycles after seq %0d left, behind seq %0d parked %0d ticks, expected within two visits and a recheck (%0d cycles)",
+                     source, 12'(first[2] + 1), gap[2], first[2], 12'(first[2] + 9), HOLD_LENGTH, visits + RECHECK_EDGES));
+  endtask
+
+  task automatic test_timeout_wrap();
+    reg_wr(ADDR_WATCHDOG, 0);
+    held_cell_timeout();
+    check_counters("gaps behind cells held over 128 ticks");
   endtask
 
   // PLANE SKEW
@@ -3186,6 +3289,7 @@ module rseq_tb;
       "timeout_oldest": test_timeout_oldest();
       "timeout_position": test_timeout_position();
       "timeout_release": test_timeout_release();
+      "timeout_wrap": test_timeout_wrap();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
