@@ -177,10 +177,14 @@ def floorplan_slice():
     assert all(len(group) == 2 for group in halves.values()), "each half expects one macro in each bank"
 
     # The payload banks stand upright in the eastern half, above the pin cluster, so that the cell
-    # buses run from the pins straight up the datapath columns
+    # buses run from the pins straight up the datapath columns.
+    # The columns are 10 um wide. With the stale flags of the timeout the western logic grew by a
+    # fifth, and at 16 um the placer spread part of the state array into the western column, so
+    # that 705 nets crossed the first bank, against 211 before, and the global route overflowed
+    # over that bank. At 10 um the western half is 12 um wider and 269 nets cross.
     macro_height = payload[0].getMaster().getHeight()
     macro_width = payload[0].getMaster().getWidth()
-    column = to_dbu(16.0)
+    column = to_dbu(10.0)
     top = core.yMax()
     y = core.yMin() + snap(top - core.yMin() - macro_height, row_height)
     x = core.xMin() + snap(core.dx() - 4 * macro_width - 2 * column, site_width)
