@@ -312,6 +312,8 @@ Known gaps
 * ``reset_reg`` accepts either outcome for a write cut by the reset, at every phase. The specification does not say at which edge the core has started an access, so a port that performed every cut write would also pass.
 * ``reset_core`` still cuts each of its 16 transfer phases at one fixed offset, so it meets one ``clk`` phase in each. Only its 0.2 ns sweep moves the acknowledge's return across ``clk``.
 * Single late rises of ``reg_ack`` of 27.5 ns among the 16 phases passed the former 30 ns bound, which caught those cases only in the sweep.
+* A parking entry that its recheck parks again is never offered for a recheck if the entry stays busy (the slice's survivor with ``keep`` stuck at 0, below), and no run parks an entry again. By reading the RTL, not by simulation, the one way to park again is a second parked copy that goes late after the first copy's release, while its recheck waits behind lower flagged entries for a visit and the source skips 2,047 cells. The specification (Sequencing in a slice) says that such a copy is dropped, and by that reading the RTL parks it again at offset 2,047, skips to it later and delivers it a second time. This is open, and no run shows it.
+* At 96 sources ``tb/bench_at_size.py`` stops the timeout run at its limit of 120 s (about 169 s at 96 sources before the phases of the slice's survivors below, 174 s after), so ``make bench-sizes`` cannot pass there. The run itself passes at 96 sources when its binary is run directly (190,610 cycles).
 
 Mutants
 -------
@@ -389,6 +391,24 @@ Under ``tb/bench_at_size.py`` the unpatched RTL passes all twelve runs at 48 sou
 The timeout run still ends at cycle 102,040, because its last phase waits for a tick of 32,768 cycles that counts from reset.
 At 96 sources the timeout run passes in 167,558 cycles instead of 102,085, against the limit of 200,000, and the patched copy of #10 fails ``timeout_release`` in round 81 of 96.
 At 64 sources the timeout run stops before them (see Known gaps), and the new phases pass there when run alone (5,813 and 28,628 cycles).
+
+Survivors of the slice's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's whole run on its fourth layout (RTL before the stale flags) killed 27 of 30 and 19 of 20 and left four survivors.
+The patches below reproduce them on the RTL with the stale flags, and each new phase passes on the unpatched RTL at 48 sources.
+
+* #17 turns off the rebuild of the oldest tick after a release (``tests/cases/mutant_oldest_rebuild_17``, source 3 only, since a signoff mutant in the per-source loop breaks one source).
+  The earlier release phases each tried one source.
+  The timeout run's new phase holds every source's ``expected`` cell behind a stopped port past the timeout with a young cell behind a gap, and the gap's cell arrives two visits after the start, inside the young cell's timeout, so no gap may be skipped.
+  The patched copy fails with ``egress0 source 3: seq 957 skipped after seq 956 left, with seq 958 held 246 cycles before the gap's cell arrived, timeout 6 ticks of 64 cycles`` on every port.
+* #107 holds ``late_valid`` at 0, so the cell stored on the edge that writes the rebuilt oldest tick is not a candidate (``tests/cases/mutant_late_candidate_107``).
+  A new phase holds 3 to 6 cells of a source behind a stopped port, a young cell behind a gap and a cell parked 8 ahead that is past the timeout, so that with 5 held cells the parked cell's recheck stores it on that edge; the gap must go within two visits.
+  The patched copy fails with ``egress0 source 35: gap at seq 1898 skipped 272 cycles after seq 1897 left, behind seq 1901 parked 373 cycles before, timeout 4 ticks of 64 cycles, expected within two visits (104 cycles)`` on every port.
+* #7 leaves the reset of ``stat_drop_late`` inactive, so the register follows the late-drop result during reset.
+  That differs from the RTL only in the cycle after the slice's first reset edge, which the top's register file samples while still in reset, so the top's ports cannot show it; only the slice's ``stat_`` outputs do, which the top-level bench does not read.
+  The reset_core run now drops a late cell in every slice in every cycle while ``rst_n`` arrives and then reads each late counter as 0. That kills a register that keeps its value across the reset (``tests/cases/mutant_late_count_held``), not #7 itself, which stays a survivor.
+* #2 holds the ``keep`` term of a parking entry's busy flag at 0. No run parks an entry again, and the one way to do so is the open case under Known gaps, so #2 stays a survivor.
 
 Earlier mutants kept as patches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

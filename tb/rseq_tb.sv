@@ -1970,6 +1970,8 @@ module rseq_tb;
                        LONGEST_TICK));
     end
 
+    release_on_every_source();
+    parked_cell_at_last_release();
     held_cell_timeout();
     check_counters("timeout");
   endtask
@@ -2029,6 +2031,11 @@ module rseq_tb;
     send_at(start + 7 * tick, 0, make_cell(source[3], 3, first[3]));
     bump_slice(3, K_SKIP);
     bump_slice(3, K_SKIPPED, 8);
+
+    // each source goes on one past its last cell
+    next_seq[0][source[0]] = first[0] + 3;
+    next_seq[1][source[1]] = first[1] + 8;
+    next_seq[2][source[2]] = first[2] + 4;
 
     wait_quiet(7000);
     check_oldest_skip("egress0, a gap opened by a release behind a cell that waited seven ticks",
@@ -2292,6 +2299,122 @@ module rseq_tb;
     reg_wr(ADDR_WATCHDOG, 0);
     held_cell_timeout();
     check_counters("gaps behind cells held over 128 ticks");
+  endtask
+
+  // RELEASE OF THE OLDEST CELL ON EVERY SOURCE
+  // The oldest tick is kept for each source, so every source of every slice is tried at once. A stopped
+  // port holds each source's expected cell past the timeout, and a young cell waits behind a gap. Once
+  // the port starts, each release leaves the young cell as its source's oldest. The gap's cell follows
+  // after two visits of every source since its release, still inside the young cell's timeout, so no gap
+  // may be skipped.
+  localparam int EVERY_TICKS = 6;
+
+  task automatic release_on_every_source();
+    int filler;
+    int skipped;
+    logic [11:0] old_seq [4][SOURCES];
+    longint resume;
+    longint gap_start;
+    filler = directed_base + 10;
+    reg_wr(ADDR_TIMEOUT, (EVERY_TICKS << 8) | 2);
+    phase = "release of the oldest held cell on every source, with a young cell behind a gap";
+
+    // egress FIFO full
+    for (int g = 0; g < 4; g++) set_ready(g, READY_NEVER);
+    for (int g = 0; g < 4; g++)
+      for (int i = 1; i < FILL_CELLS; i++) send_seq(g, g, filler, take_seq(g, filler));
+    wait_sent();
+    cycles(50);
+
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        old_seq[g][s] = take_seq(g, s);
+        void'(take_seq(g, s));
+        void'(take_seq(g, s));
+        send_seq(s % 4, g, s, old_seq[g][s]);
+      end
+    wait_sent();
+    resume = cycle + 40 + (EVERY_TICKS + 1) * tick_cycles;
+    gap_start = resume + 3 * num_sources + 24;
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        send_at(resume - num_sources - 30, s % 4, make_cell(s, g, old_seq[g][s] + 2));
+        send_at(gap_start, s % 4, make_cell(s, g, old_seq[g][s] + 1));
+      end
+
+    while (cycle < resume) cycles(1);
+    for (int g = 0; g < 4; g++) set_ready(g, READY_ALWAYS);
+    wait_quiet(int'(gap_start - cycle) + 4 * num_sources + 400);
+    skipped = 0;
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++)
+        if (!was_delivered(g, s, old_seq[g][s] + 1)) begin
+          skipped++;
+          fail($sformatf("egress%0d source %0d: seq %0d skipped after seq %0d left, with seq %0d held %0d cycles before the gap's cell arrived, timeout %0d ticks of %0d cycles",
+                         g, s, 12'(old_seq[g][s] + 1), old_seq[g][s], 12'(old_seq[g][s] + 2),
+                         accepted_at(g, s, old_seq[g][s] + 1) - accepted_at(g, s, old_seq[g][s] + 2), EVERY_TICKS,
+                         tick_cycles));
+        end
+    $display("release of the oldest held cell on every source: %0d sources on every port, %0d gaps skipped early",
+             num_sources, skipped);
+  endtask
+
+  // PARKED CELL STORED AT THE LAST RELEASE AHEAD OF A GAP
+  // A stopped port holds a source's first cells from its expected one, a young cell behind a gap after
+  // them, and a cell parked eight ahead past the timeout. Once the port starts, the first release brings
+  // the parked cell into the window. Its recheck outcome is registered four edges after that release, so
+  // with five held cells it is stored on the edge that sets the source's oldest tick after the last
+  // release. The rounds hold three to six cells. The parked cell is then the oldest held cell, and the
+  // gap must go at one of the next two visits, long before the young cell's timeout.
+  localparam int STORE_TICKS = 4;
+  localparam int STORE_HELD_LOW = 3;
+  localparam int STORE_HELD_HIGH = 6;
+
+  task automatic parked_cell_at_last_release();
+    int filler;
+    int source;
+    int visits;
+    logic [11:0] first [4];
+    longint resume;
+    longint waited [4];
+    filler = directed_base + 10;
+    source = directed_base + 11;
+    visits = 2 * num_sources + VISIT_SLACK;
+    reg_wr(ADDR_TIMEOUT, (STORE_TICKS << 8) | 2);
+    for (int held = STORE_HELD_LOW; held <= STORE_HELD_HIGH; held++) begin
+      phase = $sformatf("a parked cell past the timeout stored near the last of %0d releases ahead of a gap", held);
+      for (int g = 0; g < 4; g++) set_ready(g, READY_NEVER);
+      for (int g = 0; g < 4; g++)
+        for (int i = 1; i < FILL_CELLS; i++) send_seq(g, g, filler, take_seq(g, filler));
+      wait_sent();
+      cycles(30);
+
+      for (int g = 0; g < 4; g++) begin
+        first[g] = take_seq(g, source);
+        for (int i = 1; i <= 8; i++) void'(take_seq(g, source));
+        for (int i = 0; i < held; i++) send_seq(g, g, source, first[g] + 12'(i));
+        send_seq(g, g, source, first[g] + 8);
+        bump_slice(g, K_SKIP, held < 6 ? 2 : 1);
+        bump_slice(g, K_SKIPPED, 7 - held);
+      end
+      wait_sent();
+      resume = cycle + 40 + (STORE_TICKS + 1) * tick_cycles;
+      for (int g = 0; g < 4; g++) send_at(resume - 30, g, make_cell(source, g, first[g] + 12'(held + 1)));
+
+      while (cycle < resume) cycles(1);
+      for (int g = 0; g < 4; g++) set_ready(g, READY_ALWAYS);
+      wait_quiet((STORE_TICKS + 1) * tick_cycles + 400);
+      for (int g = 0; g < 4; g++) begin
+        waited[g] = delivered_at(g, source, first[g] + 12'(held + 1)) - delivered_at(g, source, first[g] + 12'(held - 1));
+        if (!was_delivered(g, source, first[g] + 12'(held + 1)) || waited[g] > visits)
+          fail($sformatf("egress%0d source %0d: gap at seq %0d skipped %0d cycles after seq %0d left, behind seq %0d parked %0d cycles before, timeout %0d ticks of %0d cycles, expected within two visits (%0d cycles)",
+                         g, source, 12'(first[g] + held), waited[g], 12'(first[g] + held - 1), 12'(first[g] + 8),
+                         delivered_at(g, source, first[g] + 12'(held - 1)) - accepted_at(g, source, first[g] + 8),
+                         STORE_TICKS, tick_cycles, visits));
+      end
+      $display("parked cell stored near the last of %0d releases: skips %0d, %0d, %0d and %0d cycles after the last release",
+               held, waited[0], waited[1], waited[2], waited[3]);
+    end
   endtask
 
   // PLANE SKEW
@@ -2743,6 +2866,8 @@ module rseq_tb;
   endtask
 
   // CORE RESET
+  localparam int LATE_STREAM = 100;      // cycles of late cells on every slice ahead of the reset
+
   task automatic test_reset_core();
     logic [31:0] value;
     logic [11:0] base;
@@ -2870,6 +2995,19 @@ module rseq_tb;
       end
     join
     wait_links_ready();
+
+    // Every slice drops a late cell in every cycle while rst_n arrives, so a late-drop pulse meets the
+    // first edge of each slice's reset
+    phase = "rst_n while every slice drops a late cell in every cycle";
+    for (int g = 0; g < 4; g++) sync_source(g, g, num_sources - 4);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < 2 * LATE_STREAM; i++)
+        send_seq(g, g, num_sources - 4, next_seq[g][num_sources - 4] - 12'd1000, NEVER, K_LATE);
+    cycles(LATE_STREAM);
+    core_reset_pulse(RESET_MIN_NS);
+    wait_links_ready();
+    for (int g = 0; g < 4; g++)
+      reg_expect(slice_counter(g, K_LATE), 0, $sformatf("slice %0d late counter after rst_n in a stream of late cells", g));
 
     // test_mode hands rst_n to the logic without the synchronizer, so the links come up two edges sooner
     phase = "rst_n with test_mode high";
