@@ -122,6 +122,8 @@ rseq_top_CTS_SCRIPT := $(SCRIPTS)/cts_top.tcl
 # endpoints by up to 11.2 ps at FF in its whole run, after round 2's new clock repeaters, so the
 # top keeps four rounds (runs/2026-12-27-slice-b0-four-rounds.rst).
 rseq_top_ECO_POST        := $(SCRIPTS)/eco_post.tcl
+# The slice mends the data slew that its ECO's reroute leaves, in a session after the ECO
+rseq_slice_ECO_SLEW      := $(SCRIPTS)/eco_slew.tcl
 rseq_top_ECO_POST_ROUNDS := 1 2 3 4
 
 LEVEL_ENV = LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -209,10 +211,12 @@ $$(L_$(1))/routed.odb: $$(L_$(1))/routed.stamp
 $$(L_$(1))/eco.stamp: $$(L_$(1))/routed.odb FORCE
 	@STAMP_VARS='$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR)$$(if $$($(1)_ECO_POST), ECO_POST_ROUNDS=$$($(1)_ECO_POST_ROUNDS))' $(STAMP) $$@ $$(L_$(1))/routed.odb $$($(1)_SDC) \
 	  $(SCRIPTS)/kit.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/dont_use.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_split.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/grt_top.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $$($(1)_ECO_POST) \
-	  $$(if $$($(1)_ECO_POST),$(SCRIPTS)/eco_drt.tcl $(SCRIPTS)/refresh_abstract.py)
+	  $$(if $$($(1)_ECO_POST),$(SCRIPTS)/eco_drt.tcl $(SCRIPTS)/refresh_abstract.py) \
+	  $$(if $$($(1)_ECO_SLEW),$$($(1)_ECO_SLEW) $(SCRIPTS)/eco_drt.tcl)
 
 $$(L_$(1))/eco.odb: $$(L_$(1))/eco.stamp
 	$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_REPAIR=$$($(1)_ECO_REPAIR) $(OPENROAD) -log $$(L_$(1))/eco.log $(SCRIPTS)/eco.tcl
+	$$(if $$($(1)_ECO_SLEW),$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) $(OPENROAD) -log $$(L_$(1))/eco_slew.log $$($(1)_ECO_SLEW))
 	$$(if $$($(1)_ECO_POST),mv $$@ $$(L_$(1))/eco_post0.odb)
 	$$(foreach round,$$($(1)_ECO_POST_ROUNDS),$$(call LEVEL_ENV,$(1)) ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ECO_POST_ROUND=$$(round) \
 	  $(OPENROAD) -log $$(L_$(1))/eco_post$$(round).log $$($(1)_ECO_POST) &&) true
