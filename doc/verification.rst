@@ -397,6 +397,7 @@ Survivors of the slice's draw
 
 The slice's whole run on its fourth layout (RTL before the stale flags) killed 27 of 30 and 19 of 20 and left four survivors.
 The patches below reproduce them on the RTL with the stale flags, and each new phase passes on the unpatched RTL at 48 sources.
+The draw on the RTL with the stale flags (the slice's whole run at 9ceb301) kills 26 of 30 and 18 of 20; its survivors are #2 and #8 (the two below that stay), and four in the stale flags that the timeout's one 130-tick phase does not reach (``signoff/pending``, ``slice_mutants``), which have no better test yet.
 
 * #17 turns off the rebuild of the oldest tick after a release (``tests/cases/mutant_oldest_rebuild_17``, source 3 only, since a signoff mutant in the per-source loop breaks one source).
   The earlier release phases each tried one source.

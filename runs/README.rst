@@ -679,3 +679,33 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - not measured
+   * - slice with the stale flags, datapath columns of 16 um
+     - ``rseq_slice``
+     - 2b6e5eb (RTL 81c5147)
+     - global route, stopped with GRT-0116 (overflow over the first payload bank)
+     - +4.1 (clock tree)
+     - 0
+     - +6.6 (clock tree)
+     - 5,752 tracks in 2,695 gcells
+     - not routed
+     - 11,381 with macros (61%)
+   * - slice with the stale flags, datapath columns of 10 um
+     - ``rseq_slice``
+     - 9ceb301 (floorplan 7b32e6e)
+     - GDS and views; whole ``signoff run`` (``build/signoff/slice``): SIGNOFF FAIL on rtl alone (register correspondence of the state array's flops); every other item passed, mutants 26 of 30 and 18 of 20
+     - +10.4 (final stage)
+     - 0
+     - +10.1 (final stage)
+     - 0
+     - 0 router violations
+     - 11,759 with macros (63%)
+   * - top on the views of the slice with the stale flags
+     - ``rseq_top``
+     - 9ceb301
+     - global route with repair, no overflow; stopped in detailed route to give CI and sign-off the cores
+     - +2.0 (after repair; -120.3 before it)
+     - 0
+     - -49.6 (left to the ECO)
+     - 0
+     - not routed
+     - 87,852 with slices (73%, placement)

@@ -5,9 +5,9 @@ Sources spray their 256-bit cells over the planes, so each flow arrives out of o
 The top level (`rseq_top`) queues the cells by egress port group in 16 two-port SRAMs, switches them through a 4x4 crossbar, and hands them to four resequencing slices (`rseq_slice`, one hardened partition placed four times), which release every source's cells in sequence on a valid/ready egress port.
 The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40 SRAM macros.
 
-![rseq_slice routed: index macros at the west edge, sequencing logic in the western half, the payload banks in two datapath columns in the eastern half, pins on the south edge](runs/rseq_slice_routed.png)
+![rseq_slice routed: index macros at the west edge, sequencing logic in the western half, the payload banks with two datapath columns of 10 um in the eastern part, pins on the south edge](runs/rseq_slice_routed.png)
 
-`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Fourth layout on the mended RTL, 11f1f8e; run record `runs/2026-12-28-slice-fourth-layout.rst`.
+`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Layout on the RTL with the timeout's stale flags and 10 um datapath columns, 7b32e6e; run record `runs/2026-12-28-slice-stale-flags.rst`.
 
 ## Targets and results
 
@@ -15,32 +15,32 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | not signed off (see `slice_signoff`): the fourth layout's whole run fails clocks on the port skew alone; setup +11.2 ps, TNS 0 | fourth layout of the mended slice, whole `signoff run`, `build/signoff/slice`, 11f1f8e (`runs/2026-12-28-slice-fourth-layout.rst`) |
-| Hold, slice | >= 0 at every corner | +6.9 ps at SS, +11.7 ps at TT, +10.2 ps at FF, in both modes | same run |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +10.4 ps, TNS 0; not signed off (see `slice_signoff`): the whole run fails rtl alone, on the register correspondence of the state array's flops | whole `signoff run` of the layout with the stale flags, `build/signoff/slice`, 9ceb301 (`runs/2026-12-28-slice-stale-flags.rst`) |
+| Hold, slice | >= 0 at every corner | +25.1 ps at SS, +18.5 ps at TT, +10.1 ps at FF, in both modes | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `make bench` on the merged RTL, 6172e80, and the slice's whole run |
-| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same runs |
-| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 25,170 after synthesis at 48 sources (4,440 flops), so `NUM_SOURCES` stays 48; 22,844 before the timeout's ticks | `make rseq_slice-synth`, 7c0bd7c; d156a81 |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the RTL with the stale flags, 81c5147 |
+| Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
+| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 29,596 after synthesis at 48 sources (5,275 flops), so `NUM_SOURCES` stays 48; 25,170 before the timeout's stale flags, 22,844 before its ticks | `make rseq_slice-synth`, 81c5147; 7c0bd7c; d156a81 |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,897 after synthesis with the VOQ macros and slices | `make rseq_top-synth`, 63624c9 |
-| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layout; 53.5% of the core after synthesis, 56.9% after placement | floorplan stage and `make rseq_slice-check-floorplan` on the first layout of the mended slice |
-| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 | floorplan stage at 7c0bd7c |
-| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110 um east | `make rseq_slice-check-floorplan` on the slice placed at 7c0bd7c |
+| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layouts; 54.5% of the core after synthesis, 57.7% at global placement and 61.1% after placement, over 52% +- 5 (see `slice_utilization`) | floorplan stage and `make rseq_slice-check-floorplan` on the layout of 7b32e6e |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run, 9ceb301 |
+| Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110.4 um east | `make rseq_slice-check-floorplan` on the slice placed at 7b32e6e |
 | M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
-| Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed at 54e63ee |
-| Data transition | <= 140 ps | slice: none over on the fourth layout (129.8 ps the worst, `_34003_/B2` at SS); top: not measured on this commit's RTL | same run |
-| Clock transition | <= 100 ps | slice: sign-off's clock slew items pass on the fourth layout (register clock pins at most 60 ps at TT), its port skew does not (47.5 ps against 44.4 ps); top: not measured on this commit's RTL | same run; `make targets` has not run on this layout |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% on the fourth layout (both rails); top and the sum over both levels: not measured on this commit's RTL | same run |
+| Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed on this commit's slice views (9ceb301) |
+| Data transition | <= 140 ps | slice: none over (129.0 ps the worst, `place10709/A` at SS); top: not measured on this commit's RTL | same run |
+| Clock transition | <= 100 ps | slice: sign-off's clock slew and port skew items pass (register clock pins at most 32.3 ps at TT, port skew 26.6 ps at SS against 44.4 ps); top: not measured on this commit's RTL | same run; `make targets` has not run on this layout |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | same run |
 | SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
 | Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
 | B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
-| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: the first trial stopped in its second round (see `b0_slice`) | `make rseq_slice-b0` on the first layout of the mended slice |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: its first round was running when this commit was made (see `b0_slice`) | `make rseq_slice-b0` on the layout of 9ceb301 |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 555 flops on the fourth layout, every chain shifts and its bad cases are rejected; top: not laid out on this commit's RTL | `make rseq_slice-scan-shift-final` on that layout |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches, slice 99.7% and 99.5% | `signoff run --only coverage` on 6172e80's RTL and bench (`build/signoff/ci`) |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (28 of 30 before the two timeout phases of f28ddf0; the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice 27 of 30 and 19 of 20 on the fourth layout's whole run, with four survivors that have no better test yet (see `slice_mutants`) | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top`; the slice's whole run |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 655 to 660 flops (5,275) on the layout of 9ceb301, every chain shifts and its bad cases are rejected; top: 16 chains, the longest of 764 flops, on the top placed on those views (not routed) | `make rseq_slice-scan-shift-final` on that layout; `make rseq_top-check-floorplan` |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice 26 of 30 and 18 of 20 on the stale-flag RTL, with six survivors that have no better test yet, four of them in the stale flags (see `slice_mutants`) | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top`; the slice's whole run |
 
-Every database of this commit's RTL was built on 2026-12-27 and 2026-12-28 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
-At this commit neither level is signed off on its RTL. The slice's fourth layout passes every item of its whole run but clocks, where five port registers below one split clock leaf sit 47.5 ps after the port registers' mean at SS (44.4 ps allowed). The top's flow was in its detailed route on that layout's views.
+Every database of this commit's RTL was built on 2026-12-28 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
+At this commit neither level is signed off on its RTL. The slice's layout passes every item of its whole run but rtl, whose register correspondence finds no partner for the state array's flops, since synthesis names them by the words of the memories that it made of the arrays (all 276 outputs are proved equal there). The top's flow had ended its global route on that layout's views.
 The open items are each in `signoff/pending` with their figures.
 
 ## Release 1.2
@@ -66,15 +66,16 @@ Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `top_rebuild` | the top is not laid out on this commit's RTL and slice; its flow was in its detailed route on the slice's final views when this commit was made |
-| `slice_signoff` | the slice's fourth layout fails sign-off's port skew: five port registers below one split clock leaf, 47.5 ps after the mean at SS against 44.4 ps |
-| `b0_slice` | the slice's B0 has not been made on this commit's A0; on the second layout of the mended slice its second round stopped once on an overlap that its own placement check found |
+| `top_rebuild` | the top is not laid out on this commit's RTL and slice; on the slice's final views its flow passed the top's floorplan check and ended its global route with no overflow, and was stopped in its detailed route |
+| `slice_signoff` | the slice's layout fails sign-off's rtl item alone, on the register correspondence of the state array's flops, whose synthesized names follow memory words; the mend changes the netlist and needs a new layout |
+| `slice_utilization` | the slice holds 57.7% at global placement and 61.1% after placement against 52% +- 5, since the die is held to 18,900 um2; the floorplan check prints it as open |
+| `b0_slice` | the slice's B0 has not been made on this commit's A0; its first round was running when this commit was made |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
 | `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session |
-| `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends |
-| `slice_mutants` | four surviving mutants of the slice have no better test yet; two show that no bench phase sees a wrong oldest tick after a release |
+| `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends, and the script's time limit stops the timeout run at 96 sources |
+| `slice_mutants` | six surviving mutants of the slice have no better test yet, four of them in the stale flags |
 | `rseq_top_b0:electrical:slew/*`, `rseq_top_b0:record` | sign-off's items of the top's B0, which has not been made on this A0 |
 
 ## Layout of the repository
@@ -124,17 +125,18 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 ## State of the work
 
 The RTL was frozen at 86fba5a, and since then changes only for a failing test.
-At this commit it carries three such mends, each with the test that failed before it (`runs/2026-12-27-three-rtl-mends.rst`): the owed credits after a one-cycle drop of `plane<p>_link_up`, the timeout, which now skips a gap once the source's oldest stored or parked cell passes TIMEOUT.TICKS, and a `reg_clk` register between the register reset's synchronizer and the register port.
-The slice keeps the first check tick of each stored cell in its window index entry, in place of a tag that only an assertion read, and one oldest tick a source in its state array.
+At this commit it carries four such mends, each with the test that failed before it: the owed credits after a one-cycle drop of `plane<p>_link_up`, the timeout, which skips a gap once the source's oldest stored or parked cell passes TIMEOUT.TICKS, a `reg_clk` register between the register reset's synchronizer and the register port (`runs/2026-12-27-three-rtl-mends.rst`), and a stale flag beside every held tick, so that an age past the timeout stays past it however long the cell is held (`runs/2026-12-28-slice-stale-flags.rst`).
+The slice keeps the first check tick of each stored cell in its window index entry, and in its state array one oldest tick a source and, for each window position, the stale flag and the top bit of the cell's tick.
 
-The slice keeps the core of 192.564 x 96.39 um that the top was built around.
-Its fourth layout on the mended RTL, on this commit's RTL and flow, fails only the port skew in its whole run (see `slice_signoff`); the third stopped in its global route, whose cause is in `runs/2026-12-28-slice-fourth-layout.rst`.
-Its clock gates are split into copies beside their registers and balanced by buffer chains, each datapath column holds one data half of both banks, and the memories sit on the M4 track grid.
+The slice keeps the core of 192.564 x 96.39 um that the top was built around, which with the stale flags holds 54.5% of cells and macros after synthesis, over the plan's 52% (see `slice_utilization`).
+Its datapath columns are 10 um wide, so that the sequencing logic fits west of the first payload bank, each column holds one data half of both banks, and the memories sit on the M4 track grid.
+Its clock gates are split into copies beside their registers and balanced by buffer chains.
 A soft placement blockage keeps cells out of the strip below the two middle payload banks, which carries the routes between the datapath columns and the western logic.
-The ECO stage on the routed database trims the gated branches' delay chains, puts a repeater on each clock leaf whose register clock pins are over 62 ps at SS, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
+The ECO stage on the routed database trims the gated branches' delay chains, puts a repeater on each clock leaf whose register clock pins are over 62 ps at SS, speeds up any leaf whose port registers are then late, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
+A session after it puts a repeater on each data net whose load is still over 130 ps and routes those nets alone.
 
-The top is not laid out on this commit's RTL: its flow was in its detailed route on the slice's final views when this commit was made, so it is not signed off, and its figures in the table come from earlier RTL.
-Its global route may now end with overflow only in a few gcells at the slices' pin edges, which its own check bounds, and its M5 keeps all its tracks.
+The top is not laid out on this commit's RTL: its flow started on the slice's final views late in this commit's session, so it is not signed off, and its figures in the table come from earlier RTL.
+Its global route may end with overflow only in a few gcells at the slices' pin edges, which its own check bounds, and its M5 keeps all its tracks.
 Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
 The B0 of each level is an ECO on that level's routed A0 database and has to be made again on the new A0.
 
