@@ -146,5 +146,5 @@ Not run
 -------
 
 * ``make targets`` (SLVT share, hold buffers, clock transition) on this layout.
-* The slice's B0 on this A0: its first round was still running when this record was written.
+* The slice's B0 on this A0: its rounds were still running when this record was written.
 * The top's detailed route, ECO rounds and sign-off.

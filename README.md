@@ -33,7 +33,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 | SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
 | Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
 | B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
-| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: its first round was running when this commit was made (see `b0_slice`) | `make rseq_slice-b0` on the layout of 9ceb301 |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: its rounds were still running when this commit was made (see `b0_slice`) | `make rseq_slice-b0` on the layout of 9ceb301 |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 655 to 660 flops (5,275) on the layout of 9ceb301, every chain shifts and its bad cases are rejected; top: 16 chains, the longest of 764 flops, on the top placed on those views (not routed) | `make rseq_slice-scan-shift-final` on that layout; `make rseq_top-check-floorplan` |
 | Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run |
@@ -69,7 +69,7 @@ Each open item has its row in `signoff/pending`:
 | `top_rebuild` | the top is not laid out on this commit's RTL and slice; on the slice's final views its flow passed the top's floorplan check and ended its global route with no overflow, and was stopped in its detailed route |
 | `slice_signoff` | the slice's layout fails sign-off's rtl item alone, on the register correspondence of the state array's flops, whose synthesized names follow memory words; the mend changes the netlist and needs a new layout |
 | `slice_utilization` | the slice holds 57.7% at global placement and 61.1% after placement against 52% +- 5, since the die is held to 18,900 um2; the floorplan check prints it as open |
-| `b0_slice` | the slice's B0 has not been made on this commit's A0; its first round was running when this commit was made |
+| `b0_slice` | the slice's B0 has not been made on this commit's A0; its rounds were still running when this commit was made |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
 | `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
