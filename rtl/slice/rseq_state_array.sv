@@ -52,13 +52,15 @@ module rseq_state_array
   output logic                         visit_oldest_stale
 );
 
-  logic [SEQ_BITS-1:0]      expected [NUM_SOURCES];
-  logic [NUM_SOURCES-1:0]   synchronized;
-  logic [WINDOW-1:0]        presence [NUM_SOURCES];
-  logic [TICK_BITS-1:0]     oldest_tick [NUM_SOURCES];  // first check of the oldest stored cell
-  logic [NUM_SOURCES-1:0]   oldest_stale;
-  logic [WINDOW-1:0]        cell_half [NUM_SOURCES];    // top bit of each stored cell's stamp
-  logic [WINDOW-1:0]        cell_stale [NUM_SOURCES];
+  // Packed arrays: synthesis keeps them as registers named by source and bit, where unpacked arrays became memories
+  // whose flops were named by memory word and no longer matched the RTL's names in the sign-off's rtl check
+  logic [NUM_SOURCES-1:0][SEQ_BITS-1:0]  expected;
+  logic [NUM_SOURCES-1:0]                synchronized;
+  logic [NUM_SOURCES-1:0][WINDOW-1:0]    presence;
+  logic [NUM_SOURCES-1:0][TICK_BITS-1:0] oldest_tick;   // first check of the oldest stored cell
+  logic [NUM_SOURCES-1:0]                oldest_stale;
+  logic [NUM_SOURCES-1:0][WINDOW-1:0]    cell_half;     // top bit of each stored cell's stamp
+  logic [NUM_SOURCES-1:0][WINDOW-1:0]    cell_stale;
 
   // COLUMNS FOR THE ONE-HOT READS
   logic [NUM_SOURCES-1:0] expected_column [SEQ_BITS];

@@ -136,7 +136,7 @@ module rseq_timeout
   logic                   read_window_expired;
   logic [PARK_ENTRIES-1:0] read_match;
   logic [PARK_ENTRIES-1:0] read_park_expired;
-  logic [SEQ_BITS-1:0]    read_offset [PARK_ENTRIES];
+  logic [PARK_ENTRIES-1:0][SEQ_BITS-1:0] read_offset;  // packed: kept as registers, as in rseq_state_array
   logic                   read_abandon;
 
   // Ages are taken modulo 128, and a stale stamp is past the timeout whatever its remainder
