@@ -43,6 +43,24 @@ $(addprefix bench-bad-,$(BENCH_BAD_CASES)): bench-bad-%:
 
 bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 
+# Mutants of the slice's stale flags, each kept as a patch in tests/cases. The boundaries run must fail
+# each of them in one of its two stale-flag phases.
+BENCH_STALE_CASES := mutant_stale_read_7 mutant_cell_half_zero_25 mutant_cell_stale_half_31 mutant_cell_half_load_100 \
+                     mutant_cell_half_hold_103
+BENCH_STALE_FAIL  := BENCH FAIL boundaries \((stale flag at every window position|young cells across a half of the tick range)
+
+$(addprefix bench-stale-,$(BENCH_STALE_CASES)): bench-stale-%:
+	@mkdir -p $(BUILD_DIR)/bench_stale; \
+	log=$(BUILD_DIR)/bench_stale/$*.log; \
+	if python3 tb/bench_at_size.py --sources 48 --jobs $(JOBS) --no-assert --test boundaries --out $(BUILD_DIR)/bench_stale/$* \
+	  $(addprefix --patch ,$(wildcard tests/cases/$*/*.patch)) > $$log 2>&1; then \
+	  echo "the bench passed the $* case"; exit 1; \
+	fi; \
+	grep -m1 -E "$(BENCH_STALE_FAIL)" $(BUILD_DIR)/bench_stale/$*/run.test=boundaries.log || { echo "the bench failed the $* case for another reason, see $$log"; exit 1; }; \
+	echo "the bench rejected the $* case, as it must"
+
+bench-stale: $(addprefix bench-stale-,$(BENCH_STALE_CASES))
+
 # UNIT BENCHES
 # Each unit bench runs all of its tests under Verilator. The bad case feeds the register port the
 # synchronizer's output directly, which the reset-edge test must reject.
@@ -281,4 +299,4 @@ signoff:
 	for check in $(SIGNOFF_OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
-.PHONY: bench bench-slice bench-unit bench-unit-bad $(addprefix bench-unit-,$(UNIT_BENCHES)) mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) xcheck scan-shift test ci signoff
+.PHONY: bench bench-slice bench-unit bench-unit-bad $(addprefix bench-unit-,$(UNIT_BENCHES)) mutants model bench-sizes bench-bad $(addprefix bench-bad-,$(BENCH_BAD_CASES)) bench-stale $(addprefix bench-stale-,$(BENCH_STALE_CASES)) xcheck scan-shift test ci signoff

@@ -116,10 +116,10 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write at 64 phases of both clocks chosen as in ``reset_reg``, and the write never survives.
      - resets
    * - ``boundaries``
-     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact.
+     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Last, two phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position.
      - R3, R5
 
-The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7) and ``+test=timeout_release`` (the release ahead of the visit).
+The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7), ``+test=timeout_release`` (the release ahead of the visit), ``+test=timeout_wrap`` (cells held over 128 ticks), ``+test=timeout_stale`` (the stale flag at every window position) and ``+test=timeout_half`` (young cells across a half of the tick range).
 ``design.json`` does not list them, since a bench has twelve runs at most.
 
 The unit bench of the top (``tb/unit/rseq_top_unit_tb.sv``) reaches inside the design, which the top-level bench must not.
@@ -367,6 +367,7 @@ Survivors of this draw
   No run had both.
   The new release-ahead-of-the-visit phase of the timeout run (alone ``+test=timeout_release``) does both, with a stopped port and a sweep of ``NUM_SOURCES`` rounds.
   The patched copy (``tests/cases/mutant_rebase_abandon_10``) fails the timeout run in round 18 of 48 on every port, for example ``egress3 source 44 round 18: seq 4091 skipped, and seq 4092 behind it left 35 cycles after it arrived, timeout 2 ticks of 64 cycles`` at cycle 48,253, and ``+test=timeout_release`` alone in round 33.
+  Its patch was refreshed for the stale flags, which changed the line after the mutated one, and the copy of 4516d6d fails the timeout run in the same round at the same cycle.
   ``signoff`` kills the mutant itself in the same round, on egress 3 alone.
 * #22 holds bit 58 of the write mask of ``u_slice_0.u_index.g_half[1]`` at 1.
   ``signoff`` names the mutant ``write_mask[48]``, because all 16 mask bits of an entry are one net, while its mutated netlist changes the sixth bit from the top of ``wmask_in``, which is bit 58.
@@ -397,7 +398,7 @@ Survivors of the slice's draw
 
 The slice's whole run on its fourth layout (RTL before the stale flags) killed 27 of 30 and 19 of 20 and left four survivors.
 The patches below reproduce them on the RTL with the stale flags, and each new phase passes on the unpatched RTL at 48 sources.
-The draw on the RTL with the stale flags (the slice's whole run at 9ceb301) kills 26 of 30 and 18 of 20; its survivors are #2 and #8 (the two below that stay), and four in the stale flags that the timeout's one 130-tick phase does not reach (``signoff/pending``, ``slice_mutants``), which have no better test yet.
+The draw on the RTL with the stale flags (the slice's whole run at 9ceb301) kills 26 of 30 and 18 of 20; its survivors are #2 and #8 (the two below that stay), and four in the stale flags that the timeout's one 130-tick phase does not reach (``signoff/pending``, ``slice_mutants``), which had no better test then (see the draw on packed state arrays below).
 
 * #17 turns off the rebuild of the oldest tick after a release (``tests/cases/mutant_oldest_rebuild_17``, source 3 only, since a signoff mutant in the per-source loop breaks one source).
   The earlier release phases each tried one source.
@@ -410,6 +411,94 @@ The draw on the RTL with the stale flags (the slice's whole run at 9ceb301) kill
   That differs from the RTL only in the cycle after the slice's first reset edge, which the top's register file samples while still in reset, so the top's ports cannot show it; only the slice's ``stat_`` outputs do, which the top-level bench does not read.
   The reset_core run now drops a late cell in every slice in every cycle while ``rst_n`` arrives and then reads each late counter as 0. That kills a register that keeps its value across the reset (``tests/cases/mutant_late_count_held``), not #7 itself, which stays a survivor.
 * #2 holds the ``keep`` term of a parking entry's busy flag at 0. No run parks an entry again, and the one way to do so is the open case under Known gaps, so #2 stays a survivor.
+
+The slice's draw on packed state arrays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 4516d6d the state array and the timeout keep their per-source values in packed arrays, which moved the draw.
+With the bench before the two stale-flag phases, ``signoff run signoff/rseq_slice.toml --only mutants -j 4`` on that RTL kills 25 of 30 (one more proved equivalent and one set aside) and 17 of 20, below the bar of 26 over all modules.
+Six of its eight survivors are in the stale flags.
+The 130-tick phase of the timeout run holds one source a slice, with its old cells at whatever window positions the random start gives, so it reaches one flag in each slice, and no phase held a young cell across the start of a half of the tick range with a release after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 54 38
+
+   * - Mutant
+     - Change
+     - Answer
+   * - #7
+     - bit 2 of ``update_stale_read`` held at 0, so a release that reads its source's row loses the stale flag of window position 2
+     - stale flag at every window position (``tests/cases/mutant_stale_read_7``)
+   * - #100
+     - the load condition of ``cell_half`` of source 47, position 1, held at 1
+     - stale flag at every window position (``tests/cases/mutant_cell_half_load_100``)
+   * - #103
+     - the load condition of ``cell_half`` of source 21, position 6, inverted
+     - stale flag at every window position (``tests/cases/mutant_cell_half_hold_103``)
+   * - #25
+     - ``cell_half`` of source 10, position 0, held at 0
+     - young cells across a half of the tick range (``tests/cases/mutant_cell_half_zero_25``)
+   * - #31
+     - the half compare of ``cell_stale`` of source 25, position 7, held at 1, so the flag is set at the start of every half
+     - young cells across a half of the tick range (``tests/cases/mutant_cell_stale_half_31``)
+   * - #94
+     - bit 6 of the tick held at 1 in the half compare of ``result_oldest_stale``
+     - none, see below
+   * - #8
+     - the reset of ``stat_drop_late`` lost (#7 of the earlier draw above)
+     - none, see below
+   * - #2
+     - ``keep`` of a parking entry's busy flag held at 0
+     - none, see Known gaps
+
+Four of these name one source and one position, so both phases give every source of every slice a test cell at every window position.
+They use all four slices, because a mutant of ``rseq_slice`` acts on every copy of it.
+
+* With #100 or #103 the half bit of one position follows the tick of the previous cycle, so it never equals the half that the tick enters and the cell there never goes stale.
+  With #7 no cell at position 2 reads as stale when its row is read for a release.
+  In each case a cell held 130 ticks is then judged by the remainder of its age, 2 ticks, and its gap waits out about 22 more ticks.
+* With #25 a cell of source 10 at position 0 counts as stale once the tick enters the lower half, however young it is, and with #31 a cell of source 25 at position 7 at the start of either half.
+  The release ahead of the gap then finds a stale cell in the row, and the gap goes at once instead of after the timeout.
+  #25 shows only where the tick enters the lower half while the young cells wait, once in 128 ticks, which is why the ports start 32 ticks apart.
+
+Each patched copy was run with ``tb/bench_at_size.py --sources 48 --no-assert --test boundaries --patch``.
+``make bench-stale`` does the same for all five cases, one Verilator build each, and passes only if every copy fails one of the two phases, so like ``make bench-bad`` it stays outside the test command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Result
+   * - RTL of 4516d6d, no patch
+     - passes, 66,815 cycles (23,211 before the two phases); the last gap of each round of the first phase went 167 and 170 cycles after the ports started
+   * - ``tests/cases/mutant_stale_read_7``
+     - fails in the first round on every port for each source whose cell is at position 2, for example ``egress0 source 2: gap at seq 257 skipped 1418 cycles after the port started, behind seq 258 at window position 2 held 130 ticks, timeout 24 ticks of 64 cycles, expected within 12 ticks``
+   * - ``tests/cases/mutant_cell_half_load_100``
+     - fails in the first round, ``egress2 source 47: gap at seq 3496 skipped 1511 cycles after the port started``, with its cell at position 1
+   * - ``tests/cases/mutant_cell_half_hold_103``
+     - fails in the first round, ``egress1 source 21: gap at seq 1301 skipped 1437 cycles after the port started``, with its cell at position 6
+   * - ``tests/cases/mutant_cell_half_zero_25``
+     - fails in the second round on the one port that held its young cells across the start of the lower half, ``egress2 source 10, young cells from window position 0 held across a half of the tick range: skip after 2880 cycles, timeout 52 ticks of 64 cycles``
+   * - ``tests/cases/mutant_cell_stale_half_31``
+     - fails in the first round on every port, with source 25 skipping 2,786 to 2,789 cycles after its first young cell, where more than 3,328 are required
+
+With the new phases, ``signoff run signoff/rseq_slice.toml --only mutants -j 4`` on a copy of 4516d6d draws the same mutants and kills 28 of 30 and 19 of 20 in 469 s.
+It kills all five in ``boundaries``, and the unmutated runs pass, ``boundaries`` in 66,736 cycles and 2.6 s.
+The survivors are #2, #8 and #94.
+
+* #94 changes ``result_oldest_stale`` only in the one cycle in which the tick enters the lower half of its range, once in 128 ticks, and only for the cell that the state array stores in that cycle.
+  It shows at the ports when that cell is a parked cell stored on its recheck into a source that holds a younger cell, and the source is then blocked, because the older parked cell is not taken as the oldest and the gap goes later.
+  The bench cannot time a recheck to that cycle, since no port shows the tick count.
+  The stale flags change no outcome at the ports of a correct slice, because an age of 128 ticks or more is always stale and a younger one equals its remainder, so the bench cannot find the start of a half by observation either.
+  #94 is not equivalent and stays a survivor.
+* #8 makes ``stat_drop_late`` follow the late-drop result during reset.
+  The result register is reset itself, so only the value taken at the slice's first reset edge can be wrong, and the top's late counter samples it one edge later.
+  The top enters reset one edge before the slice, so the counter is still in reset at that edge whenever the slice sees three or more reset edges.
+  A reset of the specified 40 ns gives about 45 of them, with or without ``test_mode``.
+  Only a pulse on ``rst_n`` shorter than three ``clk`` cycles, far below that minimum, can let the counter take the drop, and the interface does not define what such a pulse does.
+  No input that the interface allows shows #8, so we add no run for it.
 
 Earlier mutants kept as patches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

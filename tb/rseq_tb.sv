@@ -2301,6 +2301,162 @@ module rseq_tb;
     check_counters("gaps behind cells held over 128 ticks");
   endtask
 
+  // STALE FLAG AT EVERY WINDOW POSITION
+  // Every source of every slice holds one old cell behind a gap for 130 ticks behind a stopped port, so
+  // the remainder of its age is 2 ticks and only its stale flag puts it past the timeout. Once the port
+  // starts, the release ahead of the gap leaves the old cell as the only held cell, and the gap must go
+  // long before the remainder could reach the timeout. The old cell sits at window position
+  // s + g + 4 * round (mod 8) on port g, so two rounds put every source's cell at every position.
+  localparam int STALE_TICKS = 24;
+  localparam int STALE_BOUND = 12;       // ticks from the port start to the last skip
+
+  // Sends in-order cells of a source until its expected cell is at the given window position
+  task automatic align_source(int group, int source, int position);
+    do send_seq(source % 4, group, source, take_seq(group, source));
+    while (int'(next_seq[group][source] % 8) != position);
+  endtask
+
+  // Fills every egress FIFO from one source while its port is stopped, so that cells sent next stay in
+  // the slice. The filler's next cell is then held in the slice as well.
+  task automatic stop_ports_full(int filler);
+    for (int g = 0; g < 4; g++) set_ready(g, READY_NEVER);
+    for (int g = 0; g < 4; g++)
+      for (int i = 1; i < FILL_CELLS; i++) send_seq(g, g, filler, take_seq(g, filler));
+    wait_sent();
+    cycles(50);
+  endtask
+
+  task automatic stale_position_round(int round);
+    int filler;
+    int position [4][SOURCES];
+    logic [11:0] first [4][SOURCES];
+    longint resume;
+    longint waited;
+    longint longest;
+    filler = num_sources - 1;
+    phase = $sformatf("stale flag at every window position, round %0d", round);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        position[g][s] = (s + g + 4 * round) % 8;
+        align_source(g, s, (position[g][s] + 6 + (s == filler ? 1 : 0)) % 8);
+      end
+    wait_quiet();
+
+    stop_ports_full(filler);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        first[g][s] = take_seq(g, s);
+        void'(take_seq(g, s));
+        void'(take_seq(g, s));
+        send_seq(s % 4, g, s, first[g][s]);
+      end
+    wait_sent();
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        send_seq(s % 4, g, s, first[g][s] + 2);
+        bump_slice(g, K_SKIP);
+        bump_slice(g, K_SKIPPED);
+      end
+    wait_sent();
+    resume = cycle + HOLD_LENGTH * tick_cycles;
+
+    while (cycle < resume) cycles(1);
+    for (int g = 0; g < 4; g++) set_ready(g, READY_ALWAYS);
+    wait_quiet((STALE_TICKS + 4) * tick_cycles + 400);
+    longest = 0;
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        waited = delivered_at(g, s, first[g][s] + 2) - resume;
+        if (waited > longest) longest = waited;
+        if (!was_delivered(g, s, first[g][s] + 2) || waited > longint'(STALE_BOUND * tick_cycles))
+          fail($sformatf("egress%0d source %0d: gap at seq %0d skipped %0d cycles after the port started, behind seq %0d at window position %0d held %0d ticks, timeout %0d ticks of %0d cycles, expected within %0d ticks",
+                         g, s, 12'(first[g][s] + 1), waited, 12'(first[g][s] + 2), position[g][s], HOLD_LENGTH,
+                         STALE_TICKS, tick_cycles, STALE_BOUND));
+      end
+    $display("stale flag at every window position, round %0d: last gap skipped %0d cycles after the ports started",
+             round, longest);
+  endtask
+
+  task automatic stale_every_position();
+    reg_wr(ADDR_TIMEOUT, (STALE_TICKS << 8) | HOLD_TICK_SHIFT);
+    for (int round = 0; round < 2; round++) stale_position_round(round);
+  endtask
+
+  task automatic test_timeout_stale();
+    reg_wr(ADDR_WATCHDOG, 0);
+    stale_every_position();
+    check_counters("stale flag at every window position");
+  endtask
+
+  // YOUNG CELLS ACROSS A HALF OF THE TICK RANGE
+  // Every source of every slice holds six young cells behind a gap, and its expected cell ahead of the
+  // gap waits behind a stopped port. The port starts HALF_WINDOW ticks later, inside the timeout, and the
+  // release ahead of the gap sets the source's oldest tick from the young cells' stale flags. No young
+  // cell may count as stale, so each gap must wait out its timeout. The four ports get their young cells
+  // 32 ticks apart, so that one of them holds its cells across every half of the range, the lower one
+  // included, whatever the tick count. Two rounds put young cells at every window position.
+  localparam int HALF_TICKS = 52;
+  localparam int HALF_WINDOW = 44;       // ticks from the young cells to the port start
+  localparam int HALF_STAGGER = 32;      // ticks between the ports
+  localparam int HALF_YOUNG = 6;         // young cells of a source
+
+  task automatic young_cells_round(int round);
+    int filler;
+    int expected_position;
+    logic [11:0] first [4][SOURCES];
+    longint base;
+    longint resume [4];
+    filler = num_sources - 1;
+    expected_position = round == 0 ? 0 : 6;
+    phase = $sformatf("young cells across a half of the tick range, round %0d", round);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++)
+        align_source(g, s, (expected_position + (s == filler ? 1 : 0)) % 8);
+    wait_quiet();
+
+    stop_ports_full(filler);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) begin
+        first[g][s] = take_seq(g, s);
+        for (int k = 0; k <= HALF_YOUNG; k++) void'(take_seq(g, s));
+        send_seq(s % 4, g, s, first[g][s]);
+      end
+    wait_sent();
+
+    base = cycle + 2;
+    for (int g = 0; g < 4; g++) begin
+      resume[g] = base + (g * HALF_STAGGER + HALF_WINDOW) * tick_cycles;
+      for (int s = 0; s < num_sources; s++) begin
+        for (int k = 2; k < 2 + HALF_YOUNG; k++)
+          send_at(base + g * HALF_STAGGER * tick_cycles, s % 4, make_cell(s, g, first[g][s] + 12'(k)));
+        bump_slice(g, K_SKIP);
+        bump_slice(g, K_SKIPPED);
+      end
+    end
+
+    for (int g = 0; g < 4; g++) begin
+      while (cycle < resume[g]) cycles(1);
+      set_ready(g, READY_ALWAYS);
+    end
+    wait_quiet((HALF_TICKS - HALF_WINDOW + 4) * tick_cycles + 400);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++)
+        check_skip_time($sformatf("egress%0d source %0d, young cells from window position %0d held across a half of the tick range",
+                                  g, s, (expected_position + 2) % 8),
+                        delivered_at(g, s, first[g][s] + 2) - accepted_at(g, s, first[g][s] + 2), HALF_TICKS);
+  endtask
+
+  task automatic young_across_half();
+    reg_wr(ADDR_TIMEOUT, (HALF_TICKS << 8) | HOLD_TICK_SHIFT);
+    for (int round = 0; round < 2; round++) young_cells_round(round);
+  endtask
+
+  task automatic test_timeout_half();
+    reg_wr(ADDR_WATCHDOG, 0);
+    young_across_half();
+    check_counters("young cells across a half of the tick range");
+  endtask
+
   // RELEASE OF THE OLDEST CELL ON EVERY SOURCE
   // The oldest tick is kept for each source, so every source of every slice is tried at once. A stopped
   // port holds each source's expected cell past the timeout, and a young cell waits behind a gap. Once
@@ -3394,6 +3550,11 @@ module rseq_tb;
     wait_quiet(3000);
     check_credits_full("skip boundaries");
     check_counters("skip boundaries");
+
+    // stale flags of held ticks
+    stale_every_position();
+    young_across_half();
+    check_counters("stale flags of held ticks");
   endtask
 
   // RUN
@@ -3428,6 +3589,8 @@ module rseq_tb;
       "timeout_position": test_timeout_position();
       "timeout_release": test_timeout_release();
       "timeout_wrap": test_timeout_wrap();
+      "timeout_stale": test_timeout_stale();
+      "timeout_half": test_timeout_half();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
