@@ -26,7 +26,32 @@ foreach pin [get_pins -hierarchical *] {
   dict lappend far_loads [get_full_name [get_nets -of_objects $pin]] $pin
 }
 puts "ECO slew: [dict size $far_loads] data nets with loads over 130 ps"
-if {![dict size $far_loads]} {
+
+# HOLD AFTER THE REROUTE
+# On the slice with packed state arrays, the ECO's whole reroute left one scan link (a port
+# register's QN into the payload buffer's SI) at -4.5 ps of hold at FF, which sign-off read too.
+# Each register data pin still under the margin gets a delay cell in front of it, placed at the pin,
+# unless its setup slack could not take the cell's delay.
+set hold_pins {}
+foreach pin [get_pins -hierarchical -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {$name ni {D SI}} {
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  if {$hold eq "INF" || $hold >= 5} {
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup ne "INF" && $setup < 80} {
+    puts [format "ECO hold: %s at %.1f ps of hold keeps its path, with %.1f ps of setup" \
+      [get_full_name $pin] $hold $setup]
+    continue
+  }
+  lappend hold_pins $pin
+}
+puts "ECO hold: [llength $hold_pins] register data pins under 5 ps of hold"
+if {![dict size $far_loads] && ![llength $hold_pins]} {
   exit
 }
 
@@ -67,6 +92,16 @@ dict for {name pins} $far_loads {
     $worst [expr {$x / $microns}] [expr {$y / $microns}]]
 }
 
+foreach pin $hold_pins {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set hold [get_property $pin slack_min]
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+    -location [list [expr {$x / $microns}] [expr {$y / $microns}]] \
+    -buffer_name hold_eco -net_name hold_eco_net
+  puts [format "ECO hold: %s at %.1f ps, delay cell at (%.1f, %.1f)" [get_full_name $pin] $hold \
+    [expr {$x / $microns}] [expr {$y / $microns}]]
+}
+
 # PLACEMENT
 set locked {}
 set added {}
@@ -105,4 +140,4 @@ close [open $::env(DRT_OPEN_CLOCK) w]
 exec -ignorestderr openroad -no_init -exit -threads $::env(THREADS) -log $level_dir/eco_slew_drt.log \
   flow/scripts/eco_drt.tcl > /dev/null
 file rename -force $level_dir/eco_slew.odb $level_dir/eco.odb
-puts "ECO slew: [llength $added] repeaters routed, $level_dir/eco.odb written"
+puts "ECO slew: [llength $added] repeaters and delay cells routed, $level_dir/eco.odb written"
