@@ -116,10 +116,10 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write at 64 phases of both clocks chosen as in ``reset_reg``, and the write never survives.
      - resets
    * - ``boundaries``
-     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Last, two phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position.
+     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Then four phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position. Next, every source of every slice loses one cell and holds its successor, so that it is blocked, in three rounds 48 ticks apart with TIMEOUT of 40 ticks. Some round then puts the start of a half at least 8 ticks before each source's timeout, and no gap may go early. Last, after a core reset, eight sources of every slice each hold a parked cell 8 ahead of ``expected`` and a younger cell behind a gap, and the arrival of ``expected`` brings the parked cell back for its recheck. The parked cell is then the oldest held cell, and the gap must wait for its timeout of 48 ticks. The rechecks are swept over 16 cycles around the start of a half, which is predicted from the reset, in four rounds: the first two take the first tick after the reset as cut short, the last two as whole.
      - R3, R5
 
-The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7), ``+test=timeout_release`` (the release ahead of the visit), ``+test=timeout_wrap`` (cells held over 128 ticks), ``+test=timeout_stale`` (the stale flag at every window position) and ``+test=timeout_half`` (young cells across a half of the tick range).
+The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7), ``+test=timeout_release`` (the release ahead of the visit), ``+test=timeout_wrap`` (cells held over 128 ticks), ``+test=timeout_stale`` (the stale flag at every window position), ``+test=timeout_half`` (young cells across a half of the tick range), ``+test=timeout_blocked`` (blocked sources across the start of a half) and ``+test=timeout_sweep`` (parked cells stored at the start of a half, after a core reset).
 ``design.json`` does not list them, since a bench has twelve runs at most.
 
 The unit bench of the top (``tb/unit/rseq_top_unit_tb.sv``) reaches inside the design, which the top-level bench must not.
@@ -346,8 +346,23 @@ The bars are 26 of 30 and 14 of 20.
      - #100
      - 943 s at ``-j 4``
      - ``build/signoff/mutants_top``
+   * - ``rseq_top``, bench of 59afd53
+     - 4516d6d
+     - 29 of 30
+     - 19 of 20
+     - #13, #91
+     - 802 s at ``-j 4``
+     - ``/var/cache/mut-top/before``
+   * - ``rseq_top``, bench with the phases of the top's draw below
+     - 4516d6d
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 815 s at ``-j 4``
+     - ``/var/cache/mut-top/after``
 
 The first run was made with ``--only lock,design,bench,coverage,mutants``, so its time includes the coverage check running beside the mutants, and the second with ``--only lock,design,bench,mutants``, in which the twelve runs pass.
+The two runs on 4516d6d were made with ``--only mutants`` on scratch clones of the repository, and the draw moved with the packed arrays (see the top's draw below).
 The slice level has not been drawn on this RTL.
 
 Every killed mutant stops at its first failing run.
@@ -490,7 +505,8 @@ The survivors are #2, #8 and #94.
 
 * #94 changes ``result_oldest_stale`` only in the one cycle in which the tick enters the lower half of its range, once in 128 ticks, and only for the cell that the state array stores in that cycle.
   It shows at the ports when that cell is a parked cell stored on its recheck into a source that holds a younger cell, and the source is then blocked, because the older parked cell is not taken as the oldest and the gap goes later.
-  The bench cannot time a recheck to that cycle, since no port shows the tick count.
+  The bench cannot time a recheck to that cycle by observation, since no port shows the tick count.
+  The sweep of the top's draw below predicts the cycle from a core reset instead, but #94 has not been run against it.
   The stale flags change no outcome at the ports of a correct slice, because an age of 128 ticks or more is always stale and a younger one equals its remainder, so the bench cannot find the start of a half by observation either.
   #94 is not equivalent and stays a survivor.
 * #8 makes ``stat_drop_late`` follow the late-drop result during reset.
@@ -499,6 +515,66 @@ The survivors are #2, #8 and #94.
   A reset of the specified 40 ns gives about 45 of them, with or without ``test_mode``.
   Only a pulse on ``rst_n`` shorter than three ``clk`` cycles, far below that minimum, can let the counter take the drop, and the interface does not define what such a pulse does.
   No input that the interface allows shows #8, so we add no run for it.
+
+The top's draw on packed state arrays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packed arrays of 4516d6d moved the top's draw as well.
+With the bench of 59afd53, ``signoff run signoff/rseq_top.toml --only mutants -j 4`` kills 29 of 30 and 19 of 20 in 802 s.
+Both survivors are on the half compare of the stale flags in slice 2's state array.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 54 38
+
+   * - Mutant
+     - Change
+     - Answer
+   * - #13
+     - the half compare of ``oldest_stale`` of source 27 held at 1, so the flag is set at every start of a half
+     - blocked sources across the start of a half (``tests/cases/mutant_oldest_stale_half_13``)
+   * - #91
+     - the half compare of ``result_oldest_stale`` inverted
+     - parked cells stored at the start of a half (``tests/cases/mutant_result_oldest_half_91``)
+
+* With #13 the oldest tick of source 27 turns stale at the next start of a half, however young it is.
+  This shows only while the source is blocked and no store or release loads its oldest tick again, and its gap then goes at the next visit instead of after the timeout.
+  In the earlier stale-flag phases the young cells waited behind a stored ``expected`` cell, and the release ahead of the gap loaded the oldest tick again, so no source was blocked across the start of a half.
+  The new phase blocks every source with one young cell, and its three rounds reach every phase of the tick count.
+* #91 acts only in the cycle after the tick enters a new half.
+  There a young oldest tick from the half just left counts as stale, so a parked cell that its recheck stores in that cycle does not replace it, although the parked cell is older, and the gap behind waits for the young cell's timeout.
+  Only a recheck store can be older than the cells already held, so the phase has to time one to that cycle.
+  No port shows it, so the phase predicts it from a core reset, after which the tick counts from zero.
+  The first tick after the reset can be shorter than the setting, since the interface leaves open the length of the tick in which TICK_SHIFT changes, so the sweep covers the start of the half both one tick early and on time.
+  On this RTL the early prediction is the right one, and the recheck 4 cycles after it, in the first round, falls in the cycle.
+  Should the slice's first tick after a reset change, the sweep could miss the cycle while a correct slice still passes.
+
+Each patch was run with ``tb/bench_at_size.py --sources 48 --jobs 4 --no-assert --test boundaries --patch`` on a scratch clone of 4516d6d with the new bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Result
+   * - RTL of 4516d6d, no patch
+     - passes, 97,333 cycles (66,815 before the new phases), 46.7 s at ``-O0``
+   * - ``tests/cases/mutant_oldest_stale_half_13``
+     - fails in rounds 1 and 2 of the blocked phase on every port, for source 27 alone, for example ``egress0 source 27, blocked across the start of a half of the tick range: skip after 733 cycles, timeout 40 ticks of 64 cycles``
+   * - ``tests/cases/mutant_result_oldest_half_91``
+     - fails in round 0 of the sweep on every port, for source 28 alone, ``egress0 source 28, recheck 4 cycles from the predicted start of a half, parked cell stored behind a young one: skip after 3927 cycles, timeout 48 ticks of 64 cycles``
+
+``make bench-stale`` now holds these two cases as well, so it takes seven Verilator builds.
+The target itself was not run, only each case as above.
+Alone, ``+test=timeout_blocked`` and ``+test=timeout_sweep`` pass on the unpatched RTL in 13,065 and 21,669 cycles.
+The new phases were run at 48 sources only.
+At 96 sources ``boundaries`` fails before them, in round 0 of the young-cell phase, with 1,052 cells not delivered and skips about 12,100 cycles after the young cells, where the check allows at most 7,240 cycles.
+The bench of 59afd53 fails there in the same way (``tb/bench_at_size.py --sources 96 --test boundaries`` on a clone of that commit), so the failure is older than these phases and is open.
+
+With the new phases the same command draws the same mutants and kills 30 of 30 and 20 of 20 in 815 s.
+Both former survivors fail in ``boundaries`` on egress 2 alone, #13 in rounds 1 and 2 of the blocked phase (``egress2 source 27, blocked across the start of a half of the tick range: skip after 787 cycles, timeout 40 ticks of 64 cycles``) and #91 in round 0 of the sweep (``egress2 source 28, recheck 4 cycles from the predicted start of a half, parked cell stored behind a young one: skip after 3927 cycles, timeout 48 ticks of 64 cycles``).
+The unmutated ``boundaries`` run takes 97,288 cycles there.
+On the shared machine of both checks the twelve unmutated runs took 35.5 s of CPU together before the new phases and 41.9 s after (``boundaries`` 5.5 s and 9.3 s), which is over the 40 s that the bench aims at.
 
 Earlier mutants kept as patches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2457,6 +2457,116 @@ module rseq_tb;
     check_counters("young cells across a half of the tick range");
   endtask
 
+  // BLOCKED SOURCES ACROSS THE START OF A HALF OF THE TICK RANGE
+  // Every source of every slice loses a cell and holds its successor, so it is blocked from the successor's
+  // check on, and its oldest tick must not turn stale when the tick counter enters a new half while the
+  // successor is still young. Each round waits out a timeout of 40 ticks, and three rounds 48 ticks apart
+  // put the start of some half at least 8 ticks before the timeout on every source, whatever the tick count.
+  localparam int BLOCKED_TICKS = 40;
+  localparam int BLOCKED_SPACING = 48;   // ticks between the rounds
+  localparam int BLOCKED_ROUNDS = 3;
+
+  task automatic blocked_across_half();
+    logic [11:0] lost [4][SOURCES];
+    longint start;
+    reg_wr(ADDR_TIMEOUT, (BLOCKED_TICKS << 8) | HOLD_TICK_SHIFT);
+    start = cycle + 2;
+    for (int round = 0; round < BLOCKED_ROUNDS; round++) begin
+      phase = $sformatf("blocked sources across the start of a half of the tick range, round %0d", round);
+      if (cycle > start) fail($sformatf("set-up: round %0d started %0d cycles late", round, cycle - start));
+      while (cycle < start) cycles(1);
+      for (int g = 0; g < 4; g++)
+        for (int s = 0; s < num_sources; s++) begin
+          lost[g][s] = take_seq(g, s);
+          send_seq(s % 4, g, s, take_seq(g, s));
+          bump_slice(g, K_SKIP);
+          bump_slice(g, K_SKIPPED);
+        end
+      wait_quiet((BLOCKED_TICKS + 4) * tick_cycles + 400);
+      for (int g = 0; g < 4; g++)
+        for (int s = 0; s < num_sources; s++)
+          check_skip_time($sformatf("egress%0d source %0d, blocked across the start of a half of the tick range", g, s),
+                          delivered_at(g, s, lost[g][s] + 1) - accepted_at(g, s, lost[g][s] + 1), BLOCKED_TICKS);
+      start += longint'(BLOCKED_SPACING * tick_cycles);
+    end
+  endtask
+
+  task automatic test_timeout_blocked();
+    reg_wr(ADDR_WATCHDOG, 0);
+    for (int g = 0; g < 4; g++)
+      for (int s = 0; s < num_sources; s++) send_seq(s % 4, g, s, take_seq(g, s));
+    wait_quiet();
+    blocked_across_half();
+    check_counters("blocked sources across the start of a half of the tick range");
+  endtask
+
+  // PARKED CELLS STORED AT THE START OF A HALF OF THE TICK RANGE
+  // A parked cell that its recheck stores is older than the young cell that its source already holds, so
+  // it becomes the source's oldest held cell, also when the store falls in the one cycle in which the tick
+  // counter enters a new half. No port shows that cycle, so it is predicted from a core reset, after which
+  // the tick counts from zero. The first tick after the reset can be cut short while the slice takes up
+  // TICK_SHIFT, so the first two rounds take the half as starting one tick early and the last two on time.
+  // Eight sources of every slice are released two cycles apart, and the second round of each pair moves
+  // them by one cycle, so that the recheck stores cover 16 cycles around each prediction. Once the released
+  // cell has left, the gap behind it must wait for the parked cell's timeout, not the young cell's.
+  localparam int SWEEP_TICKS = 48;
+  localparam int SWEEP_PARKED_AGE = 36;  // ticks from the parked cell to the predicted start of the half
+  localparam int SWEEP_YOUNG_AGE = 24;   // ticks from the young cell to it
+  localparam int SWEEP_SOURCES = 8;      // one parking entry each
+  localparam int SWEEP_ROUNDS = 4;
+  localparam int SWEEP_FIRST = -4;       // cycles from the predicted start to the first recheck store
+  localparam int SWEEP_LEAD = 13;        // cycles from a release's arrival to the recheck store that it causes
+  localparam int HALF_TICKS_RANGE = 64;
+
+  task automatic parked_at_half_start();
+    logic [11:0] first [4][SWEEP_SOURCES];
+    longint reset_end;
+    longint half_start;
+    longint at;
+    int source;
+    int offset;
+    phase = "parked cells stored at the start of a half of the tick range";
+    core_reset_pulse(RESET_MIN_NS);
+    reset_end = cycle;
+    reg_wr(ADDR_TIMEOUT, (SWEEP_TICKS << 8) | HOLD_TICK_SHIFT);
+    wait_links_ready();
+    reg_wr(ADDR_WATCHDOG, 0);
+    for (int g = 0; g < 4; g++)
+      for (int i = 0; i < SWEEP_SOURCES; i++) send_seq(g, g, directed_base + i, take_seq(g, directed_base + i));
+    wait_quiet();
+
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      phase = $sformatf("parked cells stored at the start of a half of the tick range, round %0d", round);
+      half_start = reset_end + longint'(((round + 1) * HALF_TICKS_RANGE - (round < 2 ? 1 : 0)) * tick_cycles);
+      for (int g = 0; g < 4; g++)
+        for (int i = 0; i < SWEEP_SOURCES; i++) begin
+          source = directed_base + i;
+          first[g][i] = take_seq(g, source);
+          for (int k = 1; k <= 8; k++) void'(take_seq(g, source));
+          offset = SWEEP_FIRST + round % 2 + 2 * i;
+          send_at(half_start - SWEEP_PARKED_AGE * tick_cycles, g, make_cell(source, g, first[g][i] + 8));
+          send_at(half_start - SWEEP_YOUNG_AGE * tick_cycles, g, make_cell(source, g, first[g][i] + 2));
+          send_at(half_start + offset - SWEEP_LEAD, g, make_cell(source, g, first[g][i]));
+          bump_slice(g, K_SKIP, 2);
+          bump_slice(g, K_SKIPPED, 6);
+        end
+      at = half_start + (SWEEP_TICKS - SWEEP_PARKED_AGE + 4) * tick_cycles + 400;
+      while (cycle < at) cycles(1);
+      wait_quiet();
+      for (int g = 0; g < 4; g++)
+        for (int i = 0; i < SWEEP_SOURCES; i++)
+          check_skip_time($sformatf("egress%0d source %0d, recheck %0d cycles from the predicted start of a half, parked cell stored behind a young one",
+                                    g, directed_base + i, SWEEP_FIRST + round % 2 + 2 * i),
+                          delivered_at(g, directed_base + i, first[g][i] + 2) - accepted_at(g, directed_base + i, first[g][i] + 8),
+                          SWEEP_TICKS);
+    end
+  endtask
+
+  task automatic test_timeout_sweep();
+    parked_at_half_start();
+    check_counters("parked cells stored at the start of a half of the tick range");
+  endtask
+
   // RELEASE OF THE OLDEST CELL ON EVERY SOURCE
   // The oldest tick is kept for each source, so every source of every slice is tried at once. A stopped
   // port holds each source's expected cell past the timeout, and a young cell waits behind a gap. Once
@@ -3554,7 +3664,11 @@ module rseq_tb;
     // stale flags of held ticks
     stale_every_position();
     young_across_half();
+    blocked_across_half();
     check_counters("stale flags of held ticks");
+
+    parked_at_half_start();
+    check_counters("parked cells stored at the start of a half of the tick range");
   endtask
 
   // RUN
@@ -3591,6 +3705,8 @@ module rseq_tb;
       "timeout_wrap": test_timeout_wrap();
       "timeout_stale": test_timeout_stale();
       "timeout_half": test_timeout_half();
+      "timeout_blocked": test_timeout_blocked();
+      "timeout_sweep": test_timeout_sweep();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d cycles, cells accepted %0d, delivered %0d, longest latency %0d",
