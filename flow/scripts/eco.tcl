@@ -208,7 +208,10 @@ if {$level eq "rseq_top"} {
   # ungated ones on the routed slice. The crossbar's write registers of one gate copy then broke the
   # port skew limit. Each gate more than one stage late loses a stage of its chain per 30 ps,
   # nearest the gate first. At the top, run 8's routed crossbar gates of ports 0 and 2 clocked their
-  # registers 58.7 and 48.9 ps after the ungated median, with chains of two stages.
+  # registers 58.7 and 48.9 ps after the ungated median, with chains of two stages. A stage is taken
+  # off per 30 ps rounded to the nearest: rounded down, the slice with packed state arrays kept one
+  # stage at gates 52 to 59 ps late, and after the reroute sign-off read 16 port registers under
+  # them up to 54.4 ps after the mean at SS, over 44.4 ps.
   set ungated {}
   set gated [dict create]
   set gates {}
@@ -236,7 +239,7 @@ if {$level eq "rseq_top"} {
       continue
     }
     set late [expr {[median $arrivals] - $target}]
-    set stages [expr {int(floor($late / 30.0))}]
+    set stages [expr {int(round($late / 30.0))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set clock [$gate findITerm CLK]
       set driver [[$clock getNet] getFirstOutput]
