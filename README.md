@@ -7,7 +7,7 @@ The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40
 
 ![rseq_slice routed: index macros at the west edge, sequencing logic in the western half, the payload banks with two datapath columns of 10 um in the eastern part, pins on the south edge](runs/rseq_slice_routed.png)
 
-`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Layout on the RTL with the timeout's stale flags and 10 um datapath columns, 7b32e6e; run record `runs/2026-12-28-slice-stale-flags.rst`.
+`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Layout on the RTL with packed state arrays (4516d6d) and 10 um datapath columns, with the hold session after the ECO (7b5b0c6); run record `runs/2026-12-28-slice-packed-arrays.rst`.
 
 ## Targets and results
 
@@ -15,32 +15,34 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +10.4 ps, TNS 0; not signed off (see `slice_signoff`): the whole run fails rtl alone, on the register correspondence of the state array's flops | whole `signoff run` of the layout with the stale flags, `build/signoff/slice`, 9ceb301 (`runs/2026-12-28-slice-stale-flags.rst`) |
-| Hold, slice | >= 0 at every corner | +25.1 ps at SS, +18.5 ps at TT, +10.1 ps at FF, in both modes | same run |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +9.9 ps, TNS 0; not signed off (see `slice_signoff`): the whole run fails clocks alone, on port skew at SS (54.4 ps against 44.4) | whole `signoff run` of the packed-array layout, `build/signoff/rseq_slice-a0`, 7b5b0c6 (`runs/2026-12-28-slice-packed-arrays.rst`) |
+| Hold, slice | >= 0 at every corner | +22.7 ps at SS, +11.7 ps at TT, +5.2 ps at FF, in functional mode | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the RTL with the stale flags, 81c5147 |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the packed-array RTL, 4516d6d, and the slice's whole run at 7b5b0c6 |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
-| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 29,596 after synthesis at 48 sources (5,275 flops), so `NUM_SOURCES` stays 48; 25,170 before the timeout's stale flags, 22,844 before its ticks | `make rseq_slice-synth`, 81c5147; 7c0bd7c; d156a81 |
+| Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 30,763 after synthesis at 48 sources (5,275 flops), so `NUM_SOURCES` stays 48; 29,596 with unpacked state arrays, 25,170 before the timeout's stale flags, 22,844 before its ticks | `make rseq_slice-synth`, 4516d6d; 81c5147; 7c0bd7c; d156a81 |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,897 after synthesis with the VOQ macros and slices | `make rseq_top-synth`, 63624c9 |
-| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layouts; 54.5% of the core after synthesis, 57.7% at global placement and 61.1% after placement, over 52% +- 5 (see `slice_utilization`) | floorplan stage and `make rseq_slice-check-floorplan` on the layout of 7b32e6e |
-| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run, 9ceb301 |
+| Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layouts; 55.1% of the core after synthesis, 58.3% at global placement and 62% after placement, over 52% +- 5 (see `slice_utilization`) | floorplan stage and the slice's floorplan check on the global placement of 4516d6d |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run, 7b5b0c6 |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110.4 um east | `make rseq_slice-check-floorplan` on the slice placed at 7b32e6e |
 | M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
 | Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed on this commit's slice views (9ceb301) |
-| Data transition | <= 140 ps | slice: none over (129.0 ps the worst, `place10709/A` at SS); top: not measured on this commit's RTL | same run |
-| Clock transition | <= 100 ps | slice: sign-off's clock slew and port skew items pass (register clock pins at most 32.3 ps at TT, port skew 26.6 ps at SS against 44.4 ps); top: not measured on this commit's RTL | same run; `make targets` has not run on this layout |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | same run |
+| Data transition | <= 140 ps | slice: none over (130.8 ps the worst, `_31468_/C2` at SS); top: not measured on this commit's RTL | the slice's whole run, 7b5b0c6 |
+| Clock transition | <= 100 ps | slice: sign-off's clock slew item passes (register clock pins at most 39.9 ps at TT), its port skew fails at SS (54.4 ps against 44.4 ps; TT 41.2 ps, FF 32.9 ps); top: not measured on this commit's RTL | same run; `make targets` has not run on this layout |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | the slice's whole run, 7b5b0c6 |
 | SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
 | Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
 | B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
-| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0: its rounds were still running when this commit was made (see `b0_slice`) | `make rseq_slice-b0` on the layout of 9ceb301 |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_slice`) | |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains of 655 to 660 flops (5,275) on the layout of 9ceb301, every chain shifts and its bad cases are rejected; top: 16 chains, the longest of 764 flops, on the top placed on those views (not routed) | `make rseq_slice-scan-shift-final` on that layout; `make rseq_top-check-floorplan` |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 19 of 20 on the RTL of c76aba0 (the survivor #100 changes nothing at the ports, see the verification note, Mutants); slice 26 of 30 and 18 of 20 on the stale-flag RTL, with six survivors that have no better test yet, four of them in the stale flags (see `slice_mutants`) | `signoff run --only lock,design,bench,mutants -j 4` at f28ddf0, `build/signoff/mutants_top`; the slice's whole run |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, the longest of 660 flops (5,275), by the floorplan check on the global placement of 4516d6d; the scan shift on the routed slice last ran on the layout of 9ceb301 (every chain shifted and its bad cases were rejected); top: 16 chains, the longest of 764 flops, on the top placed on the views of 9ceb301 (not routed) | the slice's floorplan check; `make rseq_slice-scan-shift-final` at 9ceb301; `make rseq_top-check-floorplan` |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run, 7b5b0c6 |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20 on the packed-array RTL with the bench of 3aaef59; slice 28 of 30 and 19 of 20, with three survivors, #2, #8 and #94, that no test kills (see `slice_mutants` and the verification note, Mutants) | `signoff run signoff/rseq_top.toml --only mutants -j 4` on a clone of 3aaef59's bench; the slice's whole run, 7b5b0c6 |
 
 Every database of this commit's RTL was built on 2026-12-28 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
-At this commit neither level is signed off on its RTL. The slice's layout passes every item of its whole run but rtl, whose register correspondence finds no partner for the state array's flops, since synthesis names them by the words of the memories that it made of the arrays (all 276 outputs are proved equal there). The top's flow had ended its global route on that layout's views.
+At this commit neither level is signed off on its RTL.
+The slice's packed state arrays (4516d6d) mended the rtl item, which passes, and the whole run of that layout passes every other item but clocks, whose port skew at SS is 54.4 ps against 44.4 ps.
+The ECO's trim of late gated branches now rounds to the nearest stage (0b7f1ed), and the layout with it had not finished its ECO stage when this commit was made.
 The open items are each in `signoff/pending` with their figures.
 
 ## Release 1.2
@@ -66,16 +68,17 @@ Each open item has its row in `signoff/pending`:
 
 | Row | Open item |
 |---|---|
-| `top_rebuild` | the top is not laid out on this commit's RTL and slice; on the slice's final views its flow passed the top's floorplan check and ended its global route with no overflow, and was stopped in its detailed route |
-| `slice_signoff` | the slice's layout fails sign-off's rtl item alone, on the register correspondence of the state array's flops, whose synthesized names follow memory words; the mend changes the netlist and needs a new layout |
-| `slice_utilization` | the slice holds 57.7% at global placement and 61.1% after placement against 52% +- 5, since the die is held to 18,900 um2; the floorplan check prints it as open |
-| `b0_slice` | the slice's B0 has not been made on this commit's A0; its rounds were still running when this commit was made |
+| `top_rebuild` | the top is not laid out on this commit's RTL and slice |
+| `slice_signoff` | the slice's whole run on the packed-array layout fails port skew at SS alone (54.4 ps against 44.4 ps) |
+| `slice_utilization` | the slice holds 58.3% at global placement and 62% after placement against 52% +- 5, since the die is held to 18,900 um2; the floorplan check prints it as open |
+| `b0_slice` | the slice's B0 has not been made on this commit's A0 |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
 | `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session |
-| `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends, and the script's time limit stops the timeout run at 96 sources |
-| `slice_mutants` | six surviving mutants of the slice have no better test yet, four of them in the stale flags |
+| `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends, the script's time limit stops the timeout run at 96 sources, and at 96 sources `boundaries` fails in a stale-flag phase |
+| `bench_time` | the bench's twelve runs take 41.9 s together, over the 40 s it is held to |
+| `slice_mutants` | three surviving mutants of the slice, #2, #8 and #94, have no test that kills them |
 | `rseq_top_b0:electrical:slew/*`, `rseq_top_b0:record` | sign-off's items of the top's B0, which has not been made on this A0 |
 
 ## Layout of the repository
@@ -107,6 +110,7 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 | `make xcheck` | four-state simulation of `rseq_top` from reset under Icarus, and its bad case |
 | `make scan-shift` | shift through every scan chain of the slice placed to global placement (`SCAN_LEVEL=rseq_top` for the top), and its bad cases |
 | `make bench-sizes` | the bench on scratch copies of the RTL with 48, 56, 64 and 96 sources |
+| `make bench-stale` | the boundaries run on each stale-flag mutant in `tests/cases/mutant_*` that the phases at its end were written for, which must fail one of those phases (outside the test command, one Verilator build each) |
 | `make bench-bad` | `reset_core` on each register-port case in `tests/cases/reg_ack_*`, which must fail on the bound of `reg_ack` in a core reset (outside the test command, since each case needs its own Verilator build) |
 | `make rseq_slice-place`, `make rseq_top-place` | one level through placement; other stages: `-synth`, `-floorplan`, `-pdn`, `-place-global`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-gds`, and `-picture-routed` for the routed picture |
 | `make b0-count`, `make flat-sta`, `make flat-sta-bad` | the B0 violation count of a routed level against 3% of its instances, and flat timing of the top with the slices' netlists and SPEF, both modes at the slow and fast corners, with its bad case |
@@ -127,15 +131,17 @@ Only a `signoff run` that ends in SIGNOFF PASS is a sign-off.
 The RTL was frozen at 86fba5a, and since then changes only for a failing test.
 At this commit it carries four such mends, each with the test that failed before it: the owed credits after a one-cycle drop of `plane<p>_link_up`, the timeout, which skips a gap once the source's oldest stored or parked cell passes TIMEOUT.TICKS, a `reg_clk` register between the register reset's synchronizer and the register port (`runs/2026-12-27-three-rtl-mends.rst`), and a stale flag beside every held tick, so that an age past the timeout stays past it however long the cell is held (`runs/2026-12-28-slice-stale-flags.rst`).
 The slice keeps the first check tick of each stored cell in its window index entry, and in its state array one oldest tick a source and, for each window position, the stale flag and the top bit of the cell's tick.
+The state array's per-source values are packed arrays, so that synthesis keeps them as registers named by source and bit, as the rtl item needs.
 
-The slice keeps the core of 192.564 x 96.39 um that the top was built around, which with the stale flags holds 54.5% of cells and macros after synthesis, over the plan's 52% (see `slice_utilization`).
+The slice keeps the core of 192.564 x 96.39 um that the top was built around, which holds 55.1% of cells and macros after synthesis, over the plan's 52% (see `slice_utilization`).
 Its datapath columns are 10 um wide, so that the sequencing logic fits west of the first payload bank, each column holds one data half of both banks, and the memories sit on the M4 track grid.
 Its clock gates are split into copies beside their registers and balanced by buffer chains.
 A soft placement blockage keeps cells out of the strip below the two middle payload banks, which carries the routes between the datapath columns and the western logic.
-The ECO stage on the routed database trims the gated branches' delay chains, puts a repeater on each clock leaf whose register clock pins are over 62 ps at SS, speeds up any leaf whose port registers are then late, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
-A session after it puts a repeater on each data net whose load is still over 130 ps and routes those nets alone.
+The ECO stage on the routed database trims the gated branches' delay chains by one stage per 30 ps late, rounded to the nearest, puts a repeater on each clock leaf whose register clock pins are over 62 ps at SS, speeds up any leaf whose port registers are then late, repairs with every unchanged cell locked, routes the whole block again along the kept global routes, and then moves the cells of the last setup paths, and the drivers of any data load over 130 ps, to SLVT.
+A session after it puts a repeater on each data net whose load is still over 130 ps, and a delay cell in front of each register data pin under 5 ps of hold, and routes those nets alone.
+The ECO's check of late port-register leaves measures from the port registers' own mean, while sign-off's port skew measures from the mean over every register, so that check misses a shift of all port registers together.
 
-The top is not laid out on this commit's RTL: its flow started on the slice's final views late in this commit's session, so it is not signed off, and its figures in the table come from earlier RTL.
+The top is not laid out on this commit's RTL, so it is not signed off, and its figures in the table come from earlier RTL.
 Its global route may end with overflow only in a few gcells at the slices' pin edges, which its own check bounds, and its M5 keeps all its tracks.
 Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
 The B0 of each level is an ECO on that level's routed A0 database and has to be made again on the new A0.
