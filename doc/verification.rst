@@ -92,7 +92,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Link drops in traffic (1 to 100 cycles, HOLDOFF 17, 40 and 90). We check ready timing, junk ignored, credits equal to free entries and none lost over seven drops. A cell in the last cycle before a drop is kept, and one transferred in the first cycle of the drop is discarded and not counted. A drop with VOQ 0 full returns 0, 16, 16, 16 credits. PLANE_FORCE and PLANE_STATUS are checked. An idle fabric keeps its planes. Silent planes are removed on exactly the cell that takes their count past WATCHDOG, keep ready high, still take cells and rejoin HOLDOFF cycles after removal with the count at zero. The last plane of the mask is kept and is removed when another plane rejoins. WATCHDOG 0 turns the watchdog off. The silent count stops at 65,536: with the watchdog off, plane 3 stays silent while the others carry 140,000 cells (past the wrap of a 17-bit count), and WATCHDOG 65535 must then remove it at once. Before all of this come one-cycle drops of ``link_up`` at HOLDOFF 2, each with a cell sent in the first cycle after the drop while ready is still high. With slice 1 stalled, the cell for group 1 stays in VOQ 1 of plane 0, which must then return 15 credits for that VOQ at the rise of ready and the sixteenth once the cell leaves. An idle block must end with 16 credits for VOQ 0. Last, one-cycle drops at random, one in about 50 cycles on each plane over 3,000 cycles of full traffic, with every egress port slow in every other round so that the VOQs fill, and senders that spend every credit: no sender ever holds more than 16 credits, no cell is lost and every plane ends with 16 credits for each VOQ.
      - R7, case 6
    * - ``timeout``
-     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait, and the second, with the parked cell now the oldest behind the gap, within two visits of the source. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap, which goes at the source's next visit since both successors have passed the timeout (a tick later when a tick boundary falls between their checks). Arrival against skip: one source's skip is measured and then repeated in 32 rounds that start in the same phase of the tick and of the slice's visit of its sources, with the lost cell sent one cycle later in each round, from 24 cycles before the measured release to 7 after. Each lost cell either arrives in order or is counted as late with a skip, never anything else, and ten in-order cells follow. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. With TIMEOUT of 8 ticks at TICK_SHIFT 7 (128 cycles), four slices at once: a gap opened by a release behind a cell that has waited seven ticks, four gaps behind cells that arrive in four successive cycles, a young cell behind a gap after an old cell's release, and a parked cell older than the release that opens its gap. Each first skip must come more than 8 and at most 10 ticks (plus 40 cycles) after the oldest held cell arrived, and each later gap of the four at the source's next visit, one of them a tick later when a tick boundary falls between the arrivals. With TIMEOUT of 3 ticks at TICK_SHIFT 8 (256 cycles), four sources on every port store a cell at window position 7 behind a gap, and exactly two ticks later cells at positions 4 and 5, which leave at once. The cell at position 7 is then the oldest held cell, and its tick is read back from the index row that those writes changed. The sources start about a tick apart, so that in at least one of them bit 1 of the first tick is set and that of the later one is clear. Each skip must come more than 3 and at most 5 ticks (plus 40 cycles) after the cell at position 7 arrived. With TIMEOUT of 2 ticks, in ``NUM_SOURCES`` rounds on every port, a stopped port holds a source's ``expected`` cell for three ticks, a younger cell of the source is stored behind a gap 20 cycles before the port starts, and the gap's cell follows 25 cycles after the start. The release of the old cell leaves the young one as the oldest, so the gap must never be skipped. Each round starts one cycle later in the slice's visit of its sources, so in one round the source's visit reads the state array in the cycle after the release is written, before the oldest tick is loaded again. Last, one lost cell on every port with TIMEOUT of 1 tick at TICK_SHIFT 15 (32,768 cycles), which must skip more than 1 and at most 2 ticks after its successor. Skip times are checked against the timeout. Then, with TIMEOUT of 8 ticks at the slice's shortest tick, three ports are stopped with a full egress FIFO and one source holds cells behind a gap for 130 ticks, longer than a 7-bit age counts: on port 0 a stored cell, on port 1 a stored cell and, behind a second gap, a cell 5 ticks old, and on port 2 a parked cell 9 ahead. Once the ports start, each gap behind the old cell must go within two visits (plus 4 cycles for the parked cell's recheck), and the second gap of port 1 more than 8 and at most 10 ticks after its young cell arrived. On the RTL before the stale flags these skips came 487, 297 and 493 cycles after the release ahead of the gap (104 allowed at 48 sources).
+     - TIMEOUT of 3 ticks of 64 cycles. Straight after reset, every port loses one cell of each of four sources (4, 13, 30 and 63) with only stored successors behind it, and each skip must come more than 3 and at most 5 ticks after the first successor. Every source of every slice then loses one cell and must skip after its own timeout, half of the sources at a time while the other half carries traffic. With TIMEOUT at 6 ticks, every port then parks eight cells 8 ahead of their sources, and 5 ticks later two of the sources get a cell 5 ahead. Their first skip must come more than 6 and at most 8 ticks after the parked cell, since the stored cell does not restart the wait, and the second, with the parked cell now the oldest behind the gap, at the source's next visit. Since only the source visited in the cycle before can leave a skip waiting, each skip of that source can put the test source off by one visit. At 64 sources the two test sources are 63 and 0, so source 0 may need three visits (200 cycles with 8 of slack), and it takes 191. Over eight rounds these two sources (``NUM_SOURCES - 1`` and one holding the bits that it lacks) take every parking entry. Every slice then stalls on a full parking store behind a lost cell, with its park-full counter written just below the carry into the upper half, and the count must lie within the stall. A lost cell with its successors out of order, then a second gap, which goes at the source's next visit since both successors have passed the timeout (a tick later when a tick boundary falls between their checks). Arrival against skip: one source's skip is measured and then repeated in 32 rounds that start in the same phase of the tick and of the slice's visit of its sources, with the lost cell sent one cycle later in each round, from 24 cycles before the measured release to 7 after. Each lost cell either arrives in order or is counted as late with a skip, never anything else, and ten in-order cells follow. A full parking store behind a lost cell. A gap of eight cells with only parked cells behind it. Reuse of a window position as the window slides, with the next round sent from 3 cycles before to 10 cycles after the missing cell, with and without egress back-pressure. A single source released one cell at a time. With TIMEOUT of 8 ticks at TICK_SHIFT 7 (128 cycles), four slices at once: a gap opened by a release behind a cell that has waited seven ticks, four gaps behind cells that arrive in four successive cycles, a young cell behind a gap after an old cell's release, and a parked cell older than the release that opens its gap. Each first skip must come more than 8 and at most 10 ticks (plus 40 cycles) after the oldest held cell arrived, and each later gap of the four at the source's next visit, one of them a tick later when a tick boundary falls between the arrivals. With TIMEOUT of 3 ticks at TICK_SHIFT 8 (256 cycles), four sources on every port store a cell at window position 7 behind a gap, and exactly two ticks later cells at positions 4 and 5, which leave at once. The cell at position 7 is then the oldest held cell, and its tick is read back from the index row that those writes changed. The sources start about a tick apart, so that in at least one of them bit 1 of the first tick is set and that of the later one is clear. Each skip must come more than 3 and at most 5 ticks (plus 40 cycles) after the cell at position 7 arrived. With TIMEOUT of 2 ticks, in ``NUM_SOURCES`` rounds on every port, a stopped port holds a source's ``expected`` cell for three ticks, a younger cell of the source is stored behind a gap 20 cycles before the port starts, and the gap's cell follows 25 cycles after the start. The release of the old cell leaves the young one as the oldest, so the gap must never be skipped. Each round starts one cycle later in the slice's visit of its sources, so in one round the source's visit reads the state array in the cycle after the release is written, before the oldest tick is loaded again. Last, one lost cell on every port with TIMEOUT of 1 tick at TICK_SHIFT 15 (32,768 cycles), which must skip more than 1 and at most 2 ticks after its successor. Skip times are checked against the timeout. Then, with TIMEOUT of 8 ticks at the slice's shortest tick, three ports are stopped with a full egress FIFO and one source holds cells behind a gap for 130 ticks, longer than a 7-bit age counts: on port 0 a stored cell, on port 1 a stored cell and, behind a second gap, a cell 5 ticks old, and on port 2 a parked cell 9 ahead. Once the ports start, each gap behind the old cell must go within two visits (plus 4 cycles for the parked cell's recheck), and the second gap of port 1 more than 8 and at most 10 ticks after its young cell arrived. On the RTL before the stale flags these skips came 487, 297 and 493 cycles after the release ahead of the gap (104 allowed at 48 sources).
      - R2, R3, R6, cases 1, 2, 3, 4
    * - ``skew``
      - A fast source whose first cell comes 300 cycles late on a slow plane, behind 15 successors (7 stored, 8 parked), while other sources keep flowing. A full parking store with a second source 7 cells ahead. Random skew of 1 to 15 cells on every slice. Four sources on every port store window position 7 first and then positions 4 to 6, over three rounds, and every cell must leave with its own payload. No loss, no skip, no park-full cycle.
@@ -116,7 +116,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write at 64 phases of both clocks chosen as in ``reset_reg``, and the write never survives.
      - resets
    * - ``boundaries``
-     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Then four phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position. Next, every source of every slice loses one cell and holds its successor, so that it is blocked, in three rounds 48 ticks apart with TIMEOUT of 40 ticks. Some round then puts the start of a half at least 8 ticks before each source's timeout, and no gap may go early. Last, after a core reset, eight sources of every slice each hold a parked cell 8 ahead of ``expected`` and a younger cell behind a gap, and the arrival of ``expected`` brings the parked cell back for its recheck. The parked cell is then the oldest held cell, and the gap must wait for its timeout of 48 ticks. The rechecks are swept over 16 cycles around the start of a half, which is predicted from the reset, in four rounds: the first two take the first tick after the reset as cut short, the last two as whole.
+     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Then four phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. Above 70 sources it holds fewer (four at 96), so that every cell fits in the 512 slots with the 16 input credits free, because a full slice stops the tick and leaves cells upstream unchecked. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position. Next, every source of every slice loses one cell and holds its successor, so that it is blocked, in three rounds 48 ticks apart with TIMEOUT of 40 ticks. Some round then puts the start of a half at least 8 ticks before each source's timeout, and no gap may go early. Last, after a core reset, eight sources of every slice each hold a parked cell 8 ahead of ``expected`` and a younger cell behind a gap, and the arrival of ``expected`` brings the parked cell back for its recheck. The parked cell is then the oldest held cell, and the gap must wait for its timeout of 48 ticks. The rechecks are swept over 16 cycles around the start of a half, which is predicted from the reset, in four rounds: the first two take the first tick after the reset as cut short, the last two as whole.
      - R3, R5
 
 The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7), ``+test=timeout_release`` (the release ahead of the visit), ``+test=timeout_wrap`` (cells held over 128 ticks), ``+test=timeout_stale`` (the stale flag at every window position), ``+test=timeout_half`` (young cells across a half of the tick range), ``+test=timeout_blocked`` (blocked sources across the start of a half) and ``+test=timeout_sweep`` (parked cells stored at the start of a half, after a core reset).

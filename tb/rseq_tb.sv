@@ -1658,6 +1658,7 @@ module rseq_tb;
     logic [11:0] long_seq [4];
     int parked_source [4][8];
     int test_source [2];
+    int skips_ahead;
     int filler;
     int source;
     bit tested;
@@ -1727,8 +1728,10 @@ module rseq_tb;
     end
 
     // A parked cell starts its source's wait, and a cell stored behind it later must not restart it. The
-    // parked cell is then the oldest behind the second gap, which goes at a later visit of the source: the
-    // next one, or the one after when another source's skip holds the offer stage.
+    // parked cell is then the oldest behind the second gap, which goes at the source's next visit. A skip
+    // that finds the previous one still waiting is dropped, and only the source visited in the cycle before
+    // can leave one waiting, so each skip of that source may put a test source's skip off by one visit.
+    // At 64 sources the two test sources are visited in successive cycles, and source 0 can lose two visits.
     // Over eight rounds the two test sources take every parking entry, so every entry's source compare is
     // used with every source bit set. The fillers differ from both in more than one bit.
     phase = "a parked cell is the oldest, and the gap after a later stored cell follows at the next visit";
@@ -1765,14 +1768,19 @@ module rseq_tb;
         for (int entry = 0; entry < 8; entry++) begin
           source = parked_source[g][entry];
           if (entry == round || entry == (round + 1) % 8) begin
+            skips_ahead = 0;
+            for (int other = 0; other < 8; other++)
+              if (parked_source[g][other] == (source + num_sources - 1) % num_sources)
+                skips_ahead += other == round || other == (round + 1) % 8 ? 2 : 1;
             waited = delivered_at(g, source, parked_base[g][entry] + 5) - accepted_at(g, source, parked_base[g][entry] + 8);
-            if (waited <= longint'(LONG_TICKS * tick_cycles) || waited > longint'((LONG_TICKS + 2) * tick_cycles + 40))
-              fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles",
-                             g, source, entry, waited, LONG_TICKS, tick_cycles));
+            if (waited <= longint'(LONG_TICKS * tick_cycles) ||
+                waited > longint'((LONG_TICKS + 2) * tick_cycles + skips_ahead * num_sources + 40))
+              fail($sformatf("egress%0d source %0d parked in entry %0d: skip %0d cycles after its parked cell, timeout %0d ticks of %0d cycles, %0d skips of the source visited before it",
+                             g, source, entry, waited, LONG_TICKS, tick_cycles, skips_ahead));
             waited = delivered_at(g, source, parked_base[g][entry] + 8) - delivered_at(g, source, parked_base[g][entry] + 5);
-            if (waited > longint'(2 * num_sources + VISIT_SLACK))
-              fail($sformatf("egress%0d source %0d: second skip %0d cycles after the first, expected at a visit within %0d cycles",
-                             g, source, waited, 2 * num_sources + VISIT_SLACK));
+            if (waited > longint'((1 + skips_ahead) * num_sources + VISIT_SLACK))
+              fail($sformatf("egress%0d source %0d: second skip %0d cycles after the first, expected within %0d cycles, at one of the next %0d visits",
+                             g, source, waited, (1 + skips_ahead) * num_sources + VISIT_SLACK, 1 + skips_ahead));
           end else begin
             check_skip_time($sformatf("egress%0d filler source %0d", g, source),
                             delivered_at(g, source, parked_base[g][entry] + 8) - accepted_at(g, source, parked_base[g][entry] + 8),
@@ -2395,19 +2403,28 @@ module rseq_tb;
   // cell may count as stale, so each gap must wait out its timeout. The four ports get their young cells
   // 32 ticks apart, so that one of them holds its cells across every half of the range, the lower one
   // included, whatever the tick count. Two rounds put young cells at every window position.
+  // Every held cell must fit in the slice's buffer with the input credits still free. Otherwise the tick
+  // stands still while the full slice waits on its stopped port, the cells left upstream start to age
+  // only at their check, and no skip time can be read from the arrivals. Above 70 sources a source gets
+  // fewer young cells, four at 96.
   localparam int HALF_TICKS = 52;
   localparam int HALF_WINDOW = 44;       // ticks from the young cells to the port start
   localparam int HALF_STAGGER = 32;      // ticks between the ports
-  localparam int HALF_YOUNG = 6;         // young cells of a source
+  localparam int HALF_YOUNG = 6;         // young cells of a source, where the buffer has room
+  localparam int SLICE_SLOTS = 512;
+  localparam int SLICE_CREDITS = 16;
 
   task automatic young_cells_round(int round);
     int filler;
+    int young;
     int expected_position;
     logic [11:0] first [4][SOURCES];
     longint base;
     longint resume [4];
     filler = num_sources - 1;
-    expected_position = round == 0 ? 0 : 6;
+    young = (SLICE_SLOTS - SLICE_CREDITS) / num_sources - 1;
+    if (young > HALF_YOUNG) young = HALF_YOUNG;
+    expected_position = round == 0 ? 0 : young;
     phase = $sformatf("young cells across a half of the tick range, round %0d", round);
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < num_sources; s++)
@@ -2418,7 +2435,7 @@ module rseq_tb;
     for (int g = 0; g < 4; g++)
       for (int s = 0; s < num_sources; s++) begin
         first[g][s] = take_seq(g, s);
-        for (int k = 0; k <= HALF_YOUNG; k++) void'(take_seq(g, s));
+        for (int k = 0; k <= young; k++) void'(take_seq(g, s));
         send_seq(s % 4, g, s, first[g][s]);
       end
     wait_sent();
@@ -2427,7 +2444,7 @@ module rseq_tb;
     for (int g = 0; g < 4; g++) begin
       resume[g] = base + (g * HALF_STAGGER + HALF_WINDOW) * tick_cycles;
       for (int s = 0; s < num_sources; s++) begin
-        for (int k = 2; k < 2 + HALF_YOUNG; k++)
+        for (int k = 2; k < 2 + young; k++)
           send_at(base + g * HALF_STAGGER * tick_cycles, s % 4, make_cell(s, g, first[g][s] + 12'(k)));
         bump_slice(g, K_SKIP);
         bump_slice(g, K_SKIPPED);
