@@ -709,3 +709,23 @@ A record of each run that decided something is in this folder, named by its date
      - 0
      - not routed
      - 87,852 with slices (73%, placement)
+   * - slice with packed state arrays and the hold session
+     - ``rseq_slice``
+     - 7b5b0c6 (RTL 4516d6d)
+     - GDS and views; whole ``signoff run`` (``build/signoff/rseq_slice-a0``): SIGNOFF FAIL on clocks alone (port skew at SS 54.4 ps against 44.4)
+     - +9.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded (62% after placement)
+   * - slice with the ECO's trim rounded to the nearest stage
+     - ``rseq_slice``
+     - 0b7f1ed, bench b69bbb9
+     - GDS and views; whole ``signoff run --record`` (``build/signoff/rseq_slice-a0b``): SIGNOFF PASS
+     - +12.8 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0 router violations
+     - 11,922 with macros (64%)

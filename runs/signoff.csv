@@ -1,18 +1,18 @@
 name,figure,value
 rseq_slice-a0,bench_cells_per_kcycle,3996
 rseq_slice-a0,bench_latency_cycles,12
-rseq_slice-a0,cell_area_um2,4324.43
+rseq_slice-a0,cell_area_um2,5665
 rseq_slice-a0,core_area_um2,18561.2
 rseq_slice-a0,die_area_um2,18874.5
 rseq_slice-a0,excepted_endpoints,0
 rseq_slice-a0,exceptions,4
-rseq_slice-a0,hold_slack_ns,0.003721
+rseq_slice-a0,hold_slack_ns,0.010591
 rseq_slice-a0,period_ns,0.888
-rseq_slice-a0,power_mw,69.4175
-rseq_slice-a0,setup_slack_ns,0.017782
-rseq_slice-a0,synth_cells,22838
-rseq_slice-a0,timed_endpoints,19122
-rseq_slice-a0,wire_length_um,260148
+rseq_slice-a0,power_mw,72.4233
+rseq_slice-a0,setup_slack_ns,0.012847
+rseq_slice-a0,synth_cells,30757
+rseq_slice-a0,timed_endpoints,23506
+rseq_slice-a0,wire_length_um,348205
 rseq_slice-b0,b0_disturbed_share,0.025154
 rseq_slice-b0,bench_cells_per_kcycle,3996
 rseq_slice-b0,bench_latency_cycles,12

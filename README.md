@@ -7,7 +7,7 @@ The block is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner, with 40
 
 ![rseq_slice routed: index macros at the west edge, sequencing logic in the western half, the payload banks with two datapath columns of 10 um in the eastern part, pins on the south edge](runs/rseq_slice_routed.png)
 
-`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Layout on the RTL with packed state arrays (4516d6d) and 10 um datapath columns, with the hold session after the ECO (7b5b0c6); run record `runs/2026-12-28-slice-packed-arrays.rst`.
+`rseq_slice` routed, after the ECO stage, from its merged GDS (`make rseq_slice-picture-routed`; the memories have no layout in the kit, so only their pins and the wires over them show). Layout on the RTL with packed state arrays (4516d6d) and 10 um datapath columns, with the hold session after the ECO (7b5b0c6) and the ECO's trim rounded to the nearest stage (0b7f1ed); run record `runs/2026-12-28-slice-rounded-trim.rst`.
 
 ## Targets and results
 
@@ -15,34 +15,34 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +9.9 ps, TNS 0; not signed off (see `slice_signoff`): the whole run fails clocks alone, on port skew at SS (54.4 ps against 44.4) | whole `signoff run` of the packed-array layout, `build/signoff/rseq_slice-a0`, 7b5b0c6 (`runs/2026-12-28-slice-packed-arrays.rst`) |
-| Hold, slice | >= 0 at every corner | +22.7 ps at SS, +11.7 ps at TT, +5.2 ps at FF, in functional mode | same run |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +12.8 ps, TNS 0; SIGNOFF PASS | whole `signoff run --record` of the layout of 0b7f1ed with the bench of b69bbb9, `build/signoff/rseq_slice-a0b` (`runs/2026-12-28-slice-rounded-trim.rst`) |
+| Hold, slice | >= 0 at every corner | +23.0 ps at SS, +17.9 ps at TT, +10.6 ps at FF, in functional mode | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the packed-array RTL, 4516d6d, and the slice's whole run at 7b5b0c6 |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the packed-array RTL, 4516d6d, and the slice's whole run `build/signoff/rseq_slice-a0b` |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 30,763 after synthesis at 48 sources (5,275 flops), so `NUM_SOURCES` stays 48; 29,596 with unpacked state arrays, 25,170 before the timeout's stale flags, 22,844 before its ticks | `make rseq_slice-synth`, 4516d6d; 81c5147; 7c0bd7c; d156a81 |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,897 after synthesis with the VOQ macros and slices | `make rseq_top-synth`, 63624c9 |
 | Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layouts; 55.1% of the core after synthesis, 58.3% at global placement and 62% after placement, over 52% +- 5 (see `slice_utilization`) | floorplan stage and the slice's floorplan check on the global placement of 4516d6d |
-| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run, 7b5b0c6 |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run `build/signoff/rseq_slice-a0b` |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110.4 um east | `make rseq_slice-check-floorplan` on the slice placed at 7b32e6e |
 | M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
 | Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed on this commit's slice views (9ceb301) |
-| Data transition | <= 140 ps | slice: none over (130.8 ps the worst, `_31468_/C2` at SS); top: not measured on this commit's RTL | the slice's whole run, 7b5b0c6 |
-| Clock transition | <= 100 ps | slice: sign-off's clock slew item passes (register clock pins at most 39.9 ps at TT), its port skew fails at SS (54.4 ps against 44.4 ps; TT 41.2 ps, FF 32.9 ps); top: not measured on this commit's RTL | same run; `make targets` has not run on this layout |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | the slice's whole run, 7b5b0c6 |
-| SLVT share | <= 25% of cells | not measured on this commit's layouts | `make targets` has not run on them |
-| Hold buffers | < 10% of cell area | not measured on this commit's layouts; the top's last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | `make targets` has not run on them |
+| Data transition | <= 140 ps | slice: none over (129.6 ps the worst, `_31416_/B2` at SS); top: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0b` |
+| Clock transition | <= 100 ps | slice: sign-off's clock items pass (register clock pins at most 39.8 ps at TT, port skew 22.9 ps at SS against 44.4 ps), but 2 of 6,279 clock pins are over 100 ps at SS, the inputs of two payload banks' clock buffers at 100.7 ps (see `clock_targets`); top: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0b`; `make targets LEVEL_CHECK=rseq_slice` on the slice of 0b7f1ed |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0b` |
+| SLVT share | <= 25% of cells | slice 4.1% of 41,607 cells; top not measured on this commit's RTL | `make targets LEVEL_CHECK=rseq_slice` on the slice of 0b7f1ed |
+| Hold buffers | < 10% of cell area | slice 4.0% (3,103 buffers, 226.2 um2); top not measured on this commit's RTL, whose last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | same check |
 | B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
 | B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_slice`) | |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
-| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, the longest of 660 flops (5,275), by the floorplan check on the global placement of 4516d6d; the scan shift on the routed slice last ran on the layout of 9ceb301 (every chain shifted and its bad cases were rejected); top: 16 chains, the longest of 764 flops, on the top placed on the views of 9ceb301 (not routed) | the slice's floorplan check; `make rseq_slice-scan-shift-final` at 9ceb301; `make rseq_top-check-floorplan` |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run, 7b5b0c6 |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20 on the packed-array RTL with the bench of 3aaef59; slice 28 of 30 and 19 of 20, with three survivors, #2, #8 and #94, that no test kills (see `slice_mutants` and the verification note, Mutants) | `signoff run signoff/rseq_top.toml --only mutants -j 4` on a clone of 3aaef59's bench; the slice's whole run, 7b5b0c6 |
+| Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, the longest of 660 flops (5,275), by the floorplan check on the global placement of 4516d6d; the scan shift on the routed slice of 0b7f1ed shifted every chain and rejected its bad case; top: 16 chains, the longest of 764 flops, on the top placed on the views of 9ceb301 (not routed) | the slice's floorplan check; `make rseq_slice-scan-shift-final` on the slice of 0b7f1ed; `make rseq_top-check-floorplan` |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run `build/signoff/rseq_slice-a0b` |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20 on the packed-array RTL with the bench of 3aaef59; slice 28 of 30 and 19 of 20, with three survivors, #2, #8 and #94, that no test kills (see `slice_mutants` and the verification note, Mutants) | `signoff run signoff/rseq_top.toml --only mutants -j 4` on a clone of 3aaef59's bench; the slice's whole run `build/signoff/rseq_slice-a0b` on the bench of b69bbb9 |
 
 Every database of this commit's RTL was built on 2026-12-28 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
-At this commit neither level is signed off on its RTL.
-The slice's packed state arrays (4516d6d) mended the rtl item, which passes, and the whole run of that layout passes every other item but clocks, whose port skew at SS is 54.4 ps against 44.4 ps.
-The ECO's trim of late gated branches now rounds to the nearest stage (0b7f1ed), and the layout with it had not finished its ECO stage when this commit was made.
+At this commit the slice's A0 is signed off: its whole run gives SIGNOFF PASS.
+Its own target check still has two clock pins 0.7 ps over 100 ps (see `clock_targets`).
+The top is not signed off on this RTL.
 The open items are each in `signoff/pending` with their figures.
 
 ## Release 1.2
@@ -69,11 +69,10 @@ Each open item has its row in `signoff/pending`:
 | Row | Open item |
 |---|---|
 | `top_rebuild` | the top is not laid out on this commit's RTL and slice |
-| `slice_signoff` | the slice's whole run on the packed-array layout fails port skew at SS alone (54.4 ps against 44.4 ps) |
 | `slice_utilization` | the slice holds 58.3% at global placement and 62% after placement against 52% +- 5, since the die is held to 18,900 um2; the floorplan check prints it as open |
 | `b0_slice` | the slice's B0 has not been made on this commit's A0 |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
-| `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL; their figures on the last rebuild before the mends are in the rows |
+| `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL, and two clock pins of the slice 0.7 ps over 100 ps at SS |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session |
 | `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends, the script's time limit stops the timeout run at 96 sources, and at 96 sources `boundaries` fails in a stale-flag phase |
