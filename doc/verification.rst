@@ -48,7 +48,9 @@ The park-full count is known only to be non-zero, except in the timeout run, whe
 These port rules are checked in every cycle of every run:
 
 * ``plane<p>_ready`` is low from 2 cycles after ``plane<p>_link_up`` falls and from 3 cycles after ``rst_n`` falls.
-  It rises exactly max(HOLDOFF, 2) cycles after ``link_up`` returns and HOLDOFF + 4 cycles after ``rst_n`` is released, with a credit in that cycle.
+  It rises exactly max(HOLDOFF, 2) cycles after ``link_up`` returns and HOLDOFF + 4 cycles after ``rst_n`` is released.
+  A credit must come in the cycle of the rise after a core reset, and after a link drop in which the sender still held a credit when it zeroed its counters, because that entry stayed free.
+  After a link drop the plane's VOQs can be full when ready rises (at 96 sources the background traffic fills the slices and then every VOQ), and the first credit then comes with the first entry that drains.
 * No credit is returned while ``plane<p>_ready`` is low, and no sender ever holds more than 16 credits for one VOQ.
 * After a core reset the credits come round-robin over the four VOQs.
 * ``plane_spray_mask`` bit ``p`` equals ``plane<p>_ready`` and not PLANE_FORCE bit ``p``, except in the phases where the watchdog may act.

@@ -456,6 +456,7 @@ module rseq_tb;
   longint down_start [4];
   int holdoff_start [4];
   bit rise_pending [4];
+  bit held_at_drop [4];                  // sender still held a credit when its counters were zeroed
   longint last_credit_at [4][4];
   bit down_by_reset [4];
   bit ready_prev [4];
@@ -604,8 +605,14 @@ module rseq_tb;
         if (since_ok[p] != rise_at)
           fail($sformatf("plane%0d_ready rose %0d cycles after the %s ended, expected %0d", p, since_ok[p],
                          kind ? "core reset" : "link drop", rise_at));
-        if (!plane_credit_valid[p]) fail($sformatf("plane%0d returned no credit in the cycle its ready rose", p));
+        // After a link drop the VOQs may have no free entry when ready rises, and the first credit then waits
+        // for a cell to drain. An entry that the sender held a credit for stays free, so its credit is due at once.
+        if (!plane_credit_valid[p] && kind)
+          fail($sformatf("plane%0d returned no credit in the cycle its ready rose after a core reset", p));
+        else if (!plane_credit_valid[p] && held_at_drop[p])
+          fail($sformatf("plane%0d returned no credit in the cycle its ready rose, with entries free that its sender held credits for", p));
         rise_pending[p] = 1'b0;
+        held_at_drop[p] = 1'b0;
         credit_rotation[p] = kind;
         last_voq[p] = -1;
       end
@@ -619,6 +626,7 @@ module rseq_tb;
 
     // credits
     if (!ready || (!link_ok && !hold_on_ready[p])) begin
+      for (int v = 0; v < 4; v++) if (credits[p][v] != 0) held_at_drop[p] = 1'b1;
       for (int v = 0; v < 4; v++) credits[p][v] = 0;
     end else if (plane_credit_valid[p]) begin
       if (credit_rotation[p] && last_voq[p] >= 0 && credits[p][0] < VOQ_DEPTH && credits[p][1] < VOQ_DEPTH &&
