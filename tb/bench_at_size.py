@@ -84,9 +84,10 @@ for plusargs in design["bench"]["plusargs"]:
     name = plusargs.replace("+", "").replace(" ", ",")
     if arguments.test and not any(f"test={test}" in name for test in arguments.test):
         continue
+    # The timeout and boundaries runs take about three minutes at 96 sources, so the limit only catches a hang
     started = time.time()
     run = subprocess.run([str(out / "obj" / "bench"), *plusargs.split(), f"+period_ns={period}"], cwd=ROOT,
-                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=120)
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=600)
     (out / f"run.{name}.log").write_text(run.stdout)
     lines = [line for line in run.stdout.strip().splitlines() if not line.startswith("- ")]
     passed = run.returncode == 0 and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in run.stdout
