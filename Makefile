@@ -46,7 +46,8 @@ bench-bad: $(addprefix bench-bad-,$(BENCH_BAD_CASES))
 # Mutants of the slice's stale flags, each kept as a patch in tests/cases. The boundaries run must fail
 # each of them in one of its stale-flag phases.
 BENCH_STALE_CASES := mutant_stale_read_7 mutant_cell_half_zero_25 mutant_cell_stale_half_31 mutant_cell_half_load_100 \
-                     mutant_cell_half_hold_103 mutant_oldest_stale_half_13 mutant_result_oldest_half_91
+                     mutant_cell_half_hold_103 mutant_oldest_stale_half_13 mutant_result_oldest_half_91 \
+                     mutant_result_oldest_lower_94
 BENCH_STALE_FAIL  := BENCH FAIL boundaries \((stale flag at every window position|young cells across a half of the tick range|blocked sources across the start of a half|parked cells stored at the start of a half)
 
 $(addprefix bench-stale-,$(BENCH_STALE_CASES)): bench-stale-%:

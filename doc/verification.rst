@@ -118,7 +118,7 @@ R1 to R12 are the first review's findings and cases 1 to 6 those of the second r
      - Three rounds of random registers, traffic, back-pressure and link drops, then both resets at 40 ns: together, and each starting 20 ns into the other. After each round every register and counter has its reset value, credits are full and traffic is lossless. Both resets are asserted in each cycle of a register write at 64 phases of both clocks chosen as in ``reset_reg``, and the write never survives.
      - resets
    * - ``boundaries``
-     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Then four phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. Above 70 sources it holds fewer (four at 96), so that every cell fits in the 512 slots with the 16 input credits free, because a full slice stops the tick and leaves cells upstream unchecked. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position. Next, every source of every slice loses one cell and holds its successor, so that it is blocked, in three rounds 48 ticks apart with TIMEOUT of 40 ticks. Some round then puts the start of a half at least 8 ticks before each source's timeout, and no gap may go early. Last, after a core reset, eight sources of every slice each hold a parked cell 8 ahead of ``expected`` and a younger cell behind a gap, and the arrival of ``expected`` brings the parked cell back for its recheck. The parked cell is then the oldest held cell, and the gap must wait for its timeout of 48 ticks. The rechecks are swept over 16 cycles around the start of a half, which is predicted from the reset, in four rounds: the first two take the first tick after the reset as cut short, the last two as whole.
+     - Two set-ups that must be exact on every slice. First, 255 held cells, each followed by an out-of-range cell, leave exactly one free slot in one payload bank, and the in-order cell sent next takes it. Twelve out-of-range cells from each plane arrive right behind it, and since their writes go to the other bank, the in-order cell must still leave after 12 cycles. A core reset then repeats this with one more out-of-range cell first, so that the held cells fill the other bank. Second, with TIMEOUT of 1 tick, every source of every slice loses one cell in each round. The sources form four sets whose members are visited four cycles apart and whose successors come four ticks apart, so no two skips meet. A first round measures each source's release after its skip, and a bisection over offsets from 24 cycles before that release to 8 after finds the last offset at which the lost cell is still kept. At every offset tried, every source must have the same outcome. Nine in-order cells of every source follow, and every counter is exact. Then four phases on the stale flags of held ticks, at the slice's shortest tick. Every source of every slice holds one cell behind a gap for 130 ticks behind a stopped port, at window position ``s + g + 4 * round`` (mod 8) on port ``g`` over two rounds, so that every source has its cell at every position. Once the port starts, the release ahead of the gap leaves that cell as the only one held, and the gap must go within 12 ticks, since the cell is stale while the remainder of its age is 2 ticks and TIMEOUT is 24. Then every source holds six young cells behind a gap while its expected cell waits behind a stopped port. Above 70 sources it holds fewer (four at 96), so that every cell fits in the 512 slots with the 16 input credits free, because a full slice stops the tick and leaves cells upstream unchecked. The ports get their young cells 32 ticks apart and each port starts 44 ticks after its cells, inside a TIMEOUT of 52, so that one port holds its cells across the start of each half of the tick range, whatever the tick count. No young cell may count as stale there, so each gap must wait out its timeout, and two rounds put young cells at every window position. Next, every source of every slice loses one cell and holds its successor, so that it is blocked, in three rounds 48 ticks apart with TIMEOUT of 40 ticks. Some round then puts the start of a half at least 8 ticks before each source's timeout, and no gap may go early. Last, after a core reset, eight sources of every slice each hold a parked cell 8 ahead of ``expected`` and a younger cell behind a gap, and the arrival of ``expected`` brings the parked cell back for its recheck. The parked cell is then the oldest held cell, and the gap must wait for its timeout of 48 ticks. The rechecks are swept around the start of a half, which is predicted from the reset, in four rounds that alternate between the upper and the lower half. The first two take the first tick after the reset as cut short, the last two as whole. Slices 1 and 3 are one cycle away from slices 0 and 2, so that each predicted start of either half meets recheck stores in 16 successive cycles.
      - R3, R5
 
 The one-cycle link drops and the timeout phases of the oldest held cell can also be run alone with ``+test=link_blip`` (the directed drops), ``+test=link_blip_traffic``, ``+test=timeout_oldest`` (the four slices at TICK_SHIFT 7), ``+test=timeout_position`` (window position 7), ``+test=timeout_release`` (the release ahead of the visit), ``+test=timeout_wrap`` (cells held over 128 ticks), ``+test=timeout_stale`` (the stale flag at every window position), ``+test=timeout_half`` (young cells across a half of the tick range), ``+test=timeout_blocked`` (blocked sources across the start of a half) and ``+test=timeout_sweep`` (parked cells stored at the start of a half, after a core reset).
@@ -314,7 +314,7 @@ Known gaps
 * ``reset_reg`` accepts either outcome for a write cut by the reset, at every phase. The specification does not say at which edge the core has started an access, so a port that performed every cut write would also pass.
 * ``reset_core`` still cuts each of its 16 transfer phases at one fixed offset, so it meets one ``clk`` phase in each. Only its 0.2 ns sweep moves the acknowledge's return across ``clk``.
 * Single late rises of ``reg_ack`` of 27.5 ns among the 16 phases passed the former 30 ns bound, which caught those cases only in the sweep.
-* A parking entry that its recheck parks again is never offered for a recheck if the entry stays busy (the slice's survivor with ``keep`` stuck at 0, below), and no run parks an entry again. By reading the RTL, not by simulation, the one way to park again is a second parked copy that goes late after the first copy's release, while its recheck waits behind lower flagged entries for a visit and the source skips 2,047 cells. The specification (Sequencing in a slice) says that such a copy is dropped, and by that reading the RTL parks it again at offset 2,047, skips to it later and delivers it a second time. This is open, and no run shows it.
+* No run parks an entry again, because no input within the span limit does (see the slice's survivor #2 under Mutants). By reading the RTL, not by simulation, a second parked copy that goes late after the first copy's release, and waits behind lower flagged entries while its source skips 2,047 cells, is parked again at offset 2,047 and later delivered a second time. That input breaks the span limit once ``expected`` is more than 2,047 past the copy, so the interface does not settle it, and no run tries it.
 * At 96 sources ``tb/bench_at_size.py`` stops the timeout run at its limit of 120 s (about 169 s at 96 sources before the phases of the slice's survivors below, 174 s after), so ``make bench-sizes`` cannot pass there. The run itself passes at 96 sources when its binary is run directly (190,610 cycles).
 
 Mutants
@@ -427,7 +427,7 @@ The draw on the RTL with the stale flags (the slice's whole run at 9ceb301) kill
 * #7 leaves the reset of ``stat_drop_late`` inactive, so the register follows the late-drop result during reset.
   That differs from the RTL only in the cycle after the slice's first reset edge, which the top's register file samples while still in reset, so the top's ports cannot show it; only the slice's ``stat_`` outputs do, which the top-level bench does not read.
   The reset_core run now drops a late cell in every slice in every cycle while ``rst_n`` arrives and then reads each late counter as 0. That kills a register that keeps its value across the reset (``tests/cases/mutant_late_count_held``), not #7 itself, which stays a survivor.
-* #2 holds the ``keep`` term of a parking entry's busy flag at 0. No run parks an entry again, and the one way to do so is the open case under Known gaps, so #2 stays a survivor.
+* #2 holds the ``keep`` term of a parking entry's busy flag at 0. No input within the span limit parks an entry again (see the draw on packed state arrays below), so #2 stays a survivor.
 
 The slice's draw on packed state arrays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,13 +461,13 @@ The 130-tick phase of the timeout run holds one source a slice, with its old cel
      - young cells across a half of the tick range (``tests/cases/mutant_cell_stale_half_31``)
    * - #94
      - bit 6 of the tick held at 1 in the half compare of ``result_oldest_stale``
-     - none, see below
+     - parked cells stored at the start of the lower half (``tests/cases/mutant_result_oldest_lower_94``)
    * - #8
      - the reset of ``stat_drop_late`` lost (#7 of the earlier draw above)
      - none, see below
    * - #2
      - ``keep`` of a parking entry's busy flag held at 0
-     - none, see Known gaps
+     - none, see below
 
 Four of these name one source and one position, so both phases give every source of every slice a test cell at every window position.
 They use all four slices, because a mutant of ``rseq_slice`` acts on every copy of it.
@@ -508,15 +508,20 @@ The survivors are #2, #8 and #94.
 * #94 changes ``result_oldest_stale`` only in the one cycle in which the tick enters the lower half of its range, once in 128 ticks, and only for the cell that the state array stores in that cycle.
   It shows at the ports when that cell is a parked cell stored on its recheck into a source that holds a younger cell, and the source is then blocked, because the older parked cell is not taken as the oldest and the gap goes later.
   The bench cannot time a recheck to that cycle by observation, since no port shows the tick count.
-  The sweep of the top's draw below predicts the cycle from a core reset instead, but #94 has not been run against it.
   The stale flags change no outcome at the ports of a correct slice, because an age of 128 ticks or more is always stale and a younger one equals its remainder, so the bench cannot find the start of a half by observation either.
-  #94 is not equivalent and stays a survivor.
+  The sweep of the top's draw below predicts the cycle from a core reset instead, and with slices 1 and 3 one cycle apart from the others it kills #94 (see the lower half in the sweep below).
 * #8 makes ``stat_drop_late`` follow the late-drop result during reset.
   The result register is reset itself, so only the value taken at the slice's first reset edge can be wrong, and the top's late counter samples it one edge later.
   The top enters reset one edge before the slice, so the counter is still in reset at that edge whenever the slice sees three or more reset edges.
   A reset of the specified 40 ns gives about 45 of them, with or without ``test_mode``.
   Only a pulse on ``rst_n`` shorter than three ``clk`` cycles, far below that minimum, can let the counter take the drop, and the interface does not define what such a pulse does.
+  The slice's own ports allow #8 as well, since the interface wants every ``stat_`` output low only from the second ``clk`` edge that samples ``rst_n`` low, and #8 clears ``stat_drop_late`` on that edge.
   No input that the interface allows shows #8, so we add no run for it.
+* #2 holds the ``keep`` term of a parking entry's busy flag at 0, so an entry that its recheck parks again stays busy and is never offered again.
+  An entry is flagged only when its new ``d`` is below 8 or at least 2048, where its cell lies in the window or behind ``expected``.
+  Since ``expected`` only moves forward, the cell lies no further ahead when its recheck comes.
+  A ``d`` from 8 to 2047 at the recheck therefore means that the cell lies more than 2048 behind ``expected`` (``d`` of 2047 is 2049 behind), while it is still in the block.
+  The span limit of the interface (Cell format) rules that out, so no input that the interface allows parks an entry again, and we add no run for #2.
 
 The top's draw on packed state arrays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,6 +582,40 @@ With the new phases the same command draws the same mutants and kills 30 of 30 a
 Both former survivors fail in ``boundaries`` on egress 2 alone, #13 in rounds 1 and 2 of the blocked phase (``egress2 source 27, blocked across the start of a half of the tick range: skip after 787 cycles, timeout 40 ticks of 64 cycles``) and #91 in round 0 of the sweep (``egress2 source 28, recheck 4 cycles from the predicted start of a half, parked cell stored behind a young one: skip after 3927 cycles, timeout 48 ticks of 64 cycles``).
 The unmutated ``boundaries`` run takes 97,288 cycles there.
 On the shared machine of both checks the twelve unmutated runs took 35.5 s of CPU together before the new phases and 41.9 s after (``boundaries`` 5.5 s and 9.3 s), which is over the 40 s that the bench aims at.
+
+The lower half in the sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#94 of the slice's draw passed the sweep because of the order of its rounds.
+Round 0 meets the start of the upper half (tick 64) and round 1 the start of the lower half (tick 128), both one tick early, and round 1 moved every release one cycle later.
+On this RTL the recheck store that falls in the cycle after the tick enters a half is the one 4 cycles after the early prediction.
+Round 0 has it, but round 1, with its stores at odd offsets, has none, and #94 acts only at the start of the lower half.
+Each start of a half met eight of the 16 cycles around it.
+Slices 1 and 3 now take the other eight, one cycle away from slices 0 and 2 in every round, while slices 0 and 2 keep the cycles they had.
+A mutant of ``rseq_slice`` acts on every copy, so it now meets recheck stores in all 16 cycles around each predicted start of either half.
+A mutant in one copy alone, as the top's draw makes them, still meets eight.
+The change costs no cycle, while a phase of its own at a later start of the lower half would cost 128 more ticks after the reset (8,192 cycles at 48 sources).
+Each round now names its half in the phase.
+
+The patch was run with ``tb/bench_at_size.py --sources 48 --jobs 3 --no-assert --test boundaries --patch`` on a scratch clone of e5183ad with the new bench, and the unpatched copy with all twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Result
+   * - RTL of e5183ad, no patch
+     - passes all twelve runs, ``boundaries`` in 97,333 cycles as before
+   * - ``tests/cases/mutant_result_oldest_lower_94``
+     - fails in round 1 of the sweep on egress 1 and 3, for source 28 alone, ``egress1 source 28, recheck 4 cycles from the predicted start of a half, parked cell stored behind a young one: skip after 3959 cycles, timeout 48 ticks of 64 cycles`` at cycle 85,758
+   * - ``tests/cases/mutant_result_oldest_lower_94`` with the bench before this change
+     - passes, 97,333 cycles, so the sweep as it stood did not kill #94
+   * - ``tests/cases/mutant_result_oldest_half_91``
+     - fails as before in round 0 on egress 0 and 2, and now in round 1 on egress 1 and 3 as well, each for source 28 alone
+
+``make bench-stale`` holds the case as well, so it takes eight Verilator builds, and ``make bench-stale-mutant_result_oldest_lower_94 JOBS=3`` rejects it with the same line.
+Under ``tb/bench_at_size.py --sources 48`` the twelve unmutated runs took 197.0 s of CPU together before the change and 195.1 s after (``boundaries`` 42.0 s and 40.7 s), at ``-O0``, with every cycle count unchanged.
 
 Earlier mutants kept as patches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

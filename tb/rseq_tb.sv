@@ -2531,8 +2531,9 @@ module rseq_tb;
   // counter enters a new half. No port shows that cycle, so it is predicted from a core reset, after which
   // the tick counts from zero. The first tick after the reset can be cut short while the slice takes up
   // TICK_SHIFT, so the first two rounds take the half as starting one tick early and the last two on time.
-  // Eight sources of every slice are released two cycles apart, and the second round of each pair moves
-  // them by one cycle, so that the recheck stores cover 16 cycles around each prediction. Once the released
+  // The rounds alternate between the upper and the lower half. Eight sources of every slice are released
+  // two cycles apart, and slices 1 and 3 are one cycle away from slices 0 and 2, so that the recheck stores
+  // cover 16 cycles around each predicted start, of the lower half as well as the upper. Once the released
   // cell has left, the gap behind it must wait for the parked cell's timeout, not the young cell's.
   localparam int SWEEP_TICKS = 48;
   localparam int SWEEP_PARKED_AGE = 36;  // ticks from the parked cell to the predicted start of the half
@@ -2542,6 +2543,10 @@ module rseq_tb;
   localparam int SWEEP_FIRST = -4;       // cycles from the predicted start to the first recheck store
   localparam int SWEEP_LEAD = 13;        // cycles from a release's arrival to the recheck store that it causes
   localparam int HALF_TICKS_RANGE = 64;
+
+  function automatic int sweep_offset(int round, int group, int index);
+    return SWEEP_FIRST + (round + group) % 2 + 2 * index;
+  endfunction
 
   task automatic parked_at_half_start();
     logic [11:0] first [4][SWEEP_SOURCES];
@@ -2561,14 +2566,15 @@ module rseq_tb;
     wait_quiet();
 
     for (int round = 0; round < SWEEP_ROUNDS; round++) begin
-      phase = $sformatf("parked cells stored at the start of a half of the tick range, round %0d", round);
+      phase = $sformatf("parked cells stored at the start of a half of the tick range, round %0d, %s half", round,
+                        round % 2 == 0 ? "upper" : "lower");
       half_start = reset_end + longint'(((round + 1) * HALF_TICKS_RANGE - (round < 2 ? 1 : 0)) * tick_cycles);
       for (int g = 0; g < 4; g++)
         for (int i = 0; i < SWEEP_SOURCES; i++) begin
           source = directed_base + i;
           first[g][i] = take_seq(g, source);
           for (int k = 1; k <= 8; k++) void'(take_seq(g, source));
-          offset = SWEEP_FIRST + round % 2 + 2 * i;
+          offset = sweep_offset(round, g, i);
           send_at(half_start - SWEEP_PARKED_AGE * tick_cycles, g, make_cell(source, g, first[g][i] + 8));
           send_at(half_start - SWEEP_YOUNG_AGE * tick_cycles, g, make_cell(source, g, first[g][i] + 2));
           send_at(half_start + offset - SWEEP_LEAD, g, make_cell(source, g, first[g][i]));
@@ -2581,7 +2587,7 @@ module rseq_tb;
       for (int g = 0; g < 4; g++)
         for (int i = 0; i < SWEEP_SOURCES; i++)
           check_skip_time($sformatf("egress%0d source %0d, recheck %0d cycles from the predicted start of a half, parked cell stored behind a young one",
-                                    g, directed_base + i, SWEEP_FIRST + round % 2 + 2 * i),
+                                    g, directed_base + i, sweep_offset(round, g, i)),
                           delivered_at(g, directed_base + i, first[g][i] + 2) - accepted_at(g, directed_base + i, first[g][i] + 8),
                           SWEEP_TICKS);
     end
