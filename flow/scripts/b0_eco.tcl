@@ -236,6 +236,34 @@ foreach inst [$block getInsts] {
     lappend reverted $name
   }
 }
+
+# An upsized A0 cell that kept its place can now cover a neighbour put back above. It takes its A0
+# size in the next faster flavour too, or both are locked over each other and the legalizer fails.
+set returned_boxes {}
+foreach name $reverted {
+  set box [[$block findInst $name] getBBox]
+  lappend returned_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || $name in $reverted} {
+    continue
+  }
+  set master_name [lindex [dict get $cells_before $name] 1]
+  if {[[$inst getMaster] getName] eq $master_name} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach returned $returned_boxes {
+    lassign $returned x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      $inst swapMaster [$db findMaster $master_name]
+      swap_flavour $inst 1
+      lappend reverted $name
+      break
+    }
+  }
+}
 if {[llength $reverted]} {
   set locked {}
   foreach inst [$block getInsts] {
