@@ -46,7 +46,26 @@ mutants                    28 of 30, 19 of 20          28 of 30, 19 of 20
 result                     SIGNOFF FAIL (clocks)       SIGNOFF PASS
 =========================  ==========================  ===========================
 
-The bench was then changed in two phases that bind only above 48 sources (b69bbb9), and the whole run was repeated with that bench (``-j 4``, ``build/signoff/rseq_slice-a0b``). It gave SIGNOFF PASS with the same figures, which ``runs/signoff.csv`` keeps.
+The bench then changed three times, and the whole run was repeated on each bench at ``-j 4``:
+
+=========================================================  ==================================  ================================
+bench                                                      run                                 result
+=========================================================  ==================================  ================================
+two phases that bind only above 48 sources (b69bbb9)       ``build/signoff/rseq_slice-a0b``    SIGNOFF PASS, same figures
+the credit at the rise of ready after a drop (e5183ad)     ``build/signoff/rseq_slice-a0c``    SIGNOFF FAIL on mutants
+the recheck sweep in all 16 cycles (f69219a)               ``build/signoff/rseq_slice-a0d``    SIGNOFF PASS, mutants 20 of 20
+=========================================================  ==================================  ================================
+
+The mutants item of ``rseq_slice-a0c`` could not run, since the compiler was killed for memory (``c++: fatal error: Killed signal terminated program cc1plus``) while the slice's B0, ``make bench-sizes`` and two other Verilator builds ran beside it, and a check that cannot run fails.
+``rseq_slice-a0d`` ran with only the top's global route beside it, and its figures are those of the first run but for the control draw, where #94 is now killed:
+
+.. code-block:: text
+
+   pass all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   SIGNOFF PASS rseq_slice-a0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` keeps its figures, which equal those of ``rseq_slice-a0b``.
 
 Own checks on the routed slice
 ------------------------------

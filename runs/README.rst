@@ -721,11 +721,21 @@ A record of each run that decided something is in this folder, named by its date
      - not recorded (62% after placement)
    * - slice with the ECO's trim rounded to the nearest stage
      - ``rseq_slice``
-     - 0b7f1ed, bench b69bbb9
-     - GDS and views; whole ``signoff run --record`` (``build/signoff/rseq_slice-a0b``): SIGNOFF PASS
+     - 0b7f1ed
+     - GDS and views; whole ``signoff run --record`` (``build/signoff/rseq_slice-a0``, again as ``rseq_slice-a0d`` on the bench of f69219a): SIGNOFF PASS
      - +12.8 (sign-off)
      - 0
      - +10.6 (sign-off)
      - 0
      - 0 router violations
      - 11,922 with macros (64%)
+   * - slice B0 on the signed-off A0, four rounds
+     - ``rseq_slice``
+     - 490ba25 (A0 of 0b7f1ed)
+     - GDS and views of the fourth round; no whole run, since the rounds did not converge
+     - -386.9 (routed, fourth round)
+     - -65.7
+     - +9.9 (routed, fourth round)
+     - not measured
+     - 0 router markers
+     - not measured

@@ -15,29 +15,29 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +12.8 ps, TNS 0; SIGNOFF PASS | whole `signoff run --record` of the layout of 0b7f1ed with the bench of b69bbb9, `build/signoff/rseq_slice-a0b` (`runs/2026-12-28-slice-rounded-trim.rst`) |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +12.8 ps, TNS 0; SIGNOFF PASS | whole `signoff run --record` of the layout of 0b7f1ed with this commit's bench, `build/signoff/rseq_slice-a0d` (`runs/2026-12-28-slice-rounded-trim.rst`) |
 | Hold, slice | >= 0 at every corner | +23.0 ps at SS, +17.9 ps at TT, +10.6 ps at FF, in functional mode | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
-| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the packed-array RTL, 4516d6d, and the slice's whole run `build/signoff/rseq_slice-a0b` |
+| Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the packed-array RTL, 4516d6d, and the slice's whole run `build/signoff/rseq_slice-a0d` |
 | Latency, in-order cell | <= 13 cycles | 12 (`FIGURE latency_cycles`) | same run |
 | Slice size | about 21,000 cells, `NUM_SOURCES` 48 to 96 | 30,763 after synthesis at 48 sources (5,275 flops), so `NUM_SOURCES` stays 48; 29,596 with unpacked state arrays, 25,170 before the timeout's stale flags, 22,844 before its ticks | `make rseq_slice-synth`, 4516d6d; 81c5147; 7c0bd7c; d156a81 |
 | Top's own size | about 14,000 cells (plan 18,000) | 33,897 after synthesis with the VOQ macros and slices | `make rseq_top-synth`, 63624c9 |
 | Slice shape | about 2:1 at 52% | 193.6 x 97.5 um (1.99:1), the core kept from the earlier layouts; 55.1% of the core after synthesis, 58.3% at global placement and 62% after placement, over 52% +- 5 (see `slice_utilization`) | floorplan stage and the slice's floorplan check on the global placement of 4516d6d |
-| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run `build/signoff/rseq_slice-a0b` |
+| Slice outline | die area at most 18,900 um2 (the 52% outline) | 18,874 um2 (sign-off's goal item passes) | the slice's whole run `build/signoff/rseq_slice-a0d` |
 | Slice pins | all on the spine-facing edge | 564 of 564 on the south edge (M5), from x 110.4 um east | `make rseq_slice-check-floorplan` on the slice placed at 7b32e6e |
 | M6 over the slice | one third reserved | 33.2% in 9 bands, no strap in a band | same check |
 | Top channels | at most 12 um | 11.95 um, spine 84.17 um, edge columns 10.02 and 20.04 um | `make rseq_top-check-floorplan` on the top placed on this commit's slice views (9ceb301) |
-| Data transition | <= 140 ps | slice: none over (129.6 ps the worst, `_31416_/B2` at SS); top: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0b` |
-| Clock transition | <= 100 ps | slice: sign-off's clock items pass (register clock pins at most 39.8 ps at TT, port skew 22.9 ps at SS against 44.4 ps), but 2 of 6,279 clock pins are over 100 ps at SS, the inputs of two payload banks' clock buffers at 100.7 ps (see `clock_targets`); top: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0b`; `make targets LEVEL_CHECK=rseq_slice` on the slice of 0b7f1ed |
-| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0b` |
+| Data transition | <= 140 ps | slice: none over (129.6 ps the worst, `_31416_/B2` at SS); top: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0d` |
+| Clock transition | <= 100 ps | slice: sign-off's clock items pass (register clock pins at most 39.8 ps at TT, port skew 22.9 ps at SS against 44.4 ps), but 2 of 6,279 clock pins are over 100 ps at SS, the inputs of two payload banks' clock buffers at 100.7 ps (see `clock_targets`); top: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0d`; `make targets LEVEL_CHECK=rseq_slice` on the slice of 0b7f1ed |
+| IR drop | < 3% a rail (slice 0.5%, top 2.5%) | slice 0.37% (both rails); top and the sum over both levels: not measured on this commit's RTL | the slice's whole run `build/signoff/rseq_slice-a0d` |
 | SLVT share | <= 25% of cells | slice 4.1% of 41,607 cells; top not measured on this commit's RTL | `make targets LEVEL_CHECK=rseq_slice` on the slice of 0b7f1ed |
 | Hold buffers | < 10% of cell area | slice 4.0% (3,103 buffers, 226.2 um2); top not measured on this commit's RTL, whose last rebuild before the mends had 9.0% after two ECO rounds (see `hold_buffers`) | same check |
-| B0 changes | <= 3% of a level's instances | not measured: B0 has not been made on this commit's A0 of either level | see `b0_slice`, `b0_top` |
-| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_slice`) | |
+| B0 changes | <= 3% of a level's instances | slice: 2,101 against 1,248 after four rounds that did not converge (see `b0_slice`); top: not made on this commit's A0 | `make rseq_slice-b0-disturbance` on the B0 of 490ba25 |
+| B0 slice | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not signed off: its four rounds end at -386.9 ps of setup and 85 pins over 100 ps once routed, from detours of the incremental global route (see `b0_slice`) | `make rseq_slice-b0` at 490ba25 (`runs/2026-12-28-slice-b0-detours.rst`) |
 | B0 top | SIGNOFF PASS with 10 ps hold uncertainty and 100 ps data transition | not made on this commit's A0 (see `b0_top`) | |
 | Scan chains | <= 1,000 flops, 8 a slice, 15 + 1 at the top | slice 8 chains, the longest of 660 flops (5,275), by the floorplan check on the global placement of 4516d6d; the scan shift on the routed slice of 0b7f1ed shifted every chain and rejected its bad case; top: 16 chains, the longest of 764 flops, on the top placed on the views of 9ceb301 (not routed) | the slice's floorplan check; `make rseq_slice-scan-shift-final` on the slice of 0b7f1ed; `make rseq_top-check-floorplan` |
-| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run `build/signoff/rseq_slice-a0b` |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20 on the packed-array RTL with the bench of 3aaef59; slice 28 of 30 and 19 of 20, with three survivors, #2, #8 and #94, that no test kills (see `slice_mutants` and the verification note, Mutants) | `signoff run signoff/rseq_top.toml --only mutants -j 4` on a clone of 3aaef59's bench; the slice's whole run `build/signoff/rseq_slice-a0b` on the bench of b69bbb9 |
+| Coverage | 90% of lines and branches | top 99.8% of lines and 99.7% of branches on 6172e80's RTL and bench; slice 99.7% and 99.5% | `signoff run --only coverage` (`build/signoff/ci`); the slice's whole run `build/signoff/rseq_slice-a0d` |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20 on the packed-array RTL with the bench of 3aaef59; slice 28 of 30 and 20 of 20, with two survivors, #2 and #8, that no input within the interface's rules can kill (see `slice_mutants` and the verification note, Mutants) | `signoff run signoff/rseq_top.toml --only mutants -j 4` on a clone of 3aaef59's bench; the slice's whole run `build/signoff/rseq_slice-a0d` |
 
 Every database of this commit's RTL was built on 2026-12-28 from an empty build folder; the routers' results depend on how their threads are scheduled, so a rebuild gives another database of the same quality, not the same one.
 At this commit the slice's A0 is signed off: its whole run gives SIGNOFF PASS.
@@ -70,14 +70,14 @@ Each open item has its row in `signoff/pending`:
 |---|---|
 | `top_rebuild` | the top is not laid out on this commit's RTL and slice |
 | `slice_utilization` | the slice holds 58.3% at global placement and 62% after placement against 52% +- 5, since the die is held to 18,900 um2; the floorplan check prints it as open |
-| `b0_slice` | the slice's B0 has not been made on this commit's A0 |
+| `b0_slice` | the slice's B0 on this commit's A0 does not converge, since the incremental global route gives its reopened nets long detours |
 | `b0_top` | the top's B0 has not been made on this commit's A0 |
 | `hold_buffers`, `clock_targets`, `flat_timing` | the top's own targets and flat timing, not measured on this commit's RTL, and two clock pins of the slice 0.7 ps over 100 ps at SS |
 | `b0_margins` | the B0 configuration cannot hold B0's margins; `make b0-sdc-check` stands in |
 | `clean_signoff` | `make signoff` has not run to its end from a clean checkout, which takes longer than a session |
-| `bench_sizes` | `make bench-sizes` fails at 64 sources in one phase of the `timeout` run, as it did before the mends, the script's time limit stops the timeout run at 96 sources, and at 96 sources `boundaries` fails in a stale-flag phase |
+| `bench_sizes` | `make bench-sizes` passed at every size on the bench before the last change to the recheck sweep, which has run at 48 sources alone |
 | `bench_time` | the bench's twelve runs take 41.9 s together, over the 40 s it is held to |
-| `slice_mutants` | three surviving mutants of the slice, #2, #8 and #94, have no test that kills them |
+| `slice_mutants` | two surviving mutants of the slice, #2 and #8, which no input within the interface's rules can kill |
 | `rseq_top_b0:electrical:slew/*`, `rseq_top_b0:record` | sign-off's items of the top's B0, which has not been made on this A0 |
 
 ## Layout of the repository
@@ -140,9 +140,10 @@ The ECO stage on the routed database trims the gated branches' delay chains by o
 A session after it puts a repeater on each data net whose load is still over 130 ps, and a delay cell in front of each register data pin under 5 ps of hold, and routes those nets alone.
 The ECO's check of late port-register leaves measures from the port registers' own mean, while sign-off's port skew measures from the mean over every register, so that check misses a shift of all port registers together.
 
-The top is not laid out on this commit's RTL, so it is not signed off, and its figures in the table come from earlier RTL.
+The top is not routed on this commit's RTL, so it is not signed off, and its figures in the table come from earlier RTL.
 Its global route may end with overflow only in a few gcells at the slices' pin edges, which its own check bounds, and its M5 keeps all its tracks.
 Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
-The B0 of each level is an ECO on that level's routed A0 database and has to be made again on the new A0.
+The B0 of each level is an ECO on that level's routed A0 database.
+The slice's B0 on the signed-off A0 does not converge (see `b0_slice`), and the top's B0 waits for the top's A0.
 
 The history of the layout, run by run, is in `runs/README.rst` and the records beside it.
