@@ -49,7 +49,16 @@ report_tns -digits 1
 # The top was once routed again in full after its repair, because its incremental route had ended
 # in an underflow (GRT-0229). On the floorplan of run 8 the incremental route completes, and it
 # keeps the repaired timing: +6.2 ps against -60.7 ps after a full second route.
-if {!$::env(ROUTE_ALLOW_CONGESTION)} {
+# Where the top's route keeps overflow at the pin edges, each move of the repair routes its nets
+# again in the global router's maze stage: on the signed-off slice's views the repair ran over two
+# hours without a report line (updateDirtyRoutes under resizeToTargetSlew). The ECO repairs the
+# top on its routed extraction, so the repair here is left out.
+set repair [expr {!$::env(ROUTE_ALLOW_CONGESTION)}]
+if {$::env(LEVEL) eq "rseq_top" && [file exists $level_dir/congestion.rpt]} {
+  puts "global route: repair left to the ECO, since overflow remains at the pin edges"
+  set repair 0
+}
+if {$repair} {
   write_db $level_dir/grt_unrepaired.odb
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
