@@ -15,7 +15,7 @@ Figures marked as the flow's own come from its placement or global-route parasit
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +12.8 ps, TNS 0; SIGNOFF PASS | whole `signoff run --record` of the layout of 0b7f1ed with this commit's bench, `build/signoff/rseq_slice-a0d` (`runs/2026-12-28-slice-rounded-trim.rst`) |
+| `clk` period at SS, slice | 0.888 ns, WNS >= 0 | setup +12.8 ps, TNS 0; SIGNOFF PASS | whole `signoff run --record` of the layout of 0b7f1ed with this commit's bench, `build/signoff/rseq_slice-a0d` (`runs/2026-12-28-slice-rounded-trim.rst`); the slice rebuilt from the files of 0a9c9cd on a new machine gave the same figures, SIGNOFF PASS, `build/signoff/slice` (`runs/2026-12-29-new-machine-rebuild.rst`) |
 | Hold, slice | >= 0 at every corner | +23.0 ps at SS, +17.9 ps at TT, +10.6 ps at FF, in functional mode | same run |
 | `clk` period at SS, top | 0.888 ns, WNS >= 0 | not laid out on this commit's RTL (see `top_rebuild`); run 17 on the RTL before the three mends: SIGNOFF PASS in both modes, setup +0.7 ps, hold +7.9 ps | run 17, `build/signoff/top_run17`, b669a52 (`runs/2026-12-26-top-eco-round3.rst`) |
 | Sustained throughput | >= 3,800 cells per 1,000 cycles | 3,996 (`FIGURE cells_per_kcycle`) | `tb/bench_at_size.py --sources 48` on the packed-array RTL, 4516d6d, and the slice's whole run `build/signoff/rseq_slice-a0d` |
@@ -141,6 +141,7 @@ A session after it puts a repeater on each data net whose load is still over 130
 The ECO's check of late port-register leaves measures from the port registers' own mean, while sign-off's port skew measures from the mean over every register, so that check misses a shift of all port registers together.
 
 The top is not routed on this commit's RTL, so it is not signed off, and its figures in the table come from earlier RTL.
+The last finished and signed-off top is run 17 of b669a52, on the RTL before the mends of the link-drop credit and of the register port's reset, so its netlist and GDS still have both defects.
 Its global route may end with overflow only in a few gcells at the slices' pin edges, which its own check bounds, and its M5 keeps all its tracks.
 Its flow is the one that took run 17 (b669a52) to SIGNOFF PASS, with the delay cell in its hold repair, clock nets split at 95 ps and four ECO rounds since (`runs/2026-12-27-slice-b0-four-rounds.rst`).
 The B0 of each level is an ECO on that level's routed A0 database.
