@@ -48,8 +48,17 @@ The top
 -------
 
 ``make rseq_top-grt`` at 8 threads on the rebuilt slice's views: placement ended with a timing-driven worst slack of -144.8 ps, and the tree stage with setup +8.0 ps and hold +1.0 ps on placement estimates (placement and tree 40 minutes, beside the slice's whole run).
-The global route had run 55 minutes, against 33 on the same views in the last record, and had written no report line yet, when this record was written.
-Its readout there had been 6 gcells of overflow at the slices' pin edges and -1010.8 ps of setup before any repair (TNS -6958 ns), which the ECO would have to recover; the cause of that figure is not found yet, and the nets of the worst paths and their guides are the next thing to read (scratch scripts, not committed).
+The global route ended at 13:14, about 70 minutes after the tree, beside the slice's whole run, and read the same as on these views in the last record:
+
+.. code-block:: text
+
+   global route: 6 gcells left with overflow, 0 away from the slices' pin edges
+   worst slack max -1010.8
+   worst slack min -44.7
+   tns max -6958.0
+   global route: repair left to the ECO, since overflow remains at the pin edges
+
+The cause of the -1010.8 ps is not found yet: the nets of the worst paths and their guides are the next thing to read (scratch scripts, not committed), before the detailed route is started on this database.
 
 Not run
 -------
